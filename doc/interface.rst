@@ -1,0 +1,346 @@
+Interface
+=========
+
+Riebeckite-DSM takes one complex baseband stream on ``clk``, interpolates it by 16, applies one complex
+weight for each of ``CHANNELS`` antenna elements and drives each element's switched-mode power stage with
+four 5-bit delta-sigma codes a cycle. You configure it over a register ring on ``ring_clk``. This page
+gives everything that you see at the ports and in the ring registers, in enough detail to verify the
+macro from it.
+
+All numbers assume the planned ``CHANNELS`` = 16. ``C`` below stands for ``CHANNELS`` (even, 12 to 16).
+
+Ports of dsm_top
+----------------
+
+========================  =====  ============  ==========  ==============================================
+Port                      Dir    Width         Clock       Function
+========================  =====  ============  ==========  ==============================================
+``clk``                   in     1             (clock)     core clock, 900 MHz
+``rst_n``                 in     1             async       core reset, active low
+``ring_clk``              in     1             (clock)     ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``            in     1             async       ring reset, active low
+``stream_valid``          in     1             clk         a sample is offered
+``stream_ready``          out    1             clk         the offered sample is taken in this cycle
+``stream_data``           in     32            clk         ``[31:16]`` I, ``[15:0]`` Q, two's complement
+``frame_sync``            in     1             clk         marks the start of a frame (a pulse)
+``drive_data``            out    20·C          clk         four 5-bit codes a cycle for each channel
+``status_run``            out    1             clk         the global enable
+``status_underrun``       out    1             clk         a slot found no sample
+``status_overload``       out    1             clk         some channel clipped, ``D_OVERLOAD`` cycles ago
+``status_commit``         out    1             clk         a weight commit reached the tiles
+``ring_in_valid``         in     1             ring_clk    a ring word is offered
+``ring_in_data``          in     16            ring_clk    ring word
+``ring_out_valid``        out    1             ring_clk    a ring word leaves the ring
+``ring_out_data``         out    16            ring_clk    ring word
+``scan_en``               in     1             static      scan shift enable
+``scan_in``               in     13            clk / ring  scan chain inputs
+``scan_out``              out    13            clk / ring  scan chain outputs
+========================  =====  ============  ==========  ==============================================
+
+``drive_data[20·c + 5·k +: 5]`` is lane ``k`` (0 to 3) of channel ``c``. Channels 0 to C/2-1 form the
+north row, west to east, and channels C/2 to C-1 the south row, west to east. Codes are two's
+complement from -16 to +15.
+
+Scan chains 0 to 3 run through the ``clk`` chains of the north tiles, chain 4 through their ``ring_clk``
+chain, chains 5 to 8 and 9 through the south tiles in the same way, chains 10 and 11 through the top's own
+``clk`` registers and chain 12 through the top's own ``ring_clk`` registers. Until the chains are
+stitched, ``scan_out`` is driven low.
+
+Ports of dsm_tile
+-----------------
+
+=====================  =====  =====  ==========  ====================================================
+Port                   Dir    Width  Clock       Function
+=====================  =====  =====  ==========  ====================================================
+``clk``                in     1      (clock)     core clock
+``ring_clk``           in     1      (clock)     ring clock
+``bcast_i``            in     16     clk         broadcast sample, I rail
+``bcast_q``            in     16     clk         broadcast sample, Q rail
+``bcast_strobe``       in     1      clk         ``bcast_i`` and ``bcast_q`` hold a new sample
+``bcast_commit``       in     1      clk         the sample is the first one of new weights
+``tile_run``           in     1      clk         the tile advances in this cycle
+``tile_rst``           in     1      clk         synchronous core reset
+``tile_ring_rst``      in     1      ring_clk    synchronous ring reset
+``ring_in_valid``      in     1      ring_clk    ring word from the previous node
+``ring_in_data``       in     16     ring_clk
+``ring_out_valid``     out    1      ring_clk    ring word to the next node
+``ring_out_data``      out    16     ring_clk
+``drive_data``         out    20     clk         lane ``k`` in ``[5·k +: 5]``
+``overload``           out    1      clk         a lane of this cycle's ``drive_data`` clipped
+``scan_en``            in     1      static
+``scan_in``            in     5      clk / ring  chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``
+``scan_out``           out    5      clk / ring
+=====================  =====  =====  ==========  ====================================================
+
+Every tile input on ``clk`` is registered by the top in the middle channel, and every tile output on
+``clk`` leaves a register in the tile.
+
+Sample stream
+-------------
+
+The stream is a valid/ready interface. A sample is transferred in a cycle in which both ``stream_valid``
+and ``stream_ready`` are high. The source may offer samples at any time and may hold ``stream_valid`` low
+for any number of cycles. The macro consumes at most one sample every four cycles (225 MS/s).
+
+The macro holds one sample in an input register. ``stream_ready`` is high while that register is empty,
+or full and being consumed in the same cycle, and low while the core is in reset.
+
+The global enable ``run`` decides, cycle by cycle, whether the data path advances. Enabled cycles are
+counted modulo 4 by a slot counter that starts at 0 after reset. An enabled cycle with slot 0 is a slot
+cycle: it consumes the input register into the first halfband filter. ``run`` is a register, computed
+one cycle ahead:
+
+* ``run`` is low in every cycle while the transmit enable (ring register ``CONTROL``) is off.
+* ``run`` is low in a cycle whose slot is 0 and in which the input register will not hold a sample.
+  This is an underrun. ``status_underrun`` is high in exactly these cycles.
+* ``run`` is high otherwise.
+
+A sample that arrives one cycle late therefore stalls exactly one cycle, and no sample is skipped or
+used twice. ``status_run`` shows ``run`` in the same cycle.
+
+Every data register of the macro advances only in enabled cycles, so the data path computes the same
+sequence of samples whatever the pattern of stalls. A stall reaches each stage of the broadcast tree
+one cycle after the stage before it, and every tile freezes in the same cycle.
+
+Frozen cycles at the drive outputs
+----------------------------------
+
+While a tile is frozen, its modulator state holds, and ``drive_data`` shows code 0 on all four lanes and
+``overload`` is low. The drive outputs in cycle ``t`` carry a new group of four codes exactly when
+``status_run`` was high in cycle ``t - D_DRIVE``, and code 0 otherwise. ``D_DRIVE`` is given in the
+table of latencies below.
+
+Data path
+---------
+
+All arithmetic is two's complement. ``round(a / 2^F)`` rounds to the nearest integer with ties away
+from zero: ``floor((a + 2^(F-1) - [a < 0]) / 2^F)``. ``sat16`` clips to -32768 to 32767.
+
+Halfband interpolator
+   With unique coefficients ``c[0..K-1]`` (outermost first) and ``F`` fraction bits, input ``x[s]``
+   (``x`` of a negative index is 0):
+
+   * ``y[2s] = x[s - K]``
+   * ``y[2s+1] = sat16(round(sum over k of c[k]·(x[s-k] + x[s-2K+1+k]) / 2^F))``
+
+   =======  ======  ==========================================  ====  ============================
+   Filter   K       c[0..K-1]                                   F     Input and output rate
+   =======  ======  ==========================================  ====  ============================
+   HB1      7       205, -867, 2394, -5464, 11343, -24273,      17    1/4 to 1/2 sample a cycle
+                    82198
+   HB2      4       -5, 49, -245, 1225                          11    1/2 to 1
+   HB3      3       3, -25, 150                                 8     1 to 2
+   HB4      2       -1, 9                                       4     2 to 4
+   =======  ======  ==========================================  ====  ============================
+
+   Each filter runs on the I rail and the Q rail alike. The twice-sum of each set equals ``2^F``, so
+   every filter has unity gain at DC.
+
+Broadcast sample
+   HB1's output ``b[j]`` (I and Q) is broadcast to every tile. ``b[j]`` is the ``j``-th broadcast
+   sample since reset.
+
+Weight
+   Each tile multiplies ``b[j]`` by its active weight ``w = (wi, wq)``, signed 1.15:
+
+   * ``p_i[j] = sat16(round((wi·b_i[j] - wq·b_q[j]) / 2^15))``
+   * ``p_q[j] = sat16(round((wi·b_q[j] + wq·b_i[j]) / 2^15))``
+
+   The sum is formed at full precision and rounded once.
+
+HB2, HB3, HB4
+   ``p`` passes through HB2, HB3 and HB4 on each rail. The result ``h[n]`` (I and Q) runs at four samples
+   a cycle. Only the output phases that the upconverter uses are computed (even ``n`` on I, odd ``n`` on Q).
+
+Upconversion
+   Lane value ``x[n]`` for output sample ``n = 4m + k``:
+
+   ====  ==========================
+   k     x[n]
+   ====  ==========================
+   0     ``h_i[n]``
+   1     ``sat16(-h_q[n])``
+   2     ``sat16(-h_i[n])``
+   3     ``h_q[n]``
+   ====  ==========================
+
+Modulator
+   The input is scaled by 7/8: ``u[n] = x[n] - floor(x[n] / 8)``. Then, with ``d`` of a negative index 0:
+
+   * ``y[n] = u[n] - 2·d[n-2] - d[n-4]``
+   * ``d[n] = y[n] mod 2^11`` (0 to 2047)
+   * ``v[n] = floor(y[n] / 2^11)``, clipped to -16 to 15
+   * ``overload[n]`` is set when the clip acts
+
+   The code of lane ``k`` in group ``m`` is ``v[4m + k]``. The tile's ``overload`` output is the OR of
+   the four lanes' flags of the group that it shows.
+
+   Because ``y`` lies between ``u - 6141`` and ``u``, ``v`` never exceeds 15, and clipping can occur only
+   for ``u < -26627``, which is ``x <= -30432``. A signal whose lane values stay at or above -30431 never
+   clips.
+
+Groups and latency
+   Counted in enabled cycles, the drive outputs of every tile show group ``m`` in the tile's enabled
+   output cycle number ``m + L_GROUP`` after reset, and groups of a negative index are all zero. The
+   input sample consumed in slot cycle number ``s`` (from 0) is ``x[s]`` of HB1.
+
+Weight commit
+-------------
+
+Each tile holds two weights: a pending weight in ring registers ``WEIGHT_I`` and ``WEIGHT_Q`` (ring
+domain), and an active weight (core domain) that the multiplier uses. A core reset sets the active
+weight to 0. A commit copies the pending weight of every tile into its active weight, on the same
+broadcast sample in all tiles.
+
+You commit as follows:
+
+1. Write ``WEIGHT_I`` and ``WEIGHT_Q`` of each tile that changes.
+2. Write ``ARM`` to the tail's ``COMMIT`` register.
+3. Read ``COMMIT_STATUS`` until ``busy`` is 0, and check ``result``.
+
+The arm passes the head node before it reaches the tail. From that moment until the core has committed
+or cancelled the arm and is idle again, the head node drops every write to ``WEIGHT_I`` or ``WEIGHT_Q``
+and marks it as dropped on ``ring_out``. Writes sent before the arm reach their tiles before the arm
+reaches the tail, so they are part of the commit.
+
+The core then waits for the start of the next frame. The first input sample of that frame, ``x[s0]``, gives
+the commit sample: the new weights apply to broadcast samples ``b[j]`` with ``j >= 2·s0`` and the old ones
+to all earlier samples. ``status_commit`` pulses for one cycle when the commit sample reaches the tiles'
+depth of the broadcast tree, and the core then reports ``committed``.
+
+A ``CANCEL`` written to ``COMMIT`` while an arm is pending and before its commit sample has been tagged
+makes the core report ``cancelled``, and no weight changes. A cancel that comes after the tag has no
+effect on the commit. A cancel that finds no arm pending has no effect and sets ``cancel_late``. An
+``ARM`` written while the tail is busy has no effect and sets ``arm_refused``.
+
+Frame timebase
+--------------
+
+Frames are counted in consumed input samples. A frame holds ``FRAME_LENGTH + 1`` samples. The first
+sample consumed after a core reset starts a frame. A frame also starts at the sample consumed after
+``FRAME_LENGTH + 1`` samples of the previous frame, or at the first sample consumed after a
+``frame_sync`` pulse. ``frame_sync`` is sampled in every cycle, frozen or not, and held until the next
+sample is consumed, which then starts a frame.
+
+A write to ``FRAME_LENGTH`` is carried to the core as one word with a request and acknowledge, and takes
+effect at the next frame start. The core never sees a mix of the old and new length. While the transfer
+is in progress (``STATUS.length_busy``), a further write has no effect and sets ``length_refused``.
+
+Configuration ring
+------------------
+
+The ring carries 16-bit words. A word is transferred in each ``ring_clk`` cycle with ``ring_in_valid``
+high, and leaves on ``ring_out`` after one register stage for every node. The nodes are, in order: the
+head (node 0), the tiles of the north row west to east (nodes 1 to C/2), the tiles of the south row east
+to west (nodes C/2+1 to C), and the tail (node C+1). ``ring_out`` shows each word ``C + 2`` cycles after it
+entered. There is no back-pressure, and every node accepts a word in every cycle.
+
+A packet is two words: a header and a payload. Each node counts valid words from reset, so the first
+valid word after a ring reset is a header.
+
+=======  ===============================================================
+Bits     Header field
+=======  ===============================================================
+15:13    opcode
+12:8     hop count
+7:0      register address
+=======  ===============================================================
+
+======  ===============  =============================================================
+Code    Opcode           Meaning
+======  ===============  =============================================================
+0       ``NOP``          no node acts on it
+1       ``WRITE``        write the payload to the addressed register
+2       ``READ``         replace the payload by the addressed register
+3       ``WRITE_DONE``   a node has taken the write
+4       ``READ_DONE``    a node has replaced the payload
+5       ``DROPPED``      the head has dropped a weight write
+6, 7    reserved         no node acts on it
+======  ===============  =============================================================
+
+A node acts on a ``WRITE`` or ``READ`` header whose hop count is 0: it changes the opcode to
+``WRITE_DONE`` or ``READ_DONE``, writes or reads the register, and passes the hop count on unchanged. A
+node passes a ``WRITE`` or ``READ`` with a non-zero hop count on with the hop count less one. Every other
+packet passes unchanged. A write to an address that the node does not have, or to a read-only register,
+changes nothing but is still marked ``WRITE_DONE``, and a read of such an address returns 0.
+
+Registers
+---------
+
+Head node (node 0)
+
+=======  =========  ======  ==========  ====================================================
+Addr     Name       Access  Reset       Content
+=======  =========  ======  ==========  ====================================================
+0x00     ``INFO``   R       --          ``[7:0]`` = C, ``[15:8]`` = 1 (version)
+=======  =========  ======  ==========  ====================================================
+
+Tile node (nodes 1 to C)
+
+=======  ============  ======  ==========  ==============================================
+Addr     Name          Access  Reset       Content
+=======  ============  ======  ==========  ==============================================
+0x00     ``WEIGHT_I``  RW      none        pending weight, real part, signed 1.15
+0x01     ``WEIGHT_Q``  RW      none        pending weight, imaginary part, signed 1.15
+=======  ============  ======  ==========  ==============================================
+
+The pending weights have no reset: a ring reset leaves them as they are, and after power-up they hold
+no defined value until written.
+
+Tail node (node C+1)
+
+=======  =================  ======  ==========  =====================================================
+Addr     Name               Access  Reset       Content
+=======  =================  ======  ==========  =====================================================
+0x00     ``CONTROL``        RW      0x0000      ``[0]`` transmit enable
+0x01     ``FRAME_LENGTH``   RW      0x0FFF      samples in a frame, less one
+0x02     ``COMMIT``         W       --          0x0001 ``ARM``, 0x0002 ``CANCEL``, other values ignored
+0x02     ``COMMIT_STATUS``  R       0x0000      see below
+0x03     ``STATUS``         R       0x0000      see below
+0x04     ``OVERLOAD``       R       0x0000      bit ``c``: channel ``c`` has clipped (sticky)
+0x05     ``STATUS_CLEAR``   W       --          any write clears the sticky bits
+=======  =================  ======  ==========  =====================================================
+
+``COMMIT_STATUS``: ``[0]`` busy (an arm is pending or the core has not yet returned to idle),
+``[1]`` result of the last arm (1 committed, 0 cancelled), ``[2]`` cancel_late (sticky),
+``[3]`` arm_refused (sticky), ``[15:8]`` number of commits since the ring reset, modulo 256.
+
+``STATUS``: ``[0]`` underrun has occurred (sticky), ``[1]`` length_busy, ``[2]`` length_refused (sticky),
+``[3]`` the core is in reset.
+
+The sticky bits of ``OVERLOAD`` and ``STATUS[0]`` are set in the core domain and cleared by a core reset
+or by ``STATUS_CLEAR``. The other sticky bits are cleared by a ring reset or by ``STATUS_CLEAR``.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins and released synchronously inside the macro. Hold
+each one low for at least its minimum length, in cycles of its own clock, with that clock running.
+
+Core reset (``rst_n``)
+   Clears every control register and counter of the core domain, the modulator state and the active
+   weights, and flushes the filters with zeros. The ring keeps working. An arm that is pending is
+   cancelled, and ``STATUS[3]`` shows the reset. ``stream_ready`` stays low until the core is out of
+   reset.
+
+Ring reset (``ring_rst_n``)
+   Clears the ring nodes, ``CONTROL`` (so transmission stops), ``FRAME_LENGTH`` (the core keeps its
+   length until the next write), and the ring-side commit state. The pending weights keep their value.
+   If a commit sample is already tagged, it still completes, and the head keeps dropping weight writes
+   until the core is idle. Words offered on ``ring_in`` while the ring is in reset, and for
+   ``R_RING_ACCEPT`` cycles after ``ring_rst_n`` rises, are discarded.
+
+Latencies and minimum lengths
+-----------------------------
+
+============================  ======  ===================================================================
+Name                          Value   Meaning
+============================  ======  ===================================================================
+``D_DRIVE``                   tbd     cycles from ``status_run`` to the drive group that it enables
+``L_GROUP``                   tbd     tile enabled output cycles from reset to group 0
+``D_OVERLOAD``                tbd     cycles from a tile's ``overload`` to ``status_overload``
+``R_CORE``                    tbd     minimum ``rst_n`` low time, ``clk`` cycles
+``R_RING``                    tbd     minimum ``ring_rst_n`` low time, ``ring_clk`` cycles
+``R_RING_ACCEPT``             tbd     ``ring_clk`` cycles after ``ring_rst_n`` rises before a word is taken
+``R_CORE_READY``              tbd     ``clk`` cycles after ``rst_n`` rises before ``stream_ready`` can rise
+============================  ======  ===================================================================
