@@ -1,0 +1,50 @@
+# Riebeckite-DSM
+
+LEVEL ?= dsm_tile
+FLOW = $(MAKE) --no-print-directory -f flow/lib/flow.mk
+
+.PHONY: synth floorplan place picture equiv check-floorplan ci ci-flow early bench model cases clean
+
+# everything that CI runs, each part even where an earlier one fails
+ci:
+	@status=0; \
+	for target in bench ci-flow equiv check-floorplan early; do \
+	  $(MAKE) --no-print-directory LEVEL=dsm_tile $$target || status=1; \
+	done; \
+	exit $$status
+
+# flow of one level, the tile unless LEVEL names another
+synth floorplan place picture equiv check-floorplan:
+	@$(FLOW) LEVEL=$(LEVEL) $@
+
+# tile through placement, with its checks of constraints, macros and supplies
+ci-flow:
+	@$(FLOW) LEVEL=dsm_tile place ci-checks
+
+# sign-off's early checks of constraints and taps, on each level's placed DEF or synthesized netlist
+early:
+	@status=0; \
+	$(FLOW) LEVEL=dsm_tile place && signoff run signoff/dsm_tile.toml --early build/dsm_tile/place.def || status=1; \
+	$(FLOW) LEVEL=dsm_top synth && signoff run signoff/dsm_top.toml --early build/dsm_top/synth.v || status=1; \
+	exit $$status
+
+# testbench runs of both levels, each into its own sign-off folder
+bench:
+	@status=0; \
+	signoff run signoff/dsm_top.toml --only lock,design,bench || status=1; \
+	signoff run signoff/dsm_tile.toml --only lock,design,bench || status=1; \
+	exit $$status
+
+model:
+	python3 model/check_model.py
+
+cases:
+	python3 tb/gen_cases.py
+
+clean:
+	rm -rf build/$(LEVEL)
+
+# abstract and timing views of a level, the tile unless LEVEL names another
+.PHONY: views
+views:
+	@$(FLOW) LEVEL=$(LEVEL) views

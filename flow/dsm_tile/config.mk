@@ -1,0 +1,26 @@
+# Channel tile settings
+
+DESIGN_NAME = dsm_tile
+
+VERILOG_FILES = $(shell python3 flow/lib/rtl_files.py rtl $(DESIGN_NAME))
+SDC_FILE = constraints/dsm_tile.func.sdc
+ASAP7_USE_VT = LVT
+
+# synthesis
+SYNTH_EFFORT = high
+KEEP_REGISTERS = *_run_q* *_rst_q* *tile_run* *tile_rst*
+
+# floorplan
+CORE_UTILIZATION = 58
+CORE_MARGIN = 1.08
+PIN_LAYER = M5
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M5
+TAPCELL_DISTANCE = 25
+SCAN_ENABLE_PORT = scan_en
+SCAN_OUTPUT_PORT = scan_out
+SCAN_CHAINS = 0
+CLOCK_PORTS = clk ring_clk
+
+# placement
+PLACE_DENSITY = 0.70

@@ -1,0 +1,155 @@
+# Stages of one level
+
+LEVEL ?= dsm_tile
+
+include tools/tools.mk
+include flow/lib/asap7.mk
+include flow/$(LEVEL)/config.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place picture check-floorplan ci-checks equiv FORCE
+
+DONT_USE_CELLS ?=
+
+BUILD_DIR = build/$(LEVEL)
+REPORTS_DIR = $(BUILD_DIR)/reports
+LOG_DIR = $(BUILD_DIR)/logs
+SYNTH_NETLIST = $(BUILD_DIR)/synth.v
+SYNTH_STAGES = $(BUILD_DIR)/synth_stages
+PICTURE_FILE = doc/images/$(LEVEL)_placed.png
+
+FLOW_VARIABLES = LEVEL DESIGN_NAME VERILOG_FILES SDC_FILE ASAP7_USE_VT PLATFORM_DIR TECH_LEF SC_LEF \
+  SLOW_LIB_FILES SET_RC_TCL MAKE_TRACKS PLACE_SITE TAP_CELL_NAME DONT_USE_CELLS NO_SCAN_TWIN_CELLS SCAN_CELLS \
+  KEEP_REGISTERS SYNTH_EFFORT CORE_UTILIZATION CORE_MARGIN PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  TAPCELL_DISTANCE SCAN_ENABLE_PORT SCAN_OUTPUT_PORT SCAN_CHAINS CLOCK_PORTS PLACE_DENSITY \
+  BUILD_DIR REPORTS_DIR SYNTH_NETLIST SYNTH_STAGES THREADS
+export $(FLOW_VARIABLES)
+SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
+
+SETTING_FILES = tools/tools.mk flow/lib/flow.mk flow/lib/asap7.mk flow/$(LEVEL)/config.mk
+FLOW_SCRIPTS = $(wildcard flow/lib/*.tcl) $(wildcard flow/$(LEVEL)/*.tcl) $(SETTING_FILES)
+SDC_FILES = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc))
+
+# Show the progress lines of a stage and keep the rest in its log
+PROGRESS = { grep --line-buffered -E '^(==|ERROR|Error|\[ERROR)' || true; }
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(BUILD_DIR)/floorplan.odb
+place: $(BUILD_DIR)/place.odb
+
+# Renew a stage's hash only when its inputs, tool or settings change
+define stage_hash
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); echo '$(1) $(SETTINGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[$(LEVEL)] $(basename $(@F)): inputs changed"; fi
+endef
+
+# synthesis
+$(BUILD_DIR)/synth.md5: $(VERILOG_FILES) $(SDC_FILES) tools/synth.tcl $(SETTING_FILES) FORCE
+	$(call stage_hash,$(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(BUILD_DIR)/synth.md5
+	@echo "[$(LEVEL)] synthesis"
+	@rm -rf $(SYNTH_STAGES) && mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@$(SYNTH) 2>&1 | tee $(LOG_DIR)/synth.log | $(PROGRESS)
+
+# floorplan, scan flops, pins, taps and power grid
+$(BUILD_DIR)/floorplan.md5: $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+	$(call stage_hash,$(PNR_VERSION))
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.md5
+	@echo "[$(LEVEL)] floorplan"
+	@$(PNR) flow/$(LEVEL)/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log | $(PROGRESS)
+
+# placement
+$(BUILD_DIR)/place.md5: $(BUILD_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+	$(call stage_hash,$(PNR_VERSION))
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.md5
+	@echo "[$(LEVEL)] placement"
+	@$(PNR) flow/$(LEVEL)/place.tcl 2>&1 | tee $(LOG_DIR)/place.log | $(PROGRESS)
+
+$(BUILD_DIR)/place.def $(BUILD_DIR)/place.v: $(BUILD_DIR)/place.odb ;
+
+# picture of the placed level
+picture: $(PICTURE_FILE)
+
+$(PICTURE_FILE): $(BUILD_DIR)/place.def flow/lib/picture.tcl
+	@echo "[$(LEVEL)] picture"
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) flow/lib/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log | $(PROGRESS)
+
+# floorplan and scan targets of the placed level
+check-floorplan: $(BUILD_DIR)/place.def
+	@echo "[$(LEVEL)] floorplan check"
+	@python3 scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD_DIR)/place.def --netlist $(SYNTH_NETLIST) \
+	  --limits signoff/$(LEVEL).limits.toml --lef $(TECH_LEF) $(SC_LEF) 2>&1 | tee $(REPORTS_DIR)/check_floorplan.rpt
+
+# CI checks of the placed level
+STAGE_LOGS = $(LOG_DIR)/synth.log $(LOG_DIR)/floorplan.log $(LOG_DIR)/place.log
+
+ci-checks: $(BUILD_DIR)/place.odb
+	@echo "[$(LEVEL)] constraints that match nothing"
+	@for log in $(STAGE_LOGS); do \
+	  test -s $$log || { echo "FAIL: no log $$log"; exit 1; }; done
+	@status=0; grep -E '$(SDC_UNMATCHED_MESSAGES)' $(STAGE_LOGS) || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "FAIL: a constraint matched nothing, or the logs could not be read"; exit 1; fi
+	@echo "[$(LEVEL)] endpoints, macros and supplies"
+	@$(PNR) flow/lib/ci_checks.tcl 2>&1 | tee $(LOG_DIR)/ci_checks.log | $(PROGRESS)
+
+# proof of the placed netlist against the RTL
+equiv: $(BUILD_DIR)/equiv.passed
+
+$(BUILD_DIR)/equiv.md5: $(BUILD_DIR)/place.v $(VERILOG_FILES) tools/equiv.sh tools/equiv.yaml tools/equiv_netlist.py \
+  $(SETTING_FILES) FORCE
+	$(call stage_hash,$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(BUILD_DIR)/equiv.passed: $(BUILD_DIR)/equiv.md5
+	@echo "[$(LEVEL)] equivalence"
+	@rm -f $@
+	@$(EQUIV_SCRIPT) 2>&1 | tee $(LOG_DIR)/equiv.log | $(PROGRESS)
+	@touch $@
+
+# abstract and timing views of the level, for the level that places it
+VIEWS_SOURCE ?= place
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = slow typical fast
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(call vt_libs,$(vt),$(call corner_tag,$(1)))) \
+  $(foreach macro,$(MACROS),build/$(macro)/views/$(macro)_$(1).lib)
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/views.md5: $(BUILD_DIR)/$(VIEWS_SOURCE).odb $(SDC_FILES) flow/lib/views.tcl $(SETTING_FILES) FORCE
+	$(call stage_hash,$(PNR_VERSION))
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/views.md5
+	@echo "[$(LEVEL)] abstract"
+	@mkdir -p $(LOG_DIR)
+	@VIEW=abstract VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(PNR) flow/lib/views.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log | $(PROGRESS)
+
+# One session a corner: with two corners loaded, the fast model takes the slow clock-to-output.
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/views.md5
+	@echo "[$(LEVEL)] $* timing view"
+	@mkdir -p $(LOG_DIR)
+	@VIEW=$* VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) VIEW_LIB_FILES="$(call corner_libs,$*)" \
+	  $(PNR) flow/lib/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log | $(PROGRESS)
+
+# views of the hardened levels that this one places, built ahead of its own stages
+ifneq ($(MACROS),)
+MACRO_VIEW_FILES = $(foreach macro,$(MACROS),build/$(macro)/views/$(macro).lef \
+  $(foreach corner,$(VIEW_CORNERS),build/$(macro)/views/$(macro)_$(corner).lib))
+.PHONY: macro-views
+
+$(MACRO_VIEW_FILES): macro-views ;
+
+macro-views:
+	@$(foreach macro,$(MACROS),$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(macro) views &&) true
+
+$(BUILD_DIR)/synth.md5 $(BUILD_DIR)/floorplan.md5 $(BUILD_DIR)/place.md5: $(MACRO_VIEW_FILES)
+endif
