@@ -18,11 +18,13 @@ read_db [stage_file $source.odb]
 # Abstract
 # Every layer that the level uses is blocked over its whole outline, so the parent routes nothing
 # through the level below its top layer, whether or not the level is routed yet. A routing blockage
-# that crosses the whole outline marks tracks that the level keeps free for its parent, so the
-# abstract opens them again, a wire's spacing wide on each side.
+# from the south edge to the north marks a track that the level keeps free for its parent, so the
+# abstract opens it again, a wire's spacing wide on each side.
 if {$view eq "abstract"} {
   set lef [file join $views_dir $design.lef]
   write_abstract_lef -bloat_occupied_layers $lef
+
+  # Find the blockages from edge to edge
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -36,6 +38,8 @@ if {$view eq "abstract"} {
     set spacing [$layer getSpacing]
     dict lappend open [$layer getName] [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
   }
+
+  # Cut them out of the obstructions on their layers
   if {[dict size $open] > 0} {
     set channel [open $lef]
     set lines [split [read $channel] "\n"]
@@ -108,12 +112,13 @@ foreach file [glob -directory [file dirname $::env(SDC_FILE)] $design.*.sdc] {
 }
 puts "== constraints without $dropped driving cell lines"
 
-# Read them with scan_en free, so that the model keeps the shift arcs
+# Read them as a timing view
+# The tile's constraints then leave scan_en free, so that the model keeps the shift arcs.
 set ::timing_view 1
 set ::clock_tree_built [expr {$source ni {floorplan place}}]
 read_sdc [file join $sdc_dir [file tail $::env(SDC_FILE)]]
 
-# Parasitics
+# Read the corner's parasitics where the level has them, else estimate
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 set spef [stage_file $source.$view.spef]
@@ -125,5 +130,8 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-puts "== worst setup slack [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+# Write the model
+set setup [format %.1f [sta::worst_slack -max]]
+set hold [format %.1f [sta::worst_slack -min]]
+puts "== worst setup slack $setup ps, hold $hold ps"
 write_timing_model -library_name ${design}_$view [file join $views_dir ${design}_$view.lib]
