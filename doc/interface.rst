@@ -91,8 +91,9 @@ cycle: it consumes the input register into the first halfband filter. ``run`` is
 one cycle ahead:
 
 * ``run`` is low in every cycle while the transmit enable (ring register ``CONTROL``) is off.
-* ``run`` is low in a cycle whose slot is 0 and in which the input register will not hold a sample.
-  This is an underrun. ``status_underrun`` is high in exactly these cycles.
+* ``run`` is low in a cycle whose slot is 0 and in which the input register will not hold a sample,
+  while the transmit enable is on. This is an underrun. ``status_underrun`` is high in exactly these
+  cycles, and never while the transmit enable is off.
 * ``run`` is high otherwise.
 
 A sample that arrives one cycle late therefore stalls exactly one cycle, and no sample is skipped or
@@ -209,7 +210,8 @@ to all earlier samples. ``status_commit`` pulses for one cycle when the commit s
 depth of the broadcast tree, and the core then reports ``committed``.
 
 A ``CANCEL`` written to ``COMMIT`` while an arm is pending and before its commit sample has been tagged
-makes the core report ``cancelled``, and no weight changes. A cancel that comes after the tag has no
+makes the core report ``cancelled``, and no weight changes. A cancel that reaches the core in the same
+cycle as the frame start wins, and the commit is cancelled. A cancel that comes after the tag has no
 effect on the commit. A cancel that finds no arm pending has no effect and sets ``cancel_late``. An
 ``ARM`` written while the tail is busy has no effect and sets ``arm_refused``.
 
@@ -220,7 +222,8 @@ Frames are counted in consumed input samples. A frame holds ``FRAME_LENGTH + 1``
 sample consumed after a core reset starts a frame. A frame also starts at the sample consumed after
 ``FRAME_LENGTH + 1`` samples of the previous frame, or at the first sample consumed after a
 ``frame_sync`` pulse. ``frame_sync`` is sampled in every cycle, frozen or not, and held until the next
-sample is consumed, which then starts a frame.
+sample is consumed, which then starts a frame. A pulse in cycle ``t`` acts on the first sample consumed
+in a later cycle, so a sample consumed in cycle ``t`` itself still belongs to the old frame.
 
 A write to ``FRAME_LENGTH`` is carried to the core as one word with a request and acknowledge, and takes
 effect at the next frame start. The core never sees a mix of the old and new length. While the transfer
@@ -258,7 +261,8 @@ Code    Opcode           Meaning
 6, 7    reserved         no node acts on it
 ======  ===============  =============================================================
 
-A node acts on a ``WRITE`` or ``READ`` header whose hop count is 0: it changes the opcode to
+A weight write that the head drops keeps the hop count with which it arrived. A node acts on a
+``WRITE`` or ``READ`` header whose hop count is 0: it changes the opcode to
 ``WRITE_DONE`` or ``READ_DONE``, writes or reads the register, and passes the hop count on unchanged. A
 node passes a ``WRITE`` or ``READ`` with a non-zero hop count on with the hop count less one. Every other
 packet passes unchanged. A write to an address that the node does not have, or to a read-only register,
@@ -320,15 +324,19 @@ each one low for at least its minimum length, in cycles of its own clock, with t
 Core reset (``rst_n``)
    Clears every control register and counter of the core domain, the modulator state and the active
    weights, and flushes the filters with zeros. The ring keeps working. An arm that is pending is
-   cancelled, and ``STATUS[3]`` shows the reset. ``stream_ready`` stays low until the core is out of
-   reset.
+   cancelled and reported as ``cancelled``, ``ARM`` writes are refused while the core is in reset, and
+   ``STATUS[3]`` shows the reset. When the core leaves reset, the tail sends the value of
+   ``FRAME_LENGTH`` to the core again, so the core and the register agree. ``stream_ready`` stays low
+   until the core is out of reset, and rises at the latest ``R_CORE_READY`` cycles after ``rst_n``
+   rises.
 
 Ring reset (``ring_rst_n``)
    Clears the ring nodes, ``CONTROL`` (so transmission stops), ``FRAME_LENGTH`` (the core keeps its
    length until the next write), and the ring-side commit state. The pending weights keep their value.
    If a commit sample is already tagged, it still completes, and the head keeps dropping weight writes
-   until the core is idle. Words offered on ``ring_in`` while the ring is in reset, and for
-   ``R_RING_ACCEPT`` cycles after ``ring_rst_n`` rises, are discarded.
+   until the core is idle. Words offered on ``ring_in`` while the ring is in reset may be discarded.
+   Every node leaves reset in the same ``ring_clk`` cycle, and a word offered ``R_RING_ACCEPT`` or more
+   cycles after ``ring_rst_n`` rises is taken.
 
 Latencies and minimum lengths
 -----------------------------
@@ -336,11 +344,11 @@ Latencies and minimum lengths
 ============================  ======  ===================================================================
 Name                          Value   Meaning
 ============================  ======  ===================================================================
-``D_DRIVE``                   tbd     cycles from ``status_run`` to the drive group that it enables
-``L_GROUP``                   tbd     tile enabled output cycles from reset to group 0
-``D_OVERLOAD``                tbd     cycles from a tile's ``overload`` to ``status_overload``
-``R_CORE``                    tbd     minimum ``rst_n`` low time, ``clk`` cycles
-``R_RING``                    tbd     minimum ``ring_rst_n`` low time, ``ring_clk`` cycles
-``R_RING_ACCEPT``             tbd     ``ring_clk`` cycles after ``ring_rst_n`` rises before a word is taken
-``R_CORE_READY``              tbd     ``clk`` cycles after ``rst_n`` rises before ``stream_ready`` can rise
+``D_DRIVE``                   4       cycles from ``status_run`` to the drive group that it enables
+``L_GROUP``                   14      tile enabled output cycles from reset to group 0
+``D_OVERLOAD``                3       cycles from a tile's ``overload`` to ``status_overload``
+``R_CORE``                    32      minimum ``rst_n`` low time, ``clk`` cycles
+``R_RING``                    4       minimum ``ring_rst_n`` low time, ``ring_clk`` cycles
+``R_RING_ACCEPT``             7       ``ring_clk`` cycles after ``ring_rst_n`` rises before a word is taken
+``R_CORE_READY``              7       ``clk`` cycles after ``rst_n`` rises by which ``stream_ready`` has risen
 ============================  ======  ===================================================================
