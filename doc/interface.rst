@@ -212,7 +212,8 @@ depth of the broadcast tree, and the core then reports ``committed``.
 A ``CANCEL`` written to ``COMMIT`` while an arm is pending and before its commit sample has been tagged
 makes the core report ``cancelled``, and no weight changes. A cancel that reaches the core in the same
 cycle as the frame start wins, and the commit is cancelled. A cancel that comes after the tag has no
-effect on the commit. A cancel that finds no arm pending has no effect and sets ``cancel_late``. An
+effect on the commit, which reports ``committed``, and does not set ``cancel_late``, because the arm is
+still pending. A cancel that finds no arm pending has no effect and sets ``cancel_late``. An
 ``ARM`` written while the tail is busy has no effect and sets ``arm_refused``.
 
 Frame timebase

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan in the specification (``doc/specification.rst``) was reviewed against the requirements before any
+design work. Each row below is a fault that was shown with a concrete failing case, together with the fix
+that the plan now carries and the test or run that covers it. Rows DR-1 to DR-9 come from the review of
+the first plan. Rows R2-1 to R2-4 are later failing cases in the weight commit, the frame timebase and the
+frame length. Their fixes are part of the interface specification and hold for the plan.
+
+A bench run is written ``test=NAME``, the plusarg that selects it in the top-level testbench
+(``tb/dsm_tb.sv``). A check marked planned does not exist yet. The flow runs (the top clock tree run, flat
+timing across the hierarchy and the IR sign-off of both levels) are planned for the first full pass of the
+flow and have not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 7 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Both resets are asserted at power-up. ``run`` is low, because nothing is consumed in reset and the
+       transmit enable is off, so the tiles' root clock gates stay closed. The synchronous ``tile_rst``
+       then reaches no flop, no pipeline is flushed, and the tiles leave reset in a random state.
+     - high
+     - Each copy of ``run`` loads ``run`` or its reset copy, and the root gate also opens on ``tile_rst``.
+       The minimum reset length covers the synchronizer, the reset tree and the longest flush.
+     - ``test=reset_both``: both resets at the minimum length in traffic, then bit-exact output on all
+       channels. Four-state reset simulation and gate-level simulation from random start states
+       (planned).
+   * - DR-2
+     - The modulator's state map is one to one modulo 2^11, so a tile that starts in a wrong state never
+       merges with the model, and its codes differ for ever.
+     - high
+     - The d registers, the control registers and the counters have a reset. Only filter delay lines
+       rely on the flush.
+     - ``test=reset_core`` and ``test=reset_both``: the first drive codes after each reset compared with
+       the model.
+   * - DR-3
+     - Weights are written and a commit is armed while ``run`` is low. A per-tile handshake behind the
+       root gate has not loaded the pending weight when the tagged sample arrives, so the old weight goes
+       active. Writes sent back to back let a commit take a new I with an old Q. An acknowledge raised when
+       the tag is issued reopens the ring while the tag is still frozen in the broadcast tree.
+     - high
+     - No per-tile handshake. The active weight loads directly from the ring-domain write register on the
+       tagged sample. The head drops weight writes from the arm's passage until the core is idle. The
+       acknowledge comes from a top register at the tiles' depth, moved by the copies of ``run``.
+     - ``test=commit``: an arm while frozen on a frame start, writes back to back just before the arm, a
+       tag frozen in the broadcast tree, writes right after the acknowledge. All channels must switch
+       weights on the same sample as the model.
+   * - DR-4
+     - A sample arrives one cycle late. With ``run`` as a plain register the slot cycle advances without a
+       sample, and the broadcast sample is repeated or shifted.
+     - high
+     - A one-word input register, and ``run`` for the slot cycle decided one cycle ahead from whether that
+       register will hold a sample.
+     - ``test=accept``: random stream and transmit enable, with stalls of one to five or more cycles,
+       back to back and long, and freezes starting in each of the four slots. All channels bit-exact and
+       aligned. ``test=workload`` measures the throughput.
+   * - DR-5
+     - Holding the last lane codes while frozen repeats them every cycle. That puts a line at the carrier
+       of up to 40% of full scale on every element for as long as the radio is off.
+     - high
+     - Drive outputs show code 0 on all lanes in every frozen cycle, through a mute register on the
+       ungated clock. The modulator state holds. The model does the same.
+     - ``test=accept``: code 0 checked in each frozen cycle on all channels, and the first group after
+       resuming bit-exact.
+   * - DR-6
+     - With no ``frame_sync``, or with the radio held off, an armed commit never completes and the head
+       drops all later weight writes. A core reset alone while armed leaves the arm stuck in the same
+       way.
+     - medium
+     - The frame timebase runs without ``frame_sync`` and counts frames of a programmable length. A
+       ``CANCEL`` withdraws an arm that has not been tagged. A core reset, synchronized into the ring
+       domain, cancels the arm.
+     - ``test=commit``: a commit with no ``frame_sync``, an arm then a cancel while frozen.
+       ``test=reset_core``: a core reset alone while armed, then a write that is accepted and committed.
+   * - DR-7
+     - The truncating quantizer gives y in [u - 6141, u], so codes do not exceed 15 but clip below -16 for
+       u under -26627. A headroom derived from plus and minus 32767 would flag overload on signals in range.
+     - low
+     - The input is scaled by 7/8 (u = x - floor(x / 8)), so lane values at or above -30431 cannot clip.
+       The overload rule is stated in the interface specification, and the model follows it.
+     - ``test=overload``: full-scale inputs at full and at random rate, the overload flag checked cycle by
+       cycle against the model, and the sticky bits read and cleared.
+   * - DR-8
+     - The top's channel registers and the tile pins are fed from one tree point. The tile's own tree adds
+       about 180 ps at SS (107 ps at FF), so the skew between the column banks and the tile's input
+       registers is about 180 ps against the 100 ps limit, and hold fails at FF on the broadcast inputs.
+     - high
+     - The top taps its own registers later than the tile pins, by the insertion delay in the tile's timing
+       view.
+     - Top clock tree run, and flat timing across the hierarchy at SS and FF with the skew across the
+       block and the hold of the broadcast and enable paths reported (both planned).
+   * - DR-9
+     - The tile's IR sign-off is fed over whole M5 straps, which makes each strap an ideal source, while
+       the top sees the straps only as the tile's pins. The drop along a strap between the top's landings
+       (about 0.4% at a 35 um landing pitch, 1.5% at 70 um) is then counted at neither level.
+     - medium
+     - The top's via stacks land on the tile's M5 straps at a fixed pitch (17.5 um), and the tile's
+       sign-off is fed at exactly those points, so its 0.5% includes the straps.
+     - Tile IR sign-off with those feed points, top IR sign-off, and the two drops added against 2%
+       (all planned).
+   * - R2-1
+     - A cancel or a ring reset reopens the weight registers to writes while a tagged commit is still in
+       flight, so a tile can load a weight that is being rewritten.
+     - high
+     - The head stays closed until the core reports idle (committed or cancelled), also after a ring
+       reset.
+     - ``test=commit``: a cancel after the tag with weight writes at once. ``test=reset_ring``: a ring
+       reset with the tag in flight. ``test=reset_arm``: ring and core resets at each offset across the
+       arm handshake, then a check that the head is open.
+   * - R2-2
+     - A cancel that arrives after the acknowledge finds no arm and, with one code for both, arms again.
+     - high
+     - ``ARM`` and ``CANCEL`` have distinct codes. A cancel with no arm pending does nothing and sets
+       ``cancel_late``.
+     - ``test=commit``: a cancel with no arm pending, then ``COMMIT_STATUS`` read before and after a
+       clear.
+   * - R2-3
+     - A ``frame_sync`` pulse in a frozen cycle is lost or starts a frame on a sample that is not
+       consumed, so the commit sample moves.
+     - medium
+     - Frames are counted in consumed samples. ``frame_sync`` is held until the next consumed sample,
+       which starts the frame.
+     - ``test=commit``: a ``frame_sync`` pulse while frozen, with the commit sample checked against the
+       model.
+   * - R2-4
+     - The multi-bit frame length crosses clocks through separate bit synchronizers, so the core can see a
+       mix of the old and the new length for a cycle.
+     - medium
+     - One held word with a request and an acknowledge, applied at a frame start. A second write while the
+       transfer is in progress is refused and sets ``length_refused``.
+     - ``test=commit``: a length change in traffic and a second write while busy. ``test=reset_length``:
+       ring and core resets at each offset across the length handshake.
+
+The review also worked through the following and found them to hold: the sample rates, the signs of the
+upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked
+stream, the stall wave through the broadcast tree, the outline's aspect ratio, the tile area at 58%, the
+pin counts on each edge, the track capacity of the middle channel, the broadcast hops and the port
+budgets.

@@ -1,0 +1,447 @@
+Riebeckite-DSM specification
+============================
+
+Riebeckite-DSM is the digital transmit core of a 16-element active-antenna transmitter for sub-GHz
+base stations. It takes one complex baseband stream, interpolates it by 16, multiplies it by one complex
+weight for each antenna element, moves it to a quarter of the output rate and turns it into four 5-bit
+delta-sigma codes a cycle for each element's switched-mode power stage. The macro is hardened on ASAP7
+and closes at 900 MHz at the SS corner (0.63 V, 100 C), with hold also met at FF.
+
+The design has two levels. ``dsm_tile`` holds one channel and is hardened once and placed ``CHANNELS``
+times. ``dsm_top`` holds the stream ingress, the first halfband filter, the broadcast tree, the frame
+timebase, the reset and enable trees and the ends of the configuration ring. ``CHANNELS`` is planned at
+16 and may be any even number from 12 to 16 once trial synthesis gives the area. Everything runs on one
+core clock ``clk`` and one ring clock ``ring_clk``.
+
+The ports, the ring registers and the rules that you need to verify the macro are in the interface
+specification (``doc/interface.rst``). This page explains how the design meets them and derives its sizes
+and margins. Where a figure comes from a run or a script, that run or script is named. Figures without a
+run are marked as estimates.
+
+Data path
+---------
+
+The stream delivers one complex sample every four cycles. Each later rate is a whole number of samples a
+cycle, so all units run on ``clk`` and no second core clock is needed.
+
+=============  =====  ============  ==========  ===========================================================
+Stage          Level  Rate (MS/s)   Per cycle   Work
+=============  =====  ============  ==========  ===========================================================
+Ingress        top    225           1/4         valid/ready input register, slot counter, ``run``
+HB1            top    225 to 450    1/4 to 1/2  first halfband, I and Q
+Broadcast      top    450           1/2         three register stages to the tiles
+Weight         tile   450           1/2         complex multiply by the active weight
+HB2            tile   450 to 900    1/2 to 1    halfband
+HB3            tile   900 to 1800   1 to 2      halfband
+HB4            tile   1800 to 3600  2 to 4      halfband, only the phases that the upconverter uses
+Upconversion   tile   3600          4           sign selection on four lanes
+Modulator      tile   3600          4           error-feedback bandpass modulator, 5-bit codes
+=============  =====  ============  ==========  ===========================================================
+
+The output of each channel is 3.6 GS/s, carried as four lanes at 900 MHz. The upconversion puts the
+signal at a quarter of 3.6 GS/s, which is 900 MHz. HB4 computes only the even output phases of the I rail
+and the odd ones of the Q rail, because lanes 0 and 2 take I and lanes 1 and 3 take Q. The even phases
+are delayed inputs, so HB4 needs arithmetic on the Q rail only.
+
+Halfband filters
+~~~~~~~~~~~~~~~~
+
+The signal occupies up to 80 MHz on each side of the carrier in a 225 MS/s complex input. At the output
+of HB1 (450 MS/s) the passband edge is 80/450 = 0.178 of the output rate, and the first image begins at
+0.5 - 0.178 = 0.322. Each later stage doubles the rate, so its passband edge halves and its stopband
+starts correspondingly closer to 0.5. The target is at least 60 dB of image rejection in each stage.
+
+HB1 has the narrowest transition band and runs once in the top, so it is a 27-tap least-squares design
+(K = 7 unique coefficients, F = 17 fraction bits). HB2 to HB4 run in each tile and have wide transition
+bands, so they use the maximally flat sets, whose small integer coefficients are exact at F = 11, 8 and 4
+and need only shifts and adds. The coefficients are listed in the interface specification.
+
+The responses below were computed by the design script ``model/design_halfbands.py``. Frequencies are
+fractions of each filter's output rate.
+
+======  ==  ==  =========  =========  ================  ==============
+Filter  K   F   Passband   Stopband   Passband          Stopband
+======  ==  ==  =========  =========  ================  ==============
+HB1     7   17  0.178      0.322      0.011 dB ripple   -60.9 dB
+HB2     4   11  0.089      0.411      -0.008 dB droop   -60.2 dB
+HB3     3   8   0.0445     0.4555     -0.0006 dB droop  -83.0 dB
+HB4     2   4   0.0222     0.4778     -0.0006 dB droop  -83.0 dB
+======  ==  ==  =========  =========  ================  ==============
+
+Each filter rounds to 16 bits with ties away from zero and saturates, as the interface specification
+defines. The weight multiply forms each complex sum at full precision and rounds once.
+
+Modulator loop
+~~~~~~~~~~~~~~
+
+Output sample n = 4m + k leaves on lane k in cycle m. Only the 11 discarded bits d feed back, and d
+depends on nothing above bit 10 of y, so the loop is an 11-bit recursion modulo 2^11. Lane 0 needs d of
+lanes 2 and 0 from the previous cycle, and lane 2 needs d of lane 0 from the same cycle. Lanes 1 and 3
+form a second, independent pair. Two chained three-operand additions modulo 2^11 must therefore close in
+one cycle, and pipelining cannot break the loop.
+
+Each addition is built as a row of 3:2 counters followed by a short parallel-prefix adder ("Fast VLSI
+Binary Addition"), or kept in carry-save form as in "Efficient Hamming Weight Comparators for Binary
+Vectors Based on Accumulative and Up/Down Parallel Counters", section III. The part of lane 2's sum that
+does not depend on lane 0 (u minus d of lane 2 from the previous cycle) can be formed in parallel with lane
+0, which shortens the chain further. The full-width y, the clipped code and the overload flag depend on the
+loop but do not feed it, so they are pipelined freely.
+
+The kit's LVT SS Liberty tables (20 ps input transition, 1.44 fF load) give about 73 ps clock to output
+and 25 ps setup for the scan flop, 47 ps for a full adder, 35 ps for a two-input XOR and 25 ps for an
+AOI21. One addition (a counter row, a four-level prefix tree and the sum XOR) is then about 210 ps, and
+the loop about 73 + 2 x 210 + 25 + 33 = 551 ps against the 1111 ps period. This is an estimate at light
+load. After the tile's placement in R1, with ideal clocks, the loop's latest endpoint arrives at 881 ps
+against 1043 ps required (162 ps of slack), because synthesis trades spare time for area. The tile's worst
+paths lie in the weight multiply and HB3, not in the loop.
+
+The map from (d[n-4], d[n-2]) to (d[n-2], d[n]) is one to one, so a wrong start state never merges with
+the right one. The d registers are therefore reset, not flushed.
+
+Range, headroom and overload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With truncation, d lies in 0 to 2047, so y = u - 2 d[n-2] - d[n-4] lies in [u - 6141, u]. The code
+v = floor(y / 2048) can clip only at the bottom of its range:
+
+* At the top, u is at most 32767, so v is at most 15 and never clips.
+* At the bottom, v clips when y < -32768, which is possible for u < -32768 + 6141 = -26627.
+
+The input is scaled by 7/8 before the loop (u = x - floor(x / 8)). A lane value of -30431 gives
+u = -30431 + 3804 = -26627, the last value that cannot clip, and -30432 gives -26628. A signal whose lane
+values stay at or above -30431 therefore cannot clip, which leaves a headroom of about 7% at the negative
+full scale. With the scaling, u is at most 28672, so the top code in use is 14.
+
+Since v = (y - d[n]) / 2048 and the discarded bits average 1023.5, the codes average
+(u - 4 x 1023.5) / 2048 = u / 2048 - 2. That offset of about -2 codes sits at DC, far from the carrier at
+a quarter of the output rate.
+
+The overload flag of a lane is set when its code clips. It can be taken from the final carry-out of the
+comparison of y with -32768 ("Efficient Hamming Weight Comparators for Binary Vectors Based on
+Accumulative and Up/Down Parallel Counters", section IV). Clipping error is not fed back, so the loop
+state stays bounded under any input. The tile ORs the four lane flags of the group on its ``overload``
+output, and the top ORs the tiles into ``status_overload`` and sets one sticky bit a channel in the ring
+register ``OVERLOAD``.
+
+Enable and freeze
+-----------------
+
+The global enable ``run`` stops the data path when a slot finds no sample or when the transmit enable is
+off. The ingress decides each slot one cycle ahead. A one-word input register takes the stream, and
+``run`` for the slot cycle is computed in the cycle before from whether that register will hold a sample.
+A late sample therefore stalls exactly the slot cycle.
+
+A data register advances only in cycles in which its copy of ``run`` is high. The copies travel down
+the broadcast tree beside the data, one register a stage, so a stall moves through the pipeline as a wave
+and no sample is lost or repeated. The last stage is a replica register for each tile, placed in the
+middle channel beside that tile's ``tile_run`` pin. It drives the tile's root clock gate in the next
+cycle. Replica registers are kept through synthesis by name. All slot and phase counters count enabled
+cycles only.
+
+Inside the tile, one root clock gate opens on ``tile_run`` or ``tile_rst``, and local gates serve the
+registers that load once every two or four cycles. Each gate is an instance of ``dsm_clock_gate`` around
+the kit's LVT ICG cell, with its test enable tied to ``scan_en``.
+
+While a tile is frozen, its modulator state holds, but its drive outputs show code 0 on all four lanes.
+A mute register on the ungated clock does this. Holding the last codes would repeat them every cycle and
+put a line at the carrier on every element for as long as the radio is off.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously at the pins. Each is synchronized once in the top
+by ``dsm_reset_sync`` and then distributed as a synchronous reset through an equal-depth register tree
+(``tile_rst`` and ``tile_ring_rst``), because the kit's scan flops have no asynchronous reset. Each copy
+of ``run`` loads ``run`` or its reset copy, so all clock gates are open while reset is asserted and the
+synchronous reset reaches all flops.
+
+The control registers, the counters, the active weights and the modulator's d registers have a reset.
+Filter delay lines are flushed with zeros while reset holds the gates open. HB1 shifts zeros into its own
+line. HB2 to HB4 have no reset and are flushed by the zeros that the weight stage delivers once its active
+weight is 0, so their flush runs down the whole chain from the weight stage to the modulator input.
+
+The synchronizer and the register tree delay a reset but do not shorten it. The internal reset lasts as
+long as the pin is low plus the two cycles of the synchronizer's release. It must cover the longest flush
+and the handshakes with the other clock domain that the reset interrupts. For the core reset the flush
+down the tile's filter chain is the longest part. It took 25 cycles of ``tile_rst`` in a simulation of the
+tile alone from random start states, against 15 cycles for the 14 entries of HB1's line, and the depth of
+the tree does not add to it. With the two cycles of release, ``rst_n`` must therefore be low for at least
+23 cycles, and ``R_CORE`` leaves a margin above that. The
+synchronizer and the tree set instead how long after the release each port starts to accept transfers.
+The values are given once, in the table of latencies and minimum lengths of the interface specification
+(``R_CORE``, ``R_RING``, ``R_RING_ACCEPT`` and ``R_CORE_READY``).
+
+A core reset alone cancels a pending arm, and the ring keeps working. A ring reset alone stops
+transmission through ``CONTROL`` but lets a commit that is already tagged complete. The interface
+specification gives the full behaviour of each reset.
+
+Configuration ring and weight commit
+------------------------------------
+
+The ring runs on ``ring_clk`` and adds one register stage for each node: the head in the top, the north
+tiles west to east, the south tiles east to west, and the tail in the top. A node is addressed by hop
+count, so all tiles are identical.
+
+Each tile holds its pending weight in ring-domain write registers and its active weight in core-domain
+registers that the multiplier reads. There is no per-tile handshake, because a commit must not depend on
+how many enabled cycles a tile has seen. The commit works as follows:
+
+1. An ``ARM`` written to the tail's ``COMMIT`` register passes the head first. From that moment the head
+   drops weight writes and marks them as dropped. A write sent before the arm has reached its tile
+   when the arm reaches the tail.
+2. The tail raises its arm request, which is synchronized once into the core domain in the top.
+3. The frame timebase tags the first broadcast sample of the next frame. The tag travels down the broadcast
+   tree with the sample, and each tile loads its active weight directly from its write register on that
+   sample.
+4. A top register at the tiles' depth, moved by the same copies of ``run``, sees the tag and pulses
+   ``status_commit``. The core then reports committed and idle, and the result is synchronized back to
+   the ring domain.
+5. The head reopens only when the core reports idle, whether it committed or cancelled. This also holds
+   after a ring reset, so the write registers stay stable while a tagged commit is in flight.
+
+``ARM`` and ``CANCEL`` have distinct codes. A cancel with no arm pending does nothing and sets
+``cancel_late``, so a late cancel cannot arm again. A core reset, synchronized into the ring domain,
+cancels a pending arm, so the head never stays closed. The core also leaves reset reporting cancelled, so
+an arm that the reset interrupted ends through the usual acknowledge.
+
+Frames are counted in consumed input samples, not cycles, so a frame does not depend on the stall pattern.
+A ``frame_sync`` pulse is held until the next consumed sample, which starts a frame, so a pulse in a
+frozen cycle is not lost. The frame length crosses to the core as one held word with a request and an
+acknowledge and is applied at a frame start, so the core never sees a mix of two lengths.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ===========  ==============================================================
+Signal                             Direction    Method
+=================================  ===========  ==============================================================
+arm request, cancel request        ring to clk  levels held by the tail, ``dsm_sync``
+core busy                          clk to ring  level, ``dsm_sync`` that resets to busy
+committed, cancelled, core reset   clk to ring  levels, ``dsm_sync``
+frame length request, acknowledge  both ways    four-phase handshake, each level through ``dsm_sync``
+frame length word                  ring to clk  16-bit word held stable while requested, no synchronizer
+transmit enable                    ring to clk  level, ``dsm_sync``
+sticky overload and underrun       clk to ring  sticky levels, one ``dsm_sync`` bit each
+status clear                       ring to clk  one ``ring_clk`` cycle, ``dsm_sync`` and edge detection
+pending to active weight           ring to clk  no synchronizer, see below
+=================================  ===========  ==============================================================
+
+A status clear held for one ``ring_clk`` cycle (10 ns) is sampled by at least eight ``clk`` edges, so it
+always passes the synchronizer. The core busy level resets to busy in the ring domain, so after a ring
+reset the head stays closed until the core is seen idle. After a core reset the tail sends the current
+frame length again, because the core has returned to its default.
+
+The pending-to-active weight path crosses clocks with its load enable coming from a tile port
+(``bcast_commit``). The write registers are stable from the arm's arrival at the tail until the core is
+idle, and the load happens in between. The tile-level crossing check cannot see the top's synchronizer, so
+this path is listed for that check with this reason and is covered by the commit tests.
+
+Partitions
+----------
+
+=============  ====================================================================  ==========  ========
+Level          Contents                                                              Cells       Layers
+=============  ====================================================================  ==========  ========
+``dsm_tile``   weight multiply, HB2 to HB4, upconversion, modulator, mute register,  7,346       M1 to M5
+               ring node with ``WEIGHT_I`` and ``WEIGHT_Q``, clock gates
+``dsm_top``    ingress, HB1, frame timebase, commit control, ``run``, broadcast,     5,293       M1 to M7
+               reset and enable trees, ring head and tail, status, overload OR
+=============  ====================================================================  ==========  ========
+
+The cell counts come from the trial runs R1 (tile) and R2 (top), recorded in ``runs/r01-trial.rst``, with
+1,249 registers in the tile and 1,476 in the top's own logic. After placement and repair, and without tap
+cells, the tile holds 7,624 cells and the top's own logic 7,770, so the macro holds 16 x 7,624 + 7,770 =
+129,754 placed cells. The plan had estimated 21,000 cells a tile and 12,000 at the top, about 350,000 in
+all, so the macro is far smaller than first planned. Sixteen channels fit with a wide margin, and
+``CHANNELS`` stays at 16.
+
+Floorplan
+---------
+
+The tiles stand in two rows of ``CHANNELS/2``. The top places its cells only in a west strip and in
+the channels between the tiles. The north row is placed R0 and the south row MX, so the tile's outer
+edge, which carries its drive pins, faces the die edge in both rows. MX keeps the west-to-east order of
+the tile's pins, so the drive bits come out in the same order on both edges.
+
+Sizes
+~~~~~
+
+The tile size is derived from the cell area that synthesis reports, and the tile floorplan repeats the
+derivation on each run. In R1, at 58% utilization, 958.0 um^2 of cells need a core of 1,652 um^2, about
+40.6 um square. The core height is rounded to a whole number of row pairs (0.54 um), so that the mirrored
+south tiles keep the rails in place, which gives 150 rows and a core of 40.5 um square (58.4%). A margin of
+1.08 um on each side makes the tile 42.66 um square.
+
+=======================  =============================================  ==================
+Item                     Derivation                                     Size
+=======================  =============================================  ==================
+Tile core                958.0 um^2 / 0.58, on whole row pairs          40.5 x 40.5 um
+Tile                     40.5 + 2 x 1.08                                42.66 x 42.66 um
+Channels                 between columns and between the two rows       10 um
+West strip               top logic, full height                         30 um
+Margin                   around the outline                             2.5 um
+Outline width            2.5 + 30 + 8 x 42.66 + 7 x 10 + 2.5            446.3 um
+Outline height           2.5 + 2 x 42.66 + 10 + 2.5                     100.3 um
+Aspect ratio             446.3 / 100.3                                  about 4.4 : 1
+=======================  =============================================  ==================
+
+The top's floorplan snaps these figures to its routing grid, and R2 reports a die of 446.364 x 100.170 um.
+Its placement fills the west strip to 31% and the channels to 5%, so the 30 um strip has room to spare.
+With 12 channels the outline would be about 341 x 100 um, about 3.4 : 1.
+
+Pins
+~~~~
+
+=======  =====  =================================================================================
+Edge     Pins   Content
+=======  =====  =================================================================================
+West     104    ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``stream_*`` (34), ``frame_sync``,
+                ``status_*`` (4), ``ring_in_*`` (17), ``ring_out_*`` (17), ``scan_*`` (27)
+North    160    ``drive_data`` of channels 0 to 7, 20 pins over each tile, 2.016 um pitch
+South    160    ``drive_data`` of channels 8 to 15, in the same order
+East     0
+=======  =====  =================================================================================
+
+The 104 west pins over about 95 um of edge need a pitch of about 0.9 um, which is about 19 M4 tracks. The
+drive pins sit straight beside the tile's drive pins, at the tile's pitch of 42 M5 tracks (2.016 um).
+Within a channel's span the drive pins run in ascending bit order from west to east (lane 0 bit 0 first).
+The integration notes (``doc/integration.rst``) give the pin layers and order for the chip.
+
+The tile's outer edge carries ``drive_data[19:0]`` in the same order as the die pins beside it. Its inner
+edge, facing the middle channel, carries ``clk`` and ``ring_clk`` at its centre and all other 83 pins:
+the broadcast inputs, ``tile_run``, ``tile_rst``, ``tile_ring_rst``, the ring ports, ``overload`` and the
+scan ports. They are placed every 8 M5 tracks (0.384 um), in groups from the centre outwards.
+
+Broadcast tree
+~~~~~~~~~~~~~~
+
+The broadcast tree is three register stages deep for all tiles: the HB1 output in the west strip, a bank
+at the array's centre in the middle channel, and one bank a column in the middle channel that feeds the
+north and south tile of that column. The array spans x = 32.5 um to 443.8 um, so its centre lies at
+238.1 um and the hop from the west strip is about 210 um. The hop from the centre to the outermost column
+banks (at 53.8 um and 422.5 um) is about 185 um. No hop is longer than about 210 um, within the plan's
+bound of about 350 um, and the repeaters stand in the channels.
+
+At its busiest, west of the first column, the middle channel carries about 110 wires: the broadcast bus
+(34), the copies of ``run`` and the resets, the ring to the first north tile and back from the first south
+tile (34), the overload bits (16), the scan chains and ``scan_en`` (21), and the clocks. The 10 um channel
+has 208 M4 tracks and 156 M6 tracks, and M6 over the tiles is free for the top as well.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+The chip reserves a third of the M7 tracks, evenly spread over the whole outline, for its own routes
+across the block. M7 is vertical with a 64 nm pitch, so the 446 um outline has about 6,970 M7 tracks, and
+every third track (about 2,320) stays free of all shapes of the block, power included. R2 reserves 2,325
+of 6,974 tracks. The abstract shows them free. The top's vertical routes over the tiles and its power via
+stacks use the other two thirds. The broadcast bus runs east to west on M4 and M6 and does not depend on
+M7.
+
+Clocking
+--------
+
+``clk`` enters on the west edge at the height of the middle channel. The top builds a trunk along the
+middle channel and a balanced tree to one point a column, which feeds the ``clk`` pins of the north and
+south tile of that column. Each tile builds its own tree from its ``clk`` pin, with the root clock gate and
+the local gates described above. The tile's tree adds about 180 ps at SS below its pin.
+
+The top taps its own registers (west strip and channels) later than the tile pins, by the tile's insertion
+delay as its timing view gives it. Without that, the top's column banks and the tile's input registers
+would sit a whole tile tree apart, beyond the 100 ps skew limit, and hold would fail at FF on the
+broadcast inputs. The top's extra delay and the tile's tree are both built from buffers, so the match
+should hold at FF as well. Flat timing at SS and FF will check it. ``ring_clk`` is distributed in the same
+way.
+
+=========================  ==================  ==========================================
+Item                       Limit               How it is met
+=========================  ==================  ==========================================
+Skew within a tile         80 ps               tile clock tree with a bounded skew target
+Skew across the block      100 ps              top registers tapped by the tile's latency
+Tile insertion delay       about 180 ps at SS  estimate until the tile's timing view exists
+=========================  ==================  ==========================================
+
+Power grid and IR drop
+----------------------
+
+The tile puts its supply straps on M5. The top's supply mesh is on M8 and M9, with via stacks to the
+tile's M5 straps at a fixed pitch along each strap. The tile's IR sign-off feeds its grid at exactly those
+landing points, not over whole straps, so the drop along the straps is counted in the tile's share.
+
+The static drop limit of 2% a rail is shared out between the levels, because their drops add. At 0.63 V
+the tile gets 0.5% (3.2 mV) and the top 1.5% (9.5 mV). The drop along one tile strap between two landings
+is estimated at about 0.4% for a landing pitch of 35 um and grows roughly with the square of the pitch, so
+the top's M8 straps, and with them the landings, are placed every 17.5 um (two or three along each tile
+strap). That leaves about 0.1% for the straps and 0.4% for the tile's lower grid. The via stacks sit on M7
+tracks outside the reserved third. These figures are estimates until the tile's IR sign-off has run with
+those feed points.
+
+Test and scan
+-------------
+
+The design has full scan. All flops are scan flops, and all clock gates are transparent while ``scan_en``
+is high. Scan shift runs both clocks at 10 ns.
+
+Each tile has four ``clk`` chains and one ``ring_clk`` chain, stitched by location after a first placement.
+Each chain ends in a lockup latch at its ``scan_out``, transparent while the tile's clock is low, so that
+the next tile, whose clock may arrive earlier, cannot take the new bit on the same edge. The top joins the
+tiles of one row in series, chain by chain, and adds chains for its own registers, so no chain mixes clocks.
+
+=======  ==================================================  ======
+Chains   Registers                                           Clock
+=======  ==================================================  ======
+0 to 3   ``clk`` chains 0 to 3 of the north tiles in series  clk
+4        ``ring_clk`` chain of the north tiles in series     ring
+5 to 8   ``clk`` chains 0 to 3 of the south tiles in series  clk
+9        ``ring_clk`` chain of the south tiles in series     ring
+10, 11   the top's ``clk`` registers                         clk
+12       the top's ``ring_clk`` registers                    ring
+=======  ==================================================  ======
+
+The macro therefore has 13 chains. A row chain is ``CHANNELS/2`` times the length of a tile chain, so a
+full load takes ``CHANNELS/2`` times the tile chain length in 10 ns cycles. The chain lengths will be known
+once the tiles are stitched. Until then the RTL drives ``scan_out`` low.
+
+The workload run of the testbench measures the throughput: at most 4 input cycles a sample and at least 4
+x ``CHANNELS`` drive codes a cycle (48 for 12 channels). Verification consists of the self-checking
+top-level testbench against the reference model (its runs are listed in the design review,
+``doc/design_review.rst``), a scan shift simulation through every chain, a four-state simulation in which
+no control or drive output is unknown after reset, equivalence of each netlist with the RTL, and flat
+timing across the hierarchy for the broadcast and enable paths.
+
+Budgets
+-------
+
+=====================================  ===========================================================
+Item                                   Budget
+=====================================  ===========================================================
+Cells                                  planned about 350,000, synthesized 7,346 a tile and 5,293 top
+Setup and hold uncertainty             33 ps and 8 ps, on top of 5% OCV
+Skew                                   80 ps within a tile, 100 ps across the block
+Static IR drop                         0.5% in the tile, 1.5% in the top, 2% together
+Threshold voltage                      LVT by default, SLVT at most 35% of the cells of each level
+Tile utilization                       58%
+Channels                               10 um at most
+Throughput                             one input sample every 4 cycles, 4 drive codes a cycle a channel
+=====================================  ===========================================================
+
+Synthesis maps to LVT only, and the first placements of both levels hold no SLVT cell. SLVT is allowed
+only on paths that still miss at SS after the first routed pass, and its share is counted at each level
+against the 35% limit.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the specification's and are listed with the derivation of the tile's budgets in the
+constraints (``doc/constraints.rst``). They count from the mean clock arrival at each level's registers,
+so the clock insertion delay takes no part of them. The port registers in the west strip and in all tiles
+must therefore sit close to that mean, which the latency tap described under clocking provides.
+
+Status of the figures
+---------------------
+
+The halfband responses were computed by ``model/design_halfbands.py``. The cell counts, the tile area, the
+loop's slack and the outline come from the trial runs R1 and R2 (synthesis and placement of each level,
+with ideal clocks). The gate delays come from the kit's Liberty tables. The loop delay, the tile insertion
+delay, the clock skews and the IR drop shares are estimates. No clock tree, routing, timing sign-off or IR
+run has been made at either level, and each estimate will be replaced by the figure of the first run that
+measures it.

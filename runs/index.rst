@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is one run of the flow from a committed state. Slack is setup slack at SS with the
+constraints of mode ``func``. Until the clock trees are built, hold is judged with ideal clocks and
+slack with wires estimated from the placement. Overflow and DRC count stay empty until a level is
+routed. Area is the die, with the cell area (standard cells and taps) beside it.
+
+=====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
+Run    Commit      Level   Stage reached      WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Area (um2)               Record
+=====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
+R1     54c8013     tile    detailed place     0 (+56)   0         --          --        --     1,820 die, 1,097 cells   r01-trial.rst
+R2     54c8013     top     detailed place     0 (+76)   0         0 (ideal)   --        --     44,712 die               r01-trial.rst
+=====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
