@@ -11,6 +11,7 @@ ci:
 	for target in bench ci-flow equiv check-floorplan early; do \
 	  $(MAKE) --no-print-directory LEVEL=dsm_tile $$target || status=1; \
 	done; \
+	$(MAKE) --no-print-directory LEVEL=dsm_top place check-floorplan || status=1; \
 	exit $$status
 
 # flow of one level, the tile unless LEVEL names another
@@ -21,11 +22,11 @@ synth floorplan place picture equiv check-floorplan:
 ci-flow:
 	@$(FLOW) LEVEL=dsm_tile place ci-checks
 
-# sign-off's early checks of constraints and taps, on each level's placed DEF or synthesized netlist
+# sign-off's early checks of constraints and taps, on each level's placed DEF
 early:
 	@status=0; \
 	$(FLOW) LEVEL=dsm_tile place && signoff run signoff/dsm_tile.toml --early build/dsm_tile/place.def || status=1; \
-	$(FLOW) LEVEL=dsm_top synth && signoff run signoff/dsm_top.toml --early build/dsm_top/synth.v || status=1; \
+	$(FLOW) LEVEL=dsm_top place && signoff run signoff/dsm_top.toml --early build/dsm_top/place.def || status=1; \
 	exit $$status
 
 # testbench runs of both levels, each into its own sign-off folder

@@ -2,10 +2,12 @@
 """Floorplan and scan check of a placed level."""
 
 import argparse
+import bisect
 import os
 import re
 import sys
 import tomllib
+import traceback
 
 TILE_PIN_GROUPS = [
     ("broadcast I", r"bcast_i\[\d+\]"),
@@ -19,8 +21,33 @@ TILE_PIN_GROUPS = [
 
 CLOCK_CELLS = r"(BUF|HB|INV|ICG|CKINV)"
 LATCH_CELLS = r"(DLL|DHL)"
+FLOP_CELLS = r"((ASYNC_)?DFF|SDF)"
+BUFFER_CELLS = r"(BUF|HB|INV|CKINV)"
+ASYNC_PINS = ("SETN", "RESETN", "SET", "RESET")
 
 TILE_INSTANCE = re.compile(r"g_tile\[(\d+)\]\.u_tile$")
+TILE_MASTER = "dsm_tile"
+
+# macro top
+WEST_PINS = re.compile(r"clk|rst_n|ring_clk|ring_rst_n|stream_.*|frame_sync|ring_in_.*|ring_out_.*|status_.*|scan_.*")
+DRIVE_PIN = re.compile(r"drive_data\[(\d+)\]")
+DRIVE_BITS = 20
+CHANNEL_RANGE = (12, 16)
+CHANNEL_LIMIT = 10.0
+RESET_PORTS = ("rst_n", "ring_rst_n")
+RESET_SYNC_MODULE = "dsm_reset_sync"
+RESERVED_LAYER = "M7"
+RESERVED_STEP = 3
+SUPPLY_NETS = ("VDD", "VSS")
+MESH_LAYERS = ("M8", "M9")
+
+LEVEL_SETTINGS = {
+    "dsm_tile": ("CORE_UTILIZATION", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_LAYER",
+                 "SCAN_ENABLE_PORT", "SCAN_CHAINS"),
+    "dsm_top": ("CORE_MARGIN", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_LAYER", "WEST_PIN_LAYER",
+                "WEST_STRIP", "MACRO_HALO", "PLACE_DENSITY", "SCAN_ENABLE_PORT", "SCAN_OUTPUT_PORT",
+                "VERILOG_FILES"),
+}
 
 
 class Failures:
@@ -31,6 +58,10 @@ class Failures:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
         if not passed:
             self.count += 1
+
+
+class DefError(Exception):
+    pass
 
 
 def statements(text):
@@ -44,8 +75,10 @@ def statements(text):
 
 def read_lef(paths):
     layers = []
+    layer_info = {}
     macros = {}
     sites = {}
+    vias = {}
     for path in paths:
         with open(path) as handle:
             lines = handle.read().splitlines()
@@ -53,11 +86,32 @@ def read_lef(paths):
         layer = None
         pin = None
         site = None
+        via = None
+        via_layer = None
+        skip = None
         for line in lines:
             words = line.split("#")[0].split()
             if not words:
                 continue
-            if words[0] == "SITE" and macro is None and len(words) == 2:
+            if skip is not None:
+                if words[0] == "END" and words[1:2] == [skip]:
+                    skip = None
+                continue
+            if macro is None and words[0] in ("VIARULE", "NONDEFAULTRULE", "PROPERTYDEFINITIONS"):
+                skip = words[1] if len(words) > 1 and words[0] != "PROPERTYDEFINITIONS" else words[0]
+                layer = None
+            elif macro is None and words[0] == "VIA" and len(words) >= 2:
+                via = words[1]
+                vias[via] = {}
+                layer = None
+            elif via is not None:
+                if words[0] == "LAYER":
+                    via_layer = words[1]
+                elif words[0] == "RECT":
+                    vias[via].setdefault(via_layer, []).append(tuple(float(word) for word in words[1:5]))
+                elif words[0] == "END" and words[1:2] == [via]:
+                    via = None
+            elif words[0] == "SITE" and macro is None and len(words) == 2:
                 site = words[1]
             elif site is not None and words[0] == "SIZE":
                 sites[site] = (float(words[1]), float(words[3]))
@@ -65,18 +119,25 @@ def read_lef(paths):
                 site = None
             elif words[0] == "LAYER" and macro is None and len(words) == 2:
                 layer = words[1]
+                layer_info.setdefault(layer, {})
             elif words[0] == "TYPE" and layer is not None and words[1].startswith("ROUTING"):
-                layers.append(layer)
+                if layer not in layers:
+                    layers.append(layer)
+            elif (macro is None and layer is not None and words[0] in ("DIRECTION", "WIDTH")
+                  and len(words) == 3 and words[2] == ";"):
+                layer_info[layer].setdefault(words[0].lower(), words[1])
             elif words[0] == "END" and layer is not None and len(words) == 2 and words[1] == layer:
                 layer = None
             elif words[0] == "MACRO":
-                macro = {"name": words[1], "class": "", "width": 0.0, "height": 0.0, "pins": {}}
+                macro = {"name": words[1], "class": "", "width": 0.0, "height": 0.0, "pins": {}, "layers": set()}
                 macros[words[1]] = macro
             elif macro is not None and words[0] == "CLASS" and pin is None:
                 macro["class"] = " ".join(words[1:]).rstrip(" ;")
             elif macro is not None and words[0] == "SIZE":
                 macro["width"] = float(words[1])
                 macro["height"] = float(words[3])
+            elif macro is not None and words[0] == "LAYER":
+                macro["layers"].add(words[1])
             elif macro is not None and words[0] == "PIN":
                 pin = words[1]
                 macro["pins"][pin] = {"direction": "", "use": "SIGNAL"}
@@ -88,14 +149,15 @@ def read_lef(paths):
                 pin = None
             elif words[0] == "END" and macro is not None and len(words) == 2 and words[1] == macro["name"]:
                 macro = None
-    return layers, macros, sites
+    return layers, layer_info, macros, sites, vias
 
 
-def read_def(path):
+def read_def(path, layers, layer_info, lef_vias):
     with open(path) as handle:
         text = handle.read()
     design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "net_layers": set(),
-              "rows": [], "blockages": []}
+              "rows": [], "blockages": [], "tracks": {}, "vias": {}, "special_shapes": {}, "net_shapes": {},
+              "lef_vias": lef_vias, "widths": {}}
     section = None
     for words in statements(text):
         head = words[0]
@@ -108,6 +170,8 @@ def read_def(path):
         if section is None:
             if head == "UNITS":
                 design["dbu"] = int(words[3])
+                design["widths"] = {layer: round(float(layer_info[layer]["width"]) * design["dbu"])
+                                    for layer in layers if "width" in layer_info.get(layer, {})}
             elif head == "DIEAREA":
                 numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
                 xs, ys = numbers[0::2], numbers[1::2]
@@ -115,47 +179,32 @@ def read_def(path):
             elif head == "ROW":
                 design["rows"].append({"site": words[2], "x": int(words[3]), "y": int(words[4]),
                                        "count": int(words[7]), "step": int(words[11])})
+            elif head == "TRACKS":
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                for layer in words[words.index("LAYER") + 1:]:
+                    design["tracks"].setdefault((layer, words[1]), set()).update(
+                        range(start, start + count * step, step))
             elif head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "REGIONS", "GROUPS",
                           "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS"):
                 section = head
             continue
-        if section in ("VIAS", "REGIONS", "GROUPS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS"):
+        if section in ("REGIONS", "GROUPS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS"):
             continue
         if head != "-":
             raise SystemExit(f"{path}: statement not understood in {section}: {' '.join(words[:6])}")
-        if section == "COMPONENTS":
-            component = {"master": words[2], "placed": False}
-            for index, word in enumerate(words):
-                if word in ("PLACED", "FIXED", "COVER"):
-                    component.update(placed=True, x=int(words[index + 2]), y=int(words[index + 3]),
-                                     orient=words[index + 5])
-            design["components"][unescape(words[1])] = component
-        elif section == "PINS":
-            pin = {"net": words[words.index("NET") + 1], "layers": [], "use": "SIGNAL", "direction": ""}
-            for index, word in enumerate(words):
-                if word == "LAYER":
-                    pin["layers"].append(words[index + 1])
-                elif word == "USE":
-                    pin["use"] = words[index + 1]
-                elif word == "DIRECTION":
-                    pin["direction"] = words[index + 1]
-                elif word in ("PLACED", "FIXED"):
-                    pin.update(x=int(words[index + 2]), y=int(words[index + 3]), orient=words[index + 5])
-            design["pins"][unescape(words[1])] = pin
-        elif section == "NETS":
-            connections = [(unescape(words[index + 1]), words[index + 2])
-                           for index, word in enumerate(words) if word == "("
-                           and index + 3 < len(words) and words[index + 3] == ")"]
-            design["nets"][unescape(words[1])] = connections
-            for index, word in enumerate(words):
-                if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
-                    design["net_layers"].add(words[index + 1])
-        elif section == "SPECIALNETS":
-            for index, word in enumerate(words):
-                if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
-                    design["special_layers"].add(words[index + 1])
-        elif section == "BLOCKAGES":
-            design["blockages"].append(words)
+        try:
+            if section == "VIAS":
+                design["vias"][words[1]] = read_via(words)
+            elif section == "COMPONENTS":
+                design["components"][unescape(words[1])] = read_component(words)
+            elif section == "PINS":
+                design["pins"][unescape(words[1])] = read_pin(words, design)
+            elif section in ("NETS", "SPECIALNETS"):
+                read_net(words, design, section == "SPECIALNETS")
+            elif section == "BLOCKAGES":
+                design["blockages"].append(read_blockage(words))
+        except (DefError, ValueError, IndexError, KeyError) as error:
+            raise SystemExit(f"{path}: {section} statement {' '.join(words[:3])} not understood: {error}")
     for key in ("dbu", "die"):
         if key not in design:
             raise SystemExit(f"{path}: no {key}")
@@ -164,6 +213,313 @@ def read_def(path):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def read_numbers(words, index, count):
+    numbers = []
+    while len(numbers) < count:
+        if words[index] not in ("(", ")"):
+            numbers.append(int(words[index]))
+        index += 1
+    if words[index:index + 1] == [")"]:
+        index += 1
+    return numbers, index
+
+
+def read_point(words, index, last):
+    """Read '( x y [extension] )', where '*' repeats a coordinate of the last point."""
+    if words[index] != "(":
+        raise DefError(f"point expected at '{words[index]}'")
+    end = words.index(")", index)
+    values = words[index + 1:end]
+    if len(values) not in (2, 3) or ("*" in values[:2] and last is None):
+        raise DefError(f"point ( {' '.join(values)} ) not understood")
+    x = last[0] if values[0] == "*" else int(values[0])
+    y = last[1] if values[1] == "*" else int(values[1])
+    extension = int(values[2]) if len(values) == 3 else None
+    return (x, y, extension), end + 1
+
+
+def ordered_box(x1, y1, x2, y2):
+    return (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+def read_via(words):
+    shapes = {}
+    options = {}
+    counts = {"CUTSIZE": 2, "CUTSPACING": 2, "ORIGIN": 2, "ROWCOL": 2, "ENCLOSURE": 4, "OFFSET": 4}
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word == "RECT":
+            layer = words[index + 1]
+            numbers, index = read_numbers(words, index + 2, 4)
+            shapes.setdefault(layer, []).append(ordered_box(*numbers))
+            continue
+        if word in counts:
+            options[word], index = read_numbers(words, index + 1, counts[word])
+            continue
+        if word == "LAYERS":
+            options[word] = words[index + 1:index + 4]
+            index += 4
+            continue
+        index += 1
+    if "LAYERS" in options:
+        bottom, cut, top = options["LAYERS"]
+        cut_x, cut_y = options["CUTSIZE"]
+        space_x, space_y = options["CUTSPACING"]
+        rows, columns = options.get("ROWCOL", (1, 1))
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        bottom_x, bottom_y, top_x, top_y = options["ENCLOSURE"]
+        origin_x, origin_y = options.get("ORIGIN", (0, 0))
+        shift = options.get("OFFSET", (0, 0, 0, 0))
+        for layer, (enclosure_x, enclosure_y), (offset_x, offset_y) in (
+                (bottom, (bottom_x, bottom_y), shift[0:2]), (top, (top_x, top_y), shift[2:4]), (cut, (0, 0), (0, 0))):
+            x = origin_x + offset_x
+            y = origin_y + offset_y
+            shapes.setdefault(layer, []).append((x - half_x - enclosure_x, y - half_y - enclosure_y,
+                                                 x + half_x + enclosure_x, y + half_y + enclosure_y))
+    if not shapes:
+        raise DefError("via without shapes")
+    return shapes
+
+
+def via_shapes(design, name):
+    if name not in design["vias"] and name in design["lef_vias"]:
+        dbu = design["dbu"]
+        design["vias"][name] = {layer: [tuple(round(value * dbu) for value in box) for box in boxes]
+                                for layer, boxes in design["lef_vias"][name].items()}
+    return design["vias"].get(name)
+
+
+def read_component(words):
+    component = {"master": words[2], "placed": False, "status": "UNPLACED", "halo": None}
+    for index, word in enumerate(words):
+        if word in ("PLACED", "FIXED", "COVER"):
+            component.update(placed=True, status=word, x=int(words[index + 2]), y=int(words[index + 3]),
+                             orient=words[index + 5])
+        elif word == "HALO":
+            values = [int(value) for value in words[index + 1:index + 6] if re.fullmatch(r"-?\d+", value)]
+            component["halo"] = tuple(values[:4])
+    return component
+
+
+def transform(box, orient):
+    """A box of a pin or via, relative to its origin, turned as DEF orients it."""
+    turns = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+             "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+             "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
+    x1, y1 = turns[orient](box[0], box[1])
+    x2, y2 = turns[orient](box[2], box[3])
+    return ordered_box(x1, y1, x2, y2)
+
+
+def read_pin(words, design):
+    pin = {"net": "", "layers": [], "use": "SIGNAL", "direction": "", "boxes": []}
+    ports = [{"shapes": [], "place": None}]
+    index = 2
+    while index < len(words):
+        word = words[index]
+        if word == "PORT":
+            if ports[-1]["shapes"] or ports[-1]["place"]:
+                ports.append({"shapes": [], "place": None})
+        elif word in ("NET", "USE", "DIRECTION"):
+            pin[word.lower()] = unescape(words[index + 1]) if word == "NET" else words[index + 1]
+            index += 1
+        elif word == "LAYER":
+            layer = words[index + 1]
+            numbers, index = read_numbers(words, words.index("(", index), 4)
+            ports[-1]["shapes"].append((layer, ordered_box(*numbers)))
+            continue
+        elif word == "POLYGON":
+            layer = words[index + 1]
+            index += 2
+            points = []
+            while index < len(words) and words[index] != "+":
+                if words[index] == "(":
+                    point, index = read_point(words, index, points[-1] if points else None)
+                    points.append(point)
+                else:
+                    index += 1
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            ports[-1]["shapes"].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            continue
+        elif word == "VIA":
+            name = words[index + 1]
+            shapes = via_shapes(design, name)
+            if shapes is None:
+                raise DefError(f"unknown via {name}")
+            point, index = read_point(words, words.index("(", index), None)
+            for layer, boxes in shapes.items():
+                if layer not in design["widths"]:
+                    continue
+                for box in boxes:
+                    ports[-1]["shapes"].append((layer, (box[0] + point[0], box[1] + point[1],
+                                                        box[2] + point[0], box[3] + point[1])))
+            continue
+        elif word in ("PLACED", "FIXED", "COVER"):
+            ports[-1]["place"] = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+            index += 5
+        index += 1
+    for port in ports:
+        pin["layers"].extend(layer for layer, _ in port["shapes"])
+        if port["place"] is None:
+            continue
+        x, y, orient = port["place"]
+        if "x" not in pin:
+            pin.update(x=x, y=y, orient=orient)
+        for layer, box in port["shapes"]:
+            x1, y1, x2, y2 = transform(box, orient)
+            pin["boxes"].append((layer, (x1 + x, y1 + y, x2 + x, y2 + y)))
+    return pin
+
+
+def wire_box(start, end, width, extension):
+    (x1, y1, extension1), (x2, y2, extension2) = start, end
+    half = width / 2
+    extension1 = extension if extension1 is None else extension1
+    extension2 = extension if extension2 is None else extension2
+    if y1 == y2:
+        (low, low_extension), (high, high_extension) = sorted(((x1, extension1), (x2, extension2)))
+        return (low - low_extension, y1 - half, high + high_extension, y1 + half)
+    if x1 == x2:
+        (low, low_extension), (high, high_extension) = sorted(((y1, extension1), (y2, extension2)))
+        return (x1 - half, low - low_extension, x1 + half, high + high_extension)
+    raise DefError(f"diagonal wire from ( {x1} {y1} ) to ( {x2} {y2} )")
+
+
+def read_route(words, index, special, design, shapes):
+    """Read the paths of one ROUTED, FIXED, COVER or SHIELD option with its NEW parts."""
+    widths = design["widths"]
+    while True:
+        index += 2 if words[index] == "SHIELD" else 1
+        layer = words[index]
+        if layer not in widths:
+            raise DefError(f"wire on unknown layer {layer}")
+        width = widths[layer]
+        index += 1
+        if special:
+            width = int(words[index])
+            index += 1
+        extension = 0 if special else width / 2
+        last = None
+        while index < len(words):
+            word = words[index]
+            if word == "+" and words[index + 1:index + 2] in (["SHAPE"], ["STYLE"], ["MASK"]):
+                index += 3
+            elif word in ("MASK", "STYLE", "TAPERRULE"):
+                index += 2
+            elif word == "TAPER":
+                index += 1
+            elif word == "VIRTUAL":
+                last, index = read_point(words, index + 1, last)
+            elif word == "(":
+                point, index = read_point(words, index, last)
+                if last is not None:
+                    shapes.append((layer, wire_box(last, point, width, extension), "wire"))
+                last = point
+            elif word == "RECT":
+                if last is None:
+                    raise DefError("RECT without a point")
+                numbers, index = read_numbers(words, index + 1, 4)
+                shapes.append((layer, ordered_box(last[0] + numbers[0], last[1] + numbers[1],
+                                                  last[0] + numbers[2], last[1] + numbers[3]), "wire"))
+            elif via_shapes(design, word) is not None:
+                if last is None:
+                    raise DefError(f"via {word} without a point")
+                positions = [(last[0], last[1])]
+                index += 1
+                if words[index:index + 1] == ["DO"]:
+                    columns, rows = int(words[index + 1]), int(words[index + 3])
+                    step_x, step_y = int(words[index + 5]), int(words[index + 6])
+                    positions = [(last[0] + column * step_x, last[1] + row * step_y)
+                                 for column in range(columns) for row in range(rows)]
+                    index += 7
+                metals = []
+                for via_layer, boxes in via_shapes(design, word).items():
+                    if via_layer not in widths:
+                        continue
+                    metals.append(via_layer)
+                    for x, y in positions:
+                        for box in boxes:
+                            shapes.append((via_layer, (box[0] + x, box[1] + y, box[2] + x, box[3] + y), "via"))
+                if not special and layer in metals and len(metals) == 2:
+                    layer = metals[1 - metals.index(layer)]
+                    width = widths[layer]
+                    extension = width / 2
+            elif word in ("+", "NEW"):
+                break
+            else:
+                raise DefError(f"'{word}' not understood in a route on {layer}")
+        if index < len(words) and words[index] == "NEW":
+            continue
+        return index
+
+
+def read_net(words, design, special):
+    name = unescape(words[1])
+    connections = []
+    index = 2
+    while index < len(words) and words[index] == "(":
+        end = words.index(")", index)
+        connections.append((unescape(words[index + 1]), words[index + 2]))
+        index = end + 1
+    shapes = []
+    while index < len(words):
+        if words[index] != "+" or index + 1 >= len(words):
+            raise DefError(f"'{words[index]}' not understood")
+        option = words[index + 1]
+        if option in ("ROUTED", "FIXED", "COVER", "SHIELD", "NOSHIELD"):
+            index = read_route(words, index + 1, special, design, shapes)
+        elif special and option in ("RECT", "POLYGON"):
+            layer = words[index + 2]
+            index += 3
+            if words[index:index + 2] == ["+", "MASK"]:
+                index += 3
+            points = []
+            while index < len(words) and words[index] != "+":
+                point, index = read_point(words, index, points[-1] if points else None)
+                points.append(point)
+            if layer not in design["widths"] or len(points) < 2:
+                raise DefError(f"{option} on {layer} not understood")
+            shapes.append((layer, (min(point[0] for point in points), min(point[1] for point in points),
+                                   max(point[0] for point in points), max(point[1] for point in points)), "wire"))
+        elif special and option == "VIA":
+            via = via_shapes(design, words[index + 2])
+            index += 3
+            if via is None or words[index] not in ("(", "N"):
+                raise DefError(f"via {words[index - 1]} not understood")
+            index += 1 if words[index] == "N" else 0
+            while index < len(words) and words[index] == "(":
+                point, index = read_point(words, index, None)
+                for layer, boxes in via.items():
+                    if layer in design["widths"]:
+                        shapes.extend((layer, (box[0] + point[0], box[1] + point[1],
+                                               box[2] + point[0], box[3] + point[1]), "via") for box in boxes)
+        else:
+            index += 2
+            while index < len(words) and words[index] != "+":
+                index += 1
+    layers = {layer for layer, _, _ in shapes}
+    if special:
+        design["special_shapes"].setdefault(name, []).extend(shapes)
+        design["special_layers"].update(layers)
+    else:
+        design["nets"][name] = connections
+        design["net_shapes"][name] = shapes
+        design["net_layers"].update(layers)
+
+
+def read_blockage(words):
+    blockage = {"words": words, "layer": words[2] if words[1] == "LAYER" else None, "rects": [],
+                "except_pg": "EXCEPTPGNET" in words}
+    for index, word in enumerate(words):
+        if word == "RECT":
+            numbers, _ = read_numbers(words, index + 1, 4)
+            blockage["rects"].append(ordered_box(*numbers))
+    return blockage
 
 
 def netlist_area(path, macros):
@@ -177,6 +533,21 @@ def netlist_area(path, macros):
                 area += macro["width"] * macro["height"]
                 cells += 1
     return cells, area
+
+
+def placed_box(component, macro, dbu):
+    width, height = round(macro["width"] * dbu), round(macro["height"] * dbu)
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def inside(box, outer):
+    return box[0] >= outer[0] and box[1] >= outer[1] and box[2] <= outer[2] and box[3] <= outer[3]
 
 
 class Netlist:
@@ -201,9 +572,10 @@ class Netlist:
     def master(self, instance):
         return self.design["components"][instance]["master"]
 
-    def source_port(self, net, through):
-        """Follow a net back through cells whose names match 'through' to an input port.
-        Returns the port, or None, and whether an odd number of inverters lies on the way."""
+    def source(self, net, through):
+        """Follow a net back through cells whose names match 'through'.
+        Returns the port or the first other cell that drives it, None if neither, and whether an odd
+        number of inverters lies on the way."""
         seen = set()
         inverted = False
         while net is not None and net not in seen:
@@ -213,10 +585,10 @@ class Netlist:
                 return None, inverted
             instance, pin = driver
             if instance == "PIN":
-                return pin, inverted
+                return ("PIN", pin), inverted
             master = self.master(instance)
             if not re.match(through, master):
-                return None, inverted
+                return (instance, master), inverted
             if re.match(r"(INV|CKINV)", master):
                 inverted = not inverted
             inputs = [name for name, info in self.macros[master]["pins"].items()
@@ -224,6 +596,18 @@ class Netlist:
             clock_input = "CLK" if "CLK" in inputs else inputs[0]
             net = self.pin_net.get((instance, clock_input))
         return None, inverted
+
+    def source_port(self, net, through):
+        """Follow a net back through cells whose names match 'through' to an input port.
+        Returns the port, or None, and whether an odd number of inverters lies on the way."""
+        source, inverted = self.source(net, through)
+        if source is None or source[0] != "PIN":
+            return None, inverted
+        return source[1], inverted
+
+
+def um(value, dbu):
+    return f"{value / dbu:.3f}"
 
 
 def main():
@@ -235,16 +619,20 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
+    if args.level not in LEVEL_SETTINGS:
+        raise SystemExit(f"no floorplan rules for level {args.level}")
+    top = args.level == "dsm_top"
     settings = {}
-    for name in ("CORE_UTILIZATION", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PIN_LAYER",
-                 "SCAN_ENABLE_PORT", "SCAN_CHAINS"):
-        if name not in os.environ:
+    for name in LEVEL_SETTINGS[args.level]:
+        if not os.environ.get(name, "").strip():
             raise SystemExit(f"flow setting {name} is not set")
-        settings[name] = os.environ[name]
+        settings[name] = os.environ[name].strip()
+    if os.environ.get("SCAN_CHAINS", "").strip():
+        settings["SCAN_CHAINS"] = os.environ["SCAN_CHAINS"].strip()
 
     print(f"== reading {args.def_file}", flush=True)
-    layers, macros, sites = read_lef(args.lef)
-    design = read_def(args.def_file)
+    layers, layer_info, macros, sites, vias = read_lef(args.lef)
+    design = read_def(args.def_file, layers, layer_info, vias)
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     failures = Failures()
@@ -262,18 +650,27 @@ def main():
     core_width = (core[2] - core[0]) / dbu
     core_height = (core[3] - core[1]) / dbu
     core_area = core_width * core_height
-    synth_cells, synth_area = netlist_area(args.netlist, macros)
-    target = float(settings["CORE_UTILIZATION"])
-    synth_utilization = 100.0 * synth_area / core_area
-    failures.check("utilization target", target == 58.0, f"flow setting {target:g}%, floorplan 58%")
-    failures.check("utilization", abs(synth_utilization - target) <= 1.0,
-                   f"{synth_area:.1f} um2 of {synth_cells} synthesized cells in {core_width:.3f} x "
-                   f"{core_height:.3f} um of core is {synth_utilization:.2f}%")
-    placed_area = sum(macros[component["master"]]["width"] * macros[component["master"]]["height"]
-                      for component in design["components"].values()
-                      if component["master"] in macros
-                      and not macros[component["master"]]["class"].startswith("BLOCK"))
-    print(f"note: placed cells, taps included, fill {100.0 * placed_area / core_area:.1f}% of the core")
+    if top:
+        print(f"note: die {um(die[2] - die[0], dbu)} x {um(die[3] - die[1], dbu)} um, "
+              f"core {core_width:.3f} x {core_height:.3f} um")
+    else:
+        synth_cells, synth_area = netlist_area(args.netlist, macros)
+        target = float(settings["CORE_UTILIZATION"])
+        synth_utilization = 100.0 * synth_area / core_area
+        failures.check("utilization target", target == 58.0, f"flow setting {target:g}%, floorplan 58%")
+        failures.check("utilization", abs(synth_utilization - target) <= 1.0,
+                       f"{synth_area:.1f} um2 of {synth_cells} synthesized cells in {core_width:.3f} x "
+                       f"{core_height:.3f} um of core is {synth_utilization:.2f}%")
+        placed_area = sum(macros[component["master"]]["width"] * macros[component["master"]]["height"]
+                          for component in design["components"].values()
+                          if component["master"] in macros
+                          and not macros[component["master"]]["class"].startswith("BLOCK"))
+        print(f"note: placed cells, taps included, fill {100.0 * placed_area / core_area:.1f}% of the core")
+
+    tiles = None
+    if top:
+        print("== tiles", flush=True)
+        tiles = check_top_tiles(design, macros, settings, row_height, failures)
 
     print("== keep-outs", flush=True)
     outside = []
@@ -285,11 +682,8 @@ def main():
         macro = macros.get(component["master"])
         if macro is None:
             raise SystemExit(f"no LEF for {component['master']}")
-        width, height = macro["width"] * dbu, macro["height"] * dbu
-        if component["orient"] in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        x0, y0 = component["x"], component["y"]
-        if x0 < core[0] or y0 < core[1] or x0 + width > core[2] + 0.5 or y0 + height > core[3] + 0.5:
+        x0, y0, x1, y1 = placed_box(component, macro, dbu)
+        if x0 < core[0] or y0 < core[1] or x1 > core[2] or y1 > core[3]:
             outside.append(name)
     failures.check("placed", not unplaced, f"{len(unplaced)} of {len(design['components'])} cells unplaced "
                    f"{unplaced[:5]}")
@@ -297,8 +691,11 @@ def main():
     failures.check("core margin", min(margins) > 0,
                    "margins " + " ".join(f"{margin / dbu:.3f}" for margin in margins) + " um")
     failures.check("cells in the core", not outside, f"{len(outside)} cells reach into the margin {outside[:5]}")
-    hard_blockages = [words for words in design["blockages"] if "PLACEMENT" in words and "SOFT" not in words]
+    hard_blockages = [blockage for blockage in design["blockages"]
+                      if "PLACEMENT" in blockage["words"] and "SOFT" not in blockage["words"]]
     print(f"note: {len(hard_blockages)} placement blockages")
+    if top:
+        check_top_keepouts(design, macros, tiles, core, row_height, settings, failures)
 
     print("== pins", flush=True)
     top_layer = limits["routing"]["top_layer"]
@@ -311,14 +708,13 @@ def main():
     failures.check("pin layers", not high, f"{len(high)} signal pins above {top_layer} {high[:5]}")
     unplaced_pins = [name for name, pin in signal_pins.items() if "x" not in pin]
     failures.check("pins placed", not unplaced_pins, f"{len(unplaced_pins)} pins without a place {unplaced_pins[:5]}")
-
-    if args.level == "dsm_tile":
+    if top:
+        check_top_pins(design, tiles, settings, failures)
+    else:
         check_tile_pins(signal_pins, die, dbu, failures)
 
-    print("== orientation", flush=True)
-    tiles = {int(TILE_INSTANCE.match(name).group(1)): component
-             for name, component in design["components"].items() if TILE_INSTANCE.match(name)}
-    if args.level == "dsm_tile":
+    if not top:
+        print("== orientation", flush=True)
         row_count = len({row["y"] for row in rows})
         failures.check("rows for mirroring", row_count % 2 == 0 and row_count * row_height == core[3] - core[1],
                        f"{row_count} rows over {core_height:.3f} um")
@@ -328,12 +724,15 @@ def main():
         side_ok = all(pin.get("orient") in ("N", "S") for pin in signal_pins.values())
         failures.check("pins across the mirror axis", side_ok,
                        "every pin faces north or south, so MX keeps the outer and inner edges")
-    else:
-        check_tile_orientation(tiles, failures)
 
     print("== scan", flush=True)
     netlist = Netlist(design, macros)
-    check_scan(design, netlist, settings, failures)
+    excused = {}
+    if top:
+        excused = check_reset_synchronizers(design, netlist, macros, settings, args.level, failures)
+    check_scan(design, netlist, settings, failures, excused)
+    if top:
+        check_tile_scan_enables(design, netlist, settings, failures)
 
     print("== routing layers", flush=True)
     failures.check("top routing layer", settings["MAX_ROUTING_LAYER"] == top_layer,
@@ -346,8 +745,22 @@ def main():
                          if level_of.get(layer, -1) > level_of[supply_layer])
     failures.check("supply wires", not high_supply, f"layers above {supply_layer}: {high_supply or 'none'}")
     supply_pin_layers = sorted({layer for pin in supply_pins.values() for layer in pin["layers"]})
-    failures.check("supply pins", supply_pin_layers == [supply_layer] and {"VDD", "VSS"} <= set(supply_pins),
-                   f"{sorted(supply_pins)} on {supply_pin_layers}")
+    if top:
+        on_mesh = supply_layer in supply_pin_layers and set(supply_pin_layers) <= set(MESH_LAYERS)
+        failures.check("supply pins", on_mesh and set(SUPPLY_NETS) <= set(supply_pins),
+                       f"{sorted(supply_pins)} on {supply_pin_layers}")
+        for net in SUPPLY_NETS:
+            wires = [layer for layer, _, kind in design["special_shapes"].get(net, []) if kind == "wire"]
+            counts = {layer: wires.count(layer) for layer in MESH_LAYERS}
+            failures.check(f"{net} mesh", all(counts.values()),
+                           ", ".join(f"{count} straps on {layer}" for layer, count in counts.items()))
+    else:
+        failures.check("supply pins", supply_pin_layers == [supply_layer] and {"VDD", "VSS"} <= set(supply_pins),
+                       f"{sorted(supply_pins)} on {supply_pin_layers}")
+
+    if top:
+        print(f"== reserved {RESERVED_LAYER} tracks", flush=True)
+        check_reserved_tracks(design, layer_info, macros, failures)
 
     print(f"{failures.count} failed")
     sys.exit(1 if failures.count else 0)
@@ -382,28 +795,289 @@ def check_tile_pins(pins, die, dbu, failures):
         failures.check(f"pin group {group}", together, f"{len(places)} pins side by side")
 
 
-def check_tile_orientation(tiles, failures):
-    count = len(tiles)
-    failures.check("tile count", count >= 12 and count % 2 == 0, f"{count} tiles")
-    if not count:
-        return
+def check_top_tiles(design, macros, settings, row_height, failures):
+    dbu = design["dbu"]
+    die = design["die"]
+
+    # Find tiles and channel count
+    tiles = {}
+    strays = []
+    for name, component in design["components"].items():
+        match = TILE_INSTANCE.match(name)
+        block = macros.get(component["master"], {}).get("class", "").startswith("BLOCK")
+        if match and component["master"] == TILE_MASTER:
+            tiles[int(match.group(1))] = component
+        elif match or block:
+            strays.append(name)
+    drive_pins = sum(1 for name in design["pins"] if DRIVE_PIN.fullmatch(name))
+    count = drive_pins // DRIVE_BITS
+    low, high = CHANNEL_RANGE
+    complete = sorted(tiles) == list(range(count)) and count % 2 == 0 and low <= count <= high
+    span = f"c = {min(tiles)} to {max(tiles)}" if tiles else "none"
+    failures.check("tile count", complete and drive_pins == count * DRIVE_BITS and not strays,
+                   f"{len(tiles)} {TILE_MASTER} named g_tile[c].u_tile ({span}) for {drive_pins} drive_data pins, "
+                   f"CHANNELS {count} (even, {low} to {high}), other blocks {strays[:5]}")
+    unplaced = sorted(c for c, tile in tiles.items() if not tile["placed"])
+    if not complete or unplaced or TILE_MASTER not in macros:
+        failures.check("tile floorplan", False,
+                       f"tiles missing, unplaced {unplaced} or without a view, so their floorplan is not judged")
+        return None
+    boxes = {c: placed_box(tile, macros[TILE_MASTER], dbu) for c, tile in tiles.items()}
     half = count // 2
-    wrong = [c for c, tile in tiles.items() if tile.get("orient") != ("N" if c < half else "FS")]
-    failures.check("tile orientation", not wrong, f"north row R0 and south row MX, wrong: {wrong}")
-    for first, last, name in ((0, half, "north"), (half, count, "south")):
-        xs = [tiles[c]["x"] for c in range(first, last) if c in tiles]
-        failures.check(f"{name} row order", xs == sorted(xs) and len(set(xs)) == len(xs), "west to east")
-    north_y = min(tiles[c]["y"] for c in range(half) if c in tiles)
-    south_y = max(tiles[c]["y"] for c in range(half, count) if c in tiles)
-    failures.check("rows", north_y > south_y, "the north row lies above the south row")
+    north = list(range(half))
+    south = list(range(half, count))
+
+    # Check status, orientation and halo
+    loose = sorted(c for c, tile in tiles.items() if tile["status"] != "FIXED")
+    failures.check("tiles fixed", not loose, f"{count - len(loose)} of {count} tiles FIXED, not fixed: {loose}")
+    wrong = sorted(c for c, tile in tiles.items() if tile["orient"] != ("N" if c < half else "FS"))
+    failures.check("tile orientation", not wrong,
+                   f"north row R0 (N), south row MX (FS), wrong: {[(c, tiles[c]['orient']) for c in wrong]}")
+    halo = round(float(settings["MACRO_HALO"]) * dbu)
+    no_halo = sorted(c for c, tile in tiles.items() if tile["halo"] != (halo,) * 4)
+    failures.check("tile halo", not no_halo, f"{settings['MACRO_HALO']} um on every side, wrong: {no_halo}")
+
+    # Check die, overlaps and rows
+    outside = sorted(c for c, box in boxes.items() if not inside(box, die))
+    failures.check("tiles in the die", not outside, f"{count - len(outside)} of {count} inside, outside: {outside}")
+    touching = [(first, second) for first in boxes for second in boxes
+                if first < second and overlaps(boxes[first], boxes[second])]
+    failures.check("tiles apart", not touching, f"overlapping pairs: {touching[:5]}")
+    for name, members in (("north", north), ("south", south)):
+        heights = sorted({boxes[c][1] for c in members})
+        xs = [boxes[c][0] for c in members]
+        failures.check(f"{name} row", len(heights) == 1 and xs == sorted(set(xs)),
+                       f"channels {members[0]} to {members[-1]} west to east at y "
+                       + ", ".join(um(y, dbu) for y in heights) + " um")
+    failures.check("rows", max(boxes[c][3] for c in south) <= min(boxes[c][1] for c in north),
+                   "the north row lies above the south row")
+
+    # Measure the plain channels
+    limit = CHANNEL_LIMIT * dbu
+    across = [boxes[second][0] - boxes[first][2] for row in (north, south) for first, second in zip(row, row[1:])]
+    failures.check("channels between columns", all(0 < gap <= limit for gap in across),
+                   f"{um(min(across), dbu)} to {um(max(across), dbu)} um, more than 0 and at most {CHANNEL_LIMIT:g} um")
+    up = [boxes[upper][1] - boxes[lower][3] for upper, lower in zip(north, south)]
+    failures.check("channel between the rows", all(0 < gap <= limit for gap in up),
+                   f"{um(min(up), dbu)} to {um(max(up), dbu)} um, more than 0 and at most {CHANNEL_LIMIT:g} um")
+
+    # Check the outer edges
+    # Allow the core margin setting plus one row, because the floorplan snaps the margin to whole rows.
+    margin = float(settings["CORE_MARGIN"]) * dbu + row_height
+    for name, gaps in (("north", [die[3] - boxes[c][3] for c in north]),
+                       ("south", [boxes[c][1] - die[1] for c in south])):
+        failures.check(f"{name} outer edge", all(0 <= gap <= margin for gap in gaps),
+                       f"tiles {um(min(gaps), dbu)} to {um(max(gaps), dbu)} um from the {name} die edge, "
+                       f"at most {um(margin, dbu)} um")
+    return boxes
 
 
-def check_scan(design, netlist, settings, failures):
+def check_top_keepouts(design, macros, tiles, core, row_height, settings, failures):
+    dbu = design["dbu"]
+    if tiles is None:
+        failures.check("top keep-outs", False, "no valid tile floorplan, so the keep-outs are not judged")
+        return
+
+    # Mark tiles, strip and channels
+    halo = round(float(settings["MACRO_HALO"]) * dbu)
+    halos = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in tiles.values()]
+    half = len(tiles) // 2
+    north = list(range(half))
+    south = list(range(half, len(tiles)))
+    strip_edge = min(box[0] for box in halos)
+    middle = (strip_edge, max(tiles[c][3] for c in south), max(box[2] for box in tiles.values()),
+              min(tiles[c][1] for c in north))
+    columns = [(tiles[first][2], tiles[first][1], tiles[second][0], tiles[first][3])
+               for row in (north, south) for first, second in zip(row, row[1:])]
+
+    # Sort the top's cells
+    on_tiles = []
+    elsewhere = []
+    counts = {"west strip": 0, "middle channel": 0, "column channels": 0}
+    strip_area = 0
+    for name, component in design["components"].items():
+        macro = macros[component["master"]]
+        if macro["class"].startswith("BLOCK") or not component["placed"]:
+            continue
+        box = placed_box(component, macro, dbu)
+        if any(overlaps(box, keepout) for keepout in halos):
+            on_tiles.append(name)
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        if x < strip_edge:
+            area = "west strip"
+            strip_area += (box[2] - box[0]) * (box[3] - box[1])
+        elif middle[0] < x < middle[2] and middle[1] < y < middle[3]:
+            area = "middle channel"
+        elif any(channel[0] < x < channel[2] and channel[1] < y < channel[3] for channel in columns):
+            area = "column channels"
+        else:
+            elsewhere.append(name)
+            continue
+        if "WELLTAP" not in macro["class"]:
+            counts[area] += 1
+    failures.check("cells off the tiles", not on_tiles,
+                   f"{len(on_tiles)} standard cells overlap a tile or its {settings['MACRO_HALO']} um halo "
+                   f"{on_tiles[:5]}")
+    failures.check("cells in the strip and channels", not elsewhere,
+                   ", ".join(f"{area} {number}" for area, number in counts.items())
+                   + f" cells without taps, elsewhere {len(elsewhere)} {elsewhere[:5]}")
+
+    # Measure the west strip
+    strip_rows = sum(max(0, min(row["x"] + row["count"] * row["step"], strip_edge) - max(row["x"], core[0]))
+                     * row_height for row in design["rows"])
+    width = strip_edge + halo - core[0]
+    utilization = 100.0 * strip_area / strip_rows if strip_rows else 0.0
+    density = 100.0 * float(settings["PLACE_DENSITY"])
+    failures.check("west strip",
+                   abs(width / dbu - float(settings["WEST_STRIP"])) < 0.1 and counts["west strip"] > 0
+                   and 0.0 < utilization <= density,
+                   f"{um(width, dbu)} um wide (flow setting {settings['WEST_STRIP']}), {counts['west strip']} cells, "
+                   f"utilization {utilization:.1f}% of its rows with taps, at most the placement density {density:g}%")
+
+
+def check_top_pins(design, tiles, settings, failures):
+    dbu = design["dbu"]
+    die = design["die"]
+    if tiles is None:
+        failures.check("top pins", False, "no valid tile floorplan, so the pin sides are not judged")
+        return
+
+    # Find each pin's die edges
+    signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    edges = {}
+    for name, pin in signal.items():
+        if not pin["boxes"]:
+            continue
+        box = (min(shape[0] for _, shape in pin["boxes"]), min(shape[1] for _, shape in pin["boxes"]),
+               max(shape[2] for _, shape in pin["boxes"]), max(shape[3] for _, shape in pin["boxes"]))
+        sides = {side for side, touches in (("west", box[0] <= die[0]), ("east", box[2] >= die[2]),
+                                            ("south", box[1] <= die[1]), ("north", box[3] >= die[3])) if touches}
+        edges[name] = (sides, box)
+
+    # Check the west edge
+    west = sorted(name for name in signal if WEST_PINS.fullmatch(name))
+    drive = {int(DRIVE_PIN.fullmatch(name).group(1)): name for name in signal if DRIVE_PIN.fullmatch(name)}
+    unknown = sorted(name for name in signal if name not in west and not DRIVE_PIN.fullmatch(name))
+    failures.check("pin names known", not unknown, f"pins of no edge group {unknown[:5]}")
+    off = [name for name in west if name not in edges or edges[name][0] != {"west"}]
+    failures.check("west edge", bool(west) and not off,
+                   f"{len(west) - len(off)} of {len(west)} clock, reset, stream, frame, ring, status and scan pins "
+                   f"on the west edge only {off[:5]}")
+
+    # Check drive pins by row
+    half = len(tiles) // 2
+    for edge, channels in (("north", range(half)), ("south", range(half, len(tiles)))):
+        bits = [bit for c in channels for bit in range(c * DRIVE_BITS, (c + 1) * DRIVE_BITS)]
+        missing = [bit for bit in bits if drive.get(bit) not in edges]
+        present = [(bit, drive[bit]) for bit in bits if drive.get(bit) in edges]
+        off = [name for _, name in present if edges[name][0] != {edge}]
+        failures.check(f"{edge} edge", not missing and not off,
+                       f"{len(present) - len(off)} of {len(bits)} drive_data pins of channels {channels[0]} to "
+                       f"{channels[-1]} on the {edge} edge only, missing {missing[:5]}, off {off[:5]}")
+        centres = [(edges[name][1][0] + edges[name][1][2]) / 2 for _, name in present]
+        failures.check(f"{edge} pin order", not missing and all(a < b for a, b in zip(centres, centres[1:])),
+                       f"drive_data[{bits[0]}] to [{bits[-1]}] run west to east, by channel and then by lane")
+        astray = [name for bit, name in present
+                  if not (tiles[bit // DRIVE_BITS][0] <= edges[name][1][0]
+                          and edges[name][1][2] <= tiles[bit // DRIVE_BITS][2])]
+        failures.check(f"{edge} pins over their tiles", not missing and not astray,
+                       f"{len(present) - len(astray)} of {len(bits)} within the span of their channel's tile "
+                       f"{astray[:5]}")
+
+    # Check east edge and layers
+    east = sorted(name for name, (sides, _) in edges.items() if "east" in sides)
+    failures.check("east edge", not east, f"{len(east)} pins on the east edge {east[:5]}")
+    rules = ((west, settings["WEST_PIN_LAYER"]), (sorted(drive.values()), settings["PIN_LAYER"]))
+    wrong = [name for names, layer in rules for name in names if set(signal[name]["layers"]) != {layer}]
+    failures.check("pin layers by edge", not wrong,
+                   f"west pins on {settings['WEST_PIN_LAYER']}, drive pins on {settings['PIN_LAYER']}, "
+                   f"wrong: {wrong[:5]}")
+
+
+def module_instances(paths):
+    """Instances of the project's modules in each module of the RTL, as (module, instance) pairs."""
+    instance = re.compile(r"\b(dsm_\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(\w+)\s*\(")
+    children = {}
+    for path in paths:
+        with open(path) as handle:
+            text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
+        for module in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            children[module.group(1)] = instance.findall(module.group(2))
+    return children
+
+
+def reset_sync_paths(paths, top):
+    children = module_instances(paths)
+    found = []
+    pending = [(top, "")]
+    while pending:
+        module, prefix = pending.pop()
+        for child, name in children.get(module, []):
+            if child == RESET_SYNC_MODULE:
+                found.append(prefix + name)
+            elif prefix.count(".") < 16:
+                pending.append((child, f"{prefix}{name}."))
+    return sorted(found)
+
+
+def check_reset_synchronizers(design, netlist, macros, settings, level, failures):
+    paths = reset_sync_paths(settings["VERILOG_FILES"].split(), level)
+    plain = {name: component for name, component in design["components"].items()
+             if re.match(FLOP_CELLS, component["master"]) and not component["master"].startswith("SDF")}
+    members = sorted(name for name in plain if any(name.startswith(path + ".") for path in paths))
+
+    # Excuse reset synchronizer flops
+    # Only a flop whose asynchronous pins sit on one reset port or are tied off is excused.
+    excused = {}
+    faults = []
+    for name in members:
+        pins = macros[plain[name]["master"]]["pins"]
+        sources = {pin: netlist.source(netlist.pin_net.get((name, pin)), BUFFER_CELLS)[0]
+                   for pin in ASYNC_PINS if pin in pins}
+        on_port = {pin: source[1] for pin, source in sources.items()
+                   if source and source[0] == "PIN" and source[1] in RESET_PORTS}
+        tied = [pin for pin, source in sources.items()
+                if source and source[0] != "PIN" and re.match(r"TIE(HI|LO)", source[1])]
+        resets = sorted(set(on_port.values()))
+        if len(resets) == 1 and len(on_port) + len(tied) == len(sources):
+            excused[name] = (plain[name]["master"], resets[0])
+        else:
+            faults.append(name)
+    listed = ", ".join(f"{name} ({reset})" for name, (_, reset) in excused.items())
+    masters = sorted({master for master, _ in excused.values()})
+    failures.check("reset synchronizer flops", bool(paths) and bool(excused) and not faults,
+                   f"{len(excused)} flops of {', '.join(paths) or 'no ' + RESET_SYNC_MODULE} stay plain, because "
+                   f"asynchronous set/reset flops {masters} have no scan twin: {listed}; not excused: {faults[:5]}")
+    return excused
+
+
+def check_tile_scan_enables(design, netlist, settings, failures):
+    enable = settings["SCAN_ENABLE_PORT"]
+    names = sorted(name for name, component in design["components"].items()
+                   if TILE_INSTANCE.match(name) and component["master"] == TILE_MASTER)
+    off = [name for name in names
+           if netlist.source_port(netlist.pin_net.get((name, enable)), BUFFER_CELLS) != (enable, False)]
+    failures.check("tile scan enables", bool(names) and not off,
+                   f"{len(names) - len(off)} of {len(names)} tiles on {enable} {off[:5]}")
+
+
+def tied_low(netlist, net):
+    source, inverted = netlist.source(net, BUFFER_CELLS)
+    if source is None or source[0] == "PIN":
+        return False
+    return source[1].startswith("TIEHI" if inverted else "TIELO")
+
+
+def check_scan(design, netlist, settings, failures, excused=None):
+    excused = excused or {}
     flops = {name: component for name, component in design["components"].items()
-             if re.match(r"(DFF|SDF)", component["master"])}
-    plain = [name for name, component in flops.items() if component["master"].startswith("DFF")]
+             if re.match(FLOP_CELLS, component["master"])}
+    plain = [name for name, component in flops.items()
+             if not component["master"].startswith("SDF") and name not in excused]
+    apart = f", {len(excused)} reset synchronizer flops apart" if excused else ""
     failures.check("scan flops", bool(flops) and not plain,
-                   f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops {plain[:5]}")
+                   f"{len(flops) - len(plain) - len(excused)} of {len(flops)} flops are scan flops{apart} {plain[:5]}")
 
     enable = settings["SCAN_ENABLE_PORT"]
     scan_cells = [name for name, component in design["components"].items()
@@ -413,7 +1087,7 @@ def check_scan(design, netlist, settings, failures):
     for name in scan_cells:
         pin = pins[design["components"][name]["master"][:3]]
         net = netlist.pin_net.get((name, pin))
-        if netlist.source_port(net, r"(BUF|HB|INV|CKINV)") != (enable, False):
+        if netlist.source_port(net, BUFFER_CELLS) != (enable, False):
             off_enable.append(name)
     failures.check("scan enable", not off_enable,
                    f"{len(scan_cells) - len(off_enable)} of {len(scan_cells)} scan flops and clock gates "
@@ -427,8 +1101,17 @@ def check_scan(design, netlist, settings, failures):
     print("note: flops by clock " + ", ".join(f"{port}: {count}" for port, count in sorted(domains.items(), key=str)))
     failures.check("flop clocks", None not in domains, f"{domains.get(None, 0)} flops without a clock port")
 
-    chains = int(settings["SCAN_CHAINS"])
     driven = [name for name in flops if (name, "SI") in netlist.pin_net]
+    if "SCAN_CHAINS" not in settings:
+        # Without a chain count the chains must be open, with every scan output held low.
+        output = settings["SCAN_OUTPUT_PORT"]
+        outputs = sorted(name for name in design["pins"] if re.fullmatch(rf"{output}(\[\d+\])?", name))
+        low = [name for name in outputs if tied_low(netlist, design["pins"][name]["net"])]
+        failures.check("chains", bool(outputs) and not driven and len(low) == len(outputs),
+                       f"no chain count in the flow settings, so the chains are not stitched yet: {len(driven)} scan "
+                       f"inputs are driven and {len(low)} of {len(outputs)} {output} pins are tied low")
+        return
+    chains = int(settings["SCAN_CHAINS"])
     if chains == 0:
         failures.check("chains", not driven,
                        f"flow setting: chains not stitched yet, and {len(driven)} scan inputs are driven")
@@ -467,5 +1150,98 @@ def check_scan(design, netlist, settings, failures):
     failures.check("chain coverage", covered == len(flops), f"{covered} of {len(flops)} flops on a chain")
 
 
+def covers(spans, low, high):
+    reach = low
+    for start, end in sorted(spans):
+        if start > reach:
+            return False
+        reach = max(reach, end)
+    return reach >= high
+
+
+def check_reserved_tracks(design, layer_info, macros, failures):
+    dbu = design["dbu"]
+    die = design["die"]
+    layer = RESERVED_LAYER
+    direction = layer_info.get(layer, {}).get("direction")
+    axis = "X" if direction == "VERTICAL" else "Y"
+    tracks = sorted(design["tracks"].get((layer, axis), ()))
+    if direction not in ("VERTICAL", "HORIZONTAL") or not tracks or layer not in design["widths"]:
+        failures.check(f"{layer} tracks", False, f"no {direction} {layer} tracks in the DEF, or no {layer} in the LEF")
+        return
+    half = design["widths"][layer] / 2
+    low, high = (die[1], die[3]) if axis == "X" else (die[0], die[2])
+    length = "height" if axis == "X" else "width"
+
+    # Find fully blocked tracks
+    # A blockage that lets supply nets through does not keep the track free of the grid.
+    spans = {}
+    for blockage in design["blockages"]:
+        if blockage["layer"] != layer or blockage["except_pg"]:
+            continue
+        for box in blockage["rects"]:
+            across = (box[0], box[2]) if axis == "X" else (box[1], box[3])
+            along = (box[1], box[3]) if axis == "X" else (box[0], box[2])
+            first = bisect.bisect_left(tracks, across[0] + half)
+            last = bisect.bisect_right(tracks, across[1] - half)
+            for index in range(first, last):
+                spans.setdefault(index, []).append(along)
+    reserved = [index for index in sorted(spans) if covers(spans[index], low, high)]
+    count = len(tracks)
+    failures.check("reserved share", len(reserved) * RESERVED_STEP >= count,
+                   f"{len(reserved)} of {count} {layer} tracks blocked over the full {length} of the die, "
+                   f"{len(spans) - len(reserved)} only in part, at least one in {RESERVED_STEP}")
+
+    # Check spread over the outline
+    gaps = [second - first for first, second in zip(reserved, reserved[1:])]
+    ends = (reserved[0], count - 1 - reserved[-1]) if reserved else (count, count)
+    spread = bool(reserved) and max(ends) < RESERVED_STEP and all(gap <= RESERVED_STEP for gap in gaps)
+    steps = f"{min(gaps)} to {max(gaps)}" if gaps else "no"
+    failures.check("reserved spread", spread,
+                   f"reserved tracks {steps} tracks apart, {ends[0]} and {ends[1]} free tracks at the ends, "
+                   f"every window of {RESERVED_STEP} tracks holds one")
+
+    # Check shapes on reserved tracks
+    centres = [tracks[index] for index in reserved]
+
+    def on_reserved(box):
+        start, end = (box[0], box[2]) if axis == "X" else (box[1], box[3])
+        position = bisect.bisect_right(centres, start - half)
+        return position < len(centres) and centres[position] < end + half
+
+    hits = []
+    totals = {"special": 0, "regular": 0, "pin": 0}
+    for kind, nets in (("special", design["special_shapes"]), ("regular", design["net_shapes"])):
+        for net, shapes in nets.items():
+            for shape_layer, box, _ in shapes:
+                if shape_layer == layer:
+                    totals[kind] += 1
+                    if on_reserved(box):
+                        hits.append(f"{net} at ( {um(box[0], dbu)} {um(box[1], dbu)} )")
+    for name, pin in design["pins"].items():
+        for pin_layer, box in pin["boxes"]:
+            if pin_layer == layer:
+                totals["pin"] += 1
+                if on_reserved(box):
+                    hits.append(f"pin {name}")
+    failures.check("reserved tracks free", not hits,
+                   f"{totals['special']} special, {totals['regular']} regular and {totals['pin']} pin shapes on "
+                   f"{layer}, {len(hits)} on a reserved track {hits[:3]}")
+    masters = sorted({component["master"] for component in design["components"].values()
+                      if layer in macros.get(component["master"], {}).get("layers", ())})
+    failures.check(f"cells off {layer}", not masters,
+                   f"cells and tile views with {layer} shapes: {masters[:5] or 'none'}")
+
+
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            print(f"FAIL check could not run: {stop.code}", flush=True)
+            sys.exit(1)
+        raise
+    except Exception as error:
+        traceback.print_exc()
+        print(f"FAIL check could not run: {type(error).__name__}: {error}", flush=True)
+        sys.exit(1)
