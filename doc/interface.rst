@@ -83,7 +83,8 @@ and ``stream_ready`` are high. The source may offer samples at any time and may 
 for any number of cycles. The macro consumes at most one sample every four cycles (225 MS/s).
 
 The macro holds one sample in an input register. ``stream_ready`` is high while that register is empty,
-or full and being consumed in the same cycle, and low while the core is in reset.
+or full and being consumed in the same cycle, and low while the core is in reset. It falls as soon as
+``rst_n`` falls, without waiting for a clock edge, so no sample is taken once a reset has begun.
 
 The global enable ``run`` decides, cycle by cycle, whether the data path advances. Enabled cycles are
 counted modulo 4 by a slot counter that starts at 0 after reset. An enabled cycle with slot 0 is a slot

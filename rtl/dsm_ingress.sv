@@ -4,6 +4,7 @@ module dsm_ingress (
   input  logic        clk,
   input  logic        reset,
   input  logic        ready_reset,
+  input  logic        reset_root,
   input  logic        scan_en,
   input  logic        transmit_enable,
   input  logic        stream_valid,
@@ -39,8 +40,11 @@ module dsm_ingress (
   );
 
   // Consume the held sample in every slot cycle
+  // Ready also drops with the synchronizer's output, which rises as soon as
+  // rst_n falls, so that no sample is taken while the reset is on its way
+  // down the tree.
   assign consume = run_q && slot_q == 2'd0;
-  assign stream_ready = (!full_q || consume) && !ready_reset;
+  assign stream_ready = (!full_q || consume) && !ready_reset && !reset_root;
   assign take = stream_valid && stream_ready;
   assign will_hold = take || (full_q && !consume);
 

@@ -84,6 +84,7 @@ module dsm_top #(
     .clk             (clk),
     .reset           (core_reset),
     .ready_reset     (ready_reset),
+    .reset_root      (core_reset_root),
     .scan_en         (scan_en),
     .transmit_enable (transmit_enable),
     .stream_valid    (stream_valid),
