@@ -1,0 +1,14 @@
+// Bench latencies and reset lengths
+
+localparam int CHANNELS = 16;
+
+// latencies
+localparam int D_DRIVE = 4;
+localparam int L_GROUP = 14;
+localparam int D_OVERLOAD = 3;
+
+// minimum reset lengths and the first certain transfers after them
+localparam int R_CORE = 32;
+localparam int R_RING = 4;
+localparam int R_RING_ACCEPT = 7;
+localparam int R_CORE_READY = 7;

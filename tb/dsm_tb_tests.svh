@@ -1,0 +1,1004 @@
+// Bench runs
+
+  // Each run is a list of steps that one executor carries out, so that every
+  // timed step is elaborated once however often a run uses it.
+
+  localparam int DO_PHASE = 0;
+  localparam int DO_POWER_UP = 1;
+  localparam int DO_STREAM = 2;
+  localparam int DO_SUPPLY = 3;
+  localparam int DO_WAIT_CONSUMED = 4;
+  localparam int DO_WAIT_FROZEN = 5;
+  localparam int DO_WAIT_CYCLES = 6;
+  localparam int DO_WAIT_RING = 7;
+  localparam int DO_SEND = 8;
+  localparam int DO_WEIGHTS = 9;
+  localparam int DO_HELD = 10;
+  localparam int DO_ARM = 11;
+  localparam int DO_WAIT_SENT = 12;
+  localparam int DO_WAIT_ARMED = 13;
+  localparam int DO_WAIT_RETURNED = 14;
+  localparam int DO_WAIT_BATCH = 15;
+  localparam int DO_POLL_COMMIT = 16;
+  localparam int DO_POLL_LENGTH = 17;
+  localparam int DO_CORE_RESET = 18;
+  localparam int DO_WAIT_CORE_RESET = 19;
+  localparam int DO_RING_RESET = 20;
+  localparam int DO_SYNC = 21;
+  localparam int DO_TOGGLE = 22;
+  localparam int DO_REFUSED = 23;
+  localparam int DO_AFTER_RING = 24;
+  localparam int DO_AFTER_CORE = 25;
+  localparam int DO_MEASURE = 26;
+  localparam int DO_COVERAGE = 27;
+  localparam int DO_EXPECT_OVERLOAD = 28;
+  localparam int DO_RANDOM_PACKETS = 29;
+  localparam int DO_REWRITE_WEIGHT = 30;
+  localparam int DO_RANDOM_WEIGHTS = 31;
+  localparam int DO_CALIBRATE = 32;
+  localparam int DO_TAG_FREEZE = 33;
+  localparam int DO_CHECK_TAG_HELD = 34;
+
+  localparam int WHOLE = -1;
+
+  int step_code [$];
+  int step_first [$];
+  int step_second [$];
+  int step_third [$];
+  int step_fourth [$];
+  int step_fifth [$];
+  int step_sixth [$];
+  string phase_names [$];
+
+  // Vector sets
+
+  function automatic string case_of(string name);
+    case (name)
+      "workload", "accept": return "traffic";
+      "commit": return "commit";
+      "overload": return "overload";
+      "reset_core": return "reset_core";
+      "reset_ring": return "reset_ring";
+      "reset_both": return "reset_both";
+      "reset_arm", "reset_length": return "reset_transfer";
+      default: return "";
+    endcase
+  endfunction
+
+  task automatic load_case();
+    string name = case_of(test);
+    for (int k = 0; k < VECTOR_WORDS; k++)
+      vectors[k] = '0;
+    if (name == "")
+      return;
+    $readmemh({"tests/cases/", name, ".hex"}, vectors);
+    if (vectors[0] !== 32'h44534D01 || vectors[1] !== CHANNELS) begin
+      fail($sformatf("tests/cases/%s.hex is not a vector set for %0d channels", name, CHANNELS));
+      return;
+    end
+    note($sformatf("vectors tests/cases/%s.hex, %0d segments", name, vectors[2]));
+  endtask
+
+  // Building a run
+
+  function automatic void step(int code, int first = 0, int second = 0, int third = 0,
+                               int fourth = 0, int fifth = 0, int sixth = 0);
+    step_code.push_back(code);
+    step_first.push_back(first);
+    step_second.push_back(second);
+    step_third.push_back(third);
+    step_fourth.push_back(fourth);
+    step_fifth.push_back(fifth);
+    step_sixth.push_back(sixth);
+  endfunction
+
+  function automatic void phase(string name);
+    phase_names.push_back(name);
+    step(DO_PHASE, phase_names.size() - 1);
+  endfunction
+
+  function automatic void send(logic [2:0] opcode, int hop, int address, int payload, int header_gap = 0, int payload_gap = 0);
+    step(DO_SEND, int'(opcode), hop, address, payload, header_gap, payload_gap);
+  endfunction
+
+  function automatic void write(int hop, int address, int value);
+    send(OP_WRITE, hop, address, value);
+  endfunction
+
+  function automatic void read(int hop, int address);
+    send(OP_READ, hop, address, 0);
+  endfunction
+
+  function automatic void read_back(int hop, int address);
+    read(hop, address);
+    step(DO_WAIT_RETURNED);
+  endfunction
+
+  function automatic void quiet_reads();
+    read(TAIL, REG_STATUS);
+    read(TAIL, REG_OVERLOAD);
+    read(TAIL, REG_COMMIT);
+    read(TAIL, REG_CONTROL);
+    read(TAIL, REG_FRAME_LENGTH);
+    step(DO_WAIT_RETURNED);
+  endfunction
+
+  function automatic void hold_at(int samples);
+    step(DO_SUPPLY, samples);
+    step(DO_WAIT_CONSUMED, samples);
+    step(DO_WAIT_FROZEN);
+  endfunction
+
+  function automatic void drain(int segment);
+    hold_at(field_of(segment, HEADER_SAMPLES));
+  endfunction
+
+  // A core reset sends the length again, so wait for that transfer first.
+  function automatic void set_frame_length(int value);
+    step(DO_POLL_LENGTH);
+    write(TAIL, REG_FRAME_LENGTH, value);
+    step(DO_POLL_LENGTH);
+  endfunction
+
+  // First commit of a segment, armed before any sample is consumed
+  function automatic void initial_commit(int segment, bit enable, int release_to = WHOLE);
+    step(DO_SUPPLY, commit_of(segment, 0, 1));
+    step(DO_WEIGHTS, segment, 0, 0);
+    set_frame_length(field_of(segment, HEADER_FRAME_LENGTH));
+    step(DO_WAIT_BATCH);
+    step(DO_WAIT_FROZEN);
+    step(DO_ARM, commit_of(segment, 0, 0));
+    step(DO_WAIT_ARMED);
+    if (enable)
+      write(TAIL, REG_CONTROL, 1);
+    step(DO_SUPPLY, release_to);
+  endfunction
+
+  // Arm once the stream is held at the arm point.
+  function automatic void arm_frozen(int segment, int commit, int release_to = WHOLE);
+    hold_at(commit_of(segment, commit, 1));
+    step(DO_WEIGHTS, segment, commit, 0);
+    step(DO_ARM, commit_of(segment, commit, 0));
+    step(DO_WAIT_ARMED);
+    step(DO_WAIT_BATCH);
+    step(DO_SUPPLY, release_to);
+  endfunction
+
+  // Arm early in a frame with the stream running. The last tile that changes
+  // is written back to back just before the arm.
+  function automatic void arm_flowing(int segment, int commit, int release_to = WHOLE);
+    int arm_at = commit_of(segment, commit, 1);
+    step(DO_WEIGHTS, segment, commit, 1);
+    step(DO_SUPPLY, arm_at + HOLD);
+    step(DO_WAIT_CONSUMED, arm_at);
+    step(DO_HELD, segment, commit);
+    step(DO_ARM, commit_of(segment, commit, 0));
+    step(DO_WAIT_SENT);
+    step(DO_SUPPLY, release_to);
+    step(DO_WAIT_BATCH);
+  endfunction
+
+  function automatic void settle_commit(int segment, int commit);
+    step(DO_WAIT_CONSUMED, commit_of(segment, commit, 0) + 4);
+    step(DO_POLL_COMMIT);
+  endfunction
+
+  // Runs
+
+  function automatic void plan_workload();
+    step(DO_STREAM, STREAM_FULL);
+    phase("program");
+    initial_commit(0, 1'b1, 150);
+    phase("measure");
+    step(DO_WAIT_CONSUMED, 16);
+    step(DO_MEASURE, 0);
+    step(DO_WAIT_CONSUMED, 134);
+    step(DO_MEASURE, 1);
+    phase("drain");
+    hold_at(150);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
+  endfunction
+
+  function automatic void plan_accept();
+    int arm_at = commit_of(0, 1, 1);
+    step(DO_STREAM, STREAM_FULL);
+    phase("program");
+    initial_commit(0, 1'b1, arm_at + HOLD);
+    phase("transmit enable off and on in every slot");
+    step(DO_CALIBRATE);
+    step(DO_TOGGLE, arm_at - 16);
+    step(DO_STREAM, STREAM_RANDOM);
+    phase("weights for the next commit");
+    step(DO_POLL_COMMIT);
+    step(DO_WEIGHTS, 0, 1, 1);
+    step(DO_WAIT_BATCH);
+    phase("commit in traffic");
+    arm_flowing(0, 1);
+    phase("stalls of every length");
+    step(DO_STREAM, STREAM_STALLS);
+    step(DO_WAIT_CONSUMED, arm_at + 60);
+    step(DO_STREAM, STREAM_RANDOM);
+    phase("drain");
+    drain(0);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
+    step(DO_COVERAGE);
+  endfunction
+
+  function automatic void plan_commit();
+    int tag_at = commit_of(0, 1, 0);
+    step(DO_STREAM, STREAM_FULL);
+    phase("program");
+    initial_commit(0, 1'b1, 60);
+    step(DO_CALIBRATE);
+    step(DO_STREAM, STREAM_RANDOM);
+    phase("writes right after the acknowledge");
+    step(DO_POLL_COMMIT);
+    step(DO_WEIGHTS, 0, 1, 1);
+    step(DO_WAIT_BATCH);
+
+    phase("arm then cancel while frozen");
+    hold_at(60);
+    step(DO_ARM, -1);
+    step(DO_WAIT_ARMED);
+    write(TAIL, REG_COMMIT, COMMIT_CANCEL);
+    step(DO_POLL_COMMIT);
+
+    phase("cancel with no arm pending");
+    write(TAIL, REG_COMMIT, COMMIT_CANCEL);
+    read_back(TAIL, REG_COMMIT);
+    write(TAIL, REG_STATUS_CLEAR, 1);
+    read_back(TAIL, REG_COMMIT);
+
+    phase("arm while frozen on a frame start, second arm refused");
+    hold_at(tag_at);
+    step(DO_HELD, 0, 1);
+    step(DO_ARM, tag_at);
+    step(DO_ARM, -1);
+    step(DO_WAIT_ARMED);
+    step(DO_WAIT_BATCH);
+    read_back(TAIL, REG_COMMIT);
+
+    phase("tag frozen in flight, cancel and writes dropped");
+    step(DO_TAG_FREEZE);
+    write(node_of_channel(0), 1, 16'h5A5A);
+    write(TAIL, REG_COMMIT, COMMIT_CANCEL);
+    write(node_of_channel(CHANNELS - 1), 0, 16'hA5A5);
+    read_back(TAIL, REG_COMMIT);
+    step(DO_WAIT_RING, 20);
+    read_back(TAIL, REG_COMMIT);
+    step(DO_STREAM, STREAM_RANDOM);
+    step(DO_SUPPLY, commit_of(0, 2, 1) + HOLD);
+    write(TAIL, REG_CONTROL, 1);
+    settle_commit(0, 1);
+    step(DO_CHECK_TAG_HELD);
+
+    phase("commit with no frame_sync");
+    arm_flowing(0, 2, commit_of(0, 3, 1));
+    settle_commit(0, 2);
+
+    phase("frame_sync while frozen");
+    hold_at(commit_of(0, 3, 1));
+    step(DO_WEIGHTS, 0, 3, 0);
+    step(DO_ARM, commit_of(0, 3, 0));
+    step(DO_WAIT_ARMED);
+    step(DO_WAIT_BATCH);
+    step(DO_SYNC);
+    step(DO_WAIT_CYCLES, 10);
+    step(DO_SUPPLY, length_field_of(0, 0, 0) + HOLD);
+    settle_commit(0, 3);
+
+    phase("frame length change in traffic");
+    step(DO_WAIT_CONSUMED, length_field_of(0, 0, 0));
+    write(TAIL, REG_FRAME_LENGTH, length_field_of(0, 0, 1));
+    step(DO_WAIT_SENT);
+    step(DO_SUPPLY, commit_of(0, 4, 1));
+    step(DO_POLL_LENGTH);
+    arm_frozen(0, 4);
+    settle_commit(0, 4);
+
+    phase("drain");
+    drain(0);
+    quiet_reads();
+
+    phase("length write while a transfer is busy");
+    write(TAIL, REG_FRAME_LENGTH, 100);
+    write(TAIL, REG_FRAME_LENGTH, 200);
+    step(DO_POLL_LENGTH);
+    step(DO_REFUSED, 100, 200);
+  endfunction
+
+  function automatic void plan_overload();
+    step(DO_STREAM, STREAM_FULL);
+    phase("program");
+    initial_commit(0, 1'b1);
+    phase("full scale at full rate");
+    hold_at(100);
+    step(DO_WAIT_CYCLES, 200);
+    step(DO_EXPECT_OVERLOAD);
+    read_back(TAIL, REG_STATUS);
+    phase("clear");
+    write(TAIL, REG_STATUS_CLEAR, 0);
+    step(DO_WAIT_RING, 2 * MARGIN);
+    read_back(TAIL, REG_OVERLOAD);
+    read_back(TAIL, REG_STATUS);
+    phase("clear with transmission off");
+    write(TAIL, REG_CONTROL, 0);
+    step(DO_WAIT_RING, 2 * MARGIN);
+    write(TAIL, REG_STATUS_CLEAR, 0);
+    step(DO_WAIT_RING, 2 * MARGIN);
+    read_back(TAIL, REG_STATUS);
+    read_back(TAIL, REG_OVERLOAD);
+    write(TAIL, REG_CONTROL, 1);
+    phase("full scale at random rate");
+    step(DO_STREAM, STREAM_RANDOM);
+    drain(0);
+    step(DO_WAIT_CYCLES, 200);
+    quiet_reads();
+  endfunction
+
+  function automatic void plan_ring();
+    phase("weights of every tile");
+    step(DO_RANDOM_WEIGHTS);
+    step(DO_WAIT_BATCH);
+    for (int node = 1; node <= CHANNELS; node++) begin
+      read(node, 0);
+      read(node, 1);
+    end
+    step(DO_WAIT_RETURNED);
+    phase("random packets");
+    step(DO_RANDOM_PACKETS, 240);
+    step(DO_WAIT_RETURNED);
+    phase("frame length");
+    for (int k = 0; k < 3; k++) begin
+      set_frame_length(1000 * k + 77);
+      read_back(TAIL, REG_FRAME_LENGTH);
+    end
+    write(TAIL, REG_FRAME_LENGTH, 300);
+    write(TAIL, REG_FRAME_LENGTH, 400);
+    step(DO_POLL_LENGTH);
+    step(DO_REFUSED, 300, 400);
+    write(TAIL, REG_STATUS_CLEAR, 0);
+    read_back(TAIL, REG_STATUS);
+    phase("ring reset between a header and its payload");
+    send(OP_READ, 0, 0, 0, 0, 40);
+    step(DO_WAIT_RING, 4);
+    step(DO_RING_RESET, R_RING);
+    read(0, 0);
+    step(DO_RANDOM_PACKETS, 40);
+    step(DO_WAIT_RETURNED);
+    for (int node = 1; node <= CHANNELS; node++)
+      read(node, node % 2);
+    quiet_reads();
+  endfunction
+
+  function automatic void plan_reset_core();
+    step(DO_STREAM, STREAM_FULL);
+    phase("program");
+    initial_commit(0, 1'b1);
+
+    phase("core reset in traffic, stream offered throughout");
+    step(DO_WAIT_CONSUMED, 40);
+    step(DO_CORE_RESET, R_CORE, 1, 20);
+    step(DO_WAIT_CORE_RESET);
+    step(DO_POLL_COMMIT);
+
+    phase("core reset while armed");
+    hold_at(20);
+    step(DO_ARM, -1);
+    step(DO_WAIT_ARMED);
+    step(DO_CORE_RESET, R_CORE, 2, 0);
+    step(DO_WAIT_CORE_RESET);
+    step(DO_POLL_COMMIT);
+
+    phase("write accepted and committed");
+    set_frame_length(field_of(2, HEADER_FRAME_LENGTH));
+    step(DO_WEIGHTS, 2, 0, 0);
+    step(DO_WAIT_BATCH);
+    arm_frozen(2, 0);
+    settle_commit(2, 0);
+    drain(2);
+
+    phase("long core reset with ring traffic, arm refused");
+    step(DO_CORE_RESET, 900, 3, 0);
+    step(DO_WAIT_RING, 12);
+    read(TAIL, REG_STATUS);
+    read(TAIL, REG_OVERLOAD);
+    step(DO_WEIGHTS, 3, 0, 0);
+    read(1, 0);
+    step(DO_ARM, -1);
+    read(TAIL, REG_COMMIT);
+    step(DO_WAIT_BATCH);
+    step(DO_WAIT_RETURNED);
+    step(DO_WAIT_CORE_RESET);
+    read_back(TAIL, REG_STATUS);
+    step(DO_POLL_COMMIT);
+
+    phase("commit after the long reset");
+    set_frame_length(field_of(3, HEADER_FRAME_LENGTH));
+    arm_frozen(3, 0);
+    drain(3);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
+  endfunction
+
+  function automatic void plan_reset_ring();
+    int tag_at = commit_of(0, 2, 0);
+    step(DO_STREAM, STREAM_FULL);
+    phase("program");
+    initial_commit(0, 1'b1, commit_of(0, 1, 1) + HOLD);
+    step(DO_CALIBRATE);
+    step(DO_STREAM, STREAM_RANDOM);
+    step(DO_POLL_COMMIT);
+
+    phase("ring reset in traffic, first word at the first certain cycle");
+    step(DO_WAIT_CONSUMED, 40);
+    read(0, 0);
+    read(1, 0);
+    read(CHANNELS, 1);
+    read(TAIL, REG_FRAME_LENGTH);
+    read(TAIL, REG_CONTROL);
+    read(TAIL, REG_COMMIT);
+    step(DO_RING_RESET, R_RING);
+    step(DO_WAIT_RETURNED);
+    step(DO_WAIT_CYCLES, 100);
+    write(TAIL, REG_CONTROL, 1);
+
+    phase("core keeps its frame length");
+    arm_flowing(0, 1, commit_of(0, 2, 1));
+    settle_commit(0, 1);
+
+    phase("ring reset with the tag in flight");
+    hold_at(commit_of(0, 2, 1));
+    step(DO_WEIGHTS, 0, 2, 0);
+    step(DO_ARM, tag_at);
+    step(DO_WAIT_ARMED);
+    step(DO_WAIT_BATCH);
+    step(DO_TAG_FREEZE);
+    write(node_of_channel(0), 0, 16'h5A5A);
+    step(DO_RING_RESET, R_RING);
+    step(DO_WAIT_RETURNED);
+    read_back(TAIL, REG_COMMIT);
+    write(TAIL, REG_CONTROL, 1);
+    write(node_of_channel(0), 1, 16'hA5A5);
+    step(DO_WAIT_RETURNED);
+    step(DO_WAIT_RING, 10);
+    read_back(TAIL, REG_COMMIT);
+    step(DO_STREAM, STREAM_RANDOM);
+    step(DO_SUPPLY, commit_of(0, 3, 1));
+    settle_commit(0, 2);
+    step(DO_CHECK_TAG_HELD);
+
+    phase("writes after the head opened");
+    arm_frozen(0, 3);
+    drain(0);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
+  endfunction
+
+  function automatic void plan_reset_both();
+    step(DO_STREAM, STREAM_FULL);
+    phase("program");
+    initial_commit(0, 1'b1);
+    step(DO_POLL_COMMIT);
+
+    phase("both resets at minimum length");
+    step(DO_WAIT_CONSUMED, 40);
+    step(DO_CORE_RESET, R_CORE, 1, 0);
+    step(DO_RING_RESET, R_RING);
+    step(DO_WAIT_CORE_RESET);
+    initial_commit(1, 1'b1);
+    step(DO_WAIT_CONSUMED, 50);
+    step(DO_POLL_COMMIT);
+
+    phase("both resets, ring reset inside the core reset");
+    step(DO_STREAM, STREAM_RANDOM);
+    step(DO_CORE_RESET, R_CORE + 20, 2, 0);
+    step(DO_WAIT_CYCLES, 4);
+    step(DO_RING_RESET, R_RING);
+    step(DO_WAIT_CORE_RESET);
+    initial_commit(2, 1'b1);
+    drain(2);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
+  endfunction
+
+  function automatic void prepare_transfer_run();
+    step(DO_STREAM, STREAM_FULL);
+    phase("program");
+    initial_commit(0, 1'b1, 40);
+    step(DO_POLL_COMMIT);
+    hold_at(40);
+
+    // Write weights that only the final commit may use
+    step(DO_WEIGHTS, 2, 0, 0);
+    step(DO_WAIT_BATCH);
+  endfunction
+
+  function automatic void finish_transfer_run();
+    phase("final segment");
+    write(TAIL, REG_CONTROL, 1);
+    set_frame_length(field_of(2, HEADER_FRAME_LENGTH));
+    arm_frozen(2, 0);
+    drain(2);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
+  endfunction
+
+  // The head must be open again: rewrite a pending weight with its own value.
+  function automatic void check_head_open();
+    step(DO_REWRITE_WEIGHT, 1 + plan_below(CHANNELS));
+  endfunction
+
+  function automatic void plan_reset_arm();
+    int step_size = 1;
+    prepare_transfer_run();
+
+    phase("ring resets across the arm handshake");
+    for (int offset = -1; offset <= 6; offset++) begin
+      step(DO_ARM, -1);
+      step(DO_WAIT_SENT);
+      step(DO_AFTER_RING, offset);
+      step(DO_RING_RESET, R_RING);
+      step(DO_POLL_COMMIT);
+      check_head_open();
+    end
+
+    phase("no stale commit after the ring resets");
+    write(TAIL, REG_CONTROL, 1);
+    drain(0);
+
+    phase("core resets across the arm handshake");
+    for (int offset = 0; offset < 48; offset += step_size) begin
+      if (offset >= 12)
+        step_size = 4;
+      step(DO_ARM, -1);
+      step(DO_WAIT_SENT);
+      step(DO_AFTER_CORE, offset - 2);
+      step(DO_CORE_RESET, R_CORE, (offset + step_size >= 48) ? 2 : 1, 0);
+      step(DO_WAIT_CORE_RESET);
+      step(DO_POLL_COMMIT);
+      check_head_open();
+    end
+    finish_transfer_run();
+  endfunction
+
+  function automatic void plan_reset_length();
+    int step_size = 1;
+    prepare_transfer_run();
+
+    phase("ring resets across the length handshake");
+    for (int offset = -1; offset <= 6; offset++) begin
+      write(TAIL, REG_FRAME_LENGTH, 20 + offset);
+      step(DO_WAIT_SENT);
+      step(DO_AFTER_RING, offset);
+      step(DO_RING_RESET, R_RING);
+      step(DO_POLL_LENGTH);
+      read_back(TAIL, REG_FRAME_LENGTH);
+      set_frame_length(field_of(0, HEADER_FRAME_LENGTH));
+      read_back(TAIL, REG_STATUS);
+      read_back(TAIL, REG_FRAME_LENGTH);
+    end
+
+    phase("core resets across the length handshake");
+    for (int offset = 0; offset < 48; offset += step_size) begin
+      if (offset >= 12)
+        step_size = 4;
+      write(TAIL, REG_FRAME_LENGTH, 30 + offset);
+      step(DO_WAIT_SENT);
+      step(DO_AFTER_CORE, offset - 2);
+      step(DO_CORE_RESET, R_CORE, (offset + step_size >= 48) ? 2 : 1, 0);
+      step(DO_WAIT_CORE_RESET);
+      step(DO_POLL_LENGTH);
+    end
+    finish_transfer_run();
+  endfunction
+
+  task automatic build_test();
+    step(DO_POWER_UP);
+    read_back(0, 0);
+    case (test)
+      "workload": plan_workload();
+      "accept": plan_accept();
+      "commit": plan_commit();
+      "overload": plan_overload();
+      "ring": plan_ring();
+      "reset_core": plan_reset_core();
+      "reset_ring": plan_reset_ring();
+      "reset_both": plan_reset_both();
+      "reset_arm": plan_reset_arm();
+      "reset_length": plan_reset_length();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    step(DO_WAIT_RETURNED);
+    step(DO_WAIT_CYCLES, D_DRIVE + D_OVERLOAD + 8);
+  endtask
+
+  // Carrying out a run
+
+  real toggle_from_ns [0:7];
+  real toggle_to_ns [0:7];
+  int toggles_in_flight = 0;
+
+  longint measure_cycle;
+  int measure_drive;
+  int measure_consumed;
+  real measure_ns;
+
+  task automatic guard_tick(inout int guard, input string what);
+    guard++;
+    if (guard > 50000) begin
+      fail($sformatf("timeout waiting for %s", what));
+      stop_requested = 1'b1;
+      guard = 0;
+    end
+  endtask
+
+  function automatic int limit_of(int value);
+    return (value == WHOLE) ? sample_count() : value;
+  endfunction
+
+  task automatic wait_returned();
+    int guard = 0;
+    for (int id = 0; id < packets_sent; id++)
+      while (!packet_returned[id] && !packet_lost[id] && !finished) begin
+        @(ring_tick);
+        guard_tick(guard, $sformatf("packet %0d", id));
+      end
+  endtask
+
+  task automatic wait_sent(int id);
+    int guard = 0;
+    while (!packet_payload_sent[id] && !packet_lost[id] && !finished) begin
+      @(ring_tick);
+      guard_tick(guard, "a packet to leave");
+    end
+  endtask
+
+  task automatic read_register_now(int hop, int address, output logic [15:0] value);
+    int id;
+    send_packet(OP_READ, hop, address, 16'h0000, 0, 0, id);
+    wait_returned();
+    value = packet_payload_out[id];
+    if (packet_lost[id])
+      fail($sformatf("read of node %0d address %0d lost", hop, address));
+  endtask
+
+  task automatic poll(int address, int bit_index);
+    logic [15:0] value;
+    for (int k = 0; k < 60; k++) begin
+      read_register_now(TAIL, address, value);
+      if (value[bit_index] === 1'b0)
+        return;
+    end
+    fail($sformatf("tail register %0d bit %0d stays set (%04h)", address, bit_index, value));
+  endtask
+
+  // Slot of the cycle that starts at a given time, with the stream running
+  // at full rate except in the freezes that are already on their way.
+  function automatic int predicted_slot(real at_ns);
+    int cycles = int'((at_ns - core_edge_ns) / period_ns + 0.5);
+    real from_ns;
+    real to_ns;
+    for (int k = 0; k < toggles_in_flight; k++) begin
+      from_ns = (toggle_from_ns[k] > core_edge_ns) ? toggle_from_ns[k] : core_edge_ns;
+      to_ns = (toggle_to_ns[k] < at_ns) ? toggle_to_ns[k] : at_ns;
+      if (to_ns > from_ns)
+        cycles -= int'((to_ns - from_ns) / period_ns + 0.5);
+    end
+    return (slot + cycles) % 4;
+  endfunction
+
+  // Freeze the running stream with the transmit enable, aiming the first
+  // frozen cycle at each slot in turn from the measured latency.
+  task automatic toggle_transmit(int stop_at);
+    int attempts = 0;
+    int target;
+    int off_id;
+    int on_id;
+    real off_ns;
+    real start_ns;
+    real last_resume_ns = 0.0;
+    real send_offset_ns = 3 * RING_PERIOD_NS;
+
+    if (control_latency_ns < 0.0) begin
+      fail("bench: transmit enable latency not measured");
+      return;
+    end
+    toggles_in_flight = 0;
+    while (attempts < 16 && consumed < stop_at
+           && !(freeze_slot_seen[0] && freeze_slot_seen[1] && freeze_slot_seen[2] && freeze_slot_seen[3])) begin
+      target = 0;
+      while (freeze_slot_seen[target])
+        target++;
+
+      // Wait for a ring edge that puts the freeze in the target slot. Where
+      // the clock ratio cannot reach the slot, shift the phase by a stall.
+      for (int tries = 0; tries < 12; tries++) begin
+        if (tries % 4 == 3)
+          stream_skip = 4 + ring_below(4);
+        @(ring_tick);
+        start_ns = $realtime;
+        off_ns = start_ns + send_offset_ns + TAIL * RING_PERIOD_NS + control_latency_ns;
+        if (off_ns > last_resume_ns + 3 * RING_PERIOD_NS && predicted_slot(off_ns) == target)
+          break;
+      end
+      send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0000, 0, 0, off_id);
+      send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0001, 2, 0, on_id);
+      wait_sent(off_id);
+      send_offset_ns = $realtime - start_ns;
+      off_ns = $realtime + TAIL * RING_PERIOD_NS + control_latency_ns;
+      wait_sent(on_id);
+      last_resume_ns = $realtime + TAIL * RING_PERIOD_NS + control_latency_ns;
+      if (toggles_in_flight < 8) begin
+        toggle_from_ns[toggles_in_flight] = off_ns;
+        toggle_to_ns[toggles_in_flight] = last_resume_ns;
+        toggles_in_flight++;
+      end
+      attempts++;
+    end
+    wait_returned();
+    repeat (MARGIN) @(ring_tick);
+    toggles_in_flight = 0;
+    note($sformatf("transmit enable switched off %0d times, freezes seen in slots 3..0: %b%b%b%b", attempts,
+                   freeze_slot_seen[3], freeze_slot_seen[2], freeze_slot_seen[1], freeze_slot_seen[0]));
+  endtask
+
+  task automatic random_packet();
+    int id;
+    int hop;
+    int address;
+    int choice;
+    logic [2:0] opcode;
+    logic [15:0] payload = 16'(ring_below(65536));
+    int header_gap = (ring_below(4) == 0) ? ring_below(4) : 0;
+    int payload_gap = (ring_below(4) == 0) ? ring_below(5) : 0;
+
+    choice = ring_below(10);
+    opcode = ring_below(2) ? OP_WRITE : OP_READ;
+    hop = TAIL;
+    address = ring_below(256);
+    if (choice < 3) begin
+      // packets that no node acts on
+      opcode = 3'(ring_below(8));
+      if (opcode == OP_WRITE || opcode == OP_READ)
+        opcode = OP_NOP + 3'(ring_below(2)) * OP_DROPPED;
+      hop = ring_below(32);
+    end else if (choice < 5) begin
+      // hop counts past the tail
+      hop = RING_DELAY + ring_below(32 - RING_DELAY);
+    end else if (choice < 7) begin
+      // tile registers
+      hop = 1 + ring_below(CHANNELS);
+      if (ring_below(3) != 0)
+        address = ring_below(2);
+      if (opcode == OP_WRITE && address <= 1) begin
+        weight_sent[hop][address] = payload;
+        weight_sent_known[hop][address] = 1'b1;
+      end
+    end else if (choice < 8) begin
+      // head
+      hop = 0;
+      if (ring_below(2) != 0)
+        address = 0;
+    end else begin
+      // tail, without arming, enabling or a length transfer
+      address = ring_below(8);
+      if (opcode == OP_WRITE && (address == REG_CONTROL || address == REG_FRAME_LENGTH))
+        address = 6 + ring_below(250);
+      if (opcode == OP_WRITE && address == REG_COMMIT && (payload == COMMIT_ARM || payload == COMMIT_CANCEL))
+        payload = 16'h0004;
+    end
+    send_packet(opcode, hop, address, payload, header_gap, payload_gap, id);
+  endtask
+
+  task automatic check_refused_length(int first, int second);
+    logic [15:0] status;
+    logic [15:0] length;
+    read_register_now(TAIL, REG_STATUS, status);
+    read_register_now(TAIL, REG_FRAME_LENGTH, length);
+    note($sformatf("back-to-back length writes: length_refused %b, FRAME_LENGTH %0d", status[2], length));
+    if (status[2] === 1'b1 && length != first)
+      fail($sformatf("second length write refused, but FRAME_LENGTH reads %0d", length));
+    if (status[2] === 1'b0 && length != second)
+      fail($sformatf("second length write taken, but FRAME_LENGTH reads %0d", length));
+    frame_length_value = length;
+    frame_length_known = 1'b1;
+    length_refused_expected = int'(status[2]);
+  endtask
+
+  task automatic check_coverage();
+    note($sformatf("stalls of 1, 2, 3, 4, 5+ cycles: %0d %0d %0d %0d %0d, back to back %0d, long %0d",
+                   stalls_by_length[1], stalls_by_length[2], stalls_by_length[3], stalls_by_length[4],
+                   stalls_by_length[5], back_to_back_stalls, long_stalls));
+    for (int k = 1; k < 5; k++)
+      if (stalls_by_length[k] == 0)
+        fail($sformatf("coverage: no stall of %0d cycles", k));
+    if (stalls_by_length[5] == 0)
+      fail("coverage: no stall of 5 cycles or more");
+    if (back_to_back_stalls == 0 || long_stalls == 0)
+      fail("coverage: no back-to-back or no long stall");
+    for (int k = 0; k < 4; k++)
+      if (!freeze_slot_seen[k])
+        fail($sformatf("coverage: transmit enable never froze the stream in slot %0d", k));
+  endtask
+
+  task automatic measure(bit last);
+    real cycles_per_sample;
+    real drive_rate;
+    if (!last) begin
+      measure_cycle = core_cycle;
+      measure_drive = drive_count;
+      measure_consumed = consumed;
+      measure_ns = $realtime;
+      return;
+    end
+    cycles_per_sample = real'(core_cycle - measure_cycle) / (consumed - measure_consumed);
+    drive_rate = 4.0 * CHANNELS * (drive_count - measure_drive) / real'(core_cycle - measure_cycle);
+    $display("FIGURE input_cycles_per_sample %0.3f", cycles_per_sample);
+    $display("FIGURE drive_samples_per_cycle %0.3f", drive_rate);
+    $display("FIGURE workload_from_ns %0.1f", measure_ns);
+    $display("FIGURE workload_to_ns %0.1f", $realtime);
+    if (cycles_per_sample > 4.0 || drive_rate < 4.0 * CHANNELS)
+      fail($sformatf("throughput %0.3f cycles a sample, %0.3f drive samples a cycle", cycles_per_sample, drive_rate));
+  endtask
+
+  task automatic execute();
+    int guard;
+    int first;
+    int second;
+    int third;
+    int id;
+    logic [15:0] value;
+    logic [31:0] weights;
+
+    for (int k = 0; k < step_code.size() && !finished; k++) begin
+      first = step_first[k];
+      second = step_second[k];
+      third = step_third[k];
+      guard = 0;
+      case (step_code[k])
+        DO_PHASE: note($sformatf("phase %s (segment %0d, %0d samples consumed)", phase_names[first], segment_index, consumed));
+        DO_POWER_UP: power_up();
+        DO_STREAM: stream_mode = first;
+        DO_SUPPLY: begin
+          if (consumed > limit_of(first))
+            fail($sformatf("bench: %0d samples consumed before the hold at %0d", consumed, limit_of(first)));
+          supply_limit = limit_of(first);
+        end
+        DO_WAIT_CONSUMED:
+          while (consumed < first && !finished) begin
+            @(core_tick);
+            guard_tick(guard, $sformatf("sample %0d (%0d consumed)", first, consumed));
+          end
+        DO_WAIT_FROZEN:
+          while ((consumed < supply_limit && consumed < sample_count()) || run_low_cycles < 16) begin
+            @(core_tick);
+            guard_tick(guard, "the stream to freeze");
+            if (finished)
+              break;
+          end
+        DO_WAIT_CYCLES: repeat (first) @(core_tick);
+        DO_WAIT_RING: repeat (first) @(ring_tick);
+        DO_SEND: send_packet(3'(first), second, third, 16'(step_fourth[k]), step_fifth[k], step_sixth[k], id);
+        DO_WEIGHTS: write_weights_of(first, second, third[0]);
+        DO_HELD:
+          if (held_node > 0) begin
+            weights = 32'(commit_of(first, second, 3 + channel_of_node(held_node)));
+            write_weight(held_node, 0, weights[31:16]);
+            write_weight(held_node, 1, weights[15:0]);
+            held_node = -1;
+          end
+        DO_ARM: begin
+          send_packet(OP_WRITE, TAIL, REG_COMMIT, COMMIT_ARM, 0, 0, id);
+          packet_plan[id] = first;
+        end
+        DO_WAIT_SENT: begin
+          wait_sent(packets_sent - 1);
+          reference_ns = $realtime + TAIL * RING_PERIOD_NS;
+        end
+        DO_WAIT_ARMED: begin
+          wait_sent(packets_sent - 1);
+          if (!arm_accepted_flag)
+            fail("bench: arm not taken");
+          arm_accepted_flag = 1'b0;
+          while ($realtime < arm_certain_ns + period_ns && !finished)
+            @(core_tick);
+        end
+        DO_WAIT_RETURNED: wait_returned();
+        DO_WAIT_BATCH: begin
+          wait_returned();
+          while (batch.size() > 0) begin
+            id = batch.pop_front();
+            if (packet_lost[id] || packet_dropped[id])
+              fail($sformatf("weight write %04h (packet %0d) not taken", packet_header[id], id));
+          end
+        end
+        DO_POLL_COMMIT: poll(REG_COMMIT, 0);
+        DO_POLL_LENGTH: poll(REG_STATUS, 1);
+        DO_CORE_RESET: begin
+          next_segment = second;
+          supply_after_reset = limit_of(third);
+          core_reset_busy = 1'b1;
+
+          // Take the length into the new process before the loop moves on.
+          fork
+            automatic int cycles = first;
+            core_reset(cycles);
+          join_none
+        end
+        DO_WAIT_CORE_RESET:
+          while (core_reset_busy && !finished)
+            @(core_tick);
+        DO_RING_RESET: ring_reset(first);
+        DO_SYNC: begin
+          sync_request = 1'b1;
+          while (sync_request && !finished)
+            @(core_tick);
+        end
+        DO_TOGGLE: toggle_transmit(first);
+        DO_REFUSED: check_refused_length(first, second);
+        DO_AFTER_RING:
+          while ($realtime < reference_ns + (first - 1) * RING_PERIOD_NS - 0.5 && !finished)
+            @(ring_tick);
+        DO_AFTER_CORE:
+          while ($realtime < reference_ns + first * period_ns && !finished)
+            @(core_tick);
+        DO_MEASURE: measure(first[0]);
+        DO_COVERAGE: check_coverage();
+        DO_EXPECT_OVERLOAD: begin
+          read_register_now(TAIL, REG_OVERLOAD, value);
+          note($sformatf("OVERLOAD %04h", value));
+          if (value === 16'h0000)
+            fail("OVERLOAD empty after clipping");
+        end
+        DO_RANDOM_PACKETS:
+          for (int n = 0; n < first; n++)
+            random_packet();
+        DO_REWRITE_WEIGHT: write_weight(first, 0, weight_sent[first][0]);
+        DO_CALIBRATE: begin
+          send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0000, 0, 0, id);
+          wait_sent(id);
+          calibration_tail_ns = $realtime + TAIL * RING_PERIOD_NS;
+          calibrating = 1'b1;
+          send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0001, 3, 0, id);
+          wait_returned();
+          repeat (4) @(ring_tick);
+          if (calibrating)
+            fail("bench: the transmit enable froze no running stream");
+          calibrating = 1'b0;
+        end
+        DO_TAG_FREEZE: begin
+          // Time the transmit enable off so that the commit sample is
+          // consumed two cycles before the freeze, with its tag in flight.
+          if (control_latency_ns < 0.0 || commit_state != ARMED) begin
+            fail("bench: no transmit enable latency or no arm for the tag freeze");
+          end else begin
+            stream_mode = STREAM_FULL;
+            send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0000, 0, 0, id);
+            wait_sent(id);
+            release_ns = $realtime + TAIL * RING_PERIOD_NS + control_latency_ns - 3 * period_ns;
+            tag_watch = 1'b1;
+            while (tag_watch && !finished) begin
+              @(core_tick);
+              guard_tick(guard, "the freeze after the commit sample");
+            end
+          end
+        end
+        DO_CHECK_TAG_HELD: begin
+          if (!tag_held)
+            fail("coverage: the freeze missed the tag in flight");
+          else if (pulse_cycle - tag_cycle < 40)
+            fail($sformatf("status_commit %0d cycles after its commit sample, through a freeze", pulse_cycle - tag_cycle));
+          tag_held = 1'b0;
+        end
+        DO_RANDOM_WEIGHTS:
+          for (int node = 1; node <= CHANNELS; node++) begin
+            write_weight(node, 0, 16'(ring_below(65536)));
+            write_weight(node, 1, 16'(ring_below(65536)));
+          end
+        default: fail($sformatf("bench: unknown step %0d", step_code[k]));
+      endcase
+    end
+  endtask
