@@ -1,14 +1,16 @@
 # Riebeckite-DSM
 
 LEVEL ?= dsm_tile
+THREADS ?= 8
+export THREADS
 FLOW = $(MAKE) --no-print-directory -f flow/lib/flow.mk
 
-.PHONY: synth floorplan place picture equiv check-floorplan ci ci-flow early bench model cases clean
+.PHONY: synth floorplan place picture equiv check-floorplan ci ci-flow early bench model cases cases-check clean
 
 # everything that CI runs, each part even where an earlier one fails
 ci:
 	@status=0; \
-	for target in bench ci-flow equiv check-floorplan early; do \
+	for target in model cases-check bench ci-flow equiv check-floorplan early; do \
 	  $(MAKE) --no-print-directory LEVEL=dsm_tile $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=dsm_top place check-floorplan || status=1; \
@@ -29,11 +31,11 @@ early:
 	$(FLOW) LEVEL=dsm_top place && signoff run signoff/dsm_top.toml --early build/dsm_top/place.def || status=1; \
 	exit $$status
 
-# testbench runs of both levels, each into its own sign-off folder
+# testbench runs and mutants of both levels, each into its own sign-off folder
 bench:
 	@status=0; \
-	signoff run signoff/dsm_top.toml --only lock,design,bench || status=1; \
-	signoff run signoff/dsm_tile.toml --only lock,design,bench || status=1; \
+	signoff run signoff/dsm_top.toml --only lock,design,bench,mutants -j $(THREADS) || status=1; \
+	signoff run signoff/dsm_tile.toml --only lock,design,bench,mutants -j $(THREADS) || status=1; \
 	exit $$status
 
 model:
@@ -41,6 +43,11 @@ model:
 
 cases:
 	python3 tb/gen_cases.py
+
+# bench vectors in the tree must be those that the model writes now
+cases-check: cases
+	@git diff --quiet -- tests/cases || { git diff --stat -- tests/cases; echo "FAIL: tests/cases differ from tb/gen_cases.py"; exit 1; }
+	@echo "PASS: tests/cases are those that tb/gen_cases.py writes"
 
 clean:
 	rm -rf build/$(LEVEL)
