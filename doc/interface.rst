@@ -108,7 +108,9 @@ Frozen cycles at the drive outputs
 ----------------------------------
 
 While a tile is frozen, its modulator state holds, and ``drive_data`` shows code 0 on all four lanes and
-``overload`` is low. The drive outputs in cycle ``t`` carry a new group of four codes exactly when
+``overload`` is low. The same holds while the core is in reset: from the fifth rising edge of ``clk``
+after ``rst_n`` falls until the end of the reset, every tile shows code 0 and ``overload`` low, whatever
+its pipeline held when the reset began. The drive outputs in cycle ``t`` carry a new group of four codes exactly when
 ``status_run`` was high in cycle ``t - D_DRIVE``, and code 0 otherwise. ``D_DRIVE`` is given in the
 table of latencies below.
 
