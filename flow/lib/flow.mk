@@ -79,7 +79,8 @@ picture: $(PICTURE_FILE)
 $(PICTURE_FILE): $(BUILD_DIR)/place.def flow/lib/picture.tcl
 	@echo "[$(LEVEL)] picture"
 	@mkdir -p $(@D)
-	@PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) flow/lib/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log | $(PROGRESS)
+	@PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH="$(PICTURE_WIDTH)" PICTURE_HIDDEN_LAYERS="$(PICTURE_HIDDEN_LAYERS)" \
+	  $(PICTURE) flow/lib/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log | $(PROGRESS)
 
 # floorplan and scan targets of the placed level
 check-floorplan: $(BUILD_DIR)/place.def
@@ -153,3 +154,64 @@ macro-views:
 
 $(BUILD_DIR)/synth.md5 $(BUILD_DIR)/floorplan.md5 $(BUILD_DIR)/place.md5: $(MACRO_VIEW_FILES)
 endif
+
+# scan chains, clock trees, routing, final views and GDS, each stage timed
+.PHONY: stitch cts route final gds routed-picture
+CELL_GDS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_VERSION = $(shell klayout -v 2>/dev/null)
+ROUTED_PICTURE_FILE = doc/images/$(LEVEL)_routed.png
+CORNER_LIBS = FAST_LIB_FILES="$(FAST_LIB_FILES)"
+STAGE_START = start=$$(date +%s)
+STAGE_TIME = echo "[$(LEVEL)] $(@F) took $$(($$(date +%s) - start)) s"
+
+stitch: $(BUILD_DIR)/stitch.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+routed-picture: $(ROUTED_PICTURE_FILE)
+
+$(BUILD_DIR)/stitch.md5: $(BUILD_DIR)/place.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+	$(call stage_hash,$(PNR_VERSION))
+
+$(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/stitch.md5
+	@echo "[$(LEVEL)] scan chains"
+	@$(STAGE_START); $(PNR) flow/$(LEVEL)/stitch.tcl 2>&1 | tee $(LOG_DIR)/stitch.log | $(PROGRESS) && $(STAGE_TIME)
+
+$(BUILD_DIR)/cts.md5: $(BUILD_DIR)/stitch.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+	$(call stage_hash,$(PNR_VERSION))
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.md5
+	@echo "[$(LEVEL)] clock trees"
+	@$(STAGE_START); $(CORNER_LIBS) $(PNR) flow/$(LEVEL)/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log | $(PROGRESS) && $(STAGE_TIME)
+
+$(BUILD_DIR)/route.md5: $(BUILD_DIR)/cts.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+	$(call stage_hash,$(PNR_VERSION))
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.md5
+	@echo "[$(LEVEL)] routing"
+	@$(STAGE_START); $(CORNER_LIBS) $(PNR) flow/$(LEVEL)/route.tcl 2>&1 | tee $(LOG_DIR)/route.log | $(PROGRESS) && $(STAGE_TIME)
+
+$(BUILD_DIR)/final.md5: $(BUILD_DIR)/route.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+	$(call stage_hash,$(PNR_VERSION))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.md5
+	@echo "[$(LEVEL)] final views"
+	@$(STAGE_START); $(CORNER_LIBS) $(PNR) flow/$(LEVEL)/final.tcl 2>&1 | tee $(LOG_DIR)/final.log | $(PROGRESS) && $(STAGE_TIME)
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb ;
+
+$(BUILD_DIR)/gds.md5: $(BUILD_DIR)/final.def flow/$(LEVEL)/gds.py $(SETTING_FILES) FORCE
+	$(call stage_hash,$(GDS_VERSION))
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.md5
+	@echo "[$(LEVEL)] GDS"
+	@$(STAGE_START); GDS_DEF=$(BUILD_DIR)/final.def GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
+	  klayout -zz -r flow/$(LEVEL)/gds.py 2>&1 | tee $(LOG_DIR)/gds.log | $(PROGRESS) && $(STAGE_TIME)
+
+$(ROUTED_PICTURE_FILE): $(BUILD_DIR)/final.def flow/lib/picture.tcl
+	@echo "[$(LEVEL)] routed picture"
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_HIDDEN_LAYERS=M1 $(PICTURE) flow/lib/picture.tcl 2>&1 \
+	  | tee $(LOG_DIR)/routed_picture.log | $(PROGRESS)
