@@ -11,4 +11,6 @@ Run    Commit      Level   Stage reached      WNS (ps)  TNS (ps)  Hold (ps)   Ov
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
 R1     54c8013     tile    detailed place     0 (+56)   0         --          --        --     1,820 die, 1,097 cells   r01-trial.rst
 R2     54c8013     top     detailed place     0 (+76)   0         0 (ideal)   --        --     44,712 die               r01-trial.rst
+R3     4e5969f     tile    detailed place     0 (+56)   0         --          --        --     1,820 die, 1,097 cells   r02-ci.rst
+R4     4e5969f     top     detailed place     0 (+101)  0         0 (ideal)   --        --     44,712 die               r02-ci.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
