@@ -56,3 +56,8 @@ clean:
 .PHONY: views
 views:
 	@$(FLOW) LEVEL=$(LEVEL) views
+
+# scan chains, clock trees, routing and GDS of one level, the tile unless LEVEL names another
+.PHONY: stitch cts route final gds routed-picture
+stitch cts route final gds routed-picture:
+	@$(FLOW) LEVEL=$(LEVEL) $@
