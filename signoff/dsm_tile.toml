@@ -106,3 +106,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched during placement. Until then the ports stand unconnected in the RTL and in synthesis."
+
+# lockup latches at the chain ends
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Each scan chain ends in a lockup latch at its scan_out, which holds the last bit for half a cycle so that the next chain in the row can take it on a later clock."
