@@ -43,8 +43,10 @@ complement from -16 to +15.
 
 Scan chains 0 to 3 run through the ``clk`` chains of the north tiles, chain 4 through their ``ring_clk``
 chain, chains 5 to 8 and 9 through the south tiles in the same way, chains 10 and 11 through the top's own
-``clk`` registers and chain 12 through the top's own ``ring_clk`` registers. Until the chains are
-stitched, ``scan_out`` is driven low.
+``clk`` registers and chain 12 through the top's own ``ring_clk`` registers. In the RTL, ``scan_out`` is
+driven low. The layout stitches the chains by location after placement and ends each one in a lockup
+latch at its ``scan_out``. The scan flops of the kit have an inverting output, so a chain passes its data
+true or inverted according to its length; the flow reports each chain's length and polarity.
 
 Ports of dsm_tile
 -----------------
