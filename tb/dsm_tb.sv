@@ -314,6 +314,7 @@ module dsm_tb;
   longint samples_total = 0;
   bit sync_request = 1'b0;
   int sync_pulses = 0;
+  bit reset_drive_watch = 1'b0;
 
   // coverage of stalls
   int stall_length = 0;
@@ -379,6 +380,14 @@ module dsm_tb;
   int driven_packet = -1;
   bit driven_payload = 1'b0;
   logic [15:0] driven_word = '0;
+  longint last_out_ring = -1;
+
+  // a weight write cut by a ring reset
+  bit cut_active = 1'b0;
+  int cut_first = -1;
+  int cut_write = -1;
+  longint cut_start_pop = -1;
+  longint cut_payload_pop = -1;
 
   // packets
   int packets_sent = 0;
@@ -639,7 +648,8 @@ module dsm_tb;
     for (int k = 0; k < packets_sent; k++)
       if (!packet_returned[k])
         packet_lost[k] = 1'b1;
-    send_queue.delete();
+    if (!cut_active)
+      send_queue.delete();
     ring_is_payload = 1'b0;
 
     // Reset the ring registers
@@ -688,6 +698,20 @@ module dsm_tb;
     return "empty";
   endfunction
 
+  // Code 0 wherever status_run was low D_DRIVE cycles earlier
+  task automatic check_quiet_drive();
+    int earlier = int'((core_cycle - D_DRIVE) % HISTORY);
+    if (!run_known[earlier] || run_history[earlier])
+      return;
+    if (drive_data !== '0) begin
+      if (rst_n === 1'b1)
+        fail($sformatf("drive not code 0 %0d cycles after rst_n rose", core_high));
+      else
+        fail("drive not code 0 in a core reset, with status_run low");
+    end
+    frozen_checked++;
+  endtask
+
   task automatic check_drive();
     int index;
     int group;
@@ -701,9 +725,11 @@ module dsm_tb;
     index = int'(core_cycle % HISTORY);
     overload_known[index] = 1'b0;
 
-    // Skip cycles whose run lies before the reset
-    if (core_high <= D_DRIVE)
+    // Judge only code 0 in cycles whose run lies in the reset
+    if (core_high <= D_DRIVE) begin
+      check_quiet_drive();
       return;
+    end
     if (!run_known[int'((core_cycle - D_DRIVE) % HISTORY)])
       return;
 
@@ -881,6 +907,14 @@ module dsm_tb;
       core_out = 1'b0;
       if (core_judged && ready !== 1'b0)
         fail("stream_ready is high while rst_n is low");
+
+      // Judge the drive outputs through a core reset in a run. The data path
+      // is flushed behind a low status_run, and none of it may reach drive_data.
+      if (reset_drive_watch) begin
+        run_history[index] = (run === 1'b1);
+        run_known[index] = (run === 1'b0 || run === 1'b1);
+        check_quiet_drive();
+      end
       drive_stream(1'b0);
       frame_sync <= 1'b0;
       return;
@@ -1346,7 +1380,8 @@ module dsm_tb;
     driven_payload = 1'b0;
 
     // Send the first word in the first cycle that the ring certainly takes.
-    if (ring_rst_n === 1'b1 && ring_high + 1 >= R_RING_ACCEPT && send_queue.size() > 0) begin
+    // A cut write keeps its words coming through the start of a ring reset.
+    if ((cut_active || (ring_rst_n === 1'b1 && ring_high + 1 >= R_RING_ACCEPT)) && send_queue.size() > 0) begin
       entry = send_queue[0];
       if (entry.gap > 0) begin
         send_queue[0].gap = entry.gap - 1;
@@ -1356,6 +1391,10 @@ module dsm_tb;
         driven_packet = entry.id;
         driven_payload = entry.payload;
         driven_word = entry.payload ? packet_payload[entry.id] : packet_header[entry.id];
+        if (cut_active && entry.id == cut_first && !entry.payload)
+          cut_start_pop = ring_cycle;
+        if (cut_active && entry.id == cut_write && entry.payload)
+          cut_payload_pop = ring_cycle;
       end
     end
 
@@ -1366,6 +1405,8 @@ module dsm_tb;
   task automatic ring_edge();
     ring_cycle++;
     record_ring_history();
+    if (ring_out_valid === 1'b1)
+      last_out_ring = ring_cycle;
 
     if (ring_rst_n !== 1'b1) begin
       ring_high = 0;
@@ -1504,6 +1545,7 @@ module dsm_tb;
       end
     join
     note($sformatf("both resets released after %0d and %0d cycles", R_CORE, R_RING));
+    reset_drive_watch = 1'b1;
   endtask
 
   // Summary

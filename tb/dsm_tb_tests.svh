@@ -38,6 +38,7 @@
   localparam int DO_CALIBRATE = 32;
   localparam int DO_TAG_FREEZE = 33;
   localparam int DO_CHECK_TAG_HELD = 34;
+  localparam int DO_CUT = 35;
 
   localparam int WHOLE = -1;
 
@@ -336,6 +337,16 @@
     drain(0);
     step(DO_WAIT_CYCLES, 200);
     quiet_reads();
+
+    // Held levels put -32768 and -32768 + 2^k on lanes 1 and 2 of every tile.
+    phase("negation corners after a core reset");
+    step(DO_STREAM, STREAM_FULL);
+    step(DO_CORE_RESET, R_CORE, 1, 0);
+    step(DO_WAIT_CORE_RESET);
+    initial_commit(1, 1'b1);
+    drain(1);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
   endfunction
 
   function automatic void plan_ring();
@@ -368,6 +379,15 @@
     read(0, 0);
     step(DO_RANDOM_PACKETS, 40);
     step(DO_WAIT_RETURNED);
+
+    phase("weight payload in the first cycle of a ring reset");
+    step(DO_CUT, 1, 0, 1);
+    read_back(1, 0);
+    for (int node = 1; node <= CHANNELS; node++)
+      for (int part = 0; part < 2; part++) begin
+        step(DO_CUT, node, part, 0);
+        read_back(node, part);
+      end
     for (int node = 1; node <= CHANNELS; node++)
       read(node, node % 2);
     quiet_reads();
@@ -745,6 +765,100 @@
                    freeze_slot_seen[3], freeze_slot_seen[2], freeze_slot_seen[1], freeze_slot_seen[0]));
   endtask
 
+  // Ring reset edge less the last ring edge before ring_rst_n falls
+  int cut_delay = 0;
+
+  // Time a ring reset so that the payload of a weight write reaches its node
+  // in the node's first reset cycle, where it must be lost. The reset edge is
+  // taken from the last word on ring_out. This holds only while every node
+  // enters reset in the same cycle, as every node leaves it in the same cycle.
+  task automatic cut_weight_write(int node, int part, bit calibrate);
+    localparam int FILLERS = CHANNELS / 2 + 1;
+    int guard = 0;
+    int id;
+    longint target;
+    longint fall_ring;
+    longint reset_ring;
+    longint reach;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    bit written;
+
+    // Start from an idle ring and a known weight
+    wait_returned();
+    if (!weight_known[node][part] || send_queue.size() > 0) begin
+      fail($sformatf("bench: weight %0d of node %0d not known before the cut", part, node));
+      return;
+    end
+    old_value = weight_value[node][part];
+    new_value = 16'(ring_below(65536));
+    if (new_value == old_value)
+      new_value = ~old_value;
+
+    // Queue fillers that keep ring_out busy, then the write
+    cut_active = 1'b1;
+    cut_start_pop = -1;
+    cut_payload_pop = -1;
+    for (int k = 0; k < FILLERS; k++) begin
+      send_packet(OP_NOP, ring_below(32), ring_below(256), 16'(ring_below(65536)), 0, 0, id);
+      if (k == 0)
+        cut_first = id;
+    end
+    send_packet(OP_WRITE, node, part, new_value, 0, 0, cut_write);
+    while (cut_start_pop < 0 && !finished) begin
+      @(ring_tick);
+      guard_tick(guard, "the first filler to leave");
+    end
+
+    // Drop ring_rst_n after the edge that puts the node's reset on the payload
+    target = cut_start_pop + 2 * FILLERS + 2 + node - (calibrate ? 0 : cut_delay);
+    if (ring_cycle >= target)
+      fail($sformatf("bench: ring reset for node %0d cannot be placed", node));
+    while (ring_cycle < target && !finished)
+      @(ring_tick);
+    #(RING_PERIOD_NS * (0.2 + 0.6 * plan_below(100) / 100.0));
+    fall_ring = ring_cycle;
+    ring_rst_n = 1'b0;
+    repeat (R_RING) @(ring_tick);
+    #(RING_PERIOD_NS * (0.2 + 0.6 * plan_below(100) / 100.0));
+    ring_rst_n = 1'b1;
+
+    // Stop the train before the first cycle that the ring certainly takes
+    while (ring_high + 1 < R_RING_ACCEPT && !finished)
+      @(ring_tick);
+    cut_active = 1'b0;
+    send_queue.delete();
+
+    // Read the reset edge from ring_out, with fillers on both sides of it
+    reset_ring = last_out_ring;
+    reach = cut_payload_pop + 1 + node;
+    if (cut_payload_pop < 0 || reset_ring <= fall_ring || reset_ring - RING_DELAY <= cut_start_pop
+        || reset_ring - RING_DELAY > cut_payload_pop) begin
+      fail($sformatf("bench: ring_out shows no reset edge for node %0d (edge %0d, ring_rst_n fell after %0d)",
+                     node, reset_ring, fall_ring));
+      return;
+    end
+    written = (reach < reset_ring);
+    if (calibrate) begin
+      cut_delay = int'(reset_ring - fall_ring);
+      note($sformatf("ring_out stops %0d ring edges after ring_rst_n falls", cut_delay));
+    end else if (reach != reset_ring) begin
+      fail($sformatf("coverage: the payload for node %0d reached it %0d cycles from its reset", node, reach - reset_ring));
+    end
+
+    // Expect the old weight unless the payload arrived before the reset
+    weight_value[node][part] = written ? new_value : old_value;
+    weight_known[node][part] = 1'b1;
+    weight_sent[node][part] = weight_value[node][part];
+    weight_sent_known[node][part] = 1'b1;
+    if (written)
+      note($sformatf("write %04h to node %0d weight %0d taken %0d cycles before a ring reset",
+                     new_value, node, part, reset_ring - reach));
+    else
+      note($sformatf("write %04h to node %0d weight %0d lost in the first cycle of a ring reset",
+                     new_value, node, part));
+  endtask
+
   task automatic random_packet();
     int id;
     int hop;
@@ -993,6 +1107,7 @@
             fail($sformatf("status_commit %0d cycles after its commit sample, through a freeze", pulse_cycle - tag_cycle));
           tag_held = 1'b0;
         end
+        DO_CUT: cut_weight_write(first, second, third[0]);
         DO_RANDOM_WEIGHTS:
           for (int node = 1; node <= CHANNELS; node++) begin
             write_weight(node, 0, 16'(ring_below(65536)));

@@ -273,6 +273,39 @@ def case_commit():
 
 # Overload at full scale
 
+# Lane values that the negation of lanes 1 and 2 must tell from -32768
+NEGATION_CORNERS = [-32768] + [-32768 + (1 << k) for k in range(15)]
+CORNER_WEIGHT = (-32768, -32768)
+CORNER_HOLD = 40
+
+
+# With both weight parts at -32768 the products are exact, p_i = b_q - b_i and
+# p_q = -(b_i + b_q), and every halfband passes a held level unchanged.
+def negation_corners():
+    levels = [(32768 - (1 << k), 0) for k in range(15)]
+    levels += [(16384, 16384), (16384, -16384)]
+    samples = []
+    for level in levels:
+        samples += [level] * CORNER_HOLD
+    return samples
+
+
+def check_lane_corners(segment):
+    count = len(segment.samples)
+    commits = [(s0, weights) for s0, _, _, weights in segment.commits]
+    detail = model.simulate_detail(segment.samples, commits, segment.streams, 4 * count)
+
+    # count each corner at the negation inputs of every stream
+    for stream, h in enumerate(detail["h"]):
+        lane1 = [q for _, q in h[1::4]]
+        lane2 = [i for i, _ in h[2::4]]
+        for value in NEGATION_CORNERS:
+            seen = min(lane1.count(value), lane2.count(value))
+            if seen < 16:
+                raise ValueError(f"stream {stream}: lane value {value} reaches lanes 1 and 2 only {seen} times")
+    print(f"  negation corners: {len(NEGATION_CORNERS)} lane values on lanes 1 and 2 of every stream", flush=True)
+
+
 def case_overload():
     rng = random.Random(303)
     streams = 4
@@ -281,8 +314,13 @@ def case_overload():
     # Quarter-scale parts make many sums a rounding tie in the weight stage.
     weights = [(32767, 0), (-32768, 0), (0, -32768), (8192, -8192)]
     segment.commit(0, 0, "frozen", weights)
-    clipped = write_case("overload", [segment])
+
+    # held levels after a core reset, one weight on every channel
+    corners = Segment(negation_corners(), 127, 1, [0] * CHANNELS)
+    corners.commit(0, 0, "frozen", [CORNER_WEIGHT])
+    clipped = write_case("overload", [segment, corners])
     assert all(clipped[0][stream] for stream in range(3)) and not clipped[0][3]
+    check_lane_corners(corners)
 
 
 # Core reset alone
