@@ -21,7 +21,8 @@ The sign-off command's bench and mutant checks, from ``build/signoff/dsm_top`` a
     dsm_tile  all pass 100 % (at least 85), 30 of 30 caught
     dsm_tile  control pass 90 % (at least 70), 18 of 20 caught
 
-Four mutants survived. Each is answered in ``tb/pending`` or by a later bench change:
+Four mutants survived. Each was answered by a later bench change, or argued equivalent, at commit
+``c58f198``:
 
 =========  =========================================================================  ==============================
 Survivor   Change                                                                     Treatment
@@ -29,7 +30,7 @@ Survivor   Change                                                               
 top 18     bit 9 of the HB4 lane stuck at 0 in the check for -32768 before negation   directed saturation test
 top 106    the frame-length update flag left set after a frame start                  argued equivalent
 tile 90    the drive register's mute ignores ``tile_rst``                             drive outputs judged in reset
-tile 100   the pending weight write ignores ``tile_ring_rst``                         argued equivalent
+tile 100   the pending weight write ignores ``tile_ring_rst``                         ring reset timed against writes
 =========  =========================================================================  ==============================
 
 Placement, proof and early checks
