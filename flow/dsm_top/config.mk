@@ -9,6 +9,10 @@ SDC_FILE = constraints/dsm_top.func.sdc
 ASAP7_USE_VT = LVT
 SC_LEF += $(foreach macro,$(MACROS),build/$(macro)/views/$(macro).lef)
 SLOW_LIB_FILES += $(foreach macro,$(MACROS),build/$(macro)/views/$(macro)_slow.lib)
+FAST_LIB_FILES += $(foreach macro,$(MACROS),build/$(macro)/views/$(macro)_fast.lib)
+
+# The tile's views come from its routed database, with its clock tree in them.
+MACRO_VIEWS_SOURCE = final
 
 # Let synthesis use the flop with an asynchronous set, which the two reset synchronizers need. It has
 # no scan twin, so their four flops stay off the scan chains.

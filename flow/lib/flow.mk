@@ -123,6 +123,15 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(call vt_libs,$(vt),$(call corner_ta
   $(foreach macro,$(MACROS),build/$(macro)/views/$(macro)_$(1).lib)
 .PHONY: views
 
+# A routed level hands its GDS on beside its abstract
+ifeq ($(VIEWS_SOURCE),final)
+VIEW_FILES += $(VIEWS_DIR)/$(DESIGN_NAME).gds
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+endif
+
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/views.md5: $(BUILD_DIR)/$(VIEWS_SOURCE).odb $(SDC_FILES) flow/lib/views.tcl $(SETTING_FILES) FORCE
@@ -143,14 +152,18 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/views.md5
 
 # views of the hardened levels that this one places, built ahead of its own stages
 ifneq ($(MACROS),)
+MACRO_VIEWS_SOURCE ?= place
 MACRO_VIEW_FILES = $(foreach macro,$(MACROS),build/$(macro)/views/$(macro).lef \
   $(foreach corner,$(VIEW_CORNERS),build/$(macro)/views/$(macro)_$(corner).lib))
+MACRO_GDS = $(if $(filter final,$(MACRO_VIEWS_SOURCE)),$(foreach macro,$(MACROS),build/$(macro)/views/$(macro).gds))
+MACRO_VIEW_FILES += $(MACRO_GDS)
 .PHONY: macro-views
 
 $(MACRO_VIEW_FILES): macro-views ;
 
 macro-views:
-	@$(foreach macro,$(MACROS),$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(macro) views &&) true
+	@$(foreach macro,$(MACROS),$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(macro) \
+	  VIEWS_SOURCE=$(MACRO_VIEWS_SOURCE) views &&) true
 
 $(BUILD_DIR)/synth.md5 $(BUILD_DIR)/floorplan.md5 $(BUILD_DIR)/place.md5: $(MACRO_VIEW_FILES)
 endif
@@ -202,12 +215,13 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.md5
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb ;
 
-$(BUILD_DIR)/gds.md5: $(BUILD_DIR)/final.def flow/$(LEVEL)/gds.py $(SETTING_FILES) FORCE
+$(BUILD_DIR)/gds.md5: $(BUILD_DIR)/final.def flow/$(LEVEL)/gds.py $(MACRO_GDS) $(SETTING_FILES) FORCE
 	$(call stage_hash,$(GDS_VERSION))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.md5
 	@echo "[$(LEVEL)] GDS"
 	@$(STAGE_START); GDS_DEF=$(BUILD_DIR)/final.def GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
+	  MACRO_GDS="$(MACRO_GDS)" \
 	  klayout -zz -r flow/$(LEVEL)/gds.py 2>&1 | tee $(LOG_DIR)/gds.log | $(PROGRESS) && $(STAGE_TIME)
 
 $(ROUTED_PICTURE_FILE): $(BUILD_DIR)/final.def flow/lib/picture.tcl

@@ -122,6 +122,9 @@ read_sdc [file join $sdc_dir [file tail $::env(SDC_FILE)]]
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
 set spef [stage_file $source.$view.spef]
+if {![file exists $spef]} {
+  set spef [stage_file $source.spef]
+}
 if {[file exists $spef]} {
   puts "== reading $spef"
   read_spef $spef
