@@ -2,7 +2,7 @@
 
 include = "signoff/dsm_top.limits.toml"
 design = "designs/dsm_top.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/dsm_top/synth.v"
@@ -121,7 +121,13 @@ reason = "The word is held from the request until the acknowledge returns, and t
 
 # scan chains
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The chains are stitched during placement. Until then the ports stand unconnected in the RTL and in synthesis."
+reason = "The chains are stitched during placement. Until then the ports stand unconnected in the RTL and in synthesis, and the tiles' scan inputs are tied low, so they are held low for the comparison."
+
+# lockup latches at the ends of the top's own chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Chains 10 to 12 end in a lockup latch at their scan_out, which holds the last bit for half a cycle so that a register on a later clock branch can take it."
