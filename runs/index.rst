@@ -14,4 +14,5 @@ R2     54c8013     top     detailed place     0 (+76)   0         0 (ideal)   --
 R3     4e5969f     tile    detailed place     0 (+56)   0         --          --        --     1,820 die, 1,097 cells   r02-ci.rst
 R4     4e5969f     top     detailed place     0 (+101)  0         0 (ideal)   --        --     44,712 die               r02-ci.rst
 R5     7e4707d     tile    GDS, sign-off      0 (+31)   0         +13 (FF)    0         0      1,820 die, 1,153 cells   r03-tile-signoff.rst
+R6     d0ce42c     top     GDS, sign-off      0 (+58)   0         +16 (FF)    0         3,576  44,712 die               r04-top-signoff.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
