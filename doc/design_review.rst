@@ -93,8 +93,10 @@ flow and have not been made.
      - high
      - The top taps its own registers later than the tile pins, by the insertion delay in the tile's timing
        view.
-     - Top clock tree run, and flat timing across the hierarchy at SS and FF with the skew across the
-       block and the hold of the broadcast and enable paths reported (both planned).
+     - Top clock tree run R6: the top's registers arrive about 120 ps after the tile pins, skew across
+       the block is 84 ps at SS and 65 ps at FF with the tiles' trees taken from their views, and hold
+       at the top is met at FF (+15.6 ps). Flat timing across the hierarchy, with the hold of the
+       broadcast and enable paths reported, is planned.
    * - DR-9
      - The tile's IR sign-off is fed over whole M5 straps, which makes each strap an ideal source, while
        the top sees the straps only as the tile's pins. The drop along a strap between the top's landings
