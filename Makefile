@@ -61,3 +61,15 @@ views:
 .PHONY: stitch cts route final gds routed-picture
 stitch cts route final gds routed-picture:
 	@$(FLOW) LEVEL=$(LEVEL) $@
+
+# every level from RTL to GDS, the project's own checks and the whole sign-off run, the tile first
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(FLOW) LEVEL=dsm_tile gds || status=1; \
+	$(FLOW) LEVEL=dsm_tile check-floorplan || status=1; \
+	signoff run signoff/dsm_tile.toml -j $(THREADS) || status=1; \
+	$(FLOW) LEVEL=dsm_top gds || status=1; \
+	$(FLOW) LEVEL=dsm_top check-floorplan || status=1; \
+	signoff run signoff/dsm_top.toml -j $(THREADS) || status=1; \
+	exit $$status
