@@ -3,8 +3,9 @@
 set clk_period 1111
 set scan_shift 0
 
-# The scan outputs are not sampled in this mode. They keep the whole period, so that the chain ends
-# from the east tiles stay timed without an exception.
-set scan_output_share 0.0
+# Budget the scan outputs lightly
+# They are not sampled in this mode, but stay timed with no exception. The chain ends of the east
+# tiles need most of the period to cross the block, so the share is 1%.
+set scan_output_share 0.01
 
 source [file join [file dirname [info script]] dsm_top.common.sdc]

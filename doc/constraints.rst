@@ -66,7 +66,7 @@ Ports                                      Clock        Dir   Max delay  Driver 
 ``ring_in_*``                              ring_clk     in    4000 ps    BUFx4
 ``ring_out_*``                             ring_clk     out   4000 ps    10 fF
 ``scan_in``                                chain clock  in    40%        BUFx4       `Scan ports`_
-``scan_out``                               chain clock  out   0 or 20%   10 fF       `Scan ports`_
+``scan_out``                               chain clock  out   1 or 20%   10 fF       `Scan ports`_
 ``rst_n``, ``ring_rst_n``                  none         in    1111 ps    BUFx4       `Exceptions`_
 ``scan_en``                                none         in    static     BUFx4       case analysis
 ``clk``, ``ring_clk``                      clock        in               BUFx8
@@ -157,9 +157,10 @@ Receiving tile, pin to register (``scan_in`` at 80%)    1967 ps       189 ps
 The top gives ``scan_in`` 40% of the period, which leaves 40% for the wire from the west edge to the first
 tile of a row. In ``shift`` it gives ``scan_out`` 20%, which leaves about 500 ps for the wire from the last
 tile of a row back to the west edge after the tile's own share. In ``func`` the top's scan outputs are not
-sampled, and they keep the whole period (an output delay of 0 ps). That keeps the chain ends timed without a
-timing exception. The scan inputs of the top's own chains reach no register in ``func``, because
-``scan_en`` is 0.
+sampled. They get a light budget of 1% (11 ps), so that the chain ends stay timed without a timing
+exception, and the sign-off command needs an output delay above 0 on every output of the mode. A chain end
+from an east tile needs about 590 ps from the falling edge to the west edge. The scan inputs of the top's
+own chains reach no register in ``func``, because ``scan_en`` is 0.
 
 Drivers and loads
 -----------------

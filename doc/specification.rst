@@ -385,6 +385,8 @@ Each tile has four ``clk`` chains and one ``ring_clk`` chain, stitched by locati
 Each chain ends in a lockup latch at its ``scan_out``, transparent while the tile's clock is low, so that
 the next tile, whose clock may arrive earlier, cannot take the new bit on the same edge. The top joins the
 tiles of one row in series, chain by chain, and adds chains for its own registers, so no chain mixes clocks.
+A row chain enters at the east tile and leaves at the west tile, next to the scan pins, because the scan
+outputs stay timed in ``func`` while the scan inputs reach no register there.
 
 =======  ==================================================  ======
 Chains   Registers                                           Clock
@@ -398,8 +400,8 @@ Chains   Registers                                           Clock
 =======  ==================================================  ======
 
 The macro therefore has 13 chains. A row chain is ``CHANNELS/2`` times the length of a tile chain, so a
-full load takes ``CHANNELS/2`` times the tile chain length in 10 ns cycles. The chain lengths will be known
-once the tiles are stitched. Until then the RTL drives ``scan_out`` low.
+full load takes ``CHANNELS/2`` times the tile chain length in 10 ns cycles. The RTL drives ``scan_out``
+low, and the chains are stitched in the layout.
 
 The workload run of the testbench measures the throughput: at most 4 input cycles a sample and at least 4
 x ``CHANNELS`` drive codes a cycle (48 for 12 channels). Verification consists of the self-checking

@@ -54,8 +54,11 @@ set margin_step [expr {double($track_dbu * $site_dbu / [gcd $track_dbu $site_dbu
 set margin_x [snap $::env(CORE_MARGIN) $margin_step]
 set margin_y [snap $::env(CORE_MARGIN) $row]
 set west [snap $::env(WEST_STRIP) $track]
-set channel_x [snap_down $::env(CHANNEL) $track]
 set channel_y [snap_down $::env(CHANNEL) $row]
+
+# Make the column pitch, not the channel, a whole number of M5 tracks
+# The tile is not, so a channel snapped on its own leaves most columns' pins between tracks.
+set channel_x [expr {[snap_down [expr {$tile_width + $::env(CHANNEL)}] $track] - $tile_width}]
 
 # Derive core and die from the tiles
 set column_pitch [expr {$tile_width + $channel_x}]

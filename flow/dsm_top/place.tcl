@@ -7,11 +7,6 @@ load_stage floorplan
 puts "== register places"
 source flow/dsm_top/registers.tcl
 
-# Leave the drive outputs unbuffered
-# They run straight from the tile's output register across the margin to the pin, where no row is.
-set drive_nets [get_nets -of_objects [get_ports drive_data*]]
-set_dont_touch $drive_nets
-
 puts "== global placement"
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 

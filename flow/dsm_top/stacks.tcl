@@ -1,8 +1,8 @@
 # Via stacks from M5 to M8
 
 # Each stack climbs on free M7 tracks only, so it leaves the reserved tracks alone. Where an M5 strap,
-# the top's own or a tile's supply pin, crosses an M8 strap of its net, every free M7 track over the
-# strap gets a column of single vias on every second M6 track.
+# the top's own or a tile's supply pin, crosses an M8 strap of its net, free M7 tracks over the strap,
+# no two of them neighbours, get a column of single vias on every second M6 track.
 
 # Vias and rows
 set via_m5_m6 [$tech findVia VIA56]
@@ -50,11 +50,18 @@ proc supply_boxes {net_name layer_name} {
 
 # Build one stack where a vertical M5 box crosses a horizontal M8 box
 proc build_stack {swire strap mesh} {
-  global m6 reserved_layer via_m5_m6 via_m6_m7 via_m7_m8
+  global m6 reserved_layer reserved_pitch via_m5_m6 via_m6_m7 via_m7_m8
   global m6_origin row_pitch row_half m6_half wire_half m7_shortest
   lassign $strap x1 y1 x2 y2
   lassign $mesh mx1 my1 mx2 my2
-  set columns [free_m7_tracks $x1 $x2]
+  # Leave a free track between columns
+  # Cuts on neighbouring M7 tracks stand 32 nm apart, and V6 and V7 need 45 nm.
+  set columns {}
+  foreach x [free_m7_tracks $x1 $x2] {
+    if {[llength $columns] == 0 || $x - [lindex $columns end] >= 2 * $reserved_pitch} {
+      lappend columns $x
+    }
+  }
   set low [expr {max($y1, $my1) + $row_half}]
   set high [expr {min($y2, $my2) - $row_half}]
   set rows {}

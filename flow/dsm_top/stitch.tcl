@@ -104,14 +104,17 @@ proc stitch_row {index row chain} {
   connect_output $output_port $previous
 }
 
-# Stitch the rows
+# Stitch the rows from east to west
 # A row chain passes the data of each tile chain in turn, so its polarity is that of its whole length.
+# Each chain ends at the west tile, beside its scan output, because the scan outputs stay timed in func
+# and leave no time for a wire across the block after a latch's falling edge. The long wire from the
+# scan input to the east tile is timed in shift alone.
 set report [open [file join $::env(REPORTS_DIR) stitch.chains.rpt] w]
 puts $report "chain clock flops polarity first last"
 set channels [lsort -integer [dict keys $tiles]]
 set north [lrange $channels 0 [expr {$columns - 1}]]
 set south [lrange $channels $columns end]
-foreach {base row} [list 0 $north 5 $south] {
+foreach {base row} [list 0 [lreverse $north] 5 [lreverse $south]] {
   for {set chain 0} {$chain < 5} {incr chain} {
     set index [expr {$base + $chain}]
     stitch_row $index $row $chain
