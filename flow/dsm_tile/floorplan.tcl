@@ -8,27 +8,28 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_constraints
 
-# Size a square core for the target utilization
-set util $::env(CORE_UTILIZATION)
-set synth_area [cell_area]
-lassign [core_size $util 1.0] core_width core_height
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "== core %.3f x %.3f um for %.1f um2 of cells at %s%%" $core_width $core_height $synth_area $util]
-
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $::env(MAKE_TRACKS)
-set_layer_range
-
 # Swap every flop for its scan twin
 puts "== scan flops [swap_scan_flops $::env(SCAN_ENABLE_PORT)]"
 set plain [plain_flops]
 if {[llength $plain] > 0} {
   error "[llength $plain] flops have no scan twin, such as [lindex $plain 0]"
 }
+
+# Size a square core for the target utilization
+# The scan flops count in, because they are a tenth larger than the flops that synthesis gives.
+set util $::env(CORE_UTILIZATION)
+set cell_area [cell_area]
+lassign [core_size $util 1.0] core_width core_height
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "== core %.3f x %.3f um for %.1f um2 of cells with scan at %s%%" $core_width $core_height $cell_area $util]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(MAKE_TRACKS)
+set_layer_range
 
 puts "== taps"
 tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
