@@ -62,6 +62,18 @@ views:
 stitch cts route final gds routed-picture:
 	@$(FLOW) LEVEL=$(LEVEL) $@
 
+# feed points of the tile's sign-off, where the top's via stacks land on its supply straps
+.PHONY: tile-sources tile-sources-check
+tile-sources:
+	@$(FLOW) LEVEL=dsm_top landing-points
+	cp build/dsm_top/reports/landing_points.toml signoff/dsm_tile.sources.toml
+
+tile-sources-check:
+	@$(FLOW) LEVEL=dsm_top landing-points
+	@cmp -s build/dsm_top/reports/landing_points.toml signoff/dsm_tile.sources.toml \
+	  || { echo "FAIL: signoff/dsm_tile.sources.toml differs from the top's landing points"; exit 1; }
+	@echo "PASS: the tile's sign-off is fed at the top's landing points"
+
 # every level from RTL to GDS, the project's own checks and the whole sign-off run, the tile first
 .PHONY: signoff
 signoff:
@@ -71,5 +83,6 @@ signoff:
 	signoff run signoff/dsm_tile.toml -j $(THREADS) || status=1; \
 	$(FLOW) LEVEL=dsm_top gds || status=1; \
 	$(FLOW) LEVEL=dsm_top check-floorplan || status=1; \
+	$(MAKE) --no-print-directory tile-sources-check || status=1; \
 	signoff run signoff/dsm_top.toml -j $(THREADS) || status=1; \
 	exit $$status

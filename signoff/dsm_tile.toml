@@ -1,6 +1,6 @@
 # Channel tile sign-off
 
-include = "signoff/dsm_tile.limits.toml"
+include = ["signoff/dsm_tile.limits.toml", "signoff/dsm_tile.sources.toml"]
 design = "designs/dsm_tile.json"
 
 [files]

@@ -29,7 +29,8 @@ export $(FLOW_VARIABLES)
 SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
 
 SETTING_FILES = tools/tools.mk flow/lib/flow.mk flow/lib/asap7.mk flow/$(LEVEL)/config.mk
-FLOW_SCRIPTS = $(wildcard flow/lib/*.tcl) $(wildcard flow/$(LEVEL)/*.tcl) $(SETTING_FILES)
+STAGE_LIB_SCRIPTS = $(foreach name,init setup floorplan pdn scan report stitch route,flow/lib/$(name).tcl)
+FLOW_SCRIPTS = $(STAGE_LIB_SCRIPTS) $(wildcard flow/$(LEVEL)/*.tcl) $(SETTING_FILES)
 SDC_FILES = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc))
 
 # Show the progress lines of a stage and keep the rest in its log
@@ -90,6 +91,14 @@ check-floorplan: $(BUILD_DIR)/place.def
 
 # CI checks of the placed level
 STAGE_LOGS = $(LOG_DIR)/synth.log $(LOG_DIR)/floorplan.log $(LOG_DIR)/place.log
+
+# points where the top's via stacks land on the tiles' supply straps, for the tile's sign-off
+.PHONY: landing-points
+landing-points: $(REPORTS_DIR)/landing_points.toml
+
+$(REPORTS_DIR)/landing_points.toml: $(BUILD_DIR)/final.odb flow/$(LEVEL)/landing.tcl
+	@echo "[$(LEVEL)] landing points"
+	@$(PNR) flow/$(LEVEL)/landing.tcl 2>&1 | tee $(LOG_DIR)/landing.log | $(PROGRESS)
 
 ci-checks: $(BUILD_DIR)/place.odb
 	@echo "[$(LEVEL)] constraints that match nothing"
