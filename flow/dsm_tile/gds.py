@@ -60,6 +60,13 @@ for index in layout.layer_indexes():
         copied += 1
 print(f"== {copied} pin shapes copied to drawn metal", flush=True)
 
+# Drop the kit's cells that nothing places
+# Reading the cell libraries brings every cell in, and each unused one would stand as a top cell.
+unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+for index in unused:
+    layout.prune_cell(index, -1)
+print(f"== {len(unused)} unused library cells dropped", flush=True)
+
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False
 layout.write(gds_file, save)
