@@ -57,8 +57,9 @@ Both resets are asserted asynchronously and released synchronously inside the ma
 reset must run while it is asserted. At power-up:
 
 1. Start ``clk`` and ``ring_clk``.
-2. Hold ``rst_n`` low for at least ``R_CORE`` cycles of ``clk`` and ``ring_rst_n`` low for at least
-   ``R_RING`` cycles of ``ring_clk``. You may assert them together or apart.
+2. Assert ``rst_n`` and ``ring_rst_n`` together. Hold ``rst_n`` low for at least ``R_CORE`` cycles of
+   ``clk`` and ``ring_rst_n`` low for at least ``R_RING`` cycles of ``ring_clk``. Later, each reset may
+   be applied alone.
 3. Release both. ``stream_ready`` can rise ``R_CORE_READY`` cycles after ``rst_n`` rises.
 4. Wait ``R_RING_ACCEPT`` cycles of ``ring_clk`` after ``ring_rst_n`` rises before you send the first ring
    word. Words sent earlier are discarded.

@@ -166,7 +166,11 @@ and the handshakes with the other clock domain that the reset interrupts. For th
 down the tile's filter chain is the longest part. It took 25 cycles of ``tile_rst`` in a simulation of the
 tile alone from random start states, against 15 cycles for the 14 entries of HB1's line, and the depth of
 the tree does not add to it. With the two cycles of release, ``rst_n`` must therefore be low for at least
-23 cycles, and ``R_CORE`` leaves a margin above that. The
+23 cycles. At power-up the core reset must also outlast the ring's clearing of ``CONTROL`` (five
+``ring_clk`` edges, 50 ns), or the core synchronizes an unknown transmit enable, which the four-state
+reset simulation showed on ``status_underrun`` with a core reset of 32 cycles. ``R_CORE`` is therefore 48
+cycles (53 ns), and ``R_RING`` is 12 cycles, so that the tiles' ring data registers, which have no reset,
+are flushed before the first word is accepted. The
 synchronizer and the tree set instead how long after the release each port starts to accept transfers.
 The values are given once, in the table of latencies and minimum lengths of the interface specification
 (``R_CORE``, ``R_RING``, ``R_RING_ACCEPT`` and ``R_CORE_READY``).
@@ -266,28 +270,37 @@ the tile's pins, so the drive bits come out in the same order on both edges.
 Sizes
 ~~~~~
 
-The tile size is derived from the cell area that synthesis reports, and the tile floorplan repeats the
-derivation on each run. In R1, at 58% utilization, 958.0 um^2 of cells need a core of 1,652 um^2, about
-40.6 um square. The core height is rounded to a whole number of row pairs (0.54 um), so that the mirrored
-south tiles keep the rails in place, which gives 150 rows and a core of 40.5 um square (58.4%). A margin of
-1.08 um on each side makes the tile 42.66 um square.
+The tile size is derived from the cell area after the flops have been swapped for scan flops, which are
+about a tenth larger than those that synthesis gives, and the tile floorplan repeats the derivation on each
+run. In R7, 1,049.1 um^2 of cells need a core of 1,808.8 um^2 at 58% utilization, about 42.53 um square.
+The core height is rounded to a whole number of row pairs (0.54 um), so that the mirrored south tiles keep
+the rails in place, which gives 158 rows and a core of 42.66 um square (57.6%). A margin of 1.08 um on
+each side makes the tile 44.82 um square. After placement the cells, taps left out, fill 59.6% of the core.
 
-=======================  =============================================  ==================
-Item                     Derivation                                     Size
-=======================  =============================================  ==================
-Tile core                958.0 um^2 / 0.58, on whole row pairs          40.5 x 40.5 um
-Tile                     40.5 + 2 x 1.08                                42.66 x 42.66 um
-Channels                 between columns and between the two rows       10 um
-West strip               top logic, full height                         30 um
-Margin                   around the outline                             2.5 um
-Outline width            2.5 + 30 + 8 x 42.66 + 7 x 10 + 2.5            446.3 um
-Outline height           2.5 + 2 x 42.66 + 10 + 2.5                     100.3 um
-Aspect ratio             446.3 / 100.3                                  about 4.4 : 1
-=======================  =============================================  ==================
+The top's sizes follow from the tile and the channel rule of at most 10 um. The column pitch is a whole
+number of M5 tracks (48 nm), so that every tile's pins stand on the top's grid in both rows, and the
+channel between columns is what remains of 10 um, 9.996 um. The channel between the rows is a whole number
+of rows (0.27 um), 9.99 um. The margins are snapped to the tracks and sites across and to the rows up.
 
-The top's floorplan snaps these figures to its routing grid, and R2 reports a die of 446.364 x 100.170 um.
-Its placement fills the west strip to 31% and the channels to 5%, so the 30 um strip has room to spare.
-With 12 channels the outline would be about 341 x 100 um, about 3.4 : 1.
+=======================  ================================================  =====================
+Item                     Derivation                                        Size
+=======================  ================================================  =====================
+Tile core                1,049.1 um^2 / 0.58, on whole row pairs           42.66 x 42.66 um
+Tile                     42.66 + 2 x 1.08                                  44.82 x 44.82 um
+Tile area                44.82 x 44.82                                     2,008.8 um^2
+Column pitch             44.82 + 10, down to whole M5 tracks               54.816 um
+Channels                 between columns, between the rows                 9.996 um, 9.99 um
+West strip               top logic, full height                            30 um
+Margins                  2.5 um snapped, across and up                     2.592 um, 2.43 um
+Core width               30 + 8 x 44.82 + 7 x 9.996, up to whole sites     458.568 um
+Outline width            2.592 + 458.568 + 2.592                           463.752 um
+Outline height           2.43 + 2 x 44.82 + 9.99 + 2.43                    104.49 um
+Top area                 463.752 x 104.49                                  48,457.4 um^2
+Aspect ratio             463.752 / 104.49                                  about 4.4 : 1
+=======================  ================================================  =====================
+
+R8 reports the same die. Its placement fills the west strip to about a third, so the 30 um strip has room
+to spare. With 12 channels the outline would be about 354 x 104 um, about 3.4 : 1.
 
 Pins
 ~~~~
@@ -331,9 +344,8 @@ Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
 The chip reserves a third of the M7 tracks, evenly spread over the whole outline, for its own routes
-across the block. M7 is vertical with a 64 nm pitch, so the 446 um outline has about 6,970 M7 tracks, and
-every third track (about 2,320) stays free of all shapes of the block, power included. R2 reserves 2,325
-of 6,974 tracks. The abstract shows them free. The top's vertical routes over the tiles and its power via
+across the block. M7 is vertical with a 64 nm pitch, so the 464 um outline has 7,246 M7 tracks, and
+every third track (2,416 in R8) stays free of all shapes of the block, power included. The abstract shows them free. The top's vertical routes over the tiles and its power via
 stacks use the other two thirds. The broadcast bus runs east to west on M4 and M6 and does not depend on
 M7.
 
