@@ -10,7 +10,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/lib/flow.mk
 # everything that CI runs, each part even where an earlier one fails
 ci:
 	@status=0; \
-	for target in model cases-check bench ci-flow equiv check-floorplan early; do \
+	for target in model cases-check test-targets bench ci-flow equiv check-floorplan early; do \
 	  $(MAKE) --no-print-directory LEVEL=dsm_tile $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=dsm_top place check-floorplan || status=1; \
@@ -34,8 +34,8 @@ early:
 # testbench runs and mutants of both levels, each into its own sign-off folder
 bench:
 	@status=0; \
-	signoff run signoff/dsm_top.toml --only lock,design,bench,mutants -j $(THREADS) || status=1; \
-	signoff run signoff/dsm_tile.toml --only lock,design,bench,mutants -j $(THREADS) || status=1; \
+	signoff run signoff/dsm_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) || status=1; \
+	signoff run signoff/dsm_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS) || status=1; \
 	exit $$status
 
 model:
@@ -74,6 +74,54 @@ tile-sources-check:
 	  || { echo "FAIL: signoff/dsm_tile.sources.toml differs from the top's landing points"; exit 1; }
 	@echo "PASS: the tile's sign-off is fed at the top's landing points"
 
+# the project's own checks of the routed levels, after their sign-off runs
+.PHONY: own-checks scan-flush reset-sim flat-timing handoff check-handoff check-targets
+own-checks:
+	@status=0; \
+	for target in scan-flush reset-sim flat-timing handoff check-targets tile-sources-check; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# scan shift simulation through every chain of both routed levels
+scan-flush:
+	@status=0; \
+	tools/sim/scan_flush.sh dsm_tile || status=1; \
+	tools/sim/scan_flush.sh dsm_top || status=1; \
+	exit $$status
+
+# four-state reset simulation of the RTL and of the routed top
+reset-sim:
+	@status=0; \
+	tools/sim/reset_sim.sh rtl || status=1; \
+	tools/sim/reset_sim.sh netlist || status=1; \
+	exit $$status
+
+# flat timing across the hierarchy at SS and FF, from the sign-off folders unless FLAT_SOURCE names another
+flat-timing:
+	@$(FLOW) LEVEL=dsm_top flat-timing
+
+# hand-off views of the routed top for the chip, built and then checked
+handoff check-handoff:
+	@$(FLOW) LEVEL=dsm_top $@
+
+# the specification's targets that sign-off does not measure
+check-targets:
+	python3 scripts/check_targets.py --abstract build/dsm_top/handoff/dsm_top.lef
+
+# the own checks on bad inputs, each of which must fail
+.PHONY: test-checks test-targets
+test-checks: test-targets
+	@status=0; \
+	tests/test_scan_flush.sh || status=1; \
+	tb/reset_sim/negative.sh || status=1; \
+	python3 scripts/check_flat_timing_negative.py --reports build/flat-timing || status=1; \
+	$(FLOW) LEVEL=dsm_top test-handoff || status=1; \
+	exit $$status
+
+test-targets:
+	sh tests/test_targets.sh
+
 # every level from RTL to GDS, the project's own checks and the whole sign-off run, the tile first
 .PHONY: signoff
 signoff:
@@ -83,6 +131,6 @@ signoff:
 	signoff run signoff/dsm_tile.toml -j $(THREADS) || status=1; \
 	$(FLOW) LEVEL=dsm_top gds || status=1; \
 	$(FLOW) LEVEL=dsm_top check-floorplan || status=1; \
-	$(MAKE) --no-print-directory tile-sources-check || status=1; \
 	signoff run signoff/dsm_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -238,3 +238,18 @@ $(ROUTED_PICTURE_FILE): $(BUILD_DIR)/final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_HIDDEN_LAYERS=M1 $(PICTURE) flow/lib/picture.tcl 2>&1 \
 	  | tee $(LOG_DIR)/routed_picture.log | $(PROGRESS)
+
+# flat timing of the macro, one run for each corner and mode, from FLAT_SOURCE (a sign-off folder, or
+# build for the flow's own netlists and parasitics)
+FLAT_SOURCE ?= build/signoff
+FLAT_DIR = build/flat-timing
+flat_libs = $(foreach vt,$(ASAP7_USE_VT),$(call vt_libs,$(vt),$(1)))
+.PHONY: flat-timing
+flat-timing:
+	@for run in SS.func SS.shift FF.func FF.shift; do \
+	  FLAT_LIB_FILES_SS="$(call flat_libs,SS)" FLAT_LIB_FILES_FF="$(call flat_libs,FF)" \
+	    tools/flat_timing.sh $(FLAT_SOURCE) $${run%.*} $${run#*.} $(FLAT_DIR)/$$run || exit 1; \
+	done
+	@python3 scripts/check_flat_timing.py --reports $(FLAT_DIR)
+
+include flow/lib/handoff.mk

@@ -1,0 +1,106 @@
+# Hand-off views of a routed level
+
+# The views come from HANDOFF_SOURCE_DIR (final.odb, .def, .v, .spef and .gds of this level) and from
+# the hardened levels' own views and netlists under HANDOFF_MACRO_ROOT. Point both at copies to
+# build the hand-off without touching the level's own folder.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK ?= $(HANDOFF_DIR).work
+HANDOFF_SOURCE_DIR ?= $(BUILD_DIR)
+HANDOFF_MACRO_ROOT ?= build
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+.PHONY: handoff check-handoff
+
+# sources
+HANDOFF_SOURCES = $(addprefix $(HANDOFF_SOURCE_DIR)/final.,odb def v spef gds)
+HANDOFF_CELL_LEF = $(foreach vt,$(ASAP7_USE_VT),$(call vt_lef,$(vt))) \
+  $(foreach macro,$(MACROS),$(HANDOFF_MACRO_ROOT)/$(macro)/views/$(macro).lef)
+handoff_libs = $(foreach vt,$(ASAP7_USE_VT),$(call vt_libs,$(vt),$(call corner_tag,$(1)))) \
+  $(foreach macro,$(MACROS),$(HANDOFF_MACRO_ROOT)/$(macro)/views/$(macro)_$(1).lib)
+HANDOFF_MACRO_NETLISTS = $(foreach macro,$(MACROS),$(HANDOFF_MACRO_ROOT)/$(macro)/final.v)
+HANDOFF_MACRO_SPEF = $(foreach macro,$(MACROS),$(HANDOFF_MACRO_ROOT)/$(macro)/final.spef)
+HANDOFF_ENV = BUILD_DIR=$(HANDOFF_SOURCE_DIR) HANDOFF_SOURCE_DIR=$(HANDOFF_SOURCE_DIR) SC_LEF="$(HANDOFF_CELL_LEF)"
+
+# views
+# The kit has one extraction model, so one SPEF serves every corner.
+HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME).$(mode).sdc)
+HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN_NAME).nominal.spef $(foreach macro,$(MACROS),$(HANDOFF_DIR)/$(macro).nominal.spef)
+HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+  $(HANDOFF_SPEF) $(HANDOFF_SDC)
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(DESIGN_NAME).manifest.md5
+
+handoff: $(HANDOFF_MANIFEST)
+	@$(CHECK_HANDOFF)
+
+$(HANDOFF_WORK)/handoff.md5: $(HANDOFF_SOURCES) $(HANDOFF_CELL_LEF) $(HANDOFF_MACRO_NETLISTS) $(HANDOFF_MACRO_SPEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner))) $(SDC_FILES) flow/lib/views.tcl \
+  flow/lib/handoff.tcl flow/lib/handoff.mk $(SETTING_FILES) FORCE
+	$(call stage_hash,$(PNR_VERSION))
+
+# layout, netlist and parasitics, as the router wrote them
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(HANDOFF_WORK)/handoff.md5
+	@echo "[$(LEVEL)] hand-off GDS"
+	@mkdir -p $(@D)
+	@cp $(HANDOFF_SOURCE_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).nominal.spef: $(HANDOFF_WORK)/handoff.md5
+	@echo "[$(LEVEL)] hand-off parasitics"
+	@mkdir -p $(@D)
+	@cp $(HANDOFF_SOURCE_DIR)/final.spef $@
+
+$(foreach macro,$(MACROS),$(HANDOFF_DIR)/$(macro).nominal.spef): $(HANDOFF_DIR)/%.nominal.spef: $(HANDOFF_WORK)/handoff.md5
+	@echo "[$(LEVEL)] hand-off parasitics of $*"
+	@mkdir -p $(@D)
+	@cp $(HANDOFF_MACRO_ROOT)/$*/final.spef $@
+
+# Put the hardened levels' netlists ahead of this level's, so that the file is complete
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(HANDOFF_WORK)/handoff.md5
+	@echo "[$(LEVEL)] hand-off netlist"
+	@mkdir -p $(@D)
+	@cat $(HANDOFF_MACRO_NETLISTS) $(HANDOFF_SOURCE_DIR)/final.v > $@
+
+# abstract
+$(HANDOFF_LEF): $(HANDOFF_WORK)/handoff.md5
+	@echo "[$(LEVEL)] hand-off abstract"
+	@mkdir -p $(@D) $(HANDOFF_WORK)/abstract
+	@rm -f $(HANDOFF_WORK)/abstract/$(@F)
+	@$(HANDOFF_ENV) VIEW=abstract VIEWS_SOURCE=final VIEWS_DIR=$(HANDOFF_WORK)/abstract \
+	  $(PNR) flow/lib/views.tcl 2>&1 | tee $(HANDOFF_WORK)/abstract.log | $(PROGRESS)
+	@cp $(HANDOFF_WORK)/abstract/$(@F) $@
+
+# One session a corner: with two corners loaded, the fast model takes the slow clock-to-output.
+# Each corner also gets a folder of its own, because each session writes its copy of the constraints.
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/handoff.md5
+	@echo "[$(LEVEL)] hand-off $* timing view"
+	@mkdir -p $(@D) $(HANDOFF_WORK)/$*
+	@rm -f $(HANDOFF_WORK)/$*/$(@F)
+	@$(HANDOFF_ENV) VIEW=$* VIEWS_SOURCE=final VIEWS_DIR=$(HANDOFF_WORK)/$* VIEW_LIB_FILES="$(call handoff_libs,$*)" \
+	  $(PNR) flow/lib/views.tcl 2>&1 | tee $(HANDOFF_WORK)/$*.log | $(PROGRESS)
+	@cp $(HANDOFF_WORK)/$*/$(@F) $@
+
+# constraints of each mode, at the slow corner
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.sdc: $(HANDOFF_WORK)/handoff.md5
+	@echo "[$(LEVEL)] hand-off $* constraints"
+	@mkdir -p $(@D)
+	@$(HANDOFF_ENV) HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_LIB_FILES="$(call handoff_libs,slow)" \
+	  $(PNR) flow/lib/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc_$*.log | $(PROGRESS)
+
+$(HANDOFF_MANIFEST): $(HANDOFF_FILES)
+	@echo "[$(LEVEL)] hand-off manifest"
+	@cd $(HANDOFF_DIR) && md5sum $(sort $(notdir $^)) > $(@F).new && mv $(@F).new $(@F)
+	@cat $@
+
+# completeness and consistency of the views
+CHECK_HANDOFF = echo "[$(LEVEL)] hand-off check" && mkdir -p $(HANDOFF_WORK) && \
+  python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --def $(HANDOFF_SOURCE_DIR)/final.def \
+  --tech-lef $(TECH_LEF) --macros $(MACROS) 2>&1 | tee $(HANDOFF_WORK)/check_handoff.rpt
+
+check-handoff:
+	@$(CHECK_HANDOFF)
+
+# the check against faulty copies of the hand-off
+.PHONY: test-handoff
+test-handoff: $(HANDOFF_MANIFEST)
+	@bash tests/test_handoff.sh $(HANDOFF_DIR) $(HANDOFF_SOURCE_DIR)/final.def $(TECH_LEF)

@@ -1,0 +1,194 @@
+#!/usr/bin/env bash
+# Hand-off check against faulty views
+
+set -u -o pipefail
+
+handoff=${1:-build/dsm_top/handoff}
+def_file=${2:-build/dsm_top/final.def}
+tech_lef=${3:-$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef}
+design=dsm_top
+macros=dsm_tile
+
+# Check the inputs before anything is derived from them
+for input in "$handoff/$design.manifest.md5" "$def_file" "$tech_lef"; do
+  if [ ! -s "$input" ]; then
+    echo "FAIL: no input $input"
+    exit 1
+  fi
+done
+
+work=$(mktemp -d "${TMPDIR:-/tmp}/test_handoff.XXXXXX")
+trap 'rm -rf "$work"' EXIT
+failures=0
+
+# Link every view of the good hand-off into a new folder
+fresh_copy() {
+  local folder=$work/$1
+  mkdir -p "$folder"
+  for file in "$handoff"/*; do
+    ln -s "$(realpath "$file")" "$folder/$(basename "$file")"
+  done
+  echo "$folder"
+}
+
+# Replace a linked view by an edited file of its own
+edit_view() {
+  local file=$1
+  shift
+  local edited=$file.edited
+  "$@" < "$file" > "$edited" || { echo "FAIL: could not edit $file"; exit 1; }
+  rm -f "$file"
+  mv "$edited" "$file"
+}
+
+renew_manifest() {
+  (cd "$1" && rm -f $design.manifest.md5 && md5sum $(ls) > $design.manifest.md5.new \
+    && mv $design.manifest.md5.new $design.manifest.md5)
+}
+
+run_check() {
+  python3 scripts/check_handoff.py --dir "$1" --design $design --def "${2:-$def_file}" --tech-lef "$tech_lef" \
+    --macros $macros > "$1.log" 2>&1
+}
+
+# Expect the check to fail on a case, with the given message
+expect_failure() {
+  local name=$1 message=$2 folder=$3 def=${4:-$def_file}
+  echo "== $name"
+  if run_check "$folder" "$def"; then
+    echo "   the check passed"
+    failures=$((failures + 1))
+  elif ! tail -n 1 "$folder.log" | grep -q '^FAIL'; then
+    echo "   the check failed without a final FAIL line"
+    failures=$((failures + 1))
+  elif ! grep -q -- "$message" "$folder.log"; then
+    echo "   the check failed, but not with '$message':"
+    grep '^FAIL' "$folder.log" | head -n 5 | sed 's/^/   /'
+    failures=$((failures + 1))
+  else
+    echo "   failed as expected: $(grep -m 1 -- "$message" "$folder.log")"
+  fi
+}
+
+# Check the good hand-off first, so that each fault below is the only one
+echo "== good hand-off"
+good=$(fresh_copy good)
+if ! run_check "$good"; then
+  grep '^FAIL' "$good.log" | head -n 10 | sed 's/^/   /'
+  echo "FAIL: the hand-off in $handoff does not pass, so no fault can be told apart"
+  exit 1
+fi
+echo "   $(tail -n 1 "$good.log")"
+
+# Block every M7 track, as a plain abstract does
+folder=$(fresh_copy blocked_m7)
+edit_view "$folder/$design.lef" awk '
+  /^ *LAYER M7 *;/ && !done { print; getline; print "     RECT 0 0 100000 100000 ;"; done = 1 }
+  { print }'
+renew_manifest "$folder"
+expect_failure "abstract that blocks every M7 track" "covers the reserved track" "$folder"
+
+# Move the clock pin of the abstract away from its place in the layout
+folder=$(fresh_copy moved_pin)
+edit_view "$folder/$design.lef" awk '
+  /^  PIN clk$/ { inside = 1 }
+  inside && $1 == "RECT" { $3 += 1; $5 += 1; inside = 0; print "        " $0; next }
+  { print }'
+renew_manifest "$folder"
+expect_failure "abstract with clk moved by 1 um" "labelled as the abstract's pin clk" "$folder"
+
+# Drop a pin from the fast timing view
+folder=$(fresh_copy missing_pin)
+edit_view "$folder/${design}_fast.lib" awk '
+  /^    pin\("frame_sync"\)/ { skip = 1 }
+  skip && /^    }/ { skip = 0; next }
+  !skip { print }'
+renew_manifest "$folder"
+expect_failure "timing view without frame_sync" "${design}_fast.lib lacks pin frame_sync" "$folder"
+
+# Give the fast view the slow clock-to-output
+folder=$(fresh_copy mixed_corners)
+rm -f "$folder/${design}_fast.lib"
+sed "s/^library (${design}_slow)/library (${design}_fast)/" "$handoff/${design}_slow.lib" > "$folder/${design}_fast.lib"
+renew_manifest "$folder"
+expect_failure "fast view with the slow clock-to-output" "slow and fast have the same clock-to-output" "$folder"
+
+# Leave out the netlist
+folder=$(fresh_copy missing_netlist)
+rm -f "$folder/$design.v"
+renew_manifest "$folder"
+expect_failure "no netlist" "$design.v is missing" "$folder"
+
+# Leave the shift constraints empty
+folder=$(fresh_copy empty_sdc)
+rm -f "$folder/$design.shift.sdc"
+: > "$folder/$design.shift.sdc"
+renew_manifest "$folder"
+expect_failure "empty shift constraints" "$design.shift.sdc is empty" "$folder"
+
+# Change a view after the manifest was written
+folder=$(fresh_copy stale_manifest)
+edit_view "$folder/$design.func.sdc" sed '$a # edited'
+expect_failure "view changed after the manifest" "$design.func.sdc differs from its md5" "$folder"
+
+# Put a statement into the abstract that the check does not know
+folder=$(fresh_copy unparsed_lef)
+edit_view "$folder/$design.lef" sed "s/^  CLASS BLOCK ;/  CLASS BLOCK ;\n  UNKNOWN_STATEMENT 1 ;/"
+renew_manifest "$folder"
+expect_failure "unknown LEF statement" "unparsed LEF macro statement" "$folder"
+
+# Draw an M7 wire on the third reserved track of the layout
+folder=$(fresh_copy wire_on_track)
+rm -f "$folder/$design.gds"
+python3 - "$handoff/$design.gds" "$folder/$design.gds" "$def_file" "$design" <<'EOF' || { echo "FAIL: could not edit the GDS"; exit 1; }
+import re
+import struct
+import sys
+
+source, target, def_file, design = sys.argv[1:]
+with open(def_file) as handle:
+    for line in handle:
+        match = re.match(r"TRACKS X (-?\d+) DO \d+ STEP (\d+) LAYER M7 ;", line)
+        if match:
+            break
+start, step = int(match.group(1)), int(match.group(2))
+x = start + 6 * step
+
+data = open(source, "rb").read()
+position = 0
+scale = None
+inside = False
+while True:
+    length, record = struct.unpack_from(">HB", data, position)
+    body = data[position + 4:position + length]
+    if record == 0x03:
+        exponent = (body[8] & 0x7F) - 64
+        metres = int.from_bytes(body[9:16], "big") / float(1 << 56) * 16.0 ** exponent
+        scale = 1e-9 / metres
+    if record == 0x06:
+        inside = body.rstrip(b"\0").decode() == design
+    if record == 0x07 and inside:
+        break
+    position += length
+
+def record(kind, data_type, payload):
+    return struct.pack(">HBB", 4 + len(payload), kind, data_type) + payload
+
+x1, x2, y1, y2 = (round(value * scale) for value in (x - 16, x + 16, 1000, 3000))
+points = struct.pack(">10i", x1, y1, x2, y1, x2, y2, x1, y2, x1, y1)
+shape = record(0x08, 0, b"") + record(0x0D, 2, struct.pack(">h", 70)) + record(0x0E, 2, struct.pack(">h", 0)) \
+    + record(0x10, 3, points) + record(0x11, 0, b"")
+open(target, "wb").write(data[:position] + shape + data[position:])
+EOF
+renew_manifest "$folder"
+expect_failure "M7 wire on a reserved track" "lies on a reserved track" "$folder"
+
+# Check without the layout's DEF
+folder=$(fresh_copy missing_def)
+expect_failure "missing DEF" "No such file" "$folder" "$work/missing.def"
+
+if [ "$failures" -ne 0 ]; then
+  echo "FAIL: $failures faulty hand-offs were not caught"
+  exit 1
+fi
+echo "PASS: the hand-off check fails on every faulty hand-off"
