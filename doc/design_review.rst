@@ -8,9 +8,7 @@ the first plan. Rows R2-1 to R2-4 are later failing cases in the weight commit, 
 frame length. Their fixes are part of the interface specification and hold for the plan.
 
 A bench run is written ``test=NAME``, the plusarg that selects it in the top-level testbench
-(``tb/dsm_tb.sv``). A check marked planned does not exist yet. The flow runs (the top clock tree run, flat
-timing across the hierarchy and the IR sign-off of both levels) are planned for the first full pass of the
-flow and have not been made.
+(``tb/dsm_tb.sv``). The runs R7 to R11 are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +27,9 @@ flow and have not been made.
      - Each copy of ``run`` loads ``run`` or its reset copy, and the root gate also opens on ``tile_rst``.
        The minimum reset length covers the synchronizer, the reset tree and the longest flush.
      - ``test=reset_both``: both resets at the minimum length in traffic, then bit-exact output on all
-       channels. Four-state reset simulation and gate-level simulation from random start states
-       (planned).
+       channels. The four-state reset simulation (``doc/reset_sim.rst``) on the RTL and the routed
+       netlist, which found the first minimum lengths (32 and 4 cycles) too short and set them to 48 and
+       12. The sign-off command's gate-level runs of the bench on both routed levels (R10, R11).
    * - DR-2
      - The modulator's state map is one to one modulo 2^11, so a tile that starts in a wrong state never
        merges with the model, and its codes differ for ever.
@@ -95,8 +94,9 @@ flow and have not been made.
        view.
      - Top clock tree run R6: the top's registers arrive about 120 ps after the tile pins, skew across
        the block is 84 ps at SS and 65 ps at FF with the tiles' trees taken from their views, and hold
-       at the top is met at FF (+15.6 ps). Flat timing across the hierarchy, with the hold of the
-       broadcast and enable paths reported, is planned.
+       at the top is met at FF (+15.6 ps). Flat timing across the hierarchy (``doc/flat_timing.rst``) on
+       R7 and R8: hold +16.2 ps at FF, the clk spread over all registers of the block 33.1 ps at SS, and
+       the broadcast and enable paths reported tile by tile.
    * - DR-9
      - The tile's IR sign-off is fed over whole M5 straps, which makes each strap an ideal source, while
        the top sees the straps only as the tile's pins. The drop along a strap between the top's landings
@@ -104,8 +104,10 @@ flow and have not been made.
      - medium
      - The top's via stacks land on the tile's M5 straps at a fixed pitch (17.5 um), and the tile's
        sign-off is fed at exactly those points, so its 0.5% includes the straps.
-     - Tile IR sign-off with those feed points, top IR sign-off, and the two drops added against 2%
-       (all planned).
+     - ``make tile-sources`` writes the landing points from the routed top into the tile's sign-off
+       configuration (8 VDD and 12 VSS points), and ``make tile-sources-check`` fails when they differ.
+       Tile sign-off R7: 0.453%. Top sign-off R8: 0.908%. Sum 1.361% against 2%
+       (``scripts/check_targets.py``).
    * - R2-1
      - A cancel or a ring reset reopens the weight registers to writes while a tagged commit is still in
        flight, so a tile can load a weight that is being rewritten.

@@ -14,3 +14,10 @@ drives each element's switched-mode power stage with four 5-bit codes a cycle.
 * `Constraints <constraints.rst>`_ describes the timing constraints by clock, interface and mode.
 * `Integration notes <integration.rst>`_ are for the chip team: pins, clocks, the reset and ring
   sequences, power and the hand-off views.
+* `Hand-off views <handoff.rst>`_ lists the views that ``make handoff`` builds for the chip and how
+  they are checked.
+* `Flat timing <flat_timing.rst>`_ times both routed levels together and reports the paths across the
+  tile boundary.
+* `Scan shift simulation <scan_test.rst>`_ flushes every scan chain of the routed netlists.
+* `Reset simulation <reset_sim.rst>`_ runs the macro from an unknown state through reset in four states.
+* `Targets <targets.rst>`_ checks the specification's targets that the sign-off command does not measure.

@@ -156,5 +156,7 @@ SDC                        the constraints of ``func`` and ``shift``
 Flat timing                the broadcast and enable paths timed across the hierarchy
 =========================  =====================================================================
 
-The Makefile is to build these views from a clean checkout. None of them has been built yet, and none
-has been checked against the chip's floorplan.
+``make handoff`` builds these views into ``build/dsm_top/handoff/`` and checks them, and
+``make flat-timing`` writes the flat timing reports into ``build/flat-timing/``. ``doc/handoff.rst``
+describes each file. The kit has one extraction model, so one SPEF serves every corner. The views have
+not been checked against the chip's floorplan.

@@ -453,9 +453,7 @@ must therefore sit close to that mean, which the latency tap described under clo
 Status of the figures
 ---------------------
 
-The halfband responses were computed by ``model/design_halfbands.py``. The cell counts, the tile area, the
-loop's slack and the outline come from the trial runs R1 and R2 (synthesis and placement of each level,
-with ideal clocks). The gate delays come from the kit's Liberty tables. The loop delay, the tile insertion
-delay, the clock skews and the IR drop shares are estimates. No clock tree, routing, timing sign-off or IR
-run has been made at either level, and each estimate will be replaced by the figure of the first run that
-measures it.
+The halfband responses were computed by ``model/design_halfbands.py``. The cell counts come from the
+trial runs R1 and R2, and the tile area, the outline, the slack, the skews and the IR drops from the routed
+runs R7 to R11 (``runs/r05-full-pass.rst``), with extracted parasitics. The tile's drop is fed at the top's
+landing points. Flat timing across the hierarchy is the project's own run (``doc/flat_timing.rst``).
