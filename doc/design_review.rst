@@ -106,7 +106,7 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
        sign-off is fed at exactly those points, so its 0.5% includes the straps.
      - ``make tile-sources`` writes the landing points from the routed top into the tile's sign-off
        configuration (8 VDD and 12 VSS points), and ``make tile-sources-check`` fails when they differ.
-       Tile sign-off R7: 0.453%. Top sign-off R8: 0.908%. Sum 1.361% against 2%
+       Tile sign-off R10: 0.450%. Top sign-off R11: 0.899%. Sum 1.349% against 2%
        (``scripts/check_targets.py``).
    * - R2-1
      - A cancel or a ring reset reopens the weight registers to writes while a tagged commit is still in

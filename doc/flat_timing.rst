@@ -125,9 +125,9 @@ leaves the tile nets without parasitics).
 Results
 -------
 
-These figures come from the flat runs on the layouts and parasitics of the whole sign-off runs that
-followed R6 (``runs/r04-top-signoff.rst``), with the tile's sign-off run first and the top's second. All
-four runs passed the check, and the negative test passed.
+These figures come from the flat runs of ``make own-checks`` on the layouts and parasitics of the
+sign-off runs R10 and R11 (``runs/r05-full-pass.rst``). All four runs passed the check, and the negative
+test passed.
 
 =========================================  ==========  ==========
 Figure                                     Flat, SS    Flat, FF

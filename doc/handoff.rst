@@ -149,8 +149,7 @@ the expected message::
 Results
 -------
 
-On the routed top whose ``final.odb`` has md5 ``2740988e…`` (outline 463.752 x 104.490 um), built from
-copies in a scratch folder:
+From ``make own-checks`` on the routed top of run R11 (outline 463.752 x 104.490 um):
 
 =======================================  ==================================================================
 Item                                     Result
@@ -161,13 +160,14 @@ M7 shapes in the GDS                     17,675, none on a reserved track, all u
 Signal pins (LEF, Liberty, netlist)      424 in each, with ``VDD`` and ``VSS`` in the LEF and Liberty
 Median clock-to-output, first entry      536.7 ps slow, 392.0 ps typical, 307.6 ps fast
 Tiles in the netlist                     16
-GDS top structures                       82: ``dsm_top`` and 81 kit cells that nothing places
-Check                                    FAIL, on the extra top structures alone
+GDS top structures                       1, ``dsm_top``
+Check                                    PASS, 10 files complete and consistent
 =======================================  ==================================================================
 
-The extra top structures come from the kit's cell libraries, which the GDS step merges whole. With them
-removed from a copy of the GDS, the check passed, and ``tests/test_handoff.sh`` passed on that copy, with
-each of its ten faulty views failing as expected.
+The first build found 81 of the kit's cells that nothing places standing as extra top structures in the
+GDS, because the GDS step read the cell libraries whole. The GDS step of both levels now drops them.
+``tests/test_handoff.sh`` passed on the hand-off of R11, with each of its ten faulty views failing as
+expected.
 
 Not checked: the supply pins of the LEF against the GDS, the timing views against flat timing of both levels,
 shift-mode timing in any view, and the abstract against the chip's floorplan and grid.

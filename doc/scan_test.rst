@@ -81,8 +81,8 @@ fails.
 Results
 -------
 
-The figures below come from the runs of 23 December 2026 at 10:37 UTC, with seed 1, on the routed tile
-netlist written at 09:26 and the routed top netlist written at 09:28.
+The figures below come from ``make own-checks``, with seed 1, on the routed netlists of runs R10 (tile)
+and R11 (top).
 
 =========  ======  ==========  =======================  ========  ======
 Level      Chains  Scan flops  Shift cycles (clk/ring)  Run time  Result

@@ -11,26 +11,25 @@ and on a missing report section.
 Targets
 -------
 
-The figures below come from the tile of run R5 and the top of run R6, the layouts on which the last whole
-sign-off ran.
+The figures below come from ``make check-targets`` on the tile of runs R7 and R10 and the top of runs
+R8 and R11 (``runs/r05-full-pass.rst``), with the hand-off abstract of ``make handoff``.
 
 =========================  ==============================  ======================  ===============================
-Target                     Limit                           R5 tile, R6 top         Read from
+Target                     Limit                           R10 tile, R11 top       Read from
 =========================  ==============================  ======================  ===============================
-Tile utilization           58% +/- 3 points at placement   66.2% (fails)           ``build/dsm_tile/place.def``
-Channels between columns   more than 0, at most 10 um      9.984 um, all 14        ``build/dsm_top/final.def``
+Tile utilization           58% +/- 3 points at placement   59.6%                   ``build/dsm_tile/place.def``
+Channels between columns   more than 0, at most 10 um      9.996 um, all 14        ``build/dsm_top/final.def``
 Channel between the rows   more than 0, at most 10 um      9.990 um, all 8         ``build/dsm_top/final.def``
-SLVT share                 at most 35% of the cells        0.00% of 149,082        both ``final.def``
-Reserved M7 tracks         a third, free of every shape    2,325 of 6,974, free    both ``final.def``, abstract
-Free M7 tracks             at least a third                5,673 of 6,974 (81.3%)  both ``final.def``
-Static IR drop, summed     at most 2%                      0.143% + 1.008%         both ``report.json``
-                                                           = 1.151%
+SLVT share                 at most 35% of the cells        0.00% of 150,098        both ``final.def``
+Reserved M7 tracks         a third, free of every shape    2,416 of 7,246, free    both ``final.def``, abstract
+Free M7 tracks             at least a third                6,572 of 7,246 (90.7%)  both ``final.def``
+Static IR drop, summed     at most 2%                      0.450% + 0.899%         both ``report.json``
+                                                           = 1.349%
 =========================  ==============================  ======================  ===============================
 
-The tile's utilization misses its target. Synthesis gives 958.0 um2 of cells, which fill 58.4% of the
-1,640.25 um2 core, as the floorplan intends. Placement and its repair bring the tile to 7,624 cells of
-1,086.25 um2, which is 66.2% of the core. After the clock tree, hold repair and routing the cells fill
-70.3%, a figure that is shown but not judged.
+The first run of the check, on the tile of run R5, found the tile's utilization at 66.2% of its core,
+because the core was sized from the synthesized area before the flops became scan flops. The floorplan
+now sizes the core after that swap.
 
 How each target is measured
 ---------------------------
@@ -137,8 +136,7 @@ Limits of the checks
 * Tile instances must be placed in orientation N, S, FN or FS, and other orientations fail as not
   handled. A wire with a ``STYLE`` on M7, a ``SUBNET`` and a via with a cut ``PATTERN`` fail the same
   way.
-* The abstract is judged as it stands. The abstract in ``build/dsm_top/views`` was written from a placed
-  database before R6, and the abstract outline check fails once the top's die changes until the views
-  are written again.
-* The IR sum rests on the figures of sign-off. In R5 the tile's IR drop was computed with its supplies
-  over its four M5 pin shapes, not at the top's landing points.
+* The abstract is judged as it stands, so ``make handoff`` must run first. The outline check fails when
+  the abstract is older than the top's die.
+* The IR sum rests on the figures of sign-off, and each level's figure is its worse rail, so the sum is
+  an upper bound.

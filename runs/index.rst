@@ -15,4 +15,9 @@ R3     4e5969f     tile    detailed place     0 (+56)   0         --          --
 R4     4e5969f     top     detailed place     0 (+101)  0         0 (ideal)   --        --     44,712 die               r02-ci.rst
 R5     7e4707d     tile    GDS, sign-off      0 (+31)   0         +13 (FF)    0         0      1,820 die, 1,153 cells   r03-tile-signoff.rst
 R6     d0ce42c     top     GDS, sign-off      0 (+58)   0         +16 (FF)    0         3,576  44,712 die               r04-top-signoff.rst
+R7     6769ef4     tile    GDS, sign-off      0 (+37)   0         +17 (FF)    0         0      2,009 die, 1,150 cells   r05-full-pass.rst
+R8     6769ef4     top     GDS, sign-off      0 (+50)   0         +18 (FF)    0         0      48,457 die               r05-full-pass.rst
+R9     4b67e40     top     GDS, sign-off      0 (+50)   0         +18 (FF)    0         0      48,457 die               r05-full-pass.rst
+R10    3ec2c48     tile    GDS, sign-off      0 (+37)   0         +17 (FF)    0         0      2,009 die, 1,150 cells   r05-full-pass.rst
+R11    3ec2c48     top     GDS, sign-off      0 (+50)   0         +18 (FF)    0         0      48,457 die               r05-full-pass.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

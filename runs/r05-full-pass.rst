@@ -41,7 +41,7 @@ R8     6769ef4     top     SIGNOFF FAIL: every check passed, but drc, electrical
                            their pending rows, which no longer failed ("remove the row")
 R9     4b67e40     top     SIGNOFF PASS, 30 checks
 R10    3ec2c48     tile    SIGNOFF PASS, after the reset lengths changed (see below), figures recorded
-R11    3ec2c48     top     see ``runs/index.rst``
+R11    3ec2c48     top     SIGNOFF PASS, 29 checks, figures recorded
 =====  ==========  ======  =================================================================================
 
 R9's DRC run sampled 104 of the die's 517 windows (the command draws them) and found no marker outside
@@ -57,13 +57,19 @@ workload window moved by 80 ns. A tile run without ``--record`` then failed on `
 
     fail bench_workload_from_ns: 2191.4, recorded as 2111.5 (within 42.2)
 
-R10 and R11 were run with ``--record``. The GDS of both levels also lost the kit's unplaced cells (101
+R10 and R11 were run with ``--record``. Figures of R11::
+
+    setup +50.1 ps SS, hold +18.4 ps FF, power 15.55 mW, ir_drop_pct 0.899, drc_violations 0
+    SIGNOFF PASS dsm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+ The GDS of both levels also lost the kit's unplaced cells (101
 in the tile, 81 in the top) before R10, which the hand-off check had found as extra top cells.
 
 Own checks
 ----------
 
-On the R7 and R8 layouts, which R10 and R11 share (the DEF files are the same byte for byte):
+``make own-checks`` on the R10 and R11 layouts and reports (the DEF files are those of R7 and R8, byte
+for byte):
 
 =======================  ===================================================================
 Check                    Result
@@ -72,8 +78,10 @@ Scan shift simulation    PASS, 5 tile chains and 13 top chains, 21,456 scan flop
 Reset simulation         PASS on the RTL and the netlist at 48 and 12 cycles, seeds 1 to 3
 Flat timing              PASS, setup +41.6 ps SS, hold +16.2 ps FF, clk spread 6.6 ps in a
                          tile and 33.1 ps over the block at SS
-Targets                  PASS, 18 items (utilization 59.6%, channels 9.996 and 9.99 um,
-                         SLVT 0%, 2,416 reserved M7 tracks free, IR 1.361% summed)
+Targets                  PASS, 20 items (utilization 59.6%, channels 9.996 and 9.99 um,
+                         SLVT 0%, 2,416 reserved M7 tracks free in the layout and the
+                         abstract, IR 0.450% + 0.899% = 1.349%)
+Hand-off views           PASS, 10 files complete and consistent
 Landing points           PASS, committed sources equal the routed top's
 =======================  ===================================================================
 

@@ -18,8 +18,8 @@ dsm_tile,timed_endpoints,5100
 dsm_tile,wire_length_um,21358.7
 dsm_top,bench_drive_samples_per_cycle,64
 dsm_top,bench_input_cycles_per_sample,4
-dsm_top,bench_workload_from_ns,2111.5
-dsm_top,bench_workload_to_ns,2635.8
+dsm_top,bench_workload_from_ns,2191.4
+dsm_top,bench_workload_to_ns,2715.8
 dsm_top,cell_area_um2,1306.76
 dsm_top,core_area_um2,45687.1
 dsm_top,die_area_um2,48457.4
@@ -28,7 +28,7 @@ dsm_top,exceptions,7
 dsm_top,hold_slack_ns,0.018425
 dsm_top,max_delays_ns,1.111
 dsm_top,period_ns,1.111
-dsm_top,power_mw,15.7079
+dsm_top,power_mw,15.5492
 dsm_top,setup_slack_ns,0.050092
 dsm_top,synth_cells,5247
 dsm_top,timed_endpoints,8534
