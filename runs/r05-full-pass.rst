@@ -85,5 +85,23 @@ Hand-off views           PASS, 10 files complete and consistent
 Landing points           PASS, committed sources equal the routed top's
 =======================  ===================================================================
 
+Clean checkout
+--------------
+
+R12 is ``make signoff`` on a fresh clone of commit ``eefa33f`` with an empty ``build/``: both levels from
+RTL to GDS, the whole sign-off command on each and then ``make own-checks``. It took 32.5 minutes on eight
+threads and ended with exit 0::
+
+    SIGNOFF PASS dsm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS dsm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS: flat timing
+    PASS: hand-off views of dsm_top are complete and consistent (10 files)
+    PASS targets: 20 checks of utilization, channels, vt, tracks, ir
+    PASS: the tile's sign-off is fed at the top's landing points
+
+Its ``record`` checks compared the figures with ``runs/signoff.csv`` and passed at both levels, so the
+layouts and figures repeat from the committed files. (In the table of ``runs/index.rst`` the slack of R12
+is the tile's; the top's equals R11's.)
+
 Not run: a DRC run on the windows that the sampled runs left out, and any check of the hand-off views
 against a chip floorplan.
