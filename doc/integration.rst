@@ -119,7 +119,7 @@ To start transmission after reset:
    ``arm_refused``. The first sample consumed after the core reset starts a frame, so the commit waits
    for it.
 4. Write the transmit enable to ``CONTROL`` and start the stream. The weights apply from the first sample.
-5. Read ``COMMIT_STATUS`` until ``busy`` is 0, and check that ``result`` is 1.
+5. Read ``COMMIT_STATUS`` until ``busy`` is 0, and check that ``committed`` is 1.
 
 To change weights while transmitting, write the new weights, write ``ARM``, and read ``COMMIT_STATUS``
 until ``busy`` is 0. The new weights apply in all channels from the first sample of the next frame. A

@@ -202,7 +202,7 @@ You commit as follows:
 
 1. Write ``WEIGHT_I`` and ``WEIGHT_Q`` of each tile that changes.
 2. Write ``ARM`` to the tail's ``COMMIT`` register.
-3. Read ``COMMIT_STATUS`` until ``busy`` is 0, and check ``result``.
+3. Read ``COMMIT_STATUS`` until ``busy`` is 0, and check ``committed`` and ``cancelled``.
 
 The arm passes the head node before it reaches the tail. From that moment until the core has committed
 or cancelled the arm and is idle again, the head node drops every write to ``WEIGHT_I`` or ``WEIGHT_Q``
@@ -311,9 +311,23 @@ Addr     Name               Access  Reset       Content
 0x05     ``STATUS_CLEAR``   W       --          any write clears the sticky bits
 =======  =================  ======  ==========  =====================================================
 
-``COMMIT_STATUS``: ``[0]`` busy (an arm is pending or the core has not yet returned to idle),
-``[1]`` result of the last arm (1 committed, 0 cancelled), ``[2]`` cancel_late (sticky),
-``[3]`` arm_refused (sticky), ``[15:8]`` number of commits since the ring reset, modulo 256.
+``COMMIT_STATUS``
+
+=======  ===============  ================================================================================
+Bits     Field            Meaning
+=======  ===============  ================================================================================
+0        ``busy``         an arm is pending, the core has not yet returned to idle, or the outcome of the
+                          last arm has not yet been recorded
+1        ``committed``    the last arm ended in a commit
+2        ``cancel_late``  sticky, see `Weight commit`_
+3        ``arm_refused``  sticky, see `Weight commit`_
+4        ``cancelled``    the last arm was cancelled
+15:8     ``count``        commits since the ring reset, modulo 256
+=======  ===============  ================================================================================
+
+``committed`` and ``cancelled`` give the outcome of the last arm that has ended: exactly one of them is 1
+once an arm has ended, and both are 0 after a ring reset until an arm ends. They are valid while
+``busy`` is 0.
 
 ``STATUS``: ``[0]`` underrun has occurred (sticky), ``[1]`` length_busy, ``[2]`` length_refused (sticky),
 ``[3]`` the core is in reset.
@@ -346,8 +360,10 @@ Core reset (``rst_n``)
 Ring reset (``ring_rst_n``)
    Clears the ring nodes, ``CONTROL`` (so transmission stops), ``FRAME_LENGTH`` (the core keeps its
    length until the next write), and the ring-side commit state. The pending weights keep their value.
-   If a commit sample is already tagged, it still completes, and the head keeps dropping weight writes
-   until the core is idle. Words offered on ``ring_in`` while the ring is in reset may be discarded.
+   An arm that the core holds still ends in the core: a tagged commit sample completes, and an arm
+   whose sample is not yet tagged is cancelled. The head keeps dropping weight writes until the core is
+   idle. ``COMMIT_STATUS`` reads ``busy`` until that outcome is recorded, and then reports it. Such a
+   commit counts as the first since the reset. Words offered on ``ring_in`` while the ring is in reset may be discarded.
    Every node leaves reset in the same ``ring_clk`` cycle, and a word offered ``R_RING_ACCEPT`` or more
    cycles after ``ring_rst_n`` rises is taken.
 

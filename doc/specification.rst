@@ -202,6 +202,10 @@ how many enabled cycles a tile has seen. The commit works as follows:
    the ring domain.
 5. The head reopens only when the core reports idle, whether it committed or cancelled. This also holds
    after a ring reset, so the write registers stay stable while a tagged commit is in flight.
+6. The core also flips one level for each commit and one for each cancel. The tail takes the outcome of
+   the last arm and the commit count from these levels, which have no ring reset, so an arm that a ring
+   reset interrupts is still reported once it ends. A core reset returns the levels to zero, and the
+   tail lets such a change pass without counting it, because it sees the core's reset first.
 
 ``ARM`` and ``CANCEL`` have distinct codes. A cancel with no arm pending does nothing and sets
 ``cancel_late``, so a late cancel cannot arm again. A core reset, synchronized into the ring domain,

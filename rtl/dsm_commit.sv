@@ -13,7 +13,9 @@ module dsm_commit (
   output logic tag,
   output logic busy,
   output logic committed,
-  output logic cancelled
+  output logic cancelled,
+  output logic commit_toggle,
+  output logic cancel_toggle
 );
 
   typedef enum logic [2:0] {
@@ -32,6 +34,8 @@ module dsm_commit (
   logic   busy_q;
   logic   committed_q;
   logic   cancelled_q;
+  logic   commit_toggle_q;
+  logic   cancel_toggle_q;
 
   // Bring in the ring's requests
   // These synchronizers have no reset, so that they still follow the ring
@@ -91,6 +95,23 @@ module dsm_commit (
     end
   end
 
+  // Flip a level at each outcome
+  // The ring reads the outcome from these levels, so that an outcome still
+  // reaches it after a ring reset has dropped the arm request.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_toggle_q <= 1'b0;
+      cancel_toggle_q <= 1'b0;
+    end else begin
+      if (state_q == TAGGED && state_next == COMMITTED) begin
+        commit_toggle_q <= !commit_toggle_q;
+      end
+      if (state_q == ARMED && state_next == CANCELLED) begin
+        cancel_toggle_q <= !cancel_toggle_q;
+      end
+    end
+  end
+
   // Tag the even broadcast sample of the frame's first input sample
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -106,5 +127,7 @@ module dsm_commit (
   assign busy = busy_q;
   assign committed = committed_q;
   assign cancelled = cancelled_q;
+  assign commit_toggle = commit_toggle_q;
+  assign cancel_toggle = cancel_toggle_q;
 
 endmodule

@@ -21,6 +21,8 @@ module dsm_ring_tail #(
   input  logic                core_busy,
   input  logic                core_committed,
   input  logic                core_cancelled,
+  input  logic                core_commit_toggle,
+  input  logic                core_cancel_toggle,
   input  logic                core_length_ack,
   input  logic                core_in_reset,
   input  logic [CHANNELS-1:0] core_sticky_overload,
@@ -57,6 +59,16 @@ module dsm_ring_tail #(
   logic                cancelled_seen;
   logic                length_ack_seen;
   logic                core_reset_seen;
+  logic                core_reset_live;
+  logic                commit_toggle_seen;
+  logic                cancel_toggle_seen;
+  logic                commit_toggle_late_q;
+  logic                cancel_toggle_late_q;
+  logic                commit_toggle_q;
+  logic                cancel_toggle_q;
+  logic                commit_event;
+  logic                cancel_event;
+  logic                outcome_pending;
   logic [CHANNELS-1:0] sticky_overload_seen;
   logic                sticky_underrun_seen;
   logic                control_q;
@@ -71,7 +83,8 @@ module dsm_ring_tail #(
   logic                arm_idle;
   logic                arm_request_q;
   logic                cancel_request_q;
-  logic                result_q;
+  logic                committed_q;
+  logic                cancelled_q;
   logic                cancel_late_q;
   logic                arm_refused_q;
   logic [7:0]          commit_count_q;
@@ -148,6 +161,39 @@ module dsm_ring_tail #(
     .q   ({sticky_overload_seen, sticky_underrun_seen})
   );
 
+  // Bring in the outcome levels
+  // These have no ring reset, so that an outcome that the core reaches
+  // during or after a ring reset is still counted.
+  dsm_sync #(
+    .WIDTH (3)
+  ) u_outcome_sync (
+    .clk (ring_clk),
+    .rst (1'b0),
+    .d   ({core_commit_toggle, core_cancel_toggle, core_in_reset}),
+    .q   ({commit_toggle_seen, cancel_toggle_seen, core_reset_live})
+  );
+
+  // Hold each outcome one more cycle before taking it
+  // A core reset returns the levels to zero one clk cycle after it raises
+  // core_in_reset. The extra stage makes sure that the reset is seen by the
+  // time such a change is, so that it never counts as an outcome.
+  always_ff @(posedge ring_clk) begin
+    commit_toggle_late_q <= commit_toggle_seen;
+    cancel_toggle_late_q <= cancel_toggle_seen;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!reset || core_reset_live) begin
+      commit_toggle_q <= commit_toggle_late_q;
+      cancel_toggle_q <= cancel_toggle_late_q;
+    end
+  end
+
+  assign commit_event = !reset && !core_reset_live && commit_toggle_late_q != commit_toggle_q;
+  assign cancel_event = !reset && !core_reset_live && cancel_toggle_late_q != cancel_toggle_q;
+  assign outcome_pending = commit_toggle_seen != commit_toggle_q || commit_toggle_late_q != commit_toggle_q
+    || cancel_toggle_seen != cancel_toggle_q || cancel_toggle_late_q != cancel_toggle_q;
+
   // Write CONTROL
   always_ff @(posedge ring_clk) begin
     if (reset) begin
@@ -204,15 +250,16 @@ module dsm_ring_tail #(
 
   // Arm, cancel and complete a commit
   assign acknowledged = committed_seen || cancelled_seen;
-  assign arm_idle = !arm_request_q && !core_busy_seen && !acknowledged && !core_reset_seen;
-  assign commit_busy = arm_request_q || core_busy_seen || acknowledged;
+  assign commit_busy = arm_request_q || core_busy_seen || acknowledged || outcome_pending;
+  assign arm_idle = !commit_busy && !core_reset_seen;
   assign arm_arrived = write && address_q == ADDRESS_COMMIT && in_data == ARM;
 
   always_ff @(posedge ring_clk) begin
     if (reset) begin
       arm_request_q <= 1'b0;
       cancel_request_q <= 1'b0;
-      result_q <= 1'b0;
+      committed_q <= 1'b0;
+      cancelled_q <= 1'b0;
       cancel_late_q <= 1'b0;
       arm_refused_q <= 1'b0;
       commit_count_q <= '0;
@@ -236,12 +283,23 @@ module dsm_ring_tail #(
       if (arm_request_q && acknowledged) begin
         arm_request_q <= 1'b0;
         cancel_request_q <= 1'b0;
-        result_q <= committed_seen;
-        commit_count_q <= commit_count_q + 8'(committed_seen);
+        committed_q <= committed_seen;
+        cancelled_q <= !committed_seen;
       end else if (arm_request_q && core_reset_seen) begin
         arm_request_q <= 1'b0;
         cancel_request_q <= 1'b0;
-        result_q <= 1'b0;
+        committed_q <= 1'b0;
+        cancelled_q <= 1'b1;
+      end
+
+      // Count commits by their outcome level, also an arm's that a ring reset interrupted
+      if (commit_event) begin
+        committed_q <= 1'b1;
+        cancelled_q <= 1'b0;
+        commit_count_q <= commit_count_q + 8'd1;
+      end else if (cancel_event) begin
+        committed_q <= 1'b0;
+        cancelled_q <= 1'b1;
       end
     end
   end
@@ -263,7 +321,7 @@ module dsm_ring_tail #(
   assign underrun_view = sticky_underrun_seen && !clear_pulse_q && !clear_mask_q;
 
   // Read a register, zero for an unknown address
-  assign commit_status = {commit_count_q, 4'd0, arm_refused_q, cancel_late_q, result_q, commit_busy};
+  assign commit_status = {commit_count_q, 3'd0, cancelled_q, arm_refused_q, cancel_late_q, committed_q, commit_busy};
   assign status = {12'd0, core_reset_seen, length_refused_q, length_busy, underrun_view};
 
   always_comb begin

@@ -44,6 +44,8 @@ module dsm_top #(
   logic                        core_busy;
   logic                        core_committed;
   logic                        core_cancelled;
+  logic                        core_commit_toggle;
+  logic                        core_cancel_toggle;
   logic                        length_ack;
   logic [CHANNELS-1:0]         sticky_overload;
   logic                        sticky_underrun;
@@ -135,7 +137,9 @@ module dsm_top #(
     .tag            (tag),
     .busy           (core_busy),
     .committed      (core_committed),
-    .cancelled      (core_cancelled)
+    .cancelled      (core_cancelled),
+    .commit_toggle  (core_commit_toggle),
+    .cancel_toggle  (core_cancel_toggle)
   );
 
   // Broadcast to the tiles
@@ -250,6 +254,8 @@ module dsm_top #(
     .core_busy            (core_busy),
     .core_committed       (core_committed),
     .core_cancelled       (core_cancelled),
+    .core_commit_toggle   (core_commit_toggle),
+    .core_cancel_toggle   (core_cancel_toggle),
     .core_length_ack      (length_ack),
     .core_in_reset        (core_reset),
     .core_sticky_overload (sticky_overload),
