@@ -38,20 +38,24 @@ Reports
 
 Each run writes its reports into ``build/flat-timing/CORNER.MODE/``. All slacks and times are in ps.
 
-==================  =========================================================================================
-File                Content
-==================  =========================================================================================
-``summary.txt``     the inputs and figures of the run, one per line, which the check reads
-``setup.rpt``       the ten worst setup paths of each path group in full, clock paths expanded
-``hold.rpt``        the same for hold
-``boundary.rpt``    for each group of tile ports, the worst setup and hold slack in each tile, and the
-                    worst setup and hold path of the group in full
-``enable.rpt``      each tile clock gate that ``tile_run`` reaches, with its start register and slack, and
-                    the setup and hold path to each gate in full
-``latency.rpt``     the spread of the ``clk`` latency over the block, the top's own registers and each tile
-``registers.txt``   the early and late arrival of the rising ``clk`` edge at every register
-``run.log``         the router's log
-==================  =========================================================================================
+========================  ======================================================================================
+File                      Content
+========================  ======================================================================================
+``summary.txt``           the inputs and figures of the run, one per line, which the check reads
+``setup.rpt``             the ten worst setup paths of each path group in full, clock paths expanded
+``hold.rpt``              the same for hold
+``boundary.rpt``          for each group of tile ports, the worst setup and hold slack in each tile, and the
+                          worst setup and hold path of the group in full
+``enable.rpt``            each tile clock gate that ``tile_run`` reaches, with its start register and slack, and
+                          the setup and hold path to each gate in full
+``latency.rpt``           the spread of the ``clk`` and ``ring_clk`` latency over the block, the top's own
+                          registers and each tile
+``registers.txt``         the early and late arrival of the rising ``clk`` edge at every register
+``ring_registers.txt``    the same for ``ring_clk``
+``ring.rpt``              each hop of the configuration ring with its endpoints and worst setup and hold slack,
+                          and the worst setup and hold hop path in full
+``run.log``               the router's log
+========================  ======================================================================================
 
 The boundary groups are these:
 
@@ -83,9 +87,33 @@ derates again. The spread is the latest such latency less the earliest over a se
 lockup latches are left out. ``latency.rpt`` also repeats the timer's own latency report, which takes the
 late arrival against the early one and is therefore larger by the derates.
 
+The same is done for every register on ``ring_clk``: the 54 ring registers of each tile and, in the top,
+the head, the tail with its synchronizers, the ring reset synchronizer and the ring reset replicas.
+``ring_clk`` is distributed in the same way as ``clk`` (``doc/specification.rst``, Clocking), and its
+registers are held to the same limits.
+
 Note that the constraints count the port budgets from the mean clock arrival at the registers. In the flat
 run that mean is taken over every register of the macro, tiles included, while sign-off takes it over the
 top's own registers. The port paths of the two runs can therefore differ by a few ps.
+
+Configuration ring
+------------------
+
+The ring passes one register stage in each node (``doc/interface.rst``, Configuration ring): the head in
+the top, the north tiles west to east, the south tiles east to west and the tail in the top. Each hop
+between two nodes is timed on ``ring_clk`` with the timer's own paths:
+
+* A hop into a tile is every path through the tile's ``ring_in_valid`` and ``ring_in_data`` pins. It
+  starts at the ring registers of the previous node and ends at every ring register of the tile that
+  takes the incoming word (54 in each tile).
+* The hop to the tail is every path through the last tile's ``ring_out_valid`` and ``ring_out_data`` pins
+  that ends in the top.
+
+Each hop is named by the nodes that hold its start and end registers. The tail's decode of an arriving
+arm (``arm_arrived``) feeds the head's arm counter in the same cycle, so the last tile also has paths to
+the head. They are listed as a hop of their own from the last tile to the head and judged like the
+others. In the ``shift`` mode the scan flops keep their data pins timed, so the hops are also timed and
+judged there.
 
 What the check judges
 ---------------------
@@ -95,8 +123,14 @@ What the check judges
 of ``summary.txt`` that it cannot parse, figures that disagree with the full reports, inputs newer than
 the reports, or a top netlist older than the tile netlist (a top that was not built around this tile).
 It also fails unless every run read one copy of the tile parasitics for each of 12 to 16 tiles, no
-driver of a loaded net lacks parasitics, every register has a rising ``clk`` arrival, and the four runs
-read the same netlists.
+driver of a loaded net lacks parasitics, every register has a rising ``clk`` or ``ring_clk`` arrival, and
+the four runs read the same netlists.
+
+For the ring, the check builds the node order from the tile names as the interface numbers them (channel
+``c`` is node ``c + 1`` in the north row and node ``3C/2 - c`` in the south row) and fails unless every hop
+from the head through all tiles to the tail is listed with endpoints and slacks. A hop that is not part of
+the ring fails too, apart from the last tile to the head. The latency spreads are measured again from the
+register lists, and the worst hop slacks are compared with the full paths in ``ring.rpt``.
 
 ==============================================  ================  ==========================
 Target                                          Corners           Limit
@@ -107,27 +141,54 @@ Setup slack, boundary groups and enable         SS                0 or more
 Hold slack, boundary groups and enable          SS and FF         0 or more
 ``clk`` latency spread within each tile         SS and FF         80 ps at most
 ``clk`` latency spread over the block           SS and FF         100 ps at most
+``ring_clk`` latency spread within each tile    SS and FF         80 ps at most
+``ring_clk`` latency spread over the block      SS and FF         100 ps at most
+Setup slack, every ring hop                     SS                0 or more
+Hold slack, every ring hop                      SS and FF         0 or more
 ==============================================  ================  ==========================
 
-Both modes are judged. Setup at FF is printed but not judged.
+The latency limits are the specification's skew targets. Both modes are judged. Setup at FF is printed
+but not judged.
 
-The check is seen to fail by a negative test, which derives ten bad inputs from good reports and passes
+The check is seen to fail by a negative test, which derives twenty bad inputs from good reports and passes
 only if the check fails on each of them for the expected reason::
 
     python3 scripts/check_flat_timing_negative.py --reports build/flat-timing
 
-The bad inputs are a setup slack below zero at SS, a hold slack below zero at FF, one register 90 ps late
-within a tile, one tile 200 ps late against the rest, an enable path that starts in a tile, a missing
-report, an unparsed summary line, a run that did not finish, and two real runs with wrong tile parasitics
-(the top's file read at each tile, which stops the run, and a tile file that holds a single net, which
-leaves the tile nets without parasitics).
+==============================================  ===========================================================
+Bad input                                       Expected failure
+==============================================  ===========================================================
+Setup slack below zero at SS                    setup slack of the run
+Hold slack below zero at FF                     hold slack of the run
+One ``clk`` register 90 ps late in a tile       ``clk`` skew within a tile
+One tile's ``clk`` 200 ps late                  ``clk`` skew across the block
+One ``ring_clk`` register 90 ps late in a tile  ``ring_clk`` skew within a tile
+One tile's ``ring_clk`` 200 ps late             ``ring_clk`` skew across the block
+``ring_clk`` latency lines removed              register list and summary disagree
+Ring hop lines removed                          no ring hops in the summary
+``ring.rpt`` removed                            missing report
+Hop into one tile removed                       that hop is missing
+Extra hop from the top into a tile              not a hop of the ring
+Hold slack of one hop below zero at FF          hold slack of that hop
+Setup slack of one hop below zero at SS         setup slack of that hop
+Ring hop line with ``n/a`` for a slack          unparsed summary line
+Enable path that starts in a tile               enable from a top register
+``enable.rpt`` removed                          missing report
+Unparsed summary line                           unparsed summary line
+Run that did not finish                         run did not finish
+Top parasitics read at each tile (real run)     run did not finish
+Tile parasitics of one net only (real run)      loaded drivers without parasitics
+==============================================  ===========================================================
 
 Results
 -------
 
 These figures come from the flat runs of ``make own-checks`` on the layouts and parasitics of the
 sign-off runs R10 and R11 (``runs/r05-full-pass.rst``). All four runs passed the check, and the negative
-test passed.
+test passed. The ``ring_clk`` and ring hop rows come from a development run of ``make flat-timing`` on the
+same layouts of R10 and R11, which is not yet in a run record. That run repeated every other figure of the
+table, all four runs passed the check with the ring figures, and the negative test passed on all twenty
+bad inputs.
 
 =========================================  ==========  ==========
 Figure                                     Flat, SS    Flat, FF
@@ -145,12 +206,23 @@ Enable to the root gates, setup            +687.7      +878.2
 Enable to the root gates, hold             +222.0      +120.2
 ``clk`` spread within a tile (worst)       6.6         5.4
 ``clk`` spread over the block              33.1        23.5
+``ring_clk`` spread within a tile (worst)  1.3         1.5
+``ring_clk`` spread over the block         16.6        14.4
+Ring hops head to tail, worst setup        +9310.1     +9621.4
+Ring hops head to tail, worst hold         +135.9      +62.2
+Last tile to the head, setup               +9216.7     +9571.9
+Last tile to the head, hold                +211.3      +105.1
 =========================================  ==========  ==========
 
 The worst setup path at SS lies inside the tiles (``u_hb4`` of ``g_tile[3]``). The worst hold path at FF
 starts at the ``ring_in_valid`` pin and ends in the top's head node. Across the boundary, the closest hold
 margins at FF are on ``overload`` (+37.3), ``bcast_q`` (+39.1) and ``drive_data`` (+39.2). The closest
 setup margin at SS is on ``scan_in`` (+62.2).
+
+The ring figures are the same in both modes. Each tile's 54 ring registers sit within 1.5 ps of each
+other, and the block's 1,042 ring registers within 16.6 ps. The closest ring hold margins at FF are the
+hop from the last tile (``g_tile[8]``) to the tail (+62.2) and the hop from the head to the first tile
+(``g_tile[0]``, +66.3). Every hop leaves more than 9.2 ns of the 10 ns ring period as setup slack.
 
 An earlier flat run on the layouts of R6 itself agreed with the sign-off of each level alone: worst
 setup slack +30.7 ps at SS inside a tile (tile sign-off +30.7), +58.3 ps within the top (top sign-off
@@ -161,5 +233,7 @@ What is not covered
 
 The typical corner is not run. The parasitics that sign-off extracts are the same at every corner, so
 the corners differ in the cells only. Coupling capacitance is counted to ground, so crosstalk is not
-timed. The latency spread of ``ring_clk`` is not measured. The runs must be repeated whenever a sign-off
+timed. The scan lockup latches are left out of both latency spreads. The ring hops cover the ring's data
+path only: the ``ring_clk`` scan chains between tiles are timed in the ``scan_in`` and ``scan_out``
+groups, and the ring reset replicas in ``tile_ring_rst``. The runs must be repeated whenever a sign-off
 run replaces their inputs, because the check fails on inputs newer than the reports.

@@ -9,7 +9,7 @@ import sys
 CORNERS = ("SS", "FF")
 MODES = ("func", "shift")
 REPORT_FILES = ("summary.txt", "setup.rpt", "hold.rpt", "boundary.rpt", "enable.rpt", "latency.rpt",
-                "registers.txt", "run.log", "exit_status")
+                "registers.txt", "ring_registers.txt", "ring.rpt", "run.log", "exit_status")
 BOUNDARY_GROUPS = ("bcast_i", "bcast_q", "bcast_strobe", "bcast_commit", "tile_run", "tile_rst",
                    "tile_ring_rst", "ring_in", "ring_out", "overload", "drive_data", "scan_in", "scan_out")
 TILE_SKEW_LIMIT_PS = 80.0
@@ -45,6 +45,14 @@ SUMMARY_LINES = {
     "registers_unclocked": re.compile(r"registers_unclocked (\d+)$"),
     "registers_falling": re.compile(r"registers_falling (\d+)$"),
     "latency": re.compile(rf"latency ({NAME}) registers (\d+)(?: min ({NUMBER}) max ({NUMBER}) spread ({NUMBER}))?$"),
+    "ring_registers_unclocked": re.compile(r"ring_registers_unclocked (\d+)$"),
+    "ring_registers_falling": re.compile(r"ring_registers_falling (\d+)$"),
+    "ring_latency": re.compile(
+        rf"ring_latency ({NAME}) registers (\d+)(?: min ({NUMBER}) max ({NUMBER}) spread ({NUMBER}))?$"),
+    "ring_hop": re.compile(
+        rf"ring_hop ({NAME}) ({NAME}) setup_endpoints (\d+) setup ({SLACK}) hold_endpoints (\d+) hold ({SLACK})$"),
+    "ring_hops": re.compile(r"ring_hops (\d+)$"),
+    "ring_hop_worst": re.compile(rf"ring_hop_worst setup ({SLACK}) hold ({SLACK})$"),
     "run_seconds": re.compile(r"run_seconds (\d+)$"),
     "complete": re.compile(r"complete$"),
 }
@@ -68,7 +76,7 @@ class Judge:
 
 def read_summary(path, judge, label):
     summary = {"library": [], "tile": [], "boundary": [], "enable": [], "enable_gates": {}, "latency": {},
-               "paths": {}}
+               "ring_latency": {}, "ring_hop": [], "paths": {}}
     with open(path) as channel:
         lines = channel.read().splitlines()
     for index, line in enumerate(lines, 1):
@@ -81,14 +89,16 @@ def read_summary(path, judge, label):
         values = match.groups()
         if key in ("library", "tile"):
             summary[key].append(values[0])
-        elif key in ("boundary", "enable"):
+        elif key in ("boundary", "enable", "ring_hop"):
             summary[key].append(values)
         elif key == "enable_gates":
             summary[key][values[0]] = int(values[1])
         elif key == "paths":
             summary[key][values[:2]] = number(values[2])
-        elif key == "latency":
+        elif key in ("latency", "ring_latency"):
             summary[key][values[0]] = values[1:]
+        elif key == "ring_hop_worst":
+            summary[key] = values
         elif key == "complete":
             summary[key] = index == len(lines)
         else:
@@ -236,29 +246,129 @@ def check_run(folder, corner, mode, judge, inputs):
     else:
         judge.fail(f"{label}: enable paths without slack")
 
-    # Clock latency, measured again from the register list
-    latency, count = read_registers(os.path.join(folder, "registers.txt"), judge, label, tile_names)
-    registers = summary["latency"].get("block")
-    if summary.get("registers_unclocked") != "0" or summary.get("registers_falling") != "0":
-        judge.fail(f"{label}: registers without a rising clk arrival {summary.get('registers_unclocked')}, "
-                   f"on the falling edge {summary.get('registers_falling')}")
+    # Clock latency of both clocks, measured again from the register lists
+    for clock, file_name, key, prefix in (("clk", "registers.txt", "latency", ""),
+                                          ("ring_clk", "ring_registers.txt", "ring_latency", "ring_")):
+        skews = check_latency(folder, file_name, summary, key, prefix, clock, judge, label, tile_names)
+        if skews:
+            figures[f"{clock}_skew"] = skews
+
+    # Ring hops
+    hops = check_ring_hops(folder, summary, judge, label, tile_names)
+    if hops:
+        figures["ring_hops"] = hops
+    return figures
+
+
+def check_latency(folder, file_name, summary, key, prefix, clock, judge, label, tile_names):
+    latency, count = read_registers(os.path.join(folder, file_name), judge, label, tile_names)
+    listed_parts = summary[key]
+    registers = listed_parts.get("block")
+    unclocked = summary.get(f"{prefix}registers_unclocked")
+    falling = summary.get(f"{prefix}registers_falling")
+    if unclocked != "0" or falling != "0":
+        judge.fail(f"{label}: registers without a rising {clock} arrival {unclocked}, on the falling edge {falling}")
     if registers is None or int(registers[0]) != count or count == 0:
-        judge.fail(f"{label}: registers.txt lists {count} registers, the summary {registers and registers[0]}")
+        judge.fail(f"{label}: {clock} latency: {file_name} lists {count} registers, "
+                   f"the summary {registers and registers[0]}")
     for part, (low, high, members) in latency.items():
-        listed = summary["latency"].get(part)
+        listed = listed_parts.get(part)
         if listed is None or listed[3] is None or abs(float(listed[3]) - (high - low)) > LATENCY_DIGITS_PS \
                 or int(listed[0]) != members:
-            judge.fail(f"{label}: latency spread of {part} is {high - low:.1f} ps over {members} registers, "
+            judge.fail(f"{label}: {clock} latency spread of {part} is {high - low:.1f} ps over {members} registers, "
                        f"the summary gives {listed}")
     missing_tiles = [tile for tile in tile_names if tile not in latency]
     if missing_tiles or "block" not in latency:
-        judge.fail(f"{label}: no registers measured in {' '.join(missing_tiles) or 'the block'}")
-        return figures
+        judge.fail(f"{label}: no {clock} registers measured in {' '.join(missing_tiles) or 'the block'}")
+        return None
     tile_spreads = {tile: latency[tile][1] - latency[tile][0] for tile in tile_names}
     worst_tile = max(tile_spreads, key=tile_spreads.get)
-    figures["tile_skew"] = (worst_tile, tile_spreads[worst_tile])
-    figures["block_skew"] = latency["block"][1] - latency["block"][0]
-    return figures
+    block = latency["block"][1] - latency["block"][0]
+    print(f"== {label}: {clock} spread within a tile {tile_spreads[worst_tile]:.1f} ps ({worst_tile}), "
+          f"over the block {block:.1f} ps, {count} registers", flush=True)
+    return (worst_tile, tile_spreads[worst_tile]), block
+
+
+def ring_order(tile_names, judge, label):
+    """Nodes of the ring from head to tail, with the tiles placed as the interface numbers them."""
+    columns = len(tile_names) // 2
+    nodes = {}
+    for tile in tile_names:
+        match = re.fullmatch(r"g_tile\[(\d+)\]\.u_tile", tile)
+        if not match:
+            judge.fail(f"{label}: tile {tile} has no channel number")
+            return None
+        channel = int(match.group(1))
+        nodes[channel + 1 if channel < columns else 3 * columns - channel] = tile
+    if sorted(nodes) != list(range(1, len(tile_names) + 1)):
+        judge.fail(f"{label}: the tiles {' '.join(sorted(tile_names))} do not fill ring nodes 1 to {len(tile_names)}")
+        return None
+    return ["head"] + [nodes[node] for node in sorted(nodes)] + ["tail"]
+
+
+def section_slacks(text, title, next_title):
+    start = text.find(title)
+    if start < 0:
+        return []
+    end = text.find(next_title, start) if next_title else -1
+    part = text[start:end] if end >= 0 else text[start:]
+    return [float(match.group(1)) for match in (REPORT_SLACK.match(line) for line in part.splitlines()) if match]
+
+
+def check_ring_hops(folder, summary, judge, label, tile_names):
+    rows = summary["ring_hop"]
+    if not rows:
+        judge.fail(f"{label}: no ring hops in summary.txt")
+        return None
+    nodes = ring_order(tile_names, judge, label)
+    if nodes is None:
+        return None
+
+    # The last tile also reaches the head, through the tail's decode of an arriving arm
+    expected = list(zip(nodes[:-1], nodes[1:]))
+    arm_return = (nodes[-2], "head")
+    hops = {}
+    for start, end, setup_ends, setup, hold_ends, hold in rows:
+        if (start, end) in hops:
+            judge.fail(f"{label}: ring hop {start} -> {end} is listed twice")
+        hops[(start, end)] = (int(setup_ends), number(setup), int(hold_ends), number(hold))
+    for pair in hops:
+        if pair not in expected and pair != arm_return:
+            judge.fail(f"{label}: ring hop {pair[0]} -> {pair[1]} is not a hop of the ring")
+    for pair in expected:
+        if pair not in hops:
+            judge.fail(f"{label}: ring hop {pair[0]} -> {pair[1]} is missing")
+    if summary.get("ring_hops") != str(len(rows)):
+        judge.fail(f"{label}: summary.txt counts {summary.get('ring_hops')} ring hops and lists {len(rows)}")
+
+    timed = {}
+    for pair, (setup_ends, setup, hold_ends, hold) in hops.items():
+        if setup_ends == 0 or hold_ends == 0 or setup is None or hold is None:
+            judge.fail(f"{label}: ring hop {pair[0]} -> {pair[1]} has no timed path")
+        else:
+            timed[pair] = (setup, hold)
+    if not timed:
+        return None
+
+    # Worst hop, against the summary and the full paths in ring.rpt
+    worst = summary.get("ring_hop_worst")
+    worst_setup = min(setup for setup, hold in timed.values())
+    worst_hold = min(hold for setup, hold in timed.values())
+    if worst is None or None in map(number, worst) or abs(number(worst[0]) - worst_setup) > SLACK_DIGITS_PS \
+            or abs(number(worst[1]) - worst_hold) > SLACK_DIGITS_PS:
+        judge.fail(f"{label}: worst ring hop slack is setup {worst_setup:.1f} ps, hold {worst_hold:.1f} ps, "
+                   f"the summary gives {worst}")
+    with open(os.path.join(folder, "ring.rpt")) as channel:
+        text = channel.read()
+    for side, value, title, next_title in (
+            ("setup", worst_setup, "Worst setup path of the ring hops", "Worst hold path of the ring hops"),
+            ("hold", worst_hold, "Worst hold path of the ring hops", None)):
+        slacks = section_slacks(text, title, next_title)
+        if len(slacks) != 1 or abs(slacks[0] - value) > SLACK_DIGITS_PS:
+            judge.fail(f"{label}: ring.rpt gives the worst {side} hop path as {slacks}, the summary {value:.1f} ps")
+    print(f"== {label}: {len(timed)} ring hops, worst setup {worst_setup:.1f} ps, hold {worst_hold:.1f} ps",
+          flush=True)
+    return [(pair, timed[pair]) for pair in expected + [arm_return] if pair in timed]
 
 
 def main():
@@ -304,14 +414,20 @@ def main():
         for group, setup, hold in figures.get("boundary", []):
             met = hold >= 0 and (setup >= 0 or corner != "SS")
             judge.judge(met, f"{label} boundary {group}: setup {setup:.1f} ps, hold {hold:.1f} ps")
-        if "tile_skew" in figures:
-            tile, spread = figures["tile_skew"]
-            judge.judge(spread <= TILE_SKEW_LIMIT_PS,
-                        f"{label} skew within a tile: {spread:.1f} ps in {tile}, limit {TILE_SKEW_LIMIT_PS:.0f} ps")
-        if "block_skew" in figures:
-            spread = figures["block_skew"]
-            judge.judge(spread <= BLOCK_SKEW_LIMIT_PS,
-                        f"{label} skew across the block: {spread:.1f} ps, limit {BLOCK_SKEW_LIMIT_PS:.0f} ps")
+        for clock in ("clk", "ring_clk"):
+            if f"{clock}_skew" not in figures:
+                judge.fail(f"{label}: no {clock} skew to judge")
+                continue
+            (tile, spread), block = figures[f"{clock}_skew"]
+            judge.judge(spread <= TILE_SKEW_LIMIT_PS, f"{label} {clock} skew within a tile: {spread:.1f} ps in "
+                        f"{tile}, limit {TILE_SKEW_LIMIT_PS:.0f} ps")
+            judge.judge(block <= BLOCK_SKEW_LIMIT_PS, f"{label} {clock} skew across the block: {block:.1f} ps, "
+                        f"limit {BLOCK_SKEW_LIMIT_PS:.0f} ps")
+        if "ring_hops" not in figures:
+            judge.fail(f"{label}: no ring hops to judge")
+        for (start, end), (setup, hold) in figures.get("ring_hops", []):
+            met = hold >= 0 and (setup >= 0 or corner != "SS")
+            judge.judge(met, f"{label} ring hop {start} -> {end}: setup {setup:.1f} ps, hold {hold:.1f} ps")
 
     if judge.failures:
         print(f"FAIL: flat timing, {len(judge.failures)} failures")

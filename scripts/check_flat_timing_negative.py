@@ -35,9 +35,9 @@ def summary_value(folder, key):
         return [line.split(" ", 1)[1].rstrip("\n") for line in channel if line.startswith(key + " ")]
 
 
-def shift_registers(folder, tile, offset, only_first):
+def shift_registers(folder, tile, offset, only_first, file_name="registers.txt", key="latency"):
     """Delay the clock at one register, or at every register, of a tile, and update the summary."""
-    registers = os.path.join(folder, "registers.txt")
+    registers = os.path.join(folder, file_name)
     latency = {}
     lines = []
     moved = False
@@ -62,8 +62,8 @@ def shift_registers(folder, tile, offset, only_first):
         channel.writelines(lines)
     for part in ("block", tile):
         low, high, count = latency[part]
-        edit(os.path.join(folder, "summary.txt"), rf"^latency {re.escape(part)} registers .*$",
-             f"latency {part} registers {count} min {low:.1f} max {high:.1f} spread {high - low:.1f}")
+        edit(os.path.join(folder, "summary.txt"), rf"^{key} {re.escape(part)} registers .*$",
+             f"{key} {part} registers {count} min {low:.1f} max {high:.1f} spread {high - low:.1f}")
 
 
 def negative_setup(reports):
@@ -90,6 +90,84 @@ def negative_block_skew(reports):
     folder = os.path.join(reports, "FF.func")
     tile = summary_value(folder, "tile")[-1]
     shift_registers(folder, tile, 200.0, only_first=False)
+
+
+def negative_ring_tile_skew(reports):
+    folder = os.path.join(reports, "FF.shift")
+    tile = summary_value(folder, "tile")[2]
+    shift_registers(folder, tile, 90.0, True, "ring_registers.txt", "ring_latency")
+
+
+def negative_ring_block_skew(reports):
+    folder = os.path.join(reports, "SS.func")
+    tile = summary_value(folder, "tile")[0]
+    shift_registers(folder, tile, 200.0, False, "ring_registers.txt", "ring_latency")
+
+
+def drop_summary_lines(folder, pattern):
+    edit(os.path.join(folder, "summary.txt"), pattern + r".*\n", "", count=0)
+
+
+def negative_ring_latency_lines(reports):
+    drop_summary_lines(os.path.join(reports, "SS.shift"), r"^ring_latency ")
+
+
+def negative_ring_hop_lines(reports):
+    drop_summary_lines(os.path.join(reports, "FF.shift"), r"^ring_hop")
+
+
+def negative_ring_report(reports):
+    os.remove(os.path.join(reports, "SS.func", "ring.rpt"))
+
+
+def negative_ring_hop_missing(reports):
+    folder = os.path.join(reports, "FF.func")
+    hops = summary_value(folder, "ring_hop")
+    drop_summary_lines(folder, r"^ring_hop " + re.escape(hops[8]))
+    edit(os.path.join(folder, "summary.txt"), r"^ring_hops \d+$", f"ring_hops {len(hops) - 1}")
+
+
+def negative_ring_hop_stray(reports):
+    folder = os.path.join(reports, "SS.shift")
+    hops = summary_value(folder, "ring_hop")
+    tile = hops[3].split(" ")[1]
+    edit(os.path.join(folder, "summary.txt"), r"^(ring_hops )\d+$", rf"\g<1>{len(hops) + 1}")
+    edit(os.path.join(folder, "summary.txt"), r"^ring_hops ",
+         f"ring_hop top {tile} setup_endpoints 1 setup 9500.0 hold_endpoints 1 hold 150.0\nring_hops ")
+
+
+def set_hop_slack(folder, side, index, value):
+    """Give one hop a slack, and make it the worst of the summary and of ring.rpt."""
+    hops = summary_value(folder, "ring_hop")
+    field = re.escape(hops[index].split(" setup_endpoints")[0])
+    edit(os.path.join(folder, "summary.txt"), rf"^(ring_hop {field} .*\b{side} )-?\d+\.\d+",
+         rf"\g<1>{value:.1f}")
+    edit(os.path.join(folder, "summary.txt"), rf"^(ring_hop_worst .*\b{side} )-?\d+\.\d+", rf"\g<1>{value:.1f}")
+    path = os.path.join(folder, "ring.rpt")
+    with open(path) as channel:
+        text = channel.read()
+    title = f"Worst {side} path of the ring hops"
+    head, found, tail = text.partition(title)
+    if not found:
+        raise RuntimeError(f"no {title!r} in {path}")
+    tail, made = re.subn(r"^(\s*)-?\d+\.\d+(\s+)slack \(MET\)", rf"\g<1>{value:.1f}\2slack (VIOLATED)", tail,
+                         count=1, flags=re.MULTILINE)
+    if made == 0:
+        raise RuntimeError(f"no slack line after {title!r} in {path}")
+    with open(path, "w") as channel:
+        channel.write(head + found + tail)
+
+
+def negative_ring_hop_hold(reports):
+    set_hop_slack(os.path.join(reports, "FF.func"), "hold", 5, -4.0)
+
+
+def negative_ring_hop_setup(reports):
+    set_hop_slack(os.path.join(reports, "SS.shift"), "setup", 12, -6.0)
+
+
+def negative_ring_hop_unparsed(reports):
+    edit(os.path.join(reports, "FF.shift", "summary.txt"), r"^(ring_hop head .* hold )\S+$", r"\1n/a")
 
 
 def negative_enable(reports):
@@ -155,8 +233,25 @@ def negative_tile_spef_one_net(reports):
 CASES = (
     ("setup slack below zero at SS", negative_setup, r"^FAIL: SS func setup: worst slack -12\.0"),
     ("hold slack below zero at FF", negative_hold, r"^FAIL: FF shift hold: worst slack -3\.0"),
-    ("one register 90 ps late in a tile", negative_tile_skew, r"^FAIL: SS func skew within a tile"),
-    ("one tile 200 ps late", negative_block_skew, r"^FAIL: FF func skew across the block"),
+    ("one register 90 ps late in a tile", negative_tile_skew, r"^FAIL: SS func clk skew within a tile"),
+    ("one tile 200 ps late", negative_block_skew, r"^FAIL: FF func clk skew across the block"),
+    ("one ring register 90 ps late in a tile", negative_ring_tile_skew,
+     r"^FAIL: FF shift ring_clk skew within a tile: [89]\d\.\d ps"),
+    ("ring_clk of one tile 200 ps late", negative_ring_block_skew,
+     r"^FAIL: SS func ring_clk skew across the block: 2\d\d\.\d ps"),
+    ("ring_clk latency lines missing", negative_ring_latency_lines,
+     r"^FAIL: SS shift: ring_clk latency: ring_registers\.txt lists [1-9]\d* registers, the summary None"),
+    ("ring hop lines missing", negative_ring_hop_lines, r"^FAIL: FF shift: no ring hops in summary\.txt"),
+    ("missing ring report", negative_ring_report, r"^FAIL: SS func: missing reports ring\.rpt"),
+    ("one ring hop missing", negative_ring_hop_missing, r"^FAIL: FF func: ring hop \S+ -> \S+ is missing"),
+    ("ring hop from the top into a tile", negative_ring_hop_stray,
+     r"^FAIL: SS shift: ring hop top -> \S+ is not a hop of the ring"),
+    ("ring hop hold slack below zero at FF", negative_ring_hop_hold,
+     r"^FAIL: FF func ring hop \S+ -> \S+: setup [\d.]+ ps, hold -4\.0 ps"),
+    ("ring hop setup slack below zero at SS", negative_ring_hop_setup,
+     r"^FAIL: SS shift ring hop \S+ -> \S+: setup -6\.0 ps"),
+    ("unparsed ring hop line", negative_ring_hop_unparsed,
+     r"^FAIL: FF shift: unparsed line \d+ of summary\.txt: 'ring_hop head "),
     ("enable from a tile register", negative_enable, r"^FAIL: SS shift: enable reaches"),
     ("missing enable report", negative_missing, r"^FAIL: FF func: missing reports enable\.rpt"),
     ("unparsed summary line", negative_unparsed, r"^FAIL: SS shift: unparsed line 4 of summary\.txt"),

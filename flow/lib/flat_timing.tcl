@@ -237,68 +237,222 @@ foreach {run enable} $full {
 }
 close $channel
 
-# Measure the clock arrival at every register on clk
+# Measure the clock arrival at every register of one clock
 # Each register's latency is taken midway between its early and late arrival, which takes the
 # derates for variation off again. Latches (the scan lockup latches) are left out.
-set registers [open [file join $reports registers.txt] w]
-puts $registers "# register clock pin, early and late arrival of the rising clk edge (ps)"
-set latency {}
-set unclocked 0
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  set pin_name [get_full_name $pin]
-  with_output_to_variable text { report_arrival -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    incr unclocked
-    puts "== no rising clk arrival at $pin_name"
-    continue
+proc measure_latency {clock file_name} {
+  set registers [open [file join $::reports $file_name] w]
+  puts $registers "# register clock pin, early and late arrival of the rising $clock edge (ps)"
+  set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock]
+  set latency {}
+  set unclocked 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set pin_name [get_full_name $pin]
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {![regexp $pattern $text -> early late]} {
+      incr unclocked
+      puts "== no rising $clock arrival at $pin_name"
+      continue
+    }
+    puts $registers "$pin_name $early $late"
+    set slash [string first / $pin_name]
+    set owner top
+    set head [string range $pin_name 0 [expr {$slash - 1}]]
+    if {$head in $::tile_names} {
+      set owner $head
+    }
+    set mid [expr {($early + $late) / 2.0}]
+    foreach part [list block $owner] {
+      if {![dict exists $latency $part]} {
+        dict set latency $part [list $mid $mid $pin_name $pin_name 0]
+      }
+      lassign [dict get $latency $part] low high low_pin high_pin count
+      if {$mid < $low} {
+        set low $mid
+        set low_pin $pin_name
+      }
+      if {$mid > $high} {
+        set high $mid
+        set high_pin $pin_name
+      }
+      dict set latency $part [list $low $high $low_pin $high_pin [incr count]]
+    }
   }
-  puts $registers "$pin_name $early $late"
-  set slash [string first / $pin_name]
-  set owner top
-  set head [string range $pin_name 0 [expr {$slash - 1}]]
-  if {$head in $tile_names} {
-    set owner $head
-  }
-  set mid [expr {($early + $late) / 2.0}]
-  foreach part [list block $owner] {
+  close $registers
+  return [list $latency $unclocked]
+}
+
+# Write the spread of one clock's latencies over the block and within each tile
+proc write_latency {channel clock latency key} {
+  puts $channel "Clock latency of $clock at the registers, corner $::corner, mode $::mode (ps)\n"
+  puts $channel [format "%-18s %9s %8s %8s %8s  %s" part registers min max spread "earliest and latest register"]
+  foreach part [concat block top $::tile_names] {
     if {![dict exists $latency $part]} {
-      dict set latency $part [list $mid $mid $pin_name $pin_name 0]
+      figure $key $part registers 0
+      continue
     }
     lassign [dict get $latency $part] low high low_pin high_pin count
-    if {$mid < $low} {
-      set low $mid
-      set low_pin $pin_name
+    set spread [expr {$high - $low}]
+    puts $channel [format "%-18s %9d %8.1f %8.1f %8.1f  %s" $part $count $low $high $spread $low_pin]
+    puts $channel [format "%-18s %9s %8s %8s %8s  %s" "" "" "" "" "" $high_pin]
+    figure $key $part registers $count min [format %.1f $low] max [format %.1f $high] \
+      spread [format %.1f $spread]
+  }
+  puts $channel "\nClock latency of $clock as the timer reports it, with derates and without CRPR\n"
+  with_output_to_variable text { report_clock_latency -clock $clock -digits 1 }
+  puts $channel $text
+}
+
+# Measure clk and ring_clk
+lassign [measure_latency clk registers.txt] clk_latency clk_unclocked
+figure registers_unclocked $clk_unclocked
+figure registers_falling [llength [all_registers -fall_clock clk -edge_triggered -clock_pins]]
+lassign [measure_latency ring_clk ring_registers.txt] ring_latency ring_unclocked
+figure ring_registers_unclocked $ring_unclocked
+figure ring_registers_falling [llength [all_registers -fall_clock ring_clk -edge_triggered -clock_pins]]
+
+set channel [open [file join $reports latency.rpt] w]
+write_latency $channel clk $clk_latency latency
+puts $channel ""
+write_latency $channel ring_clk $ring_latency ring_latency
+close $channel
+
+# Name the ring node that holds a pin
+# The head and tail are the top's u_ring_head and u_ring_tail. Any other top pin is named top, which
+# the check does not take as a ring node.
+proc ring_node {pin} {
+  set name [get_full_name $pin]
+  set slash [string first / $name]
+  if {$slash >= 0 && [string range $name 0 [expr {$slash - 1}]] in $::tile_names} {
+    return [string range $name 0 [expr {$slash - 1}]]
+  }
+  if {[string match u_ring_head.* $name]} {
+    return head
+  }
+  if {[string match u_ring_tail.* $name]} {
+    return tail
+  }
+  return top
+}
+
+# Collect the ring hops
+# A hop into a tile is every path through its ring inputs. The hop to the tail is every path through a
+# tile's ring outputs that ends outside the tiles, so that no tile to tile hop is counted twice.
+set hops [dict create]
+foreach name $tile_names {
+  foreach {side ports} {in {ring_in_valid ring_in_data} out {ring_out_valid ring_out_data}} {
+    set pins [tile_pins $name $ports]
+    foreach delay {max min} {
+      foreach end [find_timing_paths -through $pins -path_delay $delay -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+        set from [ring_node [get_property $end startpoint]]
+        set to [ring_node [get_property $end endpoint]]
+        if {$side eq "out" && $to in $tile_names} {
+          continue
+        }
+        set slack [get_property $end slack]
+        set end_pin [get_property $end endpoint]
+        set end_name [get_full_name $end_pin]
+        set key [list $from $to $delay]
+        if {![dict exists $hops $key]} {
+          dict set hops $key [list {} $slack $pins $end_pin]
+        }
+        lassign [dict get $hops $key] ends worst worst_pins worst_end
+        if {$slack < $worst} {
+          set worst $slack
+          set worst_pins $pins
+          set worst_end $end_pin
+        }
+        if {$end_name ni $ends} {
+          lappend ends $end_name
+        }
+        dict set hops $key [list $ends $worst $worst_pins $worst_end]
+      }
     }
-    if {$mid > $high} {
-      set high $mid
-      set high_pin $pin_name
-    }
-    dict set latency $part [list $low $high $low_pin $high_pin [incr count]]
   }
 }
-close $registers
-figure registers_unclocked $unclocked
-figure registers_falling [llength [all_registers -fall_clock clk -edge_triggered -clock_pins]]
 
-# Write the spread of the latencies over the block and within each tile
-set channel [open [file join $reports latency.rpt] w]
-puts $channel "Clock latency of clk at the registers, corner $corner, mode $mode (ps)\n"
-puts $channel [format "%-18s %9s %8s %8s %8s  %s" part registers min max spread "earliest and latest register"]
-foreach part [concat block top $tile_names] {
-  if {![dict exists $latency $part]} {
-    figure latency $part registers 0
+# Put the hops in ring order from the head, then any hop off the chain
+set pairs {}
+foreach key [dict keys $hops] {
+  set pair [lrange $key 0 1]
+  if {$pair ni $pairs} {
+    lappend pairs $pair
+  }
+}
+set ordered {}
+set visited head
+set node head
+while {$node ne ""} {
+  set step ""
+  foreach pair $pairs {
+    if {[lindex $pair 0] eq $node && [lindex $pair 1] ni $visited} {
+      set step $pair
+      break
+    }
+  }
+  set node [lindex $step 1]
+  if {$step ne ""} {
+    lappend ordered $step
+    lappend visited $node
+  }
+}
+foreach pair [lsort $pairs] {
+  if {$pair ni $ordered} {
+    lappend ordered $pair
+  }
+}
+
+# Write the hops with their worst slacks
+set channel [open [file join $reports ring.rpt] w]
+puts $channel "Ring hops from a node's ring registers to the next node, corner $corner, mode $mode (slack in ps)\n"
+puts $channel [format "%-18s %-18s %9s %10s %9s %10s" from to endpoints setup endpoints hold]
+set worst [dict create max "" min ""]
+foreach pair $ordered {
+  set row [list {*}$pair]
+  set fields {}
+  foreach delay {max min} {
+    set key [list {*}$pair $delay]
+    if {![dict exists $hops $key]} {
+      lappend row 0 none
+      lappend fields 0 none
+      continue
+    }
+    lassign [dict get $hops $key] ends slack
+    lappend row [llength $ends] [format %.1f $slack]
+    lappend fields [llength $ends] [format %.1f $slack]
+    if {[dict get $worst $delay] eq "" || $slack < [lindex [dict get $worst $delay] 0]} {
+      dict set worst $delay [list $slack $key]
+    }
+  }
+  puts $channel [format "%-18s %-18s %9s %10s %9s %10s" {*}$row]
+  lassign $fields setup_ends setup_slack hold_ends hold_slack
+  figure ring_hop {*}$pair setup_endpoints $setup_ends setup $setup_slack hold_endpoints $hold_ends \
+    hold $hold_slack
+}
+figure ring_hops [llength $ordered]
+set setup_worst [lindex [dict get $worst max] 0]
+set hold_worst [lindex [dict get $worst min] 0]
+figure ring_hop_worst setup [slack_text $setup_worst] hold [slack_text $hold_worst]
+puts $channel "\nWorst over all hops: setup [slack_text $setup_worst], hold [slack_text $hold_worst]\n"
+if {[lsearch -exact -index 1 $ordered head] >= 0} {
+  puts $channel "A path from the last tile to the head passes the tail's decode of an arriving arm, which the head's"
+  puts $channel "arm counter takes in the same cycle.\n"
+}
+puts "== [llength $ordered] ring hops, worst setup slack [slack_text $setup_worst] ps, hold [slack_text $hold_worst] ps"
+
+# Write the worst setup and hold hop in full
+foreach delay {max min} title {setup hold} {
+  if {[dict get $worst $delay] eq ""} {
     continue
   }
-  lassign [dict get $latency $part] low high low_pin high_pin count
-  set spread [expr {$high - $low}]
-  puts $channel [format "%-18s %9d %8.1f %8.1f %8.1f  %s" $part $count $low $high $spread $low_pin]
-  puts $channel [format "%-18s %9s %8s %8s %8s  %s" "" "" "" "" "" $high_pin]
-  figure latency $part registers $count min [format %.1f $low] max [format %.1f $high] \
-    spread [format %.1f $spread]
+  lassign [dict get $hops [lindex [dict get $worst $delay] 1]] ends slack pins end_pin
+  with_output_to_variable text {
+    report_checks -through $pins -to $end_pin -path_delay $delay {*}$path_fields
+  }
+  puts $channel "Worst $title path of the ring hops\n"
+  puts $channel $text
 }
-puts $channel "\nClock latency as the timer reports it, with derates and without CRPR\n"
-with_output_to_variable text { report_clock_latency -clock clk -digits 1 }
-puts $channel $text
 close $channel
 
 figure run_seconds [expr {[clock seconds] - $started}]
