@@ -391,6 +391,27 @@ strap). That leaves about 0.1% for the straps and 0.4% for the tile's lower grid
 tracks outside the reserved third. These figures are estimates until the tile's IR sign-off has run with
 those feed points.
 
+Power
+-----
+
+Power is estimated by the sign-off command at TT (0.7 V, 25 C) on the routed netlists with their
+extracted parasitics. The switching activity comes from the testbench's workload run (``test=workload``:
+every channel transmitting at the full input rate after a weight commit), taken over the run's measured
+window of 134 consumed input samples (524.4 ns). The activity is simulated without cell delays, so glitch
+power is left out. The top counts each tile at the figure of the tile's own run.
+
+======================  =========  ==========  =========  =========  ===================
+Part                    Internal   Switching   Leakage    Total      Clock network
+======================  =========  ==========  =========  =========  ===================
+One tile                0.558 mW   0.321 mW    0.008 mW   0.886 mW   0.145 mW (16%)
+Sixteen tiles           --         --          --         14.183 mW  2.318 mW
+Top's own cells         0.838 mW   0.517 mW    0.012 mW   1.366 mW   0.578 mW (42%)
+Macro                   --         --          --         15.549 mW  2.896 mW (19%)
+======================  =========  ==========  =========  =========  ===================
+
+The tiles take 91% of the macro's power, and the clock network takes 42% of the top's own cells' power.
+Leakage at TT is below 0.2% of the total. These figures are from runs R10 (tile) and R11 (top).
+
 Test and scan
 -------------
 
