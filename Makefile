@@ -117,6 +117,8 @@ test-checks: test-targets
 	tb/reset_sim/negative.sh || status=1; \
 	python3 scripts/check_flat_timing_negative.py --reports build/flat-timing || status=1; \
 	$(FLOW) LEVEL=dsm_top test-handoff || status=1; \
+	$(FLOW) LEVEL=dsm_tile test-stage-scripts || status=1; \
+	$(FLOW) LEVEL=dsm_top test-stage-scripts || status=1; \
 	exit $$status
 
 test-targets:

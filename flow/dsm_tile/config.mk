@@ -21,6 +21,7 @@ SCAN_ENABLE_PORT = scan_en
 SCAN_OUTPUT_PORT = scan_out
 SCAN_CHAINS = 0
 CLOCK_PORTS = clk ring_clk
+FLOORPLAN_EXTRA_SCRIPTS = flow/dsm_tile/pdn.tcl flow/dsm_tile/pins.tcl
 
 # placement
 PLACE_DENSITY = 0.70

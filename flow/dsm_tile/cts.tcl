@@ -1,7 +1,7 @@
 # Tile clock tree
 
 source flow/lib/init.tcl
-source flow/lib/route.tcl
+source flow/lib/corners.tcl
 
 load_corners stitch
 

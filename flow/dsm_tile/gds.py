@@ -1,73 +1,18 @@
 # Tile GDS
 
 import os
-import re
+import sys
 
-import pya
+sys.path.insert(0, "flow/lib")
+import gds
 
 def_file = os.environ["GDS_DEF"]
-gds_file = os.environ["GDS_FILE"]
-print(f"== streaming {def_file}", flush=True)
-
-# Read the routed DEF on the platform's layer map, with every LEF given by its full path
-# The technology file names its LEFs relative to the DEF's folder, so a DEF from elsewhere
-# would lose its vias with only a warning.
-technology = pya.Technology()
-technology.load(os.environ["KLAYOUT_TECH"])
-options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split()
-options.lefdef_config.macro_resolution_mode = 1
-layout = pya.Layout()
-layout.read(def_file, options)
-top = layout.top_cell()
+layout, top = gds.read_routed_def(def_file)
 
 # Fill the cells from the kit's layouts
-drawn = set()
-for library in os.environ["CELL_GDS"].split():
-    print(f"== merging {os.path.basename(library)}", flush=True)
-    cells = pya.Layout()
-    cells.read(library)
-    drawn.update(cell.name for cell in cells.each_cell())
-    layout.read(library)
+drawn = gds.merge_layouts(layout, os.environ["CELL_GDS"].split())
 
-# Check that every placed master has a layout
-masters = set()
-with open(def_file) as handle:
-    in_components = False
-    for line in handle:
-        if line.startswith("COMPONENTS"):
-            in_components = True
-        elif line.startswith("END COMPONENTS"):
-            break
-        elif in_components:
-            match = re.match(r"\s*-\s+\S+\s+(\S+)", line)
-            if match:
-                masters.add(match.group(1))
-missing = sorted(masters - drawn)
-if not masters or missing:
-    raise RuntimeError(f"{len(missing)} of {len(masters)} placed masters have no layout, such as {missing[:5]}")
-print(f"== {len(masters)} placed masters, each with a layout", flush=True)
-
-# Copy the pins onto the drawn metal, which the rule deck reads
-copied = 0
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    if info.datatype != 251:
-        continue
-    metal = layout.layer(info.layer, 0)
-    for shape in top.shapes(index).each():
-        top.shapes(metal).insert(shape)
-        copied += 1
-print(f"== {copied} pin shapes copied to drawn metal", flush=True)
-
-# Drop the kit's cells that nothing places
-# Reading the cell libraries brings every cell in, and each unused one would stand as a top cell.
-unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
-for index in unused:
-    layout.prune_cell(index, -1)
-print(f"== {len(unused)} unused library cells dropped", flush=True)
-
-save = pya.SaveLayoutOptions()
-save.gds2_write_timestamps = False
-layout.write(gds_file, save)
-print(f"== wrote {gds_file}, {len(list(layout.each_cell()))} cells", flush=True)
+gds.check_masters(def_file, drawn)
+gds.copy_pins(layout, top)
+gds.drop_unused_cells(layout, top)
+gds.write_gds(layout, os.environ["GDS_FILE"])

@@ -35,12 +35,14 @@ TAPCELL_DISTANCE = 25
 SCAN_ENABLE_PORT = scan_en
 SCAN_OUTPUT_PORT = scan_out
 CLOCK_PORTS = clk ring_clk
+FLOORPLAN_EXTRA_SCRIPTS = $(addprefix flow/dsm_top/,macros.tcl reserve.tcl pdn.tcl stacks.tcl pins.tcl)
 
 # power grid
 MESH_PITCH = 17.5
 
 # placement
 PLACE_DENSITY = 0.60
+PLACE_EXTRA_SCRIPTS = flow/dsm_top/registers.tcl flow/dsm_top/figures.tcl
 
 export WEST_STRIP CHANNEL MACRO_HALO WEST_PIN_LAYER MESH_PITCH
 

@@ -1,7 +1,7 @@
 # Macro top clock trees
 
 source flow/lib/init.tcl
-source flow/lib/route.tcl
+source flow/lib/corners.tcl
 
 load_corners stitch
 set reports $::env(REPORTS_DIR)

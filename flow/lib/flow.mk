@@ -29,9 +29,21 @@ export $(FLOW_VARIABLES)
 SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
 
 SETTING_FILES = tools/tools.mk flow/lib/flow.mk flow/lib/asap7.mk flow/$(LEVEL)/config.mk
-STAGE_LIB_SCRIPTS = $(foreach name,init setup floorplan pdn scan report stitch route,flow/lib/$(name).tcl)
-FLOW_SCRIPTS = $(STAGE_LIB_SCRIPTS) $(wildcard flow/$(LEVEL)/*.tcl) $(SETTING_FILES)
 SDC_FILES = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc))
+
+# scripts of each stage, with every script that they source
+# A stage's hash holds these, the settings and the database of the stage before it. An edit of a script
+# reruns its own stage, and a later stage only where the output of the one before it changes.
+INIT_SCRIPTS = $(foreach name,init setup floorplan pdn scan report,flow/lib/$(name).tcl)
+FLOORPLAN_EXTRA_SCRIPTS ?=
+PLACE_EXTRA_SCRIPTS ?=
+FLOORPLAN_SCRIPTS = flow/$(LEVEL)/floorplan.tcl $(FLOORPLAN_EXTRA_SCRIPTS) $(INIT_SCRIPTS)
+PLACE_SCRIPTS = flow/$(LEVEL)/place.tcl $(PLACE_EXTRA_SCRIPTS) $(INIT_SCRIPTS)
+STITCH_SCRIPTS = flow/$(LEVEL)/stitch.tcl flow/lib/stitch.tcl $(INIT_SCRIPTS)
+CTS_SCRIPTS = flow/$(LEVEL)/cts.tcl flow/lib/corners.tcl $(INIT_SCRIPTS)
+ROUTE_SCRIPTS = flow/$(LEVEL)/route.tcl flow/lib/route.tcl flow/lib/corners.tcl $(INIT_SCRIPTS)
+FINAL_SCRIPTS = flow/$(LEVEL)/final.tcl flow/lib/final.tcl flow/lib/corners.tcl $(INIT_SCRIPTS)
+GDS_SCRIPTS = flow/$(LEVEL)/gds.py flow/lib/gds.py
 
 # Show the progress lines of a stage and keep the rest in its log
 PROGRESS = { grep --line-buffered -E '^(==|ERROR|Error|\[ERROR)' || true; }
@@ -39,6 +51,17 @@ PROGRESS = { grep --line-buffered -E '^(==|ERROR|Error|\[ERROR)' || true; }
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
+
+# Stop when a script of the stage sources a flow script that the stage does not list
+# Make itself stops on a listed script that is missing.
+define check_sources
+	@for script in $(filter %.tcl,$^); do \
+	  sourced=$$(sed -nE 's|^[[:space:]]*source[[:space:]]+(flow/[^[:space:];]+).*|\1|p' $$script) || exit 1; \
+	  for file in $$sourced; do \
+	    case " $^ " in *" $$file "*) ;; *) echo "ERROR: $$script sources $$file, which $(@F) does not list"; exit 1 ;; esac; \
+	  done; \
+	done
+endef
 
 # Renew a stage's hash only when its inputs, tool or settings change
 define stage_hash
@@ -57,7 +80,8 @@ $(SYNTH_NETLIST): $(BUILD_DIR)/synth.md5
 	@$(SYNTH) 2>&1 | tee $(LOG_DIR)/synth.log | $(PROGRESS)
 
 # floorplan, scan flops, pins, taps and power grid
-$(BUILD_DIR)/floorplan.md5: $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+$(BUILD_DIR)/floorplan.md5: $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(SETTING_FILES) FORCE
+	$(call check_sources)
 	$(call stage_hash,$(PNR_VERSION))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.md5
@@ -65,7 +89,8 @@ $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.md5
 	@$(PNR) flow/$(LEVEL)/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log | $(PROGRESS)
 
 # placement
-$(BUILD_DIR)/place.md5: $(BUILD_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+$(BUILD_DIR)/place.md5: $(BUILD_DIR)/floorplan.odb $(SDC_FILES) $(PLACE_SCRIPTS) $(SETTING_FILES) FORCE
+	$(call check_sources)
 	$(call stage_hash,$(PNR_VERSION))
 
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.md5
@@ -96,7 +121,7 @@ STAGE_LOGS = $(LOG_DIR)/synth.log $(LOG_DIR)/floorplan.log $(LOG_DIR)/place.log
 .PHONY: landing-points
 landing-points: $(REPORTS_DIR)/landing_points.toml
 
-$(REPORTS_DIR)/landing_points.toml: $(BUILD_DIR)/final.odb flow/$(LEVEL)/landing.tcl
+$(REPORTS_DIR)/landing_points.toml: $(BUILD_DIR)/final.odb flow/$(LEVEL)/landing.tcl $(INIT_SCRIPTS)
 	@echo "[$(LEVEL)] landing points"
 	@$(PNR) flow/$(LEVEL)/landing.tcl 2>&1 | tee $(LOG_DIR)/landing.log | $(PROGRESS)
 
@@ -143,7 +168,9 @@ endif
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/views.md5: $(BUILD_DIR)/$(VIEWS_SOURCE).odb $(SDC_FILES) flow/lib/views.tcl $(SETTING_FILES) FORCE
+$(VIEWS_DIR)/views.md5: $(BUILD_DIR)/$(VIEWS_SOURCE).odb $(SDC_FILES) flow/lib/views.tcl $(INIT_SCRIPTS) $(SETTING_FILES) \
+  FORCE
+	$(call check_sources)
 	$(call stage_hash,$(PNR_VERSION))
 
 $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/views.md5
@@ -194,28 +221,32 @@ final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 routed-picture: $(ROUTED_PICTURE_FILE)
 
-$(BUILD_DIR)/stitch.md5: $(BUILD_DIR)/place.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+$(BUILD_DIR)/stitch.md5: $(BUILD_DIR)/place.odb $(SDC_FILES) $(STITCH_SCRIPTS) $(SETTING_FILES) FORCE
+	$(call check_sources)
 	$(call stage_hash,$(PNR_VERSION))
 
 $(BUILD_DIR)/stitch.odb: $(BUILD_DIR)/stitch.md5
 	@echo "[$(LEVEL)] scan chains"
 	@$(STAGE_START); $(PNR) flow/$(LEVEL)/stitch.tcl 2>&1 | tee $(LOG_DIR)/stitch.log | $(PROGRESS) && $(STAGE_TIME)
 
-$(BUILD_DIR)/cts.md5: $(BUILD_DIR)/stitch.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+$(BUILD_DIR)/cts.md5: $(BUILD_DIR)/stitch.odb $(SDC_FILES) $(CTS_SCRIPTS) $(SETTING_FILES) FORCE
+	$(call check_sources)
 	$(call stage_hash,$(PNR_VERSION))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.md5
 	@echo "[$(LEVEL)] clock trees"
 	@$(STAGE_START); $(CORNER_LIBS) $(PNR) flow/$(LEVEL)/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log | $(PROGRESS) && $(STAGE_TIME)
 
-$(BUILD_DIR)/route.md5: $(BUILD_DIR)/cts.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+$(BUILD_DIR)/route.md5: $(BUILD_DIR)/cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS) $(SETTING_FILES) FORCE
+	$(call check_sources)
 	$(call stage_hash,$(PNR_VERSION))
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.md5
 	@echo "[$(LEVEL)] routing"
 	@$(STAGE_START); $(CORNER_LIBS) $(PNR) flow/$(LEVEL)/route.tcl 2>&1 | tee $(LOG_DIR)/route.log | $(PROGRESS) && $(STAGE_TIME)
 
-$(BUILD_DIR)/final.md5: $(BUILD_DIR)/route.odb $(SDC_FILES) $(FLOW_SCRIPTS) FORCE
+$(BUILD_DIR)/final.md5: $(BUILD_DIR)/route.odb $(SDC_FILES) $(FINAL_SCRIPTS) $(SETTING_FILES) FORCE
+	$(call check_sources)
 	$(call stage_hash,$(PNR_VERSION))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.md5
@@ -224,7 +255,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.md5
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb ;
 
-$(BUILD_DIR)/gds.md5: $(BUILD_DIR)/final.def flow/$(LEVEL)/gds.py $(MACRO_GDS) $(SETTING_FILES) FORCE
+$(BUILD_DIR)/gds.md5: $(BUILD_DIR)/final.def $(GDS_SCRIPTS) $(MACRO_GDS) $(SETTING_FILES) FORCE
 	$(call stage_hash,$(GDS_VERSION))
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.md5
@@ -238,6 +269,35 @@ $(ROUTED_PICTURE_FILE): $(BUILD_DIR)/final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)
 	@PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_HIDDEN_LAYERS=M1 $(PICTURE) flow/lib/picture.tcl 2>&1 \
 	  | tee $(LOG_DIR)/routed_picture.log | $(PROGRESS)
+
+# stage lists on bad inputs, each of which must stop the stage's hash
+# The stages run in a scratch folder, on empty databases that make takes as up to date.
+STAGE_TEST_DIR = build/stage-scripts-test/$(LEVEL)
+STAGE_TEST = $(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(LEVEL) BUILD_DIR=$(STAGE_TEST_DIR) \
+  -o $(STAGE_TEST_DIR)/cts.odb -o $(STAGE_TEST_DIR)/route.odb
+.PHONY: test-stage-scripts
+test-stage-scripts:
+	@rm -rf $(STAGE_TEST_DIR) && mkdir -p $(STAGE_TEST_DIR) && touch $(STAGE_TEST_DIR)/cts.odb $(STAGE_TEST_DIR)/route.odb
+	@failed=0; \
+	expect() { \
+	  local name=$$1 outcome=$$2 message=$$3 result=fail; shift 3; \
+	  "$$@" > $(STAGE_TEST_DIR)/$$name.log 2>&1 && result=pass; \
+	  if [ $$result = $$outcome ] && grep -qF -- "$$message" $(STAGE_TEST_DIR)/$$name.log; then \
+	    echo "PASS: $$name ($$result as expected)"; \
+	  else \
+	    echo "FAIL: $$name gave $$result, see $(STAGE_TEST_DIR)/$$name.log"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	expect complete-lists pass "final: inputs changed" \
+	  $(STAGE_TEST) $(STAGE_TEST_DIR)/route.md5 $(STAGE_TEST_DIR)/final.md5; \
+	expect unlisted-script fail "sources flow/lib/route.tcl, which route.md5 does not list" \
+	  $(STAGE_TEST) ROUTE_SCRIPTS="$(filter-out flow/lib/route.tcl,$(ROUTE_SCRIPTS))" $(STAGE_TEST_DIR)/route.md5; \
+	expect unlisted-nested-script fail "sources flow/lib/corners.tcl, which final.md5 does not list" \
+	  $(STAGE_TEST) FINAL_SCRIPTS="$(filter-out flow/lib/corners.tcl,$(FINAL_SCRIPTS))" $(STAGE_TEST_DIR)/final.md5; \
+	expect missing-script fail "No rule to make target 'flow/$(LEVEL)/missing.tcl'" \
+	  $(STAGE_TEST) ROUTE_SCRIPTS="$(ROUTE_SCRIPTS) flow/$(LEVEL)/missing.tcl" $(STAGE_TEST_DIR)/route.md5; \
+	if [ $$failed -ne 0 ]; then echo "FAIL: $$failed stage list cases"; exit 1; fi; \
+	echo "PASS: every bad stage list stops its stage"
 
 # flat timing of the macro, one run for each corner and mode, from FLAT_SOURCE (a sign-off folder, or
 # build for the flow's own netlists and parasitics)

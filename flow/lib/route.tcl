@@ -1,63 +1,49 @@
-# Clock tree and routing procedures
+# Routing
 
-# Open an earlier stage's database with the slow and the fast corner
-proc load_corners {stage} {
-  puts "== loading $stage at the slow and fast corners"
-  read_db [file join $::env(BUILD_DIR) $stage.odb]
-  define_corners slow fast
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
-  }
-  read_constraints
-  set_layer_range
-}
+source flow/lib/init.tcl
+source flow/lib/corners.tcl
 
-# Read the constraints again once the tree stands, so that clocks are propagated and the
-# port delays count from the built tree
-proc read_constraints_after_tree {} {
-  set ::clock_tree_built 1
-  read_constraints
-}
+set ::clock_tree_built 1
+load_corners cts
+set reports $::env(REPORTS_DIR)
 
-# Write slack, skew and latency at each corner, and print the figures
-proc report_corners {stage} {
-  set reports $::env(REPORTS_DIR)
-  file mkdir $reports
-  set channel [open $reports/$stage.corners.txt w]
-  foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap} \
-      -digits 1 > $reports/$stage.$corner.hold.rpt
-    report_checks -corner $corner -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap} \
-      -digits 1 > $reports/$stage.$corner.setup.rpt
-    tee -quiet -file $reports/$stage.$corner.skew.rpt [list report_clock_skew -corner $corner -digits 1]
-    tee -quiet -file $reports/$stage.$corner.latency.rpt [list report_clock_latency -corner $corner -digits 1]
-    set figures [list \
-      setup_wns_ps [format %.1f [expr {min(0.0, [sta::worst_slack -corner $corner -max])}]] \
-      setup_tns_ps [format %.1f [sta::total_negative_slack -corner $corner -max]] \
-      hold_wns_ps [format %.1f [expr {min(0.0, [sta::worst_slack -corner $corner -min])}]] \
-      hold_tns_ps [format %.1f [sta::total_negative_slack -corner $corner -min]] \
-      worst_setup_slack_ps [format %.1f [sta::worst_slack -corner $corner -max]] \
-      worst_hold_slack_ps [format %.1f [sta::worst_slack -corner $corner -min]]]
-    foreach {name value} $figures {
-      puts $channel "$corner $name $value"
-      puts "== $stage $corner $name $value"
-    }
-  }
-  close $channel
-}
+puts "== global route"
+global_route -congestion_report_file $reports/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners global_route
 
-# Count the markers in a report of the router's checker
-proc count_markers {file} {
-  set count 0
-  set channel [open $file]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*violation type:} $line]} {
-      incr count
-    }
-  }
-  close $channel
-  return $count
-}
+puts "== timing repair on global routes"
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 20
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners repaired
+
+puts "== antennas on global routes"
+puts "== antenna violations [check_antennas -report_file $reports/route.antenna.rpt]"
+
+puts "== detailed route"
+set markers_file $reports/route.drc.rpt
+detailed_route -output_drc $markers_file -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Count the markers of the router's checker
+set channel [open $markers_file]
+set markers [llength [lsearch -all -regexp [split [read $channel] "\n"] {^\s*violation type:}]]
+close $channel
+puts "== router markers $markers"
+puts "== antenna violations [check_antennas -report_file $reports/route.antenna.rpt]"
+
+report_stage route
+
+puts "== fill"
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+connect_supplies
+check_placement -verbose
+
+write_db [stage_file route.odb]
+write_def [stage_file route.def]
