@@ -334,10 +334,11 @@ Broadcast tree
 
 The broadcast tree is three register stages deep for all tiles: the HB1 output in the west strip, a bank
 at the array's centre in the middle channel, and one bank a column in the middle channel that feeds the
-north and south tile of that column. The array spans x = 32.5 um to 443.8 um, so its centre lies at
-238.1 um and the hop from the west strip is about 210 um. The hop from the centre to the outermost column
-banks (at 53.8 um and 422.5 um) is about 185 um. No hop is longer than about 210 um, within the plan's
-bound of about 350 um, and the repeaters stand in the channels.
+north and south tile of that column. The tiles span x = 32.6 um to 461.1 um, so the centre bank is placed
+at 246.9 um and the hop from the west strip is about 220 um. The column banks are placed between the
+tiles of each column, from 40 um to 442 um, so the hop from the centre to the outermost bank is about
+205 um. No hop is longer than about 220 um, within the plan's bound of about 350 um, and the repeaters
+stand in the channels. These positions are those that the top's placement reports.
 
 At its busiest, west of the first column, the middle channel carries about 110 wires: the broadcast bus
 (34), the copies of ``run`` and the resets, the ring to the first north tile and back from the first south

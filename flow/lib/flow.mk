@@ -264,11 +264,20 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.md5
 	  MACRO_GDS="$(MACRO_GDS)" \
 	  klayout -zz -r flow/$(LEVEL)/gds.py 2>&1 | tee $(LOG_DIR)/gds.log | $(PROGRESS) && $(STAGE_TIME)
 
+# The top is drawn from its DEF by KLayout, which colours its own cells by module.
+ifeq ($(LEVEL),dsm_top)
+$(ROUTED_PICTURE_FILE): $(BUILD_DIR)/final.def flow/lib/top_picture.py
+	@echo "[$(LEVEL)] routed picture"
+	@mkdir -p $(@D)
+	@PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEF="$(SC_LEF)" klayout -zz -r flow/lib/top_picture.py 2>&1 \
+	  | tee $(LOG_DIR)/routed_picture.log | $(PROGRESS)
+else
 $(ROUTED_PICTURE_FILE): $(BUILD_DIR)/final.def flow/lib/picture.tcl
 	@echo "[$(LEVEL)] routed picture"
 	@mkdir -p $(@D)
 	@PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_HIDDEN_LAYERS=M1 $(PICTURE) flow/lib/picture.tcl 2>&1 \
 	  | tee $(LOG_DIR)/routed_picture.log | $(PROGRESS)
+endif
 
 # stage lists on bad inputs, each of which must stop the stage's hash
 # The stages run in a scratch folder, on empty databases that make takes as up to date.
