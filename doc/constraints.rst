@@ -75,16 +75,16 @@ Ports                                      Clock        Dir   Max delay  Driver 
 Tile clock plan
 ~~~~~~~~~~~~~~~
 
-Each tile builds its own tree from its ``clk`` pin, which adds about 180 ps at SS below the pin. The
-constraints assume this latency. The top taps its own registers (the column banks in the middle channel
+Each tile builds its own tree from its ``clk`` pin, which the plan estimated at about 180 ps at SS below
+the pin (125 to 145 ps in the routed tile's timing view of run R10). The top taps its own registers (the column banks in the middle channel
 and the west strip) later than the tile pins by the same amount, so the top's registers and the tile's
 registers sit near the same arrival. Because both levels count their budgets from their own mean register
-arrival, the 180 ps drops out of the port budgets. It appears in the tile's timing view, and the top's
+arrival, the tree's delay drops out of the port budgets. It appears in the tile's timing view, and the top's
 tree is balanced against that view.
 
-Note that the tile's root clock gate sits at the root of the tile's tree, about 180 ps ahead of the tile's
-registers. After the tree is built, ``tile_run`` into the gate's enable is therefore timed with 180 ps less
-than a register input. Before the tree, with ideal clocks, this loss is not seen.
+Note that the tile's root clock gate sits at the root of the tile's tree, a tree's delay ahead of the
+tile's registers. After the tree is built, ``tile_run`` into the gate's enable is therefore timed with that
+delay less than a register input. Before the tree, with ideal clocks, this loss is not seen.
 
 Tile
 ~~~~
@@ -122,7 +122,7 @@ Ports              Clock        Dir   Max delay  Left in tile  Remark
 =================  ===========  ====  =========  ============  ===================================
 ``bcast_*``        clk          in    250 ps     828 ps        from the column bank
 ``tile_run``       clk          in    250 ps     about 600 ps  to the root gate, less its 41 ps
-                                                               setup and the 180 ps of tree
+                                                               setup and the tree's delay
 ``tile_rst``       clk          in    250 ps     828 ps        from the column bank
 ``drive_data``     clk          out   450 ps     628 ps        to the die edge
 ``overload``       clk          out   250 ps     828 ps        to the top's register

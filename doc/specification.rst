@@ -314,13 +314,15 @@ Edge     Pins   Content
 =======  =====  =================================================================================
 West     104    ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``stream_*`` (34), ``frame_sync``,
                 ``status_*`` (4), ``ring_in_*`` (17), ``ring_out_*`` (17), ``scan_*`` (27)
-North    160    ``drive_data`` of channels 0 to 7, 20 pins over each tile, 2.016 um pitch
+North    160    ``drive_data`` of channels 0 to 7, 20 pins over each tile, 1.968 um pitch
 South    160    ``drive_data`` of channels 8 to 15, in the same order
 East     0
 =======  =====  =================================================================================
 
 The 104 west pins over about 95 um of edge need a pitch of about 0.9 um, which is about 19 M4 tracks. The
-drive pins sit straight beside the tile's drive pins, at the tile's pitch of 42 M5 tracks (2.016 um).
+drive pins sit straight beside the tile's drive pins, at the tile's pitch of 41 M5 tracks (1.968 um).
+Where that step would put a pin on one of the tile's supply straps, the step is 2.352 um instead, twice in
+each channel.
 Within a channel's span the drive pins run in ascending bit order from west to east (lane 0 bit 0 first).
 The integration notes (``doc/integration.rst``) give the pin layers and order for the chip.
 
@@ -360,7 +362,9 @@ Clocking
 ``clk`` enters on the west edge at the height of the middle channel. The top builds a trunk along the
 middle channel and a balanced tree to one point a column, which feeds the ``clk`` pins of the north and
 south tile of that column. Each tile builds its own tree from its ``clk`` pin, with the root clock gate and
-the local gates described above. The tile's tree adds about 180 ps at SS below its pin.
+the local gates described above. The plan estimated the tile's tree at about 180 ps at SS below its
+pin. The routed tile's timing view gives 125 to 145 ps at SS and 74 to 86 ps at FF (run R10, fastest
+input transition).
 
 The top taps its own registers (west strip and channels) later than the tile pins, by the tile's insertion
 delay as its timing view gives it. Without that, the top's column banks and the tile's input registers
