@@ -78,7 +78,7 @@ tile-sources-check:
 .PHONY: own-checks scan-flush reset-sim flat-timing handoff check-handoff check-targets
 own-checks:
 	@status=0; \
-	for target in scan-flush reset-sim flat-timing handoff check-targets tile-sources-check; do \
+	for target in scan-flush reset-sim flat-timing handoff handoff-timing check-targets tile-sources-check; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -103,6 +103,11 @@ flat-timing:
 
 # hand-off views of the routed top for the chip, built and then checked
 handoff check-handoff:
+	@$(FLOW) LEVEL=dsm_top $@
+
+# the hand-off views timed alone, in both modes at SS and FF
+.PHONY: handoff-timing
+handoff-timing:
 	@$(FLOW) LEVEL=dsm_top $@
 
 # the specification's targets that sign-off does not measure

@@ -11,29 +11,34 @@ Views
 
 The views are written to ``build/dsm_top/handoff/``.
 
-=========  ==========================  =====================  ==========================================
-View       File                        Corner or mode         How it is made
-=========  ==========================  =====================  ==========================================
-GDS        ``dsm_top.gds``             every corner           copy of the routed layout, with the tiles'
-                                                              and the kit's cell layouts merged in
-LEF        ``dsm_top.lef``             every corner           abstract of the routed database, with the
-                                                              reserved M7 tracks opened
-Liberty    ``dsm_top_slow.lib``        SS, 0.63 V, 100 C      timing model of the routed database in
-                                                              mode ``func``, one session a corner
-Liberty    ``dsm_top_typical.lib``     TT, 0.70 V, 25 C       as above
-Liberty    ``dsm_top_fast.lib``        FF, 0.77 V, 0 C        as above
-Netlist    ``dsm_top.v``               every corner           routed netlist of the tile, followed by
-                                                              that of the top, without filler cells
-SPEF       ``dsm_top.nominal.spef``    every corner           extraction of the top, with each tile as a
-                                                              block
-SPEF       ``dsm_tile.nominal.spef``   every corner           extraction of the tile, for each instance
-                                                              ``g_tile[c].u_tile``
-SDC        ``dsm_top.func.sdc``        ``func``               the project's constraints, read on the
-                                                              routed top and written back resolved
-SDC        ``dsm_top.shift.sdc``       ``shift``              as above
-Manifest   ``dsm_top.manifest.md5``                           md5 of every file above, in the format of
-                                                              ``md5sum -c``
-=========  ==========================  =====================  ==========================================
+=========  ==============================  =====================  ==========================================
+View       File                            Corner or mode         How it is made
+=========  ==============================  =====================  ==========================================
+GDS        ``dsm_top.gds``                 every corner           copy of the routed layout, with the tiles'
+                                                                  and the kit's cell layouts merged in
+LEF        ``dsm_top.lef``                 every corner           abstract of the routed database, with the
+                                                                  reserved M7 tracks opened
+Liberty    ``dsm_top_slow.lib``            SS, 0.63 V, 100 C      timing model of the routed database in
+                                                                  mode ``func``, one session a corner
+Liberty    ``dsm_top_typical.lib``         TT, 0.70 V, 25 C       as above
+Liberty    ``dsm_top_fast.lib``            FF, 0.77 V, 0 C        as above
+Liberty    ``dsm_top_shift_slow.lib``      SS, 0.63 V, 100 C      timing model of the routed database in
+                                                                  mode ``shift`` with ``scan_en`` free, one
+                                                                  session a corner
+Liberty    ``dsm_top_shift_typical.lib``   TT, 0.70 V, 25 C       as above
+Liberty    ``dsm_top_shift_fast.lib``      FF, 0.77 V, 0 C        as above
+Netlist    ``dsm_top.v``                   every corner           routed netlist of the tile, followed by
+                                                                  that of the top, without filler cells
+SPEF       ``dsm_top.nominal.spef``        every corner           extraction of the top, with each tile as a
+                                                                  block
+SPEF       ``dsm_tile.nominal.spef``       every corner           extraction of the tile, for each instance
+                                                                  ``g_tile[c].u_tile``
+SDC        ``dsm_top.func.sdc``            ``func``               the project's constraints, read on the
+                                                                  routed top and written back resolved
+SDC        ``dsm_top.shift.sdc``           ``shift``              as above
+Manifest   ``dsm_top.manifest.md5``                               md5 of every file above, in the format of
+                                                                  ``md5sum -c``
+=========  ==============================  =====================  ==========================================
 
 The corners are those of the kit's NLDM libraries (SS is the platform's WC set, FF its BC set). Each
 timing view is written in a session that holds only that corner's libraries and the tile's view of the
@@ -56,11 +61,22 @@ The layout itself has no M7 shape there, power included.
 Timing views and constraints
 ----------------------------
 
-The timing views model mode ``func``, with ``scan_en`` held low. They are written from the constraints
-without their ``set_driving_cell`` lines, because a driving cell on the clock port would be counted into
-every arc of the model. The clock pins carry the insertion delay of the top's tree and the tiles' trees as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. Shift mode has no timing view. You time it with
-``dsm_top.shift.sdc``, the netlist and the parasitics.
+There are two timing views at each corner. Both are written from the constraints without their
+``set_driving_cell`` lines, because a driving cell on the clock port would be counted into every arc of
+the model. The clock pins carry the insertion delay of the top's tree and the tiles' trees as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+* ``dsm_top_CORNER.lib`` models mode ``func``, with ``scan_en`` held at 0. It has setup and hold arcs on
+  every ``scan_in`` and clock-to-output arcs on every ``scan_out``, because the scan flops' checks on
+  ``SI`` and the lockup latches do not depend on ``scan_en``, but it has no arc on ``scan_en``.
+* ``dsm_top_shift_CORNER.lib`` is written from ``dsm_top.shift.sdc`` with ``scan_en`` left free. A case
+  value on ``scan_en`` would remove its arcs, so the view holds the arcs of both modes: every arc of the
+  func view of its corner, and setup and hold arcs on ``scan_en`` against ``clk`` and ``ring_clk``.
+
+Use the shift view when you time the chip's scan shift, and the func view in ``func``. Timed in ``func``
+at SS, the shift view gave the same slack as the func view on every port except the hold of
+``ring_in_valid`` (11.5 ps more). The chip's own constraints must hold ``scan_en`` by case analysis in
+each mode, as the macro's do, because the macro's constraints give ``scan_en`` no budget.
 
 The two SDC files hold the constraints of ``constraints/dsm_top.func.sdc`` and
 ``constraints/dsm_top.shift.sdc`` as they apply to the routed top, in plain SDC, so they need none of
@@ -83,12 +99,13 @@ Building the views
 
 You build the views with::
 
-   make -f flow/lib/flow.mk LEVEL=dsm_top handoff
+   make handoff
 
 This first brings the routed top up to date, as ``make gds`` does, then writes the views and the manifest
 and runs the check below. The abstract, each timing view and each constraint file are written by the
-router in a session of their own. With ``THREADS=2`` the whole target took 24 s on the run below, 15 s of
-it in the check.
+router in a session of their own. With ``THREADS=2`` the whole target took 24 s on run R11, 15 s of it
+in the check. If you call ``flow/lib/flow.mk`` directly, give it the ``THREADS`` value that the layout was
+built with (8 from the top ``Makefile``), because ``THREADS`` is part of every stage hash.
 
 To build from copies, for example while the top is being rebuilt, point these variables at them:
 
@@ -120,10 +137,16 @@ LEF                the size equals the routed outline, every pin has a shape, th
                    pins, no M7 obstruction or pin comes within 48 nm of a reserved track's centre line,
                    every M7 shape of the GDS lies under an M7 obstruction, and every signal pin shape is a
                    pin shape of the GDS, labelled with the pin's name
-Liberty            each corner has the pins of the LEF (``VDD`` and ``VSS`` as ``pg_pin``) and the ports of
-                   the netlist with the same directions, the kit's voltage and temperature of its corner,
-                   and clock-to-output arcs, no arc of which equals that of another corner. The median of
-                   the first entries of these tables falls from slow to typical to fast.
+Liberty            each corner of each mode has the pins of the LEF (``VDD`` and ``VSS`` as ``pg_pin``) and
+                   the ports of the netlist with the same directions, the kit's voltage and temperature of
+                   its corner, and clock-to-output arcs, no arc of which equals that of another corner. The
+                   median of the first entries of these tables, and the insertion delay of each clock pin,
+                   fall from slow to typical to fast.
+Shift Liberty      at every corner, every ``scan_in`` and ``scan_en`` has a setup and a hold arc and every
+                   ``scan_out`` a clock-to-output arc, each related to a clock pin, and for the scan ports
+                   to the clock that ``dsm_top.shift.sdc`` gives the port. The median clock-to-output of
+                   the ``scan_out`` pins falls from slow to typical to fast. Every arc of the func view of
+                   the same corner is present.
 Netlist            ``dsm_top`` has the ports of the LEF, every ``dsm_`` module that it places is defined in
                    the file, and the tiles are ``g_tile[0].u_tile`` to ``g_tile[C-1].u_tile``, with C the
                    width of ``drive_data`` divided by 20
@@ -137,14 +160,77 @@ The reserved tracks are taken from the M7 track pattern of ``final.def`` and the
 from the technology LEF. A file that cannot be read, or a statement that the check does not know, fails
 the check.
 
-``tests/test_handoff.sh`` shows that the check fails on faulty views. It links a good hand-off into a
-temporary folder, confirms that it passes, and then makes one fault at a time: an abstract that blocks
-every M7 track, an abstract with ``clk`` moved by 1 um, a timing view without ``frame_sync``, a fast view with the slow clock-to-output, a missing
-netlist, empty shift constraints, a view changed after the manifest, an unknown LEF statement, an M7 wire
-on a reserved track of the GDS, and a missing DEF. It passes only if the check fails on each of them with
-the expected message::
+``tests/test_handoff.sh`` shows that the check and the view timing below fail on faulty views. It links
+a good hand-off into a temporary folder, confirms that it passes both, and then makes one fault at a
+time. The check must fail on each of these:
 
-   make -f flow/lib/flow.mk LEVEL=dsm_top test-handoff
+* an abstract that blocks every M7 track, and one with ``clk`` moved by 1 um
+* a timing view without ``frame_sync``, and a fast view with the slow clock-to-output
+* a fast shift view without the arcs of ``scan_en``, the func view handed off as the slow shift view, a
+  typical shift view that times chain 4 on ``clk``, a fast shift view with the slow delays, and a missing
+  typical shift view
+* a missing netlist, empty shift constraints, a view changed after the manifest, an unknown LEF
+  statement, an M7 wire on a reserved track of the GDS, and a missing DEF
+
+The view timing must fail on a slow shift view without ``scan_out`` arcs, on ``frame_sync`` budgeted at
+1100 ps, and on a constraint that the chip-side copy does not know. The test passes only if every fault
+fails with the expected message::
+
+   make -f flow/lib/flow.mk LEVEL=dsm_top THREADS=8 test-handoff
+
+Timing the views
+----------------
+
+``scripts/handoff_timing.py`` times the views alone, the way the chip reads them, against the port
+budgets of the macro's constraints. It writes a wrapper ``dsm_top_chip`` with one instance ``u_macro`` of
+``dsm_top`` and a port of the same name for every pin, and a chip-side copy of ``dsm_top.MODE.sdc`` for
+each mode and corner. OpenSTA (``sta``) then times the wrapper with the view of the mode, that is
+``dsm_top_CORNER.lib`` in ``func`` and ``dsm_top_shift_CORNER.lib`` in ``shift``, and with the kit's cell
+libraries of the corner for the drivers that the constraints name. It runs at SS and FF in both modes.
+
+The chip-side copy keeps the budgets, drivers, loads, derates, case analysis and exceptions of the
+hand-off SDC, with these changes:
+
+======================================  ===================================================================
+Change                                  Reason
+======================================  ===================================================================
+``-reference_pin`` is removed from      The reference registers lie inside the macro. The view's arcs
+every port delay                        count from the insertion delay that its clock pins carry, which
+                                        stands in for the reference register's arrival.
+``set_propagated_clock`` and the        The view holds the macro's trees, and the views were written
+driving cells of ``clk`` and            without these drivers. The wrapper's clocks stay ideal.
+``ring_clk`` are removed
+The bound from ``rst_n`` and            Timed against the view, a bound that ignores clock latency leaves
+``ring_rst_n`` is cut by the view's     out the macro's insertion delay (about 310 ps more slack on
+insertion delay of the capturing        ``rst_n`` at SS than on the routed top). The cut leaves the bound
+clock                                   on the safe side.
+======================================  ===================================================================
+
+A statement of any other kind stops the run, so that nothing is left out unseen. Each port belongs to a
+group of the constraints, and the scan ports are split by the clock of their chain. The run fails when:
+
+* a port has no setup check, or no hold check where the constraints keep its hold
+* the worst setup or hold slack of a group is negative
+* a port belongs to no group
+* a clock period is shorter than the view's minimum period
+* the timer fails or times out, or its report stops early or holds a line that is not understood
+
+``scan_en`` is held by case analysis in both modes, as in the macro's constraints, so none of its arcs
+is timed. The constraints give ``scan_en`` no budget. Run it with::
+
+   make -f flow/lib/flow.mk LEVEL=dsm_top THREADS=8 handoff-timing
+
+It first brings the views up to date, as ``make handoff`` does.
+
+The wrapper, the chip-side constraints and the logs go to ``build/dsm_top/handoff.work/timing/``, and the
+table of worst slacks to ``build/dsm_top/handoff.work/handoff_timing.rpt``.
+
+Note that the view run is close to, but not the same as, timing the routed top. The timer reads the
+view's checks against its earliest insertion delay for setup and its latest for hold, while the
+constraints count each budget from the late or early arrival of one reference register, with clock
+reconvergence pessimism on the outputs. The view run therefore reads a few tens of picoseconds more slack
+on most ports (see Results). It shows that every port is timed against its budget, and it does not
+replace the macro's own sign-off or flat timing.
 
 Results
 -------
@@ -169,5 +255,77 @@ GDS, because the GDS step read the cell libraries whole. The GDS step of both le
 ``tests/test_handoff.sh`` passed on the hand-off of R11, with each of its ten faulty views failing as
 expected.
 
-Not checked: the supply pins of the LEF against the GDS, the timing views against flat timing of both levels,
-shift-mode timing in any view, and the abstract against the chip's floorplan and grid.
+Shift views and view timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift views, the check of their scan arcs and the view timing were first run as a development run on
+the current layouts of both levels (commit ``c8ff04d`` with these changes), with ``make handoff``, then
+``handoff-timing`` and ``test-handoff`` through ``flow/lib/flow.mk``. The tile's views, which
+``flow/lib/views.tcl`` also writes, were rebuilt in the same run and are byte for byte the same as
+before.
+
+=======================================  ==================================================================
+Item                                     Result
+=======================================  ==================================================================
+Check                                    PASS, 13 files complete and consistent
+Scan arcs of the shift views             13 ``scan_in``, 13 ``scan_out`` and ``scan_en`` at each corner,
+                                         none missing, none on another chain's clock
+Func arcs missing from the shift views   0 at each corner
+Insertion delay, first entry             ``clk`` 368.1, 277.1, 228.2 ps and ``ring_clk`` 268.1, 202.4,
+                                         166.9 ps (slow, typical, fast)
+Median ``scan_out`` clock-to-output      565.4 ps slow, 408.1 ps typical, 319.9 ps fast
+``make handoff``                         38 s with ``THREADS=8`` on three cores
+``handoff-timing``                       PASS in 23 s, table below
+``test-handoff``                         PASS, each of the 15 faulty hand-offs failed the check and each of
+                                         the 3 faulty ones failed the view timing, with the expected message
+=======================================  ==================================================================
+
+Worst slack of each port group in the view timing, setup / hold in ps. ``none`` is a hold check that the
+constraints leave out, and ``case`` the value that holds ``scan_en``.
+
+==================================  =====  ==================  ==================  ==================  ==================
+Port group                          Ports  SS func             FF func             SS shift            FF shift
+==================================  =====  ==================  ==================  ==================  ==================
+``stream_valid``, ``stream_data``   33     365.0 / 118.1       467.7 / 61.0        9254.0 / 118.1      9356.7 / 61.0
+``stream_ready``                    1      262.7 / 153.4       417.9 / 76.0        9151.7 / 153.4      9306.9 / 76.0
+``frame_sync``                      1      293.1 / 134.8       377.6 / 66.3        9182.1 / 134.8      9266.6 / 66.3
+``drive_data``                      320    398.7 / 138.9       540.2 / 68.2        9287.7 / 138.9      9429.2 / 68.2
+``status_*``                        4      307.3 / 128.9       417.0 / 65.3        9196.3 / 128.9      9306.0 / 65.3
+``ring_in_*``                       17     5473.4 / 76.6       5708.7 / 36.1       5473.4 / 88.1       5708.7 / 42.1
+``ring_out_*``                      17     5787.3 / 102.1      5878.5 / 51.7       5787.3 / 102.1      5878.5 / 51.7
+``scan_in``, ``clk``                10     128.7 / 129.3       344.2 / 65.0        5462.1 / 129.3      5677.6 / 65.0
+``scan_in``, ``ring_clk``           3      5191.9 / 85.2       5557.7 / 39.3       5191.9 / 85.2       5557.7 / 39.3
+``scan_out``, ``clk``               10     212.8 / 646.2       361.1 / 599.3       2668.4 / 5090.7     2816.7 / 5043.8
+``scan_out``, ``ring_clk``          3      4563.7 / 5182.9     4711.7 / 5091.7     2663.7 / 5182.9     2811.7 / 5091.7
+``rst_n``, ``ring_rst_n``           2      1032.4 / none       1061.8 / none       1032.4 / none       1061.8 / none
+``scan_en``                         1      case 0              case 0              case 1              case 1
+==================================  =====  ==================  ==================  ==================  ==================
+
+The minimum period of the views left 42.7 ps of the 1111 ps period at SS in ``func``.
+
+In the same development run, a probe timed sample ports of the routed top with the tiles' views, the
+top's parasitics and the mode's constraints in the router, at SS, and compared them with the view run.
+It is not part of any make target.
+
+=====================  ======  ==========  ========
+Port                   Check   Routed top  View run
+=====================  ======  ==========  ========
+``frame_sync``         setup   254.7       293.1
+``frame_sync``         hold    73.0        134.8
+``stream_data[0]``     hold    68.8        130.2
+``ring_in_valid``      hold    46.7        76.6
+``scan_in[0]``         setup   134.9       173.8
+``scan_out[0]``        setup   171.6       241.1
+``scan_out[0]``        hold    786.6       782.8
+``drive_data[0]``      setup   451.6       491.2
+``stream_ready``       setup   233.4       262.7
+``rst_n``              setup   1087.8      1032.4
+=====================  ======  ==========  ========
+
+Slack in ps, mode ``func``. The view run read up to 70 ps more setup slack and up to 62 ps more hold
+slack than the routed top, and 55 ps less on ``rst_n``, whose bound it cuts. The same differences were
+seen in ``shift``.
+
+Not checked: the supply pins of the LEF against the GDS, the timing views against flat timing of both
+levels beyond the sample ports above, the arcs of ``scan_en`` against any budget (capture cycles), the
+typical corner in the view timing, and the abstract against the chip's floorplan and grid.

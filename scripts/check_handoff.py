@@ -207,6 +207,43 @@ def first_delay(tables):
     return None
 
 
+def timing_groups(pin):
+    return [group for group in pin["groups"] if group["name"] == "timing"]
+
+
+def arc_keys(pins):
+    keys = set()
+    for name, pin in pins.items():
+        for timing in timing_groups(pin):
+            attributes = timing["attributes"]
+            keys.add((name, attributes.get("related_pin", ""), attributes.get("timing_type", "combinational")))
+    return keys
+
+
+def related_clocks(pin, kinds):
+    return {timing["attributes"].get("related_pin", "") for timing in timing_groups(pin)
+            if timing["attributes"].get("timing_type") in kinds}
+
+
+def insertion_delays(pins):
+    delays = {}
+    for name, pin in pins.items():
+        for timing in timing_groups(pin):
+            if timing["attributes"].get("timing_type") != "max_clock_tree_path":
+                continue
+            for table in timing["groups"]:
+                if table["name"] == "cell_rise":
+                    for attribute, arguments in table["complex"]:
+                        if attribute == "values" and arguments:
+                            delays[name] = float(arguments[0].split(",")[0])
+    return delays
+
+
+SETUP_ARCS = {"setup_rising", "setup_falling"}
+HOLD_ARCS = {"hold_rising", "hold_falling"}
+EDGE_ARCS = {"rising_edge", "falling_edge"}
+
+
 # LEF
 
 class Tokens:
@@ -690,6 +727,20 @@ def read_sdc(path):
     return clocks, cases, ports, pins, sourced
 
 
+def port_clocks(path):
+    text = read_text(path).replace("\\\n", " ")
+    clocks = {}
+    for match in re.finditer(r"^\s*set_(?:input|output)_delay\s+(.*)$", text, re.M):
+        line = match.group(1)
+        clock = re.search(r"-clock\s+\[get_clocks\s+\{?([^}\]\s]+)\}?\]", line)
+        ports = re.search(r"\[get_ports\s+\{([^}]*)\}\]\s*$", line)
+        if not clock or not ports:
+            raise ParseError(f"unparsed port delay: {line}")
+        for port in ports.group(1).split():
+            clocks.setdefault(port, set()).add(clock.group(1))
+    return clocks
+
+
 # Checks
 
 def check_files(report, folder, expected, manifest):
@@ -858,19 +909,26 @@ def check_netlist(report, modules, design, macros):
     return top
 
 
-def check_liberty(report, folder, design, corners, abstract_pins, ports):
+def view_stem(design, mode):
+    return design if mode == "func" else f"{design}_{mode}"
+
+
+def check_liberty(report, folder, design, corners, abstract_pins, ports, mode="func"):
+    stem = view_stem(design, mode)
     clock_arcs = {}
+    views = {}
     for corner in corners:
-        name = f"{design}_{corner}.lib"
+        name = f"{stem}_{corner}.lib"
         path = folder / name
         if not path.is_file() or path.stat().st_size == 0:
             continue
         library = read_liberty(path)
         cell, pins, supplies = liberty_pins(library, design)
+        views[corner] = pins
         attributes = library["attributes"]
         report.info(f"{name}: library {library['arguments'][0]}, {len(pins)} pins, supplies {sorted(supplies)}, "
                     f"{attributes.get('nom_voltage')} V, {attributes.get('nom_temperature')} C")
-        report.expect(library["arguments"] == [f"{design}_{corner}"], f"{name} names its library {library['arguments']}")
+        report.expect(library["arguments"] == [f"{stem}_{corner}"], f"{name} names its library {library['arguments']}")
         report.expect(float(cell["attributes"].get("area", "0")) > 0, f"{name} gives {design} no area")
         voltage, temperature = CORNER_CONDITIONS[corner]
         try:
@@ -905,7 +963,8 @@ def check_liberty(report, folder, design, corners, abstract_pins, ports):
         delays = [delay for delay in delays if delay is not None]
         if delays:
             medians[corner] = statistics.median(delays)
-    report.info("median clock-to-output: " + ", ".join(f"{corner} {value:.1f}" for corner, value in medians.items()))
+    report.info(f"{stem} median clock-to-output: "
+                + ", ".join(f"{corner} {value:.1f}" for corner, value in medians.items()))
     done = list(clock_arcs)
     for first in range(len(done)):
         for second in range(first + 1, len(done)):
@@ -917,8 +976,72 @@ def check_liberty(report, folder, design, corners, abstract_pins, ports):
     ordered = [corner for corner in ("slow", "typical", "fast") if corner in medians]
     for slower, faster in zip(ordered, ordered[1:]):
         report.expect(medians[slower] > medians[faster],
-                      f"the median clock-to-output of {slower} ({medians[slower]:.1f}) is not above {faster}'s "
-                      f"({medians[faster]:.1f})")
+                      f"the median clock-to-output of {stem} {slower} ({medians[slower]:.1f}) is not above "
+                      f"{faster}'s ({medians[faster]:.1f})")
+
+    # Insertion delay of each clock pin, slowest corner first
+    insertion = {corner: insertion_delays(pins) for corner, pins in views.items()}
+    for corner, delays in insertion.items():
+        report.info(f"{stem}_{corner}.lib insertion delay: "
+                    + ", ".join(f"{clock} {value:.1f}" for clock, value in sorted(delays.items())))
+        report.expect(delays, f"{stem}_{corner}.lib gives no clock pin an insertion delay")
+    ordered = [corner for corner in ("slow", "typical", "fast") if corner in insertion]
+    for slower, faster in zip(ordered, ordered[1:]):
+        for clock in sorted(set(insertion[slower]) & set(insertion[faster])):
+            report.expect(insertion[slower][clock] > insertion[faster][clock],
+                          f"the insertion delay of {clock} in {stem} {slower} ({insertion[slower][clock]:.1f}) is "
+                          f"not above {faster}'s ({insertion[faster][clock]:.1f})")
+    return views
+
+
+def check_scan_arcs(report, stem, views, scan_enable, chain_clocks):
+    scan_outputs = {}
+    for corner, pins in views.items():
+        name = f"{stem}_{corner}.lib"
+        clocks = {pin for pin, group in pins.items() if group["attributes"].get("clock") == "true"}
+        inputs = sorted(pin for pin in pins if pin.startswith("scan_in["))
+        outputs = sorted(pin for pin in pins if pin.startswith("scan_out["))
+        report.expect(inputs and outputs and scan_enable in pins, f"{name} lacks scan_in, scan_out or {scan_enable}")
+        faults = []
+        for pin in inputs + [scan_enable]:
+            for kinds, label in ((SETUP_ARCS, "setup"), (HOLD_ARCS, "hold")):
+                related = related_clocks(pins[pin], kinds)
+                if not related & clocks:
+                    faults.append(f"{name} has no {label} arc on {pin}")
+                elif pin in chain_clocks and not related & chain_clocks[pin]:
+                    faults.append(f"{name} relates the {label} arc of {pin} to {sorted(related)}, the constraints "
+                                  f"give it {sorted(chain_clocks[pin])}")
+        for pin in outputs:
+            related = related_clocks(pins[pin], EDGE_ARCS)
+            if not related & clocks:
+                faults.append(f"{name} has no clock-to-output arc on {pin}")
+            elif pin in chain_clocks and not related & chain_clocks[pin]:
+                faults.append(f"{name} launches {pin} from {sorted(related)}, the constraints give it "
+                              f"{sorted(chain_clocks[pin])}")
+        report.info(f"{name}: scan arcs checked on {len(inputs)} scan inputs, {len(outputs)} scan outputs and "
+                    f"{scan_enable}, {len(faults)} missing or misrelated")
+        for fault in faults:
+            report.fail(fault)
+        arcs = clock_to_output({pin: pins[pin] for pin in outputs})
+        delays = [delay for delay in (first_delay(tables) for tables in arcs.values()) if delay is not None]
+        if delays:
+            scan_outputs[corner] = statistics.median(delays)
+    report.info(f"{stem} median scan_out clock-to-output: "
+                + ", ".join(f"{corner} {value:.1f}" for corner, value in scan_outputs.items()))
+    ordered = [corner for corner in ("slow", "typical", "fast") if corner in scan_outputs]
+    for slower, faster in zip(ordered, ordered[1:]):
+        report.expect(scan_outputs[slower] > scan_outputs[faster],
+                      f"the median scan_out clock-to-output of {stem} {slower} ({scan_outputs[slower]:.1f}) is not "
+                      f"above {faster}'s ({scan_outputs[faster]:.1f})")
+
+
+def check_superset(report, design, mode, views, func_views):
+    for corner in sorted(set(views) & set(func_views)):
+        missing = sorted(arc_keys(func_views[corner]) - arc_keys(views[corner]))
+        report.info(f"{view_stem(design, mode)}_{corner}.lib: {len(missing)} arcs of the func view missing")
+        for pin, related, kind in missing[:10]:
+            report.fail(f"{view_stem(design, mode)}_{corner}.lib lacks the {kind} arc of {pin} from {related}, "
+                        f"which {design}_{corner}.lib has")
 
 
 def check_spef(report, path, design, ports):
@@ -961,6 +1084,8 @@ def main():
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--view-modes", nargs="+", default=["func", "shift"],
+                        help="modes that have timing views; func views keep the plain names")
     parser.add_argument("--extraction", default="nominal", help="name of the extraction in the SPEF file names")
     parser.add_argument("--scan-enable", default="scan_en")
     arguments = parser.parse_args()
@@ -972,7 +1097,8 @@ def main():
         if corner not in CORNER_CONDITIONS:
             parser.error(f"unknown corner {corner}")
     expected = {f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.{arguments.extraction}.spef"}
-    expected |= {f"{design}_{corner}.lib" for corner in arguments.corners}
+    expected |= {f"{view_stem(design, mode)}_{corner}.lib" for corner in arguments.corners
+                 for mode in arguments.view_modes}
     expected |= {f"{design}.{mode}.sdc" for mode in arguments.modes}
     expected |= {f"{macro}.{arguments.extraction}.spef" for macro in arguments.macros}
     check_files(report, folder, expected, f"{design}.manifest.md5")
@@ -1019,7 +1145,19 @@ def main():
                 report.expect(signals[name]["direction"] == ports[name],
                               f"the abstract gives {name} direction {signals[name]['direction']}, "
                               f"the netlist {ports[name]}")
-    check_liberty(report, folder, design, arguments.corners, abstract["pins"] if abstract else None, ports)
+    views = {}
+    for mode in arguments.view_modes:
+        views[mode] = check_liberty(report, folder, design, arguments.corners,
+                                    abstract["pins"] if abstract else None, ports, mode)
+
+    # Scan arcs of the shift views, related to the chain clocks of the shift constraints
+    if "shift" in arguments.view_modes:
+        sdc = folder / f"{design}.shift.sdc"
+        chain_clocks = port_clocks(sdc) if present(sdc.name) else {}
+        check_scan_arcs(report, view_stem(design, "shift"), views["shift"], arguments.scan_enable, chain_clocks)
+    for mode in arguments.view_modes:
+        if mode != "func" and "func" in views:
+            check_superset(report, design, mode, views[mode], views["func"])
 
     spef = folder / f"{design}.{arguments.extraction}.spef"
     if present(spef.name):

@@ -6,11 +6,12 @@ set -u -o pipefail
 handoff=${1:-build/dsm_top/handoff}
 def_file=${2:-build/dsm_top/final.def}
 tech_lef=${3:-$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef}
+slow_libs=${4:-$(echo "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*)}
 design=dsm_top
 macros=dsm_tile
 
 # Check the inputs before anything is derived from them
-for input in "$handoff/$design.manifest.md5" "$def_file" "$tech_lef"; do
+for input in "$handoff/$design.manifest.md5" "$def_file" "$tech_lef" $slow_libs; do
   if [ ! -s "$input" ]; then
     echo "FAIL: no input $input"
     exit 1
@@ -113,6 +114,49 @@ sed "s/^library (${design}_slow)/library (${design}_fast)/" "$handoff/${design}_
 renew_manifest "$folder"
 expect_failure "fast view with the slow clock-to-output" "slow and fast have the same clock-to-output" "$folder"
 
+# Strip the scan_en arcs from the fast shift view
+folder=$(fresh_copy shift_without_scan_en)
+edit_view "$folder/${design}_shift_fast.lib" awk '
+  /^    pin\("scan_en"\)/ { inside = 1 }
+  inside && /^      timing\(\)/ { skip = 1 }
+  skip { if (/^      }/) skip = 0; next }
+  inside && /^    }/ { inside = 0 }
+  { print }'
+renew_manifest "$folder"
+expect_failure "shift view without scan_en arcs" "${design}_shift_fast.lib has no setup arc on scan_en" "$folder"
+
+# Hand off the func view as the slow shift view
+folder=$(fresh_copy func_as_shift)
+rm -f "$folder/${design}_shift_slow.lib"
+sed "s/^library (${design}_slow)/library (${design}_shift_slow)/" "$handoff/${design}_slow.lib" \
+  > "$folder/${design}_shift_slow.lib"
+renew_manifest "$folder"
+expect_failure "func view as the shift view" "${design}_shift_slow.lib has no hold arc on scan_en" "$folder"
+
+# Relate the scan arcs of chain 4 to clk in the typical shift view
+folder=$(fresh_copy scan_on_wrong_clock)
+edit_view "$folder/${design}_shift_typical.lib" awk '
+  /^    pin\("scan_in\[4\]"\)/ { inside = 1 }
+  inside && /related_pin : "ring_clk"/ { sub(/"ring_clk"/, "\"clk\"") }
+  inside && /^    }/ { inside = 0 }
+  { print }'
+renew_manifest "$folder"
+expect_failure "chain 4 timed on clk" "relates the setup arc of scan_in\[4\] to \['clk'\]" "$folder"
+
+# Give the fast shift view the slow delays
+folder=$(fresh_copy mixed_shift_corners)
+rm -f "$folder/${design}_shift_fast.lib"
+sed "s/^library (${design}_shift_slow)/library (${design}_shift_fast)/" "$handoff/${design}_shift_slow.lib" \
+  > "$folder/${design}_shift_fast.lib"
+renew_manifest "$folder"
+expect_failure "fast shift view with the slow delays" "median scan_out clock-to-output of ${design}_shift typical" "$folder"
+
+# Leave out a shift view
+folder=$(fresh_copy missing_shift_view)
+rm -f "$folder/${design}_shift_typical.lib"
+renew_manifest "$folder"
+expect_failure "no typical shift view" "${design}_shift_typical.lib is missing" "$folder"
+
 # Leave out the netlist
 folder=$(fresh_copy missing_netlist)
 rm -f "$folder/$design.v"
@@ -187,8 +231,65 @@ expect_failure "M7 wire on a reserved track" "lies on a reserved track" "$folder
 folder=$(fresh_copy missing_def)
 expect_failure "missing DEF" "No such file" "$folder" "$work/missing.def"
 
+# Time the views of a folder at SS in the given modes
+run_timing() {
+  local folder=$1
+  shift
+  python3 scripts/handoff_timing.py --dir "$folder" --design $design --work "$folder.timing" --corners slow \
+    --modes "$@" --libs "slow=$slow_libs" > "$folder.timing.log" 2>&1
+}
+
+# Expect the view timing to fail on a case, with the given message
+expect_timing_failure() {
+  local name=$1 message=$2 folder=$3
+  shift 3
+  echo "== $name"
+  if run_timing "$folder" "$@"; then
+    echo "   the view timing passed"
+    failures=$((failures + 1))
+  elif ! tail -n 1 "$folder.timing.log" | grep -q '^FAIL'; then
+    echo "   the view timing failed without a final FAIL line"
+    failures=$((failures + 1))
+  elif ! grep -q -- "$message" "$folder.timing.log"; then
+    echo "   the view timing failed, but not with '$message':"
+    grep '^FAIL' "$folder.timing.log" | head -n 5 | sed 's/^/   /'
+    failures=$((failures + 1))
+  else
+    echo "   failed as expected: $(grep -m 1 -- "$message" "$folder.timing.log")"
+  fi
+}
+
+# Time the good views first, so that each fault below is the only one
+echo "== view timing of the good hand-off"
+if ! run_timing "$good" func shift; then
+  grep '^FAIL' "$good.timing.log" | head -n 10 | sed 's/^/   /'
+  echo "FAIL: the views in $handoff do not pass the view timing, so no fault can be told apart"
+  exit 1
+fi
+echo "   $(tail -n 1 "$good.timing.log")"
+
+# Strip the scan_out arcs from the slow shift view
+folder=$(fresh_copy shift_without_scan_out)
+edit_view "$folder/${design}_shift_slow.lib" awk '
+  /^    pin\("scan_out\[[0-9]+\]"\)/ { inside = 1 }
+  inside && /^      timing\(\)/ { skip = 1 }
+  skip { if (/^      }/) skip = 0; next }
+  inside && /^    }/ { inside = 0 }
+  { print }'
+expect_timing_failure "shift view without scan_out arcs" "scan_out (clk) is unconstrained" "$folder" shift
+
+# Move the frame_sync budget past the core period
+folder=$(fresh_copy late_frame_sync)
+edit_view "$folder/$design.func.sdc" sed 's/^set_input_delay 610.0000 \(.*frame_sync\)/set_input_delay 1100.0000 \1/'
+expect_timing_failure "frame_sync arriving after the period" "frame_sync misses its setup budget" "$folder" func
+
+# Add a constraint that the chip-side copy does not know
+folder=$(fresh_copy unknown_constraint)
+edit_view "$folder/$design.shift.sdc" sed '$a set_max_transition 50 [current_design]'
+expect_timing_failure "unknown constraint" "does not know: set_max_transition" "$folder" shift
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL: $failures faulty hand-offs were not caught"
   exit 1
 fi
-echo "PASS: the hand-off check fails on every faulty hand-off"
+echo "PASS: the hand-off check and the view timing fail on every faulty hand-off"

@@ -25,9 +25,10 @@ HANDOFF_ENV = BUILD_DIR=$(HANDOFF_SOURCE_DIR) HANDOFF_SOURCE_DIR=$(HANDOFF_SOURC
 # The kit has one extraction model, so one SPEF serves every corner.
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SHIFT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_shift_$(corner).lib)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME).$(mode).sdc)
 HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN_NAME).nominal.spef $(foreach macro,$(MACROS),$(HANDOFF_DIR)/$(macro).nominal.spef)
-HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(DESIGN_NAME).v \
+HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_DIR)/$(DESIGN_NAME).v \
   $(HANDOFF_SPEF) $(HANDOFF_SDC)
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(DESIGN_NAME).manifest.md5
 
@@ -35,7 +36,7 @@ handoff: $(HANDOFF_MANIFEST)
 	@$(CHECK_HANDOFF)
 
 $(HANDOFF_WORK)/handoff.md5: $(HANDOFF_SOURCES) $(HANDOFF_CELL_LEF) $(HANDOFF_MACRO_NETLISTS) $(HANDOFF_MACRO_SPEF) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner))) $(SDC_FILES) flow/lib/views.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner))) $(SDC_FILES) flow/lib/views.tcl $(INIT_SCRIPTS) \
   flow/lib/handoff.tcl flow/lib/handoff.mk $(SETTING_FILES) FORCE
 	$(call stage_hash,$(PNR_VERSION))
 
@@ -72,13 +73,22 @@ $(HANDOFF_LEF): $(HANDOFF_WORK)/handoff.md5
 
 # One session a corner: with two corners loaded, the fast model takes the slow clock-to-output.
 # Each corner also gets a folder of its own, because each session writes its copy of the constraints.
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/handoff.md5
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_WORK)/handoff.md5
 	@echo "[$(LEVEL)] hand-off $* timing view"
 	@mkdir -p $(@D) $(HANDOFF_WORK)/$*
 	@rm -f $(HANDOFF_WORK)/$*/$(@F)
 	@$(HANDOFF_ENV) VIEW=$* VIEWS_SOURCE=final VIEWS_DIR=$(HANDOFF_WORK)/$* VIEW_LIB_FILES="$(call handoff_libs,$*)" \
 	  $(PNR) flow/lib/views.tcl 2>&1 | tee $(HANDOFF_WORK)/$*.log | $(PROGRESS)
 	@cp $(HANDOFF_WORK)/$*/$(@F) $@
+
+# Shift views come from the shift constraints with scan_en left free, so they hold the arcs of both modes
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_%.lib: $(HANDOFF_WORK)/handoff.md5
+	@echo "[$(LEVEL)] hand-off $* shift timing view"
+	@mkdir -p $(@D) $(HANDOFF_WORK)/shift_$*
+	@rm -f $(HANDOFF_WORK)/shift_$*/$(@F)
+	@$(HANDOFF_ENV) VIEW=$* VIEW_MODE=shift VIEWS_SOURCE=final VIEWS_DIR=$(HANDOFF_WORK)/shift_$* \
+	  VIEW_LIB_FILES="$(call handoff_libs,$*)" $(PNR) flow/lib/views.tcl 2>&1 | tee $(HANDOFF_WORK)/shift_$*.log | $(PROGRESS)
+	@cp $(HANDOFF_WORK)/shift_$*/$(@F) $@
 
 # constraints of each mode, at the slow corner
 $(HANDOFF_DIR)/$(DESIGN_NAME).%.sdc: $(HANDOFF_WORK)/handoff.md5
@@ -100,7 +110,22 @@ CHECK_HANDOFF = echo "[$(LEVEL)] hand-off check" && mkdir -p $(HANDOFF_WORK) && 
 check-handoff:
 	@$(CHECK_HANDOFF)
 
-# the check against faulty copies of the hand-off
+# timing of the views alone in a chip-side wrapper, at SS and FF in both modes
+HANDOFF_TIMING_DIR ?= $(HANDOFF_WORK)/timing
+HANDOFF_TIMING_CORNERS = slow fast
+handoff_cell_libs = $(foreach vt,$(ASAP7_USE_VT),$(call vt_libs,$(vt),$(call corner_tag,$(1))))
+.PHONY: handoff-timing
+
+handoff-timing: $(HANDOFF_MANIFEST)
+	@echo "[$(LEVEL)] hand-off view timing"
+	@mkdir -p $(HANDOFF_WORK)
+	@python3 scripts/handoff_timing.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --work $(HANDOFF_TIMING_DIR) \
+	  --corners $(HANDOFF_TIMING_CORNERS) \
+	  $(foreach corner,$(HANDOFF_TIMING_CORNERS),--libs "$(corner)=$(call handoff_cell_libs,$(corner))") \
+	  2>&1 | tee $(HANDOFF_WORK)/handoff_timing.rpt
+
+# the check and the view timing against faulty copies of the hand-off
 .PHONY: test-handoff
 test-handoff: $(HANDOFF_MANIFEST)
-	@bash tests/test_handoff.sh $(HANDOFF_DIR) $(HANDOFF_SOURCE_DIR)/final.def $(TECH_LEF)
+	@bash tests/test_handoff.sh $(HANDOFF_DIR) $(HANDOFF_SOURCE_DIR)/final.def $(TECH_LEF) \
+	  "$(call handoff_cell_libs,slow)"

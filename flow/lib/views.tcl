@@ -113,10 +113,21 @@ foreach file [glob -directory [file dirname $::env(SDC_FILE)] $design.*.sdc] {
 puts "== constraints without $dropped driving cell lines"
 
 # Read them as a timing view
-# The tile's constraints then leave scan_en free, so that the model keeps the shift arcs.
+# The tile's constraints then leave scan_en free, so that the model keeps the shift arcs. A shift view
+# leaves scan_en free at every level, because a case value would leave scan_en itself without arcs, and
+# so it also holds the arcs of mode func.
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+}
+set model ${design}_$view
+if {$mode ne "func"} {
+  set model ${design}_${mode}_$view
+  set ::scan_en_free 1
+}
 set ::timing_view 1
 set ::clock_tree_built [expr {$source ni {floorplan place}}]
-read_sdc [file join $sdc_dir [file tail $::env(SDC_FILE)]]
+read_sdc [file join $sdc_dir $design.$mode.sdc]
 
 # Read the corner's parasitics where the level has them, else estimate
 source $::env(SET_RC_TCL)
@@ -137,4 +148,4 @@ if {[file exists $spef]} {
 set setup [format %.1f [sta::worst_slack -max]]
 set hold [format %.1f [sta::worst_slack -min]]
 puts "== worst setup slack $setup ps, hold $hold ps"
-write_timing_model -library_name ${design}_$view [file join $views_dir ${design}_$view.lib]
+write_timing_model -library_name $model [file join $views_dir $model.lib]
