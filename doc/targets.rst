@@ -4,9 +4,10 @@ Target checks
 The specification sets five targets that the sign-off command does not measure: the tile's
 utilization, the width of the plain channels between the tiles, the share of SLVT cells, the reserved
 M7 tracks and the sum of the two levels' static IR drops. ``scripts/check_targets.py`` measures them on
-the routed layouts of both levels and on their sign-off reports. It reads DEF and LEF with its own
-parser and fails on any statement that it cannot read where the statement matters, on a missing file
-and on a missing report section.
+the routed layouts of both levels and on their sign-off reports. It reads DEF and LEF through OpenROAD's
+database (``flow/lib/layout_figures.tcl``, run by ``scripts/layout_figures.py``), and fails on any
+warning or error of the reader, on a missing file and on a missing report section. The floorplan check
+(``scripts/check_floorplan.py``) reads its figures the same way.
 
 Targets
 -------
@@ -123,10 +124,9 @@ Case                              Bad input                                     
 ``no-kit``                        ``FLOW_HOME`` empty and no ``--lef``           check could not run
 ================================  =============================================  ======================================
 
-The M7 shapes that the script reads from the R6 top were compared once with those that OpenROAD's DEF
-reader gives. The 29,664 shapes of the supply nets agree. Of the 4,436 shapes of the signal nets the
-reader's path iterator returns 4,431, because it leaves out the 5 patches (``RECT``). Both find no shape
-closer than 0.032 um to a reserved track.
+The M7 wire segments and vias come from the database's path iterator, and the patches (``RECT``) from
+the wire's own data, which the iterator leaves out. On the current top no shape lies closer than
+0.032 um to a reserved track.
 
 Limits of the checks
 --------------------
@@ -134,8 +134,7 @@ Limits of the checks
 * Only the plain M7 spacing is kept clear beside a reserved track. The end-of-line, corner and cut
   rules of M7 and V7 are left to the DRC run of sign-off.
 * Tile instances must be placed in orientation N, S, FN or FS, and other orientations fail as not
-  handled. A wire with a ``STYLE`` on M7, a ``SUBNET`` and a via with a cut ``PATTERN`` fail the same
-  way.
+  handled. A DEF with a ``STYLE``, a ``SUBNET`` or vias in ``FILLS`` fails as unreadable, on any layer.
 * The abstract is judged as it stands, so ``make handoff`` must run first. The outline check fails when
   the abstract is older than the top's die.
 * The IR sum rests on the figures of sign-off, and each level's figure is its worse rail, so the sum is

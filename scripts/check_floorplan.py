@@ -9,6 +9,8 @@ import sys
 import tomllib
 import traceback
 
+import layout_figures
+
 TILE_PIN_GROUPS = [
     ("broadcast I", r"bcast_i\[\d+\]"),
     ("broadcast Q", r"bcast_q\[\d+\]"),
@@ -60,466 +62,54 @@ class Failures:
             self.count += 1
 
 
-class DefError(Exception):
-    pass
+def read_layout(def_path, lef_paths):
+    """Figures of the placed level as OpenROAD reads them, in the shape of the checks below."""
+    try:
+        figures = layout_figures.read_layout(def_path, lef_paths, (RESERVED_LAYER,))
+    except layout_figures.FiguresError as error:
+        raise SystemExit(str(error))
+    dbu = figures["dbu"]
+    layers = [layer["name"] for layer in figures["layers"] if layer["type"] == "ROUTING"]
+    layer_info = {layer["name"]: {"direction": layer["direction"]} for layer in figures["layers"]}
+    sites = {name: (width / dbu, height / dbu) for name, (width, height) in figures["sites"].items()}
+    macros = {name: {"name": name, "class": macro["type"], "width": macro["width"] / dbu,
+                     "height": macro["height"] / dbu, "layers": set(macro["layers"]),
+                     "pins": {pin: {"direction": direction, "use": use} for pin, direction, use in macro["pins"]}}
+              for name, macro in figures["masters"].items()}
 
+    design = {"dbu": dbu, "die": tuple(figures["die"]), "rows": figures["rows"],
+              "widths": {layer["name"]: layer["width"] for layer in figures["layers"]
+                         if layer["type"] == "ROUTING" and layer["width"]},
+              "net_layers": set(figures["wire_layers"]), "special_layers": set(figures["special_layers"]),
+              "special_counts": figures["special_counts"], "special_shapes": {}, "net_shapes": {}, "tracks": {},
+              "placement_blockages": figures["blockages"],
+              "blockages": [{"layer": item["layer"], "rects": [tuple(item["box"])], "except_pg": item["except_pg"]}
+                            for item in figures["obstructions"]]}
+    for track in figures["tracks"]:
+        design["tracks"].setdefault((track["layer"], track["axis"]), set()).update(
+            range(track["start"], track["start"] + track["count"] * track["step"], track["step"]))
+    design["components"] = {
+        name: {"master": master, "placed": status in ("PLACED", "FIXED", "COVER"), "status": status, "x": x, "y": y,
+               "orient": orient, "halo": tuple(halo) if halo else None}
+        for name, master, status, x, y, orient, halo in figures["insts"]}
 
-def statements(text):
-    """Split LEF or DEF text into statements, one list of words each."""
-    text = re.sub(r"#.*", "", text)
-    for statement in text.split(";"):
-        words = statement.split()
-        if words:
-            yield words
-
-
-def read_lef(paths):
-    layers = []
-    layer_info = {}
-    macros = {}
-    sites = {}
-    vias = {}
-    for path in paths:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-        macro = None
-        layer = None
-        pin = None
-        site = None
-        via = None
-        via_layer = None
-        skip = None
-        for line in lines:
-            words = line.split("#")[0].split()
-            if not words:
-                continue
-            if skip is not None:
-                if words[0] == "END" and words[1:2] == [skip]:
-                    skip = None
-                continue
-            if macro is None and words[0] in ("VIARULE", "NONDEFAULTRULE", "PROPERTYDEFINITIONS"):
-                skip = words[1] if len(words) > 1 and words[0] != "PROPERTYDEFINITIONS" else words[0]
-                layer = None
-            elif macro is None and words[0] == "VIA" and len(words) >= 2:
-                via = words[1]
-                vias[via] = {}
-                layer = None
-            elif via is not None:
-                if words[0] == "LAYER":
-                    via_layer = words[1]
-                elif words[0] == "RECT":
-                    vias[via].setdefault(via_layer, []).append(tuple(float(word) for word in words[1:5]))
-                elif words[0] == "END" and words[1:2] == [via]:
-                    via = None
-            elif words[0] == "SITE" and macro is None and len(words) == 2:
-                site = words[1]
-            elif site is not None and words[0] == "SIZE":
-                sites[site] = (float(words[1]), float(words[3]))
-            elif words[0] == "END" and site is not None and len(words) == 2 and words[1] == site:
-                site = None
-            elif words[0] == "LAYER" and macro is None and len(words) == 2:
-                layer = words[1]
-                layer_info.setdefault(layer, {})
-            elif words[0] == "TYPE" and layer is not None and words[1].startswith("ROUTING"):
-                if layer not in layers:
-                    layers.append(layer)
-            elif (macro is None and layer is not None and words[0] in ("DIRECTION", "WIDTH")
-                  and len(words) == 3 and words[2] == ";"):
-                layer_info[layer].setdefault(words[0].lower(), words[1])
-            elif words[0] == "END" and layer is not None and len(words) == 2 and words[1] == layer:
-                layer = None
-            elif words[0] == "MACRO":
-                macro = {"name": words[1], "class": "", "width": 0.0, "height": 0.0, "pins": {}, "layers": set()}
-                macros[words[1]] = macro
-            elif macro is not None and words[0] == "CLASS" and pin is None:
-                macro["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif macro is not None and words[0] == "SIZE":
-                macro["width"] = float(words[1])
-                macro["height"] = float(words[3])
-            elif macro is not None and words[0] == "LAYER":
-                macro["layers"].add(words[1])
-            elif macro is not None and words[0] == "PIN":
-                pin = words[1]
-                macro["pins"][pin] = {"direction": "", "use": "SIGNAL"}
-            elif pin is not None and words[0] == "DIRECTION":
-                macro["pins"][pin]["direction"] = words[1]
-            elif pin is not None and words[0] == "USE":
-                macro["pins"][pin]["use"] = words[1]
-            elif words[0] == "END" and pin is not None and len(words) == 2 and words[1] == pin:
-                pin = None
-            elif words[0] == "END" and macro is not None and len(words) == 2 and words[1] == macro["name"]:
-                macro = None
-    return layers, layer_info, macros, sites, vias
-
-
-def read_def(path, layers, layer_info, lef_vias):
-    with open(path) as handle:
-        text = handle.read()
-    design = {"components": {}, "pins": {}, "nets": {}, "special_layers": set(), "net_layers": set(),
-              "rows": [], "blockages": [], "tracks": {}, "vias": {}, "special_shapes": {}, "net_shapes": {},
-              "lef_vias": lef_vias, "widths": {}}
-    section = None
-    for words in statements(text):
-        head = words[0]
-        if head == "END" and len(words) >= 2 and words[1] != "DESIGN":
-            section = None
-            words = words[2:]
-            if not words:
-                continue
-            head = words[0]
-        if section is None:
-            if head == "UNITS":
-                design["dbu"] = int(words[3])
-                design["widths"] = {layer: round(float(layer_info[layer]["width"]) * design["dbu"])
-                                    for layer in layers if "width" in layer_info.get(layer, {})}
-            elif head == "DIEAREA":
-                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
-                xs, ys = numbers[0::2], numbers[1::2]
-                design["die"] = (min(xs), min(ys), max(xs), max(ys))
-            elif head == "ROW":
-                design["rows"].append({"site": words[2], "x": int(words[3]), "y": int(words[4]),
-                                       "count": int(words[7]), "step": int(words[11])})
-            elif head == "TRACKS":
-                start, count, step = int(words[2]), int(words[4]), int(words[6])
-                for layer in words[words.index("LAYER") + 1:]:
-                    design["tracks"].setdefault((layer, words[1]), set()).update(
-                        range(start, start + count * step, step))
-            elif head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "REGIONS", "GROUPS",
-                          "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS"):
-                section = head
-            continue
-        if section in ("REGIONS", "GROUPS", "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "FILLS", "SCANCHAINS"):
-            continue
-        if head != "-":
-            raise SystemExit(f"{path}: statement not understood in {section}: {' '.join(words[:6])}")
-        try:
-            if section == "VIAS":
-                design["vias"][words[1]] = read_via(words)
-            elif section == "COMPONENTS":
-                design["components"][unescape(words[1])] = read_component(words)
-            elif section == "PINS":
-                design["pins"][unescape(words[1])] = read_pin(words, design)
-            elif section in ("NETS", "SPECIALNETS"):
-                read_net(words, design, section == "SPECIALNETS")
-            elif section == "BLOCKAGES":
-                design["blockages"].append(read_blockage(words))
-        except (DefError, ValueError, IndexError, KeyError) as error:
-            raise SystemExit(f"{path}: {section} statement {' '.join(words[:3])} not understood: {error}")
-    for key in ("dbu", "die"):
-        if key not in design:
-            raise SystemExit(f"{path}: no {key}")
-    return design
-
-
-def unescape(name):
-    return name.replace("\\", "")
-
-
-def read_numbers(words, index, count):
-    numbers = []
-    while len(numbers) < count:
-        if words[index] not in ("(", ")"):
-            numbers.append(int(words[index]))
-        index += 1
-    if words[index:index + 1] == [")"]:
-        index += 1
-    return numbers, index
-
-
-def read_point(words, index, last):
-    """Read '( x y [extension] )', where '*' repeats a coordinate of the last point."""
-    if words[index] != "(":
-        raise DefError(f"point expected at '{words[index]}'")
-    end = words.index(")", index)
-    values = words[index + 1:end]
-    if len(values) not in (2, 3) or ("*" in values[:2] and last is None):
-        raise DefError(f"point ( {' '.join(values)} ) not understood")
-    x = last[0] if values[0] == "*" else int(values[0])
-    y = last[1] if values[1] == "*" else int(values[1])
-    extension = int(values[2]) if len(values) == 3 else None
-    return (x, y, extension), end + 1
-
-
-def ordered_box(x1, y1, x2, y2):
-    return (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
-
-
-def read_via(words):
-    shapes = {}
-    options = {}
-    counts = {"CUTSIZE": 2, "CUTSPACING": 2, "ORIGIN": 2, "ROWCOL": 2, "ENCLOSURE": 4, "OFFSET": 4}
-    index = 2
-    while index < len(words):
-        word = words[index]
-        if word == "RECT":
-            layer = words[index + 1]
-            numbers, index = read_numbers(words, index + 2, 4)
-            shapes.setdefault(layer, []).append(ordered_box(*numbers))
-            continue
-        if word in counts:
-            options[word], index = read_numbers(words, index + 1, counts[word])
-            continue
-        if word == "LAYERS":
-            options[word] = words[index + 1:index + 4]
-            index += 4
-            continue
-        index += 1
-    if "LAYERS" in options:
-        bottom, cut, top = options["LAYERS"]
-        cut_x, cut_y = options["CUTSIZE"]
-        space_x, space_y = options["CUTSPACING"]
-        rows, columns = options.get("ROWCOL", (1, 1))
-        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
-        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
-        bottom_x, bottom_y, top_x, top_y = options["ENCLOSURE"]
-        origin_x, origin_y = options.get("ORIGIN", (0, 0))
-        shift = options.get("OFFSET", (0, 0, 0, 0))
-        for layer, (enclosure_x, enclosure_y), (offset_x, offset_y) in (
-                (bottom, (bottom_x, bottom_y), shift[0:2]), (top, (top_x, top_y), shift[2:4]), (cut, (0, 0), (0, 0))):
-            x = origin_x + offset_x
-            y = origin_y + offset_y
-            shapes.setdefault(layer, []).append((x - half_x - enclosure_x, y - half_y - enclosure_y,
-                                                 x + half_x + enclosure_x, y + half_y + enclosure_y))
-    if not shapes:
-        raise DefError("via without shapes")
-    return shapes
-
-
-def via_shapes(design, name):
-    if name not in design["vias"] and name in design["lef_vias"]:
-        dbu = design["dbu"]
-        design["vias"][name] = {layer: [tuple(round(value * dbu) for value in box) for box in boxes]
-                                for layer, boxes in design["lef_vias"][name].items()}
-    return design["vias"].get(name)
-
-
-def read_component(words):
-    component = {"master": words[2], "placed": False, "status": "UNPLACED", "halo": None}
-    for index, word in enumerate(words):
-        if word in ("PLACED", "FIXED", "COVER"):
-            component.update(placed=True, status=word, x=int(words[index + 2]), y=int(words[index + 3]),
-                             orient=words[index + 5])
-        elif word == "HALO":
-            values = [int(value) for value in words[index + 1:index + 6] if re.fullmatch(r"-?\d+", value)]
-            component["halo"] = tuple(values[:4])
-    return component
-
-
-def transform(box, orient):
-    """A box of a pin or via, relative to its origin, turned as DEF orients it."""
-    turns = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
-             "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
-             "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x)}
-    x1, y1 = turns[orient](box[0], box[1])
-    x2, y2 = turns[orient](box[2], box[3])
-    return ordered_box(x1, y1, x2, y2)
-
-
-def read_pin(words, design):
-    pin = {"net": "", "layers": [], "use": "SIGNAL", "direction": "", "boxes": []}
-    ports = [{"shapes": [], "place": None}]
-    index = 2
-    while index < len(words):
-        word = words[index]
-        if word == "PORT":
-            if ports[-1]["shapes"] or ports[-1]["place"]:
-                ports.append({"shapes": [], "place": None})
-        elif word in ("NET", "USE", "DIRECTION"):
-            pin[word.lower()] = unescape(words[index + 1]) if word == "NET" else words[index + 1]
-            index += 1
-        elif word == "LAYER":
-            layer = words[index + 1]
-            numbers, index = read_numbers(words, words.index("(", index), 4)
-            ports[-1]["shapes"].append((layer, ordered_box(*numbers)))
-            continue
-        elif word == "POLYGON":
-            layer = words[index + 1]
-            index += 2
-            points = []
-            while index < len(words) and words[index] != "+":
-                if words[index] == "(":
-                    point, index = read_point(words, index, points[-1] if points else None)
-                    points.append(point)
-                else:
-                    index += 1
-            xs = [point[0] for point in points]
-            ys = [point[1] for point in points]
-            ports[-1]["shapes"].append((layer, (min(xs), min(ys), max(xs), max(ys))))
-            continue
-        elif word == "VIA":
-            name = words[index + 1]
-            shapes = via_shapes(design, name)
-            if shapes is None:
-                raise DefError(f"unknown via {name}")
-            point, index = read_point(words, words.index("(", index), None)
-            for layer, boxes in shapes.items():
-                if layer not in design["widths"]:
-                    continue
-                for box in boxes:
-                    ports[-1]["shapes"].append((layer, (box[0] + point[0], box[1] + point[1],
-                                                        box[2] + point[0], box[3] + point[1])))
-            continue
-        elif word in ("PLACED", "FIXED", "COVER"):
-            ports[-1]["place"] = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
-            index += 5
-        index += 1
-    for port in ports:
-        pin["layers"].extend(layer for layer, _ in port["shapes"])
-        if port["place"] is None:
-            continue
-        x, y, orient = port["place"]
-        if "x" not in pin:
-            pin.update(x=x, y=y, orient=orient)
-        for layer, box in port["shapes"]:
-            x1, y1, x2, y2 = transform(box, orient)
-            pin["boxes"].append((layer, (x1 + x, y1 + y, x2 + x, y2 + y)))
-    return pin
-
-
-def wire_box(start, end, width, extension):
-    (x1, y1, extension1), (x2, y2, extension2) = start, end
-    half = width / 2
-    extension1 = extension if extension1 is None else extension1
-    extension2 = extension if extension2 is None else extension2
-    if y1 == y2:
-        (low, low_extension), (high, high_extension) = sorted(((x1, extension1), (x2, extension2)))
-        return (low - low_extension, y1 - half, high + high_extension, y1 + half)
-    if x1 == x2:
-        (low, low_extension), (high, high_extension) = sorted(((y1, extension1), (y2, extension2)))
-        return (x1 - half, low - low_extension, x1 + half, high + high_extension)
-    raise DefError(f"diagonal wire from ( {x1} {y1} ) to ( {x2} {y2} )")
-
-
-def read_route(words, index, special, design, shapes):
-    """Read the paths of one ROUTED, FIXED, COVER or SHIELD option with its NEW parts."""
-    widths = design["widths"]
-    while True:
-        index += 2 if words[index] == "SHIELD" else 1
-        layer = words[index]
-        if layer not in widths:
-            raise DefError(f"wire on unknown layer {layer}")
-        width = widths[layer]
-        index += 1
-        if special:
-            width = int(words[index])
-            index += 1
-        extension = 0 if special else width / 2
-        last = None
-        while index < len(words):
-            word = words[index]
-            if word == "+" and words[index + 1:index + 2] in (["SHAPE"], ["STYLE"], ["MASK"]):
-                index += 3
-            elif word in ("MASK", "STYLE", "TAPERRULE"):
-                index += 2
-            elif word == "TAPER":
-                index += 1
-            elif word == "VIRTUAL":
-                last, index = read_point(words, index + 1, last)
-            elif word == "(":
-                point, index = read_point(words, index, last)
-                if last is not None:
-                    shapes.append((layer, wire_box(last, point, width, extension), "wire"))
-                last = point
-            elif word == "RECT":
-                if last is None:
-                    raise DefError("RECT without a point")
-                numbers, index = read_numbers(words, index + 1, 4)
-                shapes.append((layer, ordered_box(last[0] + numbers[0], last[1] + numbers[1],
-                                                  last[0] + numbers[2], last[1] + numbers[3]), "wire"))
-            elif via_shapes(design, word) is not None:
-                if last is None:
-                    raise DefError(f"via {word} without a point")
-                positions = [(last[0], last[1])]
-                index += 1
-                if words[index:index + 1] == ["DO"]:
-                    columns, rows = int(words[index + 1]), int(words[index + 3])
-                    step_x, step_y = int(words[index + 5]), int(words[index + 6])
-                    positions = [(last[0] + column * step_x, last[1] + row * step_y)
-                                 for column in range(columns) for row in range(rows)]
-                    index += 7
-                metals = []
-                for via_layer, boxes in via_shapes(design, word).items():
-                    if via_layer not in widths:
-                        continue
-                    metals.append(via_layer)
-                    for x, y in positions:
-                        for box in boxes:
-                            shapes.append((via_layer, (box[0] + x, box[1] + y, box[2] + x, box[3] + y), "via"))
-                if not special and layer in metals and len(metals) == 2:
-                    layer = metals[1 - metals.index(layer)]
-                    width = widths[layer]
-                    extension = width / 2
-            elif word in ("+", "NEW"):
-                break
-            else:
-                raise DefError(f"'{word}' not understood in a route on {layer}")
-        if index < len(words) and words[index] == "NEW":
-            continue
-        return index
-
-
-def read_net(words, design, special):
-    name = unescape(words[1])
-    connections = []
-    index = 2
-    while index < len(words) and words[index] == "(":
-        end = words.index(")", index)
-        connections.append((unescape(words[index + 1]), words[index + 2]))
-        index = end + 1
-    shapes = []
-    while index < len(words):
-        if words[index] != "+" or index + 1 >= len(words):
-            raise DefError(f"'{words[index]}' not understood")
-        option = words[index + 1]
-        if option in ("ROUTED", "FIXED", "COVER", "SHIELD", "NOSHIELD"):
-            index = read_route(words, index + 1, special, design, shapes)
-        elif special and option in ("RECT", "POLYGON"):
-            layer = words[index + 2]
-            index += 3
-            if words[index:index + 2] == ["+", "MASK"]:
-                index += 3
-            points = []
-            while index < len(words) and words[index] != "+":
-                point, index = read_point(words, index, points[-1] if points else None)
-                points.append(point)
-            if layer not in design["widths"] or len(points) < 2:
-                raise DefError(f"{option} on {layer} not understood")
-            shapes.append((layer, (min(point[0] for point in points), min(point[1] for point in points),
-                                   max(point[0] for point in points), max(point[1] for point in points)), "wire"))
-        elif special and option == "VIA":
-            via = via_shapes(design, words[index + 2])
-            index += 3
-            if via is None or words[index] not in ("(", "N"):
-                raise DefError(f"via {words[index - 1]} not understood")
-            index += 1 if words[index] == "N" else 0
-            while index < len(words) and words[index] == "(":
-                point, index = read_point(words, index, None)
-                for layer, boxes in via.items():
-                    if layer in design["widths"]:
-                        shapes.extend((layer, (box[0] + point[0], box[1] + point[1],
-                                               box[2] + point[0], box[3] + point[1]), "via") for box in boxes)
-        else:
-            index += 2
-            while index < len(words) and words[index] != "+":
-                index += 1
-    layers = {layer for layer, _, _ in shapes}
-    if special:
-        design["special_shapes"].setdefault(name, []).extend(shapes)
-        design["special_layers"].update(layers)
-    else:
-        design["nets"][name] = connections
-        design["net_shapes"][name] = shapes
-        design["net_layers"].update(layers)
-
-
-def read_blockage(words):
-    blockage = {"words": words, "layer": words[2] if words[1] == "LAYER" else None, "rects": [],
-                "except_pg": "EXCEPTPGNET" in words}
-    for index, word in enumerate(words):
-        if word == "RECT":
-            numbers, _ = read_numbers(words, index + 1, 4)
-            blockage["rects"].append(ordered_box(*numbers))
-    return blockage
+    # Place each pin at the centre of its shapes, which the placer draws about the pin's origin
+    design["pins"] = {}
+    for pin in figures["pins"]:
+        boxes = [(layer, tuple(box)) for layer, *box in pin["boxes"]]
+        entry = {"net": pin["net"], "use": pin["use"], "direction": pin["direction"], "boxes": boxes,
+                 "layers": [layer for layer, _ in boxes]}
+        if pin["placed"] and boxes:
+            entry["x"] = (min(box[0] for _, box in boxes) + max(box[2] for _, box in boxes)) / 2
+            entry["y"] = (min(box[1] for _, box in boxes) + max(box[3] for _, box in boxes)) / 2
+        design["pins"][pin["name"]] = entry
+    design["nets"] = {name: [tuple(connection) for connection in connections]
+                      for name, connections in figures["nets"]}
+    for layer, x0, y0, x1, y1, owner, kind in figures["shapes"]:
+        if kind in ("special", "regular"):
+            shapes = design["special_shapes" if kind == "special" else "net_shapes"]
+            shapes.setdefault(owner.split()[0], []).append((layer, (x0, y0, x1, y1), kind))
+    return layers, layer_info, macros, sites, design
 
 
 def netlist_area(path, macros):
@@ -631,8 +221,7 @@ def main():
         settings["SCAN_CHAINS"] = os.environ["SCAN_CHAINS"].strip()
 
     print(f"== reading {args.def_file}", flush=True)
-    layers, layer_info, macros, sites, vias = read_lef(args.lef)
-    design = read_def(args.def_file, layers, layer_info, vias)
+    layers, layer_info, macros, sites, design = read_layout(args.def_file, args.lef)
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     failures = Failures()
@@ -692,8 +281,7 @@ def main():
     failures.check("core margin", min(margins) > 0,
                    "margins " + " ".join(f"{margin / dbu:.3f}" for margin in margins) + " um")
     failures.check("cells in the core", not outside, f"{len(outside)} cells reach into the margin {outside[:5]}")
-    hard_blockages = [blockage for blockage in design["blockages"]
-                      if "PLACEMENT" in blockage["words"] and "SOFT" not in blockage["words"]]
+    hard_blockages = [blockage for blockage in design["placement_blockages"] if not blockage["soft"]]
     print(f"note: {len(hard_blockages)} placement blockages")
     if top:
         check_top_keepouts(design, macros, tiles, core, row_height, settings, failures)
@@ -722,9 +310,10 @@ def main():
         failures.check("square tile", abs(core_width - core_height) < 0.06,
                        f"core {core_width:.3f} x {core_height:.3f} um, die {(die[2] - die[0]) / dbu:.3f} x "
                        f"{(die[3] - die[1]) / dbu:.3f} um")
-        side_ok = all(pin.get("orient") in ("N", "S") for pin in signal_pins.values())
+        side_ok = all(any(box[1] <= die[1] or box[3] >= die[3] for _, box in pin["boxes"])
+                      for pin in signal_pins.values())
         failures.check("pins across the mirror axis", side_ok,
-                       "every pin faces north or south, so MX keeps the outer and inner edges")
+                       "every pin lies on the north or south edge, so MX keeps the outer and inner edges")
 
     print("== scan", flush=True)
     netlist = Netlist(design, macros)
@@ -751,8 +340,8 @@ def main():
         failures.check("supply pins", on_mesh and set(SUPPLY_NETS) <= set(supply_pins),
                        f"{sorted(supply_pins)} on {supply_pin_layers}")
         for net in SUPPLY_NETS:
-            wires = [layer for layer, _, kind in design["special_shapes"].get(net, []) if kind == "wire"]
-            counts = {layer: wires.count(layer) for layer in MESH_LAYERS}
+            wires = design["special_counts"].get(net, {})
+            counts = {layer: wires.get(layer, {}).get("wire", 0) for layer in MESH_LAYERS}
             failures.check(f"{net} mesh", all(counts.values()),
                            ", ".join(f"{count} straps on {layer}" for layer, count in counts.items()))
     else:

@@ -14,10 +14,14 @@ COMPONENTS 6 ;
     - TAP_0 TAPCELL_ASAP7_75t_L + SOURCE DIST + FIXED ( 702 270 ) N ;
     - FILLER_0 FILLER_ASAP7_75t_L + SOURCE DIST + PLACED ( 648 270 ) N ;
 END COMPONENTS
-PINS 1 ;
+PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( 540 42 ) N ;
+    - tile_run + NET tile_run + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 432 42 ) N ;
 END PINS
 END DESIGN
