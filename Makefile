@@ -93,8 +93,11 @@ scan-flush:
 # four-state reset simulation of the RTL and of the routed top
 reset-sim:
 	@status=0; \
-	tools/sim/reset_sim.sh rtl || status=1; \
-	tools/sim/reset_sim.sh netlist || status=1; \
+	for view in rtl netlist; do \
+	  for schedule in "" --core-in-traffic --ring-in-traffic; do \
+	    tools/sim/reset_sim.sh $$view $$schedule || status=1; \
+	  done; \
+	done; \
 	exit $$status
 
 # flat timing across the hierarchy at SS and FF, from the sign-off folders unless FLAT_SOURCE names another

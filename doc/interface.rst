@@ -346,7 +346,7 @@ cleared at the fifth ``ring_clk`` edge after ``ring_rst_n`` falls, up to 50 ns, 
 ``R_CORE`` cycles (53 ns) ends after the transmit enable that the core synchronizes is known. The ring's
 data registers in the tiles have no reset and are flushed by the ring itself within ``CHANNELS + 2``
 ``ring_clk`` edges of power-up, which ``R_RING`` plus ``R_RING_ACCEPT`` exceeds. With shorter resets the
-status outputs and ``ring_out_data`` can be unknown for some cycles after reset.
+status outputs and ``ring_out_data`` can stay unknown after reset.
 
 Core reset (``rst_n``)
    Clears every control register and counter of the core domain, the modulator state and the active
@@ -378,6 +378,6 @@ Name                          Value   Meaning
 ``D_OVERLOAD``                3       cycles from a tile's ``overload`` to ``status_overload``
 ``R_CORE``                    48      minimum ``rst_n`` low time, ``clk`` cycles
 ``R_RING``                    12      minimum ``ring_rst_n`` low time, ``ring_clk`` cycles
-``R_RING_ACCEPT``             7       ``ring_clk`` cycles after ``ring_rst_n`` rises before a word is taken
+``R_RING_ACCEPT``             8       ``ring_clk`` cycles after ``ring_rst_n`` rises before a word is taken
 ``R_CORE_READY``              7       ``clk`` cycles after ``rst_n`` rises by which ``stream_ready`` has risen
 ============================  ======  ===================================================================

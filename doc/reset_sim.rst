@@ -6,9 +6,11 @@ output of the macro is 0 or 1 once the resets have done their work. It runs in f
 on the routed netlist. All registers and latches start unknown (X), because nothing is initialized, and
 every input is unknown until the testbench drives it. The testbench then drives the inputs to their idle
 values, asserts both resets for their minimum lengths, releases them and lets the macro idle for 400
-``clk`` cycles while it checks the outputs. The script reads ``R_CORE``, ``R_RING``, ``R_CORE_READY``
-and ``R_RING_ACCEPT`` from the table of latencies in ``doc/interface.rst`` and stops if one of them has
-no number.
+``clk`` cycles while it checks the outputs. Two more runs start in the same way, then configure the macro
+over the ring, stream samples with the transmit enable on and pulse one reset alone in the middle of the
+traffic (see `Resets in traffic`_). The script reads ``R_CORE``, ``R_RING``, ``R_CORE_READY`` and
+``R_RING_ACCEPT`` from the table of latencies in ``doc/interface.rst`` and stops if one of them has no
+number.
 
 The netlist run takes ``build/dsm_top/final.v`` and ``build/dsm_tile/final.v`` with the kit's Verilog
 cell models, with the specify blocks off and without delays. The kit has models of its RVT cells only.
@@ -26,6 +28,8 @@ You run the simulation from the repository root:
 
    tools/sim/reset_sim.sh rtl
    tools/sim/reset_sim.sh netlist
+   tools/sim/reset_sim.sh netlist --core-in-traffic
+   tools/sim/reset_sim.sh netlist --ring-in-traffic
 
 Each run works in ``build/reset-sim/VIEW-MODE/`` and leaves its log there as ``run.log``. The netlists are
 copied into that folder first, so that a layout run that rewrites them cannot change a simulation in
@@ -40,6 +44,10 @@ Option                  Schedule
                         edges, so that the ring is clear before the core leaves reset
 ``--core-reset-only``   ``rst_n`` as above, ``ring_rst_n`` never asserted
 ``--no-reset``          neither reset asserted
+``--core-in-traffic``   both resets at their minimum lengths, traffic, then ``rst_n`` alone low for
+                        ``R_CORE`` ``clk`` edges while the ring runs on
+``--ring-in-traffic``   both resets at their minimum lengths, traffic, then ``ring_rst_n`` alone low
+                        for ``R_RING`` ``ring_clk`` edges while samples flow
 ======================  =========================================================================
 
 These environment variables change a run:
@@ -51,15 +59,22 @@ Variable               Default                  Effect
                                                 ``ring_clk`` against ``clk``
 ``CORE_EDGES``         ``R_CORE``               ``clk`` edges for which ``rst_n`` is held low
 ``RING_EDGES``         ``R_RING``               ``ring_clk`` edges for which ``ring_rst_n`` is held low
+``PULSE_EDGES``        the minimum length       edges for which the reset pulse in traffic is held low
+``FAULT``              ``none``                 bad input of a traffic run for the negative tests:
+                                                ``x-control`` (the ``CONTROL`` write after the pulse
+                                                carries an unknown enable), ``x-reset`` (the pulse
+                                                drives X instead of 0) or ``no-stream``
 ``RESET_SIM_TIMEOUT``  900                      seconds before the run is stopped and fails
 ``INTERFACE``          ``doc/interface.rst``    file that gives the reset lengths and latencies
 ``BUILD``              ``build``                folder that holds the netlists and ``reset-sim/``
 =====================  =======================  ========================================================
 
-The script prints the testbench's report and ends with ``PASS`` (exit 0) or ``FAIL``. It exits 1 when
-the testbench has found an unknown or wrong output and 2 when the run cannot be judged: a missing
-netlist or cell model, an unknown option, a compile error, a crash, a time-out or a log without the
-testbench's verdict.
+A run with ``FAULT`` set works in ``build/reset-sim/VIEW-MODE-FAULT/``. The script prints the
+testbench's report and ends with ``PASS`` (exit 0) or ``FAIL``. It exits 1 when the testbench has found an
+unknown or wrong output and 2 when the run cannot be judged: a missing netlist or cell model, an unknown
+option or fault, a compile error, a crash, a time-out, a check that does not reopen within 2 us of a
+pulse, a traffic run in which the stream, the drive outputs or the ring did not move before and after
+the pulse, or a log without the testbench's verdict.
 
 What is checked
 ---------------
@@ -83,23 +98,122 @@ Port                   Checked from
 
 The same schedule opens the checks when a reset is left out, so the negative runs are judged at the same
 points. ``ring_out_data`` is checked like every other output, although a receiver takes it only with
-``ring_out_valid``.
+``ring_out_valid``. An idle run starts its 400 cycles once every port is checked.
+
+In a traffic run every check belongs to a window. The power-up window of each port ends when the pulse
+begins. The ports of the pulsed reset's domain are then checked again from the same points as above,
+counted from the pulse: ``stream_ready``, ``drive_data``, ``status_*`` and ``scan_out`` for a core reset,
+and ``ring_out_valid``, ``ring_out_data`` and ``scan_out`` for a ring reset. Every other port stays
+checked without a gap, because the interface specification lets each reset leave the other domain
+running. The second window lasts to the end of the run. An unknown port in the gap of a window is
+printed as a note but does not fail the run. ``stream_ready`` must be 0 during a core reset pulse, and
+``drive_data`` 0 from its fifth ``clk`` edge, as at power-up. If the pulse is shorter than five edges,
+``drive_data`` is checked again from ``R_CORE_READY`` edges after ``rst_n`` rises.
+
+Resets in traffic
+-----------------
+
+Both traffic runs first reset the macro as at power-up and wait until every output is checked. The
+testbench then writes ``WEIGHT_I`` and ``WEIGHT_Q`` of every tile with random values, sets
+``FRAME_LENGTH`` to 31 and ``CONTROL`` to 1 and writes ``ARM``. It reads ``COMMIT_STATUS`` until ``busy``
+is 0, streams for 300 more ``clk`` cycles and then writes a second ``ARM`` to the tail shortly before the
+pulse. The ring reset falls 7 ``ring_clk`` edges after the ARM payload is offered, so that the ARM is on
+its way through the tiles (the tail takes it at the eighteenth edge). The core reset falls 21 edges
+after it, once the tail has taken the ARM and passed it to the core. After the pulse the testbench
+writes ``CONTROL`` again (and ``FRAME_LENGTH`` after a ring reset), arms a third commit, reads
+``COMMIT_STATUS`` until it is idle and then streams for 1200 more ``clk`` cycles.
+
+Throughout, the source offers random samples and holds each one until it is taken, with a gap of 1 to 8
+cycles before about one sample in 16, so that the macro sees underruns. ``frame_sync`` is pulsed every 64
+to 160 cycles so that an arm is tagged soon. The ring carries a packet whenever no configuration packet
+is waiting: reads of the tiles' weights, of ``INFO`` and of the tail's registers other than
+``COMMIT_STATUS``, weight writes, ``STATUS_CLEAR``, ``NOP`` and reserved opcodes, with 0 to 2 idle cycles
+between packets. No word is offered from the fall of ``ring_rst_n`` until ``R_RING_ACCEPT`` cycles after
+it rises, apart from the payload of a packet that was already started. Reads of ``COMMIT_STATUS`` come
+only from the polls, so every answer on ``ring_out`` belongs to one.
+
+The testbench works on the ports only. It reads the state of a commit through ``COMMIT_STATUS`` and
+judges no value of it, because only unknown outputs are checked here.
+
+After a ring reset the head stays closed until the tail has seen the core idle. With ``R_RING_ACCEPT``
+at 7, these runs showed that this takes one ``ring_clk`` cycle longer: the head dropped the first weight
+write after power-up (header ``a100``, the ``WEIGHT_I`` of node 1) and marked it ``DROPPED``, although no
+arm was on its way. The interface specification now gives ``R_RING_ACCEPT`` as 8, and no such drop is
+seen. The testbench still sends every dropped configuration write again, as a host must, because a
+pending weight that was never written is unknown and reaches ``drive_data`` at the next commit. The
+drops that remain are those of weight writes that meet the armed commit on purpose.
 
 Results
 -------
 
-The figures below come from ``tools/sim/reset_sim.sh`` on the RTL and on the netlists
+The figures below come from ``tools/sim/reset_sim.sh`` on the RTL and on the current routed netlists,
 with the MD5 prefixes ``74e225e0bfb6`` (``dsm_top``) and ``adbb9d89b3d5`` (``dsm_tile``), the routed
-layouts of runs R7 and R8. Each run took 1 to 3 s of wall time.
+layouts of runs R7 and R8. Each run took 1 to 3 s of wall time. The faults are counted over the sample
+points of the run (seed 1), and every run was repeated with seeds 2 to 5, which set ``ring_clk`` phases
+of 6.906, 6.138, 8.316 and 1.144 ns against 7.241 ns for seed 1.
 
-=========  ======================  ======  ==========  ===============================================
-View       Schedule                Result  Faults      Ports with a fault
-=========  ======================  ======  ==========  ===============================================
-RTL        minimum lengths         PASS    0 of 637    seeds 1, 2 and 3
-netlist    minimum lengths         PASS    0 of 637    seeds 1, 2 and 3
-netlist    ``--core-reset-only``   FAIL    exit 1      ``ring_clk`` side never reset
-netlist    ``--no-reset``          FAIL    exit 1      every port
-=========  ======================  ======  ==========  ===============================================
+=========  ======================  ======  ===========  ============================================
+View       Schedule                Result  Faults       Seeds and ports with a fault
+=========  ======================  ======  ===========  ============================================
+RTL        minimum lengths         PASS    0 of 638     seeds 1 to 5 pass
+netlist    minimum lengths         PASS    0 of 638     seeds 1 to 5 pass
+RTL        ``--core-in-traffic``   PASS    0 of 4,447   seeds 1 to 5 pass
+netlist    ``--core-in-traffic``   PASS    0 of 4,447   seeds 1 to 5 pass
+RTL        ``--ring-in-traffic``   PASS    0 of 4,467   seeds 1 to 5 pass
+netlist    ``--ring-in-traffic``   PASS    0 of 4,467   seeds 1 to 5 pass
+netlist    ``--core-reset-only``   FAIL    exit 1       ``ring_clk`` side never reset
+netlist    ``--no-reset``          FAIL    exit 1       every port
+=========  ======================  ======  ===========  ============================================
+
+The netlist runs in traffic report these windows for seed 1. Each check has 0 faults. The samples are
+the sample points at which the port was checked in that window.
+
+=================  ==================  ===============  ===============  ===============  ===============
+Port               Window              Core run from    Samples          Ring run from    Samples
+=================  ==================  ===============  ===============  ===============  ===============
+``stream_ready``   after power-up      0.278 ns         2,610            0.278 ns         2,474
+``drive_data``     after power-up      5.282 ns         2,606            5.282 ns         2,470
+``status_*``       after power-up      60.882 ns        2,551            60.882 ns        2,415
+``ring_out_*``     after power-up      194.741 ns       2,417            194.741 ns       2,281
+``scan_out``       after power-up      193.210 ns       2,419            193.210 ns       2,283
+``stream_ready``   after the pulse     2,613.256 ns     1,837            2,477.241 ns     1,993
+``drive_data``     after the pulse     2,618.482 ns     1,832            2,477.241 ns     1,993
+``status_*``       after the pulse     2,674.082 ns     1,777            2,477.241 ns     1,993
+``ring_out_*``     after the pulse     2,613.200 ns     1,837            2,664.741 ns     1,806
+``scan_out``       after the pulse     2,674.082 ns     1,777            2,662.962 ns     1,808
+=================  ==================  ===============  ===============  ===============  ===============
+
+The power-up windows end at the fall of the pulse, 2,613.2 ns (``rst_n``) and 2,477.2 ns
+(``ring_rst_n``). In the core run ``stream_ready`` was 0 at all 48 samples of the pulse and
+``drive_data`` 0 at all 44 samples from its fifth edge. No port was unknown in the gap of a window.
+
+The traffic that the runs saw, before the pulse and after the second windows opened (netlist, seed 1):
+
+==========================================  ===============  ===============
+Count                                       Core run         Ring run
+==========================================  ===============  ===============
+Samples taken                               194, 397         162, 355
+Cycles with ``status_run`` high             771, 1,588       645, 1,418
+Cycles with ``status_underrun`` high        0, 9             0, 9
+Cycles with a drive code other than 0       623, 1,360       497, 1,414
+``status_commit`` pulses                    1, 1             1, 1
+Valid words on ``ring_out``                 153, 121         144, 108
+``DROPPED`` headers on ``ring_out``         3, 2             2, 2
+``COMMIT_STATUS`` after the last commit     ``0x0202``       ``0x0102``
+==========================================  ===============  ===============
+
+The RTL runs give the same counts, except for the cycles with a drive code other than 0 (619 and 1,360
+in the core run, 493 and 1,414 in the ring run). The count of commits in ``COMMIT_STATUS[15:8]`` shows
+that the ARM sent before the core reset did not commit, and that the ring reset cleared the count.
+
+Two probes with shortened pulses were run on the netlist and not kept as tests. A core reset pulse of 1
+or 2 ``clk`` edges passed with no unknown output. A ring reset pulse of 1 ``ring_clk`` edge also passed
+with no unknown output, but the poll of ``COMMIT_STATUS`` after the pulse had no answer in 20 reads, and
+a pulse of 2 edges passed. A reset that is shorter than its minimum in the middle of traffic therefore
+does not show as an unknown output, because every register was known before it. With the power-up
+resets at 32 and 4 cycles (``CORE_EDGES=32 RING_EDGES=4``) the core traffic run fails on every port but
+``ring_out_valid``, in the power-up window and after the pulse, and the unknown outputs last to the end
+of the run (6.2 us). The cause of that was not traced.
 
 Minimum lengths of 32 and 4 cycles
 ----------------------------------
@@ -158,22 +272,38 @@ Each of these commands succeeds only if the check fails in the way expected:
    tools/sim/reset_sim.sh netlist --core-reset-only; test $? -eq 1
    tb/reset_sim/negative.sh
 
-``tb/reset_sim/negative.sh`` runs both of them and eight more cases, and ends with ``PASS`` when every
+``tb/reset_sim/negative.sh`` runs both of them and 15 more cases, and ends with ``PASS`` when every
 case gives the expected exit. It derives a netlist in ``build/reset-sim/negative/`` whose ring reset
 synchronizer has its set pins tied high, and expects ``--long-reset`` to pass on the real netlist and
-fail on the derived one. It also expects exit 2 for a missing netlist, a netlist cut short, a netlist
-with a cell that has no model, an interface specification without ``R_CORE``, a time-out and an unknown
-option.
+fail on the derived one.
+
+Five cases feed an unknown into a traffic run after the pulse and expect exit 1, with every fault in
+the window after the pulse and none in the power-up window: ``FAULT=x-control`` on the netlist in both
+traffic runs and on the RTL in the ring run, and ``FAULT=x-reset`` on the netlist in both traffic runs.
+The unknown enable reaches ``status_run`` 2.2 ns after the written word appears on ``ring_out_data``, then
+``stream_ready``, ``status_underrun``, ``drive_data``, ``status_overload``, ``status_commit`` and
+``scan_out``.
+
+The script also expects exit 2 for a missing netlist, a netlist cut short, a netlist with a cell that has
+no model, an interface specification without ``R_CORE``, a time-out, an unknown option, an unknown
+``FAULT`` and a traffic run without a stream (``FAULT=no-stream``). The whole script took 101 s.
 
 Limits
 ------
 
 The RTL run is optimistic where the netlist run is not. An ``if`` on an unknown condition takes its
 ``else`` branch, so with no reset at all the RTL shows known ``drive_data`` and ``status_overload``, which
-the netlist does not. Only the netlist run shows what the gates do with an unknown reset, and even there an unknown
-that cancels in silicon can survive or not according to how synthesis has built the logic, so the
-result can change from one netlist to the next without a change of the RTL. Both runs only
-idle, with no stream, no ring traffic and ``scan_en`` at 0. Internal registers are not checked unless
-they reach a port, so an unknown sticky bit or counter that no port shows in idle is not reported. Only
-the ``ring_clk`` phases of seeds 1, 2, 3, 6 and 10 were run, and a ring reset without a core reset was
-not run.
+the netlist does not. Only the netlist run shows what the gates do with an unknown reset, and even there
+an unknown that cancels in silicon can survive or not according to how synthesis has built the logic, so
+the result can change from one netlist to the next without a change of the RTL.
+
+The power-up runs only idle. The traffic runs pulse one reset at one point of the traffic, with the ARM
+at one place (between the tiles for the ring reset, in the core for the core reset). The ports do not
+tell whether the core had tagged a commit sample for that ARM when ``rst_n`` fell. ``scan_en`` stays 0 in every run. Internal registers are
+not checked unless they reach a port, so an unknown sticky bit or counter that no port shows is not
+reported. The runs judge only unknown outputs: the values of ``COMMIT_STATUS`` and ``STATUS``, the
+codes at ``drive_data`` and the timing of ``stream_ready`` are left to the testbench of the sign-off
+runs. A reset pulse in traffic that is shorter than its minimum does not show as an unknown output (see
+`Results`_), so these runs cannot find one. The traffic runs and the power-up runs of this testbench were
+made with the ``ring_clk`` phases of seeds 1 to 5, and an earlier version of the power-up run also with
+seeds 6 and 10.

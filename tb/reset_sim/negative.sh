@@ -61,6 +61,25 @@ echo "resets missing at the pins"
 expect 1 no_reset tools/sim/reset_sim.sh netlist --no-reset
 expect 1 core_reset_only tools/sim/reset_sim.sh netlist --core-reset-only
 
+# Force an unknown after the pulse of a traffic run
+# Only the checks after the pulse may fail, so the fault is seen by them and not by the power-up checks.
+echo "unknown inputs after a reset in traffic"
+after_pulse() {
+  local name=$1
+  shift
+  expect 1 "$name" "$@"
+  if grep -Eq "^  after power-up +[a-z_]+ .* [1-9][0-9]* +[0-9.]+ ns, " "$work/$name.log" \
+      || ! grep -Eq "^  after (rst_n|ring) pulse +[a-z_]+ .* [1-9][0-9]* +[0-9.]+ ns, " "$work/$name.log"; then
+    failed=$((failed + 1))
+    echo "  $name: the faults are not confined to the checks after the pulse"
+  fi
+}
+after_pulse x_control_core env FAULT=x-control tools/sim/reset_sim.sh netlist --core-in-traffic
+after_pulse x_control_ring env FAULT=x-control tools/sim/reset_sim.sh netlist --ring-in-traffic
+after_pulse x_control_ring_rtl env FAULT=x-control tools/sim/reset_sim.sh rtl --ring-in-traffic
+after_pulse x_reset_core env FAULT=x-reset tools/sim/reset_sim.sh netlist --core-in-traffic
+after_pulse x_reset_ring env FAULT=x-reset tools/sim/reset_sim.sh netlist --ring-in-traffic
+
 # Give inputs that cannot be judged
 echo "runs that cannot be judged"
 mkdir -p "$work/missing" "$work/broken/dsm_top" "$work/broken/dsm_tile"
@@ -76,6 +95,8 @@ sed 's/^``R_CORE``\( *\)[0-9][0-9]* /``R_CORE``\1tbd /' doc/interface.rst > "$wo
 expect 2 no_reset_length env INTERFACE="$work/interface.rst" tools/sim/reset_sim.sh rtl
 expect 2 time_out env BUILD="$work/slow" RESET_SIM_TIMEOUT=0.05 tools/sim/reset_sim.sh rtl
 expect 2 unknown_option tools/sim/reset_sim.sh rtl --ring-reset-only
+expect 2 unknown_fault env FAULT=x-clock tools/sim/reset_sim.sh rtl --core-in-traffic
+expect 2 no_stream env FAULT=no-stream tools/sim/reset_sim.sh netlist --core-in-traffic
 
 echo "negative tests: $((runs - failed)) of $runs gave the expected exit"
 if [ $failed -ne 0 ]; then
