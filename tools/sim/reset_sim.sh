@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-usage="usage: tools/sim/reset_sim.sh rtl|netlist [--no-reset|--core-reset-only|--long-reset]"
+usage="usage: tools/sim/reset_sim.sh rtl|netlist [--no-reset|--core-reset-only|--long-reset|--core-in-traffic|--ring-in-traffic]"
 
 # Exit 1 when the bench finds a fault, 2 when the run cannot be judged
 give_up() {
@@ -25,12 +25,15 @@ case "${2:-}" in
   --no-reset) mode=none ;;
   --core-reset-only) mode=core ;;
   --long-reset) mode=long ;;
+  --core-in-traffic) mode=core-traffic ;;
+  --ring-in-traffic) mode=ring-traffic ;;
   *) echo "$usage"; give_up "unknown option ${2}" ;;
 esac
 [ $# -le 2 ] || give_up "too many arguments"
 seed=${SEED:-1}
 build=${BUILD:-build}
 work=$build/reset-sim/$view-$mode
+[ "${FAULT:-none}" = none ] || work=$work-$FAULT
 echo "reset sim: $view, reset $mode, seed $seed, in $work"
 
 command -v poppy > /dev/null || give_up "the simulator (poppy) is not on PATH"
@@ -93,12 +96,20 @@ EOF
 lengths=""
 [ -n "${CORE_EDGES:-}" ] && lengths="$lengths +core_edges=$CORE_EDGES"
 [ -n "${RING_EDGES:-}" ] && lengths="$lengths +ring_edges=$RING_EDGES"
+[ -n "${PULSE_EDGES:-}" ] && lengths="$lengths +pulse_edges=$PULSE_EDGES"
+
+# Inject a bad input for the negative tests
+fault=${FAULT:-none}
+case "$fault" in
+  none|x-control|x-reset|no-stream) ;;
+  *) give_up "unknown FAULT $fault" ;;
+esac
 limit=${RESET_SIM_TIMEOUT:-900}
 log=$work/run.log
 echo "reset sim: running, log in $log"
 start=$(date +%s)
 timeout "$limit" poppy sim -f "$work/files.f" --top dsm_reset_tb --seed "$seed" --timescale 1ns/1ps \
-  --threads 2 --build-threads 2 -nospecify +reset="$mode" $figures $lengths > "$log" 2>&1
+  --threads 2 --build-threads 2 -nospecify +reset="$mode" +fault="$fault" $figures $lengths > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 [ $status -eq 124 ] && give_up "timed out after $limit s"
@@ -106,6 +117,10 @@ seconds=$(( $(date +%s) - start ))
 # Show the bench's findings and judge
 if [ "$(wc -l < "$log")" -le 80 ]; then
   sed 's/^/  /' "$log"
+elif grep -q "^window " "$log"; then
+  head -n 30 "$log" | sed 's/^/  /'
+  echo "  ..."
+  sed -n '/^window /,$p' "$log" | sed 's/^/  /'
 else
   head -n 40 "$log" | sed 's/^/  /'
   echo "  ..."
