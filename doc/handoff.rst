@@ -156,9 +156,13 @@ SDC                each file stands alone (no ``source``), defines the clocks th
                    and instances of the netlist
 =================  ==========================================================================================
 
-The reserved tracks are taken from the M7 track pattern of ``final.def`` and the width and spacing of M7
-from the technology LEF. A file that cannot be read, or a statement that the check does not know, fails
-the check.
+The check reads ``final.def`` and the abstract through OpenROAD (``flow/lib/layout_figures.tcl``), which
+gives the outline, the M7 track pattern, the width and spacing of M7 from the technology LEF, and the
+abstract's size, pins, pin shapes and obstructions. Reading ``final.def`` needs the cell and tile LEF files
+that it places, which you give with ``--lef`` (the flow's ``SC_LEF`` by default). The reserved tracks are
+taken from that track pattern. The GDS, Liberty, netlist, SPEF and SDC files are parsed by the check
+itself. A file that cannot be read, a warning or error of OpenROAD's reader, or a statement that the check
+does not know fails the check.
 
 ``tests/test_handoff.sh`` shows that the check and the view timing below fail on faulty views. It links
 a good hand-off into a temporary folder, confirms that it passes both, and then makes one fault at a
@@ -170,7 +174,7 @@ time. The check must fail on each of these:
   typical shift view that times chain 4 on ``clk``, a fast shift view with the slow delays, and a missing
   typical shift view
 * a missing netlist, empty shift constraints, a view changed after the manifest, an unknown LEF
-  statement, an M7 wire on a reserved track of the GDS, and a missing DEF
+  statement, an M7 wire on a reserved track of the GDS, a missing DEF and a DEF cut off halfway
 
 The view timing must fail on a slow shift view without ``scan_out`` arcs, on ``frame_sync`` budgeted at
 1100 ps, and on a constraint that the chip-side copy does not know. The test passes only if every fault

@@ -3,12 +3,15 @@
 
 import argparse
 import hashlib
+import os
 import re
 import statistics
 import struct
 import sys
 from bisect import bisect_left
 from pathlib import Path
+
+import layout_figures
 
 # Operating conditions of the kit's libraries at each corner (volts, degrees Celsius)
 CORNER_CONDITIONS = {
@@ -244,152 +247,39 @@ HOLD_ARCS = {"hold_rising", "hold_falling"}
 EDGE_ARCS = {"rising_edge", "falling_edge"}
 
 
-# LEF
+# Layout and abstract, as OpenROAD reads them, in nanometres
 
-class Tokens:
-    def __init__(self, text):
-        text = re.sub(r"#[^\n]*", "", text)
-        self.items = re.findall(r'"[^"]*"|;|[^\s;]+', text)
-        self.position = 0
-
-    def next(self):
-        if self.position >= len(self.items):
-            raise ParseError("LEF ends early")
-        self.position += 1
-        return self.items[self.position - 1]
-
-    def statement(self):
-        words = []
-        while True:
-            word = self.next()
-            if word == ";":
-                return words
-            words.append(word)
-
-    def done(self):
-        return self.position >= len(self.items)
+def read_layout(def_path, lef_paths):
+    figures = layout_figures.read_layout(str(def_path), [str(path) for path in lef_paths], header_only=True)
+    scale = 1000.0 / figures["dbu"]
+    patterns = [track for track in figures["tracks"] if track["layer"] == "M7" and track["axis"] == "X"]
+    if len(patterns) != 1:
+        raise ParseError(f"{def_path} has {len(patterns)} M7 track patterns in x, not one")
+    rules = [layer for layer in figures["layers"] if layer["name"] == "M7"]
+    if not rules or not rules[0]["width"] or not rules[0]["spacing"]:
+        raise ParseError("the technology gives M7 no width or spacing")
+    track = patterns[0]
+    die = tuple(value * scale for value in figures["die"])
+    tracks = [(track["start"] + index * track["step"]) * scale for index in range(track["count"])]
+    return die, tracks, rules[0]["width"] * scale, rules[0]["spacing"] * scale
 
 
-def read_shapes(tokens, shapes):
-    layer = None
-    while True:
-        word = tokens.next()
-        if word == "END":
-            return
-        rest = tokens.statement()
-        if word == "LAYER":
-            layer = rest[0]
-        elif word == "RECT":
-            if rest and rest[0] == "MASK":
-                rest = rest[2:]
-            if len(rest) != 4 or layer is None:
-                raise ParseError(f"RECT without a layer or four numbers: {' '.join(rest)}")
-            x1, y1, x2, y2 = (float(value) * 1000 for value in rest)
-            shapes.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
-        elif word in ("CLASS", "WIDTH"):
-            pass
-        else:
-            raise ParseError(f"unparsed LEF shape statement: {word} {' '.join(rest)}")
+def read_abstract(path, tech_lef, design):
+    figures = layout_figures.read_layout(None, [str(tech_lef), str(path)], ("M7",))
+    macro = figures["masters"].get(design)
+    if macro is None or macro["type"] != "BLOCK":
+        raise ParseError(f"{path} has no block macro {design}")
+    scale = 1000.0 / figures["dbu"]
 
+    def scaled(box):
+        return tuple(value * scale for value in box)
 
-def read_abstract(path, design):
-    tokens = Tokens(read_text(path))
-    macros = {}
-    while not tokens.done():
-        word = tokens.next()
-        if word in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
-            tokens.statement()
-        elif word == "UNITS":
-            while not (tokens.next() == "END" and tokens.next() == "UNITS"):
-                pass
-        elif word == "END":
-            if tokens.next() != "LIBRARY":
-                raise ParseError("END of an unknown block")
-        elif word == "MACRO":
-            name = tokens.next()
-            macro = {"size": None, "pins": {}, "obstructions": []}
-            macros[name] = macro
-            while True:
-                word = tokens.next()
-                if word == "END":
-                    if tokens.next() != name:
-                        raise ParseError(f"macro {name} ends under another name")
-                    break
-                if word == "PIN":
-                    pin_name = tokens.next()
-                    pin = {"direction": None, "use": "SIGNAL", "shapes": []}
-                    macro["pins"][pin_name] = pin
-                    while True:
-                        word = tokens.next()
-                        if word == "END":
-                            if tokens.next() != pin_name:
-                                raise ParseError(f"pin {pin_name} ends under another name")
-                            break
-                        if word == "PORT":
-                            read_shapes(tokens, pin["shapes"])
-                            continue
-                        rest = tokens.statement()
-                        if word == "DIRECTION":
-                            pin["direction"] = rest[0].lower()
-                        elif word == "USE":
-                            pin["use"] = rest[0]
-                        elif word not in ("SHAPE", "PROPERTY", "TAPERRULE", "MUSTJOIN", "NETEXPR") \
-                                and not word.startswith("ANTENNA"):
-                            raise ParseError(f"unparsed LEF pin statement: {word} {' '.join(rest)}")
-                elif word == "OBS":
-                    read_shapes(tokens, macro["obstructions"])
-                else:
-                    rest = tokens.statement()
-                    if word == "SIZE" and len(rest) == 3 and rest[1] == "BY":
-                        macro["size"] = (float(rest[0]) * 1000, float(rest[2]) * 1000)
-                    elif word not in ("FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE", "PROPERTY"):
-                        raise ParseError(f"unparsed LEF macro statement: {word} {' '.join(rest)}")
-        else:
-            raise ParseError(f"unparsed LEF statement at '{word}'")
-    if design not in macros:
-        raise ParseError(f"no macro {design}")
-    if macros[design]["size"] is None:
-        raise ParseError(f"macro {design} has no SIZE")
-    return macros[design]
-
-
-def read_layer_rules(path, layer):
-    text = read_text(path)
-    match = re.search(rf"^\s*LAYER\s+{layer}\s*$(.*?)^\s*END\s+{layer}\s*$", text, re.M | re.S)
-    if not match:
-        raise ParseError(f"no layer {layer} in {path}")
-    width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", match.group(1), re.M)
-    spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", match.group(1), re.M)
-    if not width or not spacing:
-        raise ParseError(f"layer {layer} has no WIDTH or SPACING")
-    return float(width.group(1)) * 1000, float(spacing.group(1)) * 1000
-
-
-# DEF header: units, outline and the M7 tracks
-
-def read_def_header(path):
-    units = die = tracks = None
-    with open(path, encoding="utf-8") as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                break
-            match = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
-            if match:
-                units = int(match.group(1))
-            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
-            if match:
-                die = tuple(int(value) for value in match.groups())
-            match = re.match(r"TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER M7 ;", line)
-            if match:
-                if tracks is not None:
-                    raise ParseError("more than one M7 track pattern in x")
-                tracks = tuple(int(value) for value in match.groups())
-    if units is None or die is None or tracks is None:
-        raise ParseError(f"{path} lacks UNITS, DIEAREA or the M7 tracks in x")
-    scale = 1000.0 / units
-    die = tuple(value * scale for value in die)
-    start, count, step = tracks
-    return die, [(start + index * step) * scale for index in range(count)]
+    pins = {name: {"direction": direction.lower(), "use": use,
+                   "shapes": [(layer, *scaled(box)) for layer, *box in macro["pin_shapes"][name]]}
+            for name, direction, use in macro["pins"]}
+    return {"size": (macro["width"] * scale, macro["height"] * scale), "pins": pins,
+            "obstructions": macro["obstructions"], "m7": [scaled(box) for _, *box in macro["shapes"]],
+            "spacing": [(scaled(box), spacing * scale) for _, *box, spacing in macro["obstruction_spacing"]]}
 
 
 # GDS
@@ -776,10 +666,10 @@ def check_files(report, folder, expected, manifest):
     report.info(f"manifest: {len(listed)} files, {len(mismatched)} md5 mismatches")
 
 
-def check_abstract(report, abstract, die, reserved, keep_clear, layout):
+def check_abstract(report, abstract, die, reserved, keep_clear, layout, wire):
     width, height = abstract["size"]
     report.info(f"abstract: {width / 1000:.3f} x {height / 1000:.3f} um, {len(abstract['pins'])} pins, "
-                f"{len(abstract['obstructions'])} obstructions")
+                f"{abstract['obstructions']} obstructions")
     report.expect(abs(width - (die[2] - die[0])) < EPSILON and abs(height - (die[3] - die[1])) < EPSILON,
                   f"abstract size {width / 1000:.3f} x {height / 1000:.3f} um differs from the layout's outline")
     for name, pin in sorted(abstract["pins"].items()):
@@ -789,8 +679,7 @@ def check_abstract(report, abstract, die, reserved, keep_clear, layout):
         report.expect(supplies, f"the abstract has no {use.lower()} pin")
 
     # Reserved tracks against every M7 shape of the abstract
-    m7 = [shape[1:] for shape in abstract["obstructions"] if shape[0] == "M7"]
-    m7 += [shape[1:] for pin in abstract["pins"].values() for shape in pin["shapes"] if shape[0] == "M7"]
+    m7 = abstract["m7"]
     index = RectangleIndex(m7)
     covered = []
     for x in reserved:
@@ -798,6 +687,22 @@ def check_abstract(report, abstract, die, reserved, keep_clear, layout):
         if any(True for _ in index.near(lane)):
             covered.append(x)
     report.info(f"abstract: {len(m7)} M7 shapes, {len(reserved)} reserved tracks, {len(covered)} of them covered")
+
+    # Reserved tracks against the spacing that each obstruction takes by its width
+    # A wire on the track must keep the spacing of a wide obstruction, not only the layer's plain spacing.
+    crowded = set()
+    for box, spacing in abstract["spacing"]:
+        reach = wire / 2 + spacing
+        for x in reserved:
+            if box[0] - reach < x < box[2] + reach and x not in covered:
+                crowded.add(x)
+    report.info(f"abstract: {len(abstract['spacing'])} M7 obstructions, {len(crowded)} reserved tracks "
+                "closer to one than its spacing")
+    for x in sorted(crowded)[:10]:
+        report.fail(f"the reserved track at x = {x / 1000:.3f} um lies closer to an M7 obstruction of the "
+                    "abstract than the spacing of the obstruction's width")
+    if len(crowded) > 10:
+        report.fail(f"{len(crowded) - 10} more reserved tracks lie too close to an obstruction")
     for x in covered[:10]:
         report.fail(f"an M7 obstruction or pin of the abstract covers the reserved track at x = {x / 1000:.3f} um")
     if len(covered) > 10:
@@ -1081,6 +986,9 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--def", dest="def_file", required=True, type=Path, help="routed DEF that the views come from")
     parser.add_argument("--tech-lef", required=True, type=Path)
+    flow_lefs = [Path(path) for path in os.environ.get("SC_LEF", "").split()]
+    parser.add_argument("--lef", nargs="+", type=Path, default=flow_lefs,
+                        help="cell and macro LEF files that the routed DEF places, the flow's SC_LEF by default")
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -1090,6 +998,8 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     arguments = parser.parse_args()
 
+    if not arguments.lef:
+        parser.error("no cell or macro LEF files: give --lef or set SC_LEF")
     report = Report()
     folder = arguments.dir
     design = arguments.design
@@ -1108,8 +1018,7 @@ def main():
         return path.is_file() and path.stat().st_size > 0
 
     # Reserved M7 tracks of the layout
-    die, tracks = read_def_header(arguments.def_file)
-    wire, spacing = read_layer_rules(arguments.tech_lef, "M7")
+    die, tracks, wire, spacing = read_layout(arguments.def_file, [arguments.tech_lef, *arguments.lef])
     keep_clear = wire / 2 + spacing
     reserved = [x for x in tracks[0::3] if die[0] <= x <= die[2]]
     report.info(f"layout: outline {die[2] / 1000:.3f} x {die[3] / 1000:.3f} um, {len(tracks)} M7 tracks, "
@@ -1122,8 +1031,8 @@ def main():
 
     abstract = None
     if present(f"{design}.lef"):
-        abstract = read_abstract(folder / f"{design}.lef", design)
-        check_abstract(report, abstract, die, reserved, keep_clear, layout)
+        abstract = read_abstract(folder / f"{design}.lef", arguments.tech_lef, design)
+        check_abstract(report, abstract, die, reserved, keep_clear, layout, wire)
         if layout is not None:
             check_pin_shapes(report, abstract, layout)
 

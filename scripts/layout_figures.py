@@ -13,17 +13,19 @@ class FiguresError(Exception):
     pass
 
 
-def read_layout(def_path, lef_paths, shape_layers=()):
+def read_layout(def_path, lef_paths, shape_layers=(), header_only=False):
     """Figures of a DEF, or of the LEF files alone when def_path is None.
 
-    Any warning or error of the reader fails, so a statement that it skipped never passes."""
+    With header_only, only the library, outline, rows and tracks of the DEF are written. Any warning or
+    error of the reader fails, so a statement that it skipped never passes."""
     for path in [def_path, *lef_paths]:
         if path is not None and not os.path.isfile(path):
             raise FiguresError(f"cannot read {path}: No such file or directory")
     with tempfile.TemporaryDirectory() as folder:
         output = os.path.join(folder, "figures.json")
         environment = dict(os.environ, LAYOUT_LEF_FILES=" ".join(lef_paths), LAYOUT_DEF=def_path or "",
-                           LAYOUT_JSON=output, LAYOUT_SHAPE_LAYERS=" ".join(shape_layers))
+                           LAYOUT_JSON=output, LAYOUT_SHAPE_LAYERS=" ".join(shape_layers),
+                           LAYOUT_HEADER_ONLY="1" if header_only else "0")
         command = ["openroad", "-threads", "1", "-no_splash", "-exit", SCRIPT]
         try:
             run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=TIMEOUT_S)

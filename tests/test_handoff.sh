@@ -7,11 +7,13 @@ handoff=${1:-build/dsm_top/handoff}
 def_file=${2:-build/dsm_top/final.def}
 tech_lef=${3:-$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef}
 slow_libs=${4:-$(echo "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*)}
+flow_lefs="$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef build/dsm_tile/views/dsm_tile.lef"
+cell_lefs=${5:-${SC_LEF:-$flow_lefs}}
 design=dsm_top
 macros=dsm_tile
 
 # Check the inputs before anything is derived from them
-for input in "$handoff/$design.manifest.md5" "$def_file" "$tech_lef" $slow_libs; do
+for input in "$handoff/$design.manifest.md5" "$def_file" "$tech_lef" $slow_libs $cell_lefs; do
   if [ ! -s "$input" ]; then
     echo "FAIL: no input $input"
     exit 1
@@ -49,7 +51,7 @@ renew_manifest() {
 
 run_check() {
   python3 scripts/check_handoff.py --dir "$1" --design $design --def "${2:-$def_file}" --tech-lef "$tech_lef" \
-    --macros $macros > "$1.log" 2>&1
+    --lef $cell_lefs --macros $macros > "$1.log" 2>&1
 }
 
 # Expect the check to fail on a case, with the given message
@@ -84,10 +86,16 @@ echo "   $(tail -n 1 "$good.log")"
 # Block every M7 track, as a plain abstract does
 folder=$(fresh_copy blocked_m7)
 edit_view "$folder/$design.lef" awk '
-  /^ *LAYER M7 *;/ && !done { print; getline; print "     RECT 0 0 100000 100000 ;"; done = 1 }
+  /^ *LAYER M7( DESIGNRULEWIDTH [0-9.]+)? *;/ && !done { print; getline; print "     RECT 0 0 100000 100000 ;"; done = 1 }
   { print }'
 renew_manifest "$folder"
 expect_failure "abstract that blocks every M7 track" "covers the reserved track" "$folder"
+
+# Let the strips between reserved tracks count as wide metal
+folder=$(fresh_copy wide_strips)
+edit_view "$folder/$design.lef" sed 's/^\( *LAYER M7\) DESIGNRULEWIDTH [0-9.]* ;/\1 ;/'
+renew_manifest "$folder"
+expect_failure "abstract whose M7 strips count as wide metal" "than the spacing of the obstruction's width" "$folder"
 
 # Move the clock pin of the abstract away from its place in the layout
 folder=$(fresh_copy moved_pin)
@@ -179,7 +187,7 @@ expect_failure "view changed after the manifest" "$design.func.sdc differs from 
 folder=$(fresh_copy unparsed_lef)
 edit_view "$folder/$design.lef" sed "s/^  CLASS BLOCK ;/  CLASS BLOCK ;\n  UNKNOWN_STATEMENT 1 ;/"
 renew_manifest "$folder"
-expect_failure "unknown LEF statement" "unparsed LEF macro statement" "$folder"
+expect_failure "unknown LEF statement" "Lef parser has encountered an error" "$folder"
 
 # Draw an M7 wire on the third reserved track of the layout
 folder=$(fresh_copy wire_on_track)
@@ -230,6 +238,11 @@ expect_failure "M7 wire on a reserved track" "lies on a reserved track" "$folder
 # Check without the layout's DEF
 folder=$(fresh_copy missing_def)
 expect_failure "missing DEF" "No such file" "$folder" "$work/missing.def"
+
+# Cut the layout's DEF off halfway
+folder=$(fresh_copy cut_def)
+head -n $(($(wc -l < "$def_file") / 2)) "$def_file" > "$work/cut.def"
+expect_failure "DEF cut off halfway" "OpenROAD could not read $work/cut.def" "$folder" "$work/cut.def"
 
 # Time the views of a folder at SS in the given modes
 run_timing() {

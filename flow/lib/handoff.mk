@@ -105,7 +105,7 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES)
 # completeness and consistency of the views
 CHECK_HANDOFF = echo "[$(LEVEL)] hand-off check" && mkdir -p $(HANDOFF_WORK) && \
   python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN_NAME) --def $(HANDOFF_SOURCE_DIR)/final.def \
-  --tech-lef $(TECH_LEF) --macros $(MACROS) 2>&1 | tee $(HANDOFF_WORK)/check_handoff.rpt
+  --tech-lef $(TECH_LEF) --lef $(HANDOFF_CELL_LEF) --macros $(MACROS) 2>&1 | tee $(HANDOFF_WORK)/check_handoff.rpt
 
 check-handoff:
 	@$(CHECK_HANDOFF)
@@ -128,4 +128,4 @@ handoff-timing: $(HANDOFF_MANIFEST)
 .PHONY: test-handoff
 test-handoff: $(HANDOFF_MANIFEST)
 	@bash tests/test_handoff.sh $(HANDOFF_DIR) $(HANDOFF_SOURCE_DIR)/final.def $(TECH_LEF) \
-	  "$(call handoff_cell_libs,slow)"
+	  "$(call handoff_cell_libs,slow)" "$(HANDOFF_CELL_LEF)"

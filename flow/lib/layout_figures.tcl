@@ -77,6 +77,29 @@ foreach layer [$tech getLayers] {
     direction [quote [$layer getDirection]] width [$layer getWidth] spacing [$layer getSpacing]]]
 }
 
+# Every pin shape of a block, on every layer, with vias broken into their boxes
+proc block_pin_shapes {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape isVia]} {
+          set pin_boxes [via_boxes [$shape getTechVia] {*}[$shape getViaXY]]
+        } else {
+          set pin_boxes [list [layer_box $shape]]
+        }
+        foreach pin_box $pin_boxes {
+          lassign $pin_box layer x0 y0 x1 y1
+          lappend boxes "\[[quote $layer], $x0, $y0, $x1, $y1\]"
+        }
+      }
+    }
+    lappend pins "[quote [$mterm getName]]: [array_of $boxes]"
+  }
+  return "\{[join $pins {, }]\}"
+}
+
 # Collect sites and masters
 set sites {}
 set masters {}
@@ -106,9 +129,30 @@ foreach lib [[ord::get_db] getLibs] {
       }
     }
     lassign [$master getOrigin] origin_x origin_y
-    lappend masters "[quote [$master getName]]: [object [list type [quote [$master getType]] \
-      width [$master getWidth] height [$master getHeight] origin "\[$origin_x, $origin_y\]" \
-      pins [array_of $pins] layers [strings [lsort -unique $master_layers]] shapes [array_of $master_shapes]]]"
+    set figures [list type [quote [$master getType]] width [$master getWidth] height [$master getHeight] \
+      origin "\[$origin_x, $origin_y\]" pins [array_of $pins] layers [strings [lsort -unique $master_layers]] \
+      shapes [array_of $master_shapes]]
+    if {[$master isBlock]} {
+      lappend figures pin_shapes [block_pin_shapes $master] obstructions [llength [$master getObstructions]]
+
+      # List the spacing that the router keeps from each obstruction
+      # A wide obstruction takes the spacing of its width, unless it gives a narrower design-rule width.
+      set obstruction_spacing {}
+      foreach shape [$master getObstructions] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $shape_layers} {
+          continue
+        }
+        set rule_width [$shape getDesignRuleWidth]
+        if {$rule_width < 0} {
+          set rule_width [expr {min([$shape getDX], [$shape getDY])}]
+        }
+        set spacing [$layer getSpacing $rule_width [expr {max([$shape getDX], [$shape getDY])}]]
+        lappend obstruction_spacing "\[[quote [$layer getName]], [box $shape], $spacing\]"
+      }
+      lappend figures obstruction_spacing [array_of $obstruction_spacing]
+    }
+    lappend masters "[quote [$master getName]]: [object $figures]"
   }
 }
 
@@ -146,6 +190,14 @@ foreach grid [$block getTrackGrids] {
     lassign [$grid getGridPatternY $index] start count step
     lappend tracks [object [list layer [quote $name] axis {"Y"} start $start count $count step $step]]
   }
+}
+
+# Stop after the outline, rows and tracks when nothing else is asked for
+set header_only [expr {[info exists ::env(LAYOUT_HEADER_ONLY)] && $::env(LAYOUT_HEADER_ONLY) eq "1"}]
+if {$header_only} {
+  write_figures [list design [quote [$block getName]] {*}$library die "\[[box [$block getDieArea]]\]" \
+    rows [array_of $rows ",\n  "] tracks [array_of $tracks ",\n  "]]
+  exit
 }
 
 # Instances as name, master, status, location, orientation and halo

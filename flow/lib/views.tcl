@@ -53,7 +53,14 @@ if {$view eq "abstract"} {
       } elseif {[regexp {^\s*END\M} $line]} {
         set in_obs 0
       }
-      if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      # Give the strips between open tracks the rules of a minimum-width wire
+      # Each strip spans several tracks, so the router would take it for wide metal and keep the wide
+      # spacing from the open track, while the layout has only minimum-width wires beside those tracks.
+      if {[regexp {^(\s*)LAYER\s+(\S+)\s*;} $line -> indent layer]} {
+        if {$in_obs && [dict exists $open $layer]} {
+          set width [[[ord::get_db_tech] findLayer $layer] getWidth]
+          set line [format "%sLAYER %s DESIGNRULEWIDTH %.3f ;" $indent $layer [expr {double($width) / $dbu}]]
+        }
         lappend output $line
         continue
       }
