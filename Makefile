@@ -78,7 +78,7 @@ tile-sources-check:
 .PHONY: own-checks scan-flush reset-sim flat-timing handoff check-handoff check-targets
 own-checks:
 	@status=0; \
-	for target in scan-flush reset-sim flat-timing handoff handoff-timing check-targets tile-sources-check; do \
+	for target in scan-flush reset-sim flat-timing handoff handoff-timing chip-standin check-targets tile-sources-check; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -127,6 +127,8 @@ test-checks: test-targets
 	$(FLOW) LEVEL=dsm_top test-handoff || status=1; \
 	$(FLOW) LEVEL=dsm_tile test-stage-scripts || status=1; \
 	$(FLOW) LEVEL=dsm_top test-stage-scripts || status=1; \
+	$(MAKE) --no-print-directory test-standin || status=1; \
+	$(FLOW) LEVEL=dsm_tile place && $(FLOW) LEVEL=dsm_top place && sh tests/test_floorplan.sh || status=1; \
 	exit $$status
 
 test-targets:
@@ -144,3 +146,6 @@ signoff:
 	signoff run signoff/dsm_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# chip-level stand-in that routes and times the hand-off views
+include flow/standin/standin.mk
