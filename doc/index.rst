@@ -21,3 +21,7 @@ drives each element's switched-mode power stage with four 5-bit codes a cycle.
 * `Scan shift simulation <scan_test.rst>`_ flushes every scan chain of the routed netlists.
 * `Reset simulation <reset_sim.rst>`_ runs the macro from an unknown state through reset in four states.
 * `Targets <targets.rst>`_ checks the specification's targets that the sign-off command does not measure.
+* `Chip-level stand-in <chip_standin.rst>`_ routes chip nets across the macro's abstract and times it with
+  the hand-off views.
+* `Mutants <mutants.rst>`_ gives the sign-off command's mutant draws, the tests that kill them and the
+  arguments for the survivors.

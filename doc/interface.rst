@@ -242,7 +242,9 @@ The ring carries 16-bit words. A word is transferred in each ``ring_clk`` cycle 
 high, and leaves on ``ring_out`` after one register stage for every node. The nodes are, in order: the
 head (node 0), the tiles of the north row west to east (nodes 1 to C/2), the tiles of the south row east
 to west (nodes C/2+1 to C), and the tail (node C+1). ``ring_out`` shows each word ``C + 2`` cycles after it
-entered. There is no back-pressure, and every node accepts a word in every cycle.
+entered. There is no back-pressure, and every node accepts a word in every cycle. No node acts on the data
+of a cycle with ``ring_in_valid`` low, and those data also leave on ``ring_out`` unchanged ``C + 2`` cycles
+later.
 
 A packet is two words: a header and a payload. Each node counts valid words from reset, so the first
 valid word after a ring reset is a header.

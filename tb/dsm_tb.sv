@@ -46,6 +46,11 @@ module dsm_tb;
   localparam int TAGGED = 2;
   localparam int ENDING = 3;
 
+  // outcomes of the last arm in COMMIT_STATUS, as a set of allowed ones
+  localparam int OUTCOME_NONE = 1;
+  localparam int OUTCOME_COMMITTED = 2;
+  localparam int OUTCOME_CANCELLED = 4;
+
   // stream modes
   localparam int STREAM_FULL = 0;
   localparam int STREAM_RANDOM = 1;
@@ -355,8 +360,12 @@ module dsm_tb;
   real calibration_tail_ns = 0.0;
   real control_latency_ns = -1.0;
   real release_ns = -1.0;
+  // supply limit at the release, or -2 for one more sample
+  int release_to = -2;
+  real last_underrun_ns = -1.0;
   bit tagged_across_ring_reset = 1'b0;
-  int expected_result = 0;
+  bit ending_commit = 1'b0;
+  int expected_result = OUTCOME_NONE;
   int expected_count = 0;
   int cancel_late_expected = 0;
   int arm_refused_expected = 0;
@@ -375,6 +384,8 @@ module dsm_tb;
   int slot_packet [0:RING_SLOTS-1];
   int slot_allowed [0:RING_SLOTS-1];
   bit slot_header [0:RING_SLOTS-1];
+  bit idle_due [0:RING_SLOTS-1];
+  logic [15:0] idle_word [0:RING_SLOTS-1];
   ring_word_t send_queue [$];
   bit driven_valid = 1'b0;
   int driven_packet = -1;
@@ -420,6 +431,7 @@ module dsm_tb;
   bit length_idle = 1'b0;
   int length_writes = 0;
   int length_refused_expected = 0;
+  longint length_start_ring = -1;
   logic [15:0] weight_value [0:TAIL][0:1];
   bit weight_known [0:TAIL][0:1];
   logic [15:0] weight_sent [0:TAIL][0:1];
@@ -459,6 +471,8 @@ module dsm_tb;
       slot_packet[k] = -1;
       slot_allowed[k] = 0;
       slot_header[k] = 1'b0;
+      idle_due[k] = 1'b0;
+      idle_word[k] = '0;
     end
     for (int k = 0; k < PACKETS; k++) begin
       packet_returned[k] = 1'b0;
@@ -561,7 +575,8 @@ module dsm_tb;
         cancel_tail_ns = tail_ns;
         cancel_certain_ns = tail_ns + MARGIN * RING_PERIOD_NS;
         enter_commit_state(ENDING);
-        expected_result = 0;
+        expected_result = OUTCOME_CANCELLED;
+        ending_commit = 1'b0;
       end
       TAGGED: ;
       default: cancel_late_expected = -1;
@@ -597,11 +612,12 @@ module dsm_tb;
     commits_seen++;
     pulse_cycle = core_cycle;
     note($sformatf("status_commit for commit sample %0d, %0d cycles after it", tag_sample, core_cycle - tag_cycle));
+    if (tagged_across_ring_reset)
+      note("the commit tagged before the ring reset completes, and counts as the first since it");
     enter_commit_state(ENDING);
-    expected_result = tagged_across_ring_reset ? -1 : 1;
-    if (tagged_across_ring_reset || expected_count < 0)
-      expected_count = -1;
-    else
+    expected_result = OUTCOME_COMMITTED;
+    ending_commit = 1'b1;
+    if (expected_count >= 0)
       expected_count = (expected_count + 1) % 256;
   endtask
 
@@ -625,16 +641,19 @@ module dsm_tb;
       overload_known[k] = 1'b0;
     end
     length_idle = 1'b0;
+    length_start_ring = -1;
     add_core_clear(ring_cycle);
     case (commit_state)
       ARMED: begin
         enter_commit_state(ENDING);
-        expected_result = 0;
+        expected_result = OUTCOME_CANCELLED;
+        ending_commit = 1'b0;
       end
       TAGGED: begin
         enter_commit_state(ENDING);
-        expected_result = -1;
+        expected_result = OUTCOME_COMMITTED | OUTCOME_CANCELLED;
         expected_count = -1;
+        ending_commit = 1'b1;
       end
       default: ;
     endcase
@@ -643,8 +662,11 @@ module dsm_tb;
   task automatic ring_reset_asserted();
     real window_ns;
     ring_judged = 1'b1;
-    for (int k = 0; k < RING_SLOTS; k++)
+    for (int k = 0; k < RING_SLOTS; k++) begin
       slot_valid[k] = 1'b0;
+      idle_due[k] = 1'b0;
+    end
+    length_start_ring = -1;
     for (int k = 0; k < packets_sent; k++)
       if (!packet_returned[k])
         packet_lost[k] = 1'b1;
@@ -662,24 +684,32 @@ module dsm_tb;
     length_refused_expected = 0;
     cancel_late_expected = 0;
     arm_refused_expected = 0;
+    // The core still ends an arm that it holds. An untagged arm is cancelled,
+    // a tagged one commits later and counts as the first commit since the
+    // reset. An outcome still crossing to the ring may be recorded on either
+    // side of the reset.
     case (commit_state)
       IDLE: begin
-        expected_result = 0;
+        expected_result = OUTCOME_NONE;
         expected_count = 0;
       end
       ARMED: begin
         enter_commit_state(ENDING);
-        expected_result = -1;
+        if ($realtime >= arm_certain_ns)
+          expected_result = OUTCOME_CANCELLED;
+        else
+          expected_result = OUTCOME_NONE | OUTCOME_CANCELLED;
         expected_count = 0;
+        ending_commit = 1'b0;
       end
       TAGGED: begin
         tagged_across_ring_reset = 1'b1;
-        expected_result = -1;
-        expected_count = -1;
+        expected_result = OUTCOME_NONE;
+        expected_count = 0;
       end
       default: begin
-        expected_result = -1;
-        expected_count = -1;
+        expected_result |= OUTCOME_NONE;
+        expected_count = ending_commit ? -1 : 0;
       end
     endcase
   endtask
@@ -786,8 +816,9 @@ module dsm_tb;
 
     // Release one sample at a planned edge
     if (release_ns > 0.0 && $realtime >= release_ns - period_ns / 2) begin
-      supply_limit = offered + 1;
+      supply_limit = (release_to == -2) ? offered + 1 : limit_of(release_to);
       release_ns = -1.0;
+      release_to = -2;
     end
 
     available = (offered < sample_count()) && (offered < supply_limit);
@@ -956,8 +987,10 @@ module dsm_tb;
       if (settled && !transmit_possibly_off && slot == 0 && !full && underrun !== 1'b1)
         fail("status_underrun low in an underrun");
     end
-    if (underrun === 1'b1)
+    if (underrun === 1'b1) begin
       underrun_total++;
+      last_underrun_ns = core_edge_ns;
+    end
     track_stalls(run, underrun, consume);
 
     // Follow transfers and consumption
@@ -1088,6 +1121,7 @@ module dsm_tb;
         if (length_idle) begin
           frame_length_value = value;
           frame_length_known = 1'b1;
+          length_start_ring = ring_cycle + TAIL;
         end else begin
           frame_length_known = 1'b0;
           length_refused_expected = -1;
@@ -1182,6 +1216,26 @@ module dsm_tb;
       fail($sformatf("%s (packet %0d): read %04h, expected %04h under mask %04h", what, packet, got, expected, mask));
   endtask
 
+  function automatic int outcome_of(logic [15:0] status);
+    case ({status[4], status[1]})
+      2'b00: return OUTCOME_NONE;
+      2'b01: return OUTCOME_COMMITTED;
+      2'b10: return OUTCOME_CANCELLED;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic string outcome_names(int outcomes);
+    string names = "";
+    if ((outcomes & OUTCOME_NONE) != 0)
+      names = "none";
+    if ((outcomes & OUTCOME_COMMITTED) != 0)
+      names = {names, (names == "") ? "" : " or ", "committed"};
+    if ((outcomes & OUTCOME_CANCELLED) != 0)
+      names = {names, (names == "") ? "" : " or ", "cancelled"};
+    return names;
+  endfunction
+
   task automatic check_commit_status(int packet, logic [15:0] got);
     logic [15:0] expected = '0;
     logic [15:0] mask = '0;
@@ -1197,12 +1251,14 @@ module dsm_tb;
     if (same && packet_state[packet] == IDLE)
       mask[0] = 1'b1;
 
-    // Check result and count once idle
+    if (got[0] === 1'b0 && got[1] === 1'b1 && got[4] === 1'b1)
+      fail($sformatf("COMMIT_STATUS (packet %0d): read %04h, committed and cancelled both set", packet, got));
+
+    // Check outcome and count once idle
     if ((same && packet_state[packet] == IDLE) || now_idle) begin
-      if (expected_result >= 0) begin
-        expected[1] = expected_result[0];
-        mask[1] = 1'b1;
-      end
+      if ((outcome_of(got) & expected_result) == 0)
+        fail($sformatf("COMMIT_STATUS (packet %0d): read %04h, committed %b and cancelled %b, expected %s",
+                       packet, got, got[1], got[4], outcome_names(expected_result)));
       if (expected_count >= 0) begin
         expected[15:8] = 8'(expected_count);
         mask[15:8] = 8'hFF;
@@ -1242,6 +1298,14 @@ module dsm_tb;
     if (value >= 0) begin
       expected[3] = value[0];
       mask[3] = 1'b1;
+    end
+
+    // A taken length write keeps length_busy set for at least the round trip
+    // through both synchronizers, so a read right behind it sees it busy.
+    if (length_start_ring >= 0 && packet_tail_ring[packet] > length_start_ring
+        && packet_tail_ring[packet] <= length_start_ring + 4) begin
+      expected[1] = 1'b1;
+      mask[1] = 1'b1;
     end
     check_field("STATUS", packet, got, expected, mask);
 
@@ -1328,6 +1392,9 @@ module dsm_tb;
     if (!slot_valid[index]) begin
       if (valid !== 1'b0)
         fail($sformatf("ring_out word %04h where none is due", word));
+      else if (idle_due[index] && word !== idle_word[index])
+        fail($sformatf("ring_out data %04h in an idle cycle, expected %04h from ring_in", word, idle_word[index]));
+      idle_due[index] = 1'b0;
       return;
     end
     slot_valid[index] = 1'b0;
@@ -1421,6 +1488,10 @@ module dsm_tb;
     // after the rise at the latest.
     if (ring_judged && ring_high >= R_RING_ACCEPT)
       check_ring_output();
+
+    // Expect the data of an idle cycle to pass every node unchanged
+    idle_due[int'((ring_cycle + RING_DELAY) % RING_SLOTS)] = ring_judged && !driven_valid && ring_high >= R_RING_ACCEPT;
+    idle_word[int'((ring_cycle + RING_DELAY) % RING_SLOTS)] = ring_in_data;
     if (driven_valid) begin
       if (ring_high >= R_RING_ACCEPT)
         accept_ring_word();

@@ -39,6 +39,8 @@
   localparam int DO_TAG_FREEZE = 33;
   localparam int DO_CHECK_TAG_HELD = 34;
   localparam int DO_CUT = 35;
+  localparam int DO_EXPECT_COMMIT = 36;
+  localparam int DO_CLEAR_UNDERRUN = 37;
 
   localparam int WHOLE = -1;
 
@@ -260,6 +262,8 @@
     step(DO_WAIT_ARMED);
     step(DO_WAIT_BATCH);
     read_back(TAIL, REG_COMMIT);
+    write(TAIL, REG_STATUS_CLEAR, 1);
+    read_back(TAIL, REG_COMMIT);
 
     phase("tag frozen in flight, cancel and writes dropped");
     step(DO_TAG_FREEZE);
@@ -332,6 +336,10 @@
     read_back(TAIL, REG_STATUS);
     read_back(TAIL, REG_OVERLOAD);
     write(TAIL, REG_CONTROL, 1);
+    step(DO_WAIT_RETURNED);
+    step(DO_WAIT_RING, 2 * MARGIN);
+    phase("clear while the stream underruns");
+    step(DO_CLEAR_UNDERRUN);
     phase("full scale at random rate");
     step(DO_STREAM, STREAM_RANDOM);
     drain(0);
@@ -361,6 +369,14 @@
     phase("random packets");
     step(DO_RANDOM_PACKETS, 240);
     step(DO_WAIT_RETURNED);
+    phase("payload gaps at every tile");
+    for (int node = 1; node <= CHANNELS; node++)
+      for (int part = 0; part < 2; part++) begin
+        send(OP_WRITE, node, part, plan_below(65536), 0, 2 + plan_below(3));
+        send(OP_READ, node, part, 0, 0, 2 + plan_below(3));
+      end
+    step(DO_WAIT_RETURNED);
+
     phase("frame length");
     for (int k = 0; k < 3; k++) begin
       set_frame_length(1000 * k + 77);
@@ -412,8 +428,11 @@
     step(DO_WAIT_CORE_RESET);
     step(DO_POLL_COMMIT);
 
-    phase("write accepted and committed");
-    set_frame_length(field_of(2, HEADER_FRAME_LENGTH));
+    // The register still holds this segment's length, which the tail sends
+    // to the core again after the reset. Nothing rewrites it here.
+    phase("length sent again after the reset, commit in the second frame");
+    step(DO_POLL_LENGTH);
+    read_back(TAIL, REG_FRAME_LENGTH);
     step(DO_WEIGHTS, 2, 0, 0);
     step(DO_WAIT_BATCH);
     arm_frozen(2, 0);
@@ -451,6 +470,7 @@
     step(DO_CALIBRATE);
     step(DO_STREAM, STREAM_RANDOM);
     step(DO_POLL_COMMIT);
+    step(DO_EXPECT_COMMIT, OUTCOME_COMMITTED, 1);
 
     phase("ring reset in traffic, first word at the first certain cycle");
     step(DO_WAIT_CONSUMED, 40);
@@ -462,6 +482,7 @@
     read(TAIL, REG_COMMIT);
     step(DO_RING_RESET, R_RING);
     step(DO_WAIT_RETURNED);
+    step(DO_EXPECT_COMMIT, OUTCOME_NONE, 0);
     step(DO_WAIT_CYCLES, 100);
     write(TAIL, REG_CONTROL, 1);
 
@@ -489,6 +510,22 @@
     step(DO_SUPPLY, commit_of(0, 3, 1));
     settle_commit(0, 2);
     step(DO_CHECK_TAG_HELD);
+    step(DO_EXPECT_COMMIT, OUTCOME_COMMITTED, 1);
+
+    phase("ring reset while armed, before the tag");
+    hold_at(commit_of(0, 3, 1));
+    step(DO_ARM, -1);
+    step(DO_WAIT_ARMED);
+    step(DO_RING_RESET, R_RING);
+    step(DO_POLL_COMMIT);
+    step(DO_EXPECT_COMMIT, OUTCOME_CANCELLED, 0);
+    check_head_open();
+    step(DO_WAIT_BATCH);
+
+    phase("ring reset with no arm");
+    step(DO_RING_RESET, R_RING);
+    step(DO_EXPECT_COMMIT, OUTCOME_NONE, 0);
+    write(TAIL, REG_CONTROL, 1);
 
     phase("writes after the head opened");
     arm_frozen(0, 3);
@@ -922,6 +959,50 @@
     length_refused_expected = int'(status[2]);
   endtask
 
+  // Write STATUS_CLEAR while the stream underruns, and end the underruns in the
+  // middle of the ring cycle that carries the clear to the core. The clear acts
+  // once, behind the two-flop synchronizer and its edge detector, early in that
+  // cycle, so the underruns that follow it must stay set.
+  task automatic clear_in_underrun();
+    int id;
+    real clear_ns;
+    real after_ns;
+    logic [15:0] value;
+
+    if (!transmit_value || transmit_pending > 0 || run_low_cycles < 16) begin
+      fail("bench: no steady underrun before the clear");
+      return;
+    end
+    send_packet(OP_WRITE, TAIL, REG_STATUS_CLEAR, 16'h0000, 0, 0, id);
+    wait_sent(id);
+    clear_ns = $realtime + TAIL * RING_PERIOD_NS;
+
+    // Resume the stream at full rate 4.5 ns after the clear reaches the tail
+    stream_mode = STREAM_FULL;
+    release_to = WHOLE;
+    release_ns = clear_ns + 4.5;
+    wait_returned();
+    repeat (2 * MARGIN) @(ring_tick);
+
+    after_ns = last_underrun_ns - clear_ns;
+    note($sformatf("last underrun %0.1f ns after the clear reached the tail", after_ns));
+    if (after_ns < 3.5 || after_ns > 9.0)
+      fail($sformatf("bench: the underruns ended %0.1f ns after the clear, outside 3.5 to 9.0 ns", after_ns));
+    read_register_now(TAIL, REG_STATUS, value);
+    if (value[0] !== 1'b1)
+      fail($sformatf("STATUS %04h: underrun not kept after the clear", value));
+  endtask
+
+  // Read COMMIT_STATUS and compare busy, outcome and count exactly
+  task automatic expect_commit_status(int outcome, int count);
+    logic [15:0] value;
+    read_register_now(TAIL, REG_COMMIT, value);
+    note($sformatf("COMMIT_STATUS %04h: busy %b, committed %b, cancelled %b, count %0d",
+                   value, value[0], value[1], value[4], value[15:8]));
+    if (value[0] !== 1'b0 || outcome_of(value) != outcome || value[15:8] !== 8'(count))
+      fail($sformatf("COMMIT_STATUS %04h, expected busy 0, %s and count %0d", value, outcome_names(outcome), count));
+  endtask
+
   task automatic check_coverage();
     note($sformatf("stalls of 1, 2, 3, 4, 5+ cycles: %0d %0d %0d %0d %0d, back to back %0d, long %0d",
                    stalls_by_length[1], stalls_by_length[2], stalls_by_length[3], stalls_by_length[4],
@@ -1108,6 +1189,8 @@
           tag_held = 1'b0;
         end
         DO_CUT: cut_weight_write(first, second, third[0]);
+        DO_EXPECT_COMMIT: expect_commit_status(first, second);
+        DO_CLEAR_UNDERRUN: clear_in_underrun();
         DO_RANDOM_WEIGHTS:
           for (int node = 1; node <= CHANNELS; node++) begin
             write_weight(node, 0, 16'(ring_below(65536)));

@@ -1,0 +1,222 @@
+Mutants
+=======
+
+The sign-off command's mutant check inverts or sticks one bit of the RTL at a time and runs the
+testbench against each change. It draws 30 mutants over all modules and 20 more in control logic, and
+the bench must catch 26 and 14 of them. ``--seed N`` gives another draw. You run one draw of one level
+with::
+
+    signoff run signoff/dsm_top.toml --only mutants --seed 2 --out build/mut-top-2 -j 4
+
+Each run writes ``mutants/mutants.csv`` into its folder, with the place, the change, the verdict and the
+bench run that caught each mutant. A draw without ``--seed`` is neither of seeds 1, 2 and 3: it shares at
+most two of its 51 mutants with any of them at either level, and it is the draw of ``make bench`` and of
+the whole sign-off run.
+
+Results
+-------
+
+Seeds 1, 2 and 3 and the draw without a seed were run at both levels with the RTL of commit
+``a6631a7``. The first column is the bench with the settled commit outcome model and nothing else, the
+second the bench with the tests below. Set-aside and proved mutants are redrawn by the command and are not counted.
+
+=======  ==========  ========================  ========================
+Level    Seed        Caught, first bench       Caught, final bench
+=======  ==========  ========================  ========================
+top      1           28 of 30, 16 of 20        29 of 30, 20 of 20
+top      2           27 of 30, 19 of 20        28 of 30, 20 of 20
+top      3           28 of 30, 19 of 20        29 of 30, 19 of 20
+top      none        30 of 30, 19 of 20        30 of 30, 19 of 20
+tile     1           29 of 30, 20 of 20        29 of 30, 20 of 20
+tile     2           30 of 30, 19 of 20        30 of 30, 20 of 20
+tile     3           30 of 30, 20 of 20        30 of 30, 20 of 20
+tile     none        30 of 30, 20 of 20        30 of 30, 20 of 20
+=======  ==========  ========================  ========================
+
+Survivors
+---------
+
+Every mutant that survived the first bench has a row. A mutant is killed by a bench test, argued
+equivalent (no port changes in any cycle), or open. An open mutant changes a port, but only in a way
+that the interface specification leaves free, so no test that keeps to the specification can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 5 5 22 26 9 27
+
+   * - Level
+     - Seed
+     - No.
+     - Place
+     - Change
+     - Verdict
+     - Test or argument
+   * - top
+     - 1
+     - 18
+     - ``rtl/dsm_status.sv:50``, ``u_status.clear_seen_q``
+     - the edge detector's register loads 0, so the clear acts in every cycle of its ``ring_clk`` cycle
+     - killed
+     - clear while the stream underruns (``test=overload``)
+   * - top
+     - 1
+     - 20
+     - ``rtl/dsm_reset_sync.sv:13``, ``u_ring_reset_sync.meta``
+     - the first flop of the ring reset synchronizer loses its reset
+     - open
+     - The ring leaves reset one ``ring_clk`` cycle sooner. Only the cycle from which offered words are
+       taken moves. The specification takes every word from ``R_RING_ACCEPT`` cycles after the rise and
+       lets earlier ones be discarded, so it does not fix that cycle.
+   * - top
+     - 1
+     - 93
+     - ``rtl/dsm_tile_ring.sv:42``, ``g_tile[10].u_tile.u_ring.header``
+     - a header is decoded in idle cycles too
+     - killed
+     - idle ring data (caught first in ``test=accept``)
+   * - top
+     - 1
+     - 95
+     - ``rtl/dsm_ring_tail.sv:223``, ``u_ring_tail.length_request_q``
+     - the tail does not send the frame length again after a core reset
+     - killed
+     - frame length sent again after a core reset (``test=reset_core``), caught first in ``test=accept``
+   * - top
+     - 1
+     - 96
+     - ``rtl/dsm_tile_ring.sv:64``, ``g_tile[11].u_tile.u_ring.select_q``
+     - the register select loads in every cycle, not only on a header
+     - killed
+     - payload gaps at every tile (``test=ring``)
+   * - top
+     - 1
+     - 108
+     - ``rtl/dsm_ring_tail.sv:220``, ``u_ring_tail.length_request_q``
+     - the length request falls one cycle after it rises, before the acknowledge
+     - killed
+     - ``length_busy`` behind a length write (caught first in ``test=accept``)
+   * - top
+     - 2
+     - 8
+     - ``rtl/dsm_hb1.sv:160``, ``u_hb1.out_load``
+     - the odd output of HB1's first period after reset is loaded
+     - equivalent
+     - The extra load sends one more broadcast strobe, in slot 1 of the first period, with the odd
+       result of a period that has no input. Every register of HB1's pipeline holds zero after the reset
+       flush, so that result is zero on both rails. In the tiles the strobe only makes the odd-phase
+       registers load in the next cycle, and they load the zero that they already hold, while the
+       even-phase registers skip one load of the zero that they also hold. The tile's phase is the same
+       again one cycle later, so no tile output changes. This is an argument by reasoning and rests on
+       the flush that every core reset of at least ``R_CORE`` cycles gives. It was not traced register
+       by register through the weight stage and HB2.
+   * - top
+     - 2
+     - 10
+     - ``rtl/dsm_reset_sync.sv:13``, ``u_core_reset_sync.meta``
+     - the first flop of the core reset synchronizer is stuck at 0
+     - open
+     - The core leaves reset one ``clk`` cycle sooner. ``stream_ready`` and the first enabled cycle come
+       one cycle earlier, and the specification only bounds them from above (``R_CORE_READY``). The
+       latencies that it fixes count enabled cycles and do not move.
+   * - top
+     - 2
+     - 19
+     - ``rtl/dsm_status.sv:48``, ``u_status.clear_seen_q``
+     - the edge detector's register is inverted, so the clear acts in every cycle but the first of its
+       ``ring_clk`` cycle
+     - killed
+     - clear while the stream underruns (``test=overload``)
+   * - top
+     - 2
+     - 104
+     - ``rtl/dsm_tile_ring.sv:42``, ``g_tile[0].u_tile.u_ring.header``
+     - a header is decoded in idle cycles too
+     - killed
+     - idle ring data (caught first in ``test=workload``)
+   * - top
+     - 3
+     - 21
+     - ``rtl/dsm_reset_sync.sv:13``, ``u_ring_reset_sync.meta``
+     - the first flop of the ring reset synchronizer loses its reset
+     - open
+     - as top seed 1, number 20
+   * - top
+     - 3
+     - 22
+     - ``rtl/dsm_ring_tail.sv:279``, ``u_ring_tail.arm_refused_q``
+     - ``STATUS_CLEAR`` no longer clears ``cancel_late`` and ``arm_refused``
+     - killed
+     - status clear of ``arm_refused`` (``test=commit``)
+   * - top
+     - 3
+     - 106
+     - ``rtl/dsm_sync.sv:18``, ``u_ingress.u_enable_sync.meta``
+     - the first flop of the transmit enable synchronizer ignores the core reset
+     - open
+     - During a core reset the flop follows ``CONTROL``, so after the reset the core sees the transmit
+       enable one ``clk`` cycle sooner and the first enabled cycle comes one cycle earlier. The
+       specification does not fix the latency of the transmit enable, before or after a reset.
+   * - top
+     - none
+     - 106
+     - ``rtl/dsm_timebase.sv:108``, ``u_timebase.length_update_q``
+     - the update flag stays set after the new length is applied
+     - equivalent
+     - After an update the core's length equals the captured word, and the two differ again only after
+       a new capture, which sets the flag in both designs. With the flag left set, every later frame
+       start copies the captured word onto an equal length, so the length and every frame start are the
+       same. A core reset clears the flag in both. This is an argument by reasoning; the sign-off
+       command's proof did not decide it.
+   * - tile
+     - 1
+     - 13
+     - ``rtl/dsm_tile.sv:69``, ``phase``
+     - the tile's sample phase ignores ``tile_rst`` and loads ``bcast_strobe``
+     - equivalent in the macro
+     - The top carries ``tile_rst`` and ``bcast_strobe`` through the same number of register stages
+       from its west stage, whose reset also clears the strobe, so ``bcast_strobe`` is low in every
+       cycle in which ``tile_rst`` is high. The phase therefore loads 0 through every reset, as it does
+       without the mutant. A tile alone with ``bcast_strobe`` high in its last reset cycle would differ,
+       but the tile is only used in the top. This is an argument by reasoning.
+   * - tile
+     - 2
+     - 107
+     - ``rtl/dsm_tile_ring.sv:42``, ``u_ring.header``
+     - a header is decoded in idle cycles too
+     - killed
+     - idle ring data (caught first in ``test=workload``)
+
+Tests added for the survivors
+-----------------------------
+
+Idle ring data
+   In a cycle with ``ring_in_valid`` low, the bench drives random data, and it expects that data on
+   ``ring_out_data`` ``C + 2`` cycles later, once the ring has been out of reset for ``R_RING_ACCEPT``
+   cycles. The interface specification only says that each word leaves ``C + 2`` cycles after it
+   entered. The bench applies that to the data of idle cycles as well, because every node passes a word
+   that is not a valid header or payload unchanged.
+
+Payload gaps at every tile (``test=ring``)
+   Each weight of every tile is written and read back with two to four idle cycles between header and
+   payload.
+
+Frame length sent again after a core reset (``test=reset_core``)
+   After the core reset that cancels an arm, the frame length is not written again. The commit that
+   follows lands in the second frame, so it lands on its sample only if the tail has sent the length to
+   the core again.
+
+``length_busy`` behind a length write
+   A ``STATUS`` read that reaches the tail one to four ``ring_clk`` cycles after a length write that
+   was taken must show ``length_busy``. The four-phase handshake passes two synchronizers each way, so
+   it cannot finish sooner. The polls of every ``set_frame_length`` read right behind the write.
+
+Status clear of ``arm_refused`` (``test=commit``)
+   After the refused second arm, ``STATUS_CLEAR`` is written and ``COMMIT_STATUS`` read back.
+
+Clear while the stream underruns (``test=overload``)
+   The stream is starved with transmission on, so ``status_underrun`` is high in every cycle.
+   ``STATUS_CLEAR`` is written, and the stream resumes at full rate 4.5 ns after the clear reaches the
+   tail, so the last underrun falls in the middle of the ``ring_clk`` cycle that carries the clear. The
+   clear acts once, behind its two-flop synchronizer and edge detector, before that underrun, so
+   ``STATUS[0]`` must still read 1. The bench fails the run if the last underrun falls outside 3.5 to
+   9.0 ns after the clear reached the tail.
