@@ -5,7 +5,8 @@ The plan in the specification (``doc/specification.rst``) was reviewed against t
 design work. Each row below is a fault that was shown with a concrete failing case, together with the fix
 that the plan now carries and the test or run that covers it. Rows DR-1 to DR-9 come from the review of
 the first plan. Rows R2-1 to R2-4 are later failing cases in the weight commit, the frame timebase and the
-frame length. Their fixes are part of the interface specification and hold for the plan.
+frame length. Their fixes are part of the interface specification and hold for the plan. Rows C-1 to
+C-8 are findings of a review of the first signed-off pass (runs R10 to R12).
 
 A bench run is written ``test=NAME``, the plusarg that selects it in the top-level testbench
 (``tb/dsm_tb.sv``). The runs R7 to R11 are recorded in ``runs/``.
@@ -140,6 +141,72 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
        transfer is in progress is refused and sets ``length_refused``.
      - ``test=commit``: a length change in traffic and a second write while busy. ``test=reset_length``:
        ring and core resets at each offset across the length handshake.
+   * - C-1
+     - Software arms a weight set and pulses ``ring_rst_n`` while the tagged sample is in the broadcast
+       tree. The commit lands on all sixteen tiles, but ``COMMIT_STATUS`` reads 0, so software rewrites
+       the set and commits it again one frame later, or logs a false fault.
+     - high
+     - The core flips one level for each commit and one for each cancel, and the tail takes the outcome
+       and the commit count from them through synchronizers that a ring reset leaves alone. The outcome
+       has two bits (``committed``, ``cancelled``), both 0 until an arm ends, and ``busy`` covers an
+       outcome not yet recorded (``doc/interface.rst``, Registers and Resets).
+     - ``test=reset_ring``: ``COMMIT_STATUS`` read after a ring reset with the tag in flight (committed,
+       count 1), with an untagged arm (cancelled) and with no arm (neither). The test fails on the RTL
+       before the fix.
+   * - C-2
+     - Mutants survive the bench: at the top control mutant 106 (a stuck condition of the frame length
+       update in ``u_timebase``), and with other seeds more at both levels.
+     - medium
+     - Directed tests for each survivor that changes a port, written arguments for the rest
+       (``doc/mutants.rst``). The design and the draw are unchanged.
+     - The sign-off command's mutant check with seeds 1, 2 and 3 at both levels (``doc/mutants.rst``).
+       Three survivors stay open, because the interface bounds the latencies that they shorten by one
+       cycle only from above.
+   * - C-3
+     - Flat timing measured the spread of ``clk`` only, although ``ring_clk`` runs through the top and
+       all sixteen tiles on its own tree with a hold check at every tile hop.
+     - medium
+     - The flat runs measure the ``ring_clk`` spread within each tile and over the block against 80 ps
+       and 100 ps, and time every ring hop (setup at SS, hold at SS and FF).
+     - ``make flat-timing`` and its negative test (20 bad inputs, ``doc/flat_timing.rst``).
+   * - C-4
+     - The four-state reset simulation only idled after the power-up resets, and a ring reset alone was
+       never simulated four-state.
+     - medium
+     - Runs of a core reset alone with the ring running and a ring reset alone in traffic, on the RTL and
+       the routed netlist, each checking that no control output is unknown after the reset. They showed
+       the head dropping a weight write offered 7 cycles after a ring reset, so ``R_RING_ACCEPT`` is now
+       8.
+     - ``make reset-sim`` and ``tb/reset_sim/negative.sh`` (``doc/reset_sim.rst``).
+   * - C-5
+     - The README and the specification gave no power, although sign-off measures it.
+     - low
+     - The specification derives the power (corner, activity, shares, clock network), and the README's
+       targets table gives it.
+     - The sign-off command's power check in the closing runs.
+   * - C-6
+     - The README's picture of the top cut the tile labels and showed neither the top's own cells nor
+       the pin sides.
+     - low
+     - ``flow/lib/top_picture.py`` draws the top by module, with the tiles labelled by channel, the pin
+       groups, the mesh and enlarged views of the west strip and the middle channel.
+     - ``make routed-picture LEVEL=dsm_top``.
+   * - C-7
+     - The two levels' route, final and GDS scripts repeated each other, and every script of a level was
+       in every stage hash, so an edit of routing reran placement.
+     - low
+     - The shared steps are in ``flow/lib``, and each stage's hash holds only its own scripts, the
+       settings and the database before it.
+     - Both levels rebuilt from an empty build folder give byte-identical DEF and GDS, and
+       ``test-stage-scripts`` fails on an unlisted or missing script.
+   * - C-8
+     - The target, floorplan and hand-off checks parsed LEF and DEF by hand in over 1,000 lines each.
+     - low
+     - The target, floorplan and hand-off checks read the layout's figures from OpenROAD's database
+       (``flow/lib/layout_figures.tcl``, 462 lines): 1,177, 1,248 and 1,199 lines down to 619, 837 and
+       1,091. The Liberty, SDC, SPEF, Verilog and GDS readers of the hand-off check stay.
+     - ``make test-targets`` (18 bad inputs), ``tests/test_floorplan.sh`` (6 bad inputs),
+       ``test-handoff`` (17 bad hand-offs) and the same figures on both routed levels.
 
 The review also worked through the following and found them to hold: the sample rates, the signs of the
 upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked
