@@ -133,7 +133,12 @@ unchanged results, so the test also runs on results that fail.
 Results
 -------
 
-Two development runs, both on commit ``c8ff04d`` with the routed top and the hand-off views in ``build/``:
+``make own-checks`` on the routed top of the sign-off run R14 (``runs/r06-closure.rst``), whose abstract
+carries the rule width, passed the stand-in: no router marker, all 2,416 crossing nets on their own
+tracks, no chip shape over the macro, all 144 sampled macro pins reached, and worst setup and hold
+slack of +242.8 ps and +75.4 ps at SS and +376.7 ps and +31.7 ps at FF.
+
+The finding that led to the rule width came from two development runs, both on commit ``c8ff04d`` with the routed top and the hand-off views in ``build/``:
 one on the current views, and one on a copy whose abstract marks its M7 obstructions with the design rule
 width of a minimum wire (below).
 

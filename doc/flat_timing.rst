@@ -184,45 +184,42 @@ Results
 -------
 
 These figures come from the flat runs of ``make own-checks`` on the layouts and parasitics of the
-sign-off runs R10 and R11 (``runs/r05-full-pass.rst``). All four runs passed the check, and the negative
-test passed. The ``ring_clk`` and ring hop rows come from a development run of ``make flat-timing`` on the
-same layouts of R10 and R11, which is not yet in a run record. That run repeated every other figure of the
-table, all four runs passed the check with the ring figures, and the negative test passed on all twenty
-bad inputs.
+sign-off runs R13 and R14 (``runs/r06-closure.rst``). All four runs passed the check, and the negative
+test passed on all twenty bad inputs.
 
 =========================================  ==========  ==========
 Figure                                     Flat, SS    Flat, FF
 =========================================  ==========  ==========
-Worst setup slack, ``func``                +41.6       +302.7
-Worst setup slack within the top           +49.4       +343.8
-Worst setup slack within a tile            +41.6       +327.1
-Worst setup slack across the boundary      +62.2       +302.7
-Worst hold slack, ``func``                 +41.4       +16.2
+Worst setup slack, ``func``                +41.6       +299.8
+Worst setup slack within the top           +49.2       +343.3
+Worst setup slack within a tile            +41.6       +336.0
+Worst setup slack across the boundary      +57.7       +299.8
+Worst hold slack, ``func``                 +42.2       +17.5
 Worst hold slack within a tile             +45.7       +17.5
-Worst hold slack across the boundary       +90.5       +37.3
-Worst setup slack, ``shift``               +948.9      +1030.3
-Worst hold slack, ``shift``                +41.6       +17.5
-Enable to the root gates, setup            +687.7      +878.2
-Enable to the root gates, hold             +222.0      +120.2
+Worst hold slack across the boundary       +83.8       +36.8
+Worst setup slack, ``shift``               +939.9      +1021.0
+Worst hold slack, ``shift``                +42.2       +17.5
+Enable to the root gates, setup            +668.4      +869.6
+Enable to the root gates, hold             +241.5      +120.0
 ``clk`` spread within a tile (worst)       6.6         5.4
-``clk`` spread over the block              33.1        23.5
+``clk`` spread over the block              32.5        23.5
 ``ring_clk`` spread within a tile (worst)  1.3         1.5
-``ring_clk`` spread over the block         16.6        14.4
-Ring hops head to tail, worst setup        +9310.1     +9621.4
-Ring hops head to tail, worst hold         +135.9      +62.2
-Last tile to the head, setup               +9216.7     +9571.9
-Last tile to the head, hold                +211.3      +105.1
+``ring_clk`` spread over the block         21.0        21.5
+Ring hops head to tail, worst setup        +9289.5     +9599.4
+Ring hops head to tail, worst hold         +137.4      +66.0
+Last tile to the head, setup               +9301.2     +9617.0
+Last tile to the head, hold                +194.9      +99.4
 =========================================  ==========  ==========
 
-The worst setup path at SS lies inside the tiles (``u_hb4`` of ``g_tile[3]``). The worst hold path at FF
-starts at the ``ring_in_valid`` pin and ends in the top's head node. Across the boundary, the closest hold
-margins at FF are on ``overload`` (+37.3), ``bcast_q`` (+39.1) and ``drive_data`` (+39.2). The closest
-setup margin at SS is on ``scan_in`` (+62.2).
+The worst setup path at SS lies inside the tiles (``u_hb4`` of ``g_tile[2]``), and so does the worst hold
+path at FF (``u_hb4`` of ``g_tile[8]``). Across the boundary, the closest hold margins at FF are on
+``overload`` (+36.8), ``bcast_q`` (+37.2) and ``drive_data`` (+37.8). The closest setup margin at SS is on
+``scan_in`` (+57.7).
 
 The ring figures are the same in both modes. Each tile's 54 ring registers sit within 1.5 ps of each
-other, and the block's 1,042 ring registers within 16.6 ps. The closest ring hold margins at FF are the
-hop from the last tile (``g_tile[8]``) to the tail (+62.2) and the hop from the head to the first tile
-(``g_tile[0]``, +66.3). Every hop leaves more than 9.2 ns of the 10 ns ring period as setup slack.
+other, and the block's 1,053 ring registers within 21.5 ps. The closest ring hold margins at FF are the
+hop from the head to the first tile (``g_tile[0]``, +66.0) and the hop from the last tile (``g_tile[8]``)
+to the tail (+67.9). Every hop leaves more than 9.2 ns of the 10 ns ring period as setup slack.
 
 An earlier flat run on the layouts of R6 itself agreed with the sign-off of each level alone: worst
 setup slack +30.7 ps at SS inside a tile (tile sign-off +30.7), +58.3 ps within the top (top sign-off

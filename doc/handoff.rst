@@ -239,6 +239,15 @@ replace the macro's own sign-off or flat timing.
 Results
 -------
 
+``make own-checks`` on the routed top of the sign-off run R14 (``runs/r06-closure.rst``) passed the
+check (13 files) and the view timing. The views of R14 give an insertion delay of ``clk`` of 349.6,
+267.3 and 219.4 ps and of ``ring_clk`` of 265.4, 206.1 and 172.5 ps (slow, typical, fast, first table
+entry), and a median clock-to-output of 516.3, 378.8 and 298.2 ps. The abstract's 2,416 M7 strips carry
+the rule width of a minimum wire, and no reserved track lies closer to one than its spacing. In the view
+timing the smallest margins are ``scan_in`` on ``clk`` (+122.3 ps setup at SS) and ``ring_out_*``
+(+46.6 ps hold at FF). ``make test-checks`` passed ``test-handoff`` with all 17 faulty hand-offs and the
+3 faulty view timings failing as expected. The tables below come from the earlier runs that they name.
+
 From ``make own-checks`` on the routed top of run R11 (outline 463.752 x 104.490 um):
 
 =======================================  ==================================================================

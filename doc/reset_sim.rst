@@ -146,9 +146,14 @@ drops that remain are those of weight writes that meet the armed commit on purpo
 Results
 -------
 
-The figures below come from ``tools/sim/reset_sim.sh`` on the RTL and on the current routed netlists,
-with the MD5 prefixes ``74e225e0bfb6`` (``dsm_top``) and ``adbb9d89b3d5`` (``dsm_tile``), the routed
-layouts of runs R7 and R8. Each run took 1 to 3 s of wall time. The faults are counted over the sample
+``make own-checks`` on the layouts of the sign-off runs R13 and R14 (``runs/r06-closure.rst``), with
+``R_RING_ACCEPT`` at 8, passed all six runs of seed 1 with no fault: 648 sample points after the power-up
+resets, 4,267 in the core reset run and 4,287 in the ring reset run, on the RTL and on the netlist alike.
+
+The figures below come from an earlier run of ``tools/sim/reset_sim.sh`` with ``R_RING_ACCEPT`` at 7, on
+the RTL before the ``COMMIT_STATUS`` fix and on the routed netlists with the MD5 prefixes
+``74e225e0bfb6`` (``dsm_top``) and ``adbb9d89b3d5`` (``dsm_tile``), the routed layouts of runs R7 and R8.
+Each run took 1 to 3 s of wall time. The faults are counted over the sample
 points of the run (seed 1), and every run was repeated with seeds 2 to 5, which set ``ring_clk`` phases
 of 6.906, 6.138, 8.316 and 1.144 ns against 7.241 ns for seed 1.
 

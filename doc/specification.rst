@@ -402,20 +402,20 @@ Power
 Power is estimated by the sign-off command at TT (0.7 V, 25 C) on the routed netlists with their
 extracted parasitics. The switching activity comes from the testbench's workload run (``test=workload``:
 every channel transmitting at the full input rate after a weight commit), taken over the run's measured
-window of 134 consumed input samples (524.4 ns). The activity is simulated without cell delays, so glitch
+window of 134 consumed input samples (524.4 ns, from 2,201.4 ns of the run). The activity is simulated without cell delays, so glitch
 power is left out. The top counts each tile at the figure of the tile's own run.
 
 ======================  =========  ==========  =========  =========  ===================
 Part                    Internal   Switching   Leakage    Total      Clock network
 ======================  =========  ==========  =========  =========  ===================
-One tile                0.558 mW   0.321 mW    0.008 mW   0.886 mW   0.145 mW (16%)
-Sixteen tiles           --         --          --         14.183 mW  2.318 mW
-Top's own cells         0.838 mW   0.517 mW    0.012 mW   1.366 mW   0.578 mW (42%)
-Macro                   --         --          --         15.549 mW  2.896 mW (19%)
+One tile                0.557 mW   0.320 mW    0.008 mW   0.884 mW   0.145 mW (16%)
+Sixteen tiles           --         --          --         14.145 mW  2.312 mW
+Top's own cells         0.818 mW   0.497 mW    0.012 mW   1.327 mW   0.535 mW (40%)
+Macro                   --         --          --         15.472 mW  2.847 mW (18%)
 ======================  =========  ==========  =========  =========  ===================
 
-The tiles take 91% of the macro's power, and the clock network takes 42% of the top's own cells' power.
-Leakage at TT is below 0.2% of the total. These figures are from runs R10 (tile) and R11 (top).
+The tiles take 91% of the macro's power, and the clock network takes 40% of the top's own cells' power.
+Leakage at TT is below 0.2% of the total. These figures are from runs R13 (tile) and R14 (top).
 
 Test and scan
 -------------
@@ -485,5 +485,6 @@ Status of the figures
 
 The halfband responses were computed by ``model/design_halfbands.py``. The cell counts come from the
 trial runs R1 and R2, and the tile area, the outline, the slack, the skews and the IR drops from the routed
-runs R7 to R11 (``runs/r05-full-pass.rst``), with extracted parasitics. The tile's drop is fed at the top's
+runs R7 to R11 (``runs/r05-full-pass.rst``) and R13 and R14 (``runs/r06-closure.rst``), with extracted
+parasitics. The power comes from R13 and R14. The tile's drop is fed at the top's
 landing points. Flat timing across the hierarchy is the project's own run (``doc/flat_timing.rst``).
