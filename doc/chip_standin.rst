@@ -67,7 +67,7 @@ macro's clock pin earlier by the clock tree path of its view, the longest for se
 hold, so the macro's registers sit at the clock edge, as the chip's flops do. A chip tree would be
 balanced to the mean arrival at the macro's registers, from which its port budgets count. Against that
 balance the ideal run is optimistic by up to half the spread of the tree paths, 26 ps for ``clk`` at SS
-(316.0 to 368.1 ps at zero slew) and 17 ps at FF (194.2 to 228.2 ps).
+(297.4 to 349.6 ps at zero slew in the views of R14) and 16 ps at FF (187.4 to 219.4 ps).
 
 For every sampled pin the run reports the worst setup and hold slack, the macro's arc that the path takes
 (the setup check against the clock pin for an input, the clock-to-output arc for an output), and the
