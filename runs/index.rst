@@ -23,4 +23,5 @@ R11    3ec2c48     top     GDS, sign-off      0 (+50)   0         +18 (FF)    0 
 R12    eefa33f     both    make signoff       0 (+37)   0         +17 (FF)    0         0      tile 2,009, top 48,457   r05-full-pass.rst
 R13    8a89d6e     tile    GDS, sign-off      0 (+37)   0         +17 (FF)    0         0      2,009 die, 1,150 cells   r06-closure.rst
 R14    8a89d6e     top     GDS, sign-off      0 (+50)   0         +18 (FF)    0         0      48,457 die               r06-closure.rst
+R15    1561c79     both    make signoff       0 (+37)   0         +17 (FF)    0         0      tile 2,009, top 48,457   r06-closure.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

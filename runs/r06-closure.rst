@@ -104,6 +104,24 @@ Targets                         20 of 20: utilization 59.6%, channels 9.996 and 
 Tile's power sources            the top's landing points, unchanged
 ==============================  ======================================================================
 
+Clean checkout
+--------------
+
+R15 ran ``make signoff`` on a fresh clone of commit ``1561c79`` with an empty build folder and an empty
+``HOME`` (eight threads). It rebuilt both levels from the RTL, ran the whole sign-off of each with its
+figures compared to ``runs/signoff.csv``, and then ``make own-checks``. It ended with exit code 0 after
+40 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dsm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dsm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS: the tile's sign-off is fed at the top's landing points
+
+Its ``final.def`` of both levels and the top's ``final.gds`` have the MD5 of the layouts of R13 and R14,
+and every figure of the README's targets table came out as stated there: setup +37.1 ps and +49.6 ps,
+hold +17.2 ps and +18.2 ps, power 0.884 mW a tile and 15.47 mW for the macro, IR 0.449% and 0.896%.
+
 Not run
 -------
 
