@@ -122,6 +122,17 @@ Its ``final.def`` of both levels and the top's ``final.gds`` have the MD5 of the
 and every figure of the README's targets table came out as stated there: setup +37.1 ps and +49.6 ps,
 hold +17.2 ps and +18.2 ps, power 0.884 mW a tile and 15.47 mW for the macro, IR 0.449% and 0.896%.
 
+Release bars
+------------
+
+R16 and R17 ran ``signoff run --release`` on the layouts of R13 and R14 (commit ``f3895b5``, each into
+its own folder). Both levels pass the release bars, with nothing open::
+
+    R16  SIGNOFF PASS dsm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    R17  SIGNOFF PASS dsm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+No release commit was made from them, and ``make signoff`` was not run on a release commit.
+
 Not run
 -------
 
