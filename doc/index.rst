@@ -5,6 +5,8 @@ Riebeckite-DSM is a 16-channel bandpass delta-sigma transmit modulator, hardened
 900 MHz. It interpolates one complex baseband stream by 16, weights it once for each antenna element and
 drives each element's switched-mode power stage with four 5-bit codes a cycle.
 
+* `Release 1.0 <release.rst>`_ gives what the release holds, the views' checksums, what is closed and
+  what is open, and how to rebuild it.
 * `Interface <interface.rst>`_ gives the ports, the ring registers, the behaviour, the latencies and the
   reset lengths. You verify the macro against it.
 * `Specification <specification.rst>`_ describes the data path, the clocking, the floorplan, the power

@@ -26,4 +26,5 @@ R14    8a89d6e     top     GDS, sign-off      0 (+50)   0         +18 (FF)    0 
 R15    1561c79     both    make signoff       0 (+37)   0         +17 (FF)    0         0      tile 2,009, top 48,457   r06-closure.rst
 R16    f3895b5     tile    sign-off, release  0 (+37)   0         +17 (FF)    0         0      2,009 die, 1,150 cells   r06-closure.rst
 R17    f3895b5     top     sign-off, release  0 (+50)   0         +18 (FF)    0         0      48,457 die               r06-closure.rst
+R18    0f33f0c     both    make signoff       0 (+37)   0         +17 (FF)    0         0      tile 2,009, top 48,457   r07-release.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

@@ -1,0 +1,207 @@
+Release 1.0
+===========
+
+Release 1.0 is the first release of Riebeckite-DSM for chip integration: the hard macro ``dsm_top``
+with its sixteen instances of ``dsm_tile``, routed and streamed to GDS on ASAP7 and closed at 900 MHz
+at the SS corner. It is the commit that adds this page, tagged ``v1.0``. The commits after it change
+only run records and documents, never a file that the flow, the testbench or the sign-off command
+reads.
+
+What the release holds
+----------------------
+
+* The RTL of both levels (``rtl/``), frozen at commit ``aa70825`` with one change since, for review
+  finding C-1 (commit ``a6631a7``).
+* The interface specification (``doc/interface.rst``), which the macro is verified against, and the
+  specification (``doc/specification.rst``), which derives the sizes, the floorplan and the budgets.
+* The reference model (``model/``), the self-checking testbench (``tb/``) and the vectors that the
+  model generates for it (``tests/cases/``).
+* The constraints of both levels in modes ``func`` and ``shift`` (``constraints/``, described in
+  ``doc/constraints.rst``).
+* The flow from RTL to GDS of both levels (``flow/``, with the tool commands in ``tools/``), the
+  project's own checks (``scripts/``, ``flow/lib/``, ``flow/standin/``) and their negative tests
+  (``tests/``).
+* The sign-off configuration of both levels (``signoff/``) with the specification's limits, and the
+  recorded figures (``runs/signoff.csv``).
+* The hand-off views for the chip, which ``make handoff`` builds from the routed layouts
+  (``doc/handoff.rst``), and the integration notes (``doc/integration.rst``).
+
+Layouts, netlists, parasitics and views are not committed: they are rebuilt from the committed files
+(see Rebuilding below), and the checksums below identify them.
+
+Sign-off
+--------
+
+The sign-off command (version 1.6d) is the project's sign-off. Its release bars, ``signoff run
+--release``, pass at both levels with nothing open:
+
+=====  ==========  ======  ==================================================================================
+Run    Commit      Level   Verdict
+=====  ==========  ======  ==================================================================================
+R16    f3895b5     tile    SIGNOFF PASS dsm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
+                           levels, faults
+R17    f3895b5     top     SIGNOFF PASS dsm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+R18    0f33f0c     both    ``make signoff`` from an empty build folder: SIGNOFF PASS at both levels with the
+                           record compared (19 of 19 figures each), own checks passed, exit code 0, 31 minutes
+=====  ==========  ======  ==================================================================================
+
+The commits ``f3895b5`` and ``0f33f0c`` differ from this one only in run records and documents. R16 and
+R17 judged the layouts of runs R13 and R14, whose MD5 were compared with a rebuild (R15) but not written
+down. R18 rebuilt the layouts on a new machine with the same tool versions and gave every recorded
+figure again. Its layouts have these MD5 (eight threads):
+
+==========================  ================================
+File                        MD5
+==========================  ================================
+``dsm_tile/final.def``      ``ab70720c2aeb3d0dc61e1835c3e864ee``
+``dsm_tile/final.gds``      ``c250f63951cc4b27ffaed05da3eb66e7``
+``dsm_top/final.def``       ``de8c9b1c52e3782d480a3f4755b67725``
+``dsm_top/final.gds``       ``b63a4a57b915555aa64a587aa5688831``
+==========================  ================================
+
+The runs of ``signoff run --release`` and of ``make signoff`` on a clean checkout of this commit are
+recorded in ``runs/index.rst`` after it.
+
+Views
+-----
+
+``make handoff`` writes the views for the chip into ``build/dsm_top/handoff/`` (``doc/handoff.rst``
+describes each). Their manifest, ``dsm_top.manifest.md5``, as run R18 wrote it::
+
+    cb9a3217c72bb37e82b8131737827321  dsm_tile.nominal.spef
+    fea3ba9437f24da490ef7d47787ffba4  dsm_top.func.sdc
+    b63a4a57b915555aa64a587aa5688831  dsm_top.gds
+    9a3c31eb9118a798e7101fe24b3953a2  dsm_top.lef
+    0c9cbdab34c701d5de8cd68a7f8a854e  dsm_top.nominal.spef
+    22b1b3ea288726b4edf0d7f2c5b8398a  dsm_top.shift.sdc
+    d0a67e92fe76187d07da593cacffe604  dsm_top.v
+    4bf1fb2878730369dbd112fab7f27443  dsm_top_fast.lib
+    a7f3884169796caa1519343bda435ceb  dsm_top_shift_fast.lib
+    827cd7d37e2e348edc2a876b378a2993  dsm_top_shift_slow.lib
+    2b2a5927ff95a05a6f00318717ac7c55  dsm_top_shift_typical.lib
+    d81cb9575ba46ea638725fe11107bf00  dsm_top_slow.lib
+    7bb760cdf10a70ad165caa3fc056eeaf  dsm_top_typical.lib
+
+The GDS of the hand-off is the routed top's ``final.gds`` with the tiles' and the kit's cell layouts
+merged in. The hand-off check (``make check-handoff``) found the 13 files complete and consistent, and
+the timing of the views alone (``make handoff-timing``) met every port group's budget in modes ``func``
+and ``shift`` at SS and FF, both in run R18.
+
+Targets
+-------
+
+The figures of the sign-off command come from its reports of run R18 at both levels, which are those
+recorded in ``runs/signoff.csv`` for runs R13 and R14 and compared there. Flat timing, the skews and the
+targets that the sign-off command does not measure come from the own checks of run R18. The
+README's table gives the same figures with the specification's limits.
+
+=====================================  =========================  ================  ================
+Figure                                 Specification              Tile              Top
+=====================================  =========================  ================  ================
+Setup slack, SS, 1.111 ns              at least 0                 +37.1 ps          +49.6 ps
+Hold slack, worst corner (FF)          at least 0                 +17.2 ps          +18.2 ps
+Flat timing, setup at SS, both levels  at least 0                 --                +41.6 ps
+Flat timing, hold at SS and FF         at least 0                 --                +17.5 ps
+``clk`` spread, flat, SS               80 ps tile, 100 ps block   6.6 ps            32.5 ps
+``ring_clk`` spread, flat, SS and FF   80 ps tile, 100 ps block   1.5 ps            21.5 ps
+Die area                               2,009 and 48,458 um2       2,008.8 um2       48,457.4 um2
+Outline, um                            about 4 : 1 for the top    44.82 x 44.82     463.752 x 104.49
+Utilization at placement, taps apart   58% +/- 3 points           59.6%             --
+Channels between tiles                 at most 10 um              --                9.996, 9.990 um
+Static IR drop                         0.5% and 1.5% (2% summed)  0.449%            0.896%
+Power at TT, workload                  --                         0.884 mW          15.47 mW
+Placed cells, taps and fill apart      about 350,000 in all       8,695             149,981 in all
+SLVT share                             at most 35%                0%                0%
+Input cycles a sample, codes a cycle   at most 4, at least 64     4.0, 64           4.0, 64
+Line and branch coverage               90%                        100%, 100%        100%, 100%
+Mutants caught, of 30 and 20 control   26 and 14                  30 and 20         30 and 19
+Scan chains flushed                    every chain                5 of 5            13 of 13
+Reset simulation, RTL and netlist      no unknown output          --                6 of 6 runs
+=====================================  =========================  ================  ================
+
+Closed
+------
+
+* Every fault of the design review (``doc/design_review.rst``) is fixed, each with its test or run:
+  DR-1 to DR-9 from the review of the first plan, R2-1 to R2-4 in the weight commit, the frame timebase
+  and the frame length, and C-1 to C-8 from the review of the first signed-off pass.
+* Both levels pass the whole sign-off run and its release bars, with the outline goals of RTL freeze
+  and every figure compared with ``runs/signoff.csv``.
+* The project's own checks pass on the release layouts: scan shift simulation of all 18 chains,
+  four-state reset simulation (6 runs), flat timing across the hierarchy with both clocks' spreads and
+  the 18 ring hops, the hand-off views and their timing in modes ``func`` and ``shift``, the chip-level
+  stand-in (``doc/chip_standin.rst``), the targets that the sign-off command does not measure, and the
+  tile's power sources against the top's landing points. Each of them fails on its bad inputs
+  (``make test-checks``).
+* Hand-off: shift-mode timing views at every corner, the abstract tried in the chip-level stand-in, and
+  the integration notes.
+
+Open
+----
+
+These items are not met or not checked in release 1.0. Each is also listed where it belongs: the
+sign-off command's open list (``signoff/pending``), the README's Known limits, or the mutant table
+(``doc/mutants.rst``).
+
+Size
+   The plan called for about 350,000 placed cells. The macro has 149,981: sixteen tiles of 8,695 and
+   10,861 at the top, routed, taps and fill left out (runs R13 and R14). The tile's filters need few
+   taps, ``CHANNELS`` is already 16, the largest that the requirements accept, and no function is
+   padded. This is the row ``placed_cells`` of ``signoff/pending``.
+
+DRC
+   The sign-off command's DRC deck runs on sampled windows of the die, 104 of the top's 517. The other
+   windows were not run.
+
+Supply and IR drop
+   The top's IR drop is fed over its own M9 pins, because the chip's bump map is not known, so the drop
+   along the M9 straps is in neither level's share. The sign-off command measures the drop at TT power
+   as a share of 0.7 V, while the specification splits the 2% at 0.63 V (SS). The drop at SS power was
+   not computed.
+
+Hand-off views
+   The views were tried only in the project's chip-level stand-in, which routes its global nets without
+   capacity limits, times with ideal clocks and samples every eighth drive pin. No chip floorplan beyond
+   the stand-in was tried. The kit has one extraction model, so one SPEF serves every corner. The view
+   timing reads 30 to 70 ps more slack than the routed top, and the ``scan_en`` arcs of the shift views
+   are not timed against a budget. The hand-off check reads a pin of the abstract without a direction
+   as an input.
+
+Simulation
+   The scan shift simulation runs without delays and does not test capture cycles. The reset simulation
+   pulses each reset at one point of the traffic and checks only for unknown outputs, so a reset shorter
+   than its minimum in traffic is not seen. A core reset that hits a tagged commit is checked only as
+   committed or cancelled.
+
+Flat timing
+   Flat timing across the hierarchy runs at SS and FF and leaves out TT and crosstalk.
+
+Mutants
+   Four survivors of seeds 1 to 3 at the top stay open, three distinct changes: the ring reset
+   synchronizer (in two draws), the core reset synchronizer and the transmit enable synchronizer, each
+   one cycle faster, which the interface bounds only from above.
+   Three more are argued equivalent by reasoning only, among them number 106 of the top's default draw.
+   The seeds' draws ran on the bench of commit ``a6631a7`` and were not repeated on the release commit.
+
+Flow
+   An edit of ``flow/lib/flow.mk`` or of a settings file reruns every stage of both levels (about two
+   minutes). The constraint files source the sign-off command's SDC helper from its install folder, as
+   its documentation prescribes.
+
+Rebuilding
+----------
+
+The tools are those of ``tools/README.rst``, at the versions listed there, with the sign-off command
+``signoff`` as a required tool. From a clone of the repository::
+
+    git checkout v1.0
+    make signoff                  # both levels, RTL to GDS, whole sign-off, own checks (about 40 minutes)
+    make handoff                  # the views, with their manifest and check
+    signoff run signoff/dsm_tile.toml --release --out build/release-tile
+    signoff run signoff/dsm_top.toml --release --out build/release-top
+    cd build/dsm_top/handoff && md5sum -c dsm_top.manifest.md5
+
+``make signoff`` runs the hand-off as part of the own checks. The flow runs each tool with eight
+threads unless ``THREADS`` says otherwise, and the same inputs and thread count give the same layouts
+byte for byte, so the checksums above hold for a rebuild with eight threads and the listed tool
+versions.
