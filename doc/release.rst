@@ -3,9 +3,9 @@ Release 1.0
 
 Release 1.0 is the first release of Riebeckite-DSM for chip integration: the hard macro ``dsm_top``
 with its sixteen instances of ``dsm_tile``, routed and streamed to GDS on ASAP7 and closed at 900 MHz
-at the SS corner. It is the commit that adds this page, tagged ``v1.0``. The commits after it change
-only run records and documents, never a file that the flow, the testbench or the sign-off command
-reads.
+at the SS corner. It is commit ``e833052``, tagged ``v1.0``, the commit that added this page. The
+commits after it change only run records and documents, never a file that the flow, the testbench or
+the sign-off command reads.
 
 What the release holds
 ----------------------
@@ -33,22 +33,26 @@ Sign-off
 --------
 
 The sign-off command (version 1.6d) is the project's sign-off. Its release bars, ``signoff run
---release``, pass at both levels with nothing open:
+--release``, pass at both levels on the release commit with nothing open:
 
 =====  ==========  ======  ==================================================================================
 Run    Commit      Level   Verdict
 =====  ==========  ======  ==================================================================================
-R16    f3895b5     tile    SIGNOFF PASS dsm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
-                           levels, faults
-R17    f3895b5     top     SIGNOFF PASS dsm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-R18    0f33f0c     both    ``make signoff`` from an empty build folder: SIGNOFF PASS at both levels with the
-                           record compared (19 of 19 figures each), own checks passed, exit code 0, 31 minutes
+R19    e833052     both    ``make signoff`` on a clean checkout, empty build folder and empty ``HOME``:
+                           SIGNOFF PASS at both levels with the record compared (19 of 19 figures each),
+                           own checks passed, exit code 0, 33 minutes
+R20    e833052     tile    ``signoff run --release`` on the layouts of R19: SIGNOFF PASS dsm_tile: 28
+                           passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+R21    e833052     top     ``signoff run --release`` on the layouts of R19: SIGNOFF PASS dsm_top: 30
+                           passed; not applicable: frozen, antenna, rebuilt, faults
 =====  ==========  ======  ==================================================================================
 
-The commits ``f3895b5`` and ``0f33f0c`` differ from this one only in run records and documents. R16 and
-R17 judged the layouts of runs R13 and R14, whose MD5 were compared with a rebuild (R15) but not written
-down. R18 rebuilt the layouts on a new machine with the same tool versions and gave every recorded
-figure again. Its layouts have these MD5 (eight threads):
+Before the release commit, R16 and R17 (commit ``f3895b5``) passed the release bars on the layouts of
+runs R13 and R14, and R18 (``make signoff`` on commit ``0f33f0c``, from an empty build folder) passed
+at both levels; those commits differ from the release only in run records and documents
+(``runs/r06-closure.rst``, ``runs/r07-release.rst``).
+
+The layouts of R18 and R19, built on different checkouts with eight threads, have the same MD5:
 
 ==========================  ================================
 File                        MD5
@@ -59,14 +63,12 @@ File                        MD5
 ``dsm_top/final.gds``       ``b63a4a57b915555aa64a587aa5688831``
 ==========================  ================================
 
-The runs of ``signoff run --release`` and of ``make signoff`` on a clean checkout of this commit are
-recorded in ``runs/index.rst`` after it.
-
 Views
 -----
 
 ``make handoff`` writes the views for the chip into ``build/dsm_top/handoff/`` (``doc/handoff.rst``
-describes each). Their manifest, ``dsm_top.manifest.md5``, as run R18 wrote it::
+describes each). Their manifest, ``dsm_top.manifest.md5``, as runs R18 and R19 wrote it, the same
+in both::
 
     cb9a3217c72bb37e82b8131737827321  dsm_tile.nominal.spef
     fea3ba9437f24da490ef7d47787ffba4  dsm_top.func.sdc
@@ -85,14 +87,14 @@ describes each). Their manifest, ``dsm_top.manifest.md5``, as run R18 wrote it::
 The GDS of the hand-off is the routed top's ``final.gds`` with the tiles' and the kit's cell layouts
 merged in. The hand-off check (``make check-handoff``) found the 13 files complete and consistent, and
 the timing of the views alone (``make handoff-timing``) met every port group's budget in modes ``func``
-and ``shift`` at SS and FF, both in run R18.
+and ``shift`` at SS and FF, in runs R18 and R19.
 
 Targets
 -------
 
-The figures of the sign-off command come from its reports of run R18 at both levels, which are those
-recorded in ``runs/signoff.csv`` for runs R13 and R14 and compared there. Flat timing, the skews and the
-targets that the sign-off command does not measure come from the own checks of run R18. The
+The figures of the sign-off command come from the release runs R20 (tile) and R21 (top), which are
+those recorded in ``runs/signoff.csv`` for runs R13 and R14 and compared there. Flat timing, the skews
+and the targets that the sign-off command does not measure come from the own checks of run R19. The
 README's table gives the same figures with the specification's limits.
 
 =====================================  =========================  ================  ================

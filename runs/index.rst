@@ -27,4 +27,7 @@ R15    1561c79     both    make signoff       0 (+37)   0         +17 (FF)    0 
 R16    f3895b5     tile    sign-off, release  0 (+37)   0         +17 (FF)    0         0      2,009 die, 1,150 cells   r06-closure.rst
 R17    f3895b5     top     sign-off, release  0 (+50)   0         +18 (FF)    0         0      48,457 die               r06-closure.rst
 R18    0f33f0c     both    make signoff       0 (+37)   0         +17 (FF)    0         0      tile 2,009, top 48,457   r07-release.rst
+R19    e833052     both    make signoff       0 (+37)   0         +17 (FF)    0         0      tile 2,009, top 48,457   r07-release.rst
+R20    e833052     tile    sign-off, release  0 (+37)   0         +17 (FF)    0         0      2,009 die, 1,150 cells   r07-release.rst
+R21    e833052     top     sign-off, release  0 (+50)   0         +18 (FF)    0         0      48,457 die               r07-release.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
