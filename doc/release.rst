@@ -196,7 +196,7 @@ Rebuilding
 The tools are those of ``tools/README.rst``, at the versions listed there, with the sign-off command
 ``signoff`` as a required tool. From a clone of the repository::
 
-    git checkout v1.0
+    git checkout e833052          # release 1.0, tagged v1.0
     make signoff                  # both levels, RTL to GDS, whole sign-off, own checks (about 40 minutes)
     make handoff                  # the views, with their manifest and check
     signoff run signoff/dsm_tile.toml --release --out build/release-tile
