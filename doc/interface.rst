@@ -193,21 +193,23 @@ Groups and latency
 Weight commit
 -------------
 
-Each tile holds two weights: a pending weight in ring registers ``WEIGHT_I`` and ``WEIGHT_Q`` (ring
-domain), and an active weight (core domain) that the multiplier uses. A core reset sets the active
-weight to 0. A commit copies the pending weight of every tile into its active weight, on the same
-broadcast sample in all tiles.
+Each tile holds two weights and two mutes: a pending weight in ring registers ``WEIGHT_I`` and
+``WEIGHT_Q`` and a pending mute in ``MUTE`` (ring domain), and an active weight that the multiplier
+uses and an active mute that the drive register uses (core domain). A core reset sets the active weight
+to 0 and clears the active mute. A commit copies the pending weight and the pending mute of every tile
+into its active weight and active mute, on the same broadcast sample in all tiles.
 
 You commit as follows:
 
-1. Write ``WEIGHT_I`` and ``WEIGHT_Q`` of each tile that changes.
+1. Write ``WEIGHT_I``, ``WEIGHT_Q`` and ``MUTE`` of each tile that changes.
 2. Write ``ARM`` to the tail's ``COMMIT`` register.
 3. Read ``COMMIT_STATUS`` until ``busy`` is 0, and check ``committed`` and ``cancelled``.
 
 The arm passes the head node before it reaches the tail. From that moment until the core has committed
-or cancelled the arm and is idle again, the head node drops every write to ``WEIGHT_I`` or ``WEIGHT_Q``
-and marks it as dropped on ``ring_out``. Writes sent before the arm reach their tiles before the arm
-reaches the tail, so they are part of the commit.
+or cancelled the arm and is idle again, the head node drops every write to tile addresses 0x00 to 0x02
+(``WEIGHT_I``, ``WEIGHT_Q`` and ``MUTE``) and marks it as dropped on ``ring_out``. Writes sent before the
+arm reach their tiles before the arm reaches the tail, so they are part of the commit. Reads are never
+dropped. Release 1.0 drops only addresses 0x00 and 0x01.
 
 The core then waits for the start of the next frame. The first input sample of that frame, ``x[s0]``, gives
 the commit sample: the new weights apply to broadcast samples ``b[j]`` with ``j >= 2·s0`` and the old ones
@@ -215,11 +217,53 @@ to all earlier samples. ``status_commit`` pulses for one cycle when the commit s
 depth of the broadcast tree, and the core then reports ``committed``.
 
 A ``CANCEL`` written to ``COMMIT`` while an arm is pending and before its commit sample has been tagged
-makes the core report ``cancelled``, and no weight changes. A cancel that reaches the core in the same
+makes the core report ``cancelled``, and no active weight or active mute changes. A cancel that reaches
+the core in the same
 cycle as the frame start wins, and the commit is cancelled. A cancel that comes after the tag has no
 effect on the commit, which reports ``committed``, and does not set ``cancel_late``, because the arm is
 still pending. A cancel that finds no arm pending has no effect and sets ``cancel_late``. An
 ``ARM`` written while the tail is busy has no effect and sets ``arm_refused``.
+
+Drive mute
+----------
+
+A tile whose active mute is set shows code 0 on all four lanes of ``drive_data`` and ``overload`` low,
+exactly as in a frozen cycle. You use it to silence one element whose power stage or antenna has failed,
+while the other channels keep transmitting. A weight of 0 does not silence an element, because the
+modulator's error feedback keeps the codes moving.
+
+The mute changes only at a commit. With the commit sample ``x[s0]``, every tile shows group ``m`` as
+follows:
+
+* A tile whose active mute is set by the commit shows code 0 and ``overload`` low for every group
+  ``m >= 4·s0 + 1``. Groups ``m <= 4·s0`` are shown as before.
+* A tile whose active mute is cleared by the commit shows every group ``m >= 4·s0 + 1`` as the data path
+  gives it. Groups ``m <= 4·s0`` stay muted.
+* Group ``4·s0 + 1`` is the first group that a broadcast sample ``b[j]`` with ``j >= 2·s0`` reaches. It
+  leaves every tile in the same cycle, ``L_GROUP + 1`` enabled cycles after the slot cycle that consumed
+  ``x[s0]``. On the drive pins this is the cycle ``t + D_DRIVE``, where ``t`` is the 15th cycle after
+  that slot cycle in which ``status_run`` is high.
+
+The filters and the modulator keep running on the weighted input while a tile is muted, so the groups
+after an unmute are those that the data path gives with no mute at all. A freeze while the switch is on
+its way to the drive register delays it by exactly the frozen cycles, as it delays the data.
+
+A muted tile's ``overload`` output stays low, so a muted channel never sets its bit of ``OVERLOAD`` and
+never raises ``status_overload``. Its modulator can still clip internally.
+
+After power-up and after a core reset the active mute is clear. A core reset clears it because it also
+sets the active weight to 0, and a modulator whose state and input are zero shows code 0 until the next
+commit. That commit copies the pending mute again, which a core reset leaves as it is. A ring reset
+changes neither the pending nor the active mute. A cancelled arm and a refused arm leave the active
+mute as it was.
+
+Delay of a mute
+   A mute written before the arm lands at the commit sample, which is the first sample of the next
+   frame (`Frame timebase`_). While the stream runs, that frame starts at most ``FRAME_LENGTH + 1``
+   consumed samples after the arm reaches the core. While it is stopped, no sample is consumed, and the
+   frame starts at the first sample consumed after a ``frame_sync`` pulse, or after a full frame of
+   consumed samples once the stream restarts. The first muted group then leaves ``L_GROUP + 1`` enabled
+   cycles after the commit sample's slot cycle, as above.
 
 Frame timebase
 --------------
@@ -265,11 +309,11 @@ Code    Opcode           Meaning
 2       ``READ``         replace the payload by the addressed register
 3       ``WRITE_DONE``   a node has taken the write
 4       ``READ_DONE``    a node has replaced the payload
-5       ``DROPPED``      the head has dropped a weight write
+5       ``DROPPED``      the head has dropped a write to a tile
 6, 7    reserved         no node acts on it
 ======  ===============  =============================================================
 
-A weight write that the head drops keeps the hop count with which it arrived. A node acts on a
+A tile write that the head drops keeps the hop count with which it arrived. A node acts on a
 ``WRITE`` or ``READ`` header whose hop count is 0: it changes the opcode to
 ``WRITE_DONE`` or ``READ_DONE``, writes or reads the register, and passes the hop count on unchanged. A
 node passes a ``WRITE`` or ``READ`` with a non-zero hop count on with the hop count less one. Every other
@@ -284,7 +328,7 @@ Head node (node 0)
 =======  =========  ======  ==========  ====================================================
 Addr     Name       Access  Reset       Content
 =======  =========  ======  ==========  ====================================================
-0x00     ``INFO``   R       --          ``[7:0]`` = C, ``[15:8]`` = 1 (version)
+0x00     ``INFO``   R       --          ``[7:0]`` = C, ``[15:8]`` = 2 (version)
 =======  =========  ======  ==========  ====================================================
 
 Tile node (nodes 1 to C)
@@ -294,10 +338,12 @@ Addr     Name          Access  Reset       Content
 =======  ============  ======  ==========  ==============================================
 0x00     ``WEIGHT_I``  RW      none        pending weight, real part, signed 1.15
 0x01     ``WEIGHT_Q``  RW      none        pending weight, imaginary part, signed 1.15
+0x02     ``MUTE``      RW      none        ``[0]`` pending mute, ``[15:1]`` read as 0
 =======  ============  ======  ==========  ==============================================
 
-The pending weights have no reset: a ring reset leaves them as they are, and after power-up they hold
-no defined value until written.
+The pending weights and the pending mute have no reset: a ring reset leaves them as they are, and after
+power-up they hold no defined value until written. A read returns the pending value, not the active
+one. Release 1.0 has no ``MUTE`` register, reads 0 at address 0x02 and reports version 1 in ``INFO``.
 
 Tail node (node C+1)
 
@@ -351,8 +397,9 @@ data registers in the tiles have no reset and are flushed by the ring itself wit
 status outputs and ``ring_out_data`` can stay unknown after reset.
 
 Core reset (``rst_n``)
-   Clears every control register and counter of the core domain, the modulator state and the active
-   weights, and flushes the filters with zeros. The ring keeps working. An arm that is pending is
+   Clears every control register and counter of the core domain, the modulator state, the active
+   weights and the active mute, and flushes the filters with zeros. The ring keeps working. An arm that
+   is pending is
    cancelled and reported as ``cancelled``, ``ARM`` writes are refused while the core is in reset, and
    ``STATUS[3]`` shows the reset. When the core leaves reset, the tail sends the value of
    ``FRAME_LENGTH`` to the core again, so the core and the register agree. ``stream_ready`` stays low
@@ -361,9 +408,10 @@ Core reset (``rst_n``)
 
 Ring reset (``ring_rst_n``)
    Clears the ring nodes, ``CONTROL`` (so transmission stops), ``FRAME_LENGTH`` (the core keeps its
-   length until the next write), and the ring-side commit state. The pending weights keep their value.
+   length until the next write), and the ring-side commit state. The pending weights and the pending
+   mute keep their value, and the active mute is not changed.
    An arm that the core holds still ends in the core: a tagged commit sample completes, and an arm
-   whose sample is not yet tagged is cancelled. The head keeps dropping weight writes until the core is
+   whose sample is not yet tagged is cancelled. The head keeps dropping tile writes until the core is
    idle. ``COMMIT_STATUS`` reads ``busy`` until that outcome is recorded, and then reports it. Such a
    commit counts as the first since the reset. Words offered on ``ring_in`` while the ring is in reset may be discarded.
    Every node leaves reset in the same ``ring_clk`` cycle, and a word offered ``R_RING_ACCEPT`` or more
