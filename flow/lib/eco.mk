@@ -1,0 +1,92 @@
+# ECO of one level on its routed release database
+
+include flow/lib/flow.mk
+
+# The release's stages build in build/LEVEL. The ECO reads their routed database and writes to its own
+# folder, with the changed sources from make eco-sources and the tile of the ECO under the top.
+ECO_DIR = build/eco/$(LEVEL)
+ECO_SOURCE_DIR = build/eco/src
+ECO_REPORTS = $(ECO_DIR)/reports
+ECO_LOGS = $(ECO_DIR)/logs
+ECO_MACRO_VIEWS = $(foreach macro,$(MACROS),build/eco/$(macro)/views)
+eco_views = $(if $(MACROS),$(foreach macro,$(MACROS),$(subst build/$(macro)/views,build/eco/$(macro)/views,$(1))),$(1))
+ECO_SC_LEF = $(call eco_views,$(SC_LEF))
+ECO_SLOW_LIB_FILES = $(call eco_views,$(SLOW_LIB_FILES))
+ECO_FAST_LIB_FILES = $(call eco_views,$(FAST_LIB_FILES))
+ECO_MACRO_GDS = $(foreach macro,$(MACROS),build/eco/$(macro)/views/$(macro).gds)
+ECO_VERILOG_FILES = $(if $(MACROS),$(sort $(filter-out $(foreach macro,$(MACROS),$(ECO_SOURCE_DIR)/rtl/$(macro).sv),\
+  $(wildcard $(ECO_SOURCE_DIR)/rtl/*.sv))),$(shell python3 flow/lib/rtl_files.py $(ECO_SOURCE_DIR)/rtl $(DESIGN_NAME)))
+ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) SC_LEF="$(ECO_SC_LEF)" \
+  SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)"
+ECO_SCRIPTS = flow/$(LEVEL)/eco.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl flow/lib/stitch.tcl flow/lib/corners.tcl $(INIT_SCRIPTS)
+.PHONY: eco-synth eco-patch eco-route eco-final eco-gds eco-views eco-picture
+
+# synthesis of the changed RTL, by the release's synthesis stage in the ECO's folder
+eco-synth:
+	@test -d $(ECO_SOURCE_DIR)/rtl || { echo "ERROR: no $(ECO_SOURCE_DIR); run make eco-sources"; exit 1; }
+	@$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) \
+	  VERILOG_FILES="$(ECO_VERILOG_FILES)" MACRO_VIEW_FILES= SC_LEF="$(ECO_SC_LEF)" \
+	  SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" synth
+
+# functional patch: the changed registers' cones of the new netlist, against the routed netlist
+eco-patch: $(ECO_DIR)/patch.tcl
+
+$(ECO_DIR)/patch.md5: $(ECO_DIR)/synth.v $(BUILD_DIR)/final.v scripts/eco_cones.py FORCE
+	$(call stage_hash,patch)
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.md5
+	@echo "[$(LEVEL)] ECO patch"
+	@mkdir -p $(ECO_REPORTS)
+	@python3 scripts/eco_cones.py --routed $(BUILD_DIR)/final.v --new $(ECO_DIR)/synth.v \
+	  --liberty $(ECO_SLOW_LIB_FILES) --lef $(TECH_LEF) $(ECO_SC_LEF) \
+	  --out $@ --report $(ECO_REPORTS)/patch.rpt
+
+# the patch placed and routed on the release's routed database
+eco-route: $(ECO_DIR)/route.odb
+
+$(ECO_DIR)/route.md5: $(ECO_DIR)/patch.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(ECO_SCRIPTS) $(SDC_FILES) \
+  $(SETTING_FILES) flow/lib/eco.mk $(foreach dir,$(ECO_MACRO_VIEWS),$(wildcard $(dir)/*.lef $(dir)/*.lib $(dir)/*.gds)) \
+  $(foreach macro,$(MACROS),build/eco/$(macro)/reports/stitch.chains.rpt) FORCE
+	$(call check_sources)
+	$(call stage_hash,$(PNR_VERSION))
+
+$(ECO_DIR)/route.odb: $(ECO_DIR)/route.md5
+	@echo "[$(LEVEL)] ECO placement and routing"
+	@mkdir -p $(ECO_LOGS)
+	@$(STAGE_START); $(ECO_ENV) ECO_START=$(BUILD_DIR) ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	  ECO_TILE_CHAINS="$(foreach macro,$(MACROS),build/$(macro)/reports/stitch.chains.rpt build/eco/$(macro)/reports/stitch.chains.rpt)" \
+	  $(PNR) flow/$(LEVEL)/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log | $(PROGRESS) && $(STAGE_TIME)
+
+# final views and GDS of the ECO, by the release's scripts
+eco-final: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.md5: $(ECO_DIR)/route.odb $(SDC_FILES) $(FINAL_SCRIPTS) $(SETTING_FILES) FORCE
+	$(call stage_hash,$(PNR_VERSION))
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.md5
+	@echo "[$(LEVEL)] ECO final views"
+	@$(STAGE_START); $(ECO_ENV) $(PNR) flow/$(LEVEL)/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log | $(PROGRESS) \
+	  && $(STAGE_TIME)
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
+
+eco-gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/gds.md5: $(ECO_DIR)/final.def $(GDS_SCRIPTS) $(ECO_MACRO_GDS) $(SETTING_FILES) FORCE
+	$(call stage_hash,$(GDS_VERSION))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.md5
+	@echo "[$(LEVEL)] ECO GDS"
+	@$(STAGE_START); GDS_DEF=$(ECO_DIR)/final.def GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
+	  MACRO_GDS="$(ECO_MACRO_GDS)" \
+	  klayout -zz -r flow/$(LEVEL)/gds.py 2>&1 | tee $(ECO_LOGS)/gds.log | $(PROGRESS) && $(STAGE_TIME)
+
+# abstract, timing views and GDS of the ECO, for the level that places it
+eco-views: $(ECO_DIR)/final.gds
+	@$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) VIEWS_SOURCE=final \
+	  -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds views
+
+# picture of the routed ECO
+eco-picture: $(ECO_DIR)/final.def
+	@$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) \
+	  ROUTED_PICTURE_FILE=doc/images/$(LEVEL)_eco_routed.png -o $(ECO_DIR)/final.def doc/images/$(LEVEL)_eco_routed.png

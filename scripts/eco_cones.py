@@ -1,0 +1,560 @@
+#!/usr/bin/env python3
+"""Functional ECO patch: the changed registers' fan-in cones of a new netlist, for a routed database.
+
+Registers keep their names from synthesis to layout, so both netlists are simulated from the same
+random values on every register output and input port (4096 patterns, seeded by the name). A register
+of the new netlist is changed when it is new or when its data input computes other values than in the
+routed netlist. Each changed cone is copied back to the first nets whose values a net of the routed
+netlist already computes, so buffers, resizes and restructuring in the layout do not matter. Cells of
+the routed netlist that drive nothing afterwards are removed.
+
+Random values miss a difference that needs a rare input, such as one address of a decoder. So every
+comparison whose two cones depend on at most EXACT_INPUTS register outputs and ports is repeated over
+all their input values. A match of wider cones rests on the random values alone, and the sign-off's
+equivalence check proves the patched layout against the new netlist.
+
+The output is a Tcl data file of eco_* commands that the level's ECO script defines.
+"""
+
+import argparse
+import gzip
+import hashlib
+import multiprocessing
+import os
+import random
+import re
+from collections import defaultdict
+
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+EXACT_INPUTS = 28
+CHUNK_INPUTS = 20
+
+
+def read_liberty(paths):
+    """Output functions of the combinational cells, as Python expressions over pin values."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+            name = cell.group(1)
+            end = text.find("\n  cell ", cell.end())
+            body = text[cell.end():end if end > 0 else len(text)]
+            if re.search(r"\b(ff|latch|clock_gating_integrated_cell)\b", body):
+                continue
+            outputs = {}
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\n    \}", body, flags=re.S):
+                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", pin.group(2))
+                if function and re.search(r"direction\s*:\s*output", pin.group(2)):
+                    outputs[pin.group(1)] = compile_function(function.group(1))
+            if outputs:
+                functions[name] = outputs
+    return functions
+
+
+def compile_function(text):
+    expression = text.replace("*", "&").replace("+", "|").replace("!", "~")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", expression)
+    expression = re.sub(r"\b0\b", "0", expression)
+    expression = re.sub(r"^\s*1\s*$", "-1", expression)
+    return eval(f"lambda v, m: ({expression}) & m")
+
+
+def read_lef_pins(paths):
+    """Pin directions of every cell and macro, bus bits included."""
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                directions.setdefault(macro, {})
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and macro and pin:
+                directions[macro][pin] = words[1].upper()
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return directions
+
+
+class Netlist:
+    def __init__(self, path, directions):
+        self.cells = {}        # instance -> (type, {pin: net})
+        self.ports = {}        # port bit -> direction
+        self.driver = {}       # net -> (instance, pin) or ("PORT", name)
+        self.loads = defaultdict(list)
+        self.directions = directions
+        self.read(path)
+
+    def read(self, path):
+        text = open(path).read()
+        text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        body = text[text.index(";") + 1:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            head = statement.split(None, 1)[0]
+            if head in ("input", "output", "inout"):
+                self.declare(head, statement)
+                continue
+            if head in ("wire", "reg", "supply0", "supply1"):
+                continue
+            if head == "assign":
+                raise SystemExit(f"{path}: assign statements are not handled: {statement[:80]}")
+            match = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, flags=re.S)
+            if not match:
+                raise SystemExit(f"{path}: unparsed statement: {statement[:80]}")
+            cell_type, name, pins = match.groups()
+            if re.match(r"^(FILLER|TAPCELL|DECAP)", cell_type):
+                continue
+            name = unescape(name)
+            if cell_type not in self.directions:
+                raise SystemExit(f"{path}: cell {cell_type} of {name} is in no LEF")
+            connections = {}
+            for pin, expression in re.findall(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", pins, flags=re.S):
+                if expression:
+                    connections.update(self.expand(cell_type, pin, expression))
+            self.cells[name] = (cell_type, connections)
+        for name, (cell_type, connections) in self.cells.items():
+            for pin, net in connections.items():
+                direction = self.directions[cell_type].get(pin)
+                if direction is None:
+                    raise SystemExit(f"{path}: pin {pin} of {cell_type} is in no LEF")
+                if direction == "OUTPUT":
+                    if net in self.driver:
+                        raise SystemExit(f"{path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port, direction in self.ports.items():
+            if direction == "input":
+                self.driver[port] = ("PORT", port)
+            else:
+                self.loads[port].append(("PORT", port))
+
+    def expand(self, cell_type, pin, expression):
+        """Bits of one pin connection: a net, or a concatenation on a bus pin."""
+        if not expression.startswith("{"):
+            return {pin: net_name(expression)}
+        parts = [part for part in re.split(r"\s*,\s*", expression.strip("{} \n")) if part]
+        bits = sorted((int(name[len(pin) + 1:-1]) for name in self.directions[cell_type]
+                       if name.startswith(pin + "[")), reverse=True)
+        if len(bits) != len(parts):
+            raise SystemExit(f"{cell_type}/{pin}: {len(parts)} nets for {len(bits)} bits")
+        return {f"{pin}[{bit}]": net_name(part) for bit, part in zip(bits, parts)}
+
+    def declare(self, direction, statement):
+        match = re.match(r"^\w+\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, flags=re.S)
+        _, high, low, names = match.groups()
+        for name in re.split(r"\s*,\s*", names.strip()):
+            name = unescape(name)
+            if high is None:
+                self.ports[name] = direction
+            else:
+                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                    self.ports[f"{name}[{bit}]"] = direction
+
+
+def unescape(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+def net_name(expression):
+    expression = expression.strip()
+    if re.fullmatch(r"1'b[01]", expression):
+        return "CONST" + expression[-1]
+    if expression.startswith("\\"):
+        return unescape(expression)
+    return re.sub(r"\s+", "", expression)
+
+
+def source_value(key):
+    seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "little")
+    return random.Random(seed).getrandbits(PATTERNS)
+
+
+class Simulation:
+    """Values of every net of one netlist over the random patterns."""
+
+    def __init__(self, netlist, functions):
+        self.netlist = netlist
+        self.functions = functions
+        self.values = {"CONST0": 0, "CONST1": MASK}
+
+    def is_source(self, cell_type):
+        return cell_type not in self.functions
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            source = self.netlist.driver.get(current)
+            if source is None:
+                raise SystemExit(f"net {current} has no driver")
+            instance, pin = source
+            if instance == "PORT":
+                self.values[current] = source_value(("PORT", pin))
+                stack.pop()
+                continue
+            cell_type, connections = self.netlist.cells[instance]
+            if self.is_source(cell_type):
+                self.values[current] = source_value(("REG", instance, pin))
+                stack.pop()
+                continue
+            inputs = {p: n for p, n in connections.items() if self.netlist.directions[cell_type][p] != "OUTPUT"}
+            pending = [n for n in inputs.values() if n not in self.values]
+            if pending:
+                stack.extend(pending)
+                if len(stack) > 500000:
+                    raise SystemExit("simulation stack too deep: a combinational loop?")
+                continue
+            self.values[current] = self.functions[cell_type][pin]({p: self.values[n] for p, n in inputs.items()}, MASK)
+            stack.pop()
+        return self.values[net]
+
+    def source_of(self, net):
+        """The register output or port that drives a net, or None for a net of a gate."""
+        if net.startswith("CONST"):
+            return None
+        source = self.netlist.driver[net]
+        if source[0] == "PORT":
+            return ("PORT", source[1])
+        if self.is_source(self.netlist.cells[source[0]][0]):
+            return ("REG", source[0], source[1])
+        return None
+
+    def support(self, net, limit):
+        """Sources of a net's cone, or None past limit."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or current.startswith("CONST"):
+                continue
+            seen.add(current)
+            source = self.source_of(current)
+            if source is not None:
+                found.add(source)
+                if len(found) > limit:
+                    return None
+                continue
+            instance, _ = self.netlist.driver[current]
+            cell_type, connections = self.netlist.cells[instance]
+            for pin, other in connections.items():
+                if self.netlist.directions[cell_type][pin] != "OUTPUT":
+                    stack.append(other)
+        return found
+
+    def program(self, net):
+        """The cone of a net as steps in order: (slot, function, {pin: slot}), with sources and constants first."""
+        slots = {}
+        sources = []
+        steps = []
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in slots:
+                stack.pop()
+                continue
+            if current.startswith("CONST"):
+                slots[current] = ("CONST", current[-1])
+                stack.pop()
+                continue
+            source = self.source_of(current)
+            if source is not None:
+                slots[current] = ("SOURCE", source)
+                stack.pop()
+                continue
+            instance, pin = self.netlist.driver[current]
+            cell_type, connections = self.netlist.cells[instance]
+            pins = {p: n for p, n in connections.items() if self.netlist.directions[cell_type][p] != "OUTPUT"}
+            pending = [n for n in pins.values() if n not in slots]
+            if pending:
+                stack.extend(pending)
+                continue
+            slots[current] = ("STEP", len(steps))
+            steps.append((self.functions[cell_type][pin], {p: slots[n] for p, n in pins.items()}))
+            stack.pop()
+        return slots[net], steps
+
+    @staticmethod
+    def run(program, inputs, mask):
+        result, steps = program
+        values = []
+
+        def value(slot):
+            kind, key = slot
+            if kind == "STEP":
+                return values[key]
+            if kind == "SOURCE":
+                return inputs[key]
+            return mask if key == "1" else 0
+
+        for function, pins in steps:
+            values.append(function({p: value(slot) for p, slot in pins.items()}, mask))
+        return value(result)
+
+
+def exhaustive_patterns(count):
+    """One value a source: bit j of source i is bit i of j."""
+    size = 1 << count
+    patterns = []
+    for index in range(count):
+        block = 1 << index
+        if block >= 8:
+            unit = bytes(block // 8) + b"\xff" * (block // 8)
+            value = int.from_bytes(unit * (size // (2 * block)), "little")
+        else:
+            byte = 0
+            for bit in range(8):
+                if (bit >> index) & 1:
+                    byte |= 1 << bit
+            value = int.from_bytes(bytes([byte]) * max(1, size // 8), "little") & ((1 << size) - 1)
+        patterns.append(value)
+    return patterns, (1 << size) - 1
+
+
+def same_function(first, first_net, second, second_net):
+    """Whether two nets compute the same values: exactly for narrow cones, else by the random values."""
+    if first.of(first_net) != second.of(second_net):
+        return False
+    support_first = first.support(first_net, EXACT_INPUTS)
+    support_second = second.support(second_net, EXACT_INPUTS)
+    if support_first is None or support_second is None:
+        return True
+    sources = sorted(support_first | support_second)
+    if len(sources) > EXACT_INPUTS:
+        return True
+
+    # Walk the input values in blocks, the sources past the block's width held constant in each
+    first_program = first.program(first_net)
+    second_program = second.program(second_net)
+    width = min(len(sources), CHUNK_INPUTS)
+    patterns, mask = exhaustive_patterns(width)
+    for block in range(1 << (len(sources) - width)):
+        inputs = dict(zip(sources, patterns))
+        for index, source in enumerate(sources[width:]):
+            inputs[source] = mask if (block >> index) & 1 else 0
+        if Simulation.run(first_program, inputs, mask) != Simulation.run(second_program, inputs, mask):
+            return False
+    return True
+
+
+COMPARE = None
+
+
+def compare_input(item):
+    _, _, net, routed_net = item
+    new_sim, routed_sim = COMPARE
+    return not same_function(new_sim, net, routed_sim, routed_net)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--routed", required=True, help="netlist of the routed database")
+    parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
+    parser.add_argument("--out", required=True, help="Tcl data file to write")
+    parser.add_argument("--report", required=True, help="text report of the patch")
+    args = parser.parse_args()
+
+    functions = read_liberty(args.liberty)
+    directions = read_lef_pins(args.lef)
+    routed = Netlist(args.routed, directions)
+    new = Netlist(args.new, directions)
+    routed_sim = Simulation(routed, functions)
+    new_sim = Simulation(new, functions)
+    print(f"== {len(functions)} cell functions, {len(routed.cells)} routed cells, {len(new.cells)} new cells")
+
+    def is_register(netlist, name):
+        cell_type = netlist.cells[name][0]
+        return cell_type not in functions and not cell_type.startswith("ICG")
+
+    def buffer_like(netlist, instance):
+        cell_type = netlist.cells[instance][0]
+        return re.match(r"^(BUF|HB\d)", cell_type) is not None
+
+    # Index the routed nets by their values, a gate's own net ahead of a buffered copy and a port's net
+    routed_by_value = {}
+    for net, source in routed.driver.items():
+        value = routed_sim.of(net)
+        if value in (0, MASK):
+            continue
+        rank = 2 if source[0] == "PORT" else 1 if buffer_like(routed, source[0]) else 0
+        routed_by_value.setdefault(value, []).append((rank, net))
+    for candidates in routed_by_value.values():
+        candidates.sort()
+
+    # Compare registers and clock gates, input by input, on several processes
+    added = []
+    inputs = []
+    for name in sorted(new.cells):
+        cell_type, pins = new.cells[name]
+        if not is_register(new, name) and not cell_type.startswith("ICG"):
+            continue
+        if name not in routed.cells:
+            if cell_type.startswith("ICG"):
+                raise SystemExit(f"new clock gate {name}: not handled")
+            added.append(name)
+            continue
+        for pin, net in sorted(pins.items()):
+            # Scan connections exist only in the layout
+            if directions[cell_type].get(pin) == "OUTPUT" or pin == "CLK" or re.match(r"^(SI|SE|scan_)", pin):
+                continue
+            inputs.append((name, pin, net, routed.cells[name][1].get(pin, "CONST0")))
+    global COMPARE
+    COMPARE = (new_sim, routed_sim)
+    with multiprocessing.get_context("fork").Pool(int(os.environ.get("THREADS", "4"))) as pool:
+        differs = pool.map(compare_input, inputs, chunksize=8)
+    changed = [(name, pin) for (name, pin, _, _), differ in zip(inputs, differs) if differ]
+    for name, pin in changed:
+        if new.cells[name][0].startswith("ICG"):
+            raise SystemExit(f"the enable of clock gate {name} changes: not handled")
+    gone = [name for name in routed.cells if is_register(routed, name) and name not in new.cells
+            and not name.startswith("scan_lockup")]
+    if gone:
+        raise SystemExit(f"registers of the routed netlist missing from the new one: {gone[:10]}")
+    for port, direction in sorted(new.ports.items()):
+        if direction == "output" and not port.startswith("scan_out"):
+            if not same_function(new_sim, port, routed_sim, port):
+                raise SystemExit(f"output {port} changes without a register: not handled")
+
+    # Copy the cones
+    lines = []
+    copied = {}
+    net_map = {}
+    created = []
+
+    def routed_net(net):
+        if net in net_map:
+            return net_map[net]
+        value = new_sim.of(net)
+        if value == 0 or value == MASK:
+            source = new.driver.get(net)
+            if source is None or source[0] == "PORT":
+                raise SystemExit(f"net {net} is constant with no driving cell")
+        else:
+            for _, candidate in routed_by_value.get(value, []):
+                if same_function(new_sim, net, routed_sim, candidate):
+                    net_map[net] = candidate
+                    return candidate
+        source = new.driver.get(net)
+        if source is None or source[0] == "PORT":
+            raise SystemExit(f"net {net} has no match and no driving cell")
+        copy_cell(source[0])
+        return net_map[net]
+
+    def copy_cell(instance):
+        if instance in copied:
+            return copied[instance]
+        cell_type, connections = new.cells[instance]
+        register = is_register(new, instance)
+        if register:
+            match = re.match(r"^DFFHQNx(\d)(_ASAP7_75t_\w+)$", cell_type)
+            if not match:
+                raise SystemExit(f"new register {instance} of type {cell_type} has no scan twin")
+            name = instance
+            master = f"SDFHx{match.group(1)}{match.group(2)}"
+        else:
+            name = f"eco_cell_{len(copied)}"
+            master = cell_type
+        copied[instance] = name
+        lines.append(f"eco_cell {{{name}}} {master}")
+        inputs = []
+        for pin, net in sorted(connections.items()):
+            if directions[cell_type][pin] == "OUTPUT":
+                target = f"eco_net_{len(created)}"
+                created.append(target)
+                net_map[net] = target
+                lines.append(f"eco_net {target}")
+                lines.append(f"eco_connect {{{name}}} {pin} {{{target}}}")
+            elif pin == "CLK" and register:
+                source = new.driver[net]
+                root = source[1] if source[0] == "PORT" else source[0]
+                lines.append(f"eco_clock {{{name}}} {{{root}}}")
+            else:
+                inputs.append((pin, net))
+        for pin, net in inputs:
+            lines.append(f"eco_connect {{{name}}} {pin} {{{routed_net(net)}}}")
+        if register:
+            lines.append(f"eco_scan {{{name}}}")
+        return name
+
+    for name in added:
+        copy_cell(name)
+    for name, pin in changed:
+        target = routed_net(new.cells[name][1][pin])
+        lines.append(f"eco_reconnect {{{name}}} {pin} {{{target}}}")
+
+    # Remove the routed cells that drive nothing once the changed inputs have moved
+    loads = {net: list(users) for net, users in routed.loads.items()}
+    for name, pin in changed:
+        old = routed.cells[name][1][pin]
+        loads[old] = [user for user in loads.get(old, []) if user != (name, pin)]
+    used = set()
+    for line in lines:
+        if line.startswith(("eco_connect", "eco_reconnect")):
+            used.add(line.rsplit("{", 1)[1].rstrip("}"))
+    removed = []
+    candidates = [routed.driver[routed.cells[name][1][pin]][0] for name, pin in changed
+                  if routed.cells[name][1][pin] in routed.driver]
+    while candidates:
+        instance = candidates.pop()
+        if instance == "PORT" or instance in removed or is_register(routed, instance):
+            continue
+        cell_type, connections = routed.cells[instance]
+        if cell_type.startswith("ICG"):
+            continue
+        outputs = [net for pin, net in connections.items() if directions[cell_type][pin] == "OUTPUT"]
+        if any(loads.get(net) or net in used for net in outputs):
+            continue
+        removed.append(instance)
+        for pin, net in connections.items():
+            if directions[cell_type][pin] != "OUTPUT":
+                loads[net] = [user for user in loads.get(net, []) if user != (instance, pin)]
+                if net in routed.driver:
+                    candidates.append(routed.driver[net][0])
+    for instance in removed:
+        lines.append(f"eco_remove {{{instance}}}")
+
+    cells = sum(1 for line in lines if line.startswith("eco_cell"))
+    with open(args.out, "w") as out:
+        out.write("# Generated by scripts/eco_cones.py: the functional patch of the ECO\n")
+        out.write("\n".join(lines) + "\n")
+    with open(args.report, "w") as report:
+        report.write(f"registers added {len(added)}\n")
+        for name in added:
+            report.write(f"  added {name}\n")
+        report.write(f"register inputs changed {len(changed)}\n")
+        for name, pin in changed:
+            report.write(f"  changed {name}/{pin}\n")
+        report.write(f"cells copied {cells}\n")
+        for instance, name in copied.items():
+            report.write(f"  copied {name} {new.cells[instance][0]}\n")
+        report.write(f"nets created {len(created)}\n")
+        report.write(f"cells removed {len(removed)}\n")
+        for instance in removed:
+            report.write(f"  removed {instance} {routed.cells[instance][0]}\n")
+    print(f"== patch: {len(added)} registers added, {len(changed)} register inputs changed, "
+          f"{cells} cells copied, {len(removed)} cells removed")
+
+
+if __name__ == "__main__":
+    main()
