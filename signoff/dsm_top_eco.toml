@@ -1,0 +1,166 @@
+# Macro top sign-off, release 1.1 ECO
+
+include = "signoff/dsm_top.limits.toml"
+design = "designs/dsm_top_eco.json"
+patience = 8
+
+[files]
+synth = "build/eco/dsm_top/synth.v"
+def = "build/eco/dsm_top/final.def"
+gds = "build/eco/dsm_top/final.gds"
+
+# The ECO starts from the routed layout of release 1.0. Placement keeps every tile instance, and M7,
+# which holds the tracks reserved for the chip, keeps every wire and via but two vias off those tracks.
+[frozen]
+start = "build/dsm_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+layers = ["M7"]
+except = [
+  "hold5581", "_06548_", "hold7586", "hold5817", "hold5474", "rebuffer2385", "_06545_", "hold5475",
+  "_06562_", "_06559_", "hold6765", "hold5480", "_06555_", "hold5667", "_06554_", "hold6201",
+  "hold5473", "_06551_", "rebuffer2332", "_06542_", "_06550_", "_06544_", "_06538_", "_06527_",
+  "_06524_",
+  "net3333", "net3340",
+]
+reason = "The ECO removes only the cells that drove the old data inputs of the ring head's output register (bits 8 to 12 and 15) and drive nothing once the new cones are in; scripts/eco_cones.py lists them in build/eco/dsm_top/reports/patch.rpt. Nets net3333 and net3340 (input buffers of ring_in_data) gain loads of the new cones and are routed again, which moves one M6 to M7 via on each; neither via lies on a reserved M7 track (x0 + 3k tracks), which the hand-off check confirms on the GDS."
+
+# ECO size, from the patch of 24 gates that moves 6 register inputs
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsm_top.shift.sdc"]
+
+# longest bound on a crossing or an asynchronous input
+[timing]
+max_delay_ns = 1.111
+
+# ring clock uncertainty
+[[timing.clock]]
+name = "ring_clk"
+uncertainty_ns = [0.008, 0.033]
+
+# port budgets in shift mode, drivers and loads outside the macro
+[[timing.port]]
+name = "stream_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "frame_sync"
+input_ns = [0.0, 0.61]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "drive_*"
+output_ns = [0.0, 0.39]
+load_ff = 4
+
+[[timing.port]]
+name = "status_*"
+output_ns = [0.0, 0.555]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx8_ASAP7_75t_L"
+
+# scan ports, by the period of each chain's clock
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0.0, 20.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+load_ff = 10
+
+# hardened channel tile
+[[macro]]
+name = "dsm_tile"
+lef = "build/eco/dsm_tile/views/dsm_tile.lef"
+gds = "build/eco/dsm_tile/views/dsm_tile.gds"
+lib = { slow = "build/eco/dsm_tile/views/dsm_tile_slow.lib", typical = "build/eco/dsm_tile/views/dsm_tile_typical.lib", fast = "build/eco/dsm_tile/views/dsm_tile_fast.lib" }
+report = "build/signoff/dsm_tile_eco/report.json"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "Both resets are asserted asynchronously at the pins and released through their own reset synchronizer."
+
+# levels and requests between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_tail.control_q", "u_ring_tail.arm_request_q", "u_ring_tail.cancel_request_q", "u_ring_tail.length_request_q", "u_ring_tail.clear_pulse_q", "u_commit.busy_q", "u_commit.committed_q", "u_commit.cancelled_q", "u_commit.commit_toggle_q", "u_commit.cancel_toggle_q", "u_timebase.length_ack_q", "u_status.sticky_overload_q", "u_status.sticky_underrun_q", "u_broadcast.core_reset_q"]
+reason = "Transmit enable, arm and cancel, the frame length request and acknowledge, the status clear, the core's commit state and outcome levels, its reset and its sticky status bits are levels held for several cycles of the receiving clock. Each passes a two-flop synchronizer. An outcome level flips at most once for each arm, and the next arm waits until the ring has recorded it."
+
+# frame length word
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_tail.length_hold_q"]
+to = ["u_timebase.length_next_q"]
+reason = "The word is held from the request until the acknowledge returns, and the core captures it only after the synchronized request."
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The chains are stitched during placement. Until then the ports stand unconnected in the RTL and in synthesis, and the tiles' scan inputs are tied low, so they are held low for the comparison."
+
+# lockup latches at the ends of the top's own chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Chains 10 to 12 end in a lockup latch at their scan_out, which holds the last bit for half a cycle so that a register on a later clock branch can take it."
