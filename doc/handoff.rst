@@ -229,12 +229,45 @@ It first brings the views up to date, as ``make handoff`` does.
 The wrapper, the chip-side constraints and the logs go to ``build/dsm_top/handoff.work/timing/``, and the
 table of worst slacks to ``build/dsm_top/handoff.work/handoff_timing.rpt``.
 
-Note that the view run is close to, but not the same as, timing the routed top. The timer reads the
-view's checks against its earliest insertion delay for setup and its latest for hold, while the
-constraints count each budget from the late or early arrival of one reference register, with clock
-reconvergence pessimism on the outputs. The view run therefore reads a few tens of picoseconds more slack
-on most ports (see Results). It shows that every port is timed against its budget, and it does not
-replace the macro's own sign-off or flat timing.
+Note that the view run is close to, but not the same as, timing the routed top. The difference is where
+the budgets count from, not the arcs, as the next section shows. It shows that every port is timed
+against its budget, and it does not replace the macro's own sign-off or flat timing.
+
+Arcs against the routed top
+---------------------------
+
+``make -f flow/lib/flow.mk -f flow/lib/view_arcs.mk LEVEL=dsm_top THREADS=4 view-arcs`` compares the
+timing views' arcs with the routed paths of both levels, timed flat by OpenSTA on the sign-off netlists
+and parasitics, with the constraints' 5% derates and a 20 ps transition in place of every driving cell
+(``flow/lib/view_arcs.tcl``, ``scripts/compare_view_arcs.py``). It reads 15 ports of every group at SS
+and FF, 60 arcs in all, and fails when an arc is more than 5 ps optimistic. ``tests/test_view_arcs.sh``
+feeds it ten faulty inputs, each of which fails.
+
+The views write each clock-to-output arc and the insertion delay of each clock pin without the 5% derate,
+and each setup and hold arc with it. Your chip must derate the macro's cell delays as it derates its own.
+A chip that leaves the macro out of its derate reads every output 5% optimistic (19 to 33 ps at SS).
+
+On the views of release 1.0, with that derate applied, 8 of the 60 arcs are more than 5 ps optimistic.
+The largest are the hold of ``ring_in_data[15]`` (9.8 ps), the clock to output of ``ring_out_data[0]``
+(7.4 ps) and the hold of ``stream_valid`` (6.4 ps), all at SS. The cause is the parasitics: the views are
+written from the router's own extraction, while sign-off extracts again and finds slightly slower wires
+(13.1 fF against 11.7 fF on ``clknet_0_clk``). Against the router's parasitics the same views agree
+within 1.2 ps, and trial views written from the sign-off parasitics agree with the sign-off paths
+within 1.2 ps, except the hold of ``ring_in_valid``, which is 9.4 ps pessimistic in every comparison.
+The views of release 1.1 are still written from the router's parasitics (see the release notes,
+``doc/release.rst``).
+
+The 40 to 60 ps by which the view run reads more slack than the routed top on the stream and frame inputs
+comes from the budgets' reference register. With ideal clocks the timer counts an input's setup budget
+from the view's earliest insertion delay and its hold budget from the latest. The macro's constraints
+count both from one register near the mean arrival of the top's registers, at its late derated arrival
+for setup (347.9 ps at SS) and its early derated arrival for hold (300.2 ps). At SS this gives the view
+run 41 ps more setup slack and 59 ps more hold slack on the inputs (26 and 34 ps at FF). On the outputs
+the derate and the register's distance from the earliest or latest clock pin nearly cancel, and the view
+run reads 4 to 11 ps more setup slack and 1 to 7 ps less hold slack than the routed top. A drive output
+with +20 ps in the macro's sign-off therefore shows about +24 to +28 ps in the view run. An input margin
+under 60 ps in the view run is no proof, so check such a port against the macro's own sign-off or flat
+timing. The chip's own timing, with propagated clocks, uses the arcs as they are and is not affected.
 
 Results
 -------
