@@ -17,16 +17,20 @@ output=$4
 # Pick the netlists and parasitics
 # A sign-off folder holds each level's layout/final.v and parasitics/CORNER.spef. The flow's own
 # build folder holds final.v and one final.spef a level, which serve while a sign-off run is missing.
-if [ -d "$source_dir/dsm_top/layout" ]; then
-  tile_netlist=$source_dir/dsm_tile/layout/final.v
-  top_netlist=$source_dir/dsm_top/layout/final.v
-  tile_spef=$source_dir/dsm_tile/parasitics/$corner.spef
-  top_spef=$source_dir/dsm_top/parasitics/$corner.spef
+# FLAT_TILE_FOLDER and FLAT_TOP_FOLDER name the levels' folders under SOURCE when they differ from
+# the level names, as the ECO's sign-off folders do.
+tile_dir=$source_dir/${FLAT_TILE_FOLDER:-dsm_tile}
+top_dir=$source_dir/${FLAT_TOP_FOLDER:-dsm_top}
+if [ -d "$top_dir/layout" ]; then
+  tile_netlist=$tile_dir/layout/final.v
+  top_netlist=$top_dir/layout/final.v
+  tile_spef=$tile_dir/parasitics/$corner.spef
+  top_spef=$top_dir/parasitics/$corner.spef
 else
-  tile_netlist=$source_dir/dsm_tile/final.v
-  top_netlist=$source_dir/dsm_top/final.v
-  tile_spef=$source_dir/dsm_tile/final.spef
-  top_spef=$source_dir/dsm_top/final.spef
+  tile_netlist=$tile_dir/final.v
+  top_netlist=$top_dir/final.v
+  tile_spef=$tile_dir/final.spef
+  top_spef=$top_dir/final.spef
 fi
 sdc=constraints/dsm_top.$mode.sdc
 

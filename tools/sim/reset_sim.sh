@@ -30,6 +30,15 @@ case "${2:-}" in
   *) echo "$usage"; give_up "unknown option ${2}" ;;
 esac
 [ $# -le 2 ] || give_up "too many arguments"
+
+# Write the MUTE register of release 1.1 in the traffic runs
+mute=""
+case "${MUTE_WRITES:-0}" in
+  0) ;;
+  1) mute=+mute ;;
+  *) give_up "MUTE_WRITES is ${MUTE_WRITES}, not 0 or 1" ;;
+esac
+
 seed=${SEED:-1}
 build=${BUILD:-build}
 work=$build/reset-sim/$view-$mode
@@ -50,8 +59,9 @@ mkdir -p "$work" || give_up "cannot make $work"
 # Collect the design
 # The netlists are copied first, because the flow may rewrite them during the run.
 if [ "$view" = rtl ]; then
-  design=$(python3 -c 'import json; print("\n".join(json.load(open("designs/dsm_top.json"))["files"]))') \
-    || give_up "cannot read designs/dsm_top.json"
+  description=${DESIGN_JSON:-designs/dsm_top.json}
+  design=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$description") \
+    || give_up "cannot read $description"
   for file in $design; do
     [ -f "$file" ] || give_up "missing $file"
   done
@@ -109,7 +119,7 @@ log=$work/run.log
 echo "reset sim: running, log in $log"
 start=$(date +%s)
 timeout "$limit" poppy sim -f "$work/files.f" --top dsm_reset_tb --seed "$seed" --timescale 1ns/1ps \
-  --threads 2 --build-threads 2 -nospecify +reset="$mode" +fault="$fault" $figures $lengths > "$log" 2>&1
+  --threads 2 --build-threads 2 -nospecify +reset="$mode" +fault="$fault" $figures $lengths $mute > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 [ $status -eq 124 ] && give_up "timed out after $limit s"
