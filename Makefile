@@ -14,6 +14,7 @@ ci:
 	  $(MAKE) --no-print-directory LEVEL=dsm_tile $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=dsm_top place check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco-bench || status=1; \
 	exit $$status
 
 # flow of one level, the tile unless LEVEL names another
@@ -134,8 +135,10 @@ test-checks: test-targets
 test-targets:
 	sh tests/test_targets.sh
 
-# every level from RTL to GDS, the project's own checks and the whole sign-off run, the tile first
-.PHONY: signoff
+# release 1.0 from RTL to GDS with its whole sign-off run, its layouts checked against the release's MD5,
+# then the ECO of release 1.1 on those layouts with the whole sign-off run of each ECO level, the tile
+# first, and the project's own checks on the ECO layouts
+.PHONY: signoff release-1.0-check
 signoff:
 	@status=0; \
 	$(FLOW) LEVEL=dsm_tile gds || status=1; \
@@ -144,8 +147,55 @@ signoff:
 	$(FLOW) LEVEL=dsm_top gds || status=1; \
 	$(FLOW) LEVEL=dsm_top check-floorplan || status=1; \
 	signoff run signoff/dsm_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory release-1.0-check || status=1; \
+	$(MAKE) --no-print-directory eco-tile || status=1; \
+	signoff run signoff/dsm_tile_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
+	signoff run signoff/dsm_top_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
+
+# the four layout files of release 1.0, as doc/release.rst gives their MD5
+release-1.0-check:
+	@md5sum --strict -c eco/release-1.0.md5 && echo "PASS: the layouts of release 1.0 are those of the release"
 
 # chip-level stand-in that routes and times the hand-off views
 include flow/standin/standin.mk
+
+# release 1.1: the changed sources in build/eco/src, then the ECO of each level on its routed release database
+ECO = $(MAKE) --no-print-directory -f flow/lib/eco.mk
+ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py tests/cases/*.hex)
+.PHONY: eco-sources eco eco-tile eco-top
+
+eco-sources: build/eco/src/patched
+
+build/eco/src/patched: eco/mute.patch $(ECO_SOURCES)
+	@echo "[eco] sources of release 1.1"
+	@rm -rf build/eco/src && mkdir -p build/eco/src/tests
+	@cp -r rtl tb model build/eco/src/ && cp -r tests/cases build/eco/src/tests/
+	@patch -d build/eco/src -p1 --no-backup-if-mismatch -s < eco/mute.patch
+	@cd build/eco/src && python3 tb/gen_cases.py > /dev/null
+	@touch $@
+
+eco-tile: eco-sources
+	@$(ECO) LEVEL=dsm_tile eco-synth
+	@$(ECO) LEVEL=dsm_tile eco-views
+
+eco-top: eco-tile
+	@$(ECO) LEVEL=dsm_top eco-synth
+	@$(ECO) LEVEL=dsm_top eco-gds
+
+eco: eco-top
+
+# lock, design and bench checks of both ECO configurations on the changed sources
+.PHONY: eco-bench
+eco-bench: eco-sources
+	@status=0; \
+	for level in dsm_tile dsm_top; do \
+	  signoff run signoff/$${level}_eco.toml --only lock,design,bench -j $(THREADS) --out build/eco/checks/$$level \
+	    || status=1; \
+	done; \
+	exit $$status
+
+# the own checks on the ECO layouts, each into its own folder under build/eco
+include flow/lib/own_checks_eco.mk

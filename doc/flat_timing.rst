@@ -26,6 +26,12 @@ results instead (``final.v`` and ``final.spef`` of ``build/dsm_tile`` and ``buil
 
     make flat-timing FLAT_SOURCE=build
 
+The ECO of release 1.1 is timed with ``make flat-timing-eco``, which reads the sign-off folders
+``build/signoff/dsm_tile_eco`` and ``build/signoff/dsm_top_eco`` (or ``build/eco/dsm_tile`` and
+``build/eco/dsm_top`` with ``ECO_FLAT_SOURCE=build``) and writes its reports to ``build/eco/flat-timing``.
+``tools/flat_timing.sh`` finds the levels' folders under its source by ``FLAT_TILE_FOLDER`` and
+``FLAT_TOP_FOLDER``, which default to ``dsm_tile`` and ``dsm_top``.
+
 The Liberty files are the kit's NLDM files of the corner in the flavours of ``ASAP7_USE_VT``, as the
 flow reads them. The tile's timing views are not read. The constraints are ``constraints/dsm_top.func.sdc``
 and ``constraints/dsm_top.shift.sdc`` as they stand, so ``scan_en`` is held at the mode's value.

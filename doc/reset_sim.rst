@@ -52,22 +52,27 @@ Option                  Schedule
 
 These environment variables change a run:
 
-=====================  =======================  ========================================================
-Variable               Default                  Effect
-=====================  =======================  ========================================================
-``SEED``               1                        seed of the testbench, which sets the phase of
-                                                ``ring_clk`` against ``clk``
-``CORE_EDGES``         ``R_CORE``               ``clk`` edges for which ``rst_n`` is held low
-``RING_EDGES``         ``R_RING``               ``ring_clk`` edges for which ``ring_rst_n`` is held low
-``PULSE_EDGES``        the minimum length       edges for which the reset pulse in traffic is held low
-``FAULT``              ``none``                 bad input of a traffic run for the negative tests:
-                                                ``x-control`` (the ``CONTROL`` write after the pulse
-                                                carries an unknown enable), ``x-reset`` (the pulse
-                                                drives X instead of 0) or ``no-stream``
-``RESET_SIM_TIMEOUT``  900                      seconds before the run is stopped and fails
-``INTERFACE``          ``doc/interface.rst``    file that gives the reset lengths and latencies
-``BUILD``              ``build``                folder that holds the netlists and ``reset-sim/``
-=====================  =======================  ========================================================
+=====================  =========================  ========================================================
+Variable               Default                    Effect
+=====================  =========================  ========================================================
+``SEED``               1                          seed of the testbench, which sets the phase of
+                                                  ``ring_clk`` against ``clk``
+``CORE_EDGES``         ``R_CORE``                 ``clk`` edges for which ``rst_n`` is held low
+``RING_EDGES``         ``R_RING``                 ``ring_clk`` edges for which ``ring_rst_n`` is held low
+``PULSE_EDGES``        the minimum length         edges for which the reset pulse in traffic is held low
+``FAULT``              ``none``                   bad input of a traffic run for the negative tests:
+                                                  ``x-control`` (the ``CONTROL`` write after the pulse
+                                                  carries an unknown enable), ``x-reset`` (the pulse
+                                                  drives X instead of 0) or ``no-stream``
+``RESET_SIM_TIMEOUT``  900                        seconds before the run is stopped and fails
+``INTERFACE``          ``doc/interface.rst``      file that gives the reset lengths and latencies
+``BUILD``              ``build``                  folder that holds the netlists and ``reset-sim/``
+``DESIGN_JSON``        ``designs/dsm_top.json``   design description whose ``files`` the RTL run
+                                                  compiles
+``MUTE_WRITES``        0                          1 makes a traffic run write ``MUTE`` of every tile
+                                                  with its weights and read and write it in the
+                                                  background traffic, as release 1.1 needs
+=====================  =========================  ========================================================
 
 A run with ``FAULT`` set works in ``build/reset-sim/VIEW-MODE-FAULT/``. The script prints the
 testbench's report and ends with ``PASS`` (exit 0) or ``FAIL``. It exits 1 when the testbench has found an
@@ -75,6 +80,11 @@ unknown or wrong output and 2 when the run cannot be judged: a missing netlist o
 option or fault, a compile error, a crash, a time-out, a check that does not reopen within 2 us of a
 pulse, a traffic run in which the stream, the drive outputs or the ring did not move before and after
 the pulse, or a log without the testbench's verdict.
+
+``make reset-sim-eco`` runs the same six simulations on the ECO of release 1.1 with ``BUILD=build/eco``,
+``DESIGN_JSON=designs/dsm_top_eco.json`` and ``MUTE_WRITES=1``. The pending mute of release 1.1 has no
+reset, so a commit before ``MUTE`` is written loads an unknown active mute. The routed netlist then shows
+X on ``drive_data`` and ``status_overload``, while the RTL takes the unknown as muted and shows code 0.
 
 What is checked
 ---------------

@@ -82,9 +82,11 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.md5
 	  klayout -zz -r flow/$(LEVEL)/gds.py 2>&1 | tee $(ECO_LOGS)/gds.log | $(PROGRESS) && $(STAGE_TIME)
 
 # abstract, timing views and GDS of the ECO, for the level that places it
+# The release's rule copies the GDS only when it is newer, so copy it here whenever it differs.
 eco-views: $(ECO_DIR)/final.gds
 	@$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) VIEWS_SOURCE=final \
 	  -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds views
+	@cmp -s $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN_NAME).gds || cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN_NAME).gds
 
 # picture of the routed ECO
 eco-picture: $(ECO_DIR)/final.def

@@ -60,6 +60,9 @@ module dsm_reset_tb;
   localparam logic [7:0] STATUS_CLEAR = 8'h05;
   localparam logic [15:0] ARM = 16'h0001;
 
+  // Tile registers, with MUTE from release 1.1 on
+  localparam logic [7:0] MUTE = 8'h02;
+
   // Inputs start unknown, as at power-up
   logic          clk;
   logic          ring_clk;
@@ -108,6 +111,7 @@ module dsm_reset_tb;
   string         fault_mode;
   bit            traffic;
   bit            pulse_core;
+  bit            mute_writes;
   int            r_core;
   int            r_ring;
   int            r_core_ready;
@@ -489,12 +493,14 @@ module dsm_reset_tb;
   function automatic packet_t background_packet();
     packet_t packet;
     int node;
+    int last_tile_register;
 
+    last_tile_register = mute_writes ? int'(MUTE) : 1;
     node = $urandom_range(CHANNELS, 1);
     packet.payload = 16'($urandom);
     case ($urandom_range(9, 0))
-      0, 1: packet.header = ring_header(OPCODE_WRITE, node, 8'($urandom_range(1, 0)));
-      2: packet.header = ring_header(OPCODE_READ, node, 8'($urandom_range(1, 0)));
+      0, 1: packet.header = ring_header(OPCODE_WRITE, node, 8'($urandom_range(last_tile_register, 0)));
+      2: packet.header = ring_header(OPCODE_READ, node, 8'($urandom_range(last_tile_register, 0)));
       3: packet.header = ring_header(OPCODE_READ, 0, 8'h00);
       4: packet.header = ring_header(OPCODE_READ, TAIL, 8'h03);
       5: packet.header = ring_header(OPCODE_READ, TAIL, 8'h04);
@@ -675,6 +681,9 @@ module dsm_reset_tb;
     for (int node = 1; node <= CHANNELS; node++) begin
       send(ring_header(OPCODE_WRITE, node, 8'h00), 16'($urandom));
       send(ring_header(OPCODE_WRITE, node, 8'h01), 16'($urandom));
+      if (mute_writes) begin
+        send(ring_header(OPCODE_WRITE, node, MUTE), 16'($urandom));
+      end
     end
     for (int round = 0; round < 4; round++) begin
       wait_sent();
@@ -684,7 +693,8 @@ module dsm_reset_tb;
       end
       while (dropped_headers.size() > 0) begin
         header_word = dropped_headers.pop_front();
-        $display("traffic: head dropped the weight write %h at %0.3f ns, sent again", header_word, $realtime);
+        $display("traffic: head dropped the %s write %h at %0.3f ns, sent again", mute_writes ? "tile" : "weight",
+                 header_word, $realtime);
         send(ring_header(OPCODE_WRITE, int'(header_word[12:8]), header_word[7:0]), 16'($urandom));
       end
     end
@@ -743,6 +753,7 @@ module dsm_reset_tb;
     if (!$value$plusargs("fault=%s", fault_mode)) begin
       fault_mode = "none";
     end
+    mute_writes = $test$plusargs("mute");
     if (!$value$plusargs("r_core=%d", r_core) || !$value$plusargs("r_ring=%d", r_ring)
         || !$value$plusargs("r_core_ready=%d", r_core_ready)
         || !$value$plusargs("r_ring_accept=%d", r_ring_accept)) begin
@@ -787,6 +798,9 @@ module dsm_reset_tb;
              r_ring_accept);
     if (fault_mode != "none") begin
       $display("fault injected: %s", fault_mode);
+    end
+    if (mute_writes) begin
+      $display("MUTE of every tile written with its weights, and read and written in the background traffic");
     end
 
     #(CLK_PERIOD_NS / 5.0);
