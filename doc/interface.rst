@@ -417,6 +417,26 @@ Ring reset (``ring_rst_n``)
    Every node leaves reset in the same ``ring_clk`` cycle, and a word offered ``R_RING_ACCEPT`` or more
    cycles after ``ring_rst_n`` rises is taken.
 
+Release edges
+   Each reset passes its own two-flop synchronizer and then four register stages, the depth of the
+   tiles, so the macro leaves reset at a fixed edge of the reset's own clock. Count the rising edges
+   after the reset pin rises as edge 1, 2 and so on. For a rise that meets the synchronizer's setup
+   time before the next edge and its hold time after the one before:
+
+   * ``stream_ready`` rises at edge ``E_CORE_READY``, so the first sample can be transferred at edge 7.
+   * The ring takes every word offered at edge ``E_RING_ACCEPT`` or later and discards every word
+     offered before it.
+   * With the transmit enable on throughout a core reset, the first cycle that the core can enable
+     begins at edge ``E_CORE_RUN``. ``status_run`` rises there if a sample has been transferred by
+     edge 9, and ``status_underrun`` rises there otherwise. Both are low before that edge.
+   * The head sees the core idle from edge 9 at the earliest, because the core's busy level restarts
+     at 1 in the ring reset. A tile write whose header is offered at edge 7 or 8 therefore comes back
+     as ``DROPPED``. Send the first tile write at edge 9 or later.
+
+   A rise inside the setup and hold window can be taken one edge later. ``R_CORE_READY`` and
+   ``R_RING_ACCEPT`` allow for that edge, and you should design the system to them. A testbench that
+   releases a reset between two clock edges sees the exact edges.
+
 Latencies and minimum lengths
 -----------------------------
 
@@ -430,4 +450,10 @@ Name                          Value   Meaning
 ``R_RING``                    12      minimum ``ring_rst_n`` low time, ``ring_clk`` cycles
 ``R_RING_ACCEPT``             8       ``ring_clk`` cycles after ``ring_rst_n`` rises before a word is taken
 ``R_CORE_READY``              7       ``clk`` cycles after ``rst_n`` rises by which ``stream_ready`` has risen
+``E_CORE_READY``              6       ``clk`` edge after ``rst_n`` rises at which ``stream_ready`` rises
+``E_RING_ACCEPT``             7       first ``ring_clk`` edge after ``ring_rst_n`` rises that takes a word
+``E_CORE_RUN``                9       ``clk`` edge after ``rst_n`` rises at which the transmit enable acts
 ============================  ======  ===================================================================
+
+The ``E_`` values are exact for a reset released away from a clock edge (`Resets`_).
+``R_CORE_READY`` and ``R_RING_ACCEPT`` are the bounds for any release.
