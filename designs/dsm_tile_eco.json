@@ -60,6 +60,7 @@
     ],
     "data": [
       "build/eco/src/tests/cases/commit.hex",
+      "build/eco/src/tests/cases/mute.hex",
       "build/eco/src/tests/cases/overload.hex",
       "build/eco/src/tests/cases/reset_both.hex",
       "build/eco/src/tests/cases/reset_core.hex",
@@ -81,7 +82,8 @@
       "+test=reset_ring +seed=8",
       "+test=reset_both +seed=9",
       "+test=reset_arm +seed=10",
-      "+test=reset_length +seed=11"
+      "+test=reset_length +seed=11",
+      "+test=mute +seed=12"
     ],
     "defines": [
       "CASES_DIR=\"build/eco/src/tests/cases/\""
