@@ -6,7 +6,9 @@ design work. Each row below is a fault that was shown with a concrete failing ca
 that the plan now carries and the test or run that covers it. Rows DR-1 to DR-9 come from the review of
 the first plan. Rows R2-1 to R2-4 are later failing cases in the weight commit, the frame timebase and the
 frame length. Their fixes are part of the interface specification and hold for the plan. Rows C-1 to
-C-8 are findings of a review of the first signed-off pass (runs R10 to R12).
+C-8 are findings of a review of the first signed-off pass (runs R10 to R12). Rows E-1 to E-3 come from the
+review of the release 1.1 plan (the drive mute, made as an ECO, ``doc/eco.rst``), rows F-1 to F-3 from a
+review of release 1.0, and row F-4 from the tests written for them.
 
 A bench run is written ``test=NAME``, the plusarg that selects it in the top-level testbench
 (``tb/dsm_tb.sv``). The runs R7 to R11 are recorded in ``runs/``.
@@ -207,6 +209,69 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
        1,091. The Liberty, SDC, SPEF, Verilog and GDS readers of the hand-off check stay.
      - ``make test-targets`` (18 bad inputs), ``tests/test_floorplan.sh`` (6 bad inputs),
        ``test-handoff`` (17 bad hand-offs) and the same figures on both routed levels.
+   * - E-1
+     - ``MUTE`` cleared by a ring reset: channel 5 muted, weights armed and the commit sample tagged, then
+       ``ring_rst_n`` pulses while the tag is in the broadcast tree. The pending mute clears about 7
+       ``clk`` cycles before ``run`` falls, so the tag loads mute 0, and outside a commit the next
+       ordinary commit unmutes the failed element.
+     - high
+     - ``MUTE`` has no reset, like the weights, and is written at start-up with them.
+     - ``test=reset_ring``: a channel newly muted with the tag frozen in the tree and a ring reset on top
+       stays muted, and an ordinary commit after a ring reset keeps the mutes. ``test=ring`` cuts a
+       ``MUTE`` write with a ring reset. A copy of the RTL whose ring reset clears the pending mute fails
+       four runs.
+   * - E-2
+     - The head drops only tile addresses 0x00 and 0x01 while armed, so a ``MUTE`` write after the arm
+       lands under the commit, the tile loads 0 or goes metastable, the ring answers done and ``MUTE``
+       reads 1 while the element transmits.
+     - high
+     - The head drops tile writes to addresses 0x00 to 0x02 while a commit is armed.
+     - ``test=mute``: ``MUTE`` writes right behind the arm, while armed, after ``frame_sync`` and with the
+       tag frozen come back ``DROPPED`` and change nothing, writes just before the arm are committed, and
+       writes to 0x03 and 0xFF pass. ``test=reset_ring`` checks the drops across a ring reset.
+   * - E-3
+     - A mute armed while the stream is stopped lands only at the next frame start after a restart, up to
+       one frame (about 18 us at the reset length) later.
+     - low
+     - The delay is stated in the interface (Drive mute) and the integration notes (Muting a channel):
+       the next frame start, sooner with a ``frame_sync`` pulse, plus 15 enabled cycles and ``D_DRIVE``.
+     - ``test=mute``: a mute armed with transmission off in mid-frame lands at the next frame start, and
+       one armed while stopped and followed by ``frame_sync`` lands at group ``4·s0 + 1`` of the first
+       sample after the pulse. Its freeze sweep stops the stream after each of the 19 cycles from the
+       commit sample to the drive pins.
+   * - F-1
+     - Four top mutants of release 1.0 survived because the interface bounded the reset release only from
+       above: the first flop of the ring or core reset synchronizer losing its reset or stuck, and the
+       first flop of the transmit enable synchronizer ignoring the core reset. Top seed 1 number 20
+       passed every bench run.
+     - medium
+     - No design change. The interface states the exact release edges for a reset released away from a
+       clock edge (``E_CORE_READY``, ``E_RING_ACCEPT``, ``E_CORE_RUN``).
+     - The bench checks those edges at every power-up and reset of every run. Each mutant applied by hand
+       fails, and the sign-off command's draws of seeds 1 to 3 catch them (``doc/mutants.rst``).
+   * - F-2
+     - Static drop was measured only at TT power, and the tile read 0.449% of its 0.5% share there, while
+       leakage at SS and 100 C is several times higher.
+     - medium
+     - Power and drop measured through the sign-off command at SS and FF, the power corner the only
+       change (``signoff/dsm_tile_corner.toml``, ``signoff/dsm_top_ss.toml``, ``signoff/dsm_top_ff.toml``).
+     - Runs R25 and R26 (``runs/r08-eco.rst``); the figures are in the README.
+   * - F-3
+     - The hand-off views read 30 to 70 ps more slack than the routed top, so a chip route over budget
+       could pass if the views' arcs were faster than the routed paths.
+     - medium
+     - The gap is the budgets' reference register, not the arcs. The arcs are up to 9.8 ps optimistic
+       because the views are written from the router's parasitics; written from the sign-off
+       parasitics they agree within 1.2 ps. That change is not made in release 1.1 (``doc/handoff.rst``).
+     - ``make -f flow/lib/flow.mk -f flow/lib/view_arcs.mk LEVEL=dsm_top view-arcs`` (60 arcs, SS and FF),
+       ``tests/test_view_arcs.sh`` (10 bad inputs).
+   * - F-4
+     - After a ring reset the head drops a tile write offered at the 7th or 8th ``ring_clk`` edge, with no
+       arm anywhere, because the core's busy level restarts at 1 in the ring reset. The interface took
+       every word from ``R_RING_ACCEPT`` (8) on.
+     - medium
+     - The interface now says to send the first tile write at edge 9 or later. The RTL is not changed.
+     - ``test=reset_accept`` fails on it and is kept out of the sign-off runs, which take at most twelve.
 
 The review also worked through the following and found them to hold: the sample rates, the signs of the
 upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked
