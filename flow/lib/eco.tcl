@@ -400,3 +400,17 @@ proc eco_add_tile_chains {report release_tile_report eco_tile_report} {
   }
   close $output
 }
+
+# Hold repair of the changed nets alone: mark every other signal net do-not-touch, so that the repair
+# leaves the paths that the release signed off as they are, or clear the marks again
+proc eco_fence_unchanged {fence} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $::eco_touched [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch $fence
+    incr count
+  }
+  return $count
+}

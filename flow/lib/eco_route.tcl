@@ -54,10 +54,12 @@ global_route -end_incremental -congestion_report_file $reports/eco.congestion.rp
 estimate_parasitics -global_routing
 report_corners eco_placed
 
-# Mend hold on the new paths, and legalize what the repair adds
+# Mend hold on the changed nets alone, and legalize what the repair adds
 set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 global_route -start_incremental
+puts "== nets left alone by the hold repair: [eco_fence_unchanged 1]"
 repair_timing -hold -hold_margin 20
+eco_fence_unchanged 0
 set names [dict create]
 foreach name $before {
   dict set names $name 1
