@@ -16,6 +16,23 @@ dsm_tile,setup_slack_ns,0.037147
 dsm_tile,synth_cells,7346
 dsm_tile,timed_endpoints,5100
 dsm_tile,wire_length_um,21358.7
+dsm_tile_eco,bench_drive_samples_per_cycle,64
+dsm_tile_eco,bench_input_cycles_per_sample,4
+dsm_tile_eco,bench_workload_from_ns,2511.4
+dsm_tile_eco,bench_workload_to_ns,3035.8
+dsm_tile_eco,cell_area_um2,1157.13
+dsm_tile_eco,core_area_um2,1819.88
+dsm_tile_eco,die_area_um2,2008.83
+dsm_tile_eco,excepted_endpoints,132
+dsm_tile_eco,exceptions,3
+dsm_tile_eco,hold_slack_ns,0.016438
+dsm_tile_eco,max_delays_ns,1.111
+dsm_tile_eco,period_ns,1.111
+dsm_tile_eco,power_mw,0.758483
+dsm_tile_eco,setup_slack_ns,0.035168
+dsm_tile_eco,synth_cells,7376
+dsm_tile_eco,timed_endpoints,5156
+dsm_tile_eco,wire_length_um,21817.9
 dsm_top,bench_drive_samples_per_cycle,64
 dsm_top,bench_input_cycles_per_sample,4
 dsm_top,bench_workload_from_ns,2201.4
@@ -33,3 +50,20 @@ dsm_top,setup_slack_ns,0.049628
 dsm_top,synth_cells,5222
 dsm_top,timed_endpoints,8586
 dsm_top,wire_length_um,105703
+dsm_top_eco,bench_drive_samples_per_cycle,64
+dsm_top_eco,bench_input_cycles_per_sample,4
+dsm_top_eco,bench_workload_from_ns,2511.4
+dsm_top_eco,bench_workload_to_ns,3035.8
+dsm_top_eco,cell_area_um2,1310.45
+dsm_top_eco,core_area_um2,45687.1
+dsm_top_eco,die_area_um2,48457.4
+dsm_top_eco,excepted_endpoints,200
+dsm_top_eco,exceptions,7
+dsm_top_eco,hold_slack_ns,0.018235
+dsm_top_eco,max_delays_ns,1.111
+dsm_top_eco,period_ns,1.111
+dsm_top_eco,power_mw,13.3733
+dsm_top_eco,setup_slack_ns,0.049652
+dsm_top_eco,synth_cells,5303
+dsm_top_eco,timed_endpoints,8586
+dsm_top_eco,wire_length_um,105808
