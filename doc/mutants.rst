@@ -13,6 +13,53 @@ bench run that caught each mutant. A draw without ``--seed`` is neither of seeds
 most two of its 51 mutants with any of them at either level, and it is the draw of ``make bench`` and of
 the whole sign-off run.
 
+Release 1.1
+-----------
+
+The draws below ran on the sources of release 1.1 (``build/eco/src``, ``eco/mute.patch``) at commit
+``e3ee272`` and later, which change no RTL or bench file since: ``signoff run signoff/LEVEL_eco.toml
+--only mutants --seed N`` for seeds 1, 2 and 3, and the draw without a seed in the whole sign-off runs
+R22 and R23 (``runs/r08-eco.rst``).
+
+=======  ==========  ========================  =====================================================
+Level    Seed        Caught                    Survivors
+=======  ==========  ========================  =====================================================
+top      1           30 of 30, 20 of 20        none
+top      2           28 of 30, 20 of 20        8 (``u_hb1.started_q``), 28 (``u_hb1.u_part_gate``)
+top      3           30 of 30, 20 of 20        none
+top      none        30 of 30, 19 of 20        control 108 (``u_timebase.length_update_q``)
+tile     1           28 of 30, 20 of 20        0 (reset value of ``mute_stages``), 14 (``phase``)
+tile     2           30 of 30, 20 of 20        none
+tile     3           30 of 30, 20 of 20        none (two proved equivalent by the command)
+tile     none        30 of 30, 19 of 20        control 91 (reset of ``mute_stages``)
+=======  ==========  ========================  =====================================================
+
+The tests of the exact reset release edges (`Tests added for the survivors`_, and ``E_CORE_READY``,
+``E_RING_ACCEPT`` and ``E_CORE_RUN`` in the interface) kill the four survivors that release 1.0 left
+open: the first flop of the ring reset synchronizer losing its reset (seed 1 number 20, seed 3 number
+21 in 1.1's draws), the first flop of the core reset synchronizer stuck at 0 (seed 2 number 10 in 1.0)
+and the first flop of the transmit enable synchronizer ignoring the core reset (number 106 of seed 3).
+Each of them, applied by hand to the RTL of release 1.0, also fails every run or the reset runs.
+
+The new logic of the mute drew mutants in every draw, and the bench caught all of them but two:
+
+* Tile seed 1 number 0 (``rtl/dsm_tile.sv:134``) inverts bit 8 of the reset value of ``mute_stages``.
+  The set bit reaches the drive gate two enabled cycles after the core reset and blanks one group.
+  Every group within ``L_GROUP`` enabled cycles of a core reset has a negative index and shows code 0
+  with ``overload`` low, and the data path is flushed with the active weight at 0, so the mute blanks
+  a group that is already zero. Argued equivalent by reasoning. A copy of the RTL with no reset of
+  ``mute_stages`` at all also passes ``test=reset_core``, ``test=reset_both`` and ``test=overload``.
+* Control number 91 of the tile's default draw (``rtl/dsm_tile.sv:134``) removes the reset of
+  ``mute_stages``. The core clock runs throughout a core reset, and the active mute clears in its first
+  cycle, so the 11 stages are flushed with zeros within 12 of the ``R_CORE`` = 48 cycles of every core
+  reset that keeps to the specification. Argued equivalent by reasoning, as for number 0.
+
+The other survivors lie outside the ECO. Top number 8 and tile number 14 are the changes argued
+equivalent for release 1.0 below. Top number 28 (``rtl/dsm_hb1.sv:107``) opens HB1's part gate in slots
+0 and 1 too, whose loads rewrite the values that the registers already hold from slot 3; argued
+equivalent by reasoning. Control number 108 of the top's default draw keeps the frame length's update
+flag set, the change argued for release 1.0 as number 106.
+
 Results
 -------
 
