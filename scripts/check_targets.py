@@ -516,6 +516,9 @@ def ir_figure(path, level, def_path):
 
     inputs = report.get("inputs", {})
     keys = [key for key in inputs if re.search(rf"(^|/){level}/final\.def$", key)]
+    # An ECO's report also names the layout that it started from: take the one under judgement
+    if os.path.normpath(def_path) in keys:
+        keys = [os.path.normpath(def_path)]
     if len(keys) != 1:
         raise InputError(f"{path}: the report names {len(keys)} routed DEF files of {level}, not one")
     return value, ir.get("status"), keys[0], inputs[keys[0]]
