@@ -62,3 +62,39 @@ ports, pins, pin order, outline and the placement of every start cell, and at th
 and via on M7, which holds the tracks reserved for the chip. The cells that the patch removes are listed
 by name, with the reason. Their goals bound the cells added, removed and moved and the nets routed again,
 set from the patch's size before the first sign-off run.
+
+Frozen figures and timing
+-------------------------
+
+The whole sign-off runs of the ECO levels, R22 (tile) and R23 (top), end in SIGNOFF PASS
+(``runs/r08-eco.rst``). Their frozen figures against the goals, and the timing against the release
+runs R20 and R21:
+
+=========================  ============  ============  ============  ============
+Figure                     Tile, goal    Tile, R22     Top, goal     Top, R23
+=========================  ============  ============  ============  ============
+Cells added                at most 100   85            at most 50    28
+Cells removed              at most 40    37            at most 30    25
+Cells moved                0             0             0             0
+Nets routed again          at most 300   198           at most 100   100
+=========================  ============  ============  ============  ============
+
+==========================  ============  ============  ============  ============
+Figure                      Tile, R20     Tile, R22     Top, R21      Top, R23
+==========================  ============  ============  ============  ============
+Setup slack, SS             +37.1 ps      +35.2 ps      +49.6 ps      +49.7 ps
+Hold slack, FF              +17.2 ps      +16.4 ps      +18.2 ps      +18.2 ps
+Static IR drop, TT          0.449%        0.415%        0.896%        0.769%
+DRC violations              0             0             0             0
+==========================  ============  ============  ============  ============
+
+The ports, pins, pin order and outline of both levels, the placement of every cell of the release but
+the removed ones, and every tile instance are unchanged. At the top, M7 differs in two vias of two
+rerouted nets, off the reserved tracks. The drop falls with the power, which the longer workload run of
+the ECO's bench averages lower (``runs/r08-eco.rst``).
+
+``make own-checks-eco`` runs the project's own checks on the ECO layouts, each into its own folder
+under ``build/eco``: the scan shift through every chain, the four-state reset simulation of the patched
+RTL and the routed top (with ``MUTE`` written, because an unwritten pending mute carries an unknown
+into the first commit), flat timing, the hand-off views, their timing and the chip-level stand-in, the
+targets and the tile's feed points.

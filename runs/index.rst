@@ -30,4 +30,9 @@ R18    0f33f0c     both    make signoff       0 (+37)   0         +17 (FF)    0 
 R19    e833052     both    make signoff       0 (+37)   0         +17 (FF)    0         0      tile 2,009, top 48,457   r07-release.rst
 R20    e833052     tile    sign-off, release  0 (+37)   0         +17 (FF)    0         0      2,009 die, 1,150 cells   r07-release.rst
 R21    e833052     top     sign-off, release  0 (+50)   0         +18 (FF)    0         0      48,457 die               r07-release.rst
+R22    817f813     tile    ECO, sign-off      0 (+35)   0         +16 (FF)    0         0      2,009 die, 1,157 cells   r08-eco.rst
+R23    817f813     top     ECO, sign-off      0 (+50)   0         +18 (FF)    0         0      48,457 die               r08-eco.rst
+R24    87f449e     both    ECO, own checks    0 (+42)   0         +16 (FF)    --        --     tile 2,009, top 48,457   r08-eco.rst
+R25    f435722     both    power, IR SS, FF   --        --        --          --        --     --                       r08-eco.rst
+R26    87f449e     both    power, IR SS, FF   --        --        --          --        --     --                       r08-eco.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
