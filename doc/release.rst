@@ -1,5 +1,157 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds a per-channel drive mute to release 1.0, so that the chip can silence one antenna
+element whose power stage or antenna has failed while the other fifteen keep transmitting. It is the
+release commit tagged ``v1.1``. The mute was made as an ECO on the routed layouts of release 1.0
+(``doc/eco.rst``), and every file that builds release 1.0 is unchanged, so ``make signoff`` rebuilds
+release 1.0 with the MD5 given under Release 1.0 below before it applies the ECO. The commits after the
+release commit change only run records and documents.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Everything of release 1.0 below, unchanged.
+* The patch ``eco/mute.patch`` to the RTL, the model and the testbench, which ``make eco-sources``
+  applies to a copy in ``build/eco/src``. The interface specification (``doc/interface.rst``) specifies
+  the mute, the head's wider drop of tile writes, ``INFO`` version 2 and the exact reset release edges.
+* The ECO flow: ``scripts/eco_cones.py`` (the functional patch), ``flow/lib/eco.mk``, ``flow/lib/eco.tcl``,
+  ``flow/lib/eco_route.tcl`` and the level scripts ``flow/dsm_tile/eco.tcl`` and ``flow/dsm_top/eco.tcl``.
+* The sign-off configurations ``signoff/dsm_tile_eco.toml`` and ``signoff/dsm_top_eco.toml``, with the
+  locked limits, a ``[frozen]`` table and the ECO's goals, and the design files ``designs/*_eco.json``.
+* The own checks on the ECO layouts (``make own-checks-eco``), and the integration notes for the mute
+  (``doc/integration.rst``, Muting a channel).
+
+Sign-off
+~~~~~~~~
+
+=====  ==========  ======  ==================================================================================
+Run    Commit      Level   Verdict
+=====  ==========  ======  ==================================================================================
+R22    817f813     tile    whole sign-off of ``dsm_tile_eco``: SIGNOFF PASS, 28 passed; not applicable:
+                           macros, antenna, rebuilt, levels, faults, record (recorded)
+R23    817f813     top     whole sign-off of ``dsm_top_eco``: SIGNOFF PASS, 30 passed; not applicable:
+                           antenna, rebuilt, faults, record (recorded)
+R24    87f449e     both    ``make own-checks-eco``: every own check passed on the ECO layouts
+=====  ==========  ======  ==================================================================================
+
+The release runs on the release commit are recorded in ``runs/r09-release-1.1.rst``.
+
+The ECO's layouts, built with eight threads, have these MD5:
+
+==========================  ================================
+File                        MD5
+==========================  ================================
+``eco/dsm_tile/final.def``  ``dd33d99432ea82391c33f951eb84fe62``
+``eco/dsm_tile/final.gds``  ``9ed058d17ffcefc8b0411fa89ae2223c``
+``eco/dsm_top/final.def``   ``302afe3f2b6a3c898d9963938d40b086``
+``eco/dsm_top/final.gds``   ``bcb6d810596ab54fefd6663916022cc5``
+==========================  ================================
+
+Views
+~~~~~
+
+``make handoff-eco`` writes the views of release 1.1 into ``build/eco/dsm_top/handoff/``, in the form
+that ``doc/handoff.rst`` describes. Their manifest, as run R24 wrote it::
+
+    57dd6c50a480fbe33455d20d38d9691d  dsm_tile.nominal.spef
+    cdd2a54a1b5c92d6961df75aadc2b218  dsm_top.func.sdc
+    bcb6d810596ab54fefd6663916022cc5  dsm_top.gds
+    9a3c31eb9118a798e7101fe24b3953a2  dsm_top.lef
+    b1395f38045fb4e8dfe0008a21d06821  dsm_top.nominal.spef
+    f81e3a4ab78cea382dcd0911eea6d9ad  dsm_top.shift.sdc
+    e914d42a9a28b1c8b3d3e2c0ca977968  dsm_top.v
+    9faf93dd9206134e3cb9d28b03990616  dsm_top_fast.lib
+    8987c8a2d9aacb431c9d65b0bcfb098b  dsm_top_shift_fast.lib
+    c175d2bffa7f18c6aca2df423c9a8bc3  dsm_top_shift_slow.lib
+    e5bb398ad9eb6b7a8be37a5fe6a431a4  dsm_top_shift_typical.lib
+    4f12068eda866e8a62d284d4155c6f69  dsm_top_slow.lib
+    596444f5afbff442104afac378d8dd5f  dsm_top_typical.lib
+
+The abstract (``dsm_top.lef``) is that of release 1.0 byte for byte. The check of the views, their timing
+in both modes at SS and FF and the chip-level stand-in passed on them in R24.
+
+Changes for the chip
+~~~~~~~~~~~~~~~~~~~~
+
+* Register ``MUTE`` (address 0x02, bit 0) in every tile; write it with the weights at start-up, because
+  it has no reset. A mute lands only at a commit.
+* The head drops writes to tile addresses 0x00 to 0x02 while a commit is armed, and ``INFO`` reads
+  version 2.
+* Tile scan chain 2 holds 311 flops and the tile's ``ring_clk`` chain 56, so top chains 2 and 7 hold
+  2,488 and chains 4 and 9 hold 448.
+* Nothing changes at the pins, the outline, the supply pins or the reserved M7 tracks.
+
+Targets
+~~~~~~~
+
+=====================================  =========================  ================  ================
+Figure                                 Specification              Tile              Top
+=====================================  =========================  ================  ================
+Setup slack, SS, 1.111 ns              at least 0                 +35.2 ps          +49.7 ps
+Hold slack, worst corner (FF)          at least 0                 +16.4 ps          +18.2 ps
+Flat timing, setup at SS, both levels  at least 0                 --                +41.6 ps
+Flat timing, hold at SS and FF         at least 0                 --                +16.4 ps
+``clk`` spread, flat, SS               80 ps tile, 100 ps block   8.6 ps            34.5 ps
+``ring_clk`` spread, flat, SS          80 ps tile, 100 ps block   2.2 ps            22.2 ps
+Die area                               2,009 and 48,458 um2       2,008.8 um2       48,457.4 um2
+Static IR drop at TT, SS, FF           0.5% and 1.5% (2% summed)  0.415, 0.436,     0.769, 0.857,
+                                                                  0.450%            0.834%
+Power at TT, workload                  --                         0.758 mW          13.37 mW
+Placed cells, taps and fill apart      about 350,000 in all       8,743             150,752 in all
+Input cycles a sample, codes a cycle   at most 4, at least 64     4.0, 64           4.0, 64
+Line and branch coverage               90%                        100%, 100%        100%, 100%
+Mutants caught, of 30 and 20 control   26 and 14                  30 and 19         30 and 19
+Scan chains flushed                    every chain                5 of 5            13 of 13
+Reset simulation, RTL and netlist      no unknown output          --                6 of 6 runs
+ECO cells added, removed, moved        own goals                  85, 37, 0         28, 25, 0
+ECO nets routed again                  own goals                  198 of 300        100 of 100
+=====================================  =========================  ================  ================
+
+Closed
+~~~~~~
+
+* The design review's faults of the release 1.1 plan, E-1 to E-3, each with its test
+  (``doc/design_review.rst``).
+* F-1: the four synchronizer mutants that release 1.0 left open are killed by the exact reset release
+  edges, which the interface now states and the bench checks in every run (``doc/mutants.rst``).
+* F-2: power and drop at SS and FF at both levels, through the sign-off command (``runs/r08-eco.rst``).
+* F-3: the view run's extra slack is the budgets' reference register, and the arcs' own error is at
+  most 9.8 ps (``doc/handoff.rst``).
+
+Open
+~~~~
+
+Everything open in release 1.0 below stays open, except the four synchronizer mutants and the drop at
+SS, which is now measured. In addition:
+
+* The tile's drop at FF is 3.47 mV, within 0.5% of the FF supply but over 0.5% of 0.63 V (3.15 mV), the
+  reading of the specification's derivation. The grid is not changed.
+* The timing views are still written from the router's parasitics, up to 9.8 ps optimistic against the
+  sign-off extraction on some arcs.
+* ``test=reset_accept`` fails: a tile write at the 7th or 8th ``ring_clk`` edge after a ring reset is
+  dropped, although ``R_RING_ACCEPT`` is 8 (design review F-4). It is not among the sign-off runs.
+* Two mutants of the mute logic and four elsewhere are argued equivalent by reasoning only.
+* The patch finder trusts random patterns for cones of more than 28 inputs; the sign-off's
+  equivalence check proves the result.
+* The view arcs were compared on the views of release 1.0 only.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone of the repository, with the tools of ``tools/README.rst``::
+
+    git checkout v1.1
+    make signoff                  # release 1.0, then the ECO of both levels, their sign-off and own checks
+    signoff run signoff/dsm_tile_eco.toml --release --out build/release-tile-eco
+    signoff run signoff/dsm_top_eco.toml --release --out build/release-top-eco
+    cd build/eco/dsm_top/handoff && md5sum -c dsm_top.manifest.md5
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the first release of Riebeckite-DSM for chip integration: the hard macro ``dsm_top``
 with its sixteen instances of ``dsm_tile``, routed and streamed to GDS on ASAP7 and closed at 900 MHz
@@ -8,7 +160,7 @@ commits after it change only run records and documents, never a file that the fl
 the sign-off command reads.
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 * The RTL of both levels (``rtl/``), frozen at commit ``aa70825`` with one change since, for review
   finding C-1 (commit ``a6631a7``).
@@ -30,7 +182,7 @@ Layouts, netlists, parasitics and views are not committed: they are rebuilt from
 (see Rebuilding below), and the checksums below identify them.
 
 Sign-off
---------
+~~~~~~~~
 
 The sign-off command (version 1.6d) is the project's sign-off. Its release bars, ``signoff run
 --release``, pass at both levels on the release commit with nothing open:
@@ -64,7 +216,7 @@ File                        MD5
 ==========================  ================================
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views for the chip into ``build/dsm_top/handoff/`` (``doc/handoff.rst``
 describes each). Their manifest, ``dsm_top.manifest.md5``, as runs R18 and R19 wrote it, the same
@@ -90,7 +242,7 @@ the timing of the views alone (``make handoff-timing``) met every port group's b
 and ``shift`` at SS and FF, in runs R18 and R19.
 
 Targets
--------
+~~~~~~~
 
 The figures of the sign-off command come from the release runs R20 (tile) and R21 (top), which are
 those recorded in ``runs/signoff.csv`` for runs R13 and R14 and compared there. Flat timing, the skews
@@ -122,7 +274,7 @@ Reset simulation, RTL and netlist      no unknown output          --            
 =====================================  =========================  ================  ================
 
 Closed
-------
+~~~~~~
 
 * Every fault of the design review (``doc/design_review.rst``) is fixed, each with its test or run:
   DR-1 to DR-9 from the review of the first plan, R2-1 to R2-4 in the weight commit, the frame timebase
@@ -139,7 +291,7 @@ Closed
   the integration notes.
 
 Open
-----
+~~~~
 
 These items are not met or not checked in release 1.0. Each is also listed where it belongs: the
 sign-off command's open list (``signoff/pending``), the README's Known limits, or the mutant table
@@ -191,7 +343,7 @@ Flow
    its documentation prescribes.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 The tools are those of ``tools/README.rst``, at the versions listed there, with the sign-off command
 ``signoff`` as a required tool. From a clone of the repository::
