@@ -10,7 +10,7 @@ def = "build/eco/dsm_top/final.def"
 gds = "build/eco/dsm_top/final.gds"
 
 # The ECO starts from the routed layout of release 1.0. Placement keeps every tile instance, and M7,
-# which holds the tracks reserved for the chip, keeps every wire and via but two vias off those tracks.
+# which holds the tracks reserved for the chip, keeps every wire and via but one via off those tracks.
 [frozen]
 start = "build/dsm_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -20,9 +20,9 @@ except = [
   "_06562_", "_06559_", "hold6765", "hold5480", "_06555_", "hold5667", "_06554_", "hold6201",
   "hold5473", "_06551_", "rebuffer2332", "_06542_", "_06550_", "_06544_", "_06538_", "_06527_",
   "_06524_",
-  "net3333", "net3340",
+  "net3333",
 ]
-reason = "The ECO removes only the cells that drove the old data inputs of the ring head's output register (bits 8 to 12 and 15) and drive nothing once the new cones are in; scripts/eco_cones.py lists them in build/eco/dsm_top/reports/patch.rpt. Nets net3333 and net3340 (input buffers of ring_in_data) gain loads of the new cones and are routed again, which moves one M6 to M7 via on each; neither via lies on a reserved M7 track (x0 + 3k tracks), which the hand-off check confirms on the GDS."
+reason = "The ECO removes only the cells that drove the old data inputs of the ring head's output register (bits 8 to 12 and 15) and drive nothing once the new cones are in; scripts/eco_cones.py lists them in build/eco/dsm_top/reports/patch.rpt. Net net3333 (an input buffer of ring_in_data) gains loads of the new cones and is routed again, which can move its M6 to M7 via; no such via lies on a reserved M7 track (x0 + 3k tracks), which the hand-off check confirms on the GDS."
 
 # ECO size, from the patch of 24 gates that moves 6 register inputs
 [[goal]]

@@ -22,11 +22,16 @@ ECO_SCRIPTS = flow/$(LEVEL)/eco.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl flow
 .PHONY: eco-synth eco-patch eco-route eco-final eco-gds eco-views eco-picture
 
 # synthesis of the changed RTL, by the release's synthesis stage in the ECO's folder
+# The release's stage hashes the macros' views as its prerequisites, which this call leaves out, so
+# their digest joins the stage's version text: a new tile view then synthesizes the top again.
+ECO_MACRO_VIEW_FILES = $(foreach dir,$(ECO_MACRO_VIEWS),$(wildcard $(dir)/*.lef $(dir)/*.lib))
+ECO_SYNTH_VERSION = $(SYNTH_VERSION)$(if $(MACROS), views $(shell cat $(ECO_MACRO_VIEW_FILES) | md5sum | cut -c1-32))
 eco-synth:
 	@test -d $(ECO_SOURCE_DIR)/rtl || { echo "ERROR: no $(ECO_SOURCE_DIR); run make eco-sources"; exit 1; }
 	@$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) \
 	  VERILOG_FILES="$(ECO_VERILOG_FILES)" MACRO_VIEW_FILES= SC_LEF="$(ECO_SC_LEF)" \
-	  SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" synth
+	  SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" \
+	  SYNTH_VERSION="$(ECO_SYNTH_VERSION)" synth
 
 # functional patch: the changed registers' cones of the new netlist, against the routed netlist
 eco-patch: $(ECO_DIR)/patch.tcl
