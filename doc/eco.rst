@@ -66,31 +66,35 @@ set from the patch's size before the first sign-off run.
 Frozen figures and timing
 -------------------------
 
-The whole sign-off runs of the ECO levels, R22 (tile) and R23 (top), end in SIGNOFF PASS
-(``runs/r08-eco.rst``). Their frozen figures against the goals, and the timing against the release
-runs R20 and R21:
+The tile's whole sign-off run R22 and its release run R27 end in SIGNOFF PASS. The top's whole run in
+R31 (``make signoff`` on a clean checkout of the release commit) passes every check of the sign-off
+command but the goal on rerouted nets, which it misses with 106 against 100, so it ends in SIGNOFF OPEN
+with that item listed in ``signoff/pending`` (``runs/r08-eco.rst``, ``runs/r09-release-1.1.rst``).
+Their frozen figures against the goals, and the timing against the release runs R20 and R21 of
+release 1.0:
 
 =========================  ============  ============  ============  ============
-Figure                     Tile, goal    Tile, R22     Top, goal     Top, R23
+Figure                     Tile, goal    Tile, R22     Top, goal     Top, R31
 =========================  ============  ============  ============  ============
-Cells added                at most 100   85            at most 50    28
+Cells added                at most 100   85            at most 50    32
 Cells removed              at most 40    37            at most 30    25
 Cells moved                0             0             0             0
-Nets routed again          at most 300   198           at most 100   100
+Nets routed again          at most 300   198           at most 100   106 (open)
 =========================  ============  ============  ============  ============
 
 ==========================  ============  ============  ============  ============
-Figure                      Tile, R20     Tile, R22     Top, R21      Top, R23
+Figure                      Tile, R20     Tile, R22     Top, R21      Top, R31
 ==========================  ============  ============  ============  ============
-Setup slack, SS             +37.1 ps      +35.2 ps      +49.6 ps      +49.7 ps
+Setup slack, SS             +37.1 ps      +35.2 ps      +49.6 ps      +49.3 ps
 Hold slack, FF              +17.2 ps      +16.4 ps      +18.2 ps      +18.2 ps
 Static IR drop, TT          0.449%        0.415%        0.896%        0.769%
 DRC violations              0             0             0             0
 ==========================  ============  ============  ============  ============
 
 The ports, pins, pin order and outline of both levels, the placement of every cell of the release but
-the removed ones, and every tile instance are unchanged. At the top, M7 differs in two vias of two
-rerouted nets, off the reserved tracks. The drop falls with the power, which the longer workload run of
+the removed ones, and every tile instance are unchanged. At the top, M7 differs in one via of the
+rerouted net ``net3333``, off the reserved tracks. The drop falls with the power, which the longer
+workload run of
 the ECO's bench averages lower (``runs/r08-eco.rst``).
 
 ``make own-checks-eco`` runs the project's own checks on the ECO layouts, each into its own folder

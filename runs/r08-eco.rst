@@ -18,7 +18,7 @@ Registers added                    14 (``u_ring.mute``, ``u_ring.select_mute``, 
                                    ``active_mute``, ``mute_stages[0..10]``)
 Register inputs changed            22 (``drive_data[0..19]``, ``overload``,      6 (``u_ring_head.out_data_q``
                                    ``u_ring.ring_out_data[0]``)                  bits 8 to 12 and 15)
-Cells copied from the new netlist  69 (14 scan flops, 55 gates)                  22 gates
+Cells copied from the new netlist  69 (14 scan flops, 55 gates)                  26 gates
 Cells of the release removed       37 (old data cones and their hold cells)      25
 Hold cells of the ECO round        16                                            6
 =================================  ============================================  =============================
@@ -33,16 +33,27 @@ The first routed top failed the frozen check on M7: two rerouted nets (``net3333
 input buffers of ``ring_in_data`` that gained loads of the new cones) moved one M6 to M7 via each.
 Limiting the ECO's routing to M6 instead made the router take M7 out of 467 unchanged nets, so the
 limit was dropped and the two nets are listed in ``[frozen]`` with their reason; neither via lies on a
-reserved track. The next top (R23's first attempt) rerouted 110 nets against the goal of 100 that was
-set before the run: the hold repair had added 11 cells, 5 of them on paths that the ECO does not touch,
-because the ECO's estimated parasitics read those paths under the 20 ps margin. The hold repair now
-treats every net that the patch did not touch as do-not-touch, which left 6 hold cells and 100 rerouted
-nets. The tile went from 19 hold cells to 16.
+reserved track. The next top rerouted 110 nets against the goal of 100 that was set before the run: the hold repair
+had added 11 cells, 5 of them on paths that the ECO does not touch, because the ECO's estimated
+parasitics read those paths under the 20 ps margin. The hold repair now treats every net that the patch
+did not touch as do-not-touch, which left 6 hold cells and 100 rerouted nets (R23). The tile went from
+19 hold cells to 16.
+
+Run R29, ``make signoff`` on a clean checkout of the first release commit, then showed that R23's top
+was synthesized against tile views older than the final ECO tile: the synthesis stage of the ECO did
+not hash the tile's views, so a new tile view did not synthesize the top again. From a clean build the
+top's netlist differs (5,340 cells against 5,303), its patch copies 26 gates instead of 22, and the
+top routes 106 nets again, over the goal of 100, and no longer moves the M7 via of ``net3340``. The
+ECO's synthesis now hashes the tile's views, the build in the project's own folder gives the same
+layout as the clean one by MD5, and the goal's miss is listed in ``signoff/pending`` (runs R29 to R32,
+``runs/r09-release-1.1.rst``). Of the 106 nets, 102 have pins that the patch changes, and 4 are
+neighbours that the router moved.
 
 R22 and R23: whole sign-off of the ECO levels
 ---------------------------------------------
 
-Both ran at commit ``817f813`` with ``--record``::
+Both ran at commit ``817f813`` with ``--record``. R23's top is the one synthesized against stale tile
+views (above); R29 and R32 give the top of the release::
 
     PASS  frozen       6 of 6 items passed
     PASS  goals        5 of 5 items passed
@@ -63,7 +74,7 @@ DRC violations (stock rules apart)    0               0               0         
 Static IR drop, TT                    0.449%          0.415%          0.896%          0.769%
 Power at TT, workload                 0.884 mW        0.758 mW        15.47 mW        13.37 mW
 Cells added, removed, moved           --              85, 37, 0       --              28, 25, 0
-Nets routed again                     --              198             --              100
+Nets routed again                     --              198             --              100 (106 in R29)
 Placed cells                          8,695           8,743           10,861          10,864
 ====================================  ==============  ==============  ==============  ==============
 
