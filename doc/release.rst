@@ -31,14 +31,22 @@ Sign-off
 =====  ==========  ======  ==================================================================================
 Run    Commit      Level   Verdict
 =====  ==========  ======  ==================================================================================
-R22    817f813     tile    whole sign-off of ``dsm_tile_eco``: SIGNOFF PASS, 28 passed; not applicable:
-                           macros, antenna, rebuilt, levels, faults, record (recorded)
-R23    817f813     top     whole sign-off of ``dsm_top_eco``: SIGNOFF PASS, 30 passed; not applicable:
-                           antenna, rebuilt, faults, record (recorded)
-R24    87f449e     both    ``make own-checks-eco``: every own check passed on the ECO layouts
+R27    d8e2266     tile    ``signoff run --release`` of ``dsm_tile_eco``: SIGNOFF PASS, 29 passed; not
+                           applicable: macros, antenna, rebuilt, levels, faults
+R30    c74799e     top     ``signoff run --release`` of ``dsm_top_eco``: SIGNOFF FAIL, 30 passed; failed: goals
+                           (``nets_rerouted``, open in ``signoff/pending``)
+R31    c74799e     both    ``make signoff`` on a clean checkout, empty build folder and empty ``HOME``:
+                           SIGNOFF PASS at both levels of release 1.0, layouts
+                           with its MD5, SIGNOFF PASS of ``dsm_tile_eco``, SIGNOFF OPEN of
+                           ``dsm_top_eco`` (goals), own checks on the ECO layouts passed, exit code 0,
+                           69 minutes
 =====  ==========  ======  ==================================================================================
 
-The release runs on the release commit are recorded in ``runs/r09-release-1.1.rst``.
+The tile is signed off. The top passes every check of the sign-off command, but it routes 106 nets again
+against the ECO's own goal of 100, which was set before the first run from a patch computed against
+stale tile views (``runs/r08-eco.rst``). That goal stays open in ``signoff/pending``, so the top of
+release 1.1 is not signed off. The runs are recorded in ``runs/r09-release-1.1.rst``. The tile's
+layout is the same in R27 and R31 by MD5, as is the top's in R29 and R31.
 
 The ECO's layouts, built with eight threads, have these MD5:
 
@@ -47,32 +55,32 @@ File                        MD5
 ==========================  ================================
 ``eco/dsm_tile/final.def``  ``dd33d99432ea82391c33f951eb84fe62``
 ``eco/dsm_tile/final.gds``  ``9ed058d17ffcefc8b0411fa89ae2223c``
-``eco/dsm_top/final.def``   ``302afe3f2b6a3c898d9963938d40b086``
-``eco/dsm_top/final.gds``   ``bcb6d810596ab54fefd6663916022cc5``
+``eco/dsm_top/final.def``   ``8f7a1b1b2a4c4872c3e3473f5d8190e3``
+``eco/dsm_top/final.gds``   ``c75d2dae7095f9968c118c7a3823b25c``
 ==========================  ================================
 
 Views
 ~~~~~
 
 ``make handoff-eco`` writes the views of release 1.1 into ``build/eco/dsm_top/handoff/``, in the form
-that ``doc/handoff.rst`` describes. Their manifest, as run R24 wrote it::
+that ``doc/handoff.rst`` describes. Their manifest, as run R31 wrote it::
 
     57dd6c50a480fbe33455d20d38d9691d  dsm_tile.nominal.spef
-    cdd2a54a1b5c92d6961df75aadc2b218  dsm_top.func.sdc
-    bcb6d810596ab54fefd6663916022cc5  dsm_top.gds
+    d119559d244d9109a8411c42a8c972f4  dsm_top.func.sdc
+    c75d2dae7095f9968c118c7a3823b25c  dsm_top.gds
     9a3c31eb9118a798e7101fe24b3953a2  dsm_top.lef
-    b1395f38045fb4e8dfe0008a21d06821  dsm_top.nominal.spef
-    f81e3a4ab78cea382dcd0911eea6d9ad  dsm_top.shift.sdc
-    e914d42a9a28b1c8b3d3e2c0ca977968  dsm_top.v
-    9faf93dd9206134e3cb9d28b03990616  dsm_top_fast.lib
-    8987c8a2d9aacb431c9d65b0bcfb098b  dsm_top_shift_fast.lib
-    c175d2bffa7f18c6aca2df423c9a8bc3  dsm_top_shift_slow.lib
-    e5bb398ad9eb6b7a8be37a5fe6a431a4  dsm_top_shift_typical.lib
-    4f12068eda866e8a62d284d4155c6f69  dsm_top_slow.lib
-    596444f5afbff442104afac378d8dd5f  dsm_top_typical.lib
+    44462df2874c79fb14101e30ed24f46a  dsm_top.nominal.spef
+    900f3207b20268f6abdd6f3d35c927d4  dsm_top.shift.sdc
+    c0729506078594b868152ba6d76656f5  dsm_top.v
+    6f213df94e5d5ac8623f8819fb5cf7a4  dsm_top_fast.lib
+    d008a55df1b5dec171d9b4369eb5970b  dsm_top_shift_fast.lib
+    d05971bccdd726746a75d5fb73ad642f  dsm_top_shift_slow.lib
+    def8d30f250cf778c2dbddb76a13d15a  dsm_top_shift_typical.lib
+    629e6c47f68bddcd11e20dc3bbf80554  dsm_top_slow.lib
+    53c5e8eff5d276d85990d92049f7dbcf  dsm_top_typical.lib
 
 The abstract (``dsm_top.lef``) is that of release 1.0 byte for byte. The check of the views, their timing
-in both modes at SS and FF and the chip-level stand-in passed on them in R24.
+in both modes at SS and FF and the chip-level stand-in passed on them in R31.
 
 Changes for the chip
 ~~~~~~~~~~~~~~~~~~~~
@@ -91,7 +99,7 @@ Targets
 =====================================  =========================  ================  ================
 Figure                                 Specification              Tile              Top
 =====================================  =========================  ================  ================
-Setup slack, SS, 1.111 ns              at least 0                 +35.2 ps          +49.7 ps
+Setup slack, SS, 1.111 ns              at least 0                 +35.2 ps          +49.3 ps
 Hold slack, worst corner (FF)          at least 0                 +16.4 ps          +18.2 ps
 Flat timing, setup at SS, both levels  at least 0                 --                +41.6 ps
 Flat timing, hold at SS and FF         at least 0                 --                +16.4 ps
@@ -101,14 +109,14 @@ Die area                               2,009 and 48,458 um2       2,008.8 um2   
 Static IR drop at TT, SS, FF           0.5% and 1.5% (2% summed)  0.415, 0.436,     0.769, 0.857,
                                                                   0.450%            0.834%
 Power at TT, workload                  --                         0.758 mW          13.37 mW
-Placed cells, taps and fill apart      about 350,000 in all       8,743             150,752 in all
+Placed cells, taps and fill apart      about 350,000 in all       8,743             150,756 in all
 Input cycles a sample, codes a cycle   at most 4, at least 64     4.0, 64           4.0, 64
 Line and branch coverage               90%                        100%, 100%        100%, 100%
 Mutants caught, of 30 and 20 control   26 and 14                  30 and 19         30 and 19
 Scan chains flushed                    every chain                5 of 5            13 of 13
 Reset simulation, RTL and netlist      no unknown output          --                6 of 6 runs
-ECO cells added, removed, moved        own goals                  85, 37, 0         28, 25, 0
-ECO nets routed again                  own goals                  198 of 300        100 of 100
+ECO cells added, removed, moved        own goals                  85, 37, 0         32, 25, 0
+ECO nets routed again                  own goals                  198 of 300        106 of 100, open
 =====================================  =========================  ================  ================
 
 Closed
@@ -127,6 +135,12 @@ Open
 
 Everything open in release 1.0 below stays open, except the four synchronizer mutants and the drop at
 SS, which is now measured. In addition:
+
+* The top ECO routes 106 nets again against its goal of 100 (``signoff/pending``), so the top of release
+  1.1 ends in SIGNOFF OPEN and fails the release bars. The goal was set from a patch of 22 gates that a
+  synthesis against stale tile views gave; the release's sources give 26 gates, and 102 of the 106
+  nets have pins that the patch changes. Two attempts did not bring it under 100: routing the ECO
+  below M7, which moved 467 unchanged nets off M7, and repairing hold on the changed nets alone.
 
 * The tile's drop at FF is 3.47 mV, within 0.5% of the FF supply but over 0.5% of 0.63 V (3.15 mV), the
   reading of the specification's derivation. The grid is not changed.

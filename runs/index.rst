@@ -35,4 +35,10 @@ R23    817f813     top     ECO, sign-off      0 (+50)   0         +18 (FF)    0 
 R24    87f449e     both    ECO, own checks    0 (+42)   0         +16 (FF)    --        --     tile 2,009, top 48,457   r08-eco.rst
 R25    f435722     both    power, IR SS, FF   --        --        --          --        --     --                       r08-eco.rst
 R26    87f449e     both    power, IR SS, FF   --        --        --          --        --     --                       r08-eco.rst
+R27    d8e2266     tile    sign-off, release  0 (+35)   0         +16 (FF)    0         0      2,009 die, 1,157 cells   r09-release-1.1.rst
+R28    d8e2266     top     sign-off, release  0 (+50)   0         +18 (FF)    0         0      48,457 die               r09-release-1.1.rst
+R29    d8e2266     both    make signoff       0 (+35)   0         +16 (FF)    0         0      tile 2,009, top 48,457   r09-release-1.1.rst
+R30    c74799e     top     sign-off, release  0 (+49)   0         +18 (FF)    0         0      48,457 die               r09-release-1.1.rst
+R31    c74799e     both    make signoff       0 (+35)   0         +16 (FF)    0         0      tile 2,009, top 48,457   r09-release-1.1.rst
+R32    c74799e     top     power, IR SS, FF   --        --        --          --        --     --                       r09-release-1.1.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
