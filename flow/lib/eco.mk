@@ -4,16 +4,18 @@ include flow/lib/flow.mk
 
 # The release's stages build in build/LEVEL. The ECO reads their routed database and writes to its own
 # folder, with the changed sources from make eco-sources and the tile of the ECO under the top.
-ECO_DIR = build/eco/$(LEVEL)
-ECO_SOURCE_DIR = build/eco/src
+ECO_ROOT ?= build/eco
+ECO_MACRO_ROOT ?= $(ECO_ROOT)
+ECO_DIR = $(ECO_ROOT)/$(LEVEL)
+ECO_SOURCE_DIR ?= $(ECO_ROOT)/src
 ECO_REPORTS = $(ECO_DIR)/reports
 ECO_LOGS = $(ECO_DIR)/logs
-ECO_MACRO_VIEWS = $(foreach macro,$(MACROS),build/eco/$(macro)/views)
-eco_views = $(if $(MACROS),$(foreach macro,$(MACROS),$(subst build/$(macro)/views,build/eco/$(macro)/views,$(1))),$(1))
+ECO_MACRO_VIEWS = $(foreach macro,$(MACROS),$(ECO_MACRO_ROOT)/$(macro)/views)
+eco_views = $(if $(MACROS),$(foreach macro,$(MACROS),$(subst build/$(macro)/views,$(ECO_MACRO_ROOT)/$(macro)/views,$(1))),$(1))
 ECO_SC_LEF = $(call eco_views,$(SC_LEF))
 ECO_SLOW_LIB_FILES = $(call eco_views,$(SLOW_LIB_FILES))
 ECO_FAST_LIB_FILES = $(call eco_views,$(FAST_LIB_FILES))
-ECO_MACRO_GDS = $(foreach macro,$(MACROS),build/eco/$(macro)/views/$(macro).gds)
+ECO_MACRO_GDS = $(foreach macro,$(MACROS),$(ECO_MACRO_ROOT)/$(macro)/views/$(macro).gds)
 ECO_VERILOG_FILES = $(if $(MACROS),$(sort $(filter-out $(foreach macro,$(MACROS),$(ECO_SOURCE_DIR)/rtl/$(macro).sv),\
   $(wildcard $(ECO_SOURCE_DIR)/rtl/*.sv))),$(shell python3 flow/lib/rtl_files.py $(ECO_SOURCE_DIR)/rtl $(DESIGN_NAME)))
 ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) SC_LEF="$(ECO_SC_LEF)" \
@@ -51,7 +53,7 @@ eco-route: $(ECO_DIR)/route.odb
 
 $(ECO_DIR)/route.md5: $(ECO_DIR)/patch.tcl $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(ECO_SCRIPTS) $(SDC_FILES) \
   $(SETTING_FILES) flow/lib/eco.mk $(foreach dir,$(ECO_MACRO_VIEWS),$(wildcard $(dir)/*.lef $(dir)/*.lib $(dir)/*.gds)) \
-  $(foreach macro,$(MACROS),build/eco/$(macro)/reports/stitch.chains.rpt) FORCE
+  $(foreach macro,$(MACROS),$(ECO_MACRO_ROOT)/$(macro)/reports/stitch.chains.rpt) FORCE
 	$(call check_sources)
 	$(call stage_hash,$(PNR_VERSION))
 
@@ -59,7 +61,7 @@ $(ECO_DIR)/route.odb: $(ECO_DIR)/route.md5
 	@echo "[$(LEVEL)] ECO placement and routing"
 	@mkdir -p $(ECO_LOGS)
 	@$(STAGE_START); $(ECO_ENV) ECO_START=$(BUILD_DIR) ECO_PATCH=$(ECO_DIR)/patch.tcl \
-	  ECO_TILE_CHAINS="$(foreach macro,$(MACROS),build/$(macro)/reports/stitch.chains.rpt build/eco/$(macro)/reports/stitch.chains.rpt)" \
+	  ECO_TILE_CHAINS="$(foreach macro,$(MACROS),build/$(macro)/reports/stitch.chains.rpt $(ECO_MACRO_ROOT)/$(macro)/reports/stitch.chains.rpt)" \
 	  $(PNR) flow/$(LEVEL)/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log | $(PROGRESS) && $(STAGE_TIME)
 
 # final views and GDS of the ECO, by the release's scripts
