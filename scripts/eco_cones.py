@@ -13,6 +13,15 @@ comparison whose two cones depend on at most EXACT_INPUTS register outputs and p
 all their input values. A match of wider cones rests on the random values alone, and the sign-off's
 equivalence check proves the patched layout against the new netlist.
 
+With --method cut, each changed register input is patched instead at the first pins of its routed cone
+where the function changes, as a hand ECO would be. For every gate input of the cone, the values that the
+pin must carry are found by holding it low and high and comparing the endpoints with the new netlist, on
+the random patterns and on the minterms where the two cones differ and their neighbours. The pin is then
+reconnected to a routed net that carries those values, or to an inverter or a two-input gate of its own
+net and a routed net, or to a copy of a new net, whichever adds the fewest cells. Each cut is accepted only
+when the comparison of every endpoint behind it agrees (exhaustive for narrow cones), and every routed cell that still computes
+the same function stays in place. A register input with no such cut takes the cone copy.
+
 The output is a Tcl data file of eco_* commands that the level's ECO script defines.
 """
 
@@ -188,10 +197,12 @@ def source_value(key):
 class Simulation:
     """Values of every net of one netlist over the random patterns."""
 
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, sources=None, mask=MASK):
         self.netlist = netlist
         self.functions = functions
-        self.values = {"CONST0": 0, "CONST1": MASK}
+        self.mask = mask
+        self.sources = sources or source_value
+        self.values = {"CONST0": 0, "CONST1": mask}
 
     def is_source(self, cell_type):
         return cell_type not in self.functions
@@ -208,12 +219,12 @@ class Simulation:
                 raise SystemExit(f"net {current} has no driver")
             instance, pin = source
             if instance == "PORT":
-                self.values[current] = source_value(("PORT", pin))
+                self.values[current] = self.sources(("PORT", pin))
                 stack.pop()
                 continue
             cell_type, connections = self.netlist.cells[instance]
             if self.is_source(cell_type):
-                self.values[current] = source_value(("REG", instance, pin))
+                self.values[current] = self.sources(("REG", instance, pin))
                 stack.pop()
                 continue
             inputs = {p: n for p, n in connections.items() if self.netlist.directions[cell_type][p] != "OUTPUT"}
@@ -223,7 +234,7 @@ class Simulation:
                 if len(stack) > 500000:
                     raise SystemExit("simulation stack too deep: a combinational loop?")
                 continue
-            self.values[current] = self.functions[cell_type][pin]({p: self.values[n] for p, n in inputs.items()}, MASK)
+            self.values[current] = self.functions[cell_type][pin]({p: self.values[n] for p, n in inputs.items()}, self.mask)
             stack.pop()
         return self.values[net]
 
@@ -356,6 +367,553 @@ def same_function(first, first_net, second, second_net):
     return True
 
 
+# Cut patch
+
+FOCUS_MINTERMS = 64
+CUT_TRIES = 400
+TWO_INPUT_GATES = (("AND2x2", lambda a, b, m: a & b), ("OR2x2", lambda a, b, m: a | b),
+                   ("NAND2xp33", lambda a, b, m: ~(a & b) & m), ("NOR2xp33", lambda a, b, m: ~(a | b) & m),
+                   ("XOR2xp5", lambda a, b, m: a ^ b), ("XNOR2xp5", lambda a, b, m: ~(a ^ b) & m))
+
+
+class LoopError(Exception):
+    """A patch that would close a combinational loop."""
+
+
+class Patched:
+    """The routed netlist with the patch's edits applied."""
+
+    def __init__(self, routed):
+        self.directions = routed.directions
+        self.cells = {name: (cell_type, dict(pins)) for name, (cell_type, pins) in routed.cells.items()}
+        self.ports = dict(routed.ports)
+        self.driver = dict(routed.driver)
+        self.loads = defaultdict(list, {net: list(users) for net, users in routed.loads.items()})
+
+    def copy(self):
+        other = Patched.__new__(Patched)
+        other.directions = self.directions
+        other.cells = {name: (cell_type, dict(pins)) for name, (cell_type, pins) in self.cells.items()}
+        other.ports = self.ports
+        other.driver = dict(self.driver)
+        other.loads = defaultdict(list, {net: list(users) for net, users in self.loads.items()})
+        return other
+
+    def output(self, instance):
+        cell_type, pins = self.cells[instance]
+        return [net for pin, net in pins.items() if self.directions[cell_type][pin] == "OUTPUT"]
+
+    def inputs(self, instance):
+        cell_type, pins = self.cells[instance]
+        return {pin: net for pin, net in pins.items() if self.directions[cell_type][pin] != "OUTPUT"}
+
+    def reconnect(self, instance, pin, net):
+        pins = self.cells[instance][1]
+        old = pins.get(pin)
+        if old is not None:
+            self.loads[old].remove((instance, pin))
+        pins[pin] = net
+        self.loads[net].append((instance, pin))
+        return old
+
+    def add_cell(self, name, cell_type, pins):
+        self.cells[name] = (cell_type, {})
+        for pin, net in pins.items():
+            if self.directions[cell_type][pin] == "OUTPUT":
+                self.cells[name][1][pin] = net
+                self.driver[net] = (name, pin)
+            else:
+                self.reconnect(name, pin, net)
+
+    def remove_cell(self, name):
+        cell_type, pins = self.cells.pop(name)
+        for pin, net in pins.items():
+            if self.directions[cell_type][pin] == "OUTPUT":
+                del self.driver[net]
+            else:
+                self.loads[net].remove((name, pin))
+
+
+def inside_nets(netlist, functions, sources):
+    """Nets that gates compute from the given sources and constants alone."""
+    inside = {"CONST0", "CONST1"}
+    waiting = {}
+    ready = []
+    for net, (instance, pin) in netlist.driver.items():
+        if instance == "PORT":
+            if ("PORT", pin) in sources:
+                inside.add(net)
+            continue
+        cell_type = netlist.cells[instance][0]
+        if cell_type not in functions:
+            if ("REG", instance, pin) in sources:
+                inside.add(net)
+    gates = {}
+    for instance, (cell_type, pins) in netlist.cells.items():
+        if cell_type not in functions:
+            continue
+        needed = set(net for pin, net in pins.items() if netlist.directions[cell_type][pin] != "OUTPUT")
+        gates[instance] = needed
+        if not needed:
+            ready.append(instance)
+        for net in needed:
+            waiting.setdefault(net, []).append(instance)
+    pending = {instance: len(needed) for instance, needed in gates.items()}
+    for net in list(inside):
+        for instance in waiting.get(net, []):
+            pending[instance] -= 1
+            if pending[instance] == 0:
+                ready.append(instance)
+    while ready:
+        instance = ready.pop()
+        cell_type, pins = netlist.cells[instance]
+        for pin, net in pins.items():
+            if netlist.directions[cell_type][pin] == "OUTPUT" and net not in inside:
+                inside.add(net)
+                for other in waiting.get(net, []):
+                    pending[other] -= 1
+                    if pending[other] == 0:
+                        ready.append(other)
+    return inside
+
+
+def fanout(netlist, functions, instance):
+    """Gates from a gate on to the sources' inputs and ports, in order, and the endpoints that they reach."""
+    order = []
+    endpoints = set()
+    state = {}
+    stack = [(instance, False)]
+    while stack:
+        current, done = stack.pop()
+        if done:
+            state[current] = 2
+            order.append(current)
+            continue
+        if current in state:
+            continue
+        state[current] = 1
+        stack.append((current, True))
+        cell_type = netlist.cells[current][0]
+        for net in [n for p, n in netlist.cells[current][1].items() if netlist.directions[cell_type][p] == "OUTPUT"]:
+            if net in netlist.ports and netlist.ports[net] == "output":
+                endpoints.add(("PORT", net))
+            for user, pin in netlist.loads.get(net, []):
+                if user == "PORT":
+                    endpoints.add(("PORT", pin))
+                elif netlist.cells[user][0] not in functions:
+                    endpoints.add((user, pin))
+                elif state.get(user) == 1:
+                    raise LoopError(user)
+                elif user not in state:
+                    stack.append((user, False))
+    order.reverse()
+    return order, endpoints
+
+
+def endpoint_net(netlist, endpoint):
+    instance, pin = endpoint
+    if instance == "PORT":
+        return pin
+    return netlist.cells[instance][1].get(pin)
+
+
+def cut_patch(routed, new, functions, directions, changed, added, is_register, report):
+    """Patch each changed register input at a pin of its routed cone, else by a copy of its new cone."""
+    patched = Patched(routed)
+    lines = []
+    counter = {"cell": 0, "net": 0}
+    lost_loads = []
+    suffix = re.search(r"(_ASAP7_\w+)$", next(t for t, _ in routed.cells.values() if "_ASAP7_" in t)).group(1)
+
+    def new_name(kind):
+        counter[kind] += 1
+        return f"eco_{kind}_{counter[kind] - 1}"
+
+    def edit_reconnect(instance, pin, net):
+        old = patched.reconnect(instance, pin, net)
+        if old is not None:
+            lost_loads.append(old)
+        lines.append(f"eco_reconnect {{{instance}}} {pin} {{{net}}}")
+
+    def edit_cell(cell_type, pins):
+        name = new_name("cell")
+        lines.append(f"eco_cell {{{name}}} {cell_type}")
+        connections = {}
+        for pin, net in pins.items():
+            if directions[cell_type][pin] == "OUTPUT":
+                lines.append(f"eco_net {net}")
+        for pin, net in sorted(pins.items(), key=lambda item: directions[cell_type][item[0]] != "OUTPUT"):
+            lines.append(f"eco_connect {{{name}}} {pin} {{{net}}}")
+            connections[pin] = net
+        patched.add_cell(name, cell_type, connections)
+        return name
+
+    # Copy a net of the new netlist, reusing every patched net that computes its values
+    def copy_net(net, new_sim, patched_sim, by_value, mapped):
+        if net in mapped:
+            return mapped[net]
+        value = new_sim.of(net)
+        for candidate in by_value.get(value, []):
+            if same_function(new_sim, net, patched_sim, candidate):
+                mapped[net] = candidate
+                return candidate
+        source = new.driver.get(net)
+        if source is None or source[0] == "PORT":
+            raise SystemExit(f"net {net} has no match and no driving cell")
+        instance, out_pin = source
+        cell_type, pins = new.cells[instance]
+        if is_register(new, instance):
+            raise SystemExit(f"register output {net} has no match in the layout")
+        inputs = {pin: copy_net(other, new_sim, patched_sim, by_value, mapped)
+                  for pin, other in sorted(pins.items()) if directions[cell_type][pin] != "OUTPUT"}
+        outputs = {}
+        for pin, other in pins.items():
+            if directions[cell_type][pin] == "OUTPUT":
+                outputs[pin] = new_name("net")
+                mapped[other] = outputs[pin]
+        edit_cell(cell_type, {**outputs, **inputs})
+        return mapped[net]
+
+    def value_index(patched_sim):
+        index = {}
+        for net, source in patched.driver.items():
+            if source[0] != "PORT" and patched.cells[source[0]][0] in functions:
+                rank = 1 if re.match(r"^(BUF|HB\d)", patched.cells[source[0]][0]) else 0
+            else:
+                rank = 2 if source[0] == "PORT" else 0
+            index.setdefault(patched_sim.of(net), []).append((rank, net))
+        return {value: [net for _, net in sorted(nets)] for value, nets in index.items()}
+
+    # Registers that the change adds are copied whole
+    if added:
+        new_sim = Simulation(new, functions)
+        patched_sim = Simulation(patched, functions)
+        by_value = value_index(patched_sim)
+        mapped = {}
+        for name in added:
+            cell_type, pins = new.cells[name]
+            match = re.match(r"^DFFHQNx(\d)(_ASAP7_75t_\w+)$", cell_type)
+            if not match:
+                raise SystemExit(f"new register {name} of type {cell_type} has no scan twin")
+            master = f"SDFHx{match.group(1)}{match.group(2)}"
+            lines.append(f"eco_cell {{{name}}} {master}")
+            for pin, net in pins.items():
+                if directions[cell_type][pin] == "OUTPUT":
+                    target = new_name("net")
+                    mapped[net] = target
+                    lines.append(f"eco_net {target}")
+                    lines.append(f"eco_connect {{{name}}} {pin} {{{target}}}")
+            patched.cells[name] = (master, {})
+            for pin, net in pins.items():
+                if directions[cell_type][pin] == "OUTPUT":
+                    patched.cells[name][1][pin] = mapped[net]
+                    patched.driver[mapped[net]] = (name, pin)
+        for name in added:
+            cell_type, pins = new.cells[name]
+            for pin, net in sorted(pins.items()):
+                if directions[cell_type][pin] == "OUTPUT":
+                    continue
+                if pin == "CLK":
+                    source = new.driver[net]
+                    root = source[1] if source[0] == "PORT" else source[0]
+                    lines.append(f"eco_clock {{{name}}} {{{root}}}")
+                    continue
+                target = copy_net(net, new_sim, patched_sim, by_value, mapped)
+                lines.append(f"eco_connect {{{name}}} {pin} {{{target}}}")
+                patched.reconnect(name, pin, target)
+            lines.append(f"eco_scan {{{name}}}")
+            report.append(f"  added {name}: copied with its cone")
+
+    def required(endpoint, new_sim, patched_sim):
+        instance, pin = endpoint
+        if instance == "PORT":
+            if pin in new.ports:
+                return new_sim.of(pin)
+        elif instance in new.cells and pin in new.cells[instance][1]:
+            return new_sim.of(new.cells[instance][1][pin])
+        return patched_sim.of(endpoint_net(patched, endpoint))
+
+    def still_changed(target, new_sim, patched_sim):
+        name, pin = target
+        return not same_function(new_sim, new.cells[name][1][pin], patched_sim, patched.cells[name][1][pin])
+
+    open_targets = list(changed)
+    tried = set()
+    fixes = 0
+    while open_targets and fixes < CUT_TRIES:
+        target = open_targets[0]
+        name, pin = target
+        new_sim = Simulation(new, functions)
+        patched_sim = Simulation(patched, functions)
+        new_net = new.cells[name][1][pin]
+        routed_net = patched.cells[name][1][pin]
+        support = (new_sim.support(new_net, EXACT_INPUTS) or set()) | (patched_sim.support(routed_net, EXACT_INPUTS) or set())
+        wide = (new_sim.support(new_net, EXACT_INPUTS) is None or patched_sim.support(routed_net, EXACT_INPUTS) is None
+                or len(support) > EXACT_INPUTS)
+
+        # Patterns: the random ones, then minterms where the nets differ and their neighbours
+        minterms = []
+        if not wide:
+            sources = sorted(support)
+            programs = (new_sim.program(new_net), patched_sim.program(routed_net))
+            width = min(len(sources), CHUNK_INPUTS)
+            patterns, mask = exhaustive_patterns(width)
+            blocks = 1 << (len(sources) - width)
+            for block in range(blocks):
+                inputs = dict(zip(sources, patterns))
+                for index, source in enumerate(sources[width:]):
+                    inputs[source] = mask if (block >> index) & 1 else 0
+                differ = Simulation.run(programs[0], inputs, mask) ^ Simulation.run(programs[1], inputs, mask)
+                taken = 0
+                while differ and taken < max(1, FOCUS_MINTERMS // blocks) and len(minterms) < FOCUS_MINTERMS:
+                    bit = (differ & -differ).bit_length() - 1
+                    differ &= differ - 1
+                    minterm = {source: (bit >> index) & 1 for index, source in enumerate(sources[:width])}
+                    minterm.update({source: (block >> index) & 1 for index, source in enumerate(sources[width:])})
+                    minterms.append(minterm)
+                    taken += 1
+        focus = []
+        for minterm in minterms:
+            focus.append(minterm)
+            for source in minterm:
+                neighbour = dict(minterm)
+                neighbour[source] ^= 1
+                focus.append(neighbour)
+        total = PATTERNS + len(focus)
+        total_mask = (1 << total) - 1
+        focused = {}
+        for source in support:
+            bits = 0
+            for index, pattern in enumerate(focus):
+                if pattern[source]:
+                    bits |= 1 << index
+            focused[source] = bits
+
+        def sources_of(key):
+            value = source_value(key)
+            if len(focus):
+                seed = int.from_bytes(hashlib.sha256(repr(("FOCUS", key)).encode()).digest()[:8], "little")
+                extra = focused[key] if key in focused else random.Random(seed).getrandbits(len(focus))
+                value |= extra << PATTERNS
+            return value
+
+        new_focus = Simulation(new, functions, sources_of, total_mask)
+        patched_focus = Simulation(patched, functions, sources_of, total_mask)
+        pool = sorted(inside_nets(patched, functions, support)) if not wide else sorted(patched.driver)
+        pool = [net for net in pool if not net.startswith("CONST")]
+        new_pool = sorted(inside_nets(new, functions, support)) if not wide else []
+
+        # Candidate pins: every gate input of the routed cone, and the register input itself
+        cone_gates = []
+        seen = set()
+        stack = [routed_net]
+        while stack:
+            net = stack.pop()
+            if net in seen or net.startswith("CONST"):
+                continue
+            seen.add(net)
+            source = patched.driver.get(net)
+            if source is None or source[0] == "PORT" or patched.cells[source[0]][0] not in functions:
+                continue
+            cone_gates.append(source[0])
+            stack.extend(patched.inputs(source[0]).values())
+        candidates = [(name, pin)] + [(gate, gate_pin) for gate in cone_gates for gate_pin in sorted(patched.inputs(gate))]
+
+        best = []
+        for instance, gate_pin in candidates:
+            if instance == name:
+                order, endpoints = [], {(name, pin)}
+            else:
+                order, endpoints = fanout(patched, functions, instance)
+            if len(endpoints) > 64:
+                continue
+            if target not in endpoints:
+                continue
+
+            # Values at the endpoints with the pin held low and high
+            def forced(value):
+                local = {}
+                for gate in order:
+                    cell_type, pins = patched.cells[gate]
+                    ins = {}
+                    for gpin, net in pins.items():
+                        if directions[cell_type][gpin] == "OUTPUT":
+                            continue
+                        if gate == instance and gpin == gate_pin:
+                            ins[gpin] = value
+                        else:
+                            ins[gpin] = local[net] if net in local else patched_focus.of(net)
+                    for gpin, net in pins.items():
+                        if directions[cell_type][gpin] == "OUTPUT":
+                            local[net] = functions[cell_type][gpin](ins, total_mask)
+                results = {}
+                for endpoint in endpoints:
+                    if endpoint == (instance, gate_pin):
+                        results[endpoint] = value
+                    else:
+                        net = endpoint_net(patched, endpoint)
+                        results[endpoint] = local[net] if net in local else patched_focus.of(net)
+                return results
+
+            low = forced(0)
+            high = forced(total_mask)
+            need = 0
+            care = 0
+            valid = True
+            others = {}
+            for endpoint in endpoints:
+                want = required(endpoint, new_focus, patched_focus)
+                if endpoint in open_targets and endpoint != target:
+                    others[endpoint] = want
+                    continue
+                sensitive = low[endpoint] ^ high[endpoint]
+                if (low[endpoint] ^ want) & ~sensitive & total_mask:
+                    valid = False
+                    break
+                value = (low[endpoint] ^ want) & sensitive
+                if (need ^ value) & care & sensitive:
+                    valid = False
+                    break
+                need |= value
+                care |= sensitive
+            if not valid or not care:
+                continue
+            fanout_nets = set()
+            for gate in order:
+                fanout_nets.update(patched.output(gate))
+            original = patched.cells[instance][1][gate_pin]
+            present = patched_focus.of(original)
+
+            # Rewire to a net that the layout has, through an inverter or a two-input gate if needed
+            options = []
+            for net in pool:
+                if net in fanout_nets or net == original:
+                    continue
+                value = patched_focus.of(net)
+                if not (value ^ need) & care:
+                    options.append((0, ("net", net)))
+                elif not (~value ^ need) & care:
+                    options.append((1, ("inv", net)))
+                else:
+                    for cell, function in TWO_INPUT_GATES:
+                        if not (function(present, value, total_mask) ^ need) & care:
+                            options.append((1, ("gate", cell, net)))
+                            break
+            for net in new_pool:
+                value = new_focus.of(net)
+                if not (value ^ need) & care:
+                    options.append((2, ("copy", net)))
+            for cost, option in sorted(options, key=lambda item: item[0])[:20]:
+                if (target, instance, gate_pin, option) in tried:
+                    continue
+
+                # Count the other changed inputs that the same option puts right
+                if option[0] in ("net", "copy"):
+                    value = (patched_focus if option[0] == "net" else new_focus).of(option[1])
+                elif option[0] == "inv":
+                    value = ~patched_focus.of(option[1]) & total_mask
+                else:
+                    function = dict(TWO_INPUT_GATES)[option[1]]
+                    value = function(present, patched_focus.of(option[2]), total_mask)
+                fixed = 1 + sum(1 for endpoint, want in others.items()
+                                if ((low[endpoint] & ~value) | (high[endpoint] & value)) == want)
+                best.append(((cost + 1) / fixed, cost, len(best), instance, gate_pin, option))
+
+        # Take the cheapest option that the exact comparison accepts
+        best.sort()
+        applied = False
+        for _, cost, _, instance, gate_pin, option in best[:CUT_TRIES]:
+            tried.add((target, instance, gate_pin, option))
+            snapshot = (patched.copy(), list(lines), dict(counter), list(lost_loads))
+            before = Simulation(snapshot[0], functions)
+            if option[0] == "net":
+                edit_reconnect(instance, gate_pin, option[1])
+            elif option[0] == "inv":
+                output = new_name("net")
+                edit_cell(f"INVx1{suffix}", {"Y": output, "A": option[1]})
+                edit_reconnect(instance, gate_pin, output)
+            elif option[0] == "gate":
+                output = new_name("net")
+                original = patched.cells[instance][1][gate_pin]
+                edit_cell(f"{option[1]}{suffix}", {"Y": output, "A": original, "B": option[2]})
+                edit_reconnect(instance, gate_pin, output)
+            else:
+                patched_default = Simulation(patched, functions)
+                mapped = {}
+                first = counter["cell"]
+                output = copy_net(option[1], Simulation(new, functions), patched_default, value_index(patched_default), mapped)
+                edit_reconnect(instance, gate_pin, output)
+                option = ("copy", option[1], "as", output, f"({counter['cell'] - first} cells)")
+            after = Simulation(patched, functions)
+            reference = Simulation(new, functions)
+            try:
+                endpoints = fanout(patched, functions, instance)[1] if instance != name else {(name, pin)}
+                good = True
+            except LoopError:
+                endpoints = set()
+                good = False
+            for endpoint in endpoints:
+                if endpoint in open_targets and endpoint != target:
+                    continue
+                net = endpoint_net(patched, endpoint)
+                inst, epin = endpoint
+                if inst == "PORT" and epin in new.ports:
+                    good = same_function(reference, epin, after, net)
+                elif inst != "PORT" and inst in new.cells and epin in new.cells[inst][1]:
+                    good = same_function(reference, new.cells[inst][1][epin], after, net)
+                else:
+                    good = same_function(before, endpoint_net(snapshot[0], endpoint), after, net)
+                if not good:
+                    break
+            if good:
+                right = [endpoint for endpoint in sorted(endpoints) if endpoint in open_targets
+                         and not still_changed(endpoint, reference, after)]
+                report.append(f"  cut at {instance}/{gate_pin}, {' '.join(option)}: "
+                              f"{', '.join(f'{n}/{p}' for n, p in right)}")
+                applied = True
+                break
+            patched.__dict__.update(snapshot[0].__dict__)
+            lines[:] = snapshot[1]
+            counter.update(snapshot[2])
+            lost_loads[:] = snapshot[3]
+        fixes += 1
+        new_sim = Simulation(new, functions)
+        patched_sim = Simulation(patched, functions)
+        if not applied:
+            # No cut: copy the new cone into the register input
+            mapped = {}
+            output = copy_net(new_net, new_sim, patched_sim, value_index(patched_sim), mapped)
+            edit_reconnect(name, pin, output)
+            report.append(f"  cone at {name}/{pin}: no cut found, its new cone copied")
+            patched_sim = Simulation(patched, functions)
+        open_targets = [item for item in open_targets if still_changed(item, new_sim, patched_sim)]
+
+    if open_targets:
+        raise SystemExit(f"{len(open_targets)} register inputs still differ after {CUT_TRIES} fixes")
+
+    # Remove the cells that drive nothing any more
+    removed = []
+    candidates = [patched.driver[net][0] for net in lost_loads if net in patched.driver]
+    while candidates:
+        instance = candidates.pop()
+        if instance == "PORT" or instance not in patched.cells or instance.startswith("eco_"):
+            continue
+        cell_type = patched.cells[instance][0]
+        if cell_type not in functions:
+            continue
+        outputs = patched.output(instance)
+        if any(patched.loads.get(net) or patched.ports.get(net) == "output" for net in outputs):
+            continue
+        inputs = list(patched.inputs(instance).values())
+        patched.remove_cell(instance)
+        removed.append(instance)
+        candidates.extend(patched.driver[net][0] for net in inputs if net in patched.driver)
+    for instance in removed:
+        lines.append(f"eco_remove {{{instance}}}")
+    cells = sum(1 for line in lines if line.startswith("eco_cell"))
+    return lines, removed, cells, counter["net"]
+
+
 COMPARE = None
 
 
@@ -373,6 +931,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--out", required=True, help="Tcl data file to write")
     parser.add_argument("--report", required=True, help="text report of the patch")
+    parser.add_argument("--method", choices=("cone", "cut"), default="cone",
+                        help="copy each changed cone whole, or patch it at a pin of the routed cone")
     args = parser.parse_args()
 
     functions = read_liberty(args.liberty)
@@ -435,6 +995,33 @@ def main():
         if direction == "output" and not port.startswith("scan_out"):
             if not same_function(new_sim, port, routed_sim, port):
                 raise SystemExit(f"output {port} changes without a register: not handled")
+
+    if args.method == "cut":
+        paths = []
+        lines, removed, cells, nets = cut_patch(routed, new, functions, directions, changed, added, is_register, paths)
+        with open(args.out, "w") as out:
+            out.write("# Generated by scripts/eco_cones.py: the functional patch of the ECO\n")
+            out.write("\n".join(lines) + "\n")
+        with open(args.report, "w") as report:
+            report.write(f"registers added {len(added)}\n")
+            for name in added:
+                report.write(f"  added {name}\n")
+            report.write(f"register inputs changed {len(changed)}\n")
+            for name, pin in changed:
+                report.write(f"  changed {name}/{pin}\n")
+            report.write(f"fixes {len(paths)}\n")
+            report.write("\n".join(paths) + "\n")
+            report.write(f"cells added {cells}\n")
+            for line in lines:
+                if line.startswith("eco_cell"):
+                    report.write(f"  added {line.split(None, 1)[1]}\n")
+            report.write(f"nets created {nets}\n")
+            report.write(f"cells removed {len(removed)}\n")
+            for instance in removed:
+                report.write(f"  removed {instance} {routed.cells[instance][0]}\n")
+        print(f"== cut patch: {len(added)} registers added, {len(changed)} register inputs changed, "
+              f"{len(paths)} fixes, {cells} cells added, {len(removed)} cells removed")
+        return
 
     # Copy the cones
     lines = []

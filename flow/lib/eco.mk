@@ -35,16 +35,20 @@ eco-synth:
 	  SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" \
 	  SYNTH_VERSION="$(ECO_SYNTH_VERSION)" synth
 
-# functional patch: the changed registers' cones of the new netlist, against the routed netlist
+# functional patch against the routed netlist
+# The tile keeps the cone copies of release 1.1, whose layout is signed off. The top is patched at the
+# first pins of its routed cones where the function changes, which leaves the rest of each cone in place.
+ECO_PATCH_METHOD_dsm_tile = cone
+ECO_PATCH_METHOD_dsm_top = cut
 eco-patch: $(ECO_DIR)/patch.tcl
 
 $(ECO_DIR)/patch.md5: $(ECO_DIR)/synth.v $(BUILD_DIR)/final.v scripts/eco_cones.py FORCE
-	$(call stage_hash,patch)
+	$(call stage_hash,patch $(ECO_PATCH_METHOD_$(LEVEL)))
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.md5
 	@echo "[$(LEVEL)] ECO patch"
 	@mkdir -p $(ECO_REPORTS)
-	@python3 scripts/eco_cones.py --routed $(BUILD_DIR)/final.v --new $(ECO_DIR)/synth.v \
+	@python3 scripts/eco_cones.py --method $(ECO_PATCH_METHOD_$(LEVEL)) --routed $(BUILD_DIR)/final.v --new $(ECO_DIR)/synth.v \
 	  --liberty $(ECO_SLOW_LIB_FILES) --lef $(TECH_LEF) $(ECO_SC_LEF) \
 	  --out $@ --report $(ECO_REPORTS)/patch.rpt
 
