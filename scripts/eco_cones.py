@@ -703,6 +703,27 @@ def cut_patch(routed, new, functions, directions, changed, added, is_register, r
         pool = [net for net in pool if not net.startswith("CONST")]
         new_pool = sorted(inside_nets(new, functions, support)) if not wide else []
 
+        # Cells that a copy of a new net would add, where no routed net computes the same values
+        new_default = Simulation(new, functions)
+        patched_default = Simulation(patched, functions)
+        known = set(value_index(patched_default))
+        costs = {}
+
+        def copy_cost(net, depth=0):
+            if net in costs:
+                return costs[net]
+            if net.startswith("CONST") or new_default.of(net) in known or depth > 40:
+                costs[net] = 0
+                return 0
+            source = new.driver.get(net)
+            if source is None or source[0] == "PORT" or is_register(new, source[0]):
+                costs[net] = 0
+                return 0
+            cell_type, pins = new.cells[source[0]]
+            costs[net] = 1 + sum(copy_cost(other, depth + 1) for pin, other in pins.items()
+                                 if directions[cell_type][pin] != "OUTPUT")
+            return costs[net]
+
         # Candidate pins: every gate input of the routed cone, and the register input itself
         cone_gates = []
         seen = set()
@@ -802,7 +823,7 @@ def cut_patch(routed, new, functions, directions, changed, added, is_register, r
             for net in new_pool:
                 value = new_focus.of(net)
                 if not (value ^ need) & care:
-                    options.append((2, ("copy", net)))
+                    options.append((copy_cost(net), ("copy", net)))
             for cost, option in sorted(options, key=lambda item: item[0])[:20]:
                 if (target, instance, gate_pin, option) in tried:
                     continue
