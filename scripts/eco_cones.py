@@ -341,17 +341,20 @@ def exhaustive_patterns(count):
     return patterns, (1 << size) - 1
 
 
-def same_function(first, first_net, second, second_net):
-    """Whether two nets compute the same values: exactly for narrow cones, else by the random values."""
+def same_function(first, first_net, second, second_net, strict=False):
+    """Whether two nets compute the same values: exactly for narrow cones, else by the random values.
+
+    With strict, nets whose cones are too wide for the exact comparison count as different.
+    """
     if first.of(first_net) != second.of(second_net):
         return False
     support_first = first.support(first_net, EXACT_INPUTS)
     support_second = second.support(second_net, EXACT_INPUTS)
     if support_first is None or support_second is None:
-        return True
+        return not strict
     sources = sorted(support_first | support_second)
     if len(sources) > EXACT_INPUTS:
-        return True
+        return not strict
 
     # Walk the input values in blocks, the sources past the block's width held constant in each
     first_program = first.program(first_net)
@@ -517,6 +520,10 @@ def endpoint_net(netlist, endpoint):
     return netlist.cells[instance][1].get(pin)
 
 
+def narrow(simulation, net):
+    return net.startswith("CONST") or simulation.support(net, EXACT_INPUTS) is not None
+
+
 def cut_patch(routed, new, functions, directions, changed, added, is_register, report):
     """Patch each changed register input at a pin of its routed cone, else by a copy of its new cone."""
     patched = Patched(routed)
@@ -554,7 +561,7 @@ def cut_patch(routed, new, functions, directions, changed, added, is_register, r
             return mapped[net]
         value = new_sim.of(net)
         for candidate in by_value.get(value, []):
-            if same_function(new_sim, net, patched_sim, candidate):
+            if same_function(new_sim, net, patched_sim, candidate, strict=narrow(new_sim, net)):
                 mapped[net] = candidate
                 return candidate
         source = new.driver.get(net)
@@ -635,7 +642,8 @@ def cut_patch(routed, new, functions, directions, changed, added, is_register, r
 
     def still_changed(target, new_sim, patched_sim):
         name, pin = target
-        return not same_function(new_sim, new.cells[name][1][pin], patched_sim, patched.cells[name][1][pin])
+        net = new.cells[name][1][pin]
+        return not same_function(new_sim, net, patched_sim, patched.cells[name][1][pin], strict=narrow(new_sim, net))
 
     open_targets = list(changed)
     tried = set()
@@ -820,6 +828,9 @@ def cut_patch(routed, new, functions, directions, changed, added, is_register, r
                         if not (function(present, value, total_mask) ^ need) & care:
                             options.append((1, ("gate", cell, net)))
                             break
+                        if not (function(present, ~value & total_mask, total_mask) ^ need) & care:
+                            options.append((2, ("gate", cell, "inverted", net)))
+                            break
             for net in new_pool:
                 value = new_focus.of(net)
                 if not (value ^ need) & care:
@@ -835,7 +846,8 @@ def cut_patch(routed, new, functions, directions, changed, added, is_register, r
                     value = ~patched_focus.of(option[1]) & total_mask
                 else:
                     function = dict(TWO_INPUT_GATES)[option[1]]
-                    value = function(present, patched_focus.of(option[2]), total_mask)
+                    other = patched_focus.of(option[-1])
+                    value = function(present, ~other & total_mask if option[2] == "inverted" else other, total_mask)
                 fixed = 1 + sum(1 for endpoint, want in others.items()
                                 if ((low[endpoint] & ~value) | (high[endpoint] & value)) == want)
                 best.append(((cost + 1) / fixed, cost, len(best), instance, gate_pin, option))
@@ -854,9 +866,13 @@ def cut_patch(routed, new, functions, directions, changed, added, is_register, r
                 edit_cell(f"INVx1{suffix}", {"Y": output, "A": option[1]})
                 edit_reconnect(instance, gate_pin, output)
             elif option[0] == "gate":
+                other = option[-1]
+                if option[2] == "inverted":
+                    other = new_name("net")
+                    edit_cell(f"INVx1{suffix}", {"Y": other, "A": option[-1]})
                 output = new_name("net")
                 original = patched.cells[instance][1][gate_pin]
-                edit_cell(f"{option[1]}{suffix}", {"Y": output, "A": original, "B": option[2]})
+                edit_cell(f"{option[1]}{suffix}", {"Y": output, "A": original, "B": other})
                 edit_reconnect(instance, gate_pin, output)
             else:
                 patched_default = Simulation(patched, functions)
@@ -879,11 +895,13 @@ def cut_patch(routed, new, functions, directions, changed, added, is_register, r
                 net = endpoint_net(patched, endpoint)
                 inst, epin = endpoint
                 if inst == "PORT" and epin in new.ports:
-                    good = same_function(reference, epin, after, net)
+                    good = same_function(reference, epin, after, net, strict=narrow(reference, epin))
                 elif inst != "PORT" and inst in new.cells and epin in new.cells[inst][1]:
-                    good = same_function(reference, new.cells[inst][1][epin], after, net)
+                    wanted = new.cells[inst][1][epin]
+                    good = same_function(reference, wanted, after, net, strict=narrow(reference, wanted))
                 else:
-                    good = same_function(before, endpoint_net(snapshot[0], endpoint), after, net)
+                    kept = endpoint_net(snapshot[0], endpoint)
+                    good = same_function(before, kept, after, net, strict=narrow(before, kept))
                 if not good:
                     break
             if good:
