@@ -60,10 +60,12 @@
     ],
     "data": [
       "build/eco/src/tests/cases/commit.hex",
+      "build/eco/src/tests/cases/head.hex",
       "build/eco/src/tests/cases/mute.hex",
       "build/eco/src/tests/cases/overload.hex",
       "build/eco/src/tests/cases/reset_both.hex",
       "build/eco/src/tests/cases/reset_core.hex",
+      "build/eco/src/tests/cases/reset_held.hex",
       "build/eco/src/tests/cases/reset_ring.hex",
       "build/eco/src/tests/cases/reset_transfer.hex",
       "build/eco/src/tests/cases/traffic.hex"
@@ -78,7 +80,7 @@
       "+test=overload +seed=5",
       "+test=ring +seed=6",
       "+test=reset_core +seed=7",
-      "+test=reset_ring +seed=8",
+      "+test=reset_ring,reset_accept,reset_held +seed=8",
       "+test=reset_both +seed=9",
       "+test=reset_arm +seed=10",
       "+test=reset_length +seed=11",

@@ -205,11 +205,13 @@ You commit as follows:
 2. Write ``ARM`` to the tail's ``COMMIT`` register.
 3. Read ``COMMIT_STATUS`` until ``busy`` is 0, and check ``committed`` and ``cancelled``.
 
-The arm passes the head node before it reaches the tail. From that moment until the core has committed
-or cancelled the arm and is idle again, the head node drops every write to tile addresses 0x00 to 0x02
-(``WEIGHT_I``, ``WEIGHT_Q`` and ``MUTE``) and marks it as dropped on ``ring_out``. Writes sent before the
-arm reach their tiles before the arm reaches the tail, so they are part of the commit. Reads are never
-dropped. Release 1.0 drops only addresses 0x00 and 0x01.
+The arm passes the head node before it reaches the tail. From that moment the head node drops every
+write to tile addresses 0x00 to 0x02 (``WEIGHT_I``, ``WEIGHT_Q`` and ``MUTE``) and marks it as dropped on
+``ring_out``, until the core has committed or cancelled the arm, has returned to idle and the head has
+seen it (`Tile writes after a commit`_). Writes sent before the arm reach their tiles before the arm
+reaches the tail, so they are part of the commit. Reads are never dropped. A tile write that you send
+after a read of ``COMMIT_STATUS`` has returned ``busy`` 0 is taken, unless another arm has passed the
+head since. Release 1.0 drops only addresses 0x00 and 0x01.
 
 The core then waits for the start of the next frame. The first input sample of that frame, ``x[s0]``, gives
 the commit sample: the new weights apply to broadcast samples ``b[j]`` with ``j >= 2·s0`` and the old ones
@@ -223,6 +225,35 @@ cycle as the frame start wins, and the commit is cancelled. A cancel that comes 
 effect on the commit, which reports ``committed``, and does not set ``cancel_late``, because the arm is
 still pending. A cancel that finds no arm pending has no effect and sets ``cancel_late``. An
 ``ARM`` written while the tail is busy has no effect and sets ``arm_refused``.
+
+Tile writes after a commit
+--------------------------
+
+The head sees the core's idle level through a two-flop synchronizer on ``ring_clk``. Count the rising
+``ring_clk`` edges after the ``clk`` edge at which the core returns to idle as idle edge 1, 2 and so on.
+The head drops a tile write whose header it takes before idle edge ``E_HEAD_OPEN`` and takes one from
+that edge on, unless another arm has passed the head in the meantime. This is 2 to 3 ``ring_clk``
+periods after the core's event, depending on the phase of the two clocks. The core returns to idle at
+the ``clk`` edge that the table gives for each way in which a commit ends.
+
+==========================================  ================================================================
+The commit ends by                          The core returns to idle at
+==========================================  ================================================================
+its outcome, recorded by the tail           the third ``clk`` edge after the ``ring_clk`` edge at which the
+                                            tail records the outcome
+a ring reset after the tag                  the second ``clk`` edge after the one at which ``status_commit``
+                                            rises
+a ring reset before the tag                 the fourth ``clk`` edge after the fifth ``ring_clk`` edge after
+                                            ``ring_rst_n`` falls
+a core reset                                the fifth ``clk`` edge after ``rst_n`` falls
+==========================================  ================================================================
+
+No port shows the edge at which the tail records an outcome, so in ordinary operation you read
+``COMMIT_STATUS`` until ``busy`` is 0. That bit includes the head's view of the core, so it reads 0 only
+once the head has opened, and after a ring reset it stays 1 a few cycles longer while the outcome
+crosses to the ring. The idle edges are exact for a core event whose ``clk`` edge lies away from a
+``ring_clk`` edge. Inside the synchronizer's setup and hold window, the head can open one ``ring_clk``
+edge later.
 
 Drive mute
 ----------
@@ -411,9 +442,13 @@ Ring reset (``ring_rst_n``)
    length until the next write), and the ring-side commit state. The pending weights and the pending
    mute keep their value, and the active mute is not changed.
    An arm that the core holds still ends in the core: a tagged commit sample completes, and an arm
-   whose sample is not yet tagged is cancelled. The head keeps dropping tile writes until the core is
-   idle. ``COMMIT_STATUS`` reads ``busy`` until that outcome is recorded, and then reports it. Such a
-   commit counts as the first since the reset. Words offered on ``ring_in`` while the ring is in reset may be discarded.
+   whose sample is not yet tagged is cancelled. The head keeps dropping tile writes until it has seen
+   the core idle (`Tile writes after a commit`_). Because the ring reset clears ``CONTROL``, a commit
+   sample whose tag is frozen in the broadcast tree reaches the tiles only after you write ``CONTROL``
+   again and the stream runs, and every tile write is dropped until then. ``COMMIT_STATUS`` reads
+   ``busy`` until the outcome is recorded, and then reports it. Such a commit counts as the first since
+   the reset. A core reset ends it without an outcome instead, and ``COMMIT_STATUS`` then reports
+   neither ``committed`` nor ``cancelled``. Words offered on ``ring_in`` while the ring is in reset may be discarded.
    Every node leaves reset in the same ``ring_clk`` cycle, and a word offered ``R_RING_ACCEPT`` or more
    cycles after ``ring_rst_n`` rises is taken.
 
@@ -429,9 +464,13 @@ Release edges
    * With the transmit enable on throughout a core reset, the first cycle that the core can enable
      begins at edge ``E_CORE_RUN``. ``status_run`` rises there if a sample has been transferred by
      edge 9, and ``status_underrun`` rises there otherwise. Both are low before that edge.
-   * The head sees the core idle from edge 9 at the earliest, because the core's busy level restarts
-     at 1 in the ring reset. A tile write whose header is offered at edge 7 or 8 therefore comes back
-     as ``DROPPED``. Send the first tile write at edge 9 or later.
+   * The head takes a tile write offered at edge ``E_RING_ACCEPT`` or later once it has seen the core
+     idle. Its view of the core is reset with the ring reset synchronizer, ahead of the ring nodes,
+     and follows the core from edge 3. A core that returns to idle before edge 5, as it does when a
+     ring reset of at least ``R_RING`` cycles hits an untagged arm or has a core reset inside it, lets
+     the head take the first tile write at edge ``E_RING_ACCEPT``. A core that still holds a tagged
+     commit opens the head at idle edge ``E_HEAD_OPEN`` (`Tile writes after a commit`_). Release 1.1
+     resets that view with the ring nodes, and its head takes no tile write before edge 9.
 
    A rise inside the setup and hold window can be taken one edge later. ``R_CORE_READY`` and
    ``R_RING_ACCEPT`` allow for that edge, and you should design the system to them. A testbench that
@@ -453,7 +492,10 @@ Name                          Value   Meaning
 ``E_CORE_READY``              6       ``clk`` edge after ``rst_n`` rises at which ``stream_ready`` rises
 ``E_RING_ACCEPT``             7       first ``ring_clk`` edge after ``ring_rst_n`` rises that takes a word
 ``E_CORE_RUN``                9       ``clk`` edge after ``rst_n`` rises at which the transmit enable acts
+``E_HEAD_OPEN``               3       ``ring_clk`` edge after the core returns to idle from which the head
+                                      takes tile writes
 ============================  ======  ===================================================================
 
-The ``E_`` values are exact for a reset released away from a clock edge (`Resets`_).
+The ``E_`` values are exact for a reset released away from a clock edge (`Resets`_), and
+``E_HEAD_OPEN`` for a core event away from a ``ring_clk`` edge (`Tile writes after a commit`_).
 ``R_CORE_READY`` and ``R_RING_ACCEPT`` are the bounds for any release.
