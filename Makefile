@@ -136,7 +136,7 @@ test-targets:
 	sh tests/test_targets.sh
 
 # release 1.0 from RTL to GDS with its whole sign-off run, its layouts checked against the release's MD5,
-# then the ECO of release 1.1 on those layouts with the whole sign-off run of each ECO level, the tile
+# then the ECO of release 1.2 on those layouts with the whole sign-off run of each ECO level, the tile
 # first, and the project's own checks on the ECO layouts
 .PHONY: signoff release-1.0-check
 signoff:
@@ -162,28 +162,32 @@ release-1.0-check:
 # chip-level stand-in that routes and times the hand-off views
 include flow/standin/standin.mk
 
-# release 1.1: the changed sources in build/eco/src, then the ECO of each level on its routed release database
-ECO = $(MAKE) --no-print-directory -f flow/lib/eco.mk
+# release 1.2: the changed sources in build/eco/src, then the ECO of each level on its routed release database
+ECO = $(MAKE) --no-print-directory -f flow/lib/eco.mk -f flow/lib/eco_views.mk
 ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py tests/cases/*.hex)
 .PHONY: eco-sources eco eco-tile eco-top
 
 eco-sources: build/eco/src/patched
 
-build/eco/src/patched: eco/mute.patch $(ECO_SOURCES)
-	@echo "[eco] sources of release 1.1"
+# The drive mute of release 1.1 first, then the ring accept of release 1.2
+ECO_PATCHES = eco/mute.patch eco/ring-accept.patch
+
+build/eco/src/patched: $(ECO_PATCHES) $(ECO_SOURCES)
+	@echo "[eco] sources of release 1.2"
 	@rm -rf build/eco/src && mkdir -p build/eco/src/tests
 	@cp -r rtl tb model build/eco/src/ && cp -r tests/cases build/eco/src/tests/
-	@patch -d build/eco/src -p1 --no-backup-if-mismatch -s < eco/mute.patch
+	@for patch in $(ECO_PATCHES); do patch -d build/eco/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	@cd build/eco/src && python3 tb/gen_cases.py > /dev/null
 	@touch $@
 
 eco-tile: eco-sources
 	@$(ECO) LEVEL=dsm_tile eco-synth
-	@$(ECO) LEVEL=dsm_tile eco-views
+	@$(ECO) LEVEL=dsm_tile eco-macro-views
 
 eco-top: eco-tile
 	@$(ECO) LEVEL=dsm_top eco-synth
 	@$(ECO) LEVEL=dsm_top eco-gds
+	@$(ECO) LEVEL=dsm_top eco-extract
 
 eco: eco-top
 

@@ -994,7 +994,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--view-modes", nargs="+", default=["func", "shift"],
                         help="modes that have timing views; func views keep the plain names")
-    parser.add_argument("--extraction", default="nominal", help="name of the extraction in the SPEF file names")
+    parser.add_argument("--extraction", nargs="+", default=["nominal"],
+                        help="names of the extractions in the SPEF file names, one SPEF each for every level")
     parser.add_argument("--scan-enable", default="scan_en")
     arguments = parser.parse_args()
 
@@ -1006,11 +1007,12 @@ def main():
     for corner in arguments.corners:
         if corner not in CORNER_CONDITIONS:
             parser.error(f"unknown corner {corner}")
-    expected = {f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.{arguments.extraction}.spef"}
+    expected = {f"{design}.gds", f"{design}.lef", f"{design}.v"}
+    expected |= {f"{level}.{extraction}.spef" for level in [design, *arguments.macros]
+                 for extraction in arguments.extraction}
     expected |= {f"{view_stem(design, mode)}_{corner}.lib" for corner in arguments.corners
                  for mode in arguments.view_modes}
     expected |= {f"{design}.{mode}.sdc" for mode in arguments.modes}
-    expected |= {f"{macro}.{arguments.extraction}.spef" for macro in arguments.macros}
     check_files(report, folder, expected, f"{design}.manifest.md5")
 
     def present(name):
@@ -1068,13 +1070,14 @@ def main():
         if mode != "func" and "func" in views:
             check_superset(report, design, mode, views[mode], views["func"])
 
-    spef = folder / f"{design}.{arguments.extraction}.spef"
-    if present(spef.name):
-        check_spef(report, spef, design, ports)
-    for macro in arguments.macros:
-        spef = folder / f"{macro}.{arguments.extraction}.spef"
+    for extraction in arguments.extraction:
+        spef = folder / f"{design}.{extraction}.spef"
         if present(spef.name):
-            check_spef(report, spef, macro, modules[macro]["ports"] if macro in modules else None)
+            check_spef(report, spef, design, ports)
+        for macro in arguments.macros:
+            spef = folder / f"{macro}.{extraction}.spef"
+            if present(spef.name):
+                check_spef(report, spef, macro, modules[macro]["ports"] if macro in modules else None)
 
     clock_ports = set()
     slow = folder / f"{design}_slow.lib"

@@ -10,6 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_handoff import ParseError, liberty_pins, read_liberty, read_text, timing_groups  # noqa: E402
 
 STATES = ("derated", "nominal")
+EDGES = ("rise", "fall")
 DELAYS = ("max", "min")
 SCOPES = ("all", "top", "latches")
 
@@ -111,7 +112,7 @@ def group_values(timing, tables, templates, inputs, where):
 
 # Views
 
-def read_view(path, design, ports, clocks, loads, slew):
+def read_view(path, design, ports, clocks, loads, slew, edges):
     library = read_liberty(path)
     templates = lookup_templates(library)
     _, pins, _ = liberty_pins(library, design)
@@ -121,11 +122,12 @@ def read_view(path, design, ports, clocks, loads, slew):
             raise ParseError(f"{path.name} has no clock pin {clock}")
         where = f"{path.name} {clock}"
         inputs = {"input_net_transition": slew}
-        earliest = group_values(timing_group(pins[clock], clock, None, "min_clock_tree_path"), ["cell_rise"],
-                                templates, inputs, where)[0]
-        latest = group_values(timing_group(pins[clock], clock, None, "max_clock_tree_path"), ["cell_rise"],
-                              templates, inputs, where)[0]
-        arcs[clock] = {"insertion_min": earliest, "insertion_max": latest}
+        earliest = group_values(timing_group(pins[clock], clock, None, "min_clock_tree_path"), ["cell_rise", "cell_fall"],
+                                templates, inputs, where)
+        latest = group_values(timing_group(pins[clock], clock, None, "max_clock_tree_path"), ["cell_rise", "cell_fall"],
+                              templates, inputs, where)
+        arcs[clock] = {"insertion_min": earliest[0], "insertion_max": latest[0],
+                       "insertion_min_fall": earliest[1], "insertion_max_fall": latest[1]}
     for port in ports:
         if port not in pins:
             raise ParseError(f"{path.name} has no pin {port}")
@@ -139,11 +141,13 @@ def read_view(path, design, ports, clocks, loads, slew):
                 raise ParseError(f"{where} has no capacitance")
             total = loads[port] + float(capacitance)
             inputs = {"input_net_transition": slew, "total_output_net_capacitance": total}
-            late = group_values(timing_group(pin, port, clock, "rising_edge", early=False), ["cell_rise", "cell_fall"],
+            kind = "falling_edge" if edges[port] == "fall" else "rising_edge"
+            late = group_values(timing_group(pin, port, clock, kind, early=False), ["cell_rise", "cell_fall"],
                                 templates, inputs, where)
-            early = group_values(timing_group(pin, port, clock, "rising_edge", early=True), ["cell_rise", "cell_fall"],
+            early = group_values(timing_group(pin, port, clock, kind, early=True), ["cell_rise", "cell_fall"],
                                  templates, inputs, where)
-            arcs[port] = {"direction": "output", "late": max(late), "early": min(early), "load": total}
+            arcs[port] = {"direction": "output", "late": max(late), "early": min(early), "load": total,
+                          "edge": edges[port]}
         elif direction == "input":
             inputs = {"related_pin_transition": slew, "constrained_pin_transition": slew}
             setup = group_values(timing_group(pin, port, clock, "setup_rising"), ["rise_constraint", "fall_constraint"],
@@ -153,7 +157,9 @@ def read_view(path, design, ports, clocks, loads, slew):
             arcs[port] = {"direction": "input", "setup": max(setup), "hold": max(hold)}
         else:
             raise ParseError(f"{where} has direction {direction}")
-    return arcs
+    unsampled = sorted(name for name, pin in pins.items() if name not in ports and name not in clocks.values()
+                       and pin["attributes"].get("direction") in ("input", "output"))
+    return arcs, unsampled
 
 
 # Hand-off constraints
@@ -215,9 +221,11 @@ def read_routed(path, ports):
                 routed[fields[0]] = fields[1]
             elif len(fields) == 3 and fields[0] == "reference":
                 routed["references"][fields[1]] = fields[2]
-            elif len(fields) == 7 and fields[0] == "output" and fields[1] in STATES and fields[3] in DELAYS:
+            elif (len(fields) == 9 and fields[0] == "output" and fields[1] in STATES and fields[3] in DELAYS
+                  and fields[7] in EDGES):
                 routed["paths"][(fields[1], fields[2], fields[3])] = {
-                    "arrival": float(fields[4]), "slack": float(fields[5]), "start": fields[6]}
+                    "arrival": float(fields[4]), "slack": float(fields[5]), "start": fields[6], "edge": fields[7],
+                    "launch": float(fields[8])}
             elif len(fields) == 9 and fields[0] == "input" and fields[1] in STATES and fields[3] in DELAYS:
                 routed["paths"][(fields[1], fields[2], fields[3])] = {
                     "data": float(fields[4]), "margin": float(fields[5]), "capture": float(fields[6]),
@@ -247,6 +255,18 @@ def read_routed(path, ports):
     if not routed["references"]:
         raise ParseError(f"{path} names no reference pin")
     return routed
+
+
+def launch_edges(routed, ports, path):
+    edges = {}
+    for port in ports:
+        found = {routed["paths"][(state, port, delay)].get("edge") for state in STATES for delay in DELAYS}
+        if found == {None}:
+            continue
+        if len(found) != 1:
+            raise ParseError(f"{path}: the paths of {port} start on different clock edges")
+        edges[port] = found.pop()
+    return edges
 
 
 def reference_arrival(routed, state, pin, path):
@@ -290,26 +310,32 @@ def compare(corner, view, routed, budgets, derates, ports, routed_path):
         # The view run takes the macro's latest insertion off a late arc and off a hold check, and its
         # earliest off an early arc and off a setup check. The routed top counts a budget from the
         # reference pin's late arrival for setup and its early arrival for hold.
+        # An output that a latch drives is launched by the falling edge, half a period late. The arc
+        # counts from that edge, and so does the insertion of the view run.
         if arc["direction"] == "output":
+            launch = setup_path["launch"]
+            suffix = "_fall" if arc["edge"] == "fall" else ""
+            insertion_max = insertion["insertion_max" + suffix]
+            insertion_min = insertion["insertion_min" + suffix]
             routed_arcs = {"clock to output, late": ("max", arc["late"], derates["late"]),
                            "clock to output, early": ("min", arc["early"], derates["early"])}
             for label, (delay, value, derate) in routed_arcs.items():
-                nominal = paths[("nominal", delay)]["arrival"]
-                derated = paths[("derated", delay)]["arrival"]
+                nominal = paths[("nominal", delay)]["arrival"] - paths[("nominal", delay)]["launch"]
+                derated = paths[("derated", delay)]["arrival"] - paths[("derated", delay)]["launch"]
                 arc_rows.append((port, corner, label, arc["load"], value, nominal, value - nominal, derate * value,
                                  derated, derate * value - derated))
                 arc_gaps.append((port, corner, label, derate * value - derated))
             late_arc = derates["late"] * arc["late"]
             early_arc = derates["early"] * arc["early"]
-            view_setup = period - setup_uncertainty - maximum - (late_arc - insertion["insertion_max"])
-            view_hold = early_arc - insertion["insertion_min"] - hold_uncertainty + minimum
+            view_setup = period - setup_uncertainty - maximum - launch - (late_arc - insertion_max)
+            view_hold = hold_path["launch"] + early_arc - insertion_min - hold_uncertainty + minimum
             rebuilt = {"setup": period - setup_uncertainty - maximum + flat[1] - setup_path["arrival"],
                        "hold": hold_path["arrival"] - flat[0] - hold_uncertainty + minimum}
             shift = {"setup": signoff[1] - flat[1], "hold": flat[0] - signoff[0]}
-            parts = {"setup": (setup_path["arrival"] - late_arc, -(signoff[1] - signoff_nominal[1]),
-                               insertion["insertion_max"] - signoff_nominal[1]),
-                     "hold": (early_arc - hold_path["arrival"], signoff[0] - signoff_nominal[0],
-                              signoff_nominal[0] - insertion["insertion_min"])}
+            parts = {"setup": (setup_path["arrival"] - launch - late_arc, -(signoff[1] - signoff_nominal[1]),
+                               insertion_max - signoff_nominal[1]),
+                     "hold": (early_arc - (hold_path["arrival"] - hold_path["launch"]), signoff[0] - signoff_nominal[0],
+                              signoff_nominal[0] - insertion_min)}
         else:
             setup = {state: paths[(state, "max")]["data"] + paths[(state, "max")]["margin"]
                      - paths[(state, "max")]["capture"] for state in STATES}
@@ -363,6 +389,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=5.0,
                         help="largest optimism of an arc, in ps, after the chip's derate")
     parser.add_argument("--output", type=Path, help="file for the tables")
+    parser.add_argument("--mode", default="func", help="mode of the views, the constraints and the routed reports")
+    parser.add_argument("--note", action="append", default=[], help="a line for the report's coverage")
     arguments = parser.parse_args()
 
     views = dict(item.split("=", 1) for item in arguments.view)
@@ -375,18 +403,23 @@ def main():
     clocks = {port: budgets[port]["clock"] for port in ports}
     loads = {port: budgets[port]["load"] for port in ports if "load" in budgets[port]}
 
-    arc_rows, slack_rows, arc_gaps, latency_rows, slews = [], [], [], [], set()
+    mode = arguments.mode
+    arc_rows, slack_rows, arc_gaps, latency_rows, slews, unsampled = [], [], [], [], set(), set()
     for corner in views:
         routed_path = Path(reports[corner])
         routed = read_routed(routed_path, ports)
         if routed["corner"] != corner:
             raise ParseError(f"{routed_path} is of corner {routed['corner']}, not {corner}")
+        if routed["mode"] != mode:
+            raise ParseError(f"{routed_path} is of mode {routed['mode']}, not {mode}")
         slew = float(routed["slew"])
         slews.add(f"{slew:g}")
         view_path = Path(views[corner])
-        print(f"== {corner}: {view_path.name} against {routed_path.name}, {routed['tiles']} tiles, "
+        print(f"== {mode} at {corner}: {view_path.name} against {routed_path.name}, {routed['tiles']} tiles, "
               f"input slew {slew:g} ps", flush=True)
-        view = read_view(view_path, arguments.design, ports, clocks, loads, slew)
+        edges = launch_edges(routed, ports, routed_path)
+        view, left_out = read_view(view_path, arguments.design, ports, clocks, loads, slew, edges)
+        unsampled.update(left_out)
         rows = compare(corner, view, routed, budgets, derates, ports, routed_path)
         arc_rows += rows[0]
         slack_rows += rows[1]
@@ -403,7 +436,32 @@ def main():
                                  view[clock]["insertion_max"], nominal["latest"], derated["latest"], nominal["mean"],
                                  top["mean"]))
 
+    failures, notes = [], []
+    for port, corner, label, gap in arc_gaps:
+        optimism = OPTIMISTIC_SIGN[label] * gap
+        if optimism > arguments.tolerance:
+            failures.append(f"{port} at {corner}: the view's {label} arc is {optimism:.1f} ps optimistic "
+                            f"(gap {gap:+.1f} ps)")
+        elif -optimism > arguments.tolerance:
+            notes.append(f"{port} at {corner}: the view's {label} arc is {-optimism:.1f} ps pessimistic "
+                         f"(gap {gap:+.1f} ps)")
+
+    latched = sorted(port for port in ports if view[port].get("edge") == "fall")
     text = [
+        f"View arcs in mode {mode}",
+        "",
+        f"Compared: {len(ports)} ports at {', '.join(views)}, {len(arc_gaps)} arcs: {' '.join(ports)}.",
+        f"Not compared: the other corners of the views, and the {len(unsampled)} ports of the view that are not "
+        "in the list.",
+        *arguments.note,
+        f"Outputs launched on the falling edge (lockup latches), counted from it: {' '.join(latched) or 'none'}.",
+        f"Bar: an arc more than {arguments.tolerance:g} ps optimistic fails. An arc more than "
+        f"{arguments.tolerance:g} ps pessimistic is listed below and does not fail.",
+        "",
+        *(f"Optimistic, fails: {failure}" for failure in failures),
+        *(f"Pessimistic, note: {note}" for note in notes),
+        *([] if failures or notes else ["Every arc lies within the bar on both sides."]),
+        "",
         "Arcs of the view against the routed paths (ps), gap = view - routed, at an input slew of "
         f"{', '.join(sorted(slews))} ps",
         "on every input and clock pin. Outputs: clock to output from the clock port, at the load (fF) that the",
@@ -434,25 +492,17 @@ def main():
     if arguments.output:
         arguments.output.write_text(report)
 
-    failures, notes = [], []
-    for port, corner, label, gap in arc_gaps:
-        optimism = OPTIMISTIC_SIGN[label] * gap
-        if optimism > arguments.tolerance:
-            failures.append(f"{port} at {corner}: the view's {label} arc is {optimism:.1f} ps optimistic "
-                            f"(gap {gap:+.1f} ps)")
-        elif -optimism > arguments.tolerance:
-            notes.append(f"{port} at {corner}: the view's {label} arc is {-optimism:.1f} ps pessimistic "
-                         f"(gap {gap:+.1f} ps)")
     for note in notes:
         print(f"== note: {note}")
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
-        print(f"FAIL: view arcs: {len(failures)} of {len(arc_gaps)} arcs are more than {arguments.tolerance:g} ps "
-              f"optimistic against the routed paths")
+        print(f"FAIL: view arcs in mode {mode}: {len(failures)} of {len(arc_gaps)} arcs are more than "
+              f"{arguments.tolerance:g} ps optimistic against the routed paths")
         return 1
-    print(f"PASS: view arcs: none of {len(arc_gaps)} arcs of {len(ports)} ports at {', '.join(views)} is more than "
-          f"{arguments.tolerance:g} ps optimistic against the routed paths")
+    print(f"PASS: view arcs in mode {mode}: none of {len(arc_gaps)} arcs of {len(ports)} ports at {', '.join(views)} "
+          f"is more than {arguments.tolerance:g} ps optimistic against the routed paths ({len(notes)} more than "
+          f"{arguments.tolerance:g} ps pessimistic)")
     return 0
 
 

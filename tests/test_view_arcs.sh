@@ -7,10 +7,13 @@ views=${1:-build/dsm_top/handoff}
 routed=${2:-build/view-arcs}
 design=dsm_top
 ports="drive_data[0] status_run frame_sync ring_in_valid ring_out_valid"
+shift_ports="scan_in[0] scan_in[4] scan_out[0] scan_out[4] scan_out[12]"
+inputs="${design}_slow.lib ${design}_fast.lib $design.func.sdc ${design}_shift_slow.lib ${design}_shift_fast.lib \
+  $design.shift.sdc"
+reports="routed_SS.rpt routed_FF.rpt routed_shift_SS.rpt routed_shift_FF.rpt"
 
 # Check the inputs before anything is derived from them
-for input in "$views/${design}_slow.lib" "$views/${design}_fast.lib" "$views/$design.func.sdc" \
-  "$routed/routed_SS.rpt" "$routed/routed_FF.rpt"; do
+for input in $(for file in $inputs; do echo "$views/$file"; done) $(for file in $reports; do echo "$routed/$file"; done); do
   if [ ! -s "$input" ]; then
     echo "FAIL: no input $input"
     exit 1
@@ -25,8 +28,7 @@ failures=0
 fresh_copy() {
   local folder=$work/$1
   mkdir -p "$folder"
-  for file in "$views/${design}_slow.lib" "$views/${design}_fast.lib" "$views/$design.func.sdc" \
-    "$routed/routed_SS.rpt" "$routed/routed_FF.rpt"; do
+  for file in $(for name in $inputs; do echo "$views/$name"; done) $(for name in $reports; do echo "$routed/$name"; done); do
     ln -s "$(realpath "$file")" "$folder/$(basename "$file")"
   done
   echo "$folder"
@@ -50,11 +52,20 @@ run_compare() {
     --view "FF=$folder/${design}_fast.lib" --routed "FF=$folder/routed_FF.rpt" --tolerance 15 > "$folder.log" 2>&1
 }
 
+# Compare the shift views on the scan ports
+run_compare_shift() {
+  local folder=$1
+  python3 scripts/compare_view_arcs.py --design $design --mode shift --sdc "$folder/$design.shift.sdc" \
+    --ports $shift_ports --view "SS=$folder/${design}_shift_slow.lib" --routed "SS=$folder/routed_shift_SS.rpt" \
+    --view "FF=$folder/${design}_shift_fast.lib" --routed "FF=$folder/routed_shift_FF.rpt" --tolerance 15 \
+    > "$folder.log" 2>&1
+}
+
 # Expect the comparison to fail on a case, with the given message
 expect_failure() {
-  local name=$1 message=$2 folder=$3
+  local name=$1 message=$2 folder=$3 compare=${4:-run_compare}
   echo "== $name"
-  if run_compare "$folder"; then
+  if $compare "$folder"; then
     echo "   the comparison passed"
     failures=$((failures + 1))
   elif ! tail -n 1 "$folder.log" | grep -q '^FAIL'; then
@@ -78,6 +89,33 @@ if ! run_compare "$good"; then
   exit 1
 fi
 echo "   $(tail -n 1 "$good.log")"
+good_shift=$(fresh_copy good_shift)
+if ! run_compare_shift "$good_shift"; then
+  grep '^FAIL' "$good_shift.log" | head -n 10 | sed 's/^/   /'
+  echo "FAIL: the good shift inputs do not pass, so no fault can be told apart"
+  exit 1
+fi
+echo "   $(tail -n 1 "$good_shift.log")"
+
+# Shift a table of one timing group of a pin by a number of ps
+# The group is the one of the given kind that has (early) or lacks (late) an sdf_cond.
+shift_tables() {
+  python3 -c '
+import re, sys
+pin, kind, sense, step, tables = sys.argv[1:]
+text = sys.stdin.read()
+start = text.index(f"pin(\"{pin}\")")
+while True:
+    start = text.index("      timing()", start + 1)
+    end = text.index("\n      }", start)
+    body = text[start:end]
+    if f"timing_type : {kind};" in body and ("sdf_cond" in body) == (sense == "early"):
+        break
+moved = lambda row: ",".join(f"{float(value) + float(step):g}" for value in row.group(0).split(","))
+values = lambda table: re.sub(r"(?<=\")[-\d.,]+(?=\")", moved, table.group(0))
+body = re.sub(rf"({tables})\(.*?\}}", values, body, flags=re.S)
+sys.stdout.write(text[:start] + body + text[end:])' "$@"
+}
 
 # Delete the late clock-to-output arc of drive_data[0] from the slow view
 # The late arc is the timing group without an sdf_cond.
@@ -117,6 +155,30 @@ tables = lambda table: re.sub(r"(?<=\")[-\d.,]+(?=\")", faster, table.group(0))
 body = re.sub(r"cell_(rise|fall)\(.*?\}", tables, text[start:end], flags=re.S)
 sys.stdout.write(text[:start] + body + text[end:])'
 expect_failure "slow view with a late arc 30 ps fast" "drive_data[0] at SS: the view's clock to output, late arc is" "$folder"
+
+# Make the late arc of scan_out[0], launched by its lockup latch on the falling edge, 30 ps faster in the
+# slow shift view
+folder=$(fresh_copy fast_scan_arc)
+edit_input "$folder/${design}_shift_slow.lib" shift_tables "scan_out[0]" falling_edge late -30 "cell_rise|cell_fall"
+expect_failure "slow shift view with a late scan_out arc 30 ps fast" \
+  "scan_out[0] at SS: the view's clock to output, late arc is" "$folder" run_compare_shift
+
+# Make the setup arc of scan_in[4] 30 ps slower in the fast shift view, which must pass with a note
+# The bar is one-sided: a pessimistic arc is listed and does not fail.
+echo "== fast shift view with a setup arc of scan_in[4] 30 ps pessimistic"
+folder=$(fresh_copy slow_scan_setup)
+edit_input "$folder/${design}_shift_fast.lib" shift_tables "scan_in[4]" setup_rising late 30 \
+  "rise_constraint|fall_constraint"
+if ! run_compare_shift "$folder"; then
+  echo "   the comparison failed on a pessimistic arc:"
+  grep '^FAIL' "$folder.log" | head -n 5 | sed 's/^/   /'
+  failures=$((failures + 1))
+elif ! grep -q "^== note: scan_in\[4\] at FF: the view's setup arc is .* pessimistic" "$folder.log"; then
+  echo "   the comparison passed without a note on the pessimistic arc"
+  failures=$((failures + 1))
+else
+  echo "   passed with a note as expected: $(grep -m 1 '^== note: scan_in\[4\]' "$folder.log")"
+fi
 
 # Cut the slow routed report short
 folder=$(fresh_copy cut_report)

@@ -7,12 +7,12 @@ ECO_HANDOFF_DIR = $(ECO_ROOT)/dsm_top/handoff
 ECO_HANDOFF = HANDOFF_SOURCE_DIR=$(ECO_ROOT)/dsm_top HANDOFF_MACRO_ROOT=$(ECO_ROOT) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 ECO_SIGNOFF = build/signoff
 .PHONY: own-checks-eco scan-flush-eco reset-sim-eco flat-timing-eco handoff-eco check-handoff-eco \
-  handoff-timing-eco chip-standin-eco check-targets-eco tile-sources-check-eco
+  handoff-timing-eco chip-standin-eco view-arcs-eco check-targets-eco tile-sources-check-eco
 
 own-checks-eco:
 	@status=0; \
 	for target in scan-flush-eco reset-sim-eco flat-timing-eco handoff-eco handoff-timing-eco chip-standin-eco \
-	  check-targets-eco tile-sources-check-eco; do \
+	  view-arcs-eco check-targets-eco tile-sources-check-eco; do \
 	  echo "[eco] $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; echo "[eco] $$target failed"; }; \
 	done; \
@@ -53,14 +53,41 @@ endif
 flat-timing-eco:
 	@$(ECO_FLAT) FLAT_DIR=$(ECO_ROOT)/flat-timing flat-timing
 
-# hand-off views of the ECO top, built and checked, then timed alone
-handoff-eco check-handoff-eco handoff-timing-eco:
-	@$(FLOW) LEVEL=dsm_top $(ECO_HANDOFF) $(patsubst %-eco,%,$@)
+# hand-off views of the ECO top from its sign-off extraction, built and checked, then timed alone
+# The ECO writes its own hand-off (flow/lib/eco_views.mk), so the release's rules time it as it stands.
+ECO_HANDOFF_MANIFEST = $(ECO_HANDOFF_DIR)/dsm_top.manifest.md5
+
+handoff-eco:
+	@$(ECO) LEVEL=dsm_top eco-handoff
+
+check-handoff-eco:
+	@$(ECO) LEVEL=dsm_top eco-check-handoff
+
+handoff-timing-eco:
+	@$(ECO) LEVEL=dsm_top $(ECO_HANDOFF_MANIFEST)
+	@$(FLOW) LEVEL=dsm_top $(ECO_HANDOFF) -o $(ECO_HANDOFF_MANIFEST) handoff-timing
 
 # chip-level stand-in on the ECO's hand-off views
 chip-standin-eco:
-	@$(FLOW) LEVEL=dsm_top $(ECO_HANDOFF) $(ECO_HANDOFF_DIR)/dsm_top.manifest.md5
+	@$(ECO) LEVEL=dsm_top $(ECO_HANDOFF_MANIFEST)
 	@$(STANDIN) STANDIN_VIEWS=$(ECO_HANDOFF_DIR) STANDIN_DIR=$(ECO_ROOT)/chip-standin standin
+
+# arcs of the ECO's hand-off views against the routed paths of its sign-off runs, both modes at SS and FF
+# A sign-off folder of another layout would compare nothing that ships, so each must hold the ECO's DEF.
+ECO_VIEW_ARCS_SOURCE ?= $(ECO_SIGNOFF)
+ECO_VIEW_ARCS_TILE ?= dsm_tile_eco
+ECO_VIEW_ARCS_TOP ?= dsm_top_eco
+view-arcs-eco:
+	@$(ECO) LEVEL=dsm_top $(ECO_HANDOFF_MANIFEST)
+	@for level in tile top; do \
+	  folder=$(ECO_VIEW_ARCS_SOURCE)/$$( [ $$level = tile ] && echo $(ECO_VIEW_ARCS_TILE) || echo $(ECO_VIEW_ARCS_TOP) ); \
+	  cmp -s $$folder/layout/final.def $(ECO_ROOT)/dsm_$$level/final.def \
+	    || { echo "FAIL: $$folder/layout/final.def is not the DEF of $(ECO_ROOT)/dsm_$$level"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory -f flow/lib/flow.mk -f flow/lib/view_arcs.mk LEVEL=dsm_top \
+	  VIEW_ARCS_VIEWS=$(ECO_HANDOFF_DIR) VIEW_ARCS_SOURCE=$(ECO_VIEW_ARCS_SOURCE) \
+	  VIEW_ARCS_TILE_FOLDER=$(ECO_VIEW_ARCS_TILE) VIEW_ARCS_TOP_FOLDER=$(ECO_VIEW_ARCS_TOP) \
+	  VIEW_ARCS_DIR=$(ECO_ROOT)/view-arcs view-arcs
 
 # the specification's targets on the ECO layouts, their sign-off reports and hand-off abstract
 # The ECO keeps the release's placement and adds its patch in the routed database, so the tile's

@@ -56,7 +56,12 @@ if {$replaced == 0} {
 puts "== $replaced driving cell lines replaced by an input slew of $slew ps"
 
 # Read the mode's constraints with the clock trees built
+# In mode shift, leave scan_en free as the shift views do. Held at 1, it holds the clock gates' test
+# enables, which then pass no clock edge in the timer, and the scan paths into gated flops go untimed.
 set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  set ::scan_en_free 1
+}
 read_sdc [file join $work [file tail $::env(ARCS_SDC)]]
 
 # Open the report
@@ -89,6 +94,22 @@ proc clock_arrival {clock pin} {
     error "no rising $clock arrival at [get_full_name $pin]: $text"
   }
   return [list $early $late]
+}
+
+# Find the clock edge that launches an output path and its time
+# A scan chain ends in a lockup latch, which opens on the falling edge. The timer names the launching
+# clock edge only in the tag of the path's start, as the clock's name followed by ^ or v.
+proc launch_edge {end} {
+  set tag [[[$end path] start_path] tag]
+  if {![regexp {\s(\S+)\s([\^v])\sclk_src\s} $tag -> clock sense]} {
+    error "no launching clock edge in the path tag: $tag"
+  }
+  set edge [expr {$sense eq "^" ? "rise" : "fall"}]
+  set waveform [[get_clocks $clock] waveform]
+  if {[llength $waveform] != 2} {
+    error "clock $clock has the waveform $waveform, not one rise and one fall"
+  }
+  return [list $edge [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]]
 }
 
 # Collect the reference pins of the hand-off constraints
@@ -127,7 +148,9 @@ proc write_state {state} {
       if {$direction eq "output"} {
         set arrival [sta::time_sta_ui [$end data_arrival_time]]
         set start [get_full_name [get_property $end startpoint]]
-        puts $report [format "output %s %s %s %.3f %.3f %s" $state $name $delay $arrival $slack $start]
+        lassign [launch_edge $end] edge launch
+        puts $report [format "output %s %s %s %.3f %.3f %s %s %.3f" $state $name $delay $arrival $slack $start $edge \
+          $launch]
         continue
       }
 
