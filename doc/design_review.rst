@@ -8,7 +8,9 @@ the first plan. Rows R2-1 to R2-4 are later failing cases in the weight commit, 
 frame length. Their fixes are part of the interface specification and hold for the plan. Rows C-1 to
 C-8 are findings of a review of the first signed-off pass (runs R10 to R12). Rows E-1 to E-3 come from the
 review of the release 1.1 plan (the drive mute, made as an ECO, ``doc/eco.rst``), rows F-1 to F-3 from a
-review of release 1.0, and row F-4 from the tests written for them.
+review of release 1.0, and row F-4 from the tests written for them. Rows G-1 to G-3 come from a reading of
+release 1.1 as chip integration would read it, and rows R-1 to R-4 from a reading of the release 1.2 plan
+that answers them.
 
 A bench run is written ``test=NAME``, the plusarg that selects it in the top-level testbench
 (``tb/dsm_tb.sv``). The runs R7 to R11 are recorded in ``runs/``.
@@ -271,7 +273,61 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
        every word from ``R_RING_ACCEPT`` (8) on.
      - medium
      - The interface now says to send the first tile write at edge 9 or later. The RTL is not changed.
-     - ``test=reset_accept`` fails on it and is kept out of the sign-off runs, which take at most twelve.
+     - ``test=reset_accept`` fails on it in release 1.1. Fixed in release 1.2 (G-2).
+   * - G-1
+     - The top of release 1.1 is not signed off: its ECO routes 106 nets again against its goal of 100,
+       because the patch copies whole cones (26 gates, 25 cells removed) to change one constant and one
+       address decode.
+     - high
+     - The patch finder cuts each changed register input at a pin of its routed cone and keeps every
+       routed cell that still computes the same function (``scripts/eco_cones.py --method cut``). A cut
+       is accepted only where the exact comparison proves it. The tile keeps its release 1.1 patch.
+     - Runs R33 to R35 (``runs/r10-release-1.2.rst``): the mute alone routes 39 nets again; the
+       equivalence check of the sign-off command passes.
+   * - G-2
+     - After a ring reset a tile write offered at edge 7 or 8 comes back ``DROPPED`` with no arm anywhere,
+       because the busy synchronizer of the ring tail is reset with the ring nodes.
+     - medium
+     - The synchronizer takes its reset from the ring reset synchronizer's output, four ``ring_clk``
+       cycles ahead of the ring nodes, and keeps its reset value of busy (``eco/ring-accept.patch``). The
+       head's lag after a commit ends is ``E_HEAD_OPEN`` in ``doc/interface.rst``, and the model has it.
+     - ``test=reset_accept`` and ``test=reset_held`` (ring resets on tagged and untagged commits, writes at
+       every edge from ``E_RING_ACCEPT``, and a core reset inside a ring reset); both fail on the sources
+       of release 1.1.
+   * - G-3
+     - The timing views are up to 9.8 ps optimistic, because they are written from the router's
+       parasitics and not from the extraction that sign-off uses.
+     - medium
+     - The ECO extracts each level again with the sign-off rules and cut resistances after its final
+       stage, one SPEF per corner, and writes the tile's views and the top's hand-off views from them.
+     - ``view-arcs`` on the ECO's views at SS and FF, func and shift ports (``runs/r10-release-1.2.rst``).
+   * - R-1
+     - The view extraction could change release 1.0's final stage, and so the start of both ECOs.
+     - medium
+     - The extraction is a stage of the ECO alone. Release 1.0's final stage and scripts are unchanged, and
+       its SPEF joins the MD5 check of release 1.0 (``eco/release-1.0.md5``).
+     - ``make release-1.0-check`` in ``make signoff``.
+   * - R-2
+     - Goals and attempts judged on a placement count miss the neighbours and the hold repair, as the goal
+       of release 1.1 did.
+     - medium
+     - Every attempt and the goals of release 1.2 come from routed figures of the whole patch, taken through
+       the ECO's route and hold repair in a scratch folder.
+     - Runs R33 to R35; the goals in ``signoff/dsm_top_eco.toml`` name R35.
+   * - R-3
+     - A tile write just after a held commit ends had no single specified outcome, since the synchronizer's
+       lag is 2 to 3 ``ring_clk`` edges.
+     - medium
+     - The interface states the lag as exact edges from the core's return to idle (``E_HEAD_OPEN``), and
+       the model decides every write after a ring reset by that rule.
+     - ``test=reset_held``.
+   * - R-4
+     - A two-sided bar on the view arcs would fail views that are only pessimistic, and the scan ports in
+       mode shift were not compared.
+     - low
+     - The bar fails only an arc more than 5 ps optimistic; a pessimistic one is listed. The comparison
+       also reads the scan ports against the shift views.
+     - ``view-arcs`` and ``tests/test_view_arcs.sh``.
 
 The review also worked through the following and found them to hold: the sample rates, the signs of the
 upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked

@@ -1,4 +1,4 @@
-# Macro top sign-off, release 1.1 ECO
+# Macro top sign-off, release 1.2 ECO
 
 include = "signoff/dsm_top.limits.toml"
 design = "designs/dsm_top_eco.json"
@@ -15,23 +15,18 @@ gds = "build/eco/dsm_top/final.gds"
 start = "build/dsm_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M7"]
-except = [
-  "hold5581", "_06548_", "hold7586", "hold5817", "hold5474", "rebuffer2385", "_06545_", "hold5475",
-  "_06562_", "_06559_", "hold6765", "hold5480", "_06555_", "hold5667", "_06554_", "hold6201",
-  "hold5473", "_06551_", "rebuffer2332", "_06542_", "_06550_", "_06544_", "_06538_", "_06527_",
-  "_06524_",
-  "net3333",
-]
-reason = "The ECO removes only the cells that drove the old data inputs of the ring head's output register (bits 8 to 12 and 15) and drive nothing once the new cones are in; scripts/eco_cones.py lists them in build/eco/dsm_top/reports/patch.rpt. Net net3333 (an input buffer of ring_in_data) gains loads of the new cones and is routed again, which can move its M6 to M7 via; no such via lies on a reserved M7 track (x0 + 3k tracks), which the hand-off check confirms on the GDS."
+except = ["_09723_", "hold5581", "_06548_", "net3333"]
+reason = "The ECO removes only the cells that drove the old inputs that it moves and drive nothing afterwards: the inverter _09723_ that took the ring reset to the busy synchronizer of the ring tail, and the hold buffer and gate in front of bit 9 of the ring head's output register; scripts/eco_cones.py lists them in build/eco/dsm_top/reports/patch.rpt. Net net3333 (an input buffer of ring_in_data) gains a load of the new address decode and is routed again, which moves its M6 to M7 via; no such via lies on a reserved M7 track (x0 + 3k tracks), which the hand-off check confirms on the GDS."
 
-# ECO size, from the patch of 24 gates that moves 6 register inputs
+# ECO size, from the routed scratch run of the whole patch (R35): 7 cells added, 3 removed, none moved and
+# 40 nets routed again
 [[goal]]
 figure = "cells_added"
-max = 50
+max = 10
 
 [[goal]]
 figure = "cells_removed"
-max = 30
+max = 5
 
 [[goal]]
 figure = "cells_moved"
@@ -39,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 50
 
 [[mode]]
 name = "func"
@@ -142,8 +137,14 @@ reason = "Both resets are asserted asynchronously at the pins and released throu
 # levels and requests between the ring and the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_tail.control_q", "u_ring_tail.arm_request_q", "u_ring_tail.cancel_request_q", "u_ring_tail.length_request_q", "u_ring_tail.clear_pulse_q", "u_commit.busy_q", "u_commit.committed_q", "u_commit.cancelled_q", "u_commit.commit_toggle_q", "u_commit.cancel_toggle_q", "u_timebase.length_ack_q", "u_status.sticky_overload_q", "u_status.sticky_underrun_q", "u_broadcast.core_reset_q"]
+from = ["u_ring_tail.control_q", "u_ring_tail.arm_request_q", "u_ring_tail.cancel_request_q", "u_ring_tail.length_request_q", "u_ring_tail.clear_pulse_q", "u_commit.committed_q", "u_commit.cancelled_q", "u_commit.commit_toggle_q", "u_commit.cancel_toggle_q", "u_timebase.length_ack_q", "u_status.sticky_overload_q", "u_status.sticky_underrun_q", "u_broadcast.core_reset_q"]
 reason = "Transmit enable, arm and cancel, the frame length request and acknowledge, the status clear, the core's commit state and outcome levels, its reset and its sticky status bits are levels held for several cycles of the receiving clock. Each passes a two-flop synchronizer. An outcome level flips at most once for each arm, and the next arm waits until the ring has recorded it."
+
+# the core's busy level, seen by the ring head
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit.busy_q"]
+reason = "The core's busy level is held from the arm until the core returns to idle, many clk cycles, and passes the two-flop synchronizer u_ring_tail.u_busy_sync. Its synchronous reset to 1 is the ring reset synchronizer's output, a ring_clk register, so the reset adds no crossing. It leaves reset four ring_clk edges ahead of the ring nodes, so the head sees the core's own level from the first edge that takes a word and never sees it idle while the core holds a commit. The head opens on the third ring_clk edge after the core returns to idle."
 
 # frame length word
 [[crossing]]
