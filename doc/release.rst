@@ -1,6 +1,26 @@
 Releases
 ========
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 signs the drive mute off at both levels, takes tile writes from ``E_RING_ACCEPT`` after a
+ring reset, and writes the timing views from the sign-off extraction. Main builds release 1.0 and the
+ECO of release 1.2 on it. Release 1.1 is commit ``c74799e``, which still builds it.
+
+* ``eco/ring-accept.patch`` follows ``eco/mute.patch``: the ring tail's busy synchronizer is reset from
+  the ring reset synchronizer's output, ahead of the ring nodes, and the interface states the head's lag
+  after a commit ends as ``E_HEAD_OPEN`` (``doc/interface.rst``, Tile writes after a commit).
+* The top's patch is cut at the routed cones (``scripts/eco_cones.py --method cut``): 6 gates added and
+  3 cells removed, 40 nets routed again in the scratch run R35, against 26, 25 and 106 in release 1.1.
+  The tile keeps its release 1.1 patch and layout (MD5 of R27).
+* The ECO extracts each level again after its final stage with the sign-off rules, one SPEF a corner,
+  and writes the tile's func and shift views and the top's hand-off views from them. Release 1.0's views
+  stay as they were built, and its SPEF joins ``eco/release-1.0.md5``.
+
+The release is not complete. The top's release run R37 had passed every check that had ended when it
+stopped, and the remaining runs are listed in ``runs/r10-release-1.2.rst``.
+
 Release 1.1
 -----------
 

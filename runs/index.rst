@@ -41,4 +41,9 @@ R29    d8e2266     both    make signoff       0 (+35)   0         +16 (FF)    0 
 R30    c74799e     top     sign-off, release  0 (+49)   0         +18 (FF)    0         0      48,457 die               r09-release-1.1.rst
 R31    c74799e     both    make signoff       0 (+35)   0         +16 (FF)    0         0      tile 2,009, top 48,457   r09-release-1.1.rst
 R32    c74799e     top     power, IR SS, FF   --        --        --          --        --     --                       r09-release-1.1.rst
+R33    0cded3a     top     ECO scratch, mute  --        --        --          --        --     2 added, 15 nets, equiv  r10-release-1.2.rst
+R34    0cded3a     top     ECO scratch, mute  0 (+43)   0         +18 (FF)    --        --     10 added, 39 nets        r10-release-1.2.rst
+R35    0cded3a     top     ECO scratch, 1.2   0 (+44)   0         +18 (FF)    --        --     7 added, 40 nets         r10-release-1.2.rst
+R36    1fae6f1     both    make eco           0 (+44)   0         +18 (FF)    --        --     tile 2,009, top 48,457   r10-release-1.2.rst
+R37    bf59d04     top     sign-off, release  --        --        --          --        --     unfinished               r10-release-1.2.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
