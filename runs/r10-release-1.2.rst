@@ -65,6 +65,29 @@ rebuilt the ECO tile with the MD5 of R27 (``dd33d994...`` for ``final.def``, ``9
 extracted the top. The top's patch is the one of R35 cell for cell (6 gates, 3 cells removed), and
 ``make release-1.0-check`` passed with release 1.0's SPEF in the check.
 
+R36 views: arcs against the routed paths
+----------------------------------------
+
+The views of the ECO were compared arc by arc with the routed paths of both levels (``view-arcs``, 60
+func arcs and 104 shift arcs at SS and FF, one-sided bar of 5 ps). Worst optimistic and pessimistic arc
+in ps, each row's views and routed paths from the same layout:
+
+=============================================  ===========  ===========  ===========  ===========  ==========
+Views and routed layout                        func SS      func FF      shift SS     shift FF     Failing
+=============================================  ===========  ===========  ===========  ===========  ==========
+Release 1.1 views (R31 manifest), 1.1 top      10.1 / 16.7  8.1 / 10.7   42.8 / 39.3  23.0 / 23.1  8, 13
+New views, 1.1 top                             0.2 / 5.6    0.0 / 3.3    0.3 / 0.7    0.3 / 0.6    0, 0
+New views, 1.2 top of R36 (``view-arcs-eco``)  0.2 / 9.4    0.0 / 5.6    0.3 / 0.7    0.3 / 0.6    0, 0
+=============================================  ===========  ===========  ===========  ===========  ==========
+
+The worst arcs of release 1.1 were the hold of ``ring_in_data[15]`` in func and the holds of
+``scan_in[4]`` and ``scan_in[9]`` in shift, 35 to 43 ps optimistic, all from the router's parasitics.
+The one arc left beyond 5 ps is the hold of ``ring_in_valid``, 9.4 ps pessimistic at SS and 5.6 ps at
+FF, which the report lists. The typical corner, ``scan_en`` and the ports outside the lists are not
+compared. The extraction runs in OpenROAD from the DEF, because the router's own extraction does not
+take the cut resistances and OpenROAD cannot read the router's database. The hand-off check passed on
+the hand-off of R36, and its timing passed in every mode and corner.
+
 R37: release run of the top
 ---------------------------
 
@@ -86,6 +109,5 @@ Not run
 
 * The tile's release run on the sources of release 1.2 (its bench reads the patched testbench).
 * Mutants at seeds 1 to 3 on the sources of release 1.2, the scan flush, the reset simulation and the
-  other own checks on the layouts of release 1.2 (``make own-checks-eco``), and ``view-arcs`` on the
-  views of release 1.2.
+  other own checks on the layouts of release 1.2 (``make own-checks-eco``) apart from ``view-arcs``.
 * ``make signoff`` from a clean checkout, and the record rows of ``runs/signoff.csv`` for release 1.2.

@@ -451,8 +451,9 @@ def main():
         f"View arcs in mode {mode}",
         "",
         f"Compared: {len(ports)} ports at {', '.join(views)}, {len(arc_gaps)} arcs: {' '.join(ports)}.",
-        f"Not compared: the other corners of the views, and the {len(unsampled)} ports of the view that are not "
-        "in the list.",
+        f"Not compared: every corner but {', '.join(views)}"
+        f"{', so the typical corner TT is left out' if 'TT' not in views else ''}, and the {len(unsampled)} ports of "
+        "the view that are not in the list.",
         *arguments.note,
         f"Outputs launched on the falling edge (lockup latches), counted from it: {' '.join(latched) or 'none'}.",
         f"Bar: an arc more than {arguments.tolerance:g} ps optimistic fails. An arc more than "
