@@ -21,7 +21,7 @@ ECO_VERILOG_FILES = $(if $(MACROS),$(sort $(filter-out $(foreach macro,$(MACROS)
 ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) SC_LEF="$(ECO_SC_LEF)" \
   SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)"
 ECO_SCRIPTS = flow/$(LEVEL)/eco.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl flow/lib/stitch.tcl flow/lib/corners.tcl $(INIT_SCRIPTS)
-.PHONY: eco-synth eco-patch eco-route eco-final eco-gds eco-views eco-picture
+.PHONY: eco-synth eco-patch eco-route eco-final eco-gds eco-picture
 
 # synthesis of the changed RTL, by the release's synthesis stage in the ECO's folder
 # The release's stage hashes the macros' views as its prerequisites, which this call leaves out, so
@@ -91,13 +91,6 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.md5
 	@$(STAGE_START); GDS_DEF=$(ECO_DIR)/final.def GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
 	  MACRO_GDS="$(ECO_MACRO_GDS)" \
 	  klayout -zz -r flow/$(LEVEL)/gds.py 2>&1 | tee $(ECO_LOGS)/gds.log | $(PROGRESS) && $(STAGE_TIME)
-
-# abstract, timing views and GDS of the ECO, for the level that places it
-# The release's rule copies the GDS only when it is newer, so copy it here whenever it differs.
-eco-views: $(ECO_DIR)/final.gds
-	@$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) VIEWS_SOURCE=final \
-	  -o $(ECO_DIR)/final.odb -o $(ECO_DIR)/final.gds views
-	@cmp -s $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN_NAME).gds || cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN_NAME).gds
 
 # picture of the routed ECO
 eco-picture: $(ECO_DIR)/final.def

@@ -3,24 +3,23 @@
 # Read after flow/lib/eco.mk. The release writes its timing views from the router's own parasitics,
 # which sign-off's extraction finds up to 10 ps slower on some port paths. The ECO extracts each
 # final layout again as sign-off does, and writes its timing views and hand-off from that extraction.
+include tools/extract.mk
 ECO_CORNERS = slow typical fast
 ECO_MODES = func shift
 .PHONY: eco-extract eco-timing-views eco-macro-views eco-handoff eco-check-handoff
 
 # extraction, one file a corner
 # The kit has one extraction model, so the three files hold the same parasitics. The router's own
-# extraction ignores the cut resistances, so the open OpenROAD runs this stage.
+# extraction ignores the cut resistances, so EXTRACT (tools/extract.mk) runs this stage.
 ECO_SPEF = $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/final.$(corner).spef)
 EXTRACT_LEF = $(TECH_LEF) $(ECO_SC_LEF)
 EXTRACT_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
-EXTRACT = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 eco-extract: $(ECO_SPEF)
 
-$(ECO_DIR)/extract.md5: $(ECO_DIR)/final.def $(EXTRACT_LEF) $(EXTRACT_RULES) flow/lib/extract.tcl flow/lib/eco_views.mk \
+$(ECO_DIR)/extract.md5: $(ECO_DIR)/final.def $(EXTRACT_LEF) $(EXTRACT_RULES) flow/lib/extract.tcl flow/lib/eco_views.mk tools/extract.mk \
   $(SETTING_FILES) FORCE
-	$(call stage_hash,openroad $(EXTRACT_VERSION))
+	$(call stage_hash,$(EXTRACT_VERSION))
 
 $(ECO_SPEF) &: $(ECO_DIR)/extract.md5
 	@echo "[$(LEVEL)] ECO extraction"
