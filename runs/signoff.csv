@@ -54,7 +54,7 @@ dsm_top_eco,bench_drive_samples_per_cycle,64
 dsm_top_eco,bench_input_cycles_per_sample,4
 dsm_top_eco,bench_workload_from_ns,2511.4
 dsm_top_eco,bench_workload_to_ns,3035.8
-dsm_top_eco,cell_area_um2,1310.45
+dsm_top_eco,cell_area_um2,1310.65
 dsm_top_eco,core_area_um2,45687.1
 dsm_top_eco,die_area_um2,48457.4
 dsm_top_eco,excepted_endpoints,200
@@ -62,8 +62,8 @@ dsm_top_eco,exceptions,7
 dsm_top_eco,hold_slack_ns,0.018235
 dsm_top_eco,max_delays_ns,1.111
 dsm_top_eco,period_ns,1.111
-dsm_top_eco,power_mw,13.3733
+dsm_top_eco,power_mw,13.3721
 dsm_top_eco,setup_slack_ns,0.049652
-dsm_top_eco,synth_cells,5303
+dsm_top_eco,synth_cells,5277
 dsm_top_eco,timed_endpoints,8586
-dsm_top_eco,wire_length_um,105808
+dsm_top_eco,wire_length_um,105813
