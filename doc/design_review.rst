@@ -283,7 +283,8 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
        routed cell that still computes the same function (``scripts/eco_cones.py --method cut``). A cut
        is accepted only where the exact comparison proves it. The tile keeps its release 1.1 patch.
      - Runs R33 to R35 (``runs/r10-release-1.2.rst``): the mute alone routes 39 nets again; the
-       equivalence check of the sign-off command passes.
+       equivalence check of the sign-off command passes. The top's release run R39 ends in SIGNOFF PASS
+       with 40 nets routed again against the goal of 50.
    * - G-2
      - After a ring reset a tile write offered at edge 7 or 8 comes back ``DROPPED`` with no arm anywhere,
        because the busy synchronizer of the ring tail is reset with the ring nodes.
@@ -300,7 +301,8 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - medium
      - The ECO extracts each level again with the sign-off rules and cut resistances after its final
        stage, one SPEF per corner, and writes the tile's views and the top's hand-off views from them.
-     - ``view-arcs`` on the ECO's views at SS and FF, func and shift ports (``runs/r10-release-1.2.rst``).
+     - ``view-arcs-eco`` on the ECO's views at SS and FF, func and shift ports, in R36 and R40
+       (``runs/r10-release-1.2.rst``).
    * - R-1
      - The view extraction could change release 1.0's final stage, and so the start of both ECOs.
      - medium

@@ -254,8 +254,9 @@ written from the router's own extraction, while sign-off extracts again and find
 (13.1 fF against 11.7 fF on ``clknet_0_clk``). Against the router's parasitics the same views agree
 within 1.2 ps, and trial views written from the sign-off parasitics agree with the sign-off paths
 within 1.2 ps, except the hold of ``ring_in_valid``, which is 9.4 ps pessimistic in every comparison.
-The views of release 1.1 are still written from the router's parasitics (see the release notes,
-``doc/release.rst``).
+The views of release 1.1 are still written from the router's parasitics. Those of release 1.2 are
+written from the sign-off extraction, and none of their arcs is more than 5 ps optimistic (`Release 1.2
+views`_).
 
 The 40 to 60 ps by which the view run reads more slack than the routed top on the stream and frame inputs
 comes from the budgets' reference register. With ideal clocks the timer counts an input's setup budget
@@ -375,3 +376,51 @@ seen in ``shift``.
 Not checked: the supply pins of the LEF against the GDS, the timing views against flat timing of both
 levels beyond the sample ports above, the arcs of ``scan_en`` against any budget (capture cycles), the
 typical corner in the view timing, and the abstract against the chip's floorplan and grid.
+
+Release 1.2 views
+-----------------
+
+The views above are those of release 1.0, which ``make handoff`` still builds as they were built: from
+the router's parasitics, with one ``nominal`` SPEF for every corner. Release 1.0's layouts, views and
+scripts are not changed.
+
+The ECO of release 1.2 writes its own hand-off into ``build/eco/dsm_top/handoff/`` (``make eco``, then
+``make handoff-eco``; ``flow/lib/eco_views.mk``). It differs from release 1.0's in two ways:
+
+* After the final stage of each ECO level, the layout is extracted again from its DEF with the kit's
+  extraction rules and the cut resistances that the sign-off command reads (``flow/lib/extract.tcl``).
+  The router's own extraction, which the release's final stage uses, leaves the cut resistances out.
+* The SPEF files are named by corner: ``dsm_top.slow.spef``, ``dsm_top.typical.spef`` and
+  ``dsm_top.fast.spef`` for the top, and the same three for ``dsm_tile``. The kit has one extraction
+  model, so the three files of a level hold the same parasitics; read the one of the corner that you
+  time. The tile's views and the top's Liberty views of each corner and mode are written from the SPEF of
+  that corner, one session a corner and mode.
+
+The other files (GDS, LEF, netlist, SDC of both modes, the six Liberty views, the manifest) have the
+names and contents described above. The abstract is release 1.0's byte for byte, since the ECO changes
+nothing at the pins, the outline or the M7 tracks.
+
+``make view-arcs-eco`` compares the arcs of these views with the routed paths of both ECO levels, timed
+flat on the netlists and parasitics of their sign-off runs. It reads 15 ports of every func group at SS
+and FF, as above, and also the scan ports in mode ``shift`` against the shift views (60 func and 104
+shift arcs), and fails when an arc is more than 5 ps optimistic. An arc more than 5 ps pessimistic is
+listed and does not fail. Worst arcs in ps, optimistic / pessimistic:
+
+=============================================  ===========  ===========  ===========  ===========  ==========
+Views and routed layout                        func SS      func FF      shift SS     shift FF     Failing
+=============================================  ===========  ===========  ===========  ===========  ==========
+Release 1.1 views, release 1.1 top             10.1 / 16.7  8.1 / 10.7   42.8 / 39.3  23.0 / 23.1  8, 13
+Release 1.2 views, release 1.2 top (R36)       0.2 / 9.4    0.0 / 5.6    0.3 / 0.7    0.3 / 0.6    0, 0
+=============================================  ===========  ===========  ===========  ===========  ==========
+
+The one arc beyond 5 ps is the hold of ``ring_in_valid``, 9.4 ps pessimistic at SS and 5.6 ps at FF, as
+in every comparison since release 1.0. Without the derate the view's arc and the routed path differ as on
+the other inputs; with it, the view's hold arc (161.4 ps at SS) exceeds the derated routed requirement
+(152.0 ps), whose worst path ends at ``u_ring_head.expect_payload_q`` at SS and at
+``u_ring_head.select_info_q`` at FF. Why the timing model derates this pin's hold arc more than the path
+was not found. A pessimistic hold arc makes the chip add delay that the macro does not need; it hides
+no hold miss.
+
+Not compared: the typical corner, the ``scan_en`` arcs of the shift views, and the ports outside the
+15 sampled in each group.
+

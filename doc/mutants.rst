@@ -13,6 +13,37 @@ bench run that caught each mutant. A draw without ``--seed`` is neither of seeds
 most two of its 51 mutants with any of them at either level, and it is the draw of ``make bench`` and of
 the whole sign-off run.
 
+Release 1.2
+-----------
+
+The draws below ran on the sources of release 1.2 (``build/eco/src``, ``eco/mute.patch`` and then
+``eco/ring-accept.patch``) at commits ``48d2371`` and ``77dbd36``, which differ in no file that the check
+reads: ``signoff run signoff/LEVEL_eco.toml --only mutants
+--seed N`` for seeds 1, 2 and 3 (run R41), and the draw without a seed in the release runs R38 (tile)
+and R39 (top) (``runs/r10-release-1.2.rst``). The tile's RTL is that of release 1.1; its bench is the
+bench of release 1.2.
+
+=======  ==========  ========================  =====================================================
+Level    Seed        Caught                    Survivors
+=======  ==========  ========================  =====================================================
+top      1           30 of 30, 20 of 20        none
+top      2           28 of 30, 20 of 20        8 (``u_hb1.started_q``), 28 (``u_hb1.u_part_gate``);
+                                               number 18 proved equivalent by the command
+top      3           30 of 30, 20 of 20        none (control 97 proved equivalent by the command)
+top      none        30 of 30, 19 of 20        control 108 (``u_timebase.length_update_q``)
+tile     1           28 of 30, 20 of 20        0 (reset value of ``mute_stages``), 14 (``phase``)
+tile     2           30 of 30, 20 of 20        none
+tile     3           30 of 30, 20 of 20        none (two proved equivalent by the command)
+tile     none        30 of 30, 19 of 20        control 91 (reset of ``mute_stages``)
+=======  ==========  ========================  =====================================================
+
+The survivors are those of release 1.1, with the same verdicts below. No draw placed a mutant on the
+lines that the second patch changes (the busy synchronizer's reset in ``rtl/dsm_ring_tail.sv`` and its
+connection in ``rtl/dsm_top.sv``). The change that the patch undoes, the synchronizer reset with the ring
+nodes, fails ``test=reset_accept`` and ``test=reset_held`` on the sources of release 1.1
+(``runs/r10-release-1.2.rst``). Top number 18 of seed 2 inverts the reset value of one bit of the ring tail's
+handshake synchronizer (the core reset flag); the command proved it equivalent, so it is not counted.
+
 Release 1.1
 -----------
 

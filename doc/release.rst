@@ -1,32 +1,190 @@
 Releases
 ========
 
-Release 1.2 (in progress)
--------------------------
+Release 1.2
+-----------
 
-Release 1.2 signs the drive mute off at both levels, takes tile writes from ``E_RING_ACCEPT`` after a
-ring reset, and writes the timing views from the sign-off extraction. Main builds release 1.0 and the
-ECO of release 1.2 on it. Release 1.1 is commit ``c74799e``, which still builds it.
+Release 1.2 signs the drive mute of release 1.1 off at both levels, takes tile writes from
+``E_RING_ACCEPT`` after a ring reset, and writes the timing views from the sign-off extraction. It
+changes nothing else. Like release 1.1 it is an ECO on the routed layouts of release 1.0
+(``doc/eco.rst``, Release 1.2), and every file that builds release 1.0 is unchanged, so ``make signoff``
+rebuilds release 1.0 with the MD5 given under Release 1.0 below before it applies the ECOs. Main builds
+releases 1.0 and 1.2; release 1.1 is commit ``c74799e``, which still builds it. Release 1.2 is the commit
+that completed this section; the commits after it change only run records and documents.
 
-* ``eco/ring-accept.patch`` follows ``eco/mute.patch``: the ring tail's busy synchronizer is reset from
-  the ring reset synchronizer's output, ahead of the ring nodes, and the interface states the head's lag
-  after a commit ends as ``E_HEAD_OPEN`` (``doc/interface.rst``, Tile writes after a commit).
-* The top's patch is cut at the routed cones (``scripts/eco_cones.py --method cut``): 6 gates added and
-  3 cells removed, 40 nets routed again in the scratch run R35, against 26, 25 and 106 in release 1.1.
-  The tile keeps its release 1.1 patch and layout (MD5 of R27).
-* The ECO extracts each level again after its final stage with the sign-off rules, one SPEF a corner,
-  and writes the tile's func and shift views and the top's hand-off views from them. Release 1.0's views
-  stay as they were built, and its SPEF joins ``eco/release-1.0.md5``.
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
 
-The release is not complete. The top's release run R37 had passed every check that had ended when it
-stopped, and the remaining runs are listed in ``runs/r10-release-1.2.rst``.
+* Everything of release 1.1 below, with the following changes.
+* The second patch ``eco/ring-accept.patch``, applied after ``eco/mute.patch``: the ring tail's busy
+  synchronizer is reset from the ring reset synchronizer's output, ahead of the ring nodes, and the model
+  and the testbench have the head's rule (``test=reset_held``, several tests a run). The interface
+  (``doc/interface.rst``) takes tile writes from ``E_RING_ACCEPT`` and states the head's lag after a
+  commit ends as ``E_HEAD_OPEN`` (Tile writes after a commit).
+* The patch finder's cut at the routed cones (``scripts/eco_cones.py --method cut``), which the top takes;
+  the tile keeps its patch and layout of release 1.1.
+* The ECO extraction with the sign-off rules (``flow/lib/extract.tcl``, ``flow/lib/eco_views.mk``,
+  ``tools/extract.mk``), from which the tile's views and the top's hand-off are written, one SPEF a
+  corner (``doc/handoff.rst``, Release 1.2 views). ``eco/release-1.0.md5`` now also holds release 1.0's
+  SPEF.
+* ``signoff/dsm_top_eco.toml`` with the goals of release 1.2 and the frozen exceptions of its patch, and
+  ``designs/dsm_top_eco.json`` with ``test=reset_accept`` and ``test=reset_held`` among the sign-off runs.
+* ``make view-arcs-eco`` among the own checks on the ECO layouts, with the scan ports in mode ``shift``.
+
+Sign-off
+~~~~~~~~
+
+=====  ==========  ======  ==================================================================================
+Run    Commit      Level   Verdict
+=====  ==========  ======  ==================================================================================
+R38    48d2371     tile    ``signoff run --release`` of ``dsm_tile_eco``: SIGNOFF PASS, 29 passed; not
+                           applicable: macros, antenna, rebuilt, levels, faults
+R39    77dbd36     top     ``signoff run --release`` of ``dsm_top_eco``: SIGNOFF PASS, 31 passed; not
+                           applicable: antenna, rebuilt, faults
+R40    77dbd36     both    ``make signoff`` on a clean checkout, empty build folder and empty ``HOME``:
+                           SIGNOFF PASS at both levels of release 1.0, its layouts and SPEF
+                           with its MD5, SIGNOFF PASS of ``dsm_tile_eco`` (29 passed) and
+                           ``dsm_top_eco`` (31 passed), own checks on the ECO layouts passed,
+                           89 minutes while other runs shared the machine
+=====  ==========  ======  ==================================================================================
+
+Both levels are signed off. The runs are recorded in ``runs/r10-release-1.2.rst``. The ECO layouts of
+R36 (judged by R38 and R39) and of R40 have the same MD5:
+
+==========================  ================================
+File                        MD5
+==========================  ================================
+``eco/dsm_tile/final.def``  ``dd33d99432ea82391c33f951eb84fe62``
+``eco/dsm_tile/final.gds``  ``9ed058d17ffcefc8b0411fa89ae2223c``
+``eco/dsm_top/final.def``   ``29b2b342d070aba5610b767a85cbba7b``
+``eco/dsm_top/final.gds``   ``3b6f02dc41786b4306673ab5d7b8bbec``
+==========================  ================================
+
+The tile's two files are those of release 1.1.
+
+Views
+~~~~~
+
+``make handoff-eco`` writes the views of release 1.2 into ``build/eco/dsm_top/handoff/``, with one SPEF a
+corner for each level (``doc/handoff.rst``, Release 1.2 views). Their manifest, as run R40 wrote it::
+
+    0ed9ae543b4f96339e7aad1cfa26a9d4  dsm_tile.fast.spef
+    0ed9ae543b4f96339e7aad1cfa26a9d4  dsm_tile.slow.spef
+    0ed9ae543b4f96339e7aad1cfa26a9d4  dsm_tile.typical.spef
+    4963ced3e66f8b62a5124a44bf3e582b  dsm_top.fast.spef
+    f78ec007e80560e0789e5b1cf900c754  dsm_top.func.sdc
+    3b6f02dc41786b4306673ab5d7b8bbec  dsm_top.gds
+    9a3c31eb9118a798e7101fe24b3953a2  dsm_top.lef
+    08a042c85240dc75be298b28f3edf9cf  dsm_top.shift.sdc
+    4963ced3e66f8b62a5124a44bf3e582b  dsm_top.slow.spef
+    4963ced3e66f8b62a5124a44bf3e582b  dsm_top.typical.spef
+    9f72346aacd98e13fb7066b75466970a  dsm_top.v
+    83849907229458c46b1e07ae3191b0bb  dsm_top_fast.lib
+    60a1206dea0cdd1e667f7186aa3566b7  dsm_top_shift_fast.lib
+    18d710ed534b7719bf1f30bc3a6bcd71  dsm_top_shift_slow.lib
+    9101b38cdc40657a820815c1870c5d5f  dsm_top_shift_typical.lib
+    e402c480d52dd8725480168bf613af88  dsm_top_slow.lib
+    2827a9b654298427abd9de0fb9489e4f  dsm_top_typical.lib
+
+The abstract (``dsm_top.lef``) is that of release 1.0 byte for byte. The three SPEF files of each level
+are equal, because the kit has one extraction model. The check of the views, their timing in both modes
+at SS and FF, the chip-level stand-in and the view-arc comparison passed on them in R40: no arc is more
+than 5 ps optimistic, against 8 of 60 func and 13 of 104 shift arcs with the views of release 1.1.
+
+Changes for the chip
+~~~~~~~~~~~~~~~~~~~~
+
+* Tile writes are taken from ``E_RING_ACCEPT`` (edge 7) after a ring reset at the exact edges, and from
+  ``R_RING_ACCEPT`` (edge 8) at any release, unless an arm is in flight or a held commit has not ended;
+  after a commit ends the head takes them from idle edge ``E_HEAD_OPEN`` (3). The first tile write no
+  longer waits for edge 9.
+* The timing views and SPEF of the hand-off are written from the sign-off extraction, with one SPEF a
+  corner for each level. Their names change from ``nominal`` to ``slow``, ``typical`` and ``fast``.
+* Nothing changes at the pins, the outline, the supply pins, the scan chains or the reserved M7 tracks.
+  ``MUTE`` and ``INFO`` are as in release 1.1.
+
+Targets
+~~~~~~~
+
+The figures of the sign-off command come from the release runs R38 (tile) and R39 (top), the drop and
+power at SS and FF from R42 (top) and R26 (the tile's layout, which release 1.2 keeps), and flat timing,
+the spreads, the scan chains and the reset simulation from the own checks of R40.
+
+=====================================  =========================  ================  ================
+Figure                                 Specification              Tile              Top
+=====================================  =========================  ================  ================
+Setup slack, SS, 1.111 ns              at least 0                 +35.2 ps          +49.7 ps
+Hold slack, worst corner (FF)          at least 0                 +16.4 ps          +18.2 ps
+Flat timing, setup at SS, both levels  at least 0                 --                +41.6 ps
+Flat timing, hold at SS and FF         at least 0                 --                +16.4 ps
+``clk`` spread, flat, SS               80 ps tile, 100 ps block   8.6 ps            34.4 ps
+``ring_clk`` spread, flat, SS          80 ps tile, 100 ps block   2.2 ps            22.2 ps
+Die area                               2,009 and 48,458 um2       2,008.8 um2       48,457.4 um2
+Static IR drop at TT, SS, FF           0.5% and 1.5% (2% summed)  0.415, 0.436,     0.769, 0.857,
+                                                                  0.450%            0.834%
+Power at TT, workload                  --                         0.758 mW          13.37 mW
+Placed cells, taps and fill apart      about 350,000 in all       8,743             150,753 in all
+Input cycles a sample, codes a cycle   at most 4, at least 64     4.0, 64           4.0, 64
+Line and branch coverage               90%                        100%, 100%        100%, 100%
+Mutants caught, of 30 and 20 control   26 and 14                  30 and 19         30 and 19
+Mutants, seeds 1, 2, 3                 26 and 14 each             28/20, 30/20,     30/20, 28/20,
+                                                                  30/20             30/20
+Scan chains flushed                    every chain                5 of 5            13 of 13
+Reset simulation, RTL and netlist      no unknown output          --                6 of 6 runs
+View arcs over 5 ps optimistic         none (own bar)             --                0 of 164
+ECO cells added, removed, moved        own goals                  85, 37, 0         7, 3, 0
+ECO nets routed again                  own goals                  198 of 300        40 of 50
+=====================================  =========================  ================  ================
+
+Closed
+~~~~~~
+
+* G-1: the top is signed off. Its patch is cut at the routed cones (7 cells added, 3 removed, 40 nets
+  routed again, against 32, 25 and 106 in release 1.1), and the equivalence check proves it.
+* G-2 and F-4: ``test=reset_accept`` passes, and ``test=reset_held`` covers ring resets on tagged and
+  untagged commits with writes at every edge from ``E_RING_ACCEPT``, and a core reset inside a ring
+  reset at their minimum lengths; both fail on the sources of release 1.1.
+* G-3: the views are written from the sign-off extraction, and no compared arc is more than 5 ps
+  optimistic at SS or FF, in mode ``func`` or ``shift``.
+* R-1 to R-4 of the plan's review (``doc/design_review.rst``).
+* The drop and power of the top at SS and FF were measured again on its layout of release 1.2 (R42).
+
+Open
+~~~~
+
+Everything open in release 1.1 below stays open, except the items closed above. In addition or still:
+
+* Size: 150,753 placed cells against the planned 350,000 (``signoff/pending``).
+* The tile's drop at FF is 3.47 mV, within 0.5% of the FF supply but over 0.5% of 0.63 V (3.15 mV).
+* The DRC of the sign-off command samples windows of the die; the others were not run.
+* The hand-off views were tried only in the chip-level stand-in. The view-arc comparison leaves out the
+  typical corner, the ``scan_en`` arcs and the ports outside its sample. The hold arc of ``ring_in_valid``
+  is 9.4 ps pessimistic at SS, and its cause was not found.
+* The head drops tile writes from the second ``ring_clk`` edge after ``ring_rst_n`` falls, inside the
+  reset, and no test covers it. The exact drop after a commit ends is checked only after a ring reset,
+  and ``E_HEAD_OPEN`` is exact only for a core event away from a ``ring_clk`` edge.
+* ``MUTE`` has no reset; the integration notes say to write it with the weights.
+* Two mutants of the mute logic and four elsewhere are argued equivalent by reasoning only.
+* The tile's cone copies match cones wider than 28 inputs by random patterns; the equivalence check
+  proves the layout.
+
+Rebuilding
+~~~~~~~~~~
+
+From a clone of the repository, with the tools of ``tools/README.rst``::
+
+    git checkout main             # release 1.2 and its records
+    make signoff                  # release 1.0, then the ECOs of release 1.2, their sign-off and own checks
+    signoff run signoff/dsm_tile_eco.toml --release --out build/release-tile-eco
+    signoff run signoff/dsm_top_eco.toml --release --out build/release-top-eco
+    cd build/eco/dsm_top/handoff && md5sum -c dsm_top.manifest.md5
 
 Release 1.1
 -----------
 
 Release 1.1 adds a per-channel drive mute to release 1.0, so that the chip can silence one antenna
 element whose power stage or antenna has failed while the other fifteen keep transmitting. It is the
-release commit tagged ``v1.1``. The mute was made as an ECO on the routed layouts of release 1.0
+release commit ``c74799e``. The mute was made as an ECO on the routed layouts of release 1.0
 (``doc/eco.rst``), and every file that builds release 1.0 is unchanged, so ``make signoff`` rebuilds
 release 1.0 with the MD5 given under Release 1.0 below before it applies the ECO. The commits after the
 release commit change only run records and documents.
@@ -178,7 +336,7 @@ Rebuilding
 
 From a clone of the repository, with the tools of ``tools/README.rst``::
 
-    git checkout v1.1
+    git checkout c74799e          # release 1.1
     make signoff                  # release 1.0, then the ECO of both levels, their sign-off and own checks
     signoff run signoff/dsm_tile_eco.toml --release --out build/release-tile-eco
     signoff run signoff/dsm_top_eco.toml --release --out build/release-top-eco
@@ -189,7 +347,7 @@ Release 1.0
 
 Release 1.0 is the first release of Riebeckite-DSM for chip integration: the hard macro ``dsm_top``
 with its sixteen instances of ``dsm_tile``, routed and streamed to GDS on ASAP7 and closed at 900 MHz
-at the SS corner. It is commit ``e833052``, tagged ``v1.0``, the commit that added this page. The
+at the SS corner. It is commit ``e833052``, the commit that added this page. The
 commits after it change only run records and documents, never a file that the flow, the testbench or
 the sign-off command reads.
 
@@ -382,7 +540,7 @@ Rebuilding
 The tools are those of ``tools/README.rst``, at the versions listed there, with the sign-off command
 ``signoff`` as a required tool. From a clone of the repository::
 
-    git checkout e833052          # release 1.0, tagged v1.0
+    git checkout e833052          # release 1.0
     make signoff                  # both levels, RTL to GDS, whole sign-off, own checks (about 40 minutes)
     make handoff                  # the views, with their manifest and check
     signoff run signoff/dsm_tile.toml --release --out build/release-tile

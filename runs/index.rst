@@ -45,5 +45,11 @@ R33    0cded3a     top     ECO scratch, mute  --        --        --          --
 R34    0cded3a     top     ECO scratch, mute  0 (+43)   0         +18 (FF)    --        --     10 added, 39 nets        r10-release-1.2.rst
 R35    0cded3a     top     ECO scratch, 1.2   0 (+44)   0         +18 (FF)    --        --     7 added, 40 nets         r10-release-1.2.rst
 R36    1fae6f1     both    make eco           0 (+44)   0         +18 (FF)    --        --     tile 2,009, top 48,457   r10-release-1.2.rst
-R37    bf59d04     top     sign-off, release  --        --        --          --        --     unfinished               r10-release-1.2.rst
+R37    bf59d04     top     sign-off, release  0 (+50)   0         +18 (FF)    0         0      FAIL: levels, goals      r10-release-1.2.rst
+R38    48d2371     tile    sign-off, release  0 (+35)   0         +16 (FF)    0         0      2,009 die, 1,157 cells   r10-release-1.2.rst
+R39    77dbd36     top     sign-off, release  0 (+50)   0         +18 (FF)    0         0      48,457 die               r10-release-1.2.rst
+R40    77dbd36     both    make signoff       0 (+35)   0         +16 (FF)    0         0      tile 2,009, top 48,457   r10-release-1.2.rst
+R41    48d2371     both    mutants, seeds     --        --        --          --        --     --                       r10-release-1.2.rst
+R42    77dbd36     top     power, IR SS, FF   --        --        --          --        --     --                       r10-release-1.2.rst
+R43    77dbd36     both    make eco, hashes   --        --        --          --        --     same MD5                 r10-release-1.2.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
