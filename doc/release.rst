@@ -9,8 +9,8 @@ Release 1.2 signs the drive mute of release 1.1 off at both levels, takes tile w
 changes nothing else. Like release 1.1 it is an ECO on the routed layouts of release 1.0
 (``doc/eco.rst``, Release 1.2), and every file that builds release 1.0 is unchanged, so ``make signoff``
 rebuilds release 1.0 with the MD5 given under Release 1.0 below before it applies the ECOs. Main builds
-releases 1.0 and 1.2; release 1.1 is commit ``c74799e``, which still builds it. Release 1.2 is the commit
-that completed this section; the commits after it change only run records and documents.
+releases 1.0 and 1.2; release 1.1 is commit ``c74799e``, which still builds it. Release 1.2 is commit
+``7466e78``, which completed this section; the commits after it change only run records and documents.
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +173,7 @@ Rebuilding
 
 From a clone of the repository, with the tools of ``tools/README.rst``::
 
-    git checkout main             # release 1.2 and its records
+    git checkout 7466e78          # release 1.2
     make signoff                  # release 1.0, then the ECOs of release 1.2, their sign-off and own checks
     signoff run signoff/dsm_tile_eco.toml --release --out build/release-tile-eco
     signoff run signoff/dsm_top_eco.toml --release --out build/release-top-eco
