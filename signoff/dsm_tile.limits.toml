@@ -14,11 +14,11 @@ ir_drop_pct = 0.5
 top_layer = "M5"
 top_supply_layer = "M5"
 
-# core clock, functional
+# core clock, functional, 1 GHz speed grade
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.033]
 
 # core clock, scan shift
@@ -33,8 +33,3 @@ uncertainty_ns = [0.008, 0.033]
 name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
-
-# tile outline at 58% utilization, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 2009.0

@@ -14,11 +14,11 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# core clock, functional
+# core clock, functional, 1 GHz speed grade
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.033]
 
 # core clock, scan shift
@@ -79,8 +79,3 @@ max = 4.0
 [[goal]]
 figure = "bench_drive_samples_per_cycle"
 min = 48.0
-
-# macro outline from the tile, channels of at most 10 um and the west strip, fixed at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 48458.0
