@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "ring_clk",
@@ -60,9 +60,12 @@
     ],
     "data": [
       "tests/cases/commit.hex",
+      "tests/cases/head.hex",
+      "tests/cases/mute.hex",
       "tests/cases/overload.hex",
       "tests/cases/reset_both.hex",
       "tests/cases/reset_core.hex",
+      "tests/cases/reset_held.hex",
       "tests/cases/reset_ring.hex",
       "tests/cases/reset_transfer.hex",
       "tests/cases/traffic.hex"
@@ -78,10 +81,11 @@
       "+test=overload +seed=5",
       "+test=ring +seed=6",
       "+test=reset_core +seed=7",
-      "+test=reset_ring +seed=8",
+      "+test=reset_ring,reset_accept,reset_held +seed=8",
       "+test=reset_both +seed=9",
       "+test=reset_arm +seed=10",
-      "+test=reset_length +seed=11"
+      "+test=reset_length +seed=11",
+      "+test=mute +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

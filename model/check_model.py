@@ -297,6 +297,33 @@ def main():
     same = model.simulate(samples, [(s0, [new[0], new[0]])], 2, 480, [old[0], old[0]])
     check("channels with equal weights give equal codes", same[0] == same[1])
 
+    # check the drive mute
+    section("drive mute")
+    s1 = 61
+    mutes_on = [True, False]
+    mutes_off = [False, False]
+    muted = model.simulate(samples, [(s0, new, mutes_on), (s1, new, mutes_off)], 2, 480, old)
+    first = model.first_muted_group(s0)
+    last = model.first_muted_group(s1) - 1
+    zero = (0, 0, 0, 0, False)
+    check(f"the first muted group of a commit at sample {s0} is {first}", first == 4 * s0 + 1)
+    check(f"channel 0 shows code 0 in groups {first} to {last} only",
+          all(group == zero for group in muted[0][first:last + 1]) and muted[0][first - 1] == changed[0][first - 1]
+          and muted[0][last + 1] == changed[0][last + 1])
+    check("an unmute resumes the unmuted codes", muted[0][last + 1:] == changed[0][last + 1:])
+    check("a muted group changes nothing outside it", muted[0][:first] == changed[0][:first])
+    check("an unmuted channel keeps its codes", muted[1] == changed[1])
+    moving = sum(1 for group in changed[0][first:last + 1] if group != zero)
+    check("the muted groups would move without the mute", moving > 0, f"{moving} groups")
+    kept = model.simulate(samples, [(s0, new, mutes_on), (s1, old)], 2, 480, old)
+    check("a commit without mutes keeps the active mute",
+          all(group == zero for group in kept[0][first:]) and kept[1] == model.simulate(samples, [(s0, new), (s1, old)], 2, 480, old)[1])
+    clipped = [(-32768, -32768)] * 120
+    loud = model.simulate(clipped, [(0, [(32767, 0), (32767, 0)], [True, False])], 2, 480, [(32767, 0), (32767, 0)])
+    check("a muted channel never shows overload", not any(group[4] for group in loud[0]) and any(group[4] for group in loud[1]))
+    detail = model.simulate_detail(samples, [(s0, new, mutes_on)], 2, 480, old)
+    check("simulate_detail applies the mute", detail["groups"] == model.simulate(samples, [(s0, new, mutes_on)], 2, 480, old))
+
     # check stall independence
     section("stall independence")
     print("  The model is indexed by consumed sample and output sample, never by cycle, so no stall pattern"
@@ -329,6 +356,29 @@ def main():
     check("commit sample is the next frame start", model.commit_sample(starts, 6) == 10)
     check("commit sample may be the arming frame start", model.commit_sample(starts, 5) == 5)
     check("no frame start left gives None", model.commit_sample(starts, 11) is None)
+
+    # check the head's rule against a walk of its synchronizers
+    section("ring head after a ring reset")
+    edges = 80
+    differ = []
+    for idle_edge in range(-2, 60):
+        walk = model.head_walk(idle_edge, edges)
+        first = model.first_tile_write_edge(idle_edge)
+        if walk != [edge >= first for edge in range(1, edges + 1)]:
+            differ.append(idle_edge)
+    check("the rule equals the walk for core idle edges -2 to 59", not differ, f"{len(differ)} differ")
+    early = [i for i in range(0, 60) if any(model.head_walk(i, model.RING_ACCEPT_EDGE - 1))]
+    check(f"no tile write is taken before edge {model.RING_ACCEPT_EDGE}", not early, f"{len(early)} idle edges take one")
+    check(f"a core idle by the rise opens the head at edge {model.RING_ACCEPT_EDGE}",
+          model.first_tile_write_edge(0) == model.RING_ACCEPT_EDGE == model.head_walk(0, edges).index(True) + 1)
+    open_early = [i for i in range(1, 60)
+                  if any(taken and edge < i + model.HEAD_LAG - 1 for edge, taken in enumerate(model.head_walk(i, edges), 1))]
+    check("the head never takes a write before the core's idle level has passed both flops", not open_early,
+          f"{len(open_early)} idle edges open early")
+    lag = all(model.head_walk(i, edges)[i:i + 2] == [False, True] for i in range(model.RING_ACCEPT_EDGE, 60))
+    check(f"past edge {model.RING_ACCEPT_EDGE}, the write at idle edge + 1 is dropped and at + 2 taken", lag)
+    old = model.head_walk(0, edges, busy_reset="nodes").index(True) + 1
+    check("release 1.1's busy reset opens the head at edge 9 with the core idle", old == 9, f"edge {old}")
 
     # check noise shaping with a complex tone at one channel
     section("noise shaping")

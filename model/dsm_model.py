@@ -147,7 +147,7 @@ def _word(value, what):
 def _weight_schedule(commits, channel, initial, sample_count):
     schedule = [(0, initial)]
     last = -1
-    for s0, weights in commits:
+    for s0, weights, *_ in commits:
         if s0 < last:
             raise ValueError("commits must be sorted by commit sample")
         last = s0
@@ -204,7 +204,7 @@ def _run(samples, commits, channels, n_groups, initial_weights, detail):
         raise ValueError("initial_weights needs one entry a channel")
     initial_weights = [(_word(w_i, "weight"), _word(w_q, "weight")) for w_i, w_q in initial_weights]
     checked = []
-    for s0, weights in commits:
+    for s0, weights, *_ in commits:
         if len(weights) != channels:
             raise ValueError("a commit needs one weight a channel")
         checked.append((operator.index(s0), [(_word(w_i, "weight"), _word(w_q, "weight")) for w_i, w_q in weights]))
@@ -240,14 +240,49 @@ def _groups(codes, flags, n_groups):
     return groups
 
 
+def first_muted_group(s0):
+    """Return the first group that a commit at sample s0 mutes or unmutes."""
+    return LANES * s0 + 1
+
+
+def _mute_schedule(commits, channel):
+    schedule = [(0, False)]
+    for commit in commits:
+        if len(commit) < 3 or commit[2] is None:
+            continue
+        s0, _, mutes = commit
+        start = first_muted_group(operator.index(s0))
+        if schedule[-1][0] == start:
+            schedule.pop()
+        schedule.append((start, bool(mutes[channel])))
+    return schedule
+
+
+def _apply_mutes(groups, commits, channel):
+    schedule = _mute_schedule(commits, channel)
+    bounds = [start for start, _ in schedule[1:]] + [len(groups)]
+    muted = list(groups)
+    for (start, mute), end in zip(schedule, bounds):
+        if mute:
+            for m in range(start, min(end, len(groups))):
+                muted[m] = (0, 0, 0, 0, False)
+    return muted
+
+
 def simulate(samples, commits, channels, n_groups, initial_weights=None):
     """Return, for every channel, groups m = 0 .. n_groups-1 of (v0, v1, v2, v3, overload).
 
     samples are the consumed inputs x[s] as (i, q). commits are (s0, weights)
-    sorted by s0, weights holding (w_i, w_q) for every channel, and apply to
-    broadcast samples b[j] with j >= 2*s0."""
+    or (s0, weights, mutes) sorted by s0, weights holding (w_i, w_q) and mutes
+    a flag for every channel. The weights apply to broadcast samples b[j] with
+    j >= 2*s0, and the mutes to groups from first_muted_group(s0) on. A commit
+    without mutes keeps the active mutes, which are clear after reset."""
+    for commit in commits:
+        if len(commit) == 3 and commit[2] is not None and len(commit[2]) != channels:
+            raise ValueError("a commit needs one mute a channel")
     _, _, outputs = _run(samples, commits, channels, n_groups, initial_weights, False)
-    return [_groups(out["v"], out["overload"], n_groups) for out in outputs]
+    return [_apply_mutes(_groups(out["v"], out["overload"], n_groups), commits, channel)
+            for channel, out in enumerate(outputs)]
 
 
 def simulate_detail(samples, commits, channels, n_groups, initial_weights=None):
@@ -263,7 +298,8 @@ def simulate_detail(samples, commits, channels, n_groups, initial_weights=None):
         for out in outputs:
             stream = out[key] if key == "p" else out[key][:length]
             detail[key].append(list(stream))
-    detail["groups"] = [_groups(out["v"], out["overload"], n_groups) for out in outputs]
+    detail["groups"] = [_apply_mutes(_groups(out["v"], out["overload"], n_groups), commits, channel)
+                        for channel, out in enumerate(outputs)]
     return detail
 
 
@@ -302,3 +338,54 @@ def commit_sample(frame_starts, armed_before):
         if s >= armed_before:
             return s
     return None
+
+
+# Ring head after a ring reset. Edges are rising edges of ring_clk counted from
+# the rise of ring_rst_n as 1, 2 and so on, and clk edges are counted from the
+# named core event in the same way.
+RING_ACCEPT_EDGE = 7
+HEAD_LAG = 3
+IDLE_AFTER_COMMIT = 2
+IDLE_AFTER_CORE_RESET = 5
+ARM_DROP_EDGE = 5
+IDLE_AFTER_ARM_DROP = 4
+RING_RESET_STAGES = 4
+
+
+def first_tile_write_edge(idle_edge):
+    """Return the first ring_clk edge after a ring reset at which the head takes a tile write.
+
+    idle_edge is the first ring_clk edge after the clk edge at which the core
+    returned to idle, counted from the rise of ring_rst_n, or 0 or less for a
+    core that was idle before the rise. No arm may have passed the head since
+    the reset. Every earlier tile write comes back DROPPED, and words before
+    RING_ACCEPT_EDGE are discarded."""
+    return max(RING_ACCEPT_EDGE, idle_edge + HEAD_LAG - 1)
+
+
+def head_walk(idle_edge, edges, busy_reset="root"):
+    """Step the ring's reset and busy synchronizers edge by edge after a ring reset.
+
+    Returns, for ring_clk edges 1 .. edges, whether the head takes a tile write
+    offered there. busy_reset "root" resets the busy synchronizer from the ring
+    reset synchronizer's output, "nodes" from the ring nodes' reset as release
+    1.1 does."""
+    if busy_reset not in ("root", "nodes"):
+        raise ValueError("busy_reset is root or nodes")
+
+    # every register holds its reset value before edge 1
+    sync_meta = sync_out = 1
+    tree = [1] * RING_RESET_STAGES
+    busy_meta = busy_seen = 1
+    taken = []
+    for edge in range(1, edges + 1):
+        busy = 0 if edge >= idle_edge else 1
+        nodes_reset = tree[-1]
+        taken.append(not nodes_reset and not busy_seen)
+
+        # update every register from the values before the edge
+        held = sync_out if busy_reset == "root" else nodes_reset
+        busy_meta, busy_seen = (1, 1) if held else (busy, busy_meta)
+        tree = [sync_out] + tree[:-1]
+        sync_meta, sync_out = 0, sync_meta
+    return taken

@@ -23,7 +23,8 @@ module dsm_ring_head #(
   localparam logic [7:0] ADDRESS_INFO = 8'h00;
   localparam logic [7:0] ADDRESS_COMMIT = 8'h02;
   localparam logic [15:0] ARM = 16'h0001;
-  localparam logic [15:0] INFO = {8'd1, 8'(CHANNELS)};
+  localparam logic [15:0] INFO = {8'd2, 8'(CHANNELS)};
+  localparam logic [7:0] ADDRESS_LAST_TILE = 8'h02;
 
   logic [2:0]  opcode;
   logic [4:0]  hop;
@@ -32,7 +33,7 @@ module dsm_ring_head #(
   logic        payload;
   logic        access;
   logic        here;
-  logic        weight_write;
+  logic        tile_write;
   logic        drop;
   logic        arm_passing;
   logic        closed;
@@ -89,9 +90,9 @@ module dsm_ring_head #(
 
   // Close while an arm is on its way, pending, or not yet finished by the core
   assign closed = arms_in_flight_q != '0 || arm_pending || core_busy;
-  assign weight_write = header && opcode == OPCODE_WRITE && hop != 5'd0 && hop <= 5'(CHANNELS)
-                        && address[7:1] == 7'd0;
-  assign drop = weight_write && closed;
+  assign tile_write = header && opcode == OPCODE_WRITE && hop != 5'd0 && hop <= 5'(CHANNELS)
+                      && address <= ADDRESS_LAST_TILE;
+  assign drop = tile_write && closed;
 
   // Mark, forward or pass the word
   // A dropped write keeps the hop count it arrived with.

@@ -5,6 +5,7 @@ module dsm_ring_tail #(
 ) (
   input  logic                ring_clk,
   input  logic                reset,
+  input  logic                busy_reset,
   input  logic                in_valid,
   input  logic [15:0]         in_data,
   output logic                out_valid,
@@ -133,12 +134,15 @@ module dsm_ring_tail #(
 
   // Bring in the core's levels
   // Busy starts high, so the head stays closed after a ring reset until the
-  // core is seen idle.
+  // core is seen idle. Its reset is the ring reset synchronizer's output,
+  // which leaves reset ahead of the ring nodes by the depth of the ring
+  // reset tree, so the head sees the core's own busy level by the first edge
+  // that accepts a word, and never idle while the core holds a commit.
   dsm_sync #(
     .RESET_VALUE (1'b1)
   ) u_busy_sync (
     .clk (ring_clk),
-    .rst (reset),
+    .rst (busy_reset),
     .d   (core_busy),
     .q   (core_busy_seen)
   );

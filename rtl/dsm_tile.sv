@@ -21,6 +21,9 @@ module dsm_tile (
   output logic [4:0]  scan_out
 );
 
+  // Enabled cycles from the commit sample's load to the first drive group that it reaches
+  localparam int MUTE_STAGES = 11;
+
   logic        core_enable;
   logic        core_clk;
   logic        phase;
@@ -51,6 +54,9 @@ module dsm_tile (
   logic [15:0] lane3;
   logic [19:0] codes;
   logic        code_overload;
+  logic        pending_mute;
+  logic        active_mute;
+  logic [MUTE_STAGES-1:0] mute_stages;
   logic        show;
 
   // Gate the whole data path on the enable, open during reset
@@ -107,8 +113,29 @@ module dsm_tile (
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .weight_i       (pending_i),
-    .weight_q       (pending_q)
+    .weight_q       (pending_q),
+    .mute           (pending_mute)
   );
+
+  // Take the pending mute with the weights, on the same commit sample
+  // This load crosses from ring_clk like the weights, under the same hold of
+  // the pending registers from the arm until the acknowledge.
+  always_ff @(posedge commit_clk) begin
+    if (tile_rst) begin
+      active_mute <= 1'b0;
+    end else begin
+      active_mute <= pending_mute;
+    end
+  end
+
+  // Carry the mute beside the data, so that it switches on the first group of the commit sample
+  always_ff @(posedge core_clk) begin
+    if (tile_rst) begin
+      mute_stages <= '0;
+    end else begin
+      mute_stages <= {mute_stages[MUTE_STAGES-2:0], active_mute};
+    end
+  end
 
   // Data path
   dsm_weight u_weight (
@@ -199,7 +226,7 @@ module dsm_tile (
   // Drive register on the free-running clock
   // Frozen and reset cycles show code 0, because a held group would repeat
   // every cycle and put a line at the carrier on the element.
-  assign show = tile_run & ~tile_rst;
+  assign show = tile_run & ~tile_rst & ~mute_stages[MUTE_STAGES-1];
 
   always_ff @(posedge clk) begin
     if (show) begin

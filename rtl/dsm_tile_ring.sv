@@ -8,7 +8,8 @@ module dsm_tile_ring (
   output logic        ring_out_valid,
   output logic [15:0] ring_out_data,
   output logic [15:0] weight_i,
-  output logic [15:0] weight_q
+  output logic [15:0] weight_q,
+  output logic        mute
 );
 
   localparam logic [2:0] OPCODE_WRITE = 3'd1;
@@ -17,6 +18,7 @@ module dsm_tile_ring (
   localparam logic [2:0] OPCODE_READ_DONE = 3'd4;
   localparam logic [7:0] ADDRESS_WEIGHT_I = 8'h00;
   localparam logic [7:0] ADDRESS_WEIGHT_Q = 8'h01;
+  localparam logic [7:0] ADDRESS_MUTE = 8'h02;
 
   logic [2:0]  opcode;
   logic [4:0]  hop;
@@ -30,6 +32,7 @@ module dsm_tile_ring (
   logic        read_here;
   logic        select_i;
   logic        select_q;
+  logic        select_mute;
   logic [15:0] read_data;
   logic [15:0] next_data;
 
@@ -64,16 +67,20 @@ module dsm_tile_ring (
     if (header) begin
       select_i <= address == ADDRESS_WEIGHT_I;
       select_q <= address == ADDRESS_WEIGHT_Q;
+      select_mute <= address == ADDRESS_MUTE;
     end
   end
 
-  // Write the pending weight
+  // Write the pending weight and mute
   always_ff @(posedge ring_clk) begin
     if (!tile_ring_rst && payload && write_here && select_i) begin
       weight_i <= ring_in_data;
     end
     if (!tile_ring_rst && payload && write_here && select_q) begin
       weight_q <= ring_in_data;
+    end
+    if (!tile_ring_rst && payload && write_here && select_mute) begin
+      mute <= ring_in_data[0];
     end
   end
 
@@ -83,6 +90,8 @@ module dsm_tile_ring (
       read_data = weight_i;
     end else if (select_q) begin
       read_data = weight_q;
+    end else if (select_mute) begin
+      read_data = {15'h0000, mute};
     end else begin
       read_data = 16'h0000;
     end

@@ -238,6 +238,7 @@ module dsm_top #(
   ) u_ring_tail (
     .ring_clk             (ring_clk),
     .reset                (ring_reset),
+    .busy_reset           (ring_reset_root),
     .in_valid             (link_valid[CHANNELS]),
     .in_data              (link_data[CHANNELS]),
     .out_valid            (ring_out_valid),

@@ -93,12 +93,12 @@ driver = "BUFx8_ASAP7_75t_L"
 name = "ring_clk"
 driver = "BUFx8_ASAP7_75t_L"
 
-# weight commit crossing
+# weight and mute commit crossing
 [[crossing]]
 scheme = "other"
-from = ["u_ring.weight_i", "u_ring.weight_q"]
-to = ["u_weight.weight_i", "u_weight.weight_q"]
-reason = "The active weight loads the pending weight through the commit clock gate. Its enable, bcast_commit, comes from the top's broadcast tree behind the top's synchronizer of the arm, which this level cannot see. The head node holds the pending weight from the arm to the acknowledge, and the testbench's commit runs cover the transfer."
+from = ["u_ring.weight_i", "u_ring.weight_q", "u_ring.mute"]
+to = ["u_weight.weight_i", "u_weight.weight_q", "active_mute"]
+reason = "The active weight loads the pending weight through the commit clock gate. Its enable, bcast_commit, comes from the top's broadcast tree behind the top's synchronizer of the arm, which this level cannot see. The head node holds the pending weight and mute from the arm to the acknowledge, and the testbench's commit and mute runs cover the transfer."
 
 # scan chains
 [[inserted]]

@@ -109,8 +109,14 @@ reason = "Both resets are asserted asynchronously at the pins and released throu
 # levels and requests between the ring and the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_tail.control_q", "u_ring_tail.arm_request_q", "u_ring_tail.cancel_request_q", "u_ring_tail.length_request_q", "u_ring_tail.clear_pulse_q", "u_commit.busy_q", "u_commit.committed_q", "u_commit.cancelled_q", "u_commit.commit_toggle_q", "u_commit.cancel_toggle_q", "u_timebase.length_ack_q", "u_status.sticky_overload_q", "u_status.sticky_underrun_q", "u_broadcast.core_reset_q"]
+from = ["u_ring_tail.control_q", "u_ring_tail.arm_request_q", "u_ring_tail.cancel_request_q", "u_ring_tail.length_request_q", "u_ring_tail.clear_pulse_q", "u_commit.committed_q", "u_commit.cancelled_q", "u_commit.commit_toggle_q", "u_commit.cancel_toggle_q", "u_timebase.length_ack_q", "u_status.sticky_overload_q", "u_status.sticky_underrun_q", "u_broadcast.core_reset_q"]
 reason = "Transmit enable, arm and cancel, the frame length request and acknowledge, the status clear, the core's commit state and outcome levels, its reset and its sticky status bits are levels held for several cycles of the receiving clock. Each passes a two-flop synchronizer. An outcome level flips at most once for each arm, and the next arm waits until the ring has recorded it."
+
+# the core's busy level, seen by the ring head
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit.busy_q"]
+reason = "The core's busy level is held from the arm until the core returns to idle, many clk cycles, and passes the two-flop synchronizer u_ring_tail.u_busy_sync. Its synchronous reset to 1 is the ring reset synchronizer's output, a ring_clk register, so the reset adds no crossing. It leaves reset four ring_clk edges ahead of the ring nodes, so the head sees the core's own level from the first edge that takes a word and never sees it idle while the core holds a commit. The head opens on the third ring_clk edge after the core returns to idle."
 
 # frame length word
 [[crossing]]

@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef CASES_DIR
+`define CASES_DIR "tests/cases/"
+`endif
+
 module dsm_tb;
 
   `include "dsm_tb_params.svh"
@@ -11,7 +15,7 @@ module dsm_tb;
   localparam int HISTORY = 256;
   localparam int RING_SLOTS = 64;
   localparam int RING_HISTORY = 8192;
-  localparam int VECTOR_WORDS = 32768;
+  localparam int VECTOR_WORDS = 131072;
   localparam int PACKETS = 4096;
   localparam int ERROR_LIMIT = 8;
   localparam real RING_PERIOD_NS = 10.0;
@@ -37,6 +41,7 @@ module dsm_tb;
   localparam int REG_STATUS = 3;
   localparam int REG_OVERLOAD = 4;
   localparam int REG_STATUS_CLEAR = 5;
+  localparam int REG_MUTE = 2;
   localparam logic [15:0] COMMIT_ARM = 16'h0001;
   localparam logic [15:0] COMMIT_CANCEL = 16'h0002;
 
@@ -198,6 +203,17 @@ module dsm_tb;
   int next_segment = 0;
   int supply_after_reset = 0;
 
+  // The head's rule after a ring reset, from the model: the first edge that
+  // takes a tile write, by the ring_clk edge at which the core is seen idle
+  localparam int HEAD_WORDS = 1024;
+  localparam int HEAD_TABLE = 7;
+  logic [31:0] head_rule [0:HEAD_WORDS-1];
+  int head_idle_after_commit = 0;
+  int head_idle_after_core_reset = 0;
+  int head_arm_drop_edge = 0;
+  int head_idle_after_arm_drop = 0;
+  int head_edges = 0;
+
   function automatic int word_at(int index);
     return int'(vectors[index]);
   endfunction
@@ -234,9 +250,15 @@ module dsm_tb;
     return vectors[field(TABLE_EXPECTED) + stream * group_count() + group];
   endfunction
 
-  // A commit record holds its sample, its arm point, its method and a weight a channel.
+  // A commit record holds its sample, its arm point, its method, a weight a
+  // channel and the mutes as one bit a channel.
   function automatic int commit_of(int segment, int commit, int item);
-    return word_at(field_of(segment, TABLE_COMMITS) + commit * (3 + CHANNELS) + item);
+    return word_at(field_of(segment, TABLE_COMMITS) + commit * (4 + CHANNELS) + item);
+  endfunction
+
+  function automatic bit mute_of(int segment, int commit, int channel);
+    int mutes = commit_of(segment, commit, 3 + CHANNELS);
+    return mutes[channel];
   endfunction
 
   function automatic int length_field_of(int segment, int change, int item);
@@ -330,6 +352,14 @@ module dsm_tb;
   bit freeze_slot_seen [0:3];
   bit run_before = 1'b0;
 
+  // freezes on the mute's way from the commit sample to the drive pins
+  localparam int MUTE_WINDOW = L_GROUP + 1 + D_DRIVE;
+  int freeze_watch = 0;
+  int freeze_target = 0;
+  int freeze_count = 0;
+  real freeze_tail_ns = 0.0;
+  bit mute_freeze_seen [0:MUTE_WINDOW];
+
   // transmit enable windows
   bit transmit_value = 1'b0;
   int transmit_pending = 0;
@@ -359,6 +389,7 @@ module dsm_tb;
   bit calibrating = 1'b0;
   real calibration_tail_ns = 0.0;
   real control_latency_ns = -1.0;
+  int control_latency_edges = -1;
   real release_ns = -1.0;
   // supply limit at the release, or -2 for one more sample
   int release_to = -2;
@@ -393,6 +424,20 @@ module dsm_tb;
   logic [15:0] driven_word = '0;
   longint last_out_ring = -1;
 
+  // tile writes after a ring reset
+  bit head_exact = 1'b0;
+  bit core_holding = 1'b0;
+  longint core_idle_ring = -1;
+  longint rise_ring = -1;
+  real ring_edge_ns = 0.0;
+  longint slot_offer_ring [0:RING_SLOTS-1];
+  bit slot_exact [0:RING_SLOTS-1];
+  int train_last_edge = -1;
+  bit head_edge_seen [0:63];
+  bit head_before_seen = 1'b0;
+  bit head_first_seen = 1'b0;
+  int head_first_latest = 0;
+
   // a weight write cut by a ring reset
   bit cut_active = 1'b0;
   int cut_first = -1;
@@ -409,6 +454,8 @@ module dsm_tb;
   bit packet_lost [0:PACKETS-1];
   bit packet_dropped [0:PACKETS-1];
   bit packet_payload_sent [0:PACKETS-1];
+  bit packet_tracked [0:PACKETS-1];
+  bit packet_train [0:PACKETS-1];
   int packet_state [0:PACKETS-1];
   int packet_epoch [0:PACKETS-1];
   longint packet_tail_ring [0:PACKETS-1];
@@ -432,10 +479,11 @@ module dsm_tb;
   int length_writes = 0;
   int length_refused_expected = 0;
   longint length_start_ring = -1;
-  logic [15:0] weight_value [0:TAIL][0:1];
-  bit weight_known [0:TAIL][0:1];
-  logic [15:0] weight_sent [0:TAIL][0:1];
-  bit weight_sent_known [0:TAIL][0:1];
+  // tile registers by address: WEIGHT_I, WEIGHT_Q and MUTE
+  logic [15:0] weight_value [0:TAIL][0:2];
+  bit weight_known [0:TAIL][0:2];
+  logic [15:0] weight_sent [0:TAIL][0:2];
+  bit weight_sent_known [0:TAIL][0:2];
 
   // histories of the core-domain sticky bits, one entry a ring cycle
   int underrun_history [0:RING_HISTORY-1];
@@ -459,6 +507,8 @@ module dsm_tb;
       stalls_by_length[k] = 0;
     for (int k = 0; k < 4; k++)
       freeze_slot_seen[k] = 1'b0;
+    for (int k = 0; k <= MUTE_WINDOW; k++)
+      mute_freeze_seen[k] = 1'b0;
     for (int k = 0; k < 16; k++) begin
       transmit_start[k] = 0.0;
       transmit_end[k] = 0.0;
@@ -473,15 +523,21 @@ module dsm_tb;
       slot_header[k] = 1'b0;
       idle_due[k] = 1'b0;
       idle_word[k] = '0;
+      slot_offer_ring[k] = -1;
+      slot_exact[k] = 1'b0;
     end
+    for (int k = 0; k < 64; k++)
+      head_edge_seen[k] = 1'b0;
     for (int k = 0; k < PACKETS; k++) begin
       packet_returned[k] = 1'b0;
       packet_lost[k] = 1'b0;
       packet_dropped[k] = 1'b0;
       packet_payload_sent[k] = 1'b0;
+      packet_tracked[k] = 1'b0;
+      packet_train[k] = 1'b0;
     end
     for (int node = 0; node <= TAIL; node++)
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < 3; k++) begin
         weight_value[node][k] = '0;
         weight_known[node][k] = 1'b0;
         weight_sent[node][k] = '0;
@@ -529,6 +585,40 @@ module dsm_tb;
         else
           transmit_possibly_off = 1'b1;
       end
+  endtask
+
+  // The core's return to idle, seen from the ring
+
+  // Number of the first ring edge after a time. An edge at the same time
+  // still samples the old level.
+  function automatic longint ring_index_after(real at_ns);
+    return ring_cycle + longint'($floor((at_ns - ring_edge_ns) / RING_PERIOD_NS + 0.0001)) + 1;
+  endfunction
+
+  function automatic real ring_time_after(real at_ns);
+    return ring_edge_ns + ($floor((at_ns - ring_edge_ns) / RING_PERIOD_NS + 0.0001) + 1.0) * RING_PERIOD_NS;
+  endfunction
+
+  task automatic core_idle_at(real at_ns, string cause);
+    if (core_holding && ring_rst_n !== 1'b1)
+      note($sformatf("core idle at %0.3f ns after %s, inside the ring reset", at_ns, cause));
+    else if (core_holding)
+      note($sformatf("core idle at %0.3f ns after %s, seen from ring edge %0d after the ring reset",
+                     at_ns, cause, ring_index_after(at_ns) - rise_ring));
+    core_holding = 1'b0;
+    core_idle_ring = ring_index_after(at_ns);
+  endtask
+
+  // First edge after the ring reset that takes a tile write, by the model's table
+  task automatic head_first_edge(output int first);
+    longint idle_edge = core_idle_ring - rise_ring;
+    first = -1;
+    if (idle_edge < 0)
+      idle_edge = 0;
+    if (idle_edge >= head_edges)
+      fail($sformatf("bench: core idle at ring edge %0d after the ring reset, past the head's table", idle_edge));
+    else
+      first = int'(head_rule[HEAD_TABLE + int'(idle_edge)]);
   endtask
 
   // Commit state changes
@@ -611,6 +701,8 @@ module dsm_tb;
       fail($sformatf("status_commit late: %0d samples consumed after commit sample %0d", consumed, tag_sample));
     commits_seen++;
     pulse_cycle = core_cycle;
+    if (core_holding)
+      core_idle_at(core_edge_ns + (head_idle_after_commit - 1) * period_ns, "status_commit");
     note($sformatf("status_commit for commit sample %0d, %0d cycles after it", tag_sample, core_cycle - tag_cycle));
     if (tagged_across_ring_reset)
       note("the commit tagged before the ring reset completes, and counts as the first since it");
@@ -643,16 +735,26 @@ module dsm_tb;
     length_idle = 1'b0;
     length_start_ring = -1;
     add_core_clear(ring_cycle);
+    if (core_holding)
+      core_idle_at(clk_edge_after($realtime) + (head_idle_after_core_reset - 1) * period_ns, "a core reset");
     case (commit_state)
       ARMED: begin
         enter_commit_state(ENDING);
         expected_result = OUTCOME_CANCELLED;
         ending_commit = 1'b0;
       end
+
+      // A commit held across a ring reset has no arm at the tail, so its
+      // cancel is not recorded.
       TAGGED: begin
         enter_commit_state(ENDING);
-        expected_result = OUTCOME_COMMITTED | OUTCOME_CANCELLED;
-        expected_count = -1;
+        if (tagged_across_ring_reset) begin
+          expected_result = OUTCOME_NONE;
+          expected_count = 0;
+        end else begin
+          expected_result = OUTCOME_COMMITTED | OUTCOME_CANCELLED;
+          expected_count = -1;
+        end
         ending_commit = 1'b1;
       end
       default: ;
@@ -684,6 +786,16 @@ module dsm_tb;
     length_refused_expected = 0;
     cancel_late_expected = 0;
     arm_refused_expected = 0;
+
+    // Judge tile writes exactly until the next arm passes the head. A tagged
+    // commit stays in the core until its sample reaches the tiles. Any other
+    // arm ends once the tail's reset has dropped it.
+    head_exact = 1'b1;
+    core_holding = (commit_state == TAGGED);
+    if (!core_holding)
+      core_idle_at(clk_edge_after(ring_time_after($realtime) + (head_arm_drop_edge - 1) * RING_PERIOD_NS)
+                   + (head_idle_after_arm_drop - 1) * period_ns, "the ring reset");
+
     // The core still ends an arm that it holds. An untagged arm is cancelled,
     // a tagged one commits later and counts as the first commit since the
     // reset. An outcome still crossing to the ring may be recorded on either
@@ -899,6 +1011,7 @@ module dsm_tb;
       freeze_slot_seen[slot] = 1'b1;
       if (calibrating && $realtime - period_ns > calibration_tail_ns - 1.0) begin
         control_latency_ns = $realtime - period_ns - calibration_tail_ns;
+        control_latency_edges = edges_after(calibration_tail_ns, $realtime - period_ns);
         calibrating = 1'b0;
         note($sformatf("transmit enable takes %0.1f ns from the tail to the first frozen cycle", control_latency_ns));
       end
@@ -909,6 +1022,41 @@ module dsm_tb;
       end
     end
     run_before = (run === 1'b1);
+  endtask
+
+  // The transmit enable crosses into clk through a synchronizer, so its
+  // latency is a fixed number of clk edges counted from the first edge after
+  // the tail takes it. Counted in ns it drifts with the phase of the clocks.
+  // Edges are whole picoseconds, and an edge at the same time as the tail's
+  // still samples the old value.
+  function automatic real clk_edge_after(real at_ns);
+    return core_edge_ns + ($floor((at_ns - core_edge_ns) / period_ns + 0.0001) + 1.0) * period_ns;
+  endfunction
+
+  function automatic int edges_after(real tail_ns, real edge_ns);
+    return int'((edge_ns - clk_edge_after(tail_ns)) / period_ns);
+  endfunction
+
+  // Count the enabled cycles from a commit sample to the first frozen cycle
+  task automatic watch_mute_freeze(logic run, bit consume);
+    case (freeze_watch)
+      1: if (consume && commit_state == TAGGED && tag_sample == consumed - 1) begin
+        freeze_watch = 2;
+        freeze_count = 0;
+      end
+      2: if (run === 1'b1) begin
+        freeze_count++;
+      end else begin
+        freeze_watch = 0;
+        mute_freeze_seen[(freeze_count < MUTE_WINDOW) ? freeze_count : MUTE_WINDOW] = 1'b1;
+        note($sformatf("freeze %0d enabled cycles after commit sample %0d, aimed at %0d",
+                       freeze_count, tag_sample, freeze_target));
+        if (edges_after(freeze_tail_ns, core_edge_ns - period_ns) != control_latency_edges)
+          note($sformatf("transmit enable took %0d clk edges after the tail, %0d expected",
+                         edges_after(freeze_tail_ns, core_edge_ns - period_ns), control_latency_edges));
+      end
+      default: ;
+    endcase
   endtask
 
   task automatic core_edge();
@@ -956,19 +1104,24 @@ module dsm_tb;
       return;
     end
 
-    // Take the core as out of reset once ready rises, and at the latest
-    // R_CORE_READY cycles after rst_n rose.
+    // Expect ready to rise exactly at edge E_CORE_READY after rst_n rose.
+    // Every release in the bench lies mid-cycle, so the edge is known.
     consume = (run === 1'b1) && (slot == 0);
-    if (core_high >= R_CORE_READY || ready === 1'b1)
+    if (core_high > E_CORE_READY)
       core_out = 1'b1;
     if (core_out && ready !== (!full || consume))
       fail($sformatf("stream_ready %b with the input register %s, %0d cycles after rst_n rose",
                      ready, register_state(), core_high));
     if (!core_out && ready !== 1'b0)
-      fail("stream_ready unknown after rst_n rose");
+      fail($sformatf("stream_ready %b at edge %0d after rst_n rose, expected 0 until it rises at edge %0d",
+                     ready, core_high, E_CORE_READY));
 
-    // Check the run rule
-    settled = core_high > R_CORE_READY + 4;
+    // Check the run rule from the cycle that starts at edge E_CORE_RUN, where
+    // a transmit enable that stayed on through the reset first acts
+    settled = core_high > E_CORE_RUN;
+    if (core_high <= E_CORE_RUN && (run !== 1'b0 || underrun !== 1'b0))
+      fail($sformatf("status_run %b, status_underrun %b at edge %0d after rst_n rose, expected 0 until edge %0d",
+                     run, underrun, core_high, E_CORE_RUN));
     if (run !== 1'b0 && run !== 1'b1)
       fail("status_run unknown");
     if (slot == 0 && !full && run !== 1'b0)
@@ -1001,6 +1154,7 @@ module dsm_tb;
       consumed++;
       samples_total++;
     end
+    watch_mute_freeze(run, consume);
     full = (full && !consume) || transfer;
     if (transfer)
       offered++;
@@ -1130,9 +1284,10 @@ module dsm_tb;
         length_writes++;
       end
       REG_COMMIT: begin
-        if (value == COMMIT_ARM)
+        if (value == COMMIT_ARM) begin
+          head_exact = 1'b0;
           arm_accepted(tail_ns, (driven_packet >= 0) ? packet_plan[driven_packet] : -1);
-        else if (value == COMMIT_CANCEL)
+        end else if (value == COMMIT_CANCEL)
           cancel_accepted(tail_ns);
       end
       REG_STATUS_CLEAR: begin
@@ -1171,9 +1326,13 @@ module dsm_tb;
       if (opcode == OP_WRITE || opcode == OP_READ) begin
         if (hop <= TAIL) begin
           slot_word[index] = {(opcode == OP_WRITE) ? OP_WRITE_DONE : OP_READ_DONE, 5'd0, driven_word[7:0]};
-          if (opcode == OP_WRITE && hop >= 1 && hop <= CHANNELS && address <= 1) begin
+          if (opcode == OP_WRITE && hop >= 1 && hop <= CHANNELS && address <= REG_MUTE) begin
             slot_kind[index] = WORD_WEIGHT_HEADER;
             slot_allowed[index] = head_expectation();
+            slot_offer_ring[index] = ring_cycle;
+            slot_exact[index] = head_exact;
+            if (driven_packet >= 0 && packet_train[driven_packet])
+              train_last_edge = ring_high;
           end
         end else begin
           slot_word[index] = {opcode, 5'(hop - RING_DELAY), driven_word[7:0]};
@@ -1338,11 +1497,14 @@ module dsm_tb;
     logic [15:0] info;
 
     if (hop == 0) begin
-      info = {8'd1, 8'(CHANNELS)};
+      info = {8'd2, 8'(CHANNELS)};
       check_field("INFO", packet, got, (address == 0) ? info : 16'h0000, 16'hFFFF);
     end else if (hop <= CHANNELS) begin
-      if (address > 1)
+      if (address > REG_MUTE)
         check_field("tile register", packet, got, 16'h0000, 16'hFFFF);
+      else if (address == REG_MUTE)
+        check_field($sformatf("MUTE of node %0d", hop), packet, got, weight_value[hop][address],
+                    weight_known[hop][address] ? 16'hFFFF : 16'hFFFE);
       else if (weight_known[hop][address])
         check_field($sformatf("weight of node %0d", hop), packet, got, weight_value[hop][address], 16'hFFFF);
     end else begin
@@ -1358,13 +1520,44 @@ module dsm_tb;
     end
   endtask
 
+  // Apply the model's rule to a write offered after a ring reset, once the
+  // core's return to idle is known
+  task automatic judge_exact(int index, int packet);
+    longint offer_edge = slot_offer_ring[index] - rise_ring;
+    int first;
+    bit train = (packet >= 0) && packet_train[packet];
+    if (train && offer_edge < 64)
+      head_edge_seen[int'(offer_edge)] = 1'b1;
+    if (core_holding) begin
+      slot_allowed[index] = ALLOW_DROPPED;
+      return;
+    end
+    head_first_edge(first);
+    if (first < 0)
+      return;
+    slot_allowed[index] = (offer_edge >= first) ? ALLOW_DONE : ALLOW_DROPPED;
+    if (train) begin
+      if (offer_edge == first - 1)
+        head_before_seen = 1'b1;
+      if (offer_edge == first)
+        head_first_seen = 1'b1;
+      if (first > head_first_latest)
+        head_first_latest = first;
+    end
+  endtask
+
   task automatic check_weight_header(int index, int packet, logic [15:0] got);
     logic [15:0] sent = packet_header[packet];
     logic [2:0] opcode = got[15:13];
     bit done = (got === {OP_WRITE_DONE, 5'd0, sent[7:0]});
     bit dropped = (got === {OP_DROPPED, sent[12:0]});
     string allowed;
+    string offered = "";
 
+    if (slot_exact[index]) begin
+      judge_exact(index, packet);
+      offered = $sformatf(" at ring edge %0d after the ring reset", slot_offer_ring[index] - rise_ring);
+    end
     if (done && (slot_allowed[index] & ALLOW_DONE) != 0) begin
       packet_dropped[packet] = 1'b0;
     end else if (dropped && (slot_allowed[index] & ALLOW_DROPPED) != 0) begin
@@ -1376,7 +1569,8 @@ module dsm_tb;
         allowed = "DROPPED";
       else
         allowed = "WRITE_DONE or DROPPED";
-      fail($sformatf("weight write %04h (packet %0d) came back as %04h, expected %s", sent, packet, got, allowed));
+      fail($sformatf("weight write %04h (packet %0d) offered%s came back as %04h, expected %s",
+                     sent, packet, offered, got, allowed));
       packet_dropped[packet] = dropped;
     end
   endtask
@@ -1420,9 +1614,15 @@ module dsm_tb;
           fail($sformatf("ring_out payload %04h, expected %04h (packet %0d)", word, slot_word[index], packet));
         hop = int'(packet_header[packet][12:8]);
         address = int'(packet_header[packet][7:0]);
-        if (hop >= 1 && hop <= CHANNELS && address <= 1 && !packet_dropped[packet]) begin
-          weight_value[hop][address] = packet_payload[packet];
+        if (hop >= 1 && hop <= CHANNELS && address <= REG_MUTE && !packet_dropped[packet]) begin
+          weight_value[hop][address] = register_value(address, packet_payload[packet]);
           weight_known[hop][address] = 1'b1;
+
+          // A raw write that was taken is the pending value of the next commit
+          if (!packet_tracked[packet]) begin
+            weight_sent[hop][address] = weight_value[hop][address];
+            weight_sent_known[hop][address] = 1'b1;
+          end
         end
         packet_payload_out[packet] = word;
         packet_returned[packet] = 1'b1;
@@ -1442,13 +1642,15 @@ module dsm_tb;
 
   task automatic drive_ring();
     ring_word_t entry;
+    bit discard;
     driven_valid = 1'b0;
     driven_packet = -1;
     driven_payload = 1'b0;
 
-    // Send the first word in the first cycle that the ring certainly takes.
-    // A cut write keeps its words coming through the start of a ring reset.
-    if ((cut_active || (ring_rst_n === 1'b1 && ring_high + 1 >= R_RING_ACCEPT)) && send_queue.size() > 0) begin
+    // Send the first word at edge E_RING_ACCEPT after the rise, where the ring
+    // takes words exactly. A cut write keeps its words coming through the
+    // start of a ring reset.
+    if ((cut_active || (ring_rst_n === 1'b1 && ring_high + 1 >= E_RING_ACCEPT)) && send_queue.size() > 0) begin
       entry = send_queue[0];
       if (entry.gap > 0) begin
         send_queue[0].gap = entry.gap - 1;
@@ -1465,12 +1667,16 @@ module dsm_tb;
       end
     end
 
-    ring_in_valid <= driven_valid;
+    // Offer a word one edge before that, which the ring must discard
+    discard = !driven_valid && ring_rst_n === 1'b1 && ring_high + 1 == E_RING_ACCEPT - 1;
+
+    ring_in_valid <= driven_valid || discard;
     ring_in_data <= driven_valid ? driven_word : 16'(ring_below(65536));
   endtask
 
   task automatic ring_edge();
     ring_cycle++;
+    ring_edge_ns = $realtime;
     record_ring_history();
     if (ring_out_valid === 1'b1)
       last_out_ring = ring_cycle;
@@ -1483,6 +1689,8 @@ module dsm_tb;
       return;
     end
     ring_high++;
+    if (ring_high == 1)
+      rise_ring = ring_cycle - 1;
 
     // Judge ring_out once every node has left reset, R_RING_ACCEPT cycles
     // after the rise at the latest.
@@ -1493,7 +1701,7 @@ module dsm_tb;
     idle_due[int'((ring_cycle + RING_DELAY) % RING_SLOTS)] = ring_judged && !driven_valid && ring_high >= R_RING_ACCEPT;
     idle_word[int'((ring_cycle + RING_DELAY) % RING_SLOTS)] = ring_in_data;
     if (driven_valid) begin
-      if (ring_high >= R_RING_ACCEPT)
+      if (ring_high >= E_RING_ACCEPT)
         accept_ring_word();
       else if (driven_packet >= 0)
         packet_lost[driven_packet] = 1'b1;
@@ -1526,6 +1734,8 @@ module dsm_tb;
     packet_lost[id] = 1'b0;
     packet_dropped[id] = 1'b0;
     packet_payload_sent[id] = 1'b0;
+    packet_tracked[id] = 1'b0;
+    packet_train[id] = 1'b0;
     packet_plan[id] = -1;
     entry.id = id;
     entry.payload = 1'b0;
@@ -1536,12 +1746,23 @@ module dsm_tb;
     send_queue.push_back(entry);
   endtask
 
+  // MUTE holds bit 0 only and reads the other bits as 0
+  function automatic logic [15:0] register_value(int address, logic [15:0] value);
+    return (address == REG_MUTE) ? {15'h0000, value[0]} : value;
+  endfunction
+
   task automatic write_weight(int node, int part, logic [15:0] value);
     int id;
     send_packet(OP_WRITE, node, part, value, 0, 0, id);
-    weight_sent[node][part] = value;
+    packet_tracked[id] = 1'b1;
+    weight_sent[node][part] = register_value(part, value);
     weight_sent_known[node][part] = 1'b1;
     batch.push_back(id);
+  endtask
+
+  // Write a mute with random upper bits, which the tile must ignore
+  task automatic write_mute(int node, bit mute);
+    write_weight(node, REG_MUTE, {15'(ring_below(32768)), mute});
   endtask
 
   function automatic bit weight_differs(int node, logic [31:0] weights);
@@ -1549,24 +1770,38 @@ module dsm_tb;
            || !weight_sent_known[node][1] || weight_sent[node][1] !== weights[15:0];
   endfunction
 
-  // Queue writes of every tile whose pending weight differs from a commit's,
-  // keeping back the last tile that changes when asked.
+  function automatic bit mute_differs(int node, bit mute);
+    return !weight_sent_known[node][REG_MUTE] || weight_sent[node][REG_MUTE][0] !== mute;
+  endfunction
+
+  function automatic bit tile_differs(int segment, int commit, int node);
+    int channel = channel_of_node(node);
+    return weight_differs(node, 32'(commit_of(segment, commit, 3 + channel)))
+           || mute_differs(node, mute_of(segment, commit, channel));
+  endfunction
+
+  // Queue writes of every tile whose pending weight or mute differs from a
+  // commit's, keeping back the last tile that changes when asked.
   task automatic write_weights_of(int segment, int commit, bit hold_last);
     int last = -1;
     logic [31:0] weights;
+    bit mute;
     held_node = -1;
     for (int node = 1; node <= CHANNELS; node++)
-      if (weight_differs(node, 32'(commit_of(segment, commit, 3 + channel_of_node(node)))))
+      if (tile_differs(segment, commit, node))
         last = node;
     for (int node = 1; node <= CHANNELS; node++) begin
       weights = 32'(commit_of(segment, commit, 3 + channel_of_node(node)));
-      if (weight_differs(node, weights)) begin
-        if (hold_last && node == last) begin
-          held_node = node;
-        end else begin
+      mute = mute_of(segment, commit, channel_of_node(node));
+      if (hold_last && node == last) begin
+        held_node = node;
+      end else begin
+        if (weight_differs(node, weights)) begin
           write_weight(node, 0, weights[31:16]);
           write_weight(node, 1, weights[15:0]);
         end
+        if (mute_differs(node, mute))
+          write_mute(node, mute);
       end
     end
   endtask
@@ -1638,6 +1873,58 @@ module dsm_tb;
 
   // Main
 
+  // A run carries out the tests named in +test, separated by commas, each
+  // from its own power-up.
+  string tests [$];
+
+  task automatic split_tests();
+    int start = 0;
+    for (int k = 0; k <= test.len(); k++)
+      if (k == test.len() || test.getc(k) == ",") begin
+        if (k > start)
+          tests.push_back(test.substr(start, k - 1));
+        start = k + 1;
+      end
+    if (tests.size() == 0)
+      fail("no test named");
+  endtask
+
+  task automatic load_head_rule();
+    for (int k = 0; k < HEAD_WORDS; k++)
+      head_rule[k] = '0;
+    $readmemh({`CASES_DIR, "head.hex"}, head_rule);
+    if (head_rule[0] !== 32'h44534D48 || head_rule[6] > HEAD_WORDS - HEAD_TABLE) begin
+      fail($sformatf("%shead.hex is not the head's rule", `CASES_DIR));
+      return;
+    end
+    if (head_rule[1] != E_RING_ACCEPT || head_rule[HEAD_TABLE] != E_RING_ACCEPT)
+      fail($sformatf("the model opens the ring at edge %0d and its table at %0d, the bench at %0d",
+                     head_rule[1], head_rule[HEAD_TABLE], E_RING_ACCEPT));
+    head_idle_after_commit = int'(head_rule[2]);
+    head_idle_after_core_reset = int'(head_rule[3]);
+    head_arm_drop_edge = int'(head_rule[4]);
+    head_idle_after_arm_drop = int'(head_rule[5]);
+    head_edges = int'(head_rule[6]);
+  endtask
+
+  // Stop judging the core until the next power-up, because the new vectors
+  // do not describe the segment that is running.
+  task automatic next_test(string name);
+    core_judged = 1'b0;
+    next_segment = 0;
+    supply_after_reset = 0;
+    stream_mode = STREAM_FULL;
+    step_code.delete();
+    step_first.delete();
+    step_second.delete();
+    step_third.delete();
+    step_fourth.delete();
+    step_fifth.delete();
+    step_sixth.delete();
+    phase_names.delete();
+    load_case(name);
+  endtask
+
   initial begin
     real limit_ns;
     void'($value$plusargs("test=%s", test));
@@ -1645,15 +1932,17 @@ module dsm_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     clock_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     ring_phase_ns = 1.0 + 0.0371 * (seed % 211);
+    ring_edge_ns = ring_phase_ns - RING_PERIOD_NS;
     core_random = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     ring_random = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B);
     plan_random = 32'h0BAD_F00D ^ (seed * 32'hC2B2_AE35);
     clear_state();
-    load_case();
+    split_tests();
+    load_head_rule();
     $display("%s test %s, seed %0d, clk %0.3f ns, ring_clk phase %0.3f ns", stamp(), test, seed, period_ns, ring_phase_ns);
 
-    // Start the watchdog
-    limit_ns = 100000.0;
+    // Start the watchdog, 100 us a test
+    limit_ns = 100000.0 * ((tests.size() > 0) ? tests.size() : 1);
     fork
       begin
         #(limit_ns);
@@ -1662,9 +1951,16 @@ module dsm_tb;
       end
     join_none
 
-    build_test();
     run_clocks();
-    execute();
+    foreach (tests[k]) begin
+      if (finished)
+        break;
+      next_test(tests[k]);
+      note($sformatf("start of test %s", tests[k]));
+      build_test(tests[k]);
+      execute();
+      note($sformatf("end of test %s, %0d errors so far", tests[k], errors));
+    end
     finish_bench();
   end
 

@@ -12,3 +12,8 @@ localparam int R_CORE = 48;
 localparam int R_RING = 12;
 localparam int R_RING_ACCEPT = 8;
 localparam int R_CORE_READY = 7;
+
+// exact release edges for a reset that rises mid-cycle, counted from the rise
+localparam int E_CORE_READY = 6;
+localparam int E_RING_ACCEPT = 7;
+localparam int E_CORE_RUN = 9;

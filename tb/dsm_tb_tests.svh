@@ -41,6 +41,12 @@
   localparam int DO_CUT = 35;
   localparam int DO_EXPECT_COMMIT = 36;
   localparam int DO_CLEAR_UNDERRUN = 37;
+  localparam int DO_FLIP_MUTE = 38;
+  localparam int DO_MUTE_FREEZE = 39;
+  localparam int DO_MUTE_COVERAGE = 40;
+  localparam int DO_HEAD_TRAIN = 41;
+  localparam int DO_HEAD_COVERAGE = 42;
+  localparam int DO_NESTED_RESET = 43;
 
   localparam int WHOLE = -1;
 
@@ -64,22 +70,24 @@
       "reset_ring": return "reset_ring";
       "reset_both": return "reset_both";
       "reset_arm", "reset_length": return "reset_transfer";
+      "mute": return "mute";
+      "reset_held": return "reset_held";
       default: return "";
     endcase
   endfunction
 
-  task automatic load_case();
-    string name = case_of(test);
+  task automatic load_case(string test_name);
+    string name = case_of(test_name);
     for (int k = 0; k < VECTOR_WORDS; k++)
       vectors[k] = '0;
     if (name == "")
       return;
-    $readmemh({"tests/cases/", name, ".hex"}, vectors);
-    if (vectors[0] !== 32'h44534D01 || vectors[1] !== CHANNELS) begin
-      fail($sformatf("tests/cases/%s.hex is not a vector set for %0d channels", name, CHANNELS));
+    $readmemh({`CASES_DIR, name, ".hex"}, vectors);
+    if (vectors[0] !== 32'h44534D02 || vectors[1] !== CHANNELS) begin
+      fail($sformatf("%s%s.hex is not a vector set for %0d channels with mutes", `CASES_DIR, name, CHANNELS));
       return;
     end
-    note($sformatf("vectors tests/cases/%s.hex, %0d segments", name, vectors[2]));
+    note($sformatf("vectors %s%s.hex, %0d segments", `CASES_DIR, name, vectors[2]));
   endtask
 
   // Building a run
@@ -117,7 +125,13 @@
     step(DO_WAIT_RETURNED);
   endfunction
 
+  function automatic void mute_reads();
+    for (int node = 1; node <= CHANNELS; node++)
+      read(node, REG_MUTE);
+  endfunction
+
   function automatic void quiet_reads();
+    mute_reads();
     read(TAIL, REG_STATUS);
     read(TAIL, REG_OVERLOAD);
     read(TAIL, REG_COMMIT);
@@ -323,6 +337,12 @@
     step(DO_WAIT_CYCLES, 200);
     step(DO_EXPECT_OVERLOAD);
     read_back(TAIL, REG_STATUS);
+    phase("unmute a clipping channel at frame start 128");
+    step(DO_POLL_COMMIT);
+    step(DO_WEIGHTS, 0, 1, 0);
+    step(DO_WAIT_BATCH);
+    step(DO_ARM, commit_of(0, 1, 0));
+    step(DO_WAIT_ARMED);
     phase("clear");
     write(TAIL, REG_STATUS_CLEAR, 0);
     step(DO_WAIT_RING, 2 * MARGIN);
@@ -344,6 +364,7 @@
     step(DO_STREAM, STREAM_RANDOM);
     drain(0);
     step(DO_WAIT_CYCLES, 200);
+    step(DO_POLL_COMMIT);
     quiet_reads();
 
     // Held levels put -32768 and -32768 + 2^k on lanes 1 and 2 of every tile.
@@ -364,6 +385,20 @@
     for (int node = 1; node <= CHANNELS; node++) begin
       read(node, 0);
       read(node, 1);
+      read(node, REG_MUTE);
+      read(node, 3 + plan_below(253));
+    end
+    step(DO_WAIT_RETURNED);
+
+    // Only bit 0 of MUTE is kept
+    phase("MUTE with every upper bit set");
+    for (int node = 1; node <= CHANNELS; node++) begin
+      write(node, REG_MUTE, (node % 2) ? 16'hFFFF : 16'hFFFE);
+      read(node, REG_MUTE);
+    end
+    for (int node = 1; node <= CHANNELS; node++) begin
+      write(node, REG_MUTE, (node % 2) ? 16'h0002 : 16'h8001);
+      read(node, REG_MUTE);
     end
     step(DO_WAIT_RETURNED);
     phase("random packets");
@@ -371,7 +406,7 @@
     step(DO_WAIT_RETURNED);
     phase("payload gaps at every tile");
     for (int node = 1; node <= CHANNELS; node++)
-      for (int part = 0; part < 2; part++) begin
+      for (int part = 0; part <= REG_MUTE; part++) begin
         send(OP_WRITE, node, part, plan_below(65536), 0, 2 + plan_below(3));
         send(OP_READ, node, part, 0, 0, 2 + plan_below(3));
       end
@@ -400,12 +435,12 @@
     step(DO_CUT, 1, 0, 1);
     read_back(1, 0);
     for (int node = 1; node <= CHANNELS; node++)
-      for (int part = 0; part < 2; part++) begin
+      for (int part = 0; part <= REG_MUTE; part++) begin
         step(DO_CUT, node, part, 0);
         read_back(node, part);
       end
     for (int node = 1; node <= CHANNELS; node++)
-      read(node, node % 2);
+      read(node, node % 3);
     quiet_reads();
   endfunction
 
@@ -433,6 +468,7 @@
     phase("length sent again after the reset, commit in the second frame");
     step(DO_POLL_LENGTH);
     read_back(TAIL, REG_FRAME_LENGTH);
+    mute_reads();
     step(DO_WEIGHTS, 2, 0, 0);
     step(DO_WAIT_BATCH);
     arm_frozen(2, 0);
@@ -477,12 +513,14 @@
     read(0, 0);
     read(1, 0);
     read(CHANNELS, 1);
+    read(node_of_channel(0), REG_MUTE);
     read(TAIL, REG_FRAME_LENGTH);
     read(TAIL, REG_CONTROL);
     read(TAIL, REG_COMMIT);
     step(DO_RING_RESET, R_RING);
     step(DO_WAIT_RETURNED);
     step(DO_EXPECT_COMMIT, OUTCOME_NONE, 0);
+    mute_reads();
     step(DO_WAIT_CYCLES, 100);
     write(TAIL, REG_CONTROL, 1);
 
@@ -498,12 +536,16 @@
     step(DO_WAIT_BATCH);
     step(DO_TAG_FREEZE);
     write(node_of_channel(0), 0, 16'h5A5A);
+    step(DO_FLIP_MUTE, node_of_channel(15));
     step(DO_RING_RESET, R_RING);
     step(DO_WAIT_RETURNED);
     read_back(TAIL, REG_COMMIT);
     write(TAIL, REG_CONTROL, 1);
     write(node_of_channel(0), 1, 16'hA5A5);
+    step(DO_FLIP_MUTE, node_of_channel(0));
+    step(DO_FLIP_MUTE, node_of_channel(4));
     step(DO_WAIT_RETURNED);
+    mute_reads();
     step(DO_WAIT_RING, 10);
     read_back(TAIL, REG_COMMIT);
     step(DO_STREAM, STREAM_RANDOM);
@@ -555,6 +597,10 @@
     step(DO_WAIT_CYCLES, 4);
     step(DO_RING_RESET, R_RING);
     step(DO_WAIT_CORE_RESET);
+
+    // The first words after the ring reset are not tile writes, which
+    // test=reset_accept checks on its own.
+    read_back(0, 0);
     initial_commit(2, 1'b1);
     drain(2);
     step(DO_POLL_COMMIT);
@@ -652,10 +698,236 @@
     finish_transfer_run();
   endfunction
 
-  task automatic build_test();
+  function automatic void plan_mute();
+    int sweep_first = 7;
+    int sample;
+    step(DO_STREAM, STREAM_FULL);
+    phase("program, two tiles muted from the first commit");
+    initial_commit(0, 1'b1, commit_of(0, 1, 1) + HOLD);
+    step(DO_CALIBRATE);
+    step(DO_STREAM, STREAM_RANDOM);
+    step(DO_POLL_COMMIT);
+    mute_reads();
+
+    phase("mute and unmute in traffic");
+    arm_flowing(0, 1, commit_of(0, 2, 1) + HOLD);
+    settle_commit(0, 1);
+    phase("mute and unmute in stalls of every length");
+    step(DO_STREAM, STREAM_STALLS);
+    arm_flowing(0, 2, commit_of(0, 3, 1));
+    settle_commit(0, 2);
+
+    phase("armed with transmission off in mid-frame");
+    step(DO_STREAM, STREAM_RANDOM);
+    hold_at(commit_of(0, 3, 1));
+    write(TAIL, REG_CONTROL, 0);
+    step(DO_WEIGHTS, 0, 3, 0);
+    step(DO_WAIT_BATCH);
+    step(DO_ARM, commit_of(0, 3, 0));
+    step(DO_WAIT_ARMED);
+    step(DO_WAIT_CYCLES, 300);
+    write(TAIL, REG_CONTROL, 1);
+    step(DO_SUPPLY, commit_of(0, 4, 1));
+    settle_commit(0, 3);
+
+    phase("armed with transmission off, then frame_sync");
+    hold_at(commit_of(0, 4, 1));
+    write(TAIL, REG_CONTROL, 0);
+    step(DO_WEIGHTS, 0, 4, 0);
+    step(DO_WAIT_BATCH);
+    step(DO_ARM, commit_of(0, 4, 0));
+    step(DO_WAIT_ARMED);
+    step(DO_SYNC);
+    step(DO_WAIT_CYCLES, 200);
+    write(TAIL, REG_CONTROL, 1);
+    step(DO_SUPPLY, commit_of(0, 4, 0) + 10);
+    settle_commit(0, 4);
+
+    // Frame start 396 follows with no commit.
+    phase("cancelled arm");
+    hold_at(commit_of(0, 4, 0) + 10);
+    step(DO_WEIGHTS, 0, 5, 1);
+    step(DO_WAIT_BATCH);
+    step(DO_ARM, -1);
+    step(DO_WAIT_ARMED);
+    write(TAIL, REG_COMMIT, COMMIT_CANCEL);
+    step(DO_POLL_COMMIT);
+    mute_reads();
+    step(DO_STREAM, STREAM_RANDOM);
+
+    // The last tile's mute is written right before the arm and must be taken.
+    phase("mute writes from the arm to the acknowledge");
+    hold_at(commit_of(0, 5, 1));
+    step(DO_WEIGHTS, 0, 5, 1);
+    step(DO_HELD, 0, 5);
+    step(DO_ARM, commit_of(0, 5, 0));
+    step(DO_FLIP_MUTE, node_of_channel(1));
+    step(DO_WAIT_ARMED);
+    step(DO_WAIT_BATCH);
+    step(DO_FLIP_MUTE, node_of_channel(2));
+
+    // Tile addresses above MUTE are not dropped
+    write(node_of_channel(5), REG_MUTE + 1, 16'h0001);
+    write(node_of_channel(6), 8'hFF, 16'h0001);
+    step(DO_SYNC);
+    step(DO_FLIP_MUTE, node_of_channel(3));
+    step(DO_TAG_FREEZE);
+    step(DO_FLIP_MUTE, node_of_channel(4));
+    mute_reads();
+    step(DO_WAIT_RETURNED);
+    write(TAIL, REG_CONTROL, 1);
+    step(DO_SUPPLY, commit_of(0, 6, 1));
+    settle_commit(0, 5);
+    step(DO_CHECK_TAG_HELD);
+    mute_reads();
+
+    // The pending mutes then pass frame start 556 with no commit.
+    phase("refused arm");
+    hold_at(commit_of(0, 6, 1));
+    step(DO_WEIGHTS, 0, 6, 0);
+    step(DO_WAIT_BATCH);
+    step(DO_ARM, commit_of(0, 6, 0));
+    step(DO_ARM, -1);
+    step(DO_WAIT_ARMED);
+    step(DO_SYNC);
+    step(DO_SUPPLY, commit_of(0, 6, 0) + 10);
+    settle_commit(0, 6);
+    read_back(TAIL, REG_COMMIT);
+    write(TAIL, REG_STATUS_CLEAR, 1);
+    step(DO_WEIGHTS, 0, sweep_first, 0);
+    step(DO_WAIT_BATCH);
+    mute_reads();
+
+    phase("freeze in each cycle from the commit sample to the drive pins");
+    for (int k = 0; k < MUTE_WINDOW; k++) begin
+      sample = commit_of(0, sweep_first + k, 0);
+      hold_at(sample);
+      step(DO_WEIGHTS, 0, sweep_first + k, 0);
+      step(DO_WAIT_BATCH);
+      step(DO_ARM, sample);
+      step(DO_WAIT_ARMED);
+      step(DO_SYNC);
+      step(DO_MUTE_FREEZE, k);
+      step(DO_SUPPLY, sample + 8);
+      settle_commit(0, sweep_first + k);
+    end
+
+    phase("drain");
+    drain(0);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
+    step(DO_MUTE_COVERAGE);
+  endfunction
+
+  // Tile writes as the first words that the ring certainly takes after a
+  // ring reset, with no arm anywhere
+  function automatic void plan_reset_accept();
+    phase("weights and mutes of every tile");
+    step(DO_RANDOM_WEIGHTS);
+    step(DO_WAIT_BATCH);
+    step(DO_POLL_COMMIT);
+    phase("MUTE write first after a ring reset");
+    step(DO_RING_RESET, R_RING);
+    step(DO_FLIP_MUTE, 1);
+    step(DO_WAIT_RETURNED);
+    read_back(1, REG_MUTE);
+    phase("weight write first after a ring reset");
+    step(DO_RING_RESET, R_RING);
+    write(CHANNELS, 0, 16'h1234);
+    step(DO_WAIT_RETURNED);
+    read_back(CHANNELS, 0);
+  endfunction
+
+  // Ring resets on commits that the core holds, and core resets inside ring
+  // resets. Tile writes start at the first edge that the ring takes, and the
+  // model's rule judges each one.
+  function automatic void plan_reset_held();
+    // hold points of the cancelled arms, between frame starts 256 and 288 of the vectors
+    int cancelled_at [2] = '{270, 275};
+    int next_hold;
+    step(DO_STREAM, STREAM_FULL);
+    phase("program");
+    initial_commit(0, 1'b1, commit_of(0, 1, 1));
+    step(DO_CALIBRATE);
+    step(DO_POLL_COMMIT);
+
+    // The lead puts CONTROL at different edges of the train, and leads 0 and 1
+    // offer the writes around the opening on opposite edges.
+    for (int commit = 1; commit <= 4; commit++) begin
+      next_hold = (commit < 4) ? commit_of(0, commit + 1, 1) : cancelled_at[0];
+      phase($sformatf("ring reset on tagged commit %0d, writes from edge %0d, lead %0d",
+                      commit, E_RING_ACCEPT, commit - 1));
+      hold_at(commit_of(0, commit, 1));
+      step(DO_WEIGHTS, 0, commit, 0);
+      step(DO_ARM, commit_of(0, commit, 0));
+      step(DO_WAIT_ARMED);
+      step(DO_WAIT_BATCH);
+      step(DO_TAG_FREEZE);
+      step(DO_SUPPLY, next_hold);
+      step(DO_RING_RESET, R_RING);
+      step(DO_HEAD_TRAIN, commit - 1);
+      step(DO_WAIT_RETURNED);
+      settle_commit(0, commit);
+      step(DO_CHECK_TAG_HELD);
+      step(DO_EXPECT_COMMIT, OUTCOME_COMMITTED, 1);
+    end
+    step(DO_HEAD_COVERAGE);
+
+    // The pending weights are those of the last commit, which neither
+    // cancelled arm may take.
+    step(DO_WEIGHTS, 0, 5, 0);
+    step(DO_WAIT_BATCH);
+    for (int offset = 0; offset < 2; offset++) begin
+      phase($sformatf("ring reset on an arm before its tag, tile write at edge %0d", E_RING_ACCEPT + offset));
+      hold_at(cancelled_at[offset]);
+      step(DO_ARM, -1);
+      step(DO_WAIT_ARMED);
+      step(DO_RING_RESET, R_RING);
+      step(DO_FLIP_MUTE, node_of_channel(3 + offset), offset);
+      step(DO_WAIT_RETURNED);
+      step(DO_POLL_COMMIT);
+      step(DO_EXPECT_COMMIT, OUTCOME_CANCELLED, 0);
+      write(TAIL, REG_CONTROL, 1);
+    end
+
+    phase("commit after the cancelled arms");
+    arm_frozen(0, 5);
+    settle_commit(0, 5);
+    drain(0);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
+
+    phase($sformatf("core reset inside a ring reset, tile write at edge %0d", E_RING_ACCEPT));
+    step(DO_NESTED_RESET, 1, 0, 5);
+    step(DO_FLIP_MUTE, node_of_channel(6), 0);
+    step(DO_WAIT_RETURNED);
+    read_back(node_of_channel(6), REG_MUTE);
+    step(DO_EXPECT_COMMIT, OUTCOME_NONE, 0);
+    initial_commit(1, 1'b1, commit_of(1, 1, 1));
+    step(DO_POLL_COMMIT);
+
+    phase($sformatf("core reset inside a ring reset on a tagged commit, tile write at edge %0d", E_RING_ACCEPT));
+    hold_at(commit_of(1, 1, 1));
+    step(DO_WEIGHTS, 1, 1, 0);
+    step(DO_ARM, commit_of(1, 1, 0));
+    step(DO_WAIT_ARMED);
+    step(DO_WAIT_BATCH);
+    step(DO_TAG_FREEZE);
+    step(DO_NESTED_RESET, 2, 0, 5);
+    step(DO_FLIP_MUTE, node_of_channel(9), 0);
+    step(DO_WAIT_RETURNED);
+    step(DO_POLL_COMMIT);
+    step(DO_EXPECT_COMMIT, OUTCOME_NONE, 0);
+    initial_commit(2, 1'b1);
+    drain(2);
+    step(DO_POLL_COMMIT);
+    quiet_reads();
+  endfunction
+
+  task automatic build_test(string name);
     step(DO_POWER_UP);
     read_back(0, 0);
-    case (test)
+    case (name)
       "workload": plan_workload();
       "accept": plan_accept();
       "commit": plan_commit();
@@ -666,7 +938,10 @@
       "reset_both": plan_reset_both();
       "reset_arm": plan_reset_arm();
       "reset_length": plan_reset_length();
-      default: fail($sformatf("unknown test %s", test));
+      "mute": plan_mute();
+      "reset_accept": plan_reset_accept();
+      "reset_held": plan_reset_held();
+      default: fail($sformatf("unknown test %s", name));
     endcase
     step(DO_WAIT_RETURNED);
     step(DO_WAIT_CYCLES, D_DRIVE + D_OVERLOAD + 8);
@@ -829,8 +1104,8 @@
     end
     old_value = weight_value[node][part];
     new_value = 16'(ring_below(65536));
-    if (new_value == old_value)
-      new_value = ~old_value;
+    if (register_value(part, new_value) == old_value)
+      new_value = ~new_value;
 
     // Queue fillers that keep ring_out busy, then the write
     cut_active = 1'b1;
@@ -883,8 +1158,8 @@
       fail($sformatf("coverage: the payload for node %0d reached it %0d cycles from its reset", node, reach - reset_ring));
     end
 
-    // Expect the old weight unless the payload arrived before the reset
-    weight_value[node][part] = written ? new_value : old_value;
+    // Expect the old value unless the payload arrived before the reset
+    weight_value[node][part] = written ? register_value(part, new_value) : old_value;
     weight_known[node][part] = 1'b1;
     weight_sent[node][part] = weight_value[node][part];
     weight_sent_known[node][part] = 1'b1;
@@ -923,9 +1198,9 @@
       // tile registers
       hop = 1 + ring_below(CHANNELS);
       if (ring_below(3) != 0)
-        address = ring_below(2);
-      if (opcode == OP_WRITE && address <= 1) begin
-        weight_sent[hop][address] = payload;
+        address = ring_below(3);
+      if (opcode == OP_WRITE && address <= REG_MUTE) begin
+        weight_sent[hop][address] = register_value(address, payload);
         weight_sent_known[hop][address] = 1'b1;
       end
     end else if (choice < 8) begin
@@ -1003,6 +1278,133 @@
       fail($sformatf("COMMIT_STATUS %04h, expected busy 0, %s and count %0d", value, outcome_names(outcome), count));
   endtask
 
+  // Write the opposite of a tile's pending mute
+  task automatic flip_mute(int node, int gap = 0);
+    int id;
+    bit mute = weight_sent[node][REG_MUTE][0];
+    send_packet(OP_WRITE, node, REG_MUTE, {15'(ring_below(32768)), !mute}, gap, 0, id);
+    note($sformatf("MUTE %0d to node %0d queued as packet %0d, pending mute %0d", !mute, node, id, mute));
+  endtask
+
+  // Freeze the stream with the transmit enable a given number of enabled
+  // cycles after the commit sample, which is released at the matching edge.
+  // The samples that follow it run at full rate up to the freeze.
+  task automatic mute_freeze(int offset);
+    int guard = 0;
+    int id;
+    real freeze_ns;
+    if (control_latency_ns < 0.0 || commit_state != ARMED || consumed != supply_limit) begin
+      fail("bench: no transmit enable latency, no arm or no held stream for the mute freeze");
+      return;
+    end
+    stream_mode = STREAM_FULL;
+    send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0000, 0, 0, id);
+    wait_sent(id);
+    freeze_tail_ns = $realtime + TAIL * RING_PERIOD_NS;
+    freeze_ns = clk_edge_after(freeze_tail_ns) + control_latency_edges * period_ns;
+    release_to = consumed + offset / 4 + 2;
+    release_ns = freeze_ns - (offset + 2) * period_ns;
+    freeze_target = offset;
+    freeze_watch = 1;
+    while (freeze_watch != 0 && !finished) begin
+      @(core_tick);
+      guard_tick(guard, "the freeze after the commit sample");
+    end
+    send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0001, 0, 0, id);
+  endtask
+
+  // One tile write of a train: a weight part or the opposite of the pending
+  // mute, so that a write taken under the held commit would change it
+  task automatic train_write(int count, int gap);
+    int id;
+    int node = 1 + (5 * count) % CHANNELS;
+    int part = count % 3;
+    logic [15:0] value = 16'(ring_below(65536));
+    if (part == REG_MUTE)
+      value[0] = !weight_sent[node][REG_MUTE][0];
+    else if (weight_sent_known[node][part] && value == weight_sent[node][part])
+      value = ~value;
+    send_packet(OP_WRITE, node, part, value, gap, 0, id);
+    packet_train[id] = 1'b1;
+  endtask
+
+  // Offer tile writes back to back from the first edge that the ring takes
+  // after a ring reset on a held commit, with the CONTROL write that lets the
+  // commit end. Lead 0 writes CONTROL first, lead 1 leaves an edge behind it,
+  // and leads 2 and 3 put a tile write at the first and second edge ahead of
+  // it. The train stops two edges past the first edge that the rule opens.
+  task automatic head_train(int lead);
+    int guard = 0;
+    int count = 0;
+    int gap = 0;
+    int first = -1;
+    int id;
+    if (!core_holding || send_queue.size() > 0) begin
+      fail("bench: no held commit or a busy ring for the train");
+      return;
+    end
+    train_last_edge = -1;
+    if (lead >= 2) begin
+      train_write(count, lead - 2);
+      count++;
+    end
+    send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0001, 0, 0, id);
+    gap = (lead == 1) ? 1 : 0;
+    while (!finished) begin
+      if (!core_holding && first < 0)
+        head_first_edge(first);
+      if (first >= 0 && train_last_edge >= first + 2)
+        break;
+      if (send_queue.size() < 2) begin
+        train_write(count, gap);
+        count++;
+        gap = 0;
+      end
+      @(ring_tick);
+      guard_tick(guard, "the held commit to end");
+    end
+    note($sformatf("train of %0d tile writes, first edge that takes one %0d, last offered at %0d",
+                   count, first, train_last_edge));
+  endtask
+
+  task automatic check_head_coverage();
+    string seen = "";
+    for (int edge_number = E_RING_ACCEPT; edge_number <= head_first_latest && edge_number < 64; edge_number++) begin
+      seen = {seen, head_edge_seen[edge_number] ? "1" : "0"};
+      if (!head_edge_seen[edge_number])
+        fail($sformatf("coverage: no tile write at ring edge %0d after a ring reset on a held commit", edge_number));
+    end
+    note($sformatf("tile writes at ring edges %0d to %0d after the ring resets: %s", E_RING_ACCEPT, head_first_latest, seen));
+    if (head_first_latest == 0)
+      fail("coverage: no held commit ended in a train");
+    if (!head_before_seen || !head_first_seen)
+      fail($sformatf("coverage: writes at the last dropping edge %0d, at the first taking edge %0d",
+                     head_before_seen, head_first_seen));
+  endtask
+
+  // Reset the core inside a ring reset, both at their minimum length. The core
+  // reset falls a given number of ring edges after the ring reset.
+  task automatic nested_reset(int delay);
+    fork
+      ring_reset(R_RING);
+      begin
+        @(posedge ring_clk);
+        repeat (delay) @(posedge ring_clk);
+        core_reset(R_CORE);
+      end
+    join
+  endtask
+
+  task automatic check_mute_coverage();
+    string seen = "";
+    for (int k = 0; k < MUTE_WINDOW; k++) begin
+      seen = {seen, mute_freeze_seen[k] ? "1" : "0"};
+      if (!mute_freeze_seen[k])
+        fail($sformatf("coverage: no freeze %0d enabled cycles after a commit sample", k));
+    end
+    note($sformatf("freezes after 0 to %0d enabled cycles of a commit sample: %s", MUTE_WINDOW - 1, seen));
+  endtask
+
   task automatic check_coverage();
     note($sformatf("stalls of 1, 2, 3, 4, 5+ cycles: %0d %0d %0d %0d %0d, back to back %0d, long %0d",
                    stalls_by_length[1], stalls_by_length[2], stalls_by_length[3], stalls_by_length[4],
@@ -1078,11 +1480,14 @@
         DO_WAIT_RING: repeat (first) @(ring_tick);
         DO_SEND: send_packet(3'(first), second, third, 16'(step_fourth[k]), step_fifth[k], step_sixth[k], id);
         DO_WEIGHTS: write_weights_of(first, second, third[0]);
+        // The held tile's mute goes last, right before the arm
         DO_HELD:
           if (held_node > 0) begin
             weights = 32'(commit_of(first, second, 3 + channel_of_node(held_node)));
             write_weight(held_node, 0, weights[31:16]);
             write_weight(held_node, 1, weights[15:0]);
+            if (mute_differs(held_node, mute_of(first, second, channel_of_node(held_node))))
+              write_mute(held_node, mute_of(first, second, channel_of_node(held_node)));
             held_node = -1;
           end
         DO_ARM: begin
@@ -1195,7 +1600,18 @@
           for (int node = 1; node <= CHANNELS; node++) begin
             write_weight(node, 0, 16'(ring_below(65536)));
             write_weight(node, 1, 16'(ring_below(65536)));
+            write_weight(node, REG_MUTE, 16'(ring_below(65536)));
           end
+        DO_FLIP_MUTE: flip_mute(first, second);
+        DO_MUTE_FREEZE: mute_freeze(first);
+        DO_MUTE_COVERAGE: check_mute_coverage();
+        DO_HEAD_TRAIN: head_train(first);
+        DO_HEAD_COVERAGE: check_head_coverage();
+        DO_NESTED_RESET: begin
+          next_segment = first;
+          supply_after_reset = limit_of(second);
+          nested_reset(third);
+        end
         default: fail($sformatf("bench: unknown step %0d", step_code[k]));
       endcase
     end

@@ -13,7 +13,10 @@ import dsm_model as model
 
 CHANNELS = 16
 CASES = os.path.join(ROOT, "tests", "cases")
-FORMAT = 0x44534D01
+FORMAT = 0x44534D02
+
+# words of the bench's vector memory
+VECTOR_WORDS = 131072
 
 # The bench keeps the stream at most HOLD samples past an arm point until the
 # arm or length write has left for the ring, and SPREAD more samples can be
@@ -38,8 +41,8 @@ class Segment:
     def length(self, write_at, value):
         self.lengths.append((write_at, value))
 
-    def commit(self, s0, arm_at, method, weights):
-        self.commits.append((s0, arm_at, method, weights))
+    def commit(self, s0, arm_at, method, weights, mutes=()):
+        self.commits.append((s0, arm_at, method, weights, frozenset(mutes)))
 
 
 def to_word(value):
@@ -115,7 +118,7 @@ def frame_starts(segment):
 
 
 def check_commits(segment, starts):
-    for s0, arm_at, method, _ in segment.commits:
+    for s0, arm_at, method, _, _ in segment.commits:
         first = model.commit_sample(starts, arm_at)
         if method == "flowing":
             latest = model.commit_sample(starts, arm_at + HOLD + SPREAD)
@@ -125,10 +128,26 @@ def check_commits(segment, starts):
             raise ValueError(f"commit planned at {s0} lands at {first} or {latest}")
 
 
-def expected_groups(segment):
+# Give every channel whose mutes differ from the rest of its stream a stream
+# of its own, with the same weights, so that the vectors hold a group a stream.
+def mute_streams(segment):
+    keys = []
+    channel_map = []
+    for channel in range(CHANNELS):
+        pattern = tuple(channel in mutes for _, _, _, _, mutes in segment.commits)
+        key = (segment.stream_map[channel], pattern)
+        if key not in keys:
+            keys.append(key)
+        channel_map.append(keys.index(key))
+    return keys, channel_map
+
+
+def expected_groups(segment, keys):
     count = len(segment.samples)
-    commits = [(s0, weights) for s0, _, _, weights in segment.commits]
-    groups = model.simulate(segment.samples, commits, segment.streams, 4 * count)
+    commits = []
+    for index, (s0, _, _, weights, _) in enumerate(segment.commits):
+        commits.append((s0, [weights[base] for base, _ in keys], [pattern[index] for _, pattern in keys]))
+    groups = model.simulate(segment.samples, commits, len(keys), 4 * count)
     words = []
     clipped = []
     for stream in groups:
@@ -141,17 +160,21 @@ def expected_groups(segment):
 def segment_words(segment, base):
     starts = frame_starts(segment)
     check_commits(segment, starts)
-    expected, clipped = expected_groups(segment)
+    keys, channel_map = mute_streams(segment)
+    expected, stream_clipped = expected_groups(segment, keys)
     count = len(segment.samples)
 
+    # clipping by channel, as the callers check it
+    clipped = [stream_clipped[channel_map[channel]] for channel in range(CHANNELS)]
+
     samples = [(to_word(i) << 16) | to_word(q) for i, q in segment.samples]
-    channel_map = list(segment.stream_map)
     commits = []
-    for s0, arm_at, method, weights in segment.commits:
+    for s0, arm_at, method, weights, mutes in segment.commits:
         commits += [s0, arm_at, 1 if method == "flowing" else 0]
         for channel in range(CHANNELS):
             w_i, w_q = weights[segment.stream_map[channel]]
             commits.append((to_word(w_i) << 16) | to_word(w_q))
+        commits.append(sum(1 << channel for channel in mutes))
     lengths = []
     for write_at, value in segment.lengths:
         lengths += [write_at, value]
@@ -167,7 +190,7 @@ def segment_words(segment, base):
     header = [
         count,
         segment.frame_length,
-        segment.streams,
+        len(keys),
         4 * count,
         len(segment.commits),
         len(starts),
@@ -194,11 +217,14 @@ def write_case(name, segments):
         clipped.append(segment_clipped)
         bodies.append(body)
         base += len(body)
+        muted = sorted(set().union(*[mutes for *_, mutes in segment.commits]))
         summary.append(f"{len(segment.samples)} samples, {len(segment.commits)} commits, "
-                       f"{len(starts)} frame starts")
+                       f"{len(starts)} frame starts, channels muted at some commit: {muted}")
     words += offsets
     for body in bodies:
         words += body
+    if len(words) > VECTOR_WORDS:
+        raise ValueError(f"{name}: {len(words)} words, the bench holds {VECTOR_WORDS}")
 
     path = os.path.join(CASES, name + ".hex")
     with open(path, "w") as handle:
@@ -237,7 +263,7 @@ def case_traffic():
     for channel in (4, 11):
         first[channel] = weight(0.995, rng.uniform(-math.pi, math.pi))
     segment.commit(0, 0, "frozen", first)
-    segment.commit(288, 196, "flowing", second)
+    segment.commit(288, 196, "flowing", second, mutes=(0, 6, 13))
     clipped = write_case("traffic", [segment])
     assert clipped[0][4] and clipped[0][11] and not clipped[0][0]
 
@@ -253,16 +279,16 @@ def case_commit():
 
     # armed while frozen on a frame start, tag then frozen in flight
     weights = changed(weights, (0, 1), rng)
-    segment.commit(80, 80, "frozen", weights)
+    segment.commit(80, 80, "frozen", weights, mutes=(0, 7))
 
     # no frame_sync, armed early in a frame
     weights = changed(weights, (2, 3), rng)
-    segment.commit(240, 162, "flowing", weights)
+    segment.commit(240, 162, "flowing", weights, mutes=(7, 12))
 
     # frame_sync while frozen starts the frame at the next sample
     segment.sync(270)
     weights = changed(weights, (0, 2), rng)
-    segment.commit(270, 270, "frozen", weights)
+    segment.commit(270, 270, "frozen", weights, mutes=(0, 12))
 
     # new length from the frame after the write
     segment.length(272, 47)
@@ -292,7 +318,7 @@ def negation_corners():
 
 def check_lane_corners(segment):
     count = len(segment.samples)
-    commits = [(s0, weights) for s0, _, _, weights in segment.commits]
+    commits = [(s0, weights) for s0, _, _, weights, _ in segment.commits]
     detail = model.simulate_detail(segment.samples, commits, segment.streams, 4 * count)
 
     # count each corner at the negation inputs of every stream
@@ -306,20 +332,44 @@ def check_lane_corners(segment):
     print(f"  negation corners: {len(NEGATION_CORNERS)} lane values on lanes 1 and 2 of every stream", flush=True)
 
 
+# Channels muted from the first commit on, one on each clipping stream
+OVERLOAD_MUTED = (0, 10, 13)
+
+
+# A muted channel must clip inside the tile while its drive shows nothing.
+def check_muted_clip(segment, channels):
+    count = len(segment.samples)
+    s0, _, _, weights, _ = segment.commits[0]
+    s1 = segment.commits[1][0]
+    plain = model.simulate(segment.samples, [(s0, weights)], segment.streams, 4 * count)
+    for channel in channels:
+        stream = plain[segment.stream_map[channel]]
+        hidden = sum(1 for group in stream[1:model.first_muted_group(s1)] if group[4])
+        if hidden == 0:
+            raise ValueError(f"muted channel {channel} never clips inside the tile")
+        print(f"  muted channel {channel}: {hidden} clipping groups hidden by the mute", flush=True)
+
+
 def case_overload():
     rng = random.Random(303)
     streams = 4
-    channel_map = [3, 0, 3, 1, 3, 2, 3, 3, 0, 3, 1, 3, 3, 2, 3, 3]
+    channel_map = [0, 3, 3, 1, 3, 2, 3, 3, 0, 3, 1, 3, 3, 2, 3, 3]
     segment = Segment(full_scale(rng, 200), 127, streams, channel_map)
     # Quarter-scale parts make many sums a rounding tie in the weight stage.
     weights = [(32767, 0), (-32768, 0), (0, -32768), (8192, -8192)]
-    segment.commit(0, 0, "frozen", weights)
+    segment.commit(0, 0, "frozen", weights, mutes=OVERLOAD_MUTED)
+
+    # channel 0 clips again once unmuted, channel 3 is muted while it clips
+    segment.commit(128, 100, "frozen", weights, mutes=(3, 10, 13))
 
     # held levels after a core reset, one weight on every channel
     corners = Segment(negation_corners(), 127, 1, [0] * CHANNELS)
     corners.commit(0, 0, "frozen", [CORNER_WEIGHT])
     clipped = write_case("overload", [segment, corners])
-    assert all(clipped[0][stream] for stream in range(3)) and not clipped[0][3]
+    clipping = [channel for channel in range(CHANNELS) if channel_map[channel] != 3 and channel not in (10, 13)]
+    assert all(clipped[0][channel] for channel in clipping) and not clipped[0][1]
+    assert not clipped[0][10] and not clipped[0][13]
+    check_muted_clip(segment, OVERLOAD_MUTED)
     check_lane_corners(corners)
 
 
@@ -333,20 +383,21 @@ def case_reset_core():
 
     # traffic, then a reset while the stream is offered
     first = Segment(tones(rng, 60, 16000), 31, streams, channel_map)
-    first.commit(0, 0, "frozen", weights)
+    first.commit(0, 0, "frozen", weights, mutes=(0, 6))
 
-    # active weights are 0 until the next commit
+    # active weights are 0 and the active mute clear until the next commit
     second = Segment(tones(rng, 40, 16000), 31, streams, channel_map)
 
-    # after a reset that cancelled an arm, zero weights until the new commit
+    # after a reset that cancelled an arm, zero weights until the new commit,
+    # which takes the pending mutes again
     weights = changed(weights, (0, 3), rng)
     third = Segment(tones(rng, 60, 16000), 31, streams, channel_map)
-    third.commit(32, 20, "frozen", weights)
+    third.commit(32, 20, "frozen", weights, mutes=(0, 6, 11))
 
     # after a long reset
     weights = changed(weights, (1, 2), rng)
     fourth = Segment(tones(rng, 60, 16000), 31, streams, channel_map)
-    fourth.commit(0, 0, "frozen", weights)
+    fourth.commit(0, 0, "frozen", weights, mutes=(6,))
     write_case("reset_core", [first, second, third, fourth])
 
 
@@ -357,19 +408,19 @@ def case_reset_ring():
     streams = 4
     segment = Segment(tones(rng, 400, 16000), 95, streams, spread_map(streams))
     weights = random_weights(rng, streams)
-    segment.commit(0, 0, "frozen", weights)
+    segment.commit(0, 0, "frozen", weights, mutes=(0, 10))
 
-    # the core keeps its length across the ring reset
+    # the core keeps its length and the tiles their mutes across the ring reset
     weights = changed(weights, (0, 1), rng)
-    segment.commit(192, 100, "flowing", weights)
+    segment.commit(192, 100, "flowing", weights, mutes=(0, 4, 10))
 
     # tagged, then the ring is reset while the tag is in flight
     weights = changed(weights, (2, 3), rng)
-    segment.commit(288, 288, "frozen", weights)
+    segment.commit(288, 288, "frozen", weights, mutes=(0, 10, 15))
 
     # writes after the head has opened again
     weights = changed(weights, (0, 2), rng)
-    segment.commit(384, 320, "frozen", weights)
+    segment.commit(384, 320, "frozen", weights, mutes=(0, 15))
     write_case("reset_ring", [segment])
 
 
@@ -381,9 +432,9 @@ def case_reset_both():
     channel_map = spread_map(streams)
     weights = random_weights(rng, streams)
     segments = []
-    for count in (60, 80, 80):
+    for count, mutes in ((60, (0, 3)), (80, (0, 3)), (80, (3, 8))):
         segment = Segment(tones(rng, count, 16000), 31, streams, channel_map)
-        segment.commit(0, 0, "frozen", weights)
+        segment.commit(0, 0, "frozen", weights, mutes=mutes)
         segments.append(segment)
     write_case("reset_both", segments)
 
@@ -406,8 +457,106 @@ def case_reset_transfer():
     # zero weights, then the pending weights from the sweep
     weights = changed(weights, (0, 1, 2, 3), rng)
     third = Segment(tones(rng, 60, 16000), 15, streams, channel_map)
-    third.commit(32, 20, "frozen", weights)
+    third.commit(32, 20, "frozen", weights, mutes=(0, 5))
     write_case("reset_transfer", [first, second, third])
+
+
+# Drive mute
+
+# The sweep freezes the stream once in each cycle of the mute's way from the
+# commit sample to the drive pins, one commit for each cycle.
+MUTE_SWEEP_FIRST = 570
+MUTE_SWEEP_STEP = 12
+MUTE_SWEEP_COUNT = 19
+
+
+def sweep_mutes(index):
+    return ((5 * index) % CHANNELS, (5 * index + 3) % CHANNELS, (5 * index + 11) % CHANNELS)
+
+
+def case_mute():
+    rng = random.Random(808)
+    streams = 4
+    segment = Segment(tones(rng, 810, 16000), 95, streams, spread_map(streams))
+    weights = random_weights(rng, streams)
+    segment.commit(0, 0, "frozen", weights, mutes=(0, 9))
+
+    # mute and unmute in traffic
+    weights = changed(weights, (1,), rng)
+    segment.commit(96, 20, "flowing", weights, mutes=(0, 5, 12))
+    weights = changed(weights, (2,), rng)
+    segment.commit(192, 110, "flowing", weights, mutes=(3, 12))
+
+    # armed with transmission off in mid-frame, then at a frame_sync
+    segment.commit(288, 200, "frozen", weights, mutes=(3, 14))
+    segment.sync(300)
+    segment.commit(300, 300, "frozen", weights, mutes=(7, 14))
+
+    # a cancelled arm passes frame start 396, then writes dropped while armed
+    segment.sync(420)
+    segment.commit(420, 420, "frozen", weights, mutes=(2, 7, 8))
+
+    # a refused arm, then pending mutes that pass frame start 556
+    segment.sync(460)
+    segment.commit(460, 460, "frozen", weights, mutes=(2, 8, 11))
+
+    for index in range(MUTE_SWEEP_COUNT):
+        s0 = MUTE_SWEEP_FIRST + MUTE_SWEEP_STEP * index
+        segment.sync(s0)
+        segment.commit(s0, s0, "frozen", weights, mutes=sweep_mutes(index))
+    write_case("mute", [segment])
+
+
+# Ring resets on held commits
+
+# Hold points of the runs: four tagged commits, each held across a ring reset,
+# then two arms that a ring reset cancels, then an ordinary commit.
+HELD_TAGGED = (64, 128, 192, 256)
+HELD_CANCELLED = (270, 275)
+HELD_LAST = (352, 330)
+
+
+def case_reset_held():
+    rng = random.Random(909)
+    streams = 4
+    channel_map = spread_map(streams)
+    weights = random_weights(rng, streams)
+    first = Segment(tones(rng, 400, 16000), 31, streams, channel_map)
+    first.commit(0, 0, "frozen", weights, mutes=(0, 9))
+    for index, s0 in enumerate(HELD_TAGGED):
+        weights = changed(weights, (index % streams, (index + 1) % streams), rng)
+        first.commit(s0, s0, "frozen", weights, mutes=(index, 8 + index, 15 - index))
+
+    # the cancelled arms leave frame start 288 without a commit
+    weights = changed(weights, (0, 3), rng)
+    first.commit(HELD_LAST[0], HELD_LAST[1], "frozen", weights, mutes=(2, 13))
+
+    # after a core reset inside a ring reset, then one that ends a held commit
+    second = Segment(tones(rng, 48, 16000), 31, streams, channel_map)
+    second.commit(0, 0, "frozen", weights, mutes=(1, 14))
+    weights = changed(weights, (1, 2), rng)
+    second.commit(32, 32, "frozen", weights, mutes=(4, 11))
+    third = Segment(tones(rng, 60, 16000), 31, streams, channel_map)
+    third.commit(0, 0, "frozen", weights, mutes=(5, 10))
+    write_case("reset_held", [first, second, third])
+
+
+# The head's rule after a ring reset, as a table by the ring_clk edge at which
+# the core is seen idle
+HEAD_FORMAT = 0x44534D48
+HEAD_EDGES = 512
+
+
+def write_head_rule():
+    words = [HEAD_FORMAT, model.RING_ACCEPT_EDGE, model.IDLE_AFTER_COMMIT, model.IDLE_AFTER_CORE_RESET,
+             model.ARM_DROP_EDGE, model.IDLE_AFTER_ARM_DROP, HEAD_EDGES]
+    words += [model.first_tile_write_edge(edge) for edge in range(HEAD_EDGES)]
+    path = os.path.join(CASES, "head.hex")
+    with open(path, "w") as handle:
+        handle.write("// Generated by tb/gen_cases.py from model/dsm_model.py, do not edit\n")
+        for word in words:
+            handle.write(f"{word:x}\n")
+    print(f"head: first tile write edge for core idle edges 0 to {HEAD_EDGES - 1}, {len(words)} words", flush=True)
 
 
 def main():
@@ -419,6 +568,9 @@ def main():
     case_reset_ring()
     case_reset_both()
     case_reset_transfer()
+    case_mute()
+    case_reset_held()
+    write_head_rule()
 
 
 if __name__ == "__main__":
