@@ -10,11 +10,10 @@ FLOW = $(MAKE) --no-print-directory -f flow/lib/flow.mk
 # everything that CI runs, each part even where an earlier one fails
 ci:
 	@status=0; \
-	for target in model cases-check test-targets bench ci-flow equiv check-floorplan early; do \
+	for target in model cases-check test-targets test-corner-config bench ci-flow equiv check-floorplan early; do \
 	  $(MAKE) --no-print-directory LEVEL=dsm_tile $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=dsm_top place check-floorplan || status=1; \
-	$(MAKE) --no-print-directory eco-bench || status=1; \
 	exit $$status
 
 # flow of one level, the tile unless LEVEL names another
@@ -79,7 +78,8 @@ tile-sources-check:
 .PHONY: own-checks scan-flush reset-sim flat-timing handoff check-handoff check-targets
 own-checks:
 	@status=0; \
-	for target in scan-flush reset-sim flat-timing handoff handoff-timing chip-standin check-targets tile-sources-check; do \
+	for target in scan-flush reset-sim flat-timing handoff handoff-timing chip-standin view-arcs check-targets \
+	  tile-sources-check; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -120,7 +120,7 @@ check-targets:
 
 # the own checks on bad inputs, each of which must fail
 .PHONY: test-checks test-targets
-test-checks: test-targets
+test-checks: test-targets test-corner-config
 	@status=0; \
 	tests/test_scan_flush.sh || status=1; \
 	tb/reset_sim/negative.sh || status=1; \
@@ -135,10 +135,14 @@ test-checks: test-targets
 test-targets:
 	sh tests/test_targets.sh
 
-# release 1.0 from RTL to GDS with its whole sign-off run, its layouts checked against the release's MD5,
-# then the ECO of release 1.2 on those layouts with the whole sign-off run of each ECO level, the tile
-# first, and the project's own checks on the ECO layouts
-.PHONY: signoff release-1.0-check
+# the top's corner configuration on good and bad tile reports
+.PHONY: test-corner-config
+test-corner-config:
+	sh tests/test_top_corner_config.sh
+
+# both levels from RTL to GDS with the whole sign-off run of each, the tile first, then the drop at the
+# SS and FF power of each level and the project's own checks
+.PHONY: signoff
 signoff:
 	@status=0; \
 	$(FLOW) LEVEL=dsm_tile gds || status=1; \
@@ -147,59 +151,31 @@ signoff:
 	$(FLOW) LEVEL=dsm_top gds || status=1; \
 	$(FLOW) LEVEL=dsm_top check-floorplan || status=1; \
 	signoff run signoff/dsm_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory release-1.0-check || status=1; \
-	$(MAKE) --no-print-directory eco-tile || status=1; \
-	signoff run signoff/dsm_tile_eco.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-top || status=1; \
-	signoff run signoff/dsm_top_eco.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory corner-drop || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
-
-# the four layout files of release 1.0, as doc/release.rst gives their MD5
-release-1.0-check:
-	@md5sum --strict -c eco/release-1.0.md5 && echo "PASS: the layouts of release 1.0 are those of the release"
 
 # chip-level stand-in that routes and times the hand-off views
 include flow/standin/standin.mk
 
-# release 1.2: the changed sources in build/eco/src, then the ECO of each level on its routed release database
-ECO = $(MAKE) --no-print-directory -f flow/lib/eco.mk -f flow/lib/eco_views.mk
-ECO_SOURCES = $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py tests/cases/*.hex)
-.PHONY: eco-sources eco eco-tile eco-top
+# hand-off view arcs against the routed port paths of the sign-off runs, both modes at SS and FF
+.PHONY: view-arcs
+view-arcs: handoff
+	@$(MAKE) --no-print-directory -f flow/lib/flow.mk -f flow/lib/view_arcs.mk LEVEL=dsm_top view-arcs
 
-eco-sources: build/eco/src/patched
-
-# The drive mute of release 1.1 first, then the ring accept of release 1.2
-ECO_PATCHES = eco/mute.patch eco/ring-accept.patch
-
-build/eco/src/patched: $(ECO_PATCHES) $(ECO_SOURCES)
-	@echo "[eco] sources of release 1.2"
-	@rm -rf build/eco/src && mkdir -p build/eco/src/tests
-	@cp -r rtl tb model build/eco/src/ && cp -r tests/cases build/eco/src/tests/
-	@for patch in $(ECO_PATCHES); do patch -d build/eco/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-	@cd build/eco/src && python3 tb/gen_cases.py > /dev/null
-	@touch $@
-
-eco-tile: eco-sources
-	@$(ECO) LEVEL=dsm_tile eco-synth
-	@$(ECO) LEVEL=dsm_tile eco-macro-views
-
-eco-top: eco-tile
-	@$(ECO) LEVEL=dsm_top eco-synth
-	@$(ECO) LEVEL=dsm_top eco-gds
-	@$(ECO) LEVEL=dsm_top eco-extract
-
-eco: eco-top
-
-# lock, design and bench checks of both ECO configurations on the changed sources
-.PHONY: eco-bench
-eco-bench: eco-sources
+# static drop at the SS and FF power of each level, the tile first
+# The top's configuration of each corner is written from the tile's run at that corner, because every
+# tile instance counts with the tile's own power there.
+CORNER_DIR = build/corner
+.PHONY: corner-drop
+corner-drop:
 	@status=0; \
-	for level in dsm_tile dsm_top; do \
-	  signoff run signoff/$${level}_eco.toml --only lock,design,bench -j $(THREADS) --out build/eco/checks/$$level \
-	    || status=1; \
+	for corner in SS FF; do \
+	  signoff run signoff/dsm_tile_corner.toml -D corner=$$corner --only power,ir -j $(THREADS) \
+	    --out build/signoff/dsm_tile-$$corner || status=1; \
+	  python3 scripts/top_corner_config.py --corner $$corner --tile-report build/signoff/dsm_tile-$$corner/report.json \
+	    --output $(CORNER_DIR)/dsm_top_$$corner.toml || { status=1; continue; }; \
+	  signoff run $(CORNER_DIR)/dsm_top_$$corner.toml --only power,ir -j $(THREADS) \
+	    --out build/signoff/dsm_top-$$corner || status=1; \
 	done; \
 	exit $$status
-
-# the own checks on the ECO layouts, each into its own folder under build/eco
-include flow/lib/own_checks_eco.mk

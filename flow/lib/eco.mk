@@ -3,7 +3,7 @@
 include flow/lib/flow.mk
 
 # The release's stages build in build/LEVEL. The ECO reads their routed database and writes to its own
-# folder, with the changed sources from make eco-sources and the tile of the ECO under the top.
+# folder, with the changed sources from eco-sources and the tile of the ECO under the top.
 ECO_ROOT ?= build/eco
 ECO_MACRO_ROOT ?= $(ECO_ROOT)
 ECO_DIR = $(ECO_ROOT)/$(LEVEL)
@@ -21,7 +21,21 @@ ECO_VERILOG_FILES = $(if $(MACROS),$(sort $(filter-out $(foreach macro,$(MACROS)
 ECO_ENV = BUILD_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_REPORTS) SC_LEF="$(ECO_SC_LEF)" \
   SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)"
 ECO_SCRIPTS = flow/$(LEVEL)/eco.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl flow/lib/stitch.tcl flow/lib/corners.tcl $(INIT_SCRIPTS)
-.PHONY: eco-synth eco-patch eco-route eco-final eco-gds eco-picture
+.PHONY: eco-sources eco-synth eco-patch eco-route eco-final eco-gds eco-picture
+
+# changed sources: the release's RTL, model, bench and vectors with the ECO's patches applied in order
+ECO_PATCHES ?=
+ECO_SOURCE_FILES = $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/*.py model/*.py tests/cases/*.hex)
+eco-sources: $(ECO_SOURCE_DIR)/patched
+
+$(ECO_SOURCE_DIR)/patched: $(ECO_PATCHES) $(ECO_SOURCE_FILES)
+	@test -n "$(ECO_PATCHES)" || { echo "ERROR: ECO_PATCHES names no patch"; exit 1; }
+	@echo "[eco] changed sources in $(ECO_SOURCE_DIR)"
+	@rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)/tests
+	@cp -r rtl tb model $(ECO_SOURCE_DIR)/ && cp -r tests/cases $(ECO_SOURCE_DIR)/tests/
+	@for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE_DIR) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	@cd $(ECO_SOURCE_DIR) && python3 tb/gen_cases.py > /dev/null
+	@touch $@
 
 # synthesis of the changed RTL, by the release's synthesis stage in the ECO's folder
 # The release's stage hashes the macros' views as its prerequisites, which this call leaves out, so
@@ -29,17 +43,17 @@ ECO_SCRIPTS = flow/$(LEVEL)/eco.tcl flow/lib/eco_route.tcl flow/lib/eco.tcl flow
 ECO_MACRO_VIEW_FILES = $(foreach dir,$(ECO_MACRO_VIEWS),$(wildcard $(dir)/*.lef $(dir)/*.lib))
 ECO_SYNTH_VERSION = $(SYNTH_VERSION)$(if $(MACROS), views $(shell cat $(ECO_MACRO_VIEW_FILES) | md5sum | cut -c1-32))
 eco-synth:
-	@test -d $(ECO_SOURCE_DIR)/rtl || { echo "ERROR: no $(ECO_SOURCE_DIR); run make eco-sources"; exit 1; }
+	@test -d $(ECO_SOURCE_DIR)/rtl || { echo "ERROR: no $(ECO_SOURCE_DIR); run eco-sources"; exit 1; }
 	@$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(LEVEL) BUILD_DIR=$(ECO_DIR) \
 	  VERILOG_FILES="$(ECO_VERILOG_FILES)" MACRO_VIEW_FILES= SC_LEF="$(ECO_SC_LEF)" \
 	  SLOW_LIB_FILES="$(ECO_SLOW_LIB_FILES)" FAST_LIB_FILES="$(ECO_FAST_LIB_FILES)" \
 	  SYNTH_VERSION="$(ECO_SYNTH_VERSION)" synth
 
 # functional patch against the routed netlist
-# The tile keeps the cone copies of release 1.1, whose layout is signed off. The top is patched at the
-# first pins of its routed cones where the function changes, which leaves the rest of each cone in place.
-ECO_PATCH_METHOD_dsm_tile = cone
-ECO_PATCH_METHOD_dsm_top = cut
+# The cut method patches at the first pins of the routed cones where the function changes and leaves the
+# rest of each cone in place. The cone method copies whole fan-in cones.
+ECO_PATCH_METHOD_dsm_tile ?= cut
+ECO_PATCH_METHOD_dsm_top ?= cut
 eco-patch: $(ECO_DIR)/patch.tcl
 
 $(ECO_DIR)/patch.md5: $(ECO_DIR)/synth.v $(BUILD_DIR)/final.v scripts/eco_cones.py FORCE

@@ -1,144 +1,0 @@
-# Channel tile sign-off, release 1.1 ECO
-
-include = ["signoff/dsm_tile.limits.toml", "signoff/dsm_tile.sources.toml"]
-design = "designs/dsm_tile_eco.json"
-
-[files]
-synth = "build/eco/dsm_tile/synth.v"
-def = "build/eco/dsm_tile/final.def"
-gds = "build/eco/dsm_tile/final.gds"
-
-# The ECO starts from the routed layout of release 1.0
-[frozen]
-start = "build/dsm_tile/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-  "_08442_", "_14431_", "_09951_", "hold1440", "_08689_", "hold1428", "_08688_", "_08687_", "_08685_",
-  "_08683_", "_08682_", "hold1435", "_08626_", "_08625_", "_08624_", "_08622_", "hold1442",
-  "_09923_", "_09922_", "_09921_", "hold1424", "_09920_", "_09919_", "_09918_", "_09917_",
-  "_09913_", "_09199_", "hold1454", "_09198_", "_09196_", "_09194_", "_09193_", "_09191_",
-  "_08620_", "_08619_", "_08618_", "_08617_",
-]
-reason = "The ECO removes only the cells that drove the old data inputs of the changed registers (the drive register, overload and ring_out_data bit 0) and drive nothing once the new cones are in. scripts/eco_cones.py lists them in build/eco/dsm_tile/reports/patch.rpt."
-
-# ECO size, from the patch of 14 registers and 55 gates that moves 22 register inputs
-[[goal]]
-figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_removed"
-max = 40
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 300
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dsm_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dsm_tile.shift.sdc"]
-
-# longest bound on a crossing or an asynchronous input
-[timing]
-max_delay_ns = 1.111
-
-# ring clock uncertainty
-[[timing.clock]]
-name = "ring_clk"
-uncertainty_ns = [0.008, 0.033]
-
-# broadcast, run and core reset from the top's column bank
-[[timing.port]]
-name = "bcast_*"
-input_ns = [0.0, 0.25]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "tile_run"
-input_ns = [0.0, 0.25]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "tile_rst"
-input_ns = [0.0, 0.25]
-driver = "BUFx4_ASAP7_75t_L"
-
-# drive outputs to the die edge
-[[timing.port]]
-name = "drive_data*"
-output_ns = [0.0, 0.45]
-load_ff = 4
-
-# overload to the top's register
-[[timing.port]]
-name = "overload"
-output_ns = [0.0, 0.25]
-load_ff = 4
-
-# configuration ring between neighbouring nodes
-[[timing.port]]
-name = "ring_in_*"
-input_ns = [0.0, 6.0]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "tile_ring_rst"
-input_ns = [0.0, 6.0]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "ring_out_*"
-output_ns = [0.0, 6.0]
-load_ff = 4
-
-# scan chains, by the period of each chain's clock
-[[timing.port]]
-name = "scan_in*"
-input_pct = [0.0, 80.0]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_out*"
-output_pct = [0.0, 25.0]
-load_ff = 4
-
-[[timing.port]]
-name = "scan_en"
-driver = "BUFx4_ASAP7_75t_L"
-
-# clocks from the top's tree
-[[timing.port]]
-name = "clk"
-driver = "BUFx8_ASAP7_75t_L"
-
-[[timing.port]]
-name = "ring_clk"
-driver = "BUFx8_ASAP7_75t_L"
-
-# weight and mute commit crossing
-[[crossing]]
-scheme = "other"
-from = ["u_ring.weight_i", "u_ring.weight_q", "u_ring.mute"]
-to = ["u_weight.weight_i", "u_weight.weight_q", "active_mute"]
-reason = "The active weight loads the pending weight through the commit clock gate. Its enable, bcast_commit, comes from the top's broadcast tree behind the top's synchronizer of the arm, which this level cannot see. The head node holds the pending weight and mute from the arm to the acknowledge, and the testbench's commit and mute runs cover the transfer."
-
-# scan chains
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "The chains are stitched during placement. Until then the ports stand unconnected in the RTL and in synthesis."
-
-# lockup latches at the chain ends
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "Each scan chain ends in a lockup latch at its scan_out, which holds the last bit for half a cycle so that the next chain in the row can take it on a later clock."

@@ -1,167 +1,0 @@
-# Macro top sign-off, release 1.2 ECO
-
-include = "signoff/dsm_top.limits.toml"
-design = "designs/dsm_top_eco.json"
-patience = 8
-
-[files]
-synth = "build/eco/dsm_top/synth.v"
-def = "build/eco/dsm_top/final.def"
-gds = "build/eco/dsm_top/final.gds"
-
-# The ECO starts from the routed layout of release 1.0. Placement keeps every tile instance, and M7,
-# which holds the tracks reserved for the chip, keeps every wire and via but one via off those tracks.
-[frozen]
-start = "build/dsm_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-layers = ["M7"]
-except = ["_09723_", "hold5581", "_06548_", "net3333"]
-reason = "The ECO removes only the cells that drove the old inputs that it moves and drive nothing afterwards: the inverter _09723_ that took the ring reset to the busy synchronizer of the ring tail, and the hold buffer and gate in front of bit 9 of the ring head's output register; scripts/eco_cones.py lists them in build/eco/dsm_top/reports/patch.rpt. Net net3333 (an input buffer of ring_in_data) gains a load of the new address decode and is routed again, which moves its M6 to M7 via; no such via lies on a reserved M7 track (x0 + 3k tracks), which the hand-off check confirms on the GDS."
-
-# ECO size, from the routed scratch run of the whole patch (R35): 7 cells added, 3 removed, none moved and
-# 40 nets routed again
-[[goal]]
-figure = "cells_added"
-max = 10
-
-[[goal]]
-figure = "cells_removed"
-max = 5
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 50
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dsm_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dsm_top.shift.sdc"]
-
-# longest bound on a crossing or an asynchronous input
-[timing]
-max_delay_ns = 1.111
-
-# ring clock uncertainty
-[[timing.clock]]
-name = "ring_clk"
-uncertainty_ns = [0.008, 0.033]
-
-# port budgets in shift mode, drivers and loads outside the macro
-[[timing.port]]
-name = "stream_*"
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "frame_sync"
-input_ns = [0.0, 0.61]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "drive_*"
-output_ns = [0.0, 0.39]
-load_ff = 4
-
-[[timing.port]]
-name = "status_*"
-output_ns = [0.0, 0.555]
-load_ff = 10
-
-[[timing.port]]
-name = "ring_in_*"
-input_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "ring_out_*"
-output_ns = [0.0, 4.0]
-load_ff = 10
-
-[[timing.port]]
-name = "*rst_n"
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "clk"
-driver = "BUFx8_ASAP7_75t_L"
-
-[[timing.port]]
-name = "ring_clk"
-driver = "BUFx8_ASAP7_75t_L"
-
-# scan ports, by the period of each chain's clock
-[[timing.port]]
-name = "scan_en"
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_in*"
-input_pct = [0.0, 40.0]
-driver = "BUFx4_ASAP7_75t_L"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_pct = [0.0, 20.0]
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.0]
-load_ff = 10
-
-# hardened channel tile
-[[macro]]
-name = "dsm_tile"
-lef = "build/eco/dsm_tile/views/dsm_tile.lef"
-gds = "build/eco/dsm_tile/views/dsm_tile.gds"
-lib = { slow = "build/eco/dsm_tile/views/dsm_tile_slow.lib", typical = "build/eco/dsm_tile/views/dsm_tile_typical.lib", fast = "build/eco/dsm_tile/views/dsm_tile_fast.lib" }
-report = "build/signoff/dsm_tile_eco/report.json"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-reason = "Both resets are asserted asynchronously at the pins and released through their own reset synchronizer."
-
-# levels and requests between the ring and the core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_tail.control_q", "u_ring_tail.arm_request_q", "u_ring_tail.cancel_request_q", "u_ring_tail.length_request_q", "u_ring_tail.clear_pulse_q", "u_commit.committed_q", "u_commit.cancelled_q", "u_commit.commit_toggle_q", "u_commit.cancel_toggle_q", "u_timebase.length_ack_q", "u_status.sticky_overload_q", "u_status.sticky_underrun_q", "u_broadcast.core_reset_q"]
-reason = "Transmit enable, arm and cancel, the frame length request and acknowledge, the status clear, the core's commit state and outcome levels, its reset and its sticky status bits are levels held for several cycles of the receiving clock. Each passes a two-flop synchronizer. An outcome level flips at most once for each arm, and the next arm waits until the ring has recorded it."
-
-# the core's busy level, seen by the ring head
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_commit.busy_q"]
-reason = "The core's busy level is held from the arm until the core returns to idle, many clk cycles, and passes the two-flop synchronizer u_ring_tail.u_busy_sync. Its synchronous reset to 1 is the ring reset synchronizer's output, a ring_clk register, so the reset adds no crossing. It leaves reset four ring_clk edges ahead of the ring nodes, so the head sees the core's own level from the first edge that takes a word and never sees it idle while the core holds a commit. The head opens on the third ring_clk edge after the core returns to idle."
-
-# frame length word
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_tail.length_hold_q"]
-to = ["u_timebase.length_next_q"]
-reason = "The word is held from the request until the acknowledge returns, and the core captures it only after the synchronized request."
-
-# scan chains
-[[inserted]]
-hold = { scan_en = 0, "g_tile*/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "The chains are stitched during placement. Until then the ports stand unconnected in the RTL and in synthesis, and the tiles' scan inputs are tied low, so they are held low for the comparison."
-
-# lockup latches at the ends of the top's own chains
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "Chains 10 to 12 end in a lockup latch at their scan_out, which holds the last bit for half a cycle so that a register on a later clock branch can take it."
