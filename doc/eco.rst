@@ -1,6 +1,14 @@
 ECO releases
 ============
 
+Releases 1.1 and 1.2 were made as ECOs on the routed layouts of release 1.0, and this page describes
+them as they stand at commit ``7466e78``, which builds them. Release 2.0 folds both patches into the
+sources and is built again from RTL, so main holds no patch, ECO configuration or ECO target of release
+1.x. The ECO scripts stay for a later change to release 2.0: ``flow/lib/eco.mk`` applies the patches that
+``ECO_PATCHES`` names to a copy of the sources (``eco-sources``), synthesizes it, finds the patch against
+the routed netlist (``scripts/eco_cones.py``) and places, routes and streams it on the routed database, and
+``flow/lib/eco_views.mk`` extracts the patched layout with the sign-off rules and writes its views.
+
 Release 1.1 adds a per-channel drive mute to the signed-off layouts of release 1.0, so that the chip can
 silence one antenna element whose power stage or antenna has failed while the other fifteen keep
 transmitting. A weight of zero does not do it, because the modulator's error feedback keeps the codes

@@ -2,13 +2,14 @@ Riebeckite-DSM
 ==============
 
 Riebeckite-DSM is a 16-channel bandpass delta-sigma transmit modulator, hardened on ASAP7 as one macro at
-900 MHz. It interpolates one complex baseband stream by 16, weights it once for each antenna element and
+900 MHz in releases 1.0 to 1.2 and at 1 GHz in release 2.0, which is in progress. It interpolates one complex baseband stream by 16, weights it once for each antenna element and
 drives each element's switched-mode power stage with four 5-bit codes a cycle.
 
-* `Releases <release.rst>`_ gives what releases 1.2, 1.1 and 1.0 hold, the views' checksums, what is closed
-  and what is open, and how to rebuild them.
+* `Releases <release.rst>`_ gives the state of release 2.0 and what releases 1.2, 1.1 and 1.0 hold, the
+  views' checksums, what is closed and what is open, and how to rebuild them.
 * `ECO releases <eco.rst>`_ describes the patches of releases 1.1 and 1.2 and the ECO on the routed
-  layouts of release 1.0, with the frozen figures and the timing before and after.
+  layouts of release 1.0, with the frozen figures and the timing before and after, and the ECO scripts
+  that main keeps.
 * `Interface <interface.rst>`_ gives the ports, the ring registers, the behaviour, the latencies and the
   reset lengths. You verify the macro against it.
 * `Specification <specification.rst>`_ describes the data path, the clocking, the floorplan, the power

@@ -1,6 +1,26 @@
 Releases
 ========
 
+Releases 1.0 to 1.2 run at 900 MHz (1.111 ns at SS) and are built from commit ``7466e78``, whose
+``make signoff`` rebuilds release 1.0 byte for byte, applies the ECOs of release 1.2 and signs off both
+ECO levels (run R40). The files, targets and configurations that the sections of releases 1.0 to 1.2 name
+(``eco/``, ``signoff/*_eco.toml``, ``make eco``, ``make release-1.0-check`` and the others) are those of
+that commit. Main holds release 2.0.
+
+Release 2.0, in progress
+------------------------
+
+Release 2.0 is a 1 GHz speed grade of release 1.2: the same function, cycle for cycle at the ports, built
+again from RTL at both levels at a 1.000 ns period at SS. Every other target of the specification stands,
+so the port delays, given in ns, leave each port's internal budget 111 ps shorter than in release 1.2.
+
+Main holds the function of release 1.2 with both patches folded into ``rtl/``, ``model/``, ``tb/`` and the
+vectors, and the limits hold ``clk`` at 1.000 ns. The testbench no longer depends on the core period, and
+``R_CORE`` is 56 cycles (``runs/r11-bench-2.0.rst``). A first synthesis and placement of both levels at
+1.000 ns on release 1.2's floorplan, with no RTL change for timing, is the baseline for the timing work
+(``runs/r12-trial-1ghz.rst``). No level of main is signed off at 1.000 ns yet, and the outline of 2.0 is
+not frozen, so the limits hold no outline goal.
+
 Release 1.2
 -----------
 
@@ -8,9 +28,9 @@ Release 1.2 signs the drive mute of release 1.1 off at both levels, takes tile w
 ``E_RING_ACCEPT`` after a ring reset, and writes the timing views from the sign-off extraction. It
 changes nothing else. Like release 1.1 it is an ECO on the routed layouts of release 1.0
 (``doc/eco.rst``, Release 1.2), and every file that builds release 1.0 is unchanged, so ``make signoff``
-rebuilds release 1.0 with the MD5 given under Release 1.0 below before it applies the ECOs. Main builds
-releases 1.0 and 1.2; release 1.1 is commit ``c74799e``, which still builds it. Release 1.2 is commit
-``7466e78``, which completed this section; the commits after it change only run records and documents.
+rebuilds release 1.0 with the MD5 given under Release 1.0 below before it applies the ECOs. Release 1.1
+is commit ``c74799e``, which still builds it. Release 1.2 is commit ``7466e78``, which completed this
+section.
 
 What the release holds
 ~~~~~~~~~~~~~~~~~~~~~~
