@@ -5,7 +5,9 @@ Riebeckite-DSM is the digital transmit core of a 16-element active-antenna trans
 base stations. It takes one complex baseband stream, interpolates it by 16, multiplies it by one complex
 weight for each antenna element, moves it to a quarter of the output rate and turns it into four 5-bit
 delta-sigma codes a cycle for each element's switched-mode power stage. The macro is hardened on ASAP7
-and closes at 900 MHz at the SS corner (0.63 V, 100 C), with hold also met at FF.
+at the SS corner (0.63 V, 100 C), with hold also met at FF. Releases 1.0 to 1.2 close at 900 MHz
+(1.111 ns), and release 2.0 is built for 1 GHz (1.000 ns) with the same function, cycle for cycle at the
+ports.
 
 The design has two levels. ``dsm_tile`` holds one channel and is hardened once and placed ``CHANNELS``
 times. ``dsm_top`` holds the stream ingress, the first halfband filter, the broadcast tree, the frame
@@ -27,26 +29,30 @@ cycle, so all units run on ``clk`` and no second core clock is needed.
 =============  =====  ============  ==========  ===========================================================
 Stage          Level  Rate (MS/s)   Per cycle   Work
 =============  =====  ============  ==========  ===========================================================
-Ingress        top    225           1/4         valid/ready input register, slot counter, ``run``
-HB1            top    225 to 450    1/4 to 1/2  first halfband, I and Q
-Broadcast      top    450           1/2         three register stages to the tiles
-Weight         tile   450           1/2         complex multiply by the active weight
-HB2            tile   450 to 900    1/2 to 1    halfband
-HB3            tile   900 to 1800   1 to 2      halfband
-HB4            tile   1800 to 3600  2 to 4      halfband, only the phases that the upconverter uses
-Upconversion   tile   3600          4           sign selection on four lanes
-Modulator      tile   3600          4           error-feedback bandpass modulator, 5-bit codes
+Ingress        top    250           1/4         valid/ready input register, slot counter, ``run``
+HB1            top    250 to 500    1/4 to 1/2  first halfband, I and Q
+Broadcast      top    500           1/2         three register stages to the tiles
+Weight         tile   500           1/2         complex multiply by the active weight
+HB2            tile   500 to 1000   1/2 to 1    halfband
+HB3            tile   1000 to 2000  1 to 2      halfband
+HB4            tile   2000 to 4000  2 to 4      halfband, only the phases that the upconverter uses
+Upconversion   tile   4000          4           sign selection on four lanes
+Modulator      tile   4000          4           error-feedback bandpass modulator, 5-bit codes
 =============  =====  ============  ==========  ===========================================================
 
-The output of each channel is 3.6 GS/s, carried as four lanes at 900 MHz. The upconversion puts the
-signal at a quarter of 3.6 GS/s, which is 900 MHz. HB4 computes only the even output phases of the I rail
+The rates are those of release 2.0 at 1 GHz. At 900 MHz (releases 1.0 to 1.2) each is 0.9 times as
+high, and the cycles a sample are the same. The output of each channel is 4 GS/s, carried as four lanes
+at the clock rate. The upconversion puts the signal at a quarter of 4 GS/s, which is the clock rate
+itself. HB4 computes only the even output phases of the I rail
 and the odd ones of the Q rail, because lanes 0 and 2 take I and lanes 1 and 3 take Q. The even phases
 are delayed inputs, so HB4 needs arithmetic on the Q rail only.
 
 Halfband filters
 ~~~~~~~~~~~~~~~~
 
-The signal occupies up to 80 MHz on each side of the carrier in a 225 MS/s complex input. At the output
+The filters were designed at the 900 MHz rates, where the signal occupies up to 80 MHz on each side of
+the carrier in a 225 MS/s complex input. Every figure below is a fraction of a filter's rate, so the same
+sets serve at 1 GHz, where the same fractions give up to 89 MHz on each side. At the output
 of HB1 (450 MS/s) the passband edge is 80/450 = 0.178 of the output rate, and the first image begins at
 0.5 - 0.178 = 0.322. Each later stage doubles the rate, so its passband edge halves and its stopband
 starts correspondingly closer to 0.5. The target is at least 60 dB of image rejection in each stage.
@@ -90,8 +96,8 @@ loop but do not feed it, so they are pipelined freely.
 The kit's LVT SS Liberty tables (20 ps input transition, 1.44 fF load) give about 73 ps clock to output
 and 25 ps setup for the scan flop, 47 ps for a full adder, 35 ps for a two-input XOR and 25 ps for an
 AOI21. One addition (a counter row, a four-level prefix tree and the sum XOR) is then about 210 ps, and
-the loop about 73 + 2 x 210 + 25 + 33 = 551 ps against the 1111 ps period. This is an estimate at light
-load. After the tile's placement in R1, with ideal clocks, the loop's latest endpoint arrives at 881 ps
+the loop about 73 + 2 x 210 + 25 + 33 = 551 ps against the 1000 ps period of release 2.0 (1111 ps in
+releases 1.0 to 1.2). This is an estimate at light load. After the tile's placement in R1, with ideal clocks, the loop's latest endpoint arrives at 881 ps
 against 1043 ps required (162 ps of slack), because synthesis trades spare time for area. The tile's worst
 paths lie in the weight multiply and HB3, not in the loop.
 
