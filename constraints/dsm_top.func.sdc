@@ -1,6 +1,6 @@
 # Macro top, functional mode
 
-set clk_period 1111
+set clk_period 1000
 set scan_shift 0
 
 # Budget the scan outputs lightly

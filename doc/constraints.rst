@@ -1,7 +1,7 @@
 Timing constraints
 ==================
 
-Both levels of Riebeckite-DSM are timed in two modes. In ``func`` the core clock ``clk`` runs at 900 MHz and
+Both levels of Riebeckite-DSM are timed in two modes. In ``func`` the core clock ``clk`` runs at 1 GHz and
 ``scan_en`` is 0. In ``shift`` every clock runs at 100 MHz and ``scan_en`` is 1. ``ring_clk`` runs at
 100 MHz in both modes and is asynchronous to ``clk``. All times in the constraints are in ps and all loads
 in fF, the units of the ASAP7 Liberty files.
@@ -9,9 +9,9 @@ in fF, the units of the ASAP7 Liberty files.
 =======================================  =========  =====  ===========  =========
 File                                     Level      Mode   ``clk``      scan_en
 =======================================  =========  =====  ===========  =========
-``constraints/dsm_tile.func.sdc``        dsm_tile   func   1111 ps      0
+``constraints/dsm_tile.func.sdc``        dsm_tile   func   1000 ps      0
 ``constraints/dsm_tile.shift.sdc``       dsm_tile   shift  10000 ps     1
-``constraints/dsm_top.func.sdc``         dsm_top    func   1111 ps      0
+``constraints/dsm_top.func.sdc``         dsm_top    func   1000 ps      0
 ``constraints/dsm_top.shift.sdc``        dsm_top    shift  10000 ps     1
 =======================================  =========  =====  ===========  =========
 
@@ -26,7 +26,7 @@ Clocks and variation
 ============  ===========  ========  ===================  ====================
 Clock         Period       Modes     Setup uncertainty    Hold uncertainty
 ============  ===========  ========  ===================  ====================
-``clk``       1111 ps      func      33 ps                8 ps
+``clk``       1000 ps      func      33 ps                8 ps
 ``clk``       10000 ps     shift     33 ps                8 ps
 ``ring_clk``  10000 ps     both      33 ps                8 ps
 ============  ===========  ========  ===================  ====================
@@ -67,7 +67,7 @@ Ports                                      Clock        Dir   Max delay  Driver 
 ``ring_out_*``                             ring_clk     out   4000 ps    10 fF
 ``scan_in``                                chain clock  in    40%        BUFx4       `Scan ports`_
 ``scan_out``                               chain clock  out   1 or 20%   10 fF       `Scan ports`_
-``rst_n``, ``ring_rst_n``                  none         in    1111 ps    BUFx4       `Exceptions`_
+``rst_n``, ``ring_rst_n``                  none         in    1 period   BUFx4       `Exceptions`_
 ``scan_en``                                none         in    static     BUFx4       case analysis
 ``clk``, ``ring_clk``                      clock        in               BUFx8
 =========================================  ===========  ====  =========  ==========  ===================
@@ -120,12 +120,12 @@ its pin to its register). An input and an output delay of 6000 ps leave each til
 =================  ===========  ====  =========  ============  ===================================
 Ports              Clock        Dir   Max delay  Left in tile  Remark
 =================  ===========  ====  =========  ============  ===================================
-``bcast_*``        clk          in    250 ps     828 ps        from the column bank
-``tile_run``       clk          in    250 ps     about 600 ps  to the root gate, less its 41 ps
+``bcast_*``        clk          in    250 ps     717 ps        from the column bank
+``tile_run``       clk          in    250 ps     about 490 ps  to the root gate, less its 41 ps
                                                                setup and the tree's delay
-``tile_rst``       clk          in    250 ps     828 ps        from the column bank
-``drive_data``     clk          out   450 ps     628 ps        to the die edge
-``overload``       clk          out   250 ps     828 ps        to the top's register
+``tile_rst``       clk          in    250 ps     717 ps        from the column bank
+``drive_data``     clk          out   450 ps     517 ps        to the die edge
+``overload``       clk          out   250 ps     717 ps        to the top's register
 ``tile_ring_rst``  ring_clk     in    6000 ps    3967 ps       from the top's ring reset tree
 ``ring_in_*``      ring_clk     in    6000 ps    3967 ps       from the previous node
 ``ring_out_*``     ring_clk     out   6000 ps    3967 ps       to the next node
@@ -146,18 +146,18 @@ Each chain ends in a lockup latch at its ``scan_out``, which opens on the fallin
 one tile to the next therefore has half a cycle, and the tile budgets split that half cycle:
 
 ======================================================  ============  =============
-Part of a hop between two tiles                         shift, 10 ns  func, 1111 ps
+Part of a hop between two tiles                         shift, 10 ns  func, 1000 ps
 ======================================================  ============  =============
-Latch closed until the falling edge (50%)               5000 ps       555 ps
-Sending tile, latch to pin (``scan_out`` at 25%)        2467 ps       245 ps
-Hop between the tiles                                   533 ps        88 ps
-Receiving tile, pin to register (``scan_in`` at 80%)    1967 ps       189 ps
+Latch closed until the falling edge (50%)               5000 ps       500 ps
+Sending tile, latch to pin (``scan_out`` at 25%)        2467 ps       217 ps
+Hop between the tiles                                   533 ps        83 ps
+Receiving tile, pin to register (``scan_in`` at 80%)    1967 ps       167 ps
 ======================================================  ============  =============
 
 The top gives ``scan_in`` 40% of the period, which leaves 40% for the wire from the west edge to the first
 tile of a row. In ``shift`` it gives ``scan_out`` 20%, which leaves about 500 ps for the wire from the last
 tile of a row back to the west edge after the tile's own share. In ``func`` the top's scan outputs are not
-sampled. They get a light budget of 1% (11 ps), so that the chain ends stay timed without a timing
+sampled. They get a light budget of 1% (10 ps), so that the chain ends stay timed without a timing
 exception, and the sign-off command needs an output delay above 0 on every output of the mode. A chain end
 from an east tile needs about 590 ps from the falling edge to the west edge. The scan inputs of the top's
 own chains reach no register in ``func``, because ``scan_en`` is 0.
@@ -190,27 +190,30 @@ groups and no false paths that cover whole clocks or whole ports.
 Exception            Level  Modes  Reason
 ===================  =====  =====  ===================================================================
 Case analysis        both   both   ``scan_en`` is static in each mode
-Reset bound          top    both   ``set_max_delay -ignore_clock_latency`` of 1111 ps from ``rst_n``
-                                   and ``ring_rst_n``. Both are asserted asynchronously and released
-                                   through ``dsm_reset_sync``.
+Reset bound          top    both   ``set_max_delay -ignore_clock_latency`` of one core period from
+                                   ``rst_n`` and ``ring_rst_n``. Both are asserted asynchronously and
+                                   released through ``dsm_reset_sync``.
 Reset hold           top    both   ``set_false_path -hold`` from the same ports, which have no hold
                                    relation to either clock
-Crossing bound       top    both   ``set_max_delay -ignore_clock_latency`` of 1111 ps between ``clk``
-                                   and ``ring_clk``, both ways. Every crossing ends in a two-flop
-                                   synchronizer or is a word that a synchronized request qualifies.
+Crossing bound       top    both   ``set_max_delay -ignore_clock_latency`` of one core period
+                                   between ``clk`` and ``ring_clk``, both ways. Every crossing ends in
+                                   a two-flop synchronizer or is a word that a synchronized request
+                                   qualifies.
 Crossing hold        top    both   ``set_false_path -hold`` between the clocks, both ways, because
                                    they are asynchronous
-Weight bound         tile   both   ``set_max_delay -ignore_clock_latency`` of 1111 ps from
+Weight bound         tile   both   ``set_max_delay -ignore_clock_latency`` of one core period from
                                    ``ring_clk`` to ``clk``. The active weight loads the pending weight
                                    only on a synchronized commit.
 Weight hold          tile   both   ``set_false_path -hold`` from ``ring_clk`` to ``clk``
 ===================  =====  =====  ===================================================================
 
-The bound of 1111 ps is one core period. A word that crosses beside its request (the frame length word,
-the pending weight) then settles before the synchronized request can enable its capture, which takes at
-least two core edges. The bits of a level that is synchronized as a group (the commit handshake, the sticky
-status bits) arrive within one cycle of each other. The configurations hold every bound to this value with
-``max_delay_ns = 1.111``.
+Every bound is one period of ``clk`` in the mode (``$clk_period``), so 1000 ps in ``func`` and 10000 ps
+in ``shift``. A word that crosses beside its request (the frame length word, the pending weight) then
+settles before the synchronized request can enable its capture, which takes at least two core edges. The
+bits of a level that is synchronized as a group (the commit handshake, the sticky status bits) arrive
+within one cycle of each other. The configurations set ``max_delay_ns = 10.0``, the bound of ``shift``,
+because the key holds one value for both modes. It therefore does not catch a bound in ``func`` that
+exceeds 1000 ps, and the bound is kept to the period by its expression in the common files.
 
 The crossings themselves are listed in the sign-off configurations:
 
