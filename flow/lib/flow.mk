@@ -321,4 +321,16 @@ flat-timing:
 	done
 	@python3 scripts/check_flat_timing.py --reports $(FLAT_DIR)
 
+# timing of the stitched level by group, with its scan ports, cells and worst paths, at SS in mode func
+# The top's row chains are continued through the tile's own report, so the tile's comes first.
+TRIAL_STAGE ?= stitch
+.PHONY: trial-report
+trial-report: $(BUILD_DIR)/$(TRIAL_STAGE).odb $(if $(MACROS),macro-trial-report)
+	@echo "[$(LEVEL)] trial report from $(TRIAL_STAGE).odb"
+	@TRIAL_STAGE=$(TRIAL_STAGE) $(PNR) flow/lib/trial_report.tcl 2>&1 | tee $(LOG_DIR)/trial_report.log | $(PROGRESS)
+
+.PHONY: macro-trial-report
+macro-trial-report:
+	@$(foreach macro,$(MACROS),$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(macro) trial-report &&) true
+
 include flow/lib/handoff.mk
