@@ -292,4 +292,7 @@ scan shift simulation, the reset simulation, the hand-off views or ``make check-
 reports judge setup at SS only, with ideal clocks. Hold, TT and FF at placement were not reported. The
 routed runs give hold +18.4 ps (tile, FF) and +13.1 ps (top and flat, FF). The top's GDS was not
 streamed. The tile's die and the top's outline are those that the committed floorplan scripts derive
-from the new netlists, not release 1.2's sizes.
+from the new netlists, not release 1.2's sizes. The trial was not placed on release 1.2's 44.82 um tile.
+On that outline, whose core is 42.66 um square, the same 1,120 um2 of cells would fill about 61.5% of the
+core, above the 58% to 60% within which the plan keeps the outline, so the outline of 2.0 is decided at
+its RTL freeze, after the timing work.
