@@ -58,4 +58,6 @@ R52    93e0307     top     stitched place     -264.5    -2,056    --          --
 R53    93e0307     both    ci-flow, equiv,    --        --        --          --        --     all pass                 r12-trial-1ghz.rst
                            early
 R54    93e0307     top     routed, flat       0 (+44)   0         +13 (FF)    --        --     flat +3.3, scan_in +83   r12-trial-1ghz.rst
+R55    6a6cd73     tile    sign-off timing    0 (+13)   0         +18         --        --     R51's layout, --only     r12-trial-1ghz.rst
+R56    6a6cd73     top     sign-off timing    0 (+51)   0         +14         --        --     R54's layout, --only     r12-trial-1ghz.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

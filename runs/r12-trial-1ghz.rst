@@ -247,6 +247,25 @@ failing paths are these lines of ``scan_ports.txt``, with slack, arrival and req
     3   in      -261.9    1107.0     845.0     705.3    491.3 clk       g_tile[7].u_tile/scan_in[3]
     8   in      -264.5    1110.0     845.2     708.3    494.5 clk       g_tile[15].u_tile/scan_in[3]
 
+Sign-off's timing on the routed side runs
+-----------------------------------------
+
+The sign-off command's slack, electrical and clocks checks then ran on the routed side runs, with its own
+extraction, each corner and mode, and 5% OCV (``signoff run signoff/LEVEL.toml --only
+slack,electrical,clocks -j 4``, commit ``6a6cd73``). It is no sign-off, and the other checks were not run.
+
+=====  ======  ========================  ============  ==========  =================================
+Run    Level   Layout                    Setup (SS)    Hold        Checks
+=====  ======  ========================  ============  ==========  =================================
+R55    tile    R51, routed by the flow   +12.6 ps      +18.0 ps    slack 30 of 30, electrical 13 of
+                                                                   13, clocks 16 of 16 passed
+R56    top     R54, tiles by the R51     +50.9 ps      +14.4 ps    slack 42 of 42, electrical 13 of
+               views                                               13, clocks 16 of 16 passed
+=====  ======  ========================  ============  ==========  =================================
+
+Sign-off's extraction gives the tile 9 ps more than the flow's own report (+3.3 ps). The top is timed by
+the tile's views as given, not flat.
+
 Against release 1.2
 -------------------
 
