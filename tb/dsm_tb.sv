@@ -26,6 +26,12 @@ module dsm_tb;
   // Samples the stream may run ahead of an arm point until the arm has left
   localparam int HOLD = 8;
 
+  // The vectors place every commit and length write for at most SPREAD = 64
+  // samples consumed between the hold and the core (tb/gen_cases.py). That
+  // bounds the clk period from below, because the ring's 23 cycles take a
+  // fixed time.
+  localparam real PERIOD_MIN_NS = 0.9;
+
   // opcodes
   localparam logic [2:0] OP_NOP = 3'd0;
   localparam logic [2:0] OP_WRITE = 3'd1;
@@ -125,8 +131,8 @@ module dsm_tb;
 
   string test = "accept";
   int seed = 1;
-  real period_ns = 1.111;
-  real clock_high_ns = 0.556;
+  real period_ns = 0.0;
+  real clock_high_ns = 0.0;
   real ring_phase_ns = 2.0;
   int errors = 0;
   bit finished = 1'b0;
@@ -328,6 +334,8 @@ module dsm_tb;
   int stream_gap = 0;
   int stall_target = 1;
   int stream_skip = 0;
+  int stall_request = 0;
+  int stalls_aimed = 0;
   int drive_count = 0;
   int run_low_cycles = 0;
   bit run_history [0:HISTORY-1];
@@ -941,6 +949,12 @@ module dsm_tb;
     // Choose the offer of the next cycle
     case (stream_mode)
       STREAM_FULL: begin
+        // Start a requested stall in the cycle that consumes a sample. The
+        // offer then returns exactly three cycles plus the stall later.
+        if (stall_request > 0 && slot == 0 && full) begin
+          stream_skip = stall_request + 3;
+          stall_request = 0;
+        end
         next_valid = available && stream_skip == 0;
         if (stream_skip > 0)
           stream_skip--;
@@ -1834,9 +1848,9 @@ module dsm_tb;
 
   // Both resets at their minimum length, from whatever state the run starts in.
   task automatic power_up();
-    #0.2;
+    #(period_ns * 0.2);
     rst_n = 1'b0;
-    #0.1;
+    #(period_ns * 0.1);
     ring_rst_n = 1'b0;
     fork
       begin
@@ -1929,7 +1943,11 @@ module dsm_tb;
     real limit_ns;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < PERIOD_MIN_NS) begin
+      fail($sformatf("bench: clk period %0.3f ns, expected +period_ns of %0.1f ns or more", period_ns, PERIOD_MIN_NS));
+      period_ns = PERIOD_MIN_NS;
+      finish_bench();
+    end
     clock_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     ring_phase_ns = 1.0 + 0.0371 * (seed % 211);
     ring_edge_ns = ring_phase_ns - RING_PERIOD_NS;

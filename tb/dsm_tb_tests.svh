@@ -47,6 +47,7 @@
   localparam int DO_HEAD_TRAIN = 41;
   localparam int DO_HEAD_COVERAGE = 42;
   localparam int DO_NESTED_RESET = 43;
+  localparam int DO_WAIT_MORE = 44;
 
   localparam int WHOLE = -1;
 
@@ -232,8 +233,11 @@
     step(DO_WAIT_BATCH);
     phase("commit in traffic");
     arm_flowing(0, 1);
+    // Two rounds of the five stall lengths at least, because the samples that
+    // the commit before consumes depend on the clock ratio
     phase("stalls of every length");
     step(DO_STREAM, STREAM_STALLS);
+    step(DO_WAIT_MORE, 10);
     step(DO_WAIT_CONSUMED, arm_at + 60);
     step(DO_STREAM, STREAM_RANDOM);
     phase("drain");
@@ -475,8 +479,10 @@
     settle_commit(2, 0);
     drain(2);
 
+    // Hold the core reset for about 1 us, which the ring traffic and the
+    // refused ARM need whatever the clk period
     phase("long core reset with ring traffic, arm refused");
-    step(DO_CORE_RESET, 900, 3, 0);
+    step(DO_CORE_RESET, int'(1000.0 / period_ns), 3, 0);
     step(DO_WAIT_RING, 12);
     read(TAIL, REG_STATUS);
     read(TAIL, REG_OVERLOAD);
@@ -634,8 +640,15 @@
     step(DO_REWRITE_WEIGHT, 1 + plan_below(CHANNELS));
   endfunction
 
+  // Sweep the core reset over the 53 ns after the tail takes the write, which
+  // hold the request's way into the core and the acknowledge's way back
+  function automatic int sweep_cycles();
+    return int'($ceil(53.0 / period_ns));
+  endfunction
+
   function automatic void plan_reset_arm();
     int step_size = 1;
+    int sweep_end = sweep_cycles();
     prepare_transfer_run();
 
     phase("ring resets across the arm handshake");
@@ -653,13 +666,13 @@
     drain(0);
 
     phase("core resets across the arm handshake");
-    for (int offset = 0; offset < 48; offset += step_size) begin
+    for (int offset = 0; offset < sweep_end; offset += step_size) begin
       if (offset >= 12)
         step_size = 4;
       step(DO_ARM, -1);
       step(DO_WAIT_SENT);
       step(DO_AFTER_CORE, offset - 2);
-      step(DO_CORE_RESET, R_CORE, (offset + step_size >= 48) ? 2 : 1, 0);
+      step(DO_CORE_RESET, R_CORE, (offset + step_size >= sweep_end) ? 2 : 1, 0);
       step(DO_WAIT_CORE_RESET);
       step(DO_POLL_COMMIT);
       check_head_open();
@@ -669,6 +682,7 @@
 
   function automatic void plan_reset_length();
     int step_size = 1;
+    int sweep_end = sweep_cycles();
     prepare_transfer_run();
 
     phase("ring resets across the length handshake");
@@ -685,13 +699,13 @@
     end
 
     phase("core resets across the length handshake");
-    for (int offset = 0; offset < 48; offset += step_size) begin
+    for (int offset = 0; offset < sweep_end; offset += step_size) begin
       if (offset >= 12)
         step_size = 4;
       write(TAIL, REG_FRAME_LENGTH, 30 + offset);
       step(DO_WAIT_SENT);
       step(DO_AFTER_CORE, offset - 2);
-      step(DO_CORE_RESET, R_CORE, (offset + step_size >= 48) ? 2 : 1, 0);
+      step(DO_CORE_RESET, R_CORE, (offset + step_size >= sweep_end) ? 2 : 1, 0);
       step(DO_WAIT_CORE_RESET);
       step(DO_POLL_LENGTH);
     end
@@ -951,6 +965,7 @@
 
   real toggle_from_ns [0:7];
   real toggle_to_ns [0:7];
+  int toggle_aim [0:7];
   int toggles_in_flight = 0;
 
   longint measure_cycle;
@@ -1009,26 +1024,67 @@
 
   // Slot of the cycle that starts at a given time, with the stream running
   // at full rate except in the freezes that are already on their way.
+  // The spans are whole cycles, and a cast to int rounds to the nearest.
   function automatic int predicted_slot(real at_ns);
-    int cycles = int'((at_ns - core_edge_ns) / period_ns + 0.5);
+    int cycles = int'((at_ns - core_edge_ns) / period_ns);
     real from_ns;
     real to_ns;
     for (int k = 0; k < toggles_in_flight; k++) begin
       from_ns = (toggle_from_ns[k] > core_edge_ns) ? toggle_from_ns[k] : core_edge_ns;
       to_ns = (toggle_to_ns[k] < at_ns) ? toggle_to_ns[k] : at_ns;
       if (to_ns > from_ns)
-        cycles -= int'((to_ns - from_ns) / period_ns + 0.5);
+        cycles -= int'((to_ns - from_ns) / period_ns);
     end
     return (slot + cycles) % 4;
   endfunction
 
+  // Start of the first frozen cycle for a CONTROL write whose payload the
+  // head takes at a given time
+  function automatic real freeze_time(real head_ns);
+    return clk_edge_after(head_ns + TAIL * RING_PERIOD_NS) + control_latency_edges * period_ns;
+  endfunction
+
+  // A requested stall has ended once the stream is full again
+  function automatic bit stall_settled();
+    return stall_request == 0 && stream_skip == 0 && (slot != 0 || full);
+  endfunction
+
+  // Drop the freezes that have ended, which no prediction counts any more
+  task automatic forget_past_toggles();
+    int kept = 0;
+    for (int k = 0; k < toggles_in_flight; k++)
+      if (toggle_to_ns[k] >= core_edge_ns) begin
+        toggle_from_ns[kept] = toggle_from_ns[k];
+        toggle_to_ns[kept] = toggle_to_ns[k];
+        toggle_aim[kept] = toggle_aim[k];
+        kept++;
+      end
+    toggles_in_flight = kept;
+  endtask
+
+  // A slot that no freeze has shown yet and no freeze on its way aims at
+  function automatic bit slot_wanted(int target);
+    if (freeze_slot_seen[target])
+      return 1'b0;
+    for (int k = 0; k < toggles_in_flight; k++)
+      if (toggle_aim[k] == target && toggle_from_ns[k] + period_ns > core_edge_ns + 0.001)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit all_slots_frozen();
+    return freeze_slot_seen[0] && freeze_slot_seen[1] && freeze_slot_seen[2] && freeze_slot_seen[3];
+  endfunction
+
   // Freeze the running stream with the transmit enable, aiming the first
-  // frozen cycle at each slot in turn from the measured latency.
+  // frozen cycle at each slot from the measured latency.
   task automatic toggle_transmit(int stop_at);
     int attempts = 0;
+    int shift;
     int target;
     int off_id;
     int on_id;
+    bit aimed;
     real off_ns;
     real start_ns;
     real last_resume_ns = 0.0;
@@ -1039,42 +1095,64 @@
       return;
     end
     toggles_in_flight = 0;
-    while (attempts < 16 && consumed < stop_at
-           && !(freeze_slot_seen[0] && freeze_slot_seen[1] && freeze_slot_seen[2] && freeze_slot_seen[3])) begin
-      target = 0;
-      while (freeze_slot_seen[target])
-        target++;
+    while (attempts < 16 && consumed < stop_at && !all_slots_frozen()) begin
 
-      // Wait for a ring edge that puts the freeze in the target slot. Where
-      // the clock ratio cannot reach the slot, shift the phase by a stall.
-      for (int tries = 0; tries < 12; tries++) begin
-        if (tries % 4 == 3)
-          stream_skip = 4 + ring_below(4);
+      // Wait for a ring edge that puts the freeze in a wanted slot. A clk
+      // period that divides the ring_clk period reaches only every other slot
+      // from one phase. Where neither of the next two edges reaches one and
+      // no freeze is on its way, stall the stream by the missing cycles and
+      // aim at the edge after next.
+      aimed = 1'b0;
+      for (int tries = 0; tries < 12 && !aimed && !all_slots_frozen(); tries++) begin
         @(ring_tick);
+        forget_past_toggles();
         start_ns = $realtime;
-        off_ns = start_ns + send_offset_ns + TAIL * RING_PERIOD_NS + control_latency_ns;
-        if (off_ns > last_resume_ns + 3 * RING_PERIOD_NS && predicted_slot(off_ns) == target)
-          break;
+        off_ns = freeze_time(start_ns + send_offset_ns);
+        target = predicted_slot(off_ns);
+        if (!stall_settled() || off_ns <= last_resume_ns + 3 * RING_PERIOD_NS) begin
+          aimed = 1'b0;
+        end else if (slot_wanted(target)) begin
+          aimed = 1'b1;
+        end else if (toggles_in_flight == 0 && !slot_wanted(predicted_slot(off_ns + RING_PERIOD_NS))) begin
+          target = 0;
+          while (target < 3 && !slot_wanted(target))
+            target++;
+          shift = (predicted_slot(freeze_time(start_ns + send_offset_ns + 2 * RING_PERIOD_NS)) + 4 - target) % 4;
+          if (shift != 0) begin
+            stall_request = shift;
+            stalls_aimed++;
+            @(ring_tick);
+            tries++;
+          end
+        end
       end
-      send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0000, 0, 0, off_id);
-      send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0001, 2, 0, on_id);
-      wait_sent(off_id);
-      send_offset_ns = $realtime - start_ns;
-      off_ns = $realtime + TAIL * RING_PERIOD_NS + control_latency_ns;
-      wait_sent(on_id);
-      last_resume_ns = $realtime + TAIL * RING_PERIOD_NS + control_latency_ns;
-      if (toggles_in_flight < 8) begin
-        toggle_from_ns[toggles_in_flight] = off_ns;
-        toggle_to_ns[toggles_in_flight] = last_resume_ns;
-        toggles_in_flight++;
+      stall_request = 0;
+
+      // Switch the enable off and on again, and record the freeze on its way
+      if (aimed) begin
+        send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0000, 0, 0, off_id);
+        send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0001, 2, 0, on_id);
+        wait_sent(off_id);
+        send_offset_ns = $realtime - start_ns;
+        off_ns = freeze_time($realtime);
+        wait_sent(on_id);
+        last_resume_ns = freeze_time($realtime);
+        forget_past_toggles();
+        if (toggles_in_flight < 8) begin
+          toggle_from_ns[toggles_in_flight] = off_ns;
+          toggle_to_ns[toggles_in_flight] = last_resume_ns;
+          toggle_aim[toggles_in_flight] = target;
+          toggles_in_flight++;
+        end
+        attempts++;
       end
-      attempts++;
     end
     wait_returned();
     repeat (MARGIN) @(ring_tick);
     toggles_in_flight = 0;
-    note($sformatf("transmit enable switched off %0d times, freezes seen in slots 3..0: %b%b%b%b", attempts,
-                   freeze_slot_seen[3], freeze_slot_seen[2], freeze_slot_seen[1], freeze_slot_seen[0]));
+    note($sformatf("transmit enable switched off %0d times, freezes seen in slots 3..0: %b%b%b%b, %0d stalls aimed",
+                   attempts, freeze_slot_seen[3], freeze_slot_seen[2], freeze_slot_seen[1], freeze_slot_seen[0],
+                   stalls_aimed));
   endtask
 
   // Ring reset edge less the last ring edge before ring_rst_n falls
@@ -1236,12 +1314,15 @@
 
   // Write STATUS_CLEAR while the stream underruns, and end the underruns in the
   // middle of the ring cycle that carries the clear to the core. The clear acts
-  // once, behind the two-flop synchronizer and its edge detector, early in that
-  // cycle, so the underruns that follow it must stay set.
+  // once, behind the two-flop synchronizer and its edge detector, at the third
+  // clk edge after the tail takes it, so the underruns that follow it must
+  // stay set.
   task automatic clear_in_underrun();
     int id;
     real clear_ns;
     real after_ns;
+    real earliest_ns;
+    real latest_ns;
     logic [15:0] value;
 
     if (!transmit_value || transmit_pending > 0 || run_low_cycles < 16) begin
@@ -1252,17 +1333,24 @@
     wait_sent(id);
     clear_ns = $realtime + TAIL * RING_PERIOD_NS;
 
-    // Resume the stream at full rate 4.5 ns after the clear reaches the tail
+    // Resume the stream at full rate from the fifth clk edge after the clear
+    // reaches the tail, so that the last underrun ends at the sixth
     stream_mode = STREAM_FULL;
     release_to = WHOLE;
-    release_ns = clear_ns + 4.5;
+    release_ns = clk_edge_after(clear_ns) + 4 * period_ns;
     wait_returned();
     repeat (2 * MARGIN) @(ring_tick);
 
+    // Judge only an end after the fourth edge, one past the clear, and a cycle
+    // before the clear pulse ends
     after_ns = last_underrun_ns - clear_ns;
-    note($sformatf("last underrun %0.1f ns after the clear reached the tail", after_ns));
-    if (after_ns < 3.5 || after_ns > 9.0)
-      fail($sformatf("bench: the underruns ended %0.1f ns after the clear, outside 3.5 to 9.0 ns", after_ns));
+    earliest_ns = clk_edge_after(clear_ns) + 3 * period_ns - clear_ns;
+    latest_ns = RING_PERIOD_NS - period_ns;
+    note($sformatf("last underrun %0.1f ns after the clear reached the tail, window %0.1f to %0.1f ns",
+                   after_ns, earliest_ns, latest_ns));
+    if (after_ns < earliest_ns - 0.001 || after_ns > latest_ns)
+      fail($sformatf("bench: the underruns ended %0.1f ns after the clear, outside %0.1f to %0.1f ns",
+                     after_ns, earliest_ns, latest_ns));
     read_register_now(TAIL, REG_STATUS, value);
     if (value[0] !== 1'b1)
       fail($sformatf("STATUS %04h: underrun not kept after the clear", value));
@@ -1383,8 +1471,18 @@
   endtask
 
   // Reset the core inside a ring reset, both at their minimum length. The core
-  // reset falls a given number of ring edges after the ring reset.
+  // reset falls a given number of ring edges after the ring reset, fewer where
+  // R_CORE cycles of clk would outlast the ring reset.
   task automatic nested_reset(int delay);
+    int latest = R_RING - int'($ceil((R_CORE + 2) * period_ns / RING_PERIOD_NS));
+    if (latest < 1) begin
+      fail("bench: a core reset of R_CORE cycles does not fit inside a ring reset of R_RING cycles");
+      return;
+    end
+    if (delay > latest) begin
+      note($sformatf("core reset %0d ring edges into the ring reset, not %0d", latest, delay));
+      delay = latest;
+    end
     fork
       ring_reset(R_RING);
       begin
@@ -1469,6 +1567,13 @@
             @(core_tick);
             guard_tick(guard, $sformatf("sample %0d (%0d consumed)", first, consumed));
           end
+        DO_WAIT_MORE: begin
+          first += consumed;
+          while (consumed < first && !finished) begin
+            @(core_tick);
+            guard_tick(guard, $sformatf("sample %0d (%0d consumed)", first, consumed));
+          end
+        end
         DO_WAIT_FROZEN:
           while ((consumed < supply_limit && consumed < sample_count()) || run_low_cycles < 16) begin
             @(core_tick);
@@ -1578,7 +1683,7 @@
             stream_mode = STREAM_FULL;
             send_packet(OP_WRITE, TAIL, REG_CONTROL, 16'h0000, 0, 0, id);
             wait_sent(id);
-            release_ns = $realtime + TAIL * RING_PERIOD_NS + control_latency_ns - 3 * period_ns;
+            release_ns = freeze_time($realtime) - 3 * period_ns;
             tag_watch = 1'b1;
             while (tag_watch && !finished) begin
               @(core_tick);

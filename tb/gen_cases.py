@@ -20,9 +20,10 @@ VECTOR_WORDS = 131072
 
 # The bench keeps the stream at most HOLD samples past an arm point until the
 # arm or length write has left for the ring, and SPREAD more samples can be
-# consumed before it certainly reaches the core (23 ring cycles at full rate).
+# consumed before it certainly reaches the core: 23 ring cycles at full rate,
+# for a clk period of 0.9 ns or more (the bench's PERIOD_MIN_NS).
 HOLD = 8
-SPREAD = 56
+SPREAD = 64
 
 
 class Segment:
