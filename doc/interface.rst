@@ -15,7 +15,7 @@ Ports of dsm_top
 ========================  =====  ============  ==========  ==============================================
 Port                      Dir    Width         Clock       Function
 ========================  =====  ============  ==========  ==============================================
-``clk``                   in     1             (clock)     core clock, 900 MHz
+``clk``                   in     1             (clock)     core clock, 1 GHz
 ``rst_n``                 in     1             async       core reset, active low
 ``ring_clk``              in     1             (clock)     ring clock, 100 MHz, asynchronous to ``clk``
 ``ring_rst_n``            in     1             async       ring reset, active low
@@ -82,7 +82,7 @@ Sample stream
 
 The stream is a valid/ready interface. A sample is transferred in a cycle in which both ``stream_valid``
 and ``stream_ready`` are high. The source may offer samples at any time and may hold ``stream_valid`` low
-for any number of cycles. The macro consumes at most one sample every four cycles (225 MS/s).
+for any number of cycles. The macro consumes at most one sample every four cycles (250 MS/s at 1 GHz).
 
 The macro holds one sample in an input register. ``stream_ready`` is high while that register is empty,
 or full and being consumed in the same cycle, and low while the core is in reset. It falls as soon as
@@ -421,8 +421,10 @@ Both resets are asserted asynchronously at the pins and released synchronously i
 each one low for at least its minimum length, in cycles of its own clock, with that clock running.
 
 At power-up, assert both resets together. The minimum lengths are set for that case. ``CONTROL`` is
-cleared at the fifth ``ring_clk`` edge after ``ring_rst_n`` falls, up to 50 ns, so a core reset of
-``R_CORE`` cycles (53 ns) ends after the transmit enable that the core synchronizes is known. The ring's
+cleared at the fifth ``ring_clk`` edge after ``ring_rst_n`` falls, up to 50 ns later, so a core reset of
+``R_CORE`` cycles (56 ns at 1 GHz) ends 6 ns after the latest clear, when the transmit enable that the
+core synchronizes is known. ``R_CORE`` is set for a ``clk`` period of 1.000 ns, and a faster clock needs
+more cycles. The ring's
 data registers in the tiles have no reset and are flushed by the ring itself within ``CHANNELS + 2``
 ``ring_clk`` edges of power-up, which ``R_RING`` plus ``R_RING_ACCEPT`` exceeds. With shorter resets the
 status outputs and ``ring_out_data`` can stay unknown after reset.
@@ -485,7 +487,7 @@ Name                          Value   Meaning
 ``D_DRIVE``                   4       cycles from ``status_run`` to the drive group that it enables
 ``L_GROUP``                   14      tile enabled output cycles from reset to group 0
 ``D_OVERLOAD``                3       cycles from a tile's ``overload`` to ``status_overload``
-``R_CORE``                    48      minimum ``rst_n`` low time, ``clk`` cycles
+``R_CORE``                    56      minimum ``rst_n`` low time, ``clk`` cycles
 ``R_RING``                    12      minimum ``ring_rst_n`` low time, ``ring_clk`` cycles
 ``R_RING_ACCEPT``             8       ``ring_clk`` cycles after ``ring_rst_n`` rises before a word is taken
 ``R_CORE_READY``              7       ``clk`` cycles after ``rst_n`` rises by which ``stream_ready`` has risen

@@ -8,7 +8,7 @@ localparam int L_GROUP = 14;
 localparam int D_OVERLOAD = 3;
 
 // minimum reset lengths and the first certain transfers after them
-localparam int R_CORE = 48;
+localparam int R_CORE = 56;
 localparam int R_RING = 12;
 localparam int R_RING_ACCEPT = 8;
 localparam int R_CORE_READY = 7;
