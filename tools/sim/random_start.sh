@@ -11,6 +11,11 @@ mkdir -p "$work"
 seeds=${*:-"1 2 3"}
 tests="reset_both reset_core reset_ring"
 
+# Take the clk period from the design description
+period=$(python3 -c 'import json; print([c["period_ns"] for c in json.load(open("designs/dsm_top.json"))["clocks"] if c["port"] == "clk"][0])') \
+  || { echo "random start: no clk period in designs/dsm_top.json"; exit 1; }
+echo "random start: clk period $period ns"
+
 # Collect the sources: the clock gate stand-in, the RTL and the bench
 {
   echo "+incdir+tb"
@@ -28,7 +33,7 @@ for seed in $seeds; do
     echo "random start $seed: $test"
     poppy sim -f "$work/files.f" --top dsm_tb --timescale 1ns/1ps --threads 1 --seed "$seed" \
       --two-state=random:"$seed" --two-state-module dsm_top \
-      +test="$test" +seed="$seed" +period_ns=1.111 > "$log" 2>&1
+      +test="$test" +seed="$seed" +period_ns="$period" > "$log" 2>&1
     status=$?
 
     # A run passes only with a zero exit, BENCH PASS and no error line.

@@ -31,9 +31,10 @@ case "${2:-}" in
 esac
 [ $# -le 2 ] || give_up "too many arguments"
 
-# Write the MUTE register of release 1.1 in the traffic runs
+# Write the MUTE register in the traffic runs
+# The pending mute has no reset, so a commit of an unwritten MUTE loads an unknown active mute.
 mute=""
-case "${MUTE_WRITES:-0}" in
+case "${MUTE_WRITES:-1}" in
   0) ;;
   1) mute=+mute ;;
   *) give_up "MUTE_WRITES is ${MUTE_WRITES}, not 0 or 1" ;;
@@ -56,10 +57,33 @@ kit_files=$(ls "$kit"/asap7sc7p5t_*.v 2>/dev/null)
 rm -rf "$work"
 mkdir -p "$work" || give_up "cannot make $work"
 
+# Take the clk period from the design description
+description=${DESIGN_JSON:-designs/dsm_top.json}
+period=$(python3 - "$description" <<'EOF'
+import json
+import sys
+
+clocks = json.load(open(sys.argv[1]))["clocks"]
+periods = [clock["period_ns"] for clock in clocks if clock["port"] == "clk"]
+if len(periods) != 1 or not periods[0] or periods[0] <= 0:
+    sys.exit(f"no clk period in {sys.argv[1]}")
+print(periods[0])
+EOF
+) || give_up "cannot read the clk period from $description"
+echo "reset sim: clk period $period ns from $description"
+
+# Start ring_clk late against the resets unless told otherwise; an empty RING_PHASE lets the seed draw it
+# At 9.9 ns the fifth ring_clk edge comes 54.7 ns after the resets fall, later than a core reset of 48
+# clk cycles at 1 ns lets through.
+phase=""
+ring_phase=${RING_PHASE-9.9}
+if [ -n "$ring_phase" ]; then
+  phase=+ring_phase_ns=$ring_phase
+fi
+
 # Collect the design
 # The netlists are copied first, because the flow may rewrite them during the run.
 if [ "$view" = rtl ]; then
-  description=${DESIGN_JSON:-designs/dsm_top.json}
   design=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$description") \
     || give_up "cannot read $description"
   for file in $design; do
@@ -119,7 +143,8 @@ log=$work/run.log
 echo "reset sim: running, log in $log"
 start=$(date +%s)
 timeout "$limit" poppy sim -f "$work/files.f" --top dsm_reset_tb --seed "$seed" --timescale 1ns/1ps \
-  --threads 2 --build-threads 2 -nospecify +reset="$mode" +fault="$fault" $figures $lengths $mute > "$log" 2>&1
+  --threads 2 --build-threads 2 -nospecify +reset="$mode" +fault="$fault" +clk_period_ns="$period" $phase \
+  $figures $lengths $mute > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 [ $status -eq 124 ] && give_up "timed out after $limit s"
