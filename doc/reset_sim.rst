@@ -9,8 +9,9 @@ values, asserts both resets for their minimum lengths, releases them and lets th
 ``clk`` cycles while it checks the outputs. Two more runs start in the same way, then configure the macro
 over the ring, stream samples with the transmit enable on and pulse one reset alone in the middle of the
 traffic (see `Resets in traffic`_). The script reads ``R_CORE``, ``R_RING``, ``R_CORE_READY`` and
-``R_RING_ACCEPT`` from the table of latencies in ``doc/interface.rst`` and stops if one of them has no
-number.
+``R_RING_ACCEPT`` from the table of latencies in ``doc/interface.rst``, and the ``clk`` period from the
+design description (``designs/dsm_top.json``, 1.000 ns in release 2.0). It stops if one of them is
+missing.
 
 The netlist run takes ``build/dsm_top/final.v`` and ``build/dsm_tile/final.v`` with the kit's Verilog
 cell models, with the specify blocks off and without delays. The kit has models of its RVT cells only.
@@ -55,8 +56,10 @@ These environment variables change a run:
 =====================  =========================  ========================================================
 Variable               Default                    Effect
 =====================  =========================  ========================================================
-``SEED``               1                          seed of the testbench, which sets the phase of
-                                                  ``ring_clk`` against ``clk``
+``SEED``               1                          seed of the testbench, which draws the stimulus, and the
+                                                  phase of ``ring_clk`` when ``RING_PHASE`` is empty
+``RING_PHASE``         9.9                        phase of ``ring_clk`` in ns, whose first rising edge
+                                                  comes 5 ns after it
 ``CORE_EDGES``         ``R_CORE``                 ``clk`` edges for which ``rst_n`` is held low
 ``RING_EDGES``         ``R_RING``                 ``ring_clk`` edges for which ``ring_rst_n`` is held low
 ``PULSE_EDGES``        the minimum length         edges for which the reset pulse in traffic is held low
@@ -67,11 +70,11 @@ Variable               Default                    Effect
 ``RESET_SIM_TIMEOUT``  900                        seconds before the run is stopped and fails
 ``INTERFACE``          ``doc/interface.rst``      file that gives the reset lengths and latencies
 ``BUILD``              ``build``                  folder that holds the netlists and ``reset-sim/``
-``DESIGN_JSON``        ``designs/dsm_top.json``   design description whose ``files`` the RTL run
-                                                  compiles
-``MUTE_WRITES``        0                          1 makes a traffic run write ``MUTE`` of every tile
+``DESIGN_JSON``        ``designs/dsm_top.json``   design description that gives the ``clk`` period, and
+                                                  the ``files`` that the RTL run compiles
+``MUTE_WRITES``        1                          1 makes a traffic run write ``MUTE`` of every tile
                                                   with its weights and read and write it in the
-                                                  background traffic, as release 1.1 needs
+                                                  background traffic, and 0 leaves ``MUTE`` out
 =====================  =========================  ========================================================
 
 A run with ``FAULT`` set works in ``build/reset-sim/VIEW-MODE-FAULT/``. The script prints the
@@ -81,10 +84,15 @@ option or fault, a compile error, a crash, a time-out, a check that does not reo
 pulse, a traffic run in which the stream, the drive outputs or the ring did not move before and after
 the pulse, or a log without the testbench's verdict.
 
-``make reset-sim-eco`` runs the same six simulations on the ECO of release 1.1 with ``BUILD=build/eco``,
-``DESIGN_JSON=designs/dsm_top_eco.json`` and ``MUTE_WRITES=1``. The pending mute of release 1.1 has no
-reset, so a commit before ``MUTE`` is written loads an unknown active mute. The routed netlist then shows
-X on ``drive_data`` and ``status_overload``, while the RTL takes the unknown as muted and shows code 0.
+The pending mute has no reset, so a commit before ``MUTE`` is written loads an unknown active mute. The
+routed netlist then shows X on ``drive_data`` and ``status_overload``, while the RTL takes the unknown as
+muted and shows code 0, and a traffic run with ``MUTE_WRITES=0`` on the RTL stops with no drive code
+other than 0. The default is therefore 1, because the sources of release 2.0 hold ``MUTE``.
+
+The default phase of 9.9 ns starts ``ring_clk`` late: its first rising edge comes 14.7 ns after both
+resets fall, and the fifth, which clears ``CONTROL``, 54.7 ns after. That is later than a ``ring_clk``
+that runs before the reset can give (50 ns), and it is the phase at which the reset length matters most
+(`Minimum lengths at 1.000 ns`_).
 
 What is checked
 ---------------
@@ -155,6 +163,24 @@ drops that remain are those of weight writes that meet the armed commit on purpo
 
 Results
 -------
+
+Release 2.0
+~~~~~~~~~~~
+
+The three RTL runs of ``make reset-sim`` ran on the sources of release 2.0 at 1.000 ns, with
+``R_CORE`` at 56, the default seed 1 and the default ``ring_clk`` phase of 9.9 ns (run R45). All three
+passed with no fault. The netlist runs were not run, because no routed top exists yet at 1.000 ns.
+
+=========  ======================  ======  ===========  ==============================================
+View       Schedule                Result  Faults       Traffic before and after the pulse
+=========  ======================  ======  ===========  ==============================================
+RTL        minimum lengths         PASS    0 of 666     idle
+RTL        ``--core-in-traffic``   PASS    0 of 4,949   198 and 415 samples, 624 and 1,352 drive cycles
+RTL        ``--ring-in-traffic``   PASS    0 of 4,861   163 and 341 samples, 484 and 1,360 drive cycles
+=========  ======================  ======  ===========  ==============================================
+
+Release 1.x
+~~~~~~~~~~~
 
 ``make own-checks`` on the layouts of the sign-off runs R13 and R14 (``runs/r06-closure.rst``), with
 ``R_RING_ACCEPT`` at 8, passed all six runs of seed 1 with no fault: 648 sample points after the power-up
@@ -272,9 +298,35 @@ reset and is loaded in every cycle from the node before it. The zeros from the h
 at edge 11 (``R_RING`` + ``R_RING_ACCEPT``).
 
 Every fault went away with longer resets (44 and 11 cycles passed for three ``ring_clk`` phases, 42
-and 10 did not). The interface specification now gives 48 ``clk`` cycles (53 ns, longer than the ring's
-50 ns to clear ``CONTROL``) and 12 ``ring_clk`` cycles, and asks for both resets to be asserted together
-at power-up. The RTL was not changed.
+and 10 did not). The interface specification then gave 48 ``clk`` cycles (53 ns at 1.111 ns, longer than
+the ring's 50 ns to clear ``CONTROL``) and 12 ``ring_clk`` cycles, and asked for both resets to be
+asserted together at power-up. The RTL was not changed.
+
+Minimum lengths at 1.000 ns
+---------------------------
+
+At 1.000 ns, 48 ``clk`` cycles last 48 ns, less than the 50 ns in which the ring clears ``CONTROL``, so
+the interface specification of release 2.0 gives ``R_CORE`` as 56 cycles. The RTL run shows the margin
+that the core's own release adds. The core leaves reset through its synchronizer and four register
+stages, so the transmit enable synchronizer samples ``CONTROL`` from about the sixth ``clk`` edge after
+``rst_n`` rises. A core reset of 48 cycles therefore fails only when the fifth ``ring_clk`` edge comes
+later than about 54 ns after the resets fall, and with a ``ring_clk`` that already runs at 10 ns it
+comes by 50 ns. These runs of ``CORE_EDGES=48 tools/sim/reset_sim.sh rtl`` at seed 1 show where the
+fault begins:
+
+==============  ==============================  ======  ===============================================
+``RING_PHASE``  Fifth ``ring_clk`` edge after   Result  Unknown outputs
+                the resets fall
+==============  ==============================  ======  ===============================================
+6.0 to 9.3      50.8 to 54.1 ns                 PASS    none
+9.5, 9.7, 9.9   54.3, 54.5, 54.7 ns             FAIL    ``status_run`` and ``status_underrun`` at
+                                                        ``clk`` edge 57 (56.75 ns)
+==============  ==============================  ======  ===============================================
+
+With ``R_CORE`` at 56 the same run passes at phases 9.9 and 9.999 ns (fifth edge at 54.8 ns). The
+netlist, in which an unknown that cancels in silicon can survive, was not run at 1.000 ns. The default
+phase of the script is 9.9 ns, so that ``make reset-sim`` fails if ``R_CORE`` falls back to 48, and the
+negative tests keep that case.
 
 Negative tests
 --------------
@@ -285,10 +337,18 @@ Each of these commands succeeds only if the check fails in the way expected:
 
    tools/sim/reset_sim.sh netlist --no-reset; test $? -eq 1
    tools/sim/reset_sim.sh netlist --core-reset-only; test $? -eq 1
+   CORE_EDGES=48 RING_PHASE=9.9 tools/sim/reset_sim.sh rtl; test $? -eq 1
    tb/reset_sim/negative.sh
 
-``tb/reset_sim/negative.sh`` runs both of them and 15 more cases, and ends with ``PASS`` when every
-case gives the expected exit. It derives a netlist in ``build/reset-sim/negative/`` whose ring reset
+``tb/reset_sim/negative.sh`` runs all three and 17 more cases, and ends with ``PASS`` when every case
+gives the expected exit. Without the routed netlists of both levels it runs the RTL cases and then stops
+with ``FAIL``. ``tb/reset_sim/negative.sh --rtl-only`` runs the eight RTL cases alone and says that the
+netlist cases were not run. The RTL cases are the core reset of 48 cycles at the late phase (exit 1)
+beside the same run at ``R_CORE`` (exit 0), ``FAULT=x-control`` in the ring traffic run (exit 1), and
+an interface specification without ``R_CORE``, a design description without a ``clk`` period, a
+time-out, an unknown option and an unknown ``FAULT`` (exit 2). On the sources of release 2.0 the RTL
+cases took 11 s and all eight gave the expected exit (run R45). The netlist cases were not run. It
+derives a netlist in ``build/reset-sim/negative/`` whose ring reset
 synchronizer has its set pins tied high, and expects ``--long-reset`` to pass on the real netlist and
 fail on the derived one.
 
@@ -300,8 +360,8 @@ The unknown enable reaches ``status_run`` 2.2 ns after the written word appears 
 ``scan_out``.
 
 The script also expects exit 2 for a missing netlist, a netlist cut short, a netlist with a cell that has
-no model, an interface specification without ``R_CORE``, a time-out, an unknown option, an unknown
-``FAULT`` and a traffic run without a stream (``FAULT=no-stream``). The whole script took 101 s.
+no model and a traffic run without a stream (``FAULT=no-stream``). The whole script took 101 s in
+release 1.x.
 
 Limits
 ------

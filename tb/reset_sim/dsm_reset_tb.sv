@@ -4,7 +4,6 @@
 
 module dsm_reset_tb;
 
-  localparam real CLK_PERIOD_NS = 1.111;
   localparam real RING_PERIOD_NS = 10.0;
   localparam int IDLE_CYCLES = 400;
   localparam int REPORT_LIMIT = 10;
@@ -133,6 +132,7 @@ module dsm_reset_tb;
   int            bad_samples;
   int            reports;
   realtime       ring_phase;
+  real           clk_period_ns;
 
   // Traffic
   typedef struct {
@@ -184,13 +184,18 @@ module dsm_reset_tb;
     .scan_out        (scan_out)
   );
 
-  // Run both clocks, ring_clk at a phase drawn from the seed
+  // Run both clocks, ring_clk at a phase drawn from the seed unless one is given
+  // The clk period comes from the design description, through a plusarg.
   initial begin
+    if (!$value$plusargs("clk_period_ns=%f", clk_period_ns) || clk_period_ns <= 0.0) begin
+      $fatal(1, "missing +clk_period_ns");
+    end
     ring_phase = $urandom_range(9999, 1) / 1000.0;
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase));
     clk = 1'b0;
     ring_clk = 1'b0;
     fork
-      forever #(CLK_PERIOD_NS / 2.0) clk = !clk;
+      forever #(clk_period_ns / 2.0) clk = !clk;
       begin
         #(ring_phase);
         forever #(RING_PERIOD_NS / 2.0) ring_clk = !ring_clk;
@@ -381,7 +386,7 @@ module dsm_reset_tb;
     if (core_released) begin
       core_release_edges++;
     end
-    #(CLK_PERIOD_NS / 4.0);
+    #(clk_period_ns / 4.0);
     // Open drive_data at the latest with the status ports, for a reset shorter than five edges
     if (core_reset_edges == DRIVE_ZERO_EDGE) begin
       start_check(DRIVE_DATA);
@@ -424,7 +429,7 @@ module dsm_reset_tb;
   // Without a core reset the same schedule still opens the checks.
   task automatic core_reset();
     in_core_reset = 1'b1;
-    #(CLK_PERIOD_NS / 20.0);
+    #(clk_period_ns / 20.0);
     start_check(STREAM_READY);
     if (core_asserted && stream_ready !== 1'b0) begin
       bad_samples++;
@@ -468,7 +473,7 @@ module dsm_reset_tb;
         gap--;
       end
       stream_valid = stream_on && gap == 0;
-      #(CLK_PERIOD_NS / 4.0);
+      #(clk_period_ns / 4.0);
       taken = stream_valid === 1'b1 && stream_ready === 1'b1;
       samples_taken[stage] += taken;
     end
@@ -793,7 +798,8 @@ module dsm_reset_tb;
     void'($value$plusargs("pulse_edges=%d", pulse_length));
     window_name[0] = "after power-up";
     window_name[1] = pulse_core ? "after rst_n pulse" : "after ring pulse";
-    $display("reset mode %s, ring_clk phase %0.3f ns", reset_mode, ring_phase);
+    wait (clk_period_ns > 0.0);
+    $display("reset mode %s, clk period %0.3f ns, ring_clk phase %0.3f ns", reset_mode, clk_period_ns, ring_phase);
     $display("R_CORE %0d, R_RING %0d, R_CORE_READY %0d, R_RING_ACCEPT %0d", r_core, r_ring, r_core_ready,
              r_ring_accept);
     if (fault_mode != "none") begin
@@ -803,7 +809,7 @@ module dsm_reset_tb;
       $display("MUTE of every tile written with its weights, and read and written in the background traffic");
     end
 
-    #(CLK_PERIOD_NS / 5.0);
+    #(clk_period_ns / 5.0);
     stream_valid = 1'b0;
     stream_data = '0;
     frame_sync = 1'b0;
@@ -826,7 +832,7 @@ module dsm_reset_tb;
     end else begin
       repeat (IDLE_CYCLES) @(posedge clk);
     end
-    #(CLK_PERIOD_NS / 2.0);
+    #(clk_period_ns / 2.0);
 
     // Summarize by check
     $display("%s %s %s %s %s %s", pad("window", 18), pad("port", 16), pad("checked", 28), pad("samples", 8),
