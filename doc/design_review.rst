@@ -10,7 +10,9 @@ C-8 are findings of a review of the first signed-off pass (runs R10 to R12). Row
 review of the release 1.1 plan (the drive mute, made as an ECO, ``doc/eco.rst``), rows F-1 to F-3 from a
 review of release 1.0, and row F-4 from the tests written for them. Rows G-1 to G-3 come from a reading of
 release 1.1 as chip integration would read it, and rows R-1 to R-4 from a reading of the release 1.2 plan
-that answers them.
+that answers them. Rows H-1 to H-5 come from a reading of the plan of release 2.0, the 1 GHz speed grade.
+The files and targets that the rows of releases 1.1 and 1.2 name (``eco/``, ``*_eco.toml``,
+``view-arcs-eco``, ``release-1.0-check``) are those of commit ``7466e78``, which builds those releases.
 
 A bench run is written ``test=NAME``, the plusarg that selects it in the top-level testbench
 (``tb/dsm_tb.sv``). The runs R7 to R11 are recorded in ``runs/``.
@@ -330,6 +332,63 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - The bar fails only an arc more than 5 ps optimistic; a pessimistic one is listed. The comparison
        also reads the scan ports against the shift views.
      - ``view-arcs`` and ``tests/test_view_arcs.sh``.
+   * - H-1
+     - Both resets are asserted together at power-up at 1.000 ns. The ring clears ``CONTROL`` up to 50 ns
+       after ``ring_rst_n`` falls, and an ``R_CORE`` of 48 cycles lasts only 48 ns, so the core can leave
+       reset while it still synchronizes an unknown transmit enable, and ``status_underrun`` can pulse and
+       set ``STATUS[0]``. The reset simulation held its period at 1.111 ns and would still pass.
+     - high
+     - ``R_CORE`` is 56 cycles (56 ns at 1.000 ns) in the interface, the integration notes and the
+       testbench. The reset simulation takes its period from ``designs/dsm_top.json``.
+     - R45 (``runs/r11-bench-2.0.rst``): the reset simulation at 1.000 ns with ``rst_n`` low for
+       exactly 56 cycles and ``ring_clk`` at a late phase passes its three RTL runs, and a core reset of 48
+       cycles at the same phase fails with ``status_run`` and ``status_underrun`` unknown at ``clk`` edge
+       57, a case that ``tb/reset_sim/negative.sh`` must see fail. The netlist runs wait for a routed top.
+   * - H-2
+     - The worst paths of release 1.2 in mode ``func`` run from ``scan_in`` to a chain's first flop (tile
+       +35.2 ps on ``scan_in[3]``). The top gives ``scan_in`` 40% of the period, so at 1.000 ns it loses
+       67 ps and the flat margin of +57.7 ps becomes about -9 ps. RTL work cannot fix these paths.
+     - high
+     - Each chain is stitched with its first flop at its ``scan_in`` pin and its last at its ``scan_out``
+       pin, the scan route from the west edge is buffered, and the scan ports join the timing groups.
+     - The trial at 1.000 ns (R50 to R54, ``runs/r12-trial-1ghz.rst``) reports the scan ports in mode
+       ``func`` at both levels and composed flat, with each pin's distance to its first or last flop. At
+       placement the top's eight row-chain inputs miss by 247 to 265 ps, because the chain stage repairs
+       only slew on the 490 um route to the east tiles. After the flow's repair and routing the flat
+       ``scan_in`` margin is +83.0 ps (R54). The stitching and buffering of the fix are part of the timing
+       work of release 2.0, which has not started. Open.
+   * - H-3
+     - The plan folded the ECO patches only into RTL, model and unit benches and locked the bench of
+       release 1.2. Main's bench was that of release 1.0, so the twelve runs had no bench, and a lock of the
+       1.2 bench would have blocked the ``R_CORE`` and period fixes.
+     - high
+     - Both patches are folded whole, the bench and the vector generator included, and the vectors are
+       written again. The bench's dependence on the period and ``R_CORE`` are fixed before the bench is
+       locked.
+     - The folded sources at ``ebbdc25`` equal those that both patches give at ``7466e78``, and every
+       later change of the bench is listed in ``runs/r11-bench-2.0.rst``. ``scripts/bench_periods.py``
+       fails ``test=accept`` on the unfixed bench at 1.000 ns and passes all 72 runs of the fixed bench at
+       1.111, 1.000 and 0.96 ns at both levels (R44).
+   * - H-4
+     - At FF the tile drops 0.450% in release 1.2, and 11% more power gives 0.4995% before any upsizing.
+       Denser M5 straps would move the drive pins, which step around the straps, so the footprint would no
+       longer drop in. More landings alone save about 0.6 mV of the 0.7 mV needed.
+     - medium
+     - The M5 straps stay. The tile's grid gains horizontal M4 or M3 straps between M2 and M5, and the top
+       lands on the straps more often.
+     - Answered in the grid work of release 2.0, which has not started: the tile's drop at TT, SS and FF
+       power in the runs of 2.0 (``make corner-drop``), at most 0.5%. Open.
+   * - H-5
+     - The top's SS and FF drop configurations held the tile's power of release 1.0 (0.786 and
+       1.162 mW), and the random-start runs and the reset simulation held ``+period_ns=1.111``, so the
+       figures of release 2.0 would be judged with inputs of release 1.x.
+     - low
+     - The top's corner configurations are written from the tile's own run at that corner
+       (``scripts/top_corner_config.py``, ``make corner-drop``), and the random-start runs and the reset
+       simulation take the period from the design file.
+     - ``tests/test_top_corner_config.sh`` in ``make ci`` (a tile report of another corner, or one without
+       power, must fail). The random-start runs at the design file's period pass 9 of 9 (R45). The tile's
+       corner runs of release 2.0 wait for a routed sign-off, so ``make corner-drop`` has not run.
 
 The review also worked through the following and found them to hold: the sample rates, the signs of the
 upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked
