@@ -29,7 +29,19 @@ module dsm_tile_unit_tb;
   logic [4:0]  scan_in;
   logic [4:0]  scan_out;
 
-  always #0.5555 clk = ~clk;
+  // Take the clk period from +period_ns, which run.sh reads from the design description
+  real half_period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", half_period_ns) || half_period_ns <= 0.0) begin
+      $display("UNIT FAIL: no +period_ns");
+      $error("no +period_ns");
+      $finish;
+    end
+    half_period_ns = half_period_ns / 2.0;
+    forever #(half_period_ns) clk = ~clk;
+  end
+
   always #5.0 ring_clk = ~ring_clk;
 
   dsm_tile dut (
@@ -86,6 +98,8 @@ module dsm_tile_unit_tb;
   logic [15:0] model_weight_q;
   logic        model_known_i;
   logic        model_known_q;
+  logic        model_mute;
+  logic        model_known_mute;
 
   // Vectors from the reference model, when given
   string       vector_prefix;
@@ -272,10 +286,13 @@ module dsm_tile_unit_tb;
           expect_data = model_weight_i;
         end else if (model_address == 8'h01) begin
           expect_data = model_weight_q;
+        end else if (model_address == 8'h02) begin
+          expect_data = {15'd0, model_mute};
         end else begin
           expect_data = 16'h0000;
         end
-        check_data = (model_address == 8'h00) ? model_known_i : (model_address == 8'h01) ? model_known_q : 1'b1;
+        check_data = (model_address == 8'h00) ? model_known_i : (model_address == 8'h01) ? model_known_q
+                   : (model_address == 8'h02) ? model_known_mute : 1'b1;
       end
       if (model_write_here && model_address == 8'h00) begin
         model_weight_i = data;
@@ -284,6 +301,12 @@ module dsm_tile_unit_tb;
       if (model_write_here && model_address == 8'h01) begin
         model_weight_q = data;
         model_known_q = 1'b1;
+      end
+
+      // MUTE keeps bit 0 and reads the others as 0
+      if (model_write_here && model_address == 8'h02) begin
+        model_mute = data[0];
+        model_known_mute = 1'b1;
       end
       model_expect_payload = 1'b0;
     end
@@ -541,6 +564,7 @@ module dsm_tile_unit_tb;
     ring_in_data = 16'd0;
     model_known_i = 1'b0;
     model_known_q = 1'b0;
+    model_known_mute = 1'b0;
     model_expect_payload = 1'b0;
     model_write_here = 1'b0;
     model_read_here = 1'b0;

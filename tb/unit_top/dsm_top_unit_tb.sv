@@ -34,7 +34,17 @@ module dsm_top_unit_tb;
   logic [12:0]            scan_out;
 
   // Run the clocks apart, with no common edge
-  always #0.5555 clk = ~clk;
+  // The clk period comes from +period_ns, which run.sh takes from the design description.
+  real half_period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", half_period_ns) || half_period_ns <= 0.0) begin
+      $display("FAIL no +period_ns");
+      $finish;
+    end
+    half_period_ns = half_period_ns / 2.0;
+    forever #(half_period_ns) clk = ~clk;
+  end
 
   initial begin
     #1.3;
@@ -260,7 +270,7 @@ module dsm_top_unit_tb;
 
     // Read INFO at the head
     read_register(0, 0, value);
-    expect_word("INFO", value, 16'h0110);
+    expect_word("INFO", value, 16'h0210);
 
     // Load the first weights and arm before transmission starts
     write_weights(1);
@@ -391,7 +401,8 @@ module dsm_top_unit_tb;
     read_register(TAIL, 1, value);
     expect_word("FRAME_LENGTH after the ring reset", value, 16'h0fff);
     read_register(TAIL, 2, value);
-    expect_word("COMMIT_STATUS after the ring reset", value, 16'h0000);
+    // The tagged commit completed after the ring reset and counts as the first since it
+    expect_word("COMMIT_STATUS after the ring reset", value, 16'h0102);
     read_register(channel_hop(9), 1, value);
     expect_word("WEIGHT_Q of channel 9", value, 16'h0999);
 
