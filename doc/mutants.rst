@@ -13,6 +13,42 @@ bench run that caught each mutant. A draw without ``--seed`` is neither of seeds
 most two of its 51 mutants with any of them at either level, and it is the draw of ``make bench`` and of
 the whole sign-off run.
 
+Release 2.0
+-----------
+
+The draws below ran on the sources of release 2.0 at 1.000 ns, with the bench of commit ``b551ed7`` (the
+fix of ``2dd4b5f`` and ``R_CORE`` at 56), in run R46 (``runs/r11-bench-2.0.rst``). The draw without a
+seed ran with the lock, design, bench and coverage checks, ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,mutants,coverage -j 6 --out build/bench-work/LEVEL-s0``, and seeds 1 to 3 with
+``--only mutants --seed N -j 6 --out build/bench-work/LEVEL-sN``, where ``LEVEL`` is ``top`` or
+``tile``.
+
+=======  ==========  ========================  =====================================================
+Level    Seed        Caught                    Survivors
+=======  ==========  ========================  =====================================================
+top      none        30 of 30, 19 of 20        control 108 (``u_timebase.length_update_q``)
+top      1           30 of 30, 20 of 20        none
+top      2           28 of 30, 20 of 20        8 (``u_hb1.started_q``), 28 (``u_hb1.u_part_gate``);
+                                               number 18 proved equivalent by the command
+top      3           30 of 30, 20 of 20        none (control 97 proved equivalent by the command)
+tile     none        30 of 30, 19 of 20        control 91 (reset of ``mute_stages``)
+tile     1           28 of 30, 20 of 20        0 (reset value of ``mute_stages``), 14 (``phase``)
+tile     2           30 of 30, 20 of 20        none
+tile     3           30 of 30, 20 of 20        none (two proved equivalent by the command)
+=======  ==========  ========================  =====================================================
+
+Line and branch coverage is 100% at both levels in the same runs: 547 of 547 lines and 220 of 220
+branches at the top, 161 of 161 and 55 of 55 in the tile.
+
+The survivors are those of release 1.2 in the same draws, with the same verdicts: top numbers 8 and 28
+and control 108 argued equivalent for releases 1.0 and 1.1 below, and tile numbers 0 and 14 and control
+91 argued equivalent for releases 1.0 and 1.1. The arguments for tile number 0 and control 91 hold with
+more to spare, because every core reset now lasts at least 56 cycles and the 11 stages of
+``mute_stages`` are flushed within 12. No test was added, because none of them changes a port in a way
+that the interface specification fixes. The command set aside and redrew without proof a clock gate's
+test enable held at 0 (tile number 6 without a seed, top number 21 of seed 2 and number 9 of seed 3)
+and, in the top's draw without a seed, control 93, the enable of HB1's sum gate held open.
+
 Release 1.2
 -----------
 

@@ -146,6 +146,38 @@ about six edges after ``rst_n`` rises. The margin that H-1 asks for is therefore
 against 50 ns suggests, and 56 cycles keep it at every phase. The random-start runs
 (``tools/sim/random_start.sh``, now at the design file's period) passed 9 of 9 at 1.000 ns.
 
+Mutants and coverage
+--------------------
+
+R46 ran the sign-off command's mutant check at both levels on the bench of ``b551ed7``, the draw without
+a seed together with the lock, design, bench and coverage checks and seeds 1 to 3 alone, six threads
+each (``doc/mutants.rst``, Release 2.0). Every draw passed both bars, with the survivors and verdicts of
+release 1.2 in the same draws, and coverage was 100% of lines and branches at both levels. The twelve
+runs took 2.5 s of simulation at the top and 2.8 s in the tile (``rtl_simulation_s``).
+
+=======  ======================  ======================  ======================  ======================
+Level    No seed                 Seed 1                  Seed 2                  Seed 3
+=======  ======================  ======================  ======================  ======================
+top      30/30, 19/20, cov 100%  30/30, 20/20            28/30, 20/20            30/30, 20/20
+         (``top-s0``)            (``top-s1``)            (``top-s2``)            (``top-s3``)
+tile     30/30, 19/20, cov 100%  28/30, 20/20            30/30, 20/20            30/30, 20/20
+         (``tile-s0``)           (``tile-s1``)           (``tile-s2``)           (``tile-s3``)
+=======  ======================  ======================  ======================  ======================
+
+The folders are under ``build/bench-work/``.
+
+Unit benches
+------------
+
+The unit benches of early development ran at a half period of 0.5555 ns and expected release 1.0's
+``INFO`` version, a ring reset that cleared the outcome of a tagged commit, and no register at tile
+address 2. Both now take ``+period_ns`` from their level's design file (``tb/unit_top/run.sh`` and the
+new ``tb/unit/run.sh``) and expect version 2, the committed outcome and ``MUTE``, as the interface
+gives them. At 1.000 ns the top unit bench passed its own checks and the model comparison of
+``check_top.py`` (14,550 groups on 16 channels), and the tile unit bench passed 1,600 groups and 2,170
+ring words. Before the expectations were brought up to date they failed on those three points alone
+(``INFO`` 0x0210, ``COMMIT_STATUS`` 0x0102 after the ring reset, and ``MUTE`` reading 1).
+
 Not run and open
 ----------------
 
@@ -155,8 +187,10 @@ Not run and open
   second ``ring_clk`` edge after ``ring_rst_n`` falls, the exact drop after a commit that ends in
   traffic (``E_HEAD_OPEN``), and ``E_HEAD_OPEN`` for a core event on a ``ring_clk`` edge.
 * The bench requires a ``clk`` period of at least 0.9 ns, the bound of its vectors. The twelve runs of
-  the top also passed at 0.9 and 1.25 ns on the bench of ``2dd4b5f``, built with Verilator by hand while
-  the fix was made, and those periods are not part of the table.
+  the top also passed at 0.9 and 1.25 ns on the bench of ``2dd4b5f`` with ``R_CORE`` at 56, built with
+  Verilator by hand while the fix was made, and those periods are not part of the table.
+* No survivor got a new test: every one was argued equivalent for release 1.0 or 1.1 and survives in
+  release 1.2's draws too.
 * The phase "both resets, ring reset inside the core reset" of ``test=reset_both`` drops ``ring_rst_n``
   inside a core reset of ``R_CORE + 20`` cycles, but the ring reset of 12 ``ring_clk`` cycles outlasts it
   at every period. The phase tests a ring reset that falls inside the core reset. Its name was not
