@@ -93,8 +93,8 @@ entries at each period given (``+period_ns`` last). The bench of ``ebbdc25`` at 
     bench periods: 22 of 24 runs passed, results in build/bench-work/periods-unfixed/results.json
     FAIL
 
-The fixed bench at commit ``2dd4b5f`` with ``R_CORE`` at 56 (R44, ``build/bench-work/periods``) passed
-all 72 runs. The two levels build the same bench from the same files and gave the same notes in every
+The fixed bench at commit ``b551ed7`` (the fix of ``2dd4b5f`` with ``R_CORE`` at 56; R44,
+``build/bench-work/periods``) passed all 72 runs. The two levels build the same bench from the same files and gave the same notes in every
 run. The seconds are the twelve runs added up, from the script's own timing with six runs side by side.
 
 =========  ==================  ==================  ==================
