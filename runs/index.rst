@@ -52,6 +52,9 @@ R40    77dbd36     both    make signoff       0 (+35)   0         +16 (FF)    0 
 R41    48d2371     both    mutants, seeds     --        --        --          --        --     --                       r10-release-1.2.rst
 R42    77dbd36     top     power, IR SS, FF   --        --        --          --        --     --                       r10-release-1.2.rst
 R43    77dbd36     both    make eco, hashes   --        --        --          --        --     same MD5                 r10-release-1.2.rst
+R44    b551ed7     both    bench, 3 periods   --        --        --          --        --     72 of 72 runs pass       r11-bench-2.0.rst
+R45    011b71e     top     reset sim, RTL     --        --        --          --        --     3 of 3 pass, 48 fails    r11-bench-2.0.rst
+R46    b551ed7     both    mutants, coverage  --        --        --          --        --     all bars, cov 100%       r11-bench-2.0.rst
 R50    93e0307     tile    stitched place     0 (+34)   0         --          --        --     2,058 die, 1,133 cells   r12-trial-1ghz.rst
 R51    93e0307     tile    routed, flow only  0 (+3)    0         +18 (FF)    --        --     2,058 die, 1,206 cells   r12-trial-1ghz.rst
 R52    93e0307     top     stitched place     -264.5    -2,056    --          --        --     49,403 die               r12-trial-1ghz.rst
