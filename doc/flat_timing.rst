@@ -26,9 +26,8 @@ results instead (``final.v`` and ``final.spef`` of ``build/dsm_tile`` and ``buil
 
     make flat-timing FLAT_SOURCE=build
 
-The ECO of release 1.1 is timed with ``make flat-timing-eco``, which reads the sign-off folders
-``build/signoff/dsm_tile_eco`` and ``build/signoff/dsm_top_eco`` (or ``build/eco/dsm_tile`` and
-``build/eco/dsm_top`` with ``ECO_FLAT_SOURCE=build``) and writes its reports to ``build/eco/flat-timing``.
+The ECO layouts of releases 1.1 and 1.2 were timed with ``make flat-timing-eco`` of commit ``7466e78``,
+which read the sign-off folders ``build/signoff/dsm_tile_eco`` and ``build/signoff/dsm_top_eco``.
 ``tools/flat_timing.sh`` finds the levels' folders under its source by ``FLAT_TILE_FOLDER`` and
 ``FLAT_TOP_FOLDER``, which default to ``dsm_tile`` and ``dsm_top``.
 

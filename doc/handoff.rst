@@ -385,7 +385,7 @@ the router's parasitics, with one ``nominal`` SPEF for every corner. Release 1.0
 scripts are not changed.
 
 The ECO of release 1.2 writes its own hand-off into ``build/eco/dsm_top/handoff/`` (``make eco``, then
-``make handoff-eco``; ``flow/lib/eco_views.mk``). It differs from release 1.0's in two ways:
+``make handoff-eco`` of commit ``7466e78``; ``flow/lib/eco_views.mk``, which main keeps). It differs from release 1.0's in two ways:
 
 * After the final stage of each ECO level, the layout is extracted again from its DEF with the kit's
   extraction rules and the cut resistances that the sign-off command reads (``flow/lib/extract.tcl``).
@@ -400,7 +400,7 @@ The other files (GDS, LEF, netlist, SDC of both modes, the six Liberty views, th
 names and contents described above. The abstract is release 1.0's byte for byte, since the ECO changes
 nothing at the pins, the outline or the M7 tracks.
 
-``make view-arcs-eco`` compares the arcs of these views with the routed paths of both ECO levels, timed
+``make view-arcs-eco`` (commit ``7466e78``) compares the arcs of these views with the routed paths of both ECO levels, timed
 flat on the netlists and parasitics of their sign-off runs. It reads 15 ports of every func group at SS
 and FF, as above, and also the scan ports in mode ``shift`` against the shift views (60 func and 104
 shift arcs), and fails when an arc is more than 5 ps optimistic. An arc more than 5 ps pessimistic is
