@@ -78,7 +78,7 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
 # Bound the weight commit crossing
 # The active weight loads the ring-domain pending weight only on a commit that the top has passed
-# through a two-flop synchronizer, many core cycles after the last write. Bound the word to one core period.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
+# through a two-flop synchronizer, many core cycles after the last write. Bound the word to one func core period.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $func_period
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -84,21 +84,21 @@ set_output_delay {*}$ring -min 0 $scan_outputs
 
 # Bound the asynchronous resets
 # Both resets are asserted asynchronously and released through a reset synchronizer beside the pins.
-# Bound the release path to one core period.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $clk_period
+# Bound the release path to one func core period.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $func_period
 # A reset released through a synchronizer has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Bound the ring to core crossings
 # Each crossing ends in a two-flop synchronizer, or is a word that a synchronized request qualifies
-# two core cycles later. Bound it to one core period.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
+# two core cycles later. Bound it to one func core period.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $func_period
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Bound the core to ring crossings
-# Each crossing ends in a two-flop synchronizer in the ring domain. Bound it to one core period to keep
+# Each crossing ends in a two-flop synchronizer in the ring domain. Bound it to one func core period to keep
 # the bits of a word together.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $func_period
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

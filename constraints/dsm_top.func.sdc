@@ -1,6 +1,7 @@
 # Macro top, functional mode
 
-set clk_period 1000
+set func_period 1000
+set clk_period $func_period
 set scan_shift 0
 
 # Budget the scan outputs lightly

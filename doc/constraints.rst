@@ -190,30 +190,32 @@ groups and no false paths that cover whole clocks or whole ports.
 Exception            Level  Modes  Reason
 ===================  =====  =====  ===================================================================
 Case analysis        both   both   ``scan_en`` is static in each mode
-Reset bound          top    both   ``set_max_delay -ignore_clock_latency`` of one core period from
+Reset bound          top    both   ``set_max_delay -ignore_clock_latency`` of one func period from
                                    ``rst_n`` and ``ring_rst_n``. Both are asserted asynchronously and
                                    released through ``dsm_reset_sync``.
 Reset hold           top    both   ``set_false_path -hold`` from the same ports, which have no hold
                                    relation to either clock
-Crossing bound       top    both   ``set_max_delay -ignore_clock_latency`` of one core period
+Crossing bound       top    both   ``set_max_delay -ignore_clock_latency`` of one func period
                                    between ``clk`` and ``ring_clk``, both ways. Every crossing ends in
                                    a two-flop synchronizer or is a word that a synchronized request
                                    qualifies.
 Crossing hold        top    both   ``set_false_path -hold`` between the clocks, both ways, because
                                    they are asynchronous
-Weight bound         tile   both   ``set_max_delay -ignore_clock_latency`` of one core period from
+Weight bound         tile   both   ``set_max_delay -ignore_clock_latency`` of one func period from
                                    ``ring_clk`` to ``clk``. The active weight loads the pending weight
                                    only on a synchronized commit.
 Weight hold          tile   both   ``set_false_path -hold`` from ``ring_clk`` to ``clk``
 ===================  =====  =====  ===================================================================
 
-Every bound is one period of ``clk`` in the mode (``$clk_period``), so 1000 ps in ``func`` and 10000 ps
-in ``shift``. A word that crosses beside its request (the frame length word, the pending weight) then
-settles before the synchronized request can enable its capture, which takes at least two core edges. The
-bits of a level that is synchronized as a group (the commit handshake, the sticky status bits) arrive
-within one cycle of each other. The configurations set ``max_delay_ns = 10.0``, the bound of ``shift``,
-because the key holds one value for both modes. It therefore does not catch a bound in ``func`` that
-exceeds 1000 ps, and the bound is kept to the period by its expression in the common files.
+Every bound is one period of ``clk`` in ``func`` (``$func_period``, 1000 ps), in both modes. A word that
+crosses beside its request (the frame length word, the pending weight) then settles before the
+synchronized request can enable its capture, which takes at least two core edges. The bits of a level
+that is synchronized as a group (the commit handshake, the sticky status bits) arrive within one cycle of
+each other. The mode ``shift`` keeps the bound of ``func`` and not its own 10 ns period, because the
+bound is a property of the layout and not of the clock that runs in test. One shift period would let the
+bits of a crossing word arrive up to ten ``func`` cycles apart without a failing path, and a layout that
+is signed off in ``shift`` is the layout that runs in ``func``. The configurations therefore set
+``max_delay_ns = 1.0``, so that sign-off fails any bound in either mode that exceeds one ``func`` period.
 
 The crossings themselves are listed in the sign-off configurations:
 

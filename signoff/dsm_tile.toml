@@ -18,7 +18,7 @@ sdc = ["constraints/dsm_tile.shift.sdc"]
 
 # longest bound on a crossing or an asynchronous input
 [timing]
-max_delay_ns = 10.0
+max_delay_ns = 1.0
 
 # ring clock uncertainty
 [[timing.clock]]
