@@ -18,7 +18,7 @@ R8 and R11 (``runs/r05-full-pass.rst``), with the hand-off abstract of ``make ha
 =========================  ==============================  ======================  ===============================
 Target                     Limit                           R10 tile, R11 top       Read from
 =========================  ==============================  ======================  ===============================
-Tile utilization           58% +/- 3 points at placement   59.6%                   ``build/dsm_tile/place.def``
+Tile utilization           58% +/- 1 point at placement    59.6%                   ``build/dsm_tile/place.def``
 Channels between columns   more than 0, at most 10 um      9.996 um, all 14        ``build/dsm_top/final.def``
 Channel between the rows   more than 0, at most 10 um      9.990 um, all 8         ``build/dsm_top/final.def``
 SLVT share                 at most 35% of the cells        0.00% of 150,098        both ``final.def``
@@ -38,11 +38,10 @@ How each target is measured
 Tile utilization
    The placed tile's cell area divided by the area of its rows. Fill, decap and tap cells (LEF classes
    ``SPACER``, ``WELLTAP`` and ``ENDCAP``) are left out, because the synthesized area from which the
-   core is sized has none. The tolerance is 3 points, about 5% of the cell area. That covers the rounding
-   of the core to whole row pairs (0.4 point in R5) and the buffering and resizing that placement adds to
-   a netlist that synthesis has already timed. A larger change means that the core no longer matches
-   the netlist that it was sized for, and its derivation in the specification must be repeated with the
-   placed area.
+   core is sized has none. The tile's outline is derived from its placed cells (``make outline``, which
+   runs ``scripts/tile_outline.py`` on the placed tile and gives the core for 58%), so the tolerance is
+   one point. A core that is sized from the synthesized netlist instead places at about 60.5%, because
+   placement adds port buffers, ties and repair buffers, and fails it.
 
 Channels
    Each tile instance's outline is its placed origin in the top's DEF and the die of the tile's own

@@ -29,6 +29,7 @@ ASYNC_PINS = ("SETN", "RESETN", "SET", "RESET")
 
 TILE_INSTANCE = re.compile(r"g_tile\[(\d+)\]\.u_tile$")
 TILE_MASTER = "dsm_tile"
+UTILIZATION_TOLERANCE = 1.0
 
 # macro top
 WEST_PINS = re.compile(r"clk|rst_n|ring_clk|ring_rst_n|stream_.*|frame_sync|ring_in_.*|ring_out_.*|status_.*|scan_.*")
@@ -251,9 +252,10 @@ def main():
         placed_area = sum(macro["width"] * macro["height"] for macro in placed
                           if not macro["class"].startswith("BLOCK") and "WELLTAP" not in macro["class"])
         placed_utilization = 100.0 * placed_area / core_area
-        failures.check("utilization", abs(placed_utilization - target) <= 3.0,
+        # Hold the derived outline to one point, as the targets check does
+        failures.check("utilization", abs(placed_utilization - target) <= UTILIZATION_TOLERANCE,
                        f"{placed_area:.1f} um2 of placed cells, taps left out, in {core_width:.3f} x "
-                       f"{core_height:.3f} um of core is {placed_utilization:.2f}%, within 3 points of {target:g}%")
+                       f"{core_height:.3f} um of core is {placed_utilization:.2f}%, within {UTILIZATION_TOLERANCE:g} point of {target:g}%")
         print(f"note: {synth_cells} synthesized cells fill {100.0 * synth_area / core_area:.1f}% of the core "
               "before the scan flops")
 

@@ -15,7 +15,10 @@ import traceback
 from layout_figures import FiguresError, read_layout
 
 UTILIZATION_TARGET = 58.0
-UTILIZATION_TOLERANCE = 3.0
+# The tile's outline is derived from placed cells at 58% (scripts/tile_outline.py), so it lands within
+# a few tenths of a point. One point still allows for repair that differs from run to run, and fails a
+# core that was sized from the netlist instead, which places at about 60.5%.
+UTILIZATION_TOLERANCE = 1.0
 CHANNEL_LIMIT_UM = 10.0
 SLVT_LIMIT_PCT = 35.0
 IR_SUM_LIMIT_PCT = 2.0

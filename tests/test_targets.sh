@@ -53,6 +53,7 @@ expect_pass good all $good
 # shellcheck disable=SC2086
 {
   expect_fail dense-tile "tile utilization" utilization $good --place-def $cases/place_dense.def
+  expect_fail loose-tile "tile utilization" utilization $good --place-def $cases/place_loose.def
   expect_fail wide-channel "channels between columns" channels $good --top-def $cases/top_wide_channel.def
   expect_fail wide-middle "middle channel" channels $good --top-def $cases/top_wide_middle.def
   expect_fail slvt-tile "SLVT share of the macro" vt $good --tile-def $cases/tile_slvt.def

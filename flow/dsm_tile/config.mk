@@ -12,6 +12,9 @@ KEEP_REGISTERS = *_run_q* *_rst_q* *tile_run* *tile_rst*
 
 # floorplan
 CORE_UTILIZATION = 58
+# Frozen core, from the placed cells at 58% (make outline)
+CORE_WIDTH = 44.226
+CORE_HEIGHT = 44.280
 CORE_MARGIN = 1.08
 PIN_LAYER = M5
 MIN_ROUTING_LAYER = M2
@@ -24,4 +27,7 @@ CLOCK_PORTS = clk ring_clk
 FLOORPLAN_EXTRA_SCRIPTS = flow/dsm_tile/pdn.tcl flow/dsm_tile/pins.tcl
 
 # placement
-PLACE_DENSITY = 0.70
+# Spread the cells to 3 points above the placed utilization
+# A density well above the utilization leaves the spare area in one hole in the middle of the core,
+# which no pin pulls on, and crowds the rest.
+PLACE_DENSITY = 0.61

@@ -15,15 +15,22 @@ if {[llength $plain] > 0} {
   error "[llength $plain] flops have no scan twin, such as [lindex $plain 0]"
 }
 
-# Size a square core for the target utilization
-# The scan flops count in, because they are a tenth larger than the flops that synthesis gives.
-set util $::env(CORE_UTILIZATION)
+# Size the core
+# A frozen outline comes from the settings. Without one, a square core is sized from the netlist for the
+# target utilization, counting the scan flops, which are a tenth larger than the flops of synthesis.
 set cell_area [cell_area]
-lassign [core_size $util 1.0] core_width core_height
+if {$::env(CORE_WIDTH) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  puts [format "== frozen core %.3f x %.3f um, %.1f um2 of cells with scan" $core_width $core_height $cell_area]
+} else {
+  set util $::env(CORE_UTILIZATION)
+  lassign [core_size $util 1.0] core_width core_height
+  puts [format "== core %.3f x %.3f um for %.1f um2 of cells with scan at %s%%" $core_width $core_height $cell_area $util]
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "== core %.3f x %.3f um for %.1f um2 of cells with scan at %s%%" $core_width $core_height $cell_area $util]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \

@@ -22,7 +22,7 @@ PICTURE_FILE = doc/images/$(LEVEL)_placed.png
 
 FLOW_VARIABLES = LEVEL DESIGN_NAME VERILOG_FILES SDC_FILE ASAP7_USE_VT PLATFORM_DIR TECH_LEF SC_LEF \
   SLOW_LIB_FILES SET_RC_TCL MAKE_TRACKS PLACE_SITE TAP_CELL_NAME DONT_USE_CELLS NO_SCAN_TWIN_CELLS SCAN_CELLS \
-  KEEP_REGISTERS SYNTH_EFFORT CORE_UTILIZATION CORE_MARGIN PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  KEEP_REGISTERS SYNTH_EFFORT CORE_UTILIZATION CORE_WIDTH CORE_HEIGHT CORE_MARGIN PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   TAPCELL_DISTANCE SCAN_ENABLE_PORT SCAN_OUTPUT_PORT SCAN_CHAINS CLOCK_PORTS PLACE_DENSITY \
   BUILD_DIR REPORTS_DIR SYNTH_NETLIST SYNTH_STAGES THREADS
 export $(FLOW_VARIABLES)
@@ -35,6 +35,8 @@ SDC_FILES = $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))$(DESIGN_NAME).*.sdc
 # A stage's hash holds these, the settings and the database of the stage before it. An edit of a script
 # reruns its own stage, and a later stage only where the output of the one before it changes.
 INIT_SCRIPTS = $(foreach name,init setup floorplan pdn scan report,flow/lib/$(name).tcl)
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
 FLOORPLAN_EXTRA_SCRIPTS ?=
 PLACE_EXTRA_SCRIPTS ?=
 FLOORPLAN_SCRIPTS = flow/$(LEVEL)/floorplan.tcl $(FLOORPLAN_EXTRA_SCRIPTS) $(INIT_SCRIPTS)
@@ -113,6 +115,13 @@ check-floorplan: $(BUILD_DIR)/place.def
 	@echo "[$(LEVEL)] floorplan check"
 	@python3 scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD_DIR)/place.def --netlist $(SYNTH_NETLIST) \
 	  --limits signoff/$(LEVEL).limits.toml --lef $(TECH_LEF) $(SC_LEF) 2>&1 | tee $(REPORTS_DIR)/check_floorplan.rpt
+
+# core for 58% placed utilization, measured on the placed level as the targets check measures it
+.PHONY: outline
+outline: $(BUILD_DIR)/place.def
+	@echo "[$(LEVEL)] outline"
+	@python3 scripts/tile_outline.py --place-def $< --lef $(TECH_LEF) $(SC_LEF) 2>&1 | tee $(REPORTS_DIR)/outline.txt
+	@grep -q '^CORE_HEIGHT' $(REPORTS_DIR)/outline.txt
 
 # CI checks of the placed level
 STAGE_LOGS = $(LOG_DIR)/synth.log $(LOG_DIR)/floorplan.log $(LOG_DIR)/place.log
