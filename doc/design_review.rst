@@ -10,7 +10,8 @@ C-8 are findings of a review of the first signed-off pass (runs R10 to R12). Row
 review of the release 1.1 plan (the drive mute, made as an ECO, ``doc/eco.rst``), rows F-1 to F-3 from a
 review of release 1.0, and row F-4 from the tests written for them. Rows G-1 to G-3 come from a reading of
 release 1.1 as chip integration would read it, and rows R-1 to R-4 from a reading of the release 1.2 plan
-that answers them. Rows H-1 to H-5 come from a reading of the plan of release 2.0, the 1 GHz speed grade.
+that answers them. Rows H-1 to H-5 come from a reading of the plan of release 2.0, the 1 GHz speed grade,
+and rows J-1 to J-6 from a reading of its first step.
 The files and targets that the rows of releases 1.1 and 1.2 name (``eco/``, ``*_eco.toml``,
 ``view-arcs-eco``, ``release-1.0-check``) are those of commit ``7466e78``, which builds those releases.
 
@@ -389,6 +390,56 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - ``tests/test_top_corner_config.sh`` in ``make ci`` (a tile report of another corner, or one without
        power, must fail). The random-start runs at the design file's period pass 9 of 9 (R45). The tile's
        corner runs of release 2.0 wait for a routed sign-off, so ``make corner-drop`` has not run.
+   * - J-1
+     - The tile's routed margin is thin. Placed at +34.0 ps (R50), the routed tile keeps +3.3 ps in the
+       flow's own report (R51) and +12.6 ps in sign-off's slack check (R55). Placement to route costs
+       about 31 ps, so any change of outline, grid or clock tree can turn the tile negative.
+     - high
+     - Every tile group is brought to at least +50 ps at placement, about 5% of the period, by shortening
+       the weight multiply and the halfband sums inside their stages and by spreading the placement.
+     - Open until the timing work's runs are recorded.
+   * - J-2
+     - The tile misses 58% utilization. The floorplan sized the core from the scan netlist's area at 58%,
+       but placement and repair add cells, so the stitched tile filled 60.0% (60.7% with taps) and 64.6%
+       routed. The targets check accepted 58% plus or minus 3 points, so 61% passed it.
+     - high
+     - The core is derived from the placed cells at 58% (``make outline``, ``scripts/tile_outline.py``)
+       and frozen in ``flow/dsm_tile/config.mk``. Both utilization checks hold it to one point.
+     - ``tests/test_targets.sh`` fails a placed tile at 60.0% (``place_loose.def``). The frozen
+       outline's placed utilization in ``make check-floorplan`` and ``make check-targets``.
+   * - J-3
+     - The top's eight row-chain scan inputs fail in mode ``func`` at placement (-247 to -265 ps, TNS
+       -2,056 ps) and are mended only by the repair after the clock tree. The route from the west pins to
+       the east tiles (about 490 um) has no buffering by plan.
+     - high
+     - Repeaters are placed on that route by plan in the top's scan stage (see H-2).
+     - Open until the scan route's runs are recorded.
+   * - J-4
+     - ``max_delay_ns`` was 10.0 in both sign-off configurations because the shift crossing bounds took
+       the 10 ns period of ``shift``, so the key no longer caught a ``func`` bound above one core period.
+     - medium
+     - Every crossing and reset bound is one ``func`` period in both modes (``$func_period``), and both
+       configurations set ``max_delay_ns = 1.0`` again (``doc/constraints.rst``).
+     - An early tile run with the shift file's bound at 10 ns fails ``sdc`` (``set_max_delay: 10 (at
+       most 1)``), and the committed constraints pass it with ``max_delays_ns=1``.
+   * - J-5
+     - The placed tile picture shows an empty region of roughly 8 x 11 um in the middle of the core, while
+       the rest sits above 60%. Nothing in the records says why.
+     - medium
+     - The cause was the placement density of 0.70, ten points above the utilization. The placer spreads
+       cells only down to the target density and pulls them towards the pins on the edges, so the spare
+       area gathered in one hole in the middle, where nothing pulls. The density is now 0.61, three points
+       above the utilization, and the hole shrinks to a few square microns.
+     - Trial placements of the same netlist at 0.70, 0.64 and 0.61: the hole closes, and the weight
+       multiply and HB2 gain 10 to 25 ps at placement. The placed picture of the frozen tile.
+   * - J-6
+     - The placed top picture shows only the tile outlines, with labels turned different ways. The top's
+       own cells, its pin groups and the grid cannot be seen, so the floorplan cannot be judged from it,
+       unlike release 1.2's routed picture.
+     - low
+     - The routed pictures of both levels are committed again: the top with its own cells coloured by
+       unit, its pin groups, the grid and upright tile labels, and the tile with its units.
+     - Open until the routed pictures of release 2.0 are committed.
 
 The review also worked through the following and found them to hold: the sample rates, the signs of the
 upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked
