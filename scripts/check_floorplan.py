@@ -309,7 +309,10 @@ def main():
         row_count = len({row["y"] for row in rows})
         failures.check("rows for mirroring", row_count % 2 == 0 and row_count * row_height == core[3] - core[1],
                        f"{row_count} rows over {core_height:.3f} um")
-        failures.check("square tile", abs(core_width - core_height) < 0.06,
+        # Allow the width to differ from the height by up to a row pair
+        # The height comes in whole row pairs, about 1.2% of the area each, so the width alone sets the
+        # core to the placed utilization within a tenth of a point.
+        failures.check("square tile", abs(core_width - core_height) < 2 * row_height / dbu,
                        f"core {core_width:.3f} x {core_height:.3f} um, die {(die[2] - die[0]) / dbu:.3f} x "
                        f"{(die[3] - die[1]) / dbu:.3f} um")
         side_ok = all(any(box[1] <= die[1] or box[3] >= die[3] for _, box in pin["boxes"])
