@@ -75,9 +75,44 @@ proc free_input {iterm} {
   }
 }
 
+# Repeat a net from a placed buffer to a tile pin, and return the net that reaches the pin
+# The route runs along the buffer's column to the lane and east along the lane to the pin's column, with
+# a repeater at every equal step. The last step ends on the lane beside the pin, because the stage's
+# repair wants a sharp edge on a net into a tile and strung slow buffers into a full step there.
+proc repeat_route {index buffer net target lane} {
+  global block dbu repeater_master repeater_pitch
+  lassign [$buffer getLocation] x0 y0
+  set box [$target getBBox]
+  set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set rise [expr {$lane - $y0}]
+  set run [expr {$x1 - $x0}]
+  set length [expr {abs($rise) + abs($run)}]
+  set steps [expr {max(1, int(ceil($length / ($repeater_pitch * $dbu))))}]
+
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {double($step) * $length / $steps}]
+    if {$along <= abs($rise)} {
+      set x $x0
+      set y [expr {$y0 + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set x [expr {$x0 + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+      set y $lane
+    }
+    set repeater [odb::dbInst_create $block $repeater_master scan_in_repeater_${index}_$step]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_in_route_${index}_$step]
+    [$repeater findITerm Y] connect $net
+    place_at $repeater [expr {round($x)}] [expr {round($y)}]
+  }
+  puts [format "== chain %d route %.1f um, %d repeaters" $index [expr {double($length) / $dbu}] $steps]
+  return $net
+}
+
 # Join one chain of every tile of a row in series, from a scan input to a scan output of the top
-proc stitch_row {index row chain} {
-  global block db tiles
+# The scan input is buffered beside its pin and repeated to the first tile along a lane of the middle
+# channel.
+proc stitch_row {index row chain lane} {
+  global block tiles repeater_master
   set input_port [$block findBTerm scan_in\[$index\]]
   set output_port [$block findBTerm $::env(SCAN_OUTPUT_PORT)\[$index\]]
   if {$input_port eq "NULL" || $output_port eq "NULL"} {
@@ -88,12 +123,14 @@ proc stitch_row {index row chain} {
     set input_net [odb::dbNet_create $block scan_in\[$index\]]
     $input_port connect $input_net
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$index]
+  set buffer [odb::dbInst_create $block $repeater_master scan_in_buffer_$index]
   [$buffer findITerm A] connect $input_net
   set previous [odb::dbNet_create $block scan_in_buffered_$index]
   [$buffer findITerm Y] connect $previous
   place_beside_pin $buffer $input_port
 
+  set first [[dict get $tiles [lindex $row 0]] findITerm scan_in\[$chain\]]
+  set previous [repeat_route $index $buffer $previous $first $lane]
   foreach channel $row {
     set tile [dict get $tiles $channel]
     set scan_input [$tile findITerm scan_in\[$chain\]]
@@ -104,20 +141,35 @@ proc stitch_row {index row chain} {
   connect_output $output_port $previous
 }
 
+# Repeat the row chains' scan inputs with BUFx12f every 85 um at most
+# That step gives the least delay a um at SS with the wire values of the placement estimate
+# (32.3 ohm and 0.173 fF a um). Without it the stage's slew repair strings BUFx2 every 31 um, which
+# takes about 700 ps from the west pins to the east tiles and misses the period in func. Each chain
+# has its own lane, two rows apart, north of the middle for the north row and south of it for the south.
+set repeater_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set repeater_pitch 85.0
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set lane_step [expr {2 * [$site getHeight]}]
+
 # Stitch the rows from east to west
 # A row chain passes the data of each tile chain in turn, so its polarity is that of its whole length.
 # Each chain ends at the west tile, beside its scan output, because the scan outputs stay timed in func
-# and leave no time for a wire across the block after a latch's falling edge. The long wire from the
-# scan input to the east tile is timed in shift alone.
+# and leave no time for a wire across the block after a latch's falling edge. The long route from the
+# scan input to the east tile is repeated instead, because func times it against 40% of the period.
 set report [open [file join $::env(REPORTS_DIR) stitch.chains.rpt] w]
 puts $report "chain clock flops polarity first last"
 set channels [lsort -integer [dict keys $tiles]]
 set north [lrange $channels 0 [expr {$columns - 1}]]
 set south [lrange $channels $columns end]
-foreach {base row} [list 0 [lreverse $north] 5 [lreverse $south]] {
+foreach {base row side} [list 0 [lreverse $north] 1 5 [lreverse $south] -1] {
   for {set chain 0} {$chain < 5} {incr chain} {
     set index [expr {$base + $chain}]
-    stitch_row $index $row $chain
+    stitch_row $index $row $chain [expr {$middle + $side * ($chain + 1) * $lane_step}]
     lassign [dict get $tile_chains $chain] clock length
     set length [expr {$length * [llength $row]}]
     set polarity [expr {$length % 2 ? "inverting" : "true"}]
