@@ -80,7 +80,7 @@ proc free_input {iterm} {
 # a repeater at every equal step. The last step ends on the lane beside the pin, because the stage's
 # repair wants a sharp edge on a net into a tile and strung slow buffers into a full step there.
 proc repeat_route {index buffer net target lane} {
-  global block dbu repeater_master repeater_pitch
+  global block dbu repeater_master repeater_pitch route_cells route_nets
   lassign [$buffer getLocation] x0 y0
   set box [$target getBBox]
   set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -102,6 +102,8 @@ proc repeat_route {index buffer net target lane} {
     [$repeater findITerm A] connect $net
     set net [odb::dbNet_create $block scan_in_route_${index}_$step]
     [$repeater findITerm Y] connect $net
+    lappend route_cells [$repeater getName]
+    lappend route_nets [$net getName]
     place_at $repeater [expr {round($x)}] [expr {round($y)}]
   }
   puts [format "== chain %d route %.1f um, %d repeaters" $index [expr {double($length) / $dbu}] $steps]
@@ -112,7 +114,7 @@ proc repeat_route {index buffer net target lane} {
 # The scan input is buffered beside its pin and repeated to the first tile along a lane of the middle
 # channel.
 proc stitch_row {index row chain lane} {
-  global block tiles repeater_master
+  global block tiles repeater_master route_cells route_nets
   set input_port [$block findBTerm scan_in\[$index\]]
   set output_port [$block findBTerm $::env(SCAN_OUTPUT_PORT)\[$index\]]
   if {$input_port eq "NULL" || $output_port eq "NULL"} {
@@ -128,6 +130,8 @@ proc stitch_row {index row chain lane} {
   set previous [odb::dbNet_create $block scan_in_buffered_$index]
   [$buffer findITerm Y] connect $previous
   place_beside_pin $buffer $input_port
+  lappend route_cells [$buffer getName]
+  lappend route_nets [$previous getName]
 
   set first [[dict get $tiles [lindex $row 0]] findITerm scan_in\[$chain\]]
   set previous [repeat_route $index $buffer $previous $first $lane]
@@ -155,6 +159,8 @@ foreach lib [$db getLibs] {
   }
 }
 set lane_step [expr {2 * [$site getHeight]}]
+set route_cells {}
+set route_nets {}
 
 # Stitch the rows from east to west
 # A row chain passes the data of each tile chain in turn, so its polarity is that of its whole length.
@@ -230,6 +236,13 @@ foreach {index clock chain} $own_chains {
 }
 close $report
 
+# Keep the row chains' scan routes as planned
+# Left free, the repairs after the tree re-buffered, downsized and moved these repeaters for their own
+# wire rules and gave back up to 50 ps of the route. They are fixed in place once legal (below).
+set_dont_touch [get_cells $route_cells]
+set_dont_touch [get_nets $route_nets]
+puts "== scan routes kept: [llength $route_cells] cells, [llength $route_nets] nets"
+
 # Check that no scan input is left open or tied
 set open [open_scan_inputs]
 if {[dict size $open] > 0} {
@@ -256,6 +269,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+foreach name $route_cells {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 
 # Report the scan enable tree
 set tree_cells 0
