@@ -45,7 +45,3 @@ PLACE_DENSITY = 0.60
 PLACE_EXTRA_SCRIPTS = flow/dsm_top/registers.tcl flow/dsm_top/figures.tcl
 
 export WEST_STRIP CHANNEL MACRO_HALO WEST_PIN_LAYER MESH_PITCH
-
-# picture: cells are too small to draw at this width, so show the tiles and channels alone
-PICTURE_WIDTH = 1400
-PICTURE_HIDDEN_LAYERS = M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8

@@ -9,7 +9,7 @@ include flow/$(LEVEL)/config.mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan ci-checks equiv FORCE
+.PHONY: synth floorplan place check-floorplan ci-checks equiv FORCE
 
 DONT_USE_CELLS ?=
 
@@ -18,7 +18,6 @@ REPORTS_DIR = $(BUILD_DIR)/reports
 LOG_DIR = $(BUILD_DIR)/logs
 SYNTH_NETLIST = $(BUILD_DIR)/synth.v
 SYNTH_STAGES = $(BUILD_DIR)/synth_stages
-PICTURE_FILE = doc/images/$(LEVEL)_placed.png
 
 FLOW_VARIABLES = LEVEL DESIGN_NAME VERILOG_FILES SDC_FILE ASAP7_USE_VT PLATFORM_DIR TECH_LEF SC_LEF \
   SLOW_LIB_FILES SET_RC_TCL MAKE_TRACKS PLACE_SITE TAP_CELL_NAME DONT_USE_CELLS NO_SCAN_TWIN_CELLS SCAN_CELLS \
@@ -98,15 +97,6 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.md5
 	@$(PNR) flow/$(LEVEL)/place.tcl 2>&1 | tee $(LOG_DIR)/place.log | $(PROGRESS)
 
 $(BUILD_DIR)/place.def $(BUILD_DIR)/place.v: $(BUILD_DIR)/place.odb ;
-
-# picture of the placed level
-picture: $(PICTURE_FILE)
-
-$(PICTURE_FILE): $(BUILD_DIR)/place.def flow/lib/picture.tcl
-	@echo "[$(LEVEL)] picture"
-	@mkdir -p $(@D)
-	@PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_WIDTH="$(PICTURE_WIDTH)" PICTURE_HIDDEN_LAYERS="$(PICTURE_HIDDEN_LAYERS)" \
-	  $(PICTURE) flow/lib/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log | $(PROGRESS)
 
 # floorplan and scan targets of the placed level
 check-floorplan: $(BUILD_DIR)/place.def
@@ -205,11 +195,10 @@ $(BUILD_DIR)/synth.md5 $(BUILD_DIR)/floorplan.md5 $(BUILD_DIR)/place.md5: $(MACR
 endif
 
 # scan chains, clock trees, routing, final views and GDS, each stage timed
-.PHONY: stitch cts route final gds routed-picture
+.PHONY: stitch cts route final gds
 CELL_GDS = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_VERSION = $(shell klayout -v 2>/dev/null)
-ROUTED_PICTURE_FILE = doc/images/$(LEVEL)_routed.png
 CORNER_LIBS = FAST_LIB_FILES="$(FAST_LIB_FILES)"
 STAGE_START = start=$$(date +%s)
 STAGE_TIME = echo "[$(LEVEL)] $(@F) took $$(($$(date +%s) - start)) s"
@@ -219,7 +208,6 @@ cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
-routed-picture: $(ROUTED_PICTURE_FILE)
 
 $(BUILD_DIR)/stitch.md5: $(BUILD_DIR)/place.odb $(SDC_FILES) $(STITCH_SCRIPTS) $(SETTING_FILES) FORCE
 	$(call check_sources)
@@ -263,21 +251,6 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.md5
 	@$(STAGE_START); GDS_DEF=$(BUILD_DIR)/final.def GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
 	  MACRO_GDS="$(MACRO_GDS)" \
 	  klayout -zz -r flow/$(LEVEL)/gds.py 2>&1 | tee $(LOG_DIR)/gds.log | $(PROGRESS) && $(STAGE_TIME)
-
-# The top is drawn from its DEF by KLayout, which colours its own cells by module.
-ifeq ($(LEVEL),dsm_top)
-$(ROUTED_PICTURE_FILE): $(BUILD_DIR)/final.def flow/lib/top_picture.py
-	@echo "[$(LEVEL)] routed picture"
-	@mkdir -p $(@D)
-	@PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEF="$(SC_LEF)" klayout -zz -r flow/lib/top_picture.py 2>&1 \
-	  | tee $(LOG_DIR)/routed_picture.log | $(PROGRESS)
-else
-$(ROUTED_PICTURE_FILE): $(BUILD_DIR)/final.def flow/lib/picture.tcl
-	@echo "[$(LEVEL)] routed picture"
-	@mkdir -p $(@D)
-	@PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_HIDDEN_LAYERS=M1 $(PICTURE) flow/lib/picture.tcl 2>&1 \
-	  | tee $(LOG_DIR)/routed_picture.log | $(PROGRESS)
-endif
 
 # stage lists on bad inputs, each of which must stop the stage's hash
 # The stages run in a scratch folder, on empty databases that make takes as up to date.
@@ -333,4 +306,5 @@ trial-report: $(BUILD_DIR)/$(TRIAL_STAGE).odb $(if $(MACROS),macro-trial-report)
 macro-trial-report:
 	@$(foreach macro,$(MACROS),$(MAKE) --no-print-directory -f flow/lib/flow.mk LEVEL=$(macro) trial-report &&) true
 
+include flow/lib/pictures.mk
 include flow/lib/handoff.mk
