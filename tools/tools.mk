@@ -5,16 +5,12 @@ THREADS ?= 6
 SYNTH_TOOL = gatesyn
 PNR_TOOL = laypnr
 EQUIV_TOOL = eqcheck
-PICTURE_TOOL = openroad
 
 # synthesis script, driven by the level's variables
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl
 
 # layout: runs one OpenROAD Tcl script
 PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
-
-# layout picture from a DEF
-PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit
 
 # equivalence of the placed netlist with the RTL
 EQUIV_SCRIPT = tools/equiv.sh
