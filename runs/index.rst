@@ -63,4 +63,10 @@ R53    93e0307     both    ci-flow, equiv,    --        --        --          --
 R54    93e0307     top     routed, flat       0 (+44)   0         +13 (FF)    --        --     flat +3.3, scan_in +83   r12-trial-1ghz.rst
 R55    6a6cd73     tile    sign-off timing    0 (+13)   0         +18         --        --     R51's layout, --only     r12-trial-1ghz.rst
 R56    6a6cd73     top     sign-off timing    0 (+51)   0         +14         --        --     R54's layout, --only     r12-trial-1ghz.rst
+R70    0fe9a81     top     stitched place,    -264.5    -2,056    +13 (FF)    --        --     flow +44, sign-off +51   r14-scan-route.rst
+                           routed
+R71    ed12706     top     stitched place     0 (+83)   0         --          --        --     49,403 die               r14-scan-route.rst
+R72    ed12706     top     routed, flow only  0 (+20)   0         +14 (FF)    --        --     scan_in +52 to +159      r14-scan-route.rst
+R73    55b27ad     top     routed, flow only  0 (+72)   0         +16 (FF)    --        --     scan_in +164 to +177     r14-scan-route.rst
+R74    55b27ad     top     sign-off timing    0 (+79)   0         +15         --        --     R73's layout, --only     r14-scan-route.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
