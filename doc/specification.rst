@@ -259,7 +259,8 @@ Level          Contents                                                         
 ``dsm_tile``   weight multiply, HB2 to HB4, upconversion, modulator, mute register,  7,346       M1 to M5
                ring node with ``WEIGHT_I`` and ``WEIGHT_Q``, clock gates
 ``dsm_top``    ingress, HB1, frame timebase, commit control, ``run``, broadcast,     5,293       M1 to M7
-               reset and enable trees, ring head and tail, status, overload OR
+               reset and enable trees, ring head and tail, status, overload OR,
+               scan route repeaters
 =============  ====================================================================  ==========  ========
 
 The cell counts come from the trial runs R1 (tile) and R2 (top), recorded in ``runs/r01-trial.rst``, with
@@ -434,7 +435,9 @@ Each chain ends in a lockup latch at its ``scan_out``, transparent while the til
 the next tile, whose clock may arrive earlier, cannot take the new bit on the same edge. The top joins the
 tiles of one row in series, chain by chain, and adds chains for its own registers, so no chain mixes clocks.
 A row chain enters at the east tile and leaves at the west tile, next to the scan pins, because the scan
-outputs stay timed in ``func`` while the scan inputs reach no register there.
+outputs stay timed in ``func``, and a chain end at an east tile would need about 590 ps from its lockup
+latch's falling edge to the west edge. The long route from each row chain's scan input to the east tile
+is repeated instead (see Scan route below).
 
 =======  ==================================================  ======
 Chains   Registers                                           Clock
@@ -457,6 +460,41 @@ top-level testbench against the reference model (its runs are listed in the desi
 ``doc/design_review.rst``), a scan shift simulation through every chain, a four-state simulation in which
 no control or drive output is unknown after reset, equivalence of each netlist with the RTL, and flat
 timing across the hierarchy for the broadcast and enable paths.
+
+Scan route
+~~~~~~~~~~
+
+In ``func`` the top gives ``scan_in`` 40% of the period, and the east tile's view wants the bit at its
+pin about 145 to 160 ps before the edge, so the route from a row chain's west pin to the east tile, about
+490 um, has about 440 ps at SS. The wire alone would take about 670 ps (0.5 r c L\ :sup:`2`). The top
+therefore buffers each row chain's ``scan_in`` beside its pin and repeats it with ``BUFx12f`` at equal
+steps along a lane of the middle channel, the last repeater beside the east tile's pin. The step L of
+least delay a um, for a repeater of intrinsic delay d0, drive resistance Rd and input capacitance Cin on
+a wire of r and c a um, and the delay a um at that step are::
+
+    L = sqrt(2 (d0 + Rd Cin) / (r c))
+
+    delay a um = (d0 + Rd Cin) / L + Rd c + r Cin + r c L / 2
+
+=====================================  ============  ============================================
+Item                                   Value         Source
+=====================================  ============  ============================================
+Wire resistance r                      32.3 ohm/um   kit's signal wire value, used at placement
+Wire capacitance c                     0.173 fF/um   kit's signal wire value
+``BUFx12f`` intrinsic delay d0, SS     19.2 ps       Liberty, 20 ps input edge, loads to 23 fF
+``BUFx12f`` drive resistance Rd, SS    0.464 kohm    same fit
+``BUFx12f`` input capacitance Cin      2.26 fF       Liberty
+Step L                                 85 um         sqrt(2 x 20.2 / 0.00560)
+Delay a um at that step                0.63 ps/um    0.66 ps/um with the 5% derate
+=====================================  ============  ============================================
+
+Of the kit's buffers, ``BUFx12f`` gives the least delay a um at its own best step (``BUFx2`` 0.92,
+``BUFx4`` 0.82, ``BUFx8`` 0.71 and ``BUFx16f`` 0.65 ps/um). The delay a um changes by less than 5% from
+60 to 110 um, so each route is cut into whole equal steps of at most 85 um. The routes of the ten row
+chains are 487 to 497 um long from the west buffer, which gives six steps of 81 to 83 um, a west buffer
+and six repeaters a chain, and 70 cells in all. At placement a step takes about 55 ps (0.67 ps/um,
+because the wire's own edge slows each repeater), and the route about 350 ps. The repeaters and their
+nets are kept from later repair and fixed in place once legal, so that the route stays as planned.
 
 Budgets
 -------
