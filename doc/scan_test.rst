@@ -8,6 +8,14 @@ chain ends in a lockup latch at its ``scan_out``, which holds the last bit for h
 shift cycle. The layout writes the length, clock and polarity of each chain to
 ``build/LEVEL/reports/stitch.chains.rpt``.
 
+A row chain of the top enters at the east tile of its row, about 490 um from its ``scan_in`` pin. The
+top's scan stitching buffers each row chain's ``scan_in`` beside its pin with a ``BUFx12f`` and repeats it
+with six more along its own lane of the middle channel, the last beside the east tile's pin, 70 cells
+for the ten row chains (``scan_in_buffer_N`` and ``scan_in_repeater_N_K``). The repeaters are
+non-inverting, so they change neither a chain's length nor its polarity. They are kept from the later
+repairs and fixed in place, so that the route meets ``func`` as planned. The specification derives their
+step (``doc/specification.rst``, Scan route).
+
 The scan shift simulation loads a pseudo-random pattern into every chain of a routed netlist and checks
 that it leaves ``scan_out`` after exactly as many shift cycles as the chain has flops.
 
@@ -32,10 +40,11 @@ How it works
 ------------
 
 ``scripts/scan_flush.py prepare`` reads the netlist and the chain report and traces each chain through the
-netlist from ``scan_in`` along the ``SI`` pins, through buffers, inverters, lockup latches and, at the top,
-through the tiles. It writes a copy of the netlist without tap, filler and decap cells, a copy of the
-kit's cell models from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` renamed to the threshold voltage
-flavours that the netlist uses, and a testbench.
+netlist from ``scan_in`` along the ``SI`` pins, through buffers (the top's scan route repeaters among
+them), inverters, lockup latches and, at the top, through the tiles. It writes a copy of the netlist
+without tap, filler and decap cells, a copy of the kit's cell models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell`` renamed to the threshold voltage flavours that the netlist
+uses, and a testbench.
 
 The testbench holds ``scan_en`` high and every functional input low, so a clock gate can only open through
 its test enable. At the top it holds ``rst_n`` and ``ring_rst_n`` low for 32 cycles, which covers the
@@ -92,6 +101,10 @@ dsm_top    13      21,456      4,848 / 928              2.4 s     PASS
 =========  ======  ==========  =======================  ========  ======
 
 The top's count includes the flops of its 16 tiles. The run time covers tracing, writing and simulating.
+
+On the routed top of run R73 (``runs/r14-scan-route.rst``), with the repeated scan route, the check
+passes all 13 chains with seed 1 in 4 s (2 s of simulation). The other figures of the table were not
+measured again.
 
 What it does not check
 ----------------------
