@@ -350,7 +350,10 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
        67 ps and the flat margin of +57.7 ps becomes about -9 ps. RTL work cannot fix these paths.
      - high
      - Each chain is stitched with its first flop at its ``scan_in`` pin and its last at its ``scan_out``
-       pin, the scan route from the west edge is buffered, and the scan ports join the timing groups.
+       pin, and the scan ports join the timing groups. The top's stitching buffers each row chain's
+       ``scan_in`` beside its pin and repeats it to the east tile with ``BUFx12f`` at equal steps of at
+       most 85 um along a lane of the middle channel, the step of least delay at SS. The 70 cells are kept
+       from later repair and fixed once legal.
      - The trial at 1.000 ns (R50 to R54, ``runs/r12-trial-1ghz.rst``) reports the scan ports in mode
        ``func`` at both levels and composed flat, with each pin's distance to its first or last flop. At
        placement the top's eight row-chain inputs miss by 247 to 265 ps, because the chain stage repairs
