@@ -27,7 +27,8 @@ module dsm_weight (
   logic signed [23:0] high_b;
   logic signed [23:0] low_product_b;
   logic signed [32:0] product_a;
-  logic signed [32:0] product_b;
+  logic signed [32:0] invert;
+  logic signed [32:0] addend_b;
   logic signed [32:0] sum;
   logic signed [15:0] rounded;
   logic signed [15:0] held_i;
@@ -73,15 +74,14 @@ module dsm_weight (
   end
 
   // Join the halves, then subtract for the real part and add for the imaginary part
+  // The subtraction inverts both halves of the second product and adds 2, so that the four halves and
+  // the constant form one adder tree instead of a sum and a difference under a select.
   assign product_a = (33'(high_a) <<< 8) + 33'(low_product_a);
-  assign product_b = (33'(high_b) <<< 8) + 33'(low_product_b);
+  assign invert = {33{~phase}};
+  assign addend_b = ((33'(high_b) <<< 8) ^ invert) + (33'(low_product_b) ^ invert) + {31'd0, ~phase, 1'b0};
 
   always_ff @(posedge core_clk) begin
-    if (phase) begin
-      sum <= product_a + product_b;
-    end else begin
-      sum <= product_a - product_b;
-    end
+    sum <= product_a + addend_b;
   end
 
   dsm_tile_round #(
