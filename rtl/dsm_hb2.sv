@@ -15,7 +15,9 @@ module dsm_hb2 (
   localparam logic signed [11:0] COEFF3 = 12'sd1225;
 
   logic signed [15:0] delay [1:7];
-  logic signed [27:0] pair [4];
+  logic signed [16:0] pair1;
+  logic signed [16:0] pair2;
+  logic signed [16:0] pair3;
   logic signed [27:0] outer;
   logic signed [25:0] inner;
   logic signed [27:0] sum;
@@ -29,16 +31,19 @@ module dsm_hb2 (
     end
   end
 
-  // Add the symmetric taps at full width, so that one adder tree forms each sum
-  assign pair[0] = sample + delay[7];
-  assign pair[1] = delay[1] + delay[6];
-  assign pair[2] = delay[2] + delay[5];
-  assign pair[3] = delay[3] + delay[4];
+  // Add the symmetric taps of the next sample beside the shift
+  // Each pair register loads the sum of the two taps that it stands for once the line has shifted, so
+  // the multiply starts from registers. The outermost pair takes the incoming sample and stays an adder.
+  always_ff @(posedge even_clk) begin
+    pair1 <= sample + delay[5];
+    pair2 <= delay[1] + delay[4];
+    pair3 <= delay[2] + delay[3];
+  end
 
   // Form two partial sums in the first cycle of a sample
   always_ff @(posedge odd_clk) begin
-    outer <= COEFF0 * pair[0] + COEFF3 * pair[3];
-    inner <= 26'(COEFF1 * pair[1] + COEFF2 * pair[2]);
+    outer <= COEFF0 * (sample + delay[7]) + COEFF3 * pair3;
+    inner <= 26'(COEFF1 * pair1 + COEFF2 * pair2);
   end
 
   assign sum = outer + inner;
