@@ -13,7 +13,8 @@ module dsm_hb3 (
   localparam logic signed [8:0] COEFF2 = 9'sd150;
 
   logic signed [15:0] delay [1:6];
-  logic signed [24:0] pair [3];
+  logic signed [16:0] pair1;
+  logic signed [16:0] pair2;
   logic signed [24:0] sum;
   logic signed [15:0] rounded;
 
@@ -25,13 +26,16 @@ module dsm_hb3 (
     end
   end
 
-  // Add the symmetric taps at full width, so that one adder tree forms the sum
-  assign pair[0] = sample + delay[5];
-  assign pair[1] = delay[1] + delay[4];
-  assign pair[2] = delay[2] + delay[3];
+  // Add the symmetric taps of the next sample beside the shift
+  // Each pair register loads the sum of the two taps that it stands for once the line has shifted. The
+  // outermost pair takes the incoming sample and stays an adder.
+  always_ff @(posedge core_clk) begin
+    pair1 <= sample + delay[3];
+    pair2 <= delay[1] + delay[2];
+  end
 
   always_ff @(posedge core_clk) begin
-    sum <= COEFF0 * pair[0] + COEFF1 * pair[1] + COEFF2 * pair[2];
+    sum <= COEFF0 * (sample + delay[5]) + COEFF1 * pair1 + COEFF2 * pair2;
   end
 
   dsm_tile_round #(
