@@ -42,6 +42,14 @@ if {[llength $source_dirs] == 1} {
   read_sdc $sdc
 }
 
+# Aim past the late derate of the constraints where the level asks for it
+# Synthesis uses every picosecond that its own estimate allows, so placement alone decides the margin of
+# a level whose paths all end at the estimate. A larger late derate here keeps room for placement.
+if {[info exists env(SYNTH_LATE_DERATE)] && $env(SYNTH_LATE_DERATE) ne ""} {
+  set_timing_derate -late -cell_delay $env(SYNTH_LATE_DERATE)
+  puts "== late cell derate $env(SYNTH_LATE_DERATE) for synthesis"
+}
+
 # Count the run and reset replicas before synthesis
 set keep_patterns $env(KEEP_REGISTERS)
 set replicas_in 0
