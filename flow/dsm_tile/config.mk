@@ -8,6 +8,7 @@ ASAP7_USE_VT = LVT
 
 # synthesis
 SYNTH_EFFORT = high
+SYNTH_LATE_DERATE =
 KEEP_REGISTERS = *_run_q* *_rst_q* *tile_run* *tile_rst*
 
 # floorplan

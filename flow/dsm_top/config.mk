@@ -20,6 +20,7 @@ NO_SCAN_TWIN_CELLS = DFFHQx4_* DFFLQx4_*
 
 # synthesis
 SYNTH_EFFORT = high
+SYNTH_LATE_DERATE = 1.10
 KEEP_REGISTERS = *tile_run_q* *tile_rst_q* *tile_ring_rst_q* *column_run_q* *reset_column_q*
 
 # floorplan
@@ -44,7 +45,7 @@ MESH_PITCH = 17.5
 PLACE_DENSITY = 0.60
 PLACE_EXTRA_SCRIPTS = flow/dsm_top/registers.tcl flow/dsm_top/figures.tcl
 
-export WEST_STRIP CHANNEL MACRO_HALO WEST_PIN_LAYER MESH_PITCH
+export WEST_STRIP CHANNEL MACRO_HALO WEST_PIN_LAYER MESH_PITCH SYNTH_LATE_DERATE
 
 # picture: cells are too small to draw at this width, so show the tiles and channels alone
 PICTURE_WIDTH = 1400
