@@ -63,4 +63,14 @@ R53    93e0307     both    ci-flow, equiv,    --        --        --          --
 R54    93e0307     top     routed, flat       0 (+44)   0         +13 (FF)    --        --     flat +3.3, scan_in +83   r12-trial-1ghz.rst
 R55    6a6cd73     tile    sign-off timing    0 (+13)   0         +18         --        --     R51's layout, --only     r12-trial-1ghz.rst
 R56    6a6cd73     top     sign-off timing    0 (+51)   0         +14         --        --     R54's layout, --only     r12-trial-1ghz.rst
+R60    0fe9a81     tile    stitched place     0 (+34)   0         --          --        --     2,058 die, 1,133 cells   r13-timing-2.0.rst
+R61    0fe9a81     top     stitched place     -264.5    -2,056    --          --        --     49,403 die               r13-timing-2.0.rst
+R62    c5e3f4c     tile    stitched place     0 (+53)   0         --          --        --     2,058 die, 1,144 cells   r13-timing-2.0.rst
+R63    1ea274d     tile    stitched place     0 (+51)   0         --          --        --     2,107 die, 1,146 cells   r13-timing-2.0.rst
+R64    d1e9431     tile    stitched place     0 (+57)   0         --          --        --     2,107 die, 1,154 cells   r13-timing-2.0.rst
+R65    several     tile    place, densities   0 (+28)   0         --          --        --     15 placements            r13-timing-2.0.rst
+R66    d1e9431     top     stitched place     -278.9    -2,096    --          --        --     50,363 die               r13-timing-2.0.rst
+R67    c5e3f4c     top     stitched place     -270.5    -2,101    --          --        --     49,403 die               r13-timing-2.0.rst
+R68    65fbc81     top     stitched place     -280.0    -2,098    --          --        --     50,363 die               r13-timing-2.0.rst
+R69    several     tile    equivalence        --        --        --          --        --     5 pass, 1 undecided      r13-timing-2.0.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
