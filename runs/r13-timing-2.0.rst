@@ -200,7 +200,9 @@ of cell delay, and in R67 on ``u_hb1.pair_q[5][0]`` to ``u_hb1.group2_q[22]``, 2
 views and the outline moved, so the 40 ps that HB1 lost belong to the top's synthesis. With the derate
 of 1.10 its worst HB1 path is ``u_hb1.pair_q[3][0]`` to ``u_hb1.group1_q[29]`` at +66.1 ps (23 cells,
 796.8 ps), and the top's stitched cell area falls by 7.6 um2 against R66. ``make check-floorplan``
-passed at both levels in R68.
+passed at both levels in R68, as did ``make ci-flow`` (1,433 open scan inputs, nothing else
+unconstrained) and sign-off's early checks of both placed DEFs (``--early``, 5 of 5 checks at each
+level, 2,950 timed endpoints in the tile against 2,610 in R53 and 5,424 at the top).
 
 Equivalence
 -----------
