@@ -5,7 +5,7 @@ THREADS ?= 8
 export THREADS
 FLOW = $(MAKE) --no-print-directory -f flow/lib/flow.mk
 
-.PHONY: synth floorplan place picture equiv check-floorplan ci ci-flow early bench model cases cases-check clean
+.PHONY: synth floorplan place picture equiv check-floorplan outline ci ci-flow early bench model cases cases-check clean
 
 # everything that CI runs, each part even where an earlier one fails
 ci:
@@ -17,7 +17,7 @@ ci:
 	exit $$status
 
 # flow of one level, the tile unless LEVEL names another
-synth floorplan place picture equiv check-floorplan:
+synth floorplan place picture equiv check-floorplan outline:
 	@$(FLOW) LEVEL=$(LEVEL) $@
 
 # tile through placement, with its checks of constraints, macros and supplies

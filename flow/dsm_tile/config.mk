@@ -14,7 +14,7 @@ KEEP_REGISTERS = *_run_q* *_rst_q* *tile_run* *tile_rst*
 # floorplan
 CORE_UTILIZATION = 58
 # Frozen core, from the placed cells at 58% (make outline)
-CORE_WIDTH = 44.226
+CORE_WIDTH = 44.388
 CORE_HEIGHT = 44.280
 CORE_MARGIN = 1.08
 PIN_LAYER = M5
