@@ -18,8 +18,11 @@ Main holds the function of release 1.2 with both patches folded into ``rtl/``, `
 vectors, and the limits hold ``clk`` at 1.000 ns. The testbench no longer depends on the core period, and
 ``R_CORE`` is 56 cycles (``runs/r11-bench-2.0.rst``). A first synthesis and placement of both levels at
 1.000 ns on release 1.2's floorplan, with no RTL change for timing, is the baseline for the timing work
-(``runs/r12-trial-1ghz.rst``). No level of main is signed off at 1.000 ns yet, and the outline of 2.0 is
-not frozen, so the limits hold no outline goal.
+(``runs/r12-trial-1ghz.rst``). No level of main is signed off at 1.000 ns yet.
+
+The RTL of release 2.0 is frozen. The timing work shortened the weight multiply, HB2 and HB3 inside
+their stages (``runs/r13-timing-2.0.rst``), and every latency and port is unchanged. A later change to
+``rtl/`` needs a reason from a report, a review row or a failing test, and its commit message gives it.
 
 Release 1.2
 -----------
