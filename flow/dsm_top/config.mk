@@ -38,13 +38,14 @@ CLOCK_PORTS = clk ring_clk
 FLOORPLAN_EXTRA_SCRIPTS = $(addprefix flow/dsm_top/,macros.tcl reserve.tcl pdn.tcl stacks.tcl pins.tcl)
 
 # power grid
-MESH_PITCH = 17.5
+MESH_PITCH = 8.75
+M9_PITCH = 35
 
 # placement
 PLACE_DENSITY = 0.60
 PLACE_EXTRA_SCRIPTS = flow/dsm_top/registers.tcl flow/dsm_top/figures.tcl
 
-export WEST_STRIP CHANNEL MACRO_HALO WEST_PIN_LAYER MESH_PITCH
+export WEST_STRIP CHANNEL MACRO_HALO WEST_PIN_LAYER MESH_PITCH M9_PITCH
 
 # picture: cells are too small to draw at this width, so show the tiles and channels alone
 PICTURE_WIDTH = 1400

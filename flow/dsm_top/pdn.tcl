@@ -68,19 +68,24 @@ for {set column 0} {$column < $columns} {incr column} {
 # M8 mesh, symmetric about the middle channel
 # VDD runs along the middle channel. A tile of either row then meets the straps of each net at the
 # same heights of its own, every MESH_PITCH along each of its straps, and the tile's grid sign-off
-# can be fed at exactly those points.
+# can be fed at exactly those points. Each strap is drawn with its mirror or not at all, because
+# pdngen refuses a strap whose offset lies less than a whole strap width below the core's top.
 set mesh_width 1.6
 set mesh_pitch $::env(MESH_PITCH)
 set middle [expr {$tile_height + $channel_y / 2}]
-set first_vdd [expr {fmod($middle, $mesh_pitch)}]
-set first_vss [expr {fmod($middle + $mesh_pitch / 2, $mesh_pitch)}]
-foreach {net first} [list VDD $first_vdd VSS $first_vss] {
-  if {$first < $mesh_width / 2} {
-    set first [expr {$first + $mesh_pitch}]
+foreach {net first} [list VDD 0.0 VSS [expr {$mesh_pitch / 2}]] {
+  for {set distance $first} {$distance + $mesh_width <= $middle} {set distance [expr {$distance + $mesh_pitch}]} {
+
+    # Leave out a VSS strap inside the middle channel, where the channel's own pair below serves its
+    # cells and the strap would overlap the short straps too little for a stack
+    if {$net eq "VSS" && $distance < $channel_y / 2} {
+      continue
+    }
+    foreach y [lsort -unique -real [list [expr {$middle - $distance}] [expr {$middle + $distance}]]] {
+      add_pdn_stripe -grid top -layer M8 -width $mesh_width -nets $net -pitch $mesh_pitch -offset $y \
+        -number_of_straps 1 -extend_to_boundary
+    }
   }
-  set count [expr {int(floor(($core_height - $mesh_width / 2 - $first) / $mesh_pitch)) + 1}]
-  add_pdn_stripe -grid top -layer M8 -width $mesh_width -nets $net -pitch $mesh_pitch -offset $first \
-    -number_of_straps $count -extend_to_boundary
 }
 
 # Add a VSS strap on each side of the middle channel's VDD, for the channel's own cells
@@ -92,7 +97,7 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -nets VSS -pitch [expr {2 
 # M9 mesh across it, both meshes out to the die's edges
 # Without the extension pdngen would trim each M8 strap at the last M9 strap of its net, short of
 # the tiles' outermost straps.
-set top_pitch [expr {2 * $mesh_pitch}]
+set top_pitch $::env(M9_PITCH)
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$top_pitch / 2 - $mesh_width}] \
   -pitch $top_pitch -offset $mesh_width -starts_with POWER -extend_to_boundary
 
