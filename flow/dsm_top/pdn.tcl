@@ -68,13 +68,14 @@ for {set column 0} {$column < $columns} {incr column} {
 # M8 mesh, symmetric about the middle channel
 # VDD runs along the middle channel. A tile of either row then meets the straps of each net at the
 # same heights of its own, every MESH_PITCH along each of its straps, and the tile's grid sign-off
-# can be fed at exactly those points. Each strap is drawn with its mirror or not at all, because
-# pdngen refuses a strap whose offset lies less than a whole strap width below the core's top.
+# can be fed at exactly those points. Each strap is drawn with its mirror or not at all, so that both
+# rows keep the same landings at any tile height. pdngen refuses a strap whose centre lies less than a
+# whole strap width below the core's top unless it may leave the core, although it fits.
 set mesh_width 1.6
 set mesh_pitch $::env(MESH_PITCH)
 set middle [expr {$tile_height + $channel_y / 2}]
 foreach {net first} [list VDD 0.0 VSS [expr {$mesh_pitch / 2}]] {
-  for {set distance $first} {$distance + $mesh_width <= $middle} {set distance [expr {$distance + $mesh_pitch}]} {
+  for {set distance $first} {$distance + $mesh_width / 2 <= $middle} {set distance [expr {$distance + $mesh_pitch}]} {
 
     # Leave out a VSS strap inside the middle channel, where the channel's own pair below serves its
     # cells and the strap would overlap the short straps too little for a stack
@@ -83,7 +84,7 @@ foreach {net first} [list VDD 0.0 VSS [expr {$mesh_pitch / 2}]] {
     }
     foreach y [lsort -unique -real [list [expr {$middle - $distance}] [expr {$middle + $distance}]]] {
       add_pdn_stripe -grid top -layer M8 -width $mesh_width -nets $net -pitch $mesh_pitch -offset $y \
-        -number_of_straps 1 -extend_to_boundary
+        -number_of_straps 1 -extend_to_boundary -allow_out_of_core
     }
   }
 }
