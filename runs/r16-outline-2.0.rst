@@ -54,3 +54,52 @@ its floorplan check passes.
 
 This outline is that of the trial's RTL. The outline of release 2.0 is derived again in the same way on
 the frozen RTL.
+
+Frozen RTL and outline (R82)
+----------------------------
+
+R82 placed, stitched and reported both levels of commit ``725c4c0`` on six threads: the RTL that was
+frozen at ``77dd528``, the outline above re-derived on that RTL (a core of 44.388 x 44.280 um, placed at
+57.90%), density 0.61, and the top's scan repeaters of ``runs/r14-scan-route.rst``. Before is the trial
+(R50, R52), after is R82, both at SS with wires estimated from the placement. No group of either level
+has a failing endpoint in R82.
+
+=============================  ===========  ===========
+Tile group, WNS (ps)           R50          R82
+=============================  ===========  ===========
+Weight multiply                +34.0        +54.6
+HB2                            +36.8        +55.6
+HB3                            +48.4        +68.9
+HB4                            +44.0        +57.0
+Modulator loop (pairs)         +82.7        +82.1
+Modulator input scaling        +69.5        +66.3
+Clock gate enables             +448.7       +519.0
+Drive, mute, overload, phase   +97.0        +98.4
+Worst port (``tile_rst`` in)   +306.8       +349.9
+Stitched cells, taps apart     7,998        7,693
+Die                            45.360 sq.   46.548 x 46.440 um
+=============================  ===========  ===========
+
+=============================  ===========  ===========
+Top group, WNS (ps)            R52          R82
+=============================  ===========  ===========
+Stream ingress                 +523.8       +606.4
+HB1                            +83.8        +50.0
+Broadcast tree                 +184.1       +158.4
+Enable to the tile gates       +504.4       +546.9
+Commit                         +408.5       +444.0
+Timebase                       +263.4       +265.7
+Scan hops between tiles        +162.9       +145.5
+Row-chain ``scan_in`` (8)      -247 to -265 +70.6 to +103.3
+Stream in                      +194.1       +244.9
+Frame sync in                  +208.6       +191.5
+Ready out                      +163.6       +169.2
+Drive out                      +181.2       +139.9
+Status out                     +142.3       +99.1
+Die                            467.964 x    477.576 x
+                               105.570 um   107.730 um
+=============================  ===========  ===========
+
+Every group of both levels meets the goal of +50 ps at placement. HB1 meets it exactly, with the
+derate of 1.10 that the top's synthesis now aims at (``runs/r13-timing-2.0.rst``). The cells of neither
+level include an SLVT cell. The top's aspect ratio is 4.43 : 1, with 9.966 um between columns.
