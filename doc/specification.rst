@@ -281,37 +281,42 @@ the tile's pins, so the drive bits come out in the same order on both edges.
 Sizes
 ~~~~~
 
-The tile size is derived from the cell area after the flops have been swapped for scan flops, which are
-about a tenth larger than those that synthesis gives, and the tile floorplan repeats the derivation on each
-run. In R7, 1,049.1 um^2 of cells need a core of 1,808.8 um^2 at 58% utilization, about 42.53 um square.
-The core height is rounded to a whole number of row pairs (0.54 um), so that the mirrored south tiles keep
-the rails in place, which gives 158 rows and a core of 42.66 um square (57.6%). A margin of 1.08 um on
-each side makes the tile 44.82 um square. After placement the cells, taps left out, fill 59.6% of the core.
+The tile's core is derived from its placed cells, so that they fill 58% of it as the targets check
+measures them (``doc/targets.rst``). ``make outline`` places the tile, sums the cells after placement and
+repair with taps and fill left out, and gives the core for 58%. The core height is a whole number of row
+pairs (0.54 um), nearest to a square, so that the mirrored south tiles keep the rails in place, and the
+width is set to a whole number of sites (0.054 um) for the area. The outline of release 2.0 was derived so
+on the frozen RTL (R82, ``runs/r16-outline-2.0.rst``) and is held in ``flow/dsm_tile/config.mk``. A core
+sized from the synthesized netlist alone places at about 60.5%, because placement adds port buffers, ties
+and repair buffers. The tile is placed at a density of 0.61, three points above its utilization, because
+at 0.70 the spare area gathered in one hole in the middle of the core (R80).
 
 The top's sizes follow from the tile and the channel rule of at most 10 um. The column pitch is a whole
 number of M5 tracks (48 nm), so that every tile's pins stand on the top's grid in both rows, and the
-channel between columns is what remains of 10 um, 9.996 um. The channel between the rows is a whole number
-of rows (0.27 um), 9.99 um. The margins are snapped to the tracks and sites across and to the rows up.
+channel between columns is what remains of 10 um. The channel between the rows is a whole number of rows
+(0.27 um), 9.99 um. The margins are snapped to the tracks and sites across and to the rows up.
 
 =======================  ================================================  =====================
 Item                     Derivation                                        Size
 =======================  ================================================  =====================
-Tile core                1,049.1 um^2 / 0.58, on whole row pairs           42.66 x 42.66 um
-Tile                     42.66 + 2 x 1.08                                  44.82 x 44.82 um
-Tile area                44.82 x 44.82                                     2,008.8 um^2
-Column pitch             44.82 + 10, down to whole M5 tracks               54.816 um
+Tile cells               placed, taps apart (R82)                          1,138.1 um^2
+Tile core                1,138.1 um^2 / 0.58, 164 rows, width by sites     44.388 x 44.280 um
+Tile                     core + 2 x 1.08                                   46.548 x 46.440 um
+Tile area                46.548 x 46.440                                   2,161.7 um^2
+Column pitch             46.548 + 10, down to whole M5 tracks              56.544 um
 Channels                 between columns, between the rows                 9.996 um, 9.99 um
 West strip               top logic, full height                            30 um
 Margins                  2.5 um snapped, across and up                     2.592 um, 2.43 um
-Core width               30 + 8 x 44.82 + 7 x 9.996, up to whole sites     458.568 um
-Outline width            2.592 + 458.568 + 2.592                           463.752 um
-Outline height           2.43 + 2 x 44.82 + 9.99 + 2.43                    104.49 um
-Top area                 463.752 x 104.49                                  48,457.4 um^2
-Aspect ratio             463.752 / 104.49                                  about 4.4 : 1
+Core width               30 + 8 x 46.548 + 7 x 9.996, up to whole sites    472.392 um
+Outline width            2.592 + 472.392 + 2.592                           477.576 um
+Outline height           2.43 + 2 x 46.44 + 9.99 + 2.43                    107.73 um
+Top area                 477.576 x 107.73                                  51,449.3 um^2
+Aspect ratio             477.576 / 107.73                                  about 4.4 : 1
 =======================  ================================================  =====================
 
-R8 reports the same die. Its placement fills the west strip to about a third, so the 30 um strip has room
-to spare. With 12 channels the outline would be about 354 x 104 um, about 3.4 : 1.
+Both outlines are the sign-off configurations' ``die_area_um2`` goals. Release 1.2's tile was 44.82 um
+square (2,008.8 um^2) and its top 463.752 x 104.49 um, sized from the netlist of release 1.0. The west
+strip is filled to about 30% at placement, so it has room to spare.
 
 Pins
 ~~~~
