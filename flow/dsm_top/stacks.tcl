@@ -20,8 +20,8 @@ set row_half [expr {round(0.027 * $dbu)}]
 set m6_half [expr {round(0.036 * $dbu)}]
 set m7_shortest [expr {round(0.08 * $dbu)}]
 
-# Supply boxes of one layer: the grid's own shapes, and the tiles' pins on it
-proc supply_boxes {net_name layer_name} {
+# Supply boxes of one layer: the grid's own shapes, and the tiles' pins on it unless only the grid's
+proc supply_boxes {net_name layer_name {grid_only 0}} {
   global block tiles
   set boxes {}
   set net [$block findNet $net_name]
@@ -31,6 +31,9 @@ proc supply_boxes {net_name layer_name} {
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
+  }
+  if {$grid_only} {
+    return $boxes
   }
   dict for {channel inst} $tiles {
     set iterm [$inst findITerm $net_name]
@@ -92,9 +95,24 @@ proc build_stack {swire strap mesh} {
   return [expr {[llength $columns] * [llength $rows]}]
 }
 
+# Land the top's own M5 straps on every second M8 strap of their net only
+# The tiles need every landing, but the top's own straps in the west strip and the channels did with
+# half as many, and each stack takes M6 and M7 tracks from the top's routes.
+set middle_dbu [expr {[[$block getCoreArea] yMin] + round($middle * $dbu)}]
+set mesh_pitch_dbu [expr {round($mesh_pitch * $dbu)}]
+proc coarse_mesh {net_name mesh} {
+  global middle_dbu mesh_pitch_dbu
+  set distance [expr {abs(([lindex $mesh 1] + [lindex $mesh 3]) / 2 - $middle_dbu)}]
+  if {$net_name eq "VSS"} {
+    set distance [expr {$distance - $mesh_pitch_dbu / 2}]
+  }
+  return [expr {round(double($distance) / $mesh_pitch_dbu) % 2 == 0}]
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [odb::dbSWire_create $net ROUTED]
+  set own [supply_boxes $net_name M5 1]
   set straps [supply_boxes $net_name M5]
   set meshes [supply_boxes $net_name M8]
   set stacks 0
@@ -107,6 +125,9 @@ foreach net_name {VDD VSS} {
     foreach mesh $meshes {
       lassign $mesh mx1 my1 mx2 my2
       if {$x1 >= $mx2 || $x2 <= $mx1 || $y1 >= $my2 || $y2 <= $my1} {
+        continue
+      }
+      if {$strap in $own && ![coarse_mesh $net_name $mesh]} {
         continue
       }
       set count [build_stack $swire $strap $mesh]
