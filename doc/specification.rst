@@ -390,17 +390,73 @@ Tile insertion delay       about 180 ps at SS  estimate until the tile's timing 
 Power grid and IR drop
 ----------------------
 
-The tile puts its supply straps on M5. The top's supply mesh is on M8 and M9, with via stacks to the
-tile's M5 straps at a fixed pitch along each strap. The tile's IR sign-off feeds its grid at exactly those
-landing points, not over whole straps, so the drop along the straps is counted in the tile's share.
+The tile's grid has rails under the rows on M1 and M2, horizontal straps on M4 and vertical straps on M5,
+which are the tile's supply pins. The top's mesh is on M8 and M9. Wherever an M8 strap crosses a tile
+strap of its own net, a via stack from M5 to M8 lands on the tile strap. The tile's IR sign-off is fed at
+exactly those landing points (``signoff/dsm_tile.sources.toml``, written by ``make tile-sources`` from
+the routed top), not over whole straps, so the drop along the tile's straps is counted in the tile's
+share.
 
-The static drop limit of 2% a rail is shared out between the levels, because their drops add. At 0.63 V
-the tile gets 0.5% (3.2 mV) and the top 1.5% (9.5 mV). The drop along one tile strap between two landings
-is estimated at about 0.4% for a landing pitch of 35 um and grows roughly with the square of the pitch, so
-the top's M8 straps, and with them the landings, are placed every 17.5 um (two or three along each tile
-strap). That leaves about 0.1% for the straps and 0.4% for the tile's lower grid. The via stacks sit on M7
-tracks outside the reserved third. These figures are estimates until the tile's IR sign-off has run with
-those feed points.
+=====  =====  ========  =====================================  ==============================================
+Level  Layer  Width     Pitch of each net                      Connections
+=====  =====  ========  =====================================  ==============================================
+tile   M1     0.018 um  0.54 um, one rail at each row edge     M2 rail above it, along its length
+tile   M2     0.018 um  0.54 um                                M5 straps of its net
+tile   M4     0.12 um   10.8 um (20 rails), VDD 5.13 um above  M5 straps of its net, and the rail below it
+                        VSS, each over a rail of its own net   every 0.72 um (20 M3 tracks)
+tile   M5     0.216 um  10.752 um (224 tracks), VDD 5.376 um   tile pins, landed on by the top
+                        right of VSS
+top    M8     1.6 um    8.75 um, VDD along the middle channel  tile and top M5 straps by via stacks, M9
+top    M9     1.6 um    35 um, VSS 17.5 um right of VDD        pins of the macro
+=====  =====  ========  =====================================  ==============================================
+
+Every tile strap is placed from the core's lower left corner. The first VSS strap lies 2.676 um from the
+core's west edge on M5 and 2.7 um above its south edge on M4, so a tile of another size keeps the same
+grid with more or fewer straps. The top's M8 straps are placed from the middle of the middle channel,
+each with its mirror, so the tiles of both rows meet them at the same heights of their own, VDD at
+3.755 + 8.75 k um and VSS at 8.13 + 8.75 k um above the tile's inner edge. That is five of each net on
+a 45.36 um tile (20 landings a net). A strap that would lie inside the middle channel is left out, since
+the channel's own VSS pair serves the cells there. The top's own M5 straps, in the west strip and the
+channels, land on every second M8 strap of their net only, because each stack takes M6 and M7 tracks
+from the top's routes. With every landing there, the top's routed setup slack fell from +44 ps to +3 ps
+(R78). The via stacks sit on M7 tracks outside the reserved third.
+
+The static drop limit of 2% a rail is shared out between the levels, because their drops add. At the SS
+supply of 0.63 V the tile gets 0.5% (3.15 mV) and the top 1.5% (9.45 mV), and both must hold at the
+power of TT, SS and FF, each from its own run (``make corner-drop`` for SS and FF). Note that the
+sign-off command judges each share against the supply of the corner it runs (3.5 mV at TT and 3.85 mV
+at FF in the tile), which is looser than the specification's limit at TT and FF.
+
+With release 1.2's grid the top landed every 17.5 um, two VDD and three VSS points on each tile strap,
+and at 1.000 ns the tile dropped 3.36 mV at TT, 3.19 mV at SS and 4.03 mV at FF (R75), all above
+3.15 mV. About 2 mV of the worst 3.4 mV lay along the M5 straps between the upper VDD landing and the
+tile's outer edge, 14 um further on. Wider or denser M5 straps would move the drive pins, which step
+around them, so the top lands twice as often instead. With release 1.2's tile layout this took the TT
+drop to 1.74 mV (R76). What remains is local, at large cells such as the clock tree's root and leaf buffers and
+the drive registers along the outer edge, whose rail runs up to 5.4 um to the nearest M5 strap of its
+net. An M4 strap helps only the rail under it, since pdngen makes no via between a strap and a rail
+below it, and the flow therefore ties each strap to its rail by its own V2 and V3 stacks. Straps every
+10.8 um took the TT drop to 1.66 mV for 5% of the M4 capacity, and every 5.4 um to 1.56 mV for 10%
+(R77), so the grid keeps 10.8 um. Each tie's V3 lies inside the strap, which the kit's rule
+``V3.M4.AUX.2`` flags (400 markers) and the sign-off command's DRC does not judge, as it does not judge
+the same rule on V2 in pdngen's own stacks.
+
+=====  ======  ==========================  ==========================  =======
+Level  Corner  R75, release 1.2's grid     R78, this grid              Limit
+=====  ======  ==========================  ==========================  =======
+tile   TT      0.814 mW, 3.36 mV (0.479%)  0.806 mW, 1.66 mV (0.237%)  3.15 mV
+tile   SS      0.734 mW, 3.19 mV (0.506%)  0.728 mW, 1.51 mV (0.240%)  3.15 mV
+tile   FF      1.069 mW, 4.03 mV (0.523%)  1.059 mW, 1.99 mV (0.258%)  3.15 mV
+top    TT      14.45 mW, 5.51 mV (0.788%)  14.32 mW, 2.91 mV (0.415%)  9.45 mV
+top    SS      13.01 mW, 5.53 mV (0.877%)  12.91 mW, 2.79 mV (0.443%)  9.45 mV
+top    FF      18.97 mW, 6.59 mV (0.855%)  18.80 mW, 3.47 mV (0.450%)  9.45 mV
+=====  ======  ==========================  ==========================  =======
+
+The percentages are the sign-off command's, of each corner's own supply. The top counts each tile with the
+tile's power at the same corner. The landings keep their distance from the tile's inner edge, so a
+larger or smaller outline changes only the last landing of each strap at the outer edge. Tiles sized
+for 61% and 55% instead of 58% (44.28 and 46.44 um) keep 20 landings of each net, and the smaller one
+dropped 1.21 mV at TT (R79).
 
 Power
 -----
@@ -492,5 +548,6 @@ Status of the figures
 The halfband responses were computed by ``model/design_halfbands.py``. The cell counts come from the
 trial runs R1 and R2, and the tile area, the outline, the slack, the skews and the IR drops from the routed
 runs R7 to R11 (``runs/r05-full-pass.rst``) and R13 and R14 (``runs/r06-closure.rst``), with extracted
-parasitics. The power comes from R13 and R14. The tile's drop is fed at the top's
-landing points. Flat timing across the hierarchy is the project's own run (``doc/flat_timing.rst``).
+parasitics. The power comes from R13 and R14. The tile's drop is fed at the top's landing points, and
+the drops of release 2.0 come from R75 to R79 (``runs/r15-grid-2.0.rst``). Flat timing across the
+hierarchy is the project's own run (``doc/flat_timing.rst``).
