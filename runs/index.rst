@@ -63,4 +63,11 @@ R53    93e0307     both    ci-flow, equiv,    --        --        --          --
 R54    93e0307     top     routed, flat       0 (+44)   0         +13 (FF)    --        --     flat +3.3, scan_in +83   r12-trial-1ghz.rst
 R55    6a6cd73     tile    sign-off timing    0 (+13)   0         +18         --        --     R51's layout, --only     r12-trial-1ghz.rst
 R56    6a6cd73     top     sign-off timing    0 (+51)   0         +14         --        --     R54's layout, --only     r12-trial-1ghz.rst
+R75    0fe9a81     both    GDS, drop at TT,   0 (+3)    0         +18 (FF)    0         0      tile 4.03 mV, top 6.59   r15-grid-2.0.rst
+                           SS, FF                                                              mV at FF
+R76    113362e     tile    drop at TT, trial  --        --        --          --        --     1.74 mV, R75's layout    r15-grid-2.0.rst
+R77    0ef30de     tile    routed, trial      0 (+16)   0         +18 (FF)    0         0      1.66 mV, 1.56 at 5.4 um  r15-grid-2.0.rst
+R78    d6c2f42,    both    GDS, drop at TT,   0 (+16)   0         +18 (FF)    0         0      tile 1.99 mV, top        r15-grid-2.0.rst
+       c3e93ec             SS, FF                                                              3.47 mV at FF
+R79    b6a8ba3     both    floorplans, trial  --        --        --          --        --     20 landings, 1.21 mV     r15-grid-2.0.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
