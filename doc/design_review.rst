@@ -376,8 +376,11 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - medium
      - The M5 straps stay. The tile's grid gains horizontal M4 or M3 straps between M2 and M5, and the top
        lands on the straps more often.
-     - Answered in the grid work of release 2.0, which has not started: the tile's drop at TT, SS and FF
-       power in the runs of 2.0 (``make corner-drop``), at most 0.5%. Open.
+     - With release 1.2's grid the tile of 2.0 dropped 3.36, 3.19 and 4.03 mV at TT, SS and FF (R75).
+       The top's M8 mesh now lands five times on each tile strap, and the tile has M4 straps every
+       10.8 um with their own ties to the rails: 1.66, 1.51 and 1.99 mV, within 3.15 mV, and the top
+       2.91, 2.79 and 3.47 mV (R78, ``runs/r15-grid-2.0.rst``). Closed for the layouts of R78,
+       which are not signed off.
    * - H-5
      - The top's SS and FF drop configurations held the tile's power of release 1.0 (0.786 and
        1.162 mW), and the random-start runs and the reset simulation held ``+period_ns=1.111``, so the
