@@ -79,4 +79,11 @@ R71    ed12706     top     stitched place     0 (+83)   0         --          --
 R72    ed12706     top     routed, flow only  0 (+20)   0         +14 (FF)    --        --     scan_in +52 to +159      r14-scan-route.rst
 R73    55b27ad     top     routed, flow only  0 (+72)   0         +16 (FF)    --        --     scan_in +164 to +177     r14-scan-route.rst
 R74    55b27ad     top     sign-off timing    0 (+79)   0         +15         --        --     R73's layout, --only     r14-scan-route.rst
+R75    0fe9a81     both    GDS, drop at TT,   0 (+3)    0         +18 (FF)    0         0      tile 4.03 mV, top 6.59   r15-grid-2.0.rst
+                           SS, FF                                                              mV at FF
+R76    113362e     tile    drop at TT, trial  --        --        --          --        --     1.74 mV, R75's layout    r15-grid-2.0.rst
+R77    0ef30de     tile    routed, trial      0 (+16)   0         +18 (FF)    0         0      1.66 mV, 1.56 at 5.4 um  r15-grid-2.0.rst
+R78    d6c2f42,    both    GDS, drop at TT,   0 (+16)   0         +18 (FF)    0         0      tile 1.99 mV, top        r15-grid-2.0.rst
+       c3e93ec             SS, FF                                                              3.47 mV at FF
+R79    b6a8ba3     both    floorplans, trial  --        --        --          --        --     20 landings, 1.21 mV     r15-grid-2.0.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
