@@ -112,7 +112,7 @@ missing or holds a statement that it does not know.
 Item                Rule
 ==================  ========================================================================================
 Router              the route finished and left no marker
-Reserved tracks     every third chip M7 track from the macro's first one, 2416 in all
+Reserved tracks     every third chip M7 track from the macro's first one, 2488 in all
 Crossing nets       one for each reserved track, and over the macro only M7 wire on its own track, which
                     covers the outline from the south edge to the north edge
 Blockages           no other chip shape over the macro, of any net and layer, vias and supplies included,

@@ -466,7 +466,10 @@ def main():
     parser.add_argument("--dir", required=True, help="stand-in results")
     parser.add_argument("--abstract", required=True)
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--expected-tracks", type=int, default=2416)
+    # Count the reserved tracks of the frozen outline
+    # The top of release 2.0 (477.576 um wide) spans 7,462 M7 tracks, and its floorplan reserves every
+    # third, 2,488 in all. Release 1.x (463.752 um) had 2,416.
+    parser.add_argument("--expected-tracks", type=int, default=2488)
     parser.add_argument("--expected-pins", type=int, default=144, help="macro pins on chip nets")
     parser.add_argument("--expected-timed", type=int, default=141, help="macro pins with a chip flop")
     parser.add_argument("--unbudgeted", nargs="*", default=["rst_n", "ring_rst_n"],
