@@ -71,6 +71,9 @@ module dsm_tile_unit_tb;
   int overload_groups = 0;
   int reset_cycles = 40;
 
+  // HB2 outputs of a segment that bit 2 of the sum alone decides
+  int bit2_outputs [2];
+
   // Reference sequences of one segment
   longint b_i [TOTAL];
   longint b_q [TOTAL];
@@ -104,6 +107,7 @@ module dsm_tile_unit_tb;
   // Vectors from the reference model, when given
   string       vector_prefix;
   logic        use_vectors;
+  string       half_case;
   logic [31:0] vector [6 + TOTAL + 2 * SAMPLES];
   int          model_groups = 0;
 
@@ -175,10 +179,16 @@ module dsm_tile_unit_tb;
     end
 
     for (int rail = 0; rail < 2; rail++) begin
+      bit2_outputs[rail] = 0;
       for (int s = 0; s < TOTAL; s++) begin
         acc = 0;
         for (int k = 0; k < 4; k++) begin
           acc += c2[k] * (tap_p(rail, s - k) + tap_p(rail, s - 7 + k));
+        end
+
+        // Count checked outputs that change with bit 2 cleared (a negative half plus 4)
+        if (s < SAMPLES && sat16(round_shift(acc, 11)) != sat16(round_shift(acc & ~longint'(4), 11))) begin
+          bit2_outputs[rail]++;
         end
         if (rail == 0) begin
           y2_i[2*s] = tap_p(rail, s - 4);
@@ -355,8 +365,29 @@ module dsm_tile_unit_tb;
     end
   endtask
 
+  // Load one vector file, failing on a missing or short file
+  function automatic bit load_vectors(string file);
+    int handle;
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      errors++;
+      $display("ERROR cannot open %s", file);
+      return 1'b0;
+    end
+    $fclose(handle);
+    vector[$size(vector) - 1] = '1;
+    $readmemh(file, vector);
+    if (vector[$size(vector) - 1] == '1) begin
+      errors++;
+      $display("ERROR %s is shorter than %0d words", file, $size(vector));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Run one segment: reset, then a stream of samples with two commits
-  task automatic run_segment(string name, int index, int run_percent, int amplitude_mode, int reset_length);
+  task automatic run_segment(string name, int index, int run_percent, int amplitude_mode, int reset_length,
+                             string case_file = "");
     int          first_strobe;
     int          enabled;
     logic        requested;
@@ -373,8 +404,10 @@ module dsm_tile_unit_tb;
     logic        run_now;
     logic        strobe_now;
     int          groups;
+    bit          loaded = 1'b1;
 
     $display("segment %s: run %0d%%, reset %0d cycles", name, run_percent, reset_length);
+    bit2_outputs = '{0, 0};
     first_strobe = $urandom_range(0, 3);
     commit1 = $urandom_range(0, 4);
     commit2 = $urandom_range(SAMPLES / 3, 2 * SAMPLES / 3);
@@ -416,8 +449,15 @@ module dsm_tile_unit_tb;
       end
     end
     // Take stimulus and expected groups from the model's vector file
-    if (use_vectors) begin
-      $readmemh($sformatf("%s%0d.hex", vector_prefix, index), vector);
+    if (case_file != "") begin
+      loaded = load_vectors(case_file);
+    end else if (use_vectors) begin
+      loaded = load_vectors($sformatf("%s%0d.hex", vector_prefix, index));
+    end
+    if (!loaded) begin
+      return;
+    end
+    if (case_file != "" || use_vectors) begin
       commit1 = int'(vector[0]);
       commit2 = int'(vector[1]);
       weight1_i = vector[2][15:0];
@@ -434,8 +474,11 @@ module dsm_tile_unit_tb;
 
     compute_reference();
 
+    $display("segment %s: %0d I and %0d Q outputs of HB2 decided by bit 2 of the sum", name,
+             bit2_outputs[0], bit2_outputs[1]);
+
     // Compare the bench's own reference with the model
-    if (use_vectors) begin
+    if (case_file != "" || use_vectors) begin
       for (int m = 0; m < 2 * SAMPLES; m++) begin
         if (vector[6+TOTAL+m] !== {11'd0, expected_overload(m), expected_group(m)}) begin
           errors++;
@@ -588,8 +631,22 @@ module dsm_tile_unit_tb;
     run_segment("sparse", 3, 25, 2, reset_cycles);
     run_segment("random again", 4, 85, 0, reset_cycles + 7);
 
+    // Drive HB2 sums to a negative half plus 4 on both rails
+    // In such a sum bit 2 alone makes the rounding go toward zero. Random samples reach it in about
+    // one HB2 output of 4,000, which the macro's testbench misses in some tiles.
+    if (!$value$plusargs("half_case=%s", half_case)) begin
+      errors++;
+      $display("ERROR no +half_case");
+    end else begin
+      run_segment("negative half", 5, 100, 0, reset_cycles, half_case);
+      if (bit2_outputs[0] == 0 || bit2_outputs[1] == 0) begin
+        errors++;
+        $display("ERROR %s reaches no HB2 sum that bit 2 decides", half_case);
+      end
+    end
+
     $display("checked %0d groups (%0d with overload) and %0d ring words", checked_groups, overload_groups, checked_words);
-    if (use_vectors) begin
+    if (model_groups > 0) begin
       $display("compared %0d reference groups with the model", model_groups);
     end
     if (errors == 0 && overload_groups > 0) begin

@@ -19,8 +19,9 @@ verilator --binary --timing -j 2 --top-module dsm_tile_unit_tb -Wno-fatal -Wno-l
 period=$(python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0])' \
   "$root/designs/dsm_tile.json")
 echo "running the unit testbench at a clk period of $period ns"
-obj/Vdsm_tile_unit_tb +period_ns="$period" > run.log 2>&1 || { tail -30 run.log; exit 1; }
-grep -E "^(ERROR|UNIT)" run.log | head -20
+obj/Vdsm_tile_unit_tb +period_ns="$period" +half_case="$root/tests/cases/tile_hb2_half.hex" > run.log 2>&1 \
+  || { tail -30 run.log; exit 1; }
+grep -E "^(segment|ERROR|UNIT)" run.log | head -30
 if ! grep -q "^UNIT PASS" run.log; then
   echo "0 passed, 1 failed"
   exit 1
