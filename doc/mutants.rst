@@ -49,6 +49,79 @@ that the interface specification fixes. The command set aside and redrew without
 test enable held at 0 (tile number 6 without a seed, top number 21 of seed 2 and number 9 of seed 3)
 and, in the top's draw without a seed, control 93, the enable of HB1's sum gate held open.
 
+Frozen RTL
+~~~~~~~~~~
+
+The RTL of release 2.0 is frozen with the pair sums of HB2 and HB3 registered (``1ea274d`` and
+``d1e9431``). The draws below ran on it in run R87 at commit ``92ac219``, each with ``signoff run
+signoff/LEVEL.toml --only mutants -j 3`` and its seed, where ``LEVEL`` is ``dsm_top`` or ``dsm_tile``.
+Seeds 1 and 3 of the top were not run on it.
+
+=======  ==========  ========================  =====================================================
+Level    Seed        Caught                    Survivors
+=======  ==========  ========================  =====================================================
+top      none        29 of 30, 19 of 20        13 (bit 2 of ``g_tile[12].u_tile.u_hb2_q.sum``), control
+                                               108 (``u_timebase.length_update_q``)
+top      2           28 of 30, 20 of 20        8 (``u_hb1.started_q``), 30 (``u_hb1.u_part_gate``);
+                                               number 18 proved equivalent by the command
+tile     none        30 of 30, 19 of 20        control 91 (reset of ``mute_stages``)
+tile     1           28 of 30, 20 of 20        0 (reset value of ``mute_stages``), 12 (``phase``)
+tile     2           30 of 30, 20 of 20        none
+tile     3           30 of 30, 20 of 20        none (two proved equivalent by the command)
+=======  ==========  ========================  =====================================================
+
+Number 13 of the top's draw without a seed (``rtl/dsm_hb2.sv:49``) is the only new survivor. The others
+are those of release 1.2, with the same changes and verdicts. Two of them carry new numbers because the
+draw moved: tile number 12 of seed 1, ``phase`` ignoring ``tile_rst``, is number 14 of R46, and top
+number 30 of seed 2, which holds the slot 2 term of the part gate's enable at 1 and so opens the gate in
+slots 0 and 1 too, is number 28 of R46. The command again set aside and redrew a clock gate's test
+enable held at 0 (tile number 7 without a seed, top number 21 of seed 2) and control 93 of the top's
+draw without a seed, the enable of HB1's sum gate held open.
+
+Number 13 holds bit 2 of ``g_tile[12].u_tile.u_hb2_q.sum`` at 0. HB2 rounds its 28-bit sum at bit
+11, half away from zero, and reads bits [9:0] only for the sticky term of a negative sum with bit 10
+set. Bit 2 therefore changes the output only when the sum is
+negative and its bits [10:0] are ``100_0000_0100``, which is a negative exact half plus 4. With the
+bit held at 0 such a sum rounds away from zero, one LSB lower than it should. The result is the same
+only where both values clip at -32768. The sum counts only at the ``core_clk`` edge that loads HB2's
+filtered phase, and a change can take tens of groups to reach the drive codes, because the modulator's
+error feedback carries it until a code moves.
+
+A scratch copy of ``rtl/dsm_hb2.sv``, not committed, counted those sums at each load over the 12 runs
+of the macro's testbench, and could hold bit 2 of one instance's sum at 0 (run R88). Tile 12 never
+reaches the value on either rail, and the runs that fail with the bit held at 0 are exactly the runs
+in which the held instance reaches it:
+
+=========================  ===========  ==============  =====================================
+HB2 instances              Loads        Sums at the     Runs that fail with bit 2 held at 0
+                                        value
+=========================  ===========  ==============  =====================================
+all 32                     443,840      33              6 of 12
+tile 12, Q (``u_hb2_q``)   13,870       0               none
+tile 12, I (``u_hb2_i``)   13,870       0               none
+tile 9, I                  13,870       3               3 of 12 (workload, both accept runs)
+=========================  ===========  ==============  =====================================
+
+A random sum takes the value once in 4,096, and many of the testbench's loads carry zero data, so
+whether an instance reaches it is left to chance. The testbench is locked, so the tile's unit
+testbench covers the mutant instead. Its segment "negative half" takes its samples and the model's
+expected groups from ``tests/cases/tile_hb2_half.hex``, which ``tests/cases/gen_tile_hb2_half.py``
+writes from the model with 11 such sums on each rail, and it fails if the case reaches none. You run
+it with ``tb/unit/run.sh``. In run R89, at commit ``48a7c9a``, the unit testbench passes on the RTL,
+and a scratch copy of the tile with the bit held at 0 gives:
+
+=========================  ===========================  ===========================
+Bit 2 held at 0 in         Unit testbench before        Unit testbench with the
+                           the case (``92ac219``)       case (``48a7c9a``)
+=========================  ===========================  ===========================
+no filter                  pass                         pass
+``u_hb2_q``                pass                         fail, 126 errors
+``u_hb2_i``                fail, 91 errors              fail, 258 errors
+=========================  ===========================  ===========================
+
+The sign-off command runs only the macro's testbench, so number 13 stays a survivor of its draw and has
+a row in ``signoff/pending``. Its draw still passes the bar of 26.
+
 Release 1.2
 -----------
 
