@@ -43,11 +43,12 @@ model:
 
 cases:
 	python3 tb/gen_cases.py
+	python3 tests/cases/gen_tile_hb2_half.py
 
 # bench vectors in the tree must be those that the model writes now
 cases-check: cases
-	@git diff --quiet -- tests/cases || { git diff --stat -- tests/cases; echo "FAIL: tests/cases differ from tb/gen_cases.py"; exit 1; }
-	@echo "PASS: tests/cases are those that tb/gen_cases.py writes"
+	@git diff --quiet -- tests/cases || { git diff --stat -- tests/cases; echo "FAIL: tests/cases differ from their generators"; exit 1; }
+	@echo "PASS: tests/cases are those that their generators write"
 
 clean:
 	rm -rf build/$(LEVEL)
