@@ -53,17 +53,20 @@ Frozen RTL
 ~~~~~~~~~~
 
 The RTL of release 2.0 is frozen with the pair sums of HB2 and HB3 registered (``1ea274d`` and
-``d1e9431``). The draws below ran on it in run R87 at commit ``92ac219``, each with ``signoff run
-signoff/LEVEL.toml --only mutants -j 3`` and its seed, where ``LEVEL`` is ``dsm_top`` or ``dsm_tile``.
-Seeds 1 and 3 of the top were not run on it.
+``d1e9431``). The draws below ran on it in run R87 with the sources of commit ``92ac219``, which the
+later commits of this section leave unchanged in every file that the check reads. Each ran as
+``signoff run signoff/LEVEL.toml --only mutants -j 3`` with its seed, where ``LEVEL`` is ``dsm_top`` or
+``dsm_tile``.
 
 =======  ==========  ========================  =====================================================
 Level    Seed        Caught                    Survivors
 =======  ==========  ========================  =====================================================
 top      none        29 of 30, 19 of 20        13 (bit 2 of ``g_tile[12].u_tile.u_hb2_q.sum``), control
                                                108 (``u_timebase.length_update_q``)
+top      1           30 of 30, 20 of 20        none
 top      2           28 of 30, 20 of 20        8 (``u_hb1.started_q``), 30 (``u_hb1.u_part_gate``);
                                                number 18 proved equivalent by the command
+top      3           30 of 30, 20 of 20        none (control 97 proved equivalent by the command)
 tile     none        30 of 30, 19 of 20        control 91 (reset of ``mute_stages``)
 tile     1           28 of 30, 20 of 20        0 (reset value of ``mute_stages``), 12 (``phase``)
 tile     2           30 of 30, 20 of 20        none
@@ -75,8 +78,8 @@ are those of release 1.2, with the same changes and verdicts. Two of them carry 
 draw moved: tile number 12 of seed 1, ``phase`` ignoring ``tile_rst``, is number 14 of R46, and top
 number 30 of seed 2, which holds the slot 2 term of the part gate's enable at 1 and so opens the gate in
 slots 0 and 1 too, is number 28 of R46. The command again set aside and redrew a clock gate's test
-enable held at 0 (tile number 7 without a seed, top number 21 of seed 2) and control 93 of the top's
-draw without a seed, the enable of HB1's sum gate held open.
+enable held at 0 (tile number 7 without a seed, top number 21 of seed 2 and number 9 of seed 3) and
+control 93 of the top's draw without a seed, the enable of HB1's sum gate held open.
 
 Number 13 holds bit 2 of ``g_tile[12].u_tile.u_hb2_q.sum`` at 0. HB2 rounds its 28-bit sum at bit
 11, half away from zero, and reads bits [9:0] only for the sticky term of a negative sum with bit 10
