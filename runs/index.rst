@@ -86,4 +86,22 @@ R77    0ef30de     tile    routed, trial      0 (+16)   0         +18 (FF)    0 
 R78    d6c2f42,    both    GDS, drop at TT,   0 (+16)   0         +18 (FF)    0         0      tile 1.99 mV, top        r15-grid-2.0.rst
        c3e93ec             SS, FF                                                              3.47 mV at FF
 R79    b6a8ba3     both    floorplans, trial  --        --        --          --        --     20 landings, 1.21 mV     r15-grid-2.0.rst
+R57    0fe9a81     both    make signoff,      0 (+13)   0         +18 (FF)    0         0      FAIL: record, ir at SS   r17-full-pass-2.0.rst
+                           baseline                                                            and FF
+R80    c31fd82     tile    stitched place,    0 (+58)   0         --          --        --     density 0.70 to 0.61     r16-outline-2.0.rst
+                           densities
+R81    0dc7fa1     tile    placement          --        --        --          --        --     57.95% placed            r16-outline-2.0.rst
+R82    725c4c0     both    stitched place     0 (+50)   0         --          --        --     tile 2,162, top 51,449   r16-outline-2.0.rst
+R83    7d27829     both    make signoff       0 (+5)    0         +12 (FF)    0         0      FAIL: record, levels,    r17-full-pass-2.0.rst
+                                                                                               stand-in, view arcs
+R84    7d27829     tile    sign-off, record   0 (+5)    0         +12 (FF)    0         0      PASS, 2,162 die          r17-full-pass-2.0.rst
+R85    92ac219     top     GDS, sign-off,     0 (+83)   0         +16 (FF)    0         0      PASS, 51,449 die         r17-full-pass-2.0.rst
+                           record
+R86    359a0a1     both    mutants, seeds     --        --        --          --        --     all bars pass            r17-full-pass-2.0.rst
+R87    a8c2637     both    mutants, all       --        --        --          --        --     1 new survivor (top 13)  doc/mutants.rst
+                           draws
+R88    a8c2637     top     bench, HB2 sums    --        --        --          --        --     0 hits in tile 12        doc/mutants.rst
+R89    a8c2637     tile    unit bench, HB2    --        --        --          --        --     kills bit 2 stuck at 0   doc/mutants.rst
+R90    92ac219     both    drop, own checks   +29 flat  0         +17 (FF)    --        --     drop, skew pass; view    r17-full-pass-2.0.rst
+                                                                                               arcs fail
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

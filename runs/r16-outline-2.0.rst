@@ -80,25 +80,26 @@ Stitched cells, taps apart     7,998        7,693
 Die                            45.360 sq.   46.548 x 46.440 um
 =============================  ===========  ===========
 
-=============================  ===========  ===========
-Top group, WNS (ps)            R52          R82
-=============================  ===========  ===========
-Stream ingress                 +523.8       +606.4
-HB1                            +83.8        +50.0
-Broadcast tree                 +184.1       +158.4
-Enable to the tile gates       +504.4       +546.9
-Commit                         +408.5       +444.0
-Timebase                       +263.4       +265.7
-Scan hops between tiles        +162.9       +145.5
-Row-chain ``scan_in`` (8)      -247 to -265 +70.6 to +103.3
-Stream in                      +194.1       +244.9
-Frame sync in                  +208.6       +191.5
-Ready out                      +163.6       +169.2
-Drive out                      +181.2       +139.9
-Status out                     +142.3       +99.1
-Die                            467.964 x    477.576 x
-                               105.570 um   107.730 um
-=============================  ===========  ===========
+=============================  ===============  ===============
+Top group, WNS (ps)            R52              R82
+=============================  ===============  ===============
+Stream ingress                 +523.8           +606.4
+HB1                            +83.8            +50.0
+Broadcast tree                 +184.1           +158.4
+Enable to the tile gates       +504.4           +546.9
+Commit                         +408.5           +444.0
+Timebase                       +263.4           +265.7
+Scan hops between tiles        +162.9           +145.5
+Row-chain ``scan_in`` (8)      -247 to -265     +70.6 to +103.3
+Stream in                      +194.1           +244.9
+Frame sync in                  +208.6           +191.5
+Ready out                      +163.6           +169.2
+Drive out                      +181.2           +139.9
+Status out                     +142.3           +99.1
+Die                            467.964 x        477.576 x
+                               105.570 um       107.730 um
+=============================  ===============  ===============
+
 
 Every group of both levels meets the goal of +50 ps at placement. HB1 meets it exactly, with the
 derate of 1.10 that the top's synthesis now aims at (``runs/r13-timing-2.0.rst``). The cells of neither
