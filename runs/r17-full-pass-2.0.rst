@@ -123,8 +123,9 @@ Flat timing, FF                    hold +16.7 ps in both modes
 Scan flush                         13 of 13 chains of the top, 5 of 5 of the tile
 Reset simulation                   3 RTL and 3 netlist runs pass
 Targets                            utilization, channels, SLVT, M7 tracks and the summed drop pass
-Chip stand-in                      passes with the expected count of the frozen outline
-View arcs                          fails, as in R83 (hand-off views from the router's parasitics)
+Chip stand-in                      passes with the check of ``417e36c`` (2,488 tracks), run alone
+View arcs                          fails: 11 of 60 arcs in ``func`` and 38 of 104 in ``shift`` more
+                                   than 5 ps optimistic (hand-off views from the router's parasitics)
 =================================  ==================================================================
 
 Mutants (R83 to R86)
