@@ -355,12 +355,13 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
        ``scan_in`` beside its pin and repeats it to the east tile with ``BUFx12f`` at equal steps of at
        most 85 um along a lane of the middle channel, the step of least delay at SS. The 70 cells are kept
        from later repair and fixed once legal.
-     - The trial at 1.000 ns (R50 to R54, ``runs/r12-trial-1ghz.rst``) reports the scan ports in mode
-       ``func`` at both levels and composed flat, with each pin's distance to its first or last flop. At
-       placement the top's eight row-chain inputs miss by 247 to 265 ps, because the chain stage repairs
-       only slew on the 490 um route to the east tiles. After the flow's repair and routing the flat
-       ``scan_in`` margin is +83.0 ps (R54). The stitching and buffering of the fix are part of the timing
-       work of release 2.0, which has not started. Open.
+     - The trial at 1.000 ns (R50 to R54, ``runs/r12-trial-1ghz.rst``) found the top's eight row-chain
+       inputs 247 to 265 ps short at placement. With the repeaters they meet at placement by +70.6 to
+       +103.3 ps (R82, ``runs/r16-outline-2.0.rst``), with each pin's distance in ``runs/r14-scan-
+       route.rst`` (R71 to R74). Both levels pass sign-off's slack check (R84, R85), and flat timing gives
+       the scan inputs +111.4 ps at SS (R90, ``runs/r17-full-pass-2.0.rst``). The tile's chains start 7 to
+       37 um from their pins. The tile's own worst ``func`` paths are now its ``scan_in`` ports (+5.3 ps in
+       R84), whose hold buffers take the margin, and the row's J-1 gives the figures. Closed.
    * - H-3
      - The plan folded the ECO patches only into RTL, model and unit benches and locked the bench of
        release 1.2. Main's bench was that of release 1.0, so the twelve runs had no bench, and a lock of the
@@ -380,11 +381,12 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - medium
      - The M5 straps stay. The tile's grid gains horizontal M4 or M3 straps between M2 and M5, and the top
        lands on the straps more often.
-     - With release 1.2's grid the tile of 2.0 dropped 3.36, 3.19 and 4.03 mV at TT, SS and FF (R75).
-       The top's M8 mesh now lands five times on each tile strap, and the tile has M4 straps every
-       10.8 um with their own ties to the rails: 1.66, 1.51 and 1.99 mV, within 3.15 mV, and the top
-       2.91, 2.79 and 3.47 mV (R78, ``runs/r15-grid-2.0.rst``). Closed for the layouts of R78,
-       which are not signed off.
+     - With release 1.2's grid the tile of 2.0 dropped 3.36, 3.19 and 4.03 mV at TT, SS and FF (R75, R57),
+       and failed the ir check at SS and FF. The top's M8 mesh now lands five times on each tile strap and
+       the tile has M4 straps every 10.8 um with their own ties to the rails (``runs/r15-grid-2.0.rst``).
+       On the signed-off layouts the tile drops 1.568, 1.444 and 1.886 mV (0.224%, 0.229% and 0.245%) and
+       the top 2.679, 2.536 and 3.242 mV (0.383%, 0.403% and 0.421%), each from its own run (R84, R85,
+       R90). Closed.
    * - H-5
      - The top's SS and FF drop configurations held the tile's power of release 1.0 (0.786 and
        1.162 mW), and the random-start runs and the reset simulation held ``+period_ns=1.111``, so the
@@ -403,7 +405,13 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - high
      - Every tile group is brought to at least +50 ps at placement, about 5% of the period, by shortening
        the weight multiply and the halfband sums inside their stages and by spreading the placement.
-     - Open until the timing work's runs are recorded.
+     - Every tile group has +54.6 ps or more at placement on the frozen RTL and outline (R82). Routed and
+       signed off (R84), the tile's arithmetic keeps +28.8 ps (HB3) and +30.0 ps (weight product to HB2)
+       against +12.6 ps before the timing work (R57). The tile's worst path is now ``scan_in[3]`` to its
+       first flop at +5.3 ps, because the hold repair after the clock tree puts about 98 ps of delay cells
+       on each scan input for its zero minimum delay, inside the specification's 80% budget. Flat timing
+       gives +28.6 ps (R90). The tile is signed off, and the scan inputs stay the thinnest part of its
+       margin.
    * - J-2
      - The tile misses 58% utilization. The floorplan sized the core from the scan netlist's area at 58%,
        but placement and repair add cells, so the stitched tile filled 60.0% (60.7% with taps) and 64.6%
@@ -411,15 +419,17 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - high
      - The core is derived from the placed cells at 58% (``make outline``, ``scripts/tile_outline.py``)
        and frozen in ``flow/dsm_tile/config.mk``. Both utilization checks hold it to one point.
-     - ``tests/test_targets.sh`` fails a placed tile at 60.0% (``place_loose.def``). The frozen
-       outline's placed utilization in ``make check-floorplan`` and ``make check-targets``.
+     - ``tests/test_targets.sh`` fails a placed tile at 60.0% (``place_loose.def``). The frozen outline, a
+       core of 44.388 x 44.280 um, places at 57.90% (R82), and ``make check-floorplan`` and ``make check-
+       targets`` pass it at one point (R83, R90). Closed.
    * - J-3
      - The top's eight row-chain scan inputs fail in mode ``func`` at placement (-247 to -265 ps, TNS
        -2,056 ps) and are mended only by the repair after the clock tree. The route from the west pins to
        the east tiles (about 490 um) has no buffering by plan.
      - high
      - Repeaters are placed on that route by plan in the top's scan stage (see H-2).
-     - Open until the scan route's runs are recorded.
+     - The 70 repeaters of the top's scan stage (``runs/r14-scan-route.rst``) bring the eight inputs to
+       +70.6 to +103.3 ps at placement before any repair after the clock tree (R82). Closed.
    * - J-4
      - ``max_delay_ns`` was 10.0 in both sign-off configurations because the shift crossing bounds took
        the 10 ns period of ``shift``, so the key no longer caught a ``func`` bound above one core period.
@@ -435,9 +445,11 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - The cause was the placement density of 0.70, ten points above the utilization. The placer spreads
        cells only down to the target density and pulls them towards the pins on the edges, so the spare
        area gathered in one hole in the middle, where nothing pulls. The density is now 0.61, three points
-       above the utilization, and the hole shrinks to a few square microns.
-     - Trial placements of the same netlist at 0.70, 0.64 and 0.61: the hole closes, and the weight
-       multiply and HB2 gain 10 to 25 ps at placement. The placed picture of the frozen tile.
+       above the utilization, and the hole shrinks to a gap of about 3 x 7 um.
+     - Trial placements of the same netlist at 0.70, 0.64 and 0.61 (R80, ``runs/r16-outline-2.0.rst``): the
+       hole closes to a gap of about 3 x 7 um, and the weight multiply and HB2 gain 10 to 25 ps at
+       placement. The placed picture of the frozen tile (``doc/images/dsm_tile_placed.png``) shows that
+       gap. Closed.
    * - J-6
      - The placed top picture shows only the tile outlines, with labels turned different ways. The top's
        own cells, its pin groups and the grid cannot be seen, so the floorplan cannot be judged from it,
@@ -445,7 +457,9 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - low
      - The routed pictures of both levels are committed again: the top with its own cells coloured by
        unit, its pin groups, the grid and upright tile labels, and the tile with its units.
-     - Open until the routed pictures of release 2.0 are committed.
+     - The routed pictures of R84 and R85 (``doc/images/dsm_top_routed.png``, ``dsm_tile_routed.png``) and
+       the placed pictures, drawn by ``flow/lib/layout_picture.py``, whose tile labels stay upright in all
+       eight orientations. Closed.
 
 The review also worked through the following and found them to hold: the sample rates, the signs of the
 upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked
