@@ -7,22 +7,25 @@ ECO levels (run R40). The files, targets and configurations that the sections of
 (``eco/``, ``signoff/*_eco.toml``, ``make eco``, ``make release-1.0-check`` and the others) are those of
 that commit. Main holds release 2.0.
 
-Release 2.0, in progress
-------------------------
+Release 2.0, signed off
+-----------------------
 
 Release 2.0 is a 1 GHz speed grade of release 1.2: the same function, cycle for cycle at the ports, built
 again from RTL at both levels at a 1.000 ns period at SS. Every other target of the specification stands,
 so the port delays, given in ns, leave each port's internal budget 111 ps shorter than in release 1.2.
 
 Main holds the function of release 1.2 with both patches folded into ``rtl/``, ``model/``, ``tb/`` and the
-vectors, and the limits hold ``clk`` at 1.000 ns. The testbench no longer depends on the core period, and
-``R_CORE`` is 56 cycles (``runs/r11-bench-2.0.rst``). A first synthesis and placement of both levels at
-1.000 ns on release 1.2's floorplan, with no RTL change for timing, is the baseline for the timing work
-(``runs/r12-trial-1ghz.rst``). No level of main is signed off at 1.000 ns yet.
+vectors, and ``R_CORE`` is 56 cycles (``runs/r11-bench-2.0.rst``). The testbench is locked as it stood
+at ``b551ed7``. The timing work shortened the weight multiply, HB2 and HB3 inside their stages
+(``runs/r13-timing-2.0.rst``), and the RTL is frozen at commit ``77dd528``. A later change to ``rtl/``
+needs a reason from a report, a review row or a failing test, and its commit message gives it.
 
-The RTL of release 2.0 is frozen. The timing work shortened the weight multiply, HB2 and HB3 inside
-their stages (``runs/r13-timing-2.0.rst``), and every latency and port is unchanged. A later change to
-``rtl/`` needs a reason from a report, a review row or a failing test, and its commit message gives it.
+The tile's core was derived again from its placed cells at 58% and frozen at 44.388 x 44.280 um, and the
+top follows at 477.576 x 107.730 um (``runs/r16-outline-2.0.rst``). The grid gained M4 straps in the tile
+and a denser M8 mesh at the top (``runs/r15-grid-2.0.rst``), and the top's row chains are repeated by
+plan (``runs/r14-scan-route.rst``). The tile is signed off by run R84 (commit ``7d27829``) and the top by
+run R85 (commit ``92ac219``), both SIGNOFF PASS (``runs/r17-full-pass-2.0.rst``). The hand-off views,
+the integration notes and the release run of 2.0 have not been made yet.
 
 Release 1.2
 -----------

@@ -588,9 +588,13 @@ must therefore sit close to that mean, which the latency tap described under clo
 Status of the figures
 ---------------------
 
-The halfband responses were computed by ``model/design_halfbands.py``. The cell counts come from the
-trial runs R1 and R2, and the tile area, the outline, the slack, the skews and the IR drops from the routed
-runs R7 to R11 (``runs/r05-full-pass.rst``) and R13 and R14 (``runs/r06-closure.rst``), with extracted
-parasitics. The power comes from R13 and R14. The tile's drop is fed at the top's landing points, and
-the drops of release 2.0 come from R75 to R79 (``runs/r15-grid-2.0.rst``). Flat timing across the
-hierarchy is the project's own run (``doc/flat_timing.rst``).
+The RTL of release 2.0 is frozen at commit ``77dd528``. A later change to ``rtl/`` needs a reason from a
+report, a review row or a failing test, given in its commit message. The sizes, slacks, skews and drops of
+release 2.0 come from its signed-off layouts, the tile of run R84 and the top of run R85, and from run R90
+on those layouts (``runs/r17-full-pass-2.0.rst``), with the placed figures of run R82
+(``runs/r16-outline-2.0.rst``).
+
+The halfband responses were computed by ``model/design_halfbands.py``. The figures of release 1.0 that
+other sections quote come from the trial runs R1 and R2 and the routed runs R7 to R14
+(``runs/r05-full-pass.rst``, ``runs/r06-closure.rst``). Flat timing across the hierarchy is the project's
+own run (``doc/flat_timing.rst``).
