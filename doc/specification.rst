@@ -364,7 +364,7 @@ Reserved M7 tracks
 
 The chip reserves a third of the M7 tracks, evenly spread over the whole outline, for its own routes
 across the block. M7 is vertical with a 64 nm pitch, so the 464 um outline has 7,246 M7 tracks, and
-every third track (2,416 in R8) stays free of all shapes of the block, power included. The abstract shows them free. The top's vertical routes over the tiles and its power via
+every third track (2,488 in release 2.0, R90) stays free of all shapes of the block, power included. The abstract shows them free. The top's vertical routes over the tiles and its power via
 stacks use the other two thirds. The broadcast bus runs east to west on M4 and M6 and does not depend on
 M7.
 
