@@ -113,7 +113,8 @@ expect_fail top_swap "^chain 10 .*FAIL: .*bits wrong" \
 
 # Claim one flop more on chain 0 in the report
 awk '$1 == "0" { $3 = $3 + 1 } { print }' "$tile_chains" > "$work/long.rpt"
-expect_fail long_report "^chain  0 .*FAIL: .*pattern arrives after 298 cycles" \
+length=$(awk '$1 == "0" { print $3 }' "$tile_chains")
+expect_fail long_report "^chain  0 .*FAIL: .*pattern arrives after $length cycles" \
   tools/sim/scan_flush.sh dsm_tile --chains "$work/long.rpt" --out "$work/long_report"
 
 # Use a cell that has no model

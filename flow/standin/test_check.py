@@ -70,8 +70,18 @@ def unroute_drive_pin(folder):
     path.write_text(text[:block.start()] + header + " ;\n" + text[block.end():])
 
 
+def upper_strap_edge(folder):
+    match = re.search(r"^\s+NEW M9 1600 \+ SHAPE STRIPE \( \d+ ([1-9]\d*) \) \( \d+ \d+ \)$",
+                      (folder / "standin.def").read_text(), re.M)
+    if not match:
+        raise RuntimeError("no chip M9 strap starts above the die's south edge")
+    return match.group(1)
+
+
+# Drop the first chip M9 strap that starts on the macro's north edge
 def drop_supply_strap(folder):
-    edit(folder / "standin.def", r"^(\s+)NEW (M9 1600 \+ SHAPE STRIPE \( \d+ )134730( \) \( \d+ 164970 \))\n", "", 1)
+    edge = upper_strap_edge(folder)
+    edit(folder / "standin.def", rf"^\s+NEW M9 1600 \+ SHAPE STRIPE \( \d+ {edge} \) \( \d+ \d+ \)\n", "", 1)
 
 
 def setup_violation(folder):
@@ -104,7 +114,7 @@ CASES = [
     ("router marker", add_marker, "markers in"),
     ("M6 wire over the macro", wire_over_macro, "chip shape over the macro: net_frame_sync: wire on M6"),
     ("drive pin left unrouted", unroute_drive_pin, "macro pin not reached at its shape: net_drive_data_8"),
-    ("M9 supply strap removed", drop_supply_strap, "has no chip strap at y 134730"),
+    ("M9 supply strap removed", drop_supply_strap, "has no chip strap at y"),
     ("setup violation at SS", setup_violation, "SS: frame_sync setup -1.0 ps"),
     ("budget exceeded at FF", budget_exceeded, "FF: stream_valid exceeds its budget"),
     ("FF summary missing", missing_corner, "FF: missing or empty file"),
@@ -139,6 +149,8 @@ def main():
             if label == "router marker":
                 markers = len(re.findall(r"^\s*violation type:", (source / "route.drc.rpt").read_text(), re.M))
                 expected = f"the router left {markers + 1} markers in"
+            if label == "M9 supply strap removed":
+                expected = f"has no chip strap at y {upper_strap_edge(source)}"
             try:
                 fault(folder)
             except RuntimeError as error:
