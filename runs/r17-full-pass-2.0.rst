@@ -128,6 +128,22 @@ View arcs                          fails: 11 of 60 arcs in ``func`` and 38 of 10
                                    than 5 ps optimistic (hand-off views from the router's parasitics)
 =================================  ==================================================================
 
+Tests of the own checks (R92)
+-----------------------------
+
+R92 ran ``make test-checks`` (each own check on bad inputs, which must fail) on R85's layouts at commit
+``d1b584e``, eight threads, 13 minutes. Two cases still held figures of release 1.x and failed:
+
+::
+
+    long_report: NOT DETECTED (exit 1, no line with '^chain  0 .*FAIL: .*pattern arrives after 298 cycles')
+    FAIL: M9 supply strap removed: the fault could not be made (pattern ... 134730 ... not found ...)
+
+The checks themselves failed on both bad inputs. The tests expected chain 0 of 298 flops (it now holds
+344) and a chip M9 strap at y 134730 (the top's north edge is now at 137970). Commit ``d533f7c`` takes
+both from the layout, and both tests then pass alone: the scan flush fails all 8 bad inputs and the
+stand-in check all 11 faulty copies. Every other test of ``make test-checks`` passed in R92.
+
 Mutants (R83 to R86)
 --------------------
 
