@@ -140,7 +140,8 @@ R92 ran ``make test-checks`` (each own check on bad inputs, which must fail) on 
     FAIL: M9 supply strap removed: the fault could not be made (pattern ... 134730 ... not found ...)
 
 The checks themselves failed on both bad inputs. The tests expected chain 0 of 298 flops (it now holds
-344) and a chip M9 strap at y 134730 (the top's north edge is now at 137970). Commit ``d533f7c`` takes
+344) and a chip M9 strap starting at y 134730 in database units, the macro's north edge in the stand-in of
+release 1.x (now 137970). Commit ``d533f7c`` takes
 both from the layout, and both tests then pass alone: the scan flush fails all 8 bad inputs and the
 stand-in check all 11 faulty copies. Every other test of ``make test-checks`` passed in R92.
 
