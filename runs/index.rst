@@ -104,5 +104,7 @@ R88    a8c2637     top     bench, HB2 sums    --        --        --          --
 R89    a8c2637     tile    unit bench, HB2    --        --        --          --        --     kills bit 2 stuck at 0   doc/mutants.rst
 R90    92ac219     both    drop, own checks   +29 flat  0         +17 (FF)    --        --     drop, skew pass; view    r17-full-pass-2.0.rst
                                                                                                arcs fail
+R91    d1b584e     both    make signoff       0 (+5)    0         +12 (FF)    0         0      PASS both; view arcs     r17-full-pass-2.0.rst
+                                                                                               fail
 R92    d1b584e     both    own-check tests    --        --        --          --        --     2 stale cases fixed      r17-full-pass-2.0.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

@@ -1,4 +1,4 @@
-R57 and R83 to R90: the first whole pass of release 2.0 and its closure
+R57 and R83 to R92: the first whole pass of release 2.0 and its closure
 =======================================================================
 
 These runs take both levels of release 2.0 through the whole flow and the whole sign-off command at
@@ -162,10 +162,24 @@ changed RTL, except the top's number 13 without a seed: bit 2 of ``u_hb2_q.sum``
 which the locked testbench never reaches and the tile's unit testbench now kills (``doc/mutants.rst``,
 runs R87 to R89, ``signoff/pending``).
 
+Whole run on the last commit (R91)
+----------------------------------
+
+R91 ran ``make signoff`` on a fresh clone of commit ``d1b584e`` with an empty build folder, eight
+threads, in 91 minutes beside other runs. Both levels gave SIGNOFF PASS with R84's and R85's figures,
+the recorded figures included, and every own check passed except the view arcs (11 of 60 and 38 of 104,
+as in R90), so ``make signoff`` ends with an error::
+
+    SIGNOFF PASS dsm_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dsm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS: stand-in routed clean across the macro and timed at SS and FF
+    FAIL: view arcs in mode func: 11 of 60 arcs are more than 5 ps optimistic against the routed paths
+
+The lock check had nothing to compare in that clone, which lies outside the project's usual folder. It
+passed in R84 and R85.
+
 Not run
 -------
 
 * The hand-off views of release 2.0 from the sign-off extraction, the integration notes and the release
   run, which belong to the hand-off.
-* A whole ``make signoff`` on the last commit in one piece. R84, R85 and R90 together cover every step
-  of it on the layouts of ``92ac219``, whose tile is that of ``7d27829``.
