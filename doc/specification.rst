@@ -314,7 +314,7 @@ Top area                 477.576 x 107.73                                  51,44
 Aspect ratio             477.576 / 107.73                                  about 4.4 : 1
 =======================  ================================================  =====================
 
-Both outlines are the sign-off configurations' ``die_area_um2`` goals. Release 1.2's tile was 44.82 um
+Both outlines are ``die_area_um2`` goals of the specification's limits. Release 1.2's tile was 44.82 um
 square (2,008.8 um^2) and its top 463.752 x 104.49 um, sized from the netlist of release 1.0. The west
 strip is filled to about 30% at placement, so it has room to spare.
 

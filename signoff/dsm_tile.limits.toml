@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.033]
 name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0
+
+# tile outline at 58% utilization, frozen with the RTL of release 2.0
+[[goal]]
+figure = "die_area_um2"
+max = 2161.7

@@ -16,11 +16,6 @@ sdc = ["constraints/dsm_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dsm_tile.shift.sdc"]
 
-# frozen outline of release 2.0
-[[goal]]
-figure = "die_area_um2"
-max = 2161.7
-
 # longest bound on a crossing or an asynchronous input
 [timing]
 max_delay_ns = 1.0

@@ -79,3 +79,8 @@ max = 4.0
 [[goal]]
 figure = "bench_drive_samples_per_cycle"
 min = 48.0
+
+# macro outline from the tile, channels of at most 10 um and the west strip, frozen with the RTL of release 2.0
+[[goal]]
+figure = "die_area_um2"
+max = 51449.3

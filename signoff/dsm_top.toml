@@ -17,11 +17,6 @@ sdc = ["constraints/dsm_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/dsm_top.shift.sdc"]
 
-# frozen outline of release 2.0
-[[goal]]
-figure = "die_area_um2"
-max = 51449.3
-
 # longest bound on a crossing or an asynchronous input
 [timing]
 max_delay_ns = 1.0
