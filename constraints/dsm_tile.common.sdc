@@ -63,16 +63,21 @@ set_output_delay {*}$ring -max 6000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # Constrain scan chains 0 to 3 on clk
+# A scan input changes no earlier than 50 ps after the tile's registers take the edge, in both modes. Its
+# driver is a neighbour's lockup latch, which opens on the falling edge, or the top's repeated route from
+# a west pin, which arrives 121 ps after the registers at FF. The budget is that arrival less the
+# block's clk skew and a margin (doc/constraints.rst, Scan ports).
+set scan_in_min 50
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max [expr {0.8 * $clk_period}] $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
+set_input_delay {*}$core -min $scan_in_min $scan_inputs
 set_output_delay {*}$core -max [expr {0.25 * $clk_period}] $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
 # Constrain scan chain 4 on ring_clk
 set_input_delay {*}$ring -max [expr {0.8 * $ring_period}] [get_ports {scan_in[4]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -min $scan_in_min [get_ports {scan_in[4]}]
 set_output_delay {*}$ring -max [expr {0.25 * $ring_period}] [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 

@@ -70,9 +70,17 @@ output_ns = [0.0, 6.0]
 load_ff = 4
 
 # scan chains, by the period of each chain's clock
+# A scan input's least delay is in ns, from the top's route, and its longest 80% of the chain's clock.
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0.0, 80.0]
+modes = ["func"]
+input_ns = [0.05, 0.8]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.05, 8.0]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
