@@ -3,6 +3,7 @@
 LEVEL ?= dsm_tile
 
 include tools/tools.mk
+include tools/extract.mk
 include flow/lib/asap7.mk
 include flow/$(LEVEL)/config.mk
 
@@ -18,6 +19,7 @@ REPORTS_DIR = $(BUILD_DIR)/reports
 LOG_DIR = $(BUILD_DIR)/logs
 SYNTH_NETLIST = $(BUILD_DIR)/synth.v
 SYNTH_STAGES = $(BUILD_DIR)/synth_stages
+EXTRACT_SPEF = $(foreach corner,slow typical fast,$(BUILD_DIR)/final.$(corner).spef)
 
 FLOW_VARIABLES = LEVEL DESIGN_NAME VERILOG_FILES SDC_FILE ASAP7_USE_VT PLATFORM_DIR TECH_LEF SC_LEF \
   SLOW_LIB_FILES SET_RC_TCL MAKE_TRACKS PLACE_SITE TAP_CELL_NAME DONT_USE_CELLS NO_SCAN_TWIN_CELLS SCAN_CELLS \
@@ -156,9 +158,11 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT),$(call vt_libs,$(vt),$(call corner_ta
   $(foreach macro,$(MACROS),build/$(macro)/views/$(macro)_$(1).lib)
 .PHONY: views
 
-# A routed level hands its GDS on beside its abstract
+# A routed level hands its GDS on beside its abstract, and its timing views read the sign-off extraction
+VIEW_PARASITICS =
 ifeq ($(VIEWS_SOURCE),final)
 VIEW_FILES += $(VIEWS_DIR)/$(DESIGN_NAME).gds
+VIEW_PARASITICS = $(EXTRACT_SPEF)
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -167,8 +171,8 @@ endif
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/views.md5: $(BUILD_DIR)/$(VIEWS_SOURCE).odb $(SDC_FILES) flow/lib/views.tcl $(INIT_SCRIPTS) $(SETTING_FILES) \
-  FORCE
+$(VIEWS_DIR)/views.md5: $(BUILD_DIR)/$(VIEWS_SOURCE).odb $(VIEW_PARASITICS) $(SDC_FILES) flow/lib/views.tcl $(INIT_SCRIPTS) \
+  $(SETTING_FILES) FORCE
 	$(call check_sources)
 	$(call stage_hash,$(PNR_VERSION))
 
@@ -179,11 +183,15 @@ $(VIEWS_DIR)/$(DESIGN_NAME).lef: $(VIEWS_DIR)/views.md5
 	  $(PNR) flow/lib/views.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log | $(PROGRESS)
 
 # One session a corner: with two corners loaded, the fast model takes the slow clock-to-output.
+# Stop when a routed level's view fell back to the router's parasitics
+# The view script takes final.CORNER.spef where it exists and else final.spef without a word.
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/views.md5
 	@echo "[$(LEVEL)] $* timing view"
 	@mkdir -p $(LOG_DIR)
 	@VIEW=$* VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_DIR=$(VIEWS_DIR) VIEW_LIB_FILES="$(call corner_libs,$*)" \
 	  $(PNR) flow/lib/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log | $(PROGRESS)
+	@$(if $(VIEW_PARASITICS),grep -qxF "== reading $(BUILD_DIR)/final.$*.spef" $(LOG_DIR)/views_$*.log \
+	  || { echo "ERROR: the $* view did not read $(BUILD_DIR)/final.$*.spef"; rm -f $@; exit 1; },true)
 
 # views of the hardened levels that this one places, built ahead of its own stages
 ifneq ($(MACROS),)
@@ -260,6 +268,27 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.md5
 	@$(STAGE_START); GDS_DEF=$(BUILD_DIR)/final.def GDS_FILE=$@ KLAYOUT_TECH=$(KLAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
 	  MACRO_GDS="$(MACRO_GDS)" \
 	  klayout -zz -r flow/$(LEVEL)/gds.py 2>&1 | tee $(LOG_DIR)/gds.log | $(PROGRESS) && $(STAGE_TIME)
+
+# extraction of the routed level with sign-off's rules, one file a corner
+# The router's own extraction leaves every via at 0 ohm, so the timing views and the hand-off read this
+# one. The kit has one extraction model, so the three files hold the same parasitics.
+.PHONY: extract
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+extract: $(EXTRACT_SPEF)
+
+$(BUILD_DIR)/extract.md5: $(BUILD_DIR)/final.def $(TECH_LEF) $(SC_LEF) $(RC_RULES) flow/lib/extract.tcl tools/extract.mk \
+  $(SETTING_FILES) FORCE
+	$(call stage_hash,$(EXTRACT_VERSION))
+
+$(EXTRACT_SPEF) &: $(BUILD_DIR)/extract.md5
+	@echo "[$(LEVEL)] extraction"
+	@$(STAGE_START); EXTRACT_DEF=$(BUILD_DIR)/final.def EXTRACT_LEF="$(TECH_LEF) $(SC_LEF)" EXTRACT_RULES=$(RC_RULES) \
+	  EXTRACT_SPEF="$(EXTRACT_SPEF)" $(EXTRACT) flow/lib/extract.tcl 2>&1 | tee $(LOG_DIR)/extract.log | $(PROGRESS) \
+	  && $(STAGE_TIME)
+	@for spef in $(EXTRACT_SPEF); do \
+	  test -s $$spef -a $$spef -nt $< || { echo "ERROR: the extraction did not write $$spef"; exit 1; }; \
+	done
 
 # stage lists on bad inputs, each of which must stop the stage's hash
 # The stages run in a scratch folder, on empty databases that make takes as up to date.
