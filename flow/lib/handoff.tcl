@@ -15,11 +15,11 @@ foreach lib $::env(HANDOFF_LIB_FILES) {
   read_liberty $lib
 }
 
-# Read the parasitics ahead of the constraints
+# Read the slow corner's extraction ahead of the constraints
 # The port budgets count from the mean arrival of the routed tree, which the constraints look up
 # while they are read.
 source $::env(SET_RC_TCL)
-read_spef [file join $source_dir final.spef]
+read_spef [file join $source_dir final.slow.spef]
 set ::clock_tree_built 1
 set constraints [file join [file dirname $::env(SDC_FILE)] $design.$mode.sdc]
 read_sdc $constraints
