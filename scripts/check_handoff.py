@@ -994,7 +994,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--view-modes", nargs="+", default=["func", "shift"],
                         help="modes that have timing views; func views keep the plain names")
-    parser.add_argument("--extraction", nargs="+", default=["nominal"],
+    parser.add_argument("--extraction", nargs="+", default=["slow", "typical", "fast"],
                         help="names of the extractions in the SPEF file names, one SPEF each for every level")
     parser.add_argument("--scan-enable", default="scan_en")
     arguments = parser.parse_args()
