@@ -2,6 +2,9 @@
 # Equivalence of the placed netlist with the RTL
 set -euo pipefail
 
+# Report a stop of any step as a failed check
+trap 'echo "== FAIL: could not run (line $LINENO)"' ERR
+
 # eqcheck refuses paths through links and inputs in its working folder
 work=$(realpath -m "$BUILD_DIR/equiv")
 rm -rf "$work"
@@ -32,12 +35,25 @@ quoted() {
   done
   echo "$list"
 }
+
+# Give the job each Liberty file by its real path
+# eqcheck reads the job from its own folder and refuses links, so a macro's timing view under build/
+# (such as the tile's at the top) is not found by the path that the flow gives.
+liberty=()
+for lib in $SLOW_LIB_FILES; do
+  if [ ! -s "$lib" ]; then
+    echo "== FAIL: no Liberty file $lib"
+    exit 1
+  fi
+  liberty+=("$(realpath "$lib")")
+done
 sed -e "s|@TOP@|$DESIGN_NAME|" \
-    -e "s|@LIBERTY@|$(quoted $SLOW_LIB_FILES)|" \
+    -e "s|@LIBERTY@|$(quoted "${liberty[@]}")|" \
     -e "s|@CLOCKS@|$(quoted $CLOCK_PORTS)|" \
     -e "s|@SCAN_ENABLE@|$SCAN_ENABLE_PORT|" \
     -e "s|@IGNORED@|$(quoted $TAP_CELL_NAME)|" \
     -e "s|@THREADS@|$THREADS|" \
+    -e "s|@BUDGET@|${EQUIV_BUDGET_S:-3600}|" \
     tools/equiv.yaml > "$work/job.yaml"
 
 echo "== proof"
@@ -45,8 +61,25 @@ cd "$work"
 status=0
 eqcheck --config job.yaml || status=$?
 tail -n 5 equiv.log | sed 's/^/== /'
-if [ "$status" -ne 0 ]; then
-  echo "== FAIL: equivalence ended with $status"
-  exit 1
-fi
-echo "== equivalent"
+
+# Name the outcome and the first differing points from the report
+python3 - report.json << 'PYTHON' | sed 's/^/== /' || true
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+counted = report.get("counted", {})
+print(f"outputs compared {counted.get('outputs_compared')}, box pins compared {counted.get('box_pins_compared')}")
+for difference in report.get("comparison", {}).get("differences", [])[:8]:
+    print(f"difference {json.dumps(difference)[:300]}")
+PYTHON
+case $status in
+  0) echo "== equivalent"; exit 0 ;;
+  1) outcome="not equivalent" ;;
+  2) outcome="no answer" ;;
+  3) outcome="netlist refused" ;;
+  4) outcome="job, library or reference refused" ;;
+  *) outcome="could not run" ;;
+esac
+echo "== FAIL: $outcome (exit $status)"
+exit 1
