@@ -10,11 +10,21 @@ work=$(realpath -m "$BUILD_DIR/equiv")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-echo "== reference from the RTL"
+# Take each Liberty file by its real path
+# eqcheck reads the job from its own folder and refuses links, so a macro's timing view under build/
+# (such as the tile's at the top) is not found by the path that the flow gives.
+liberty=()
 libs=()
 for lib in $SLOW_LIB_FILES; do
+  if [ ! -s "$lib" ]; then
+    echo "== FAIL: no Liberty file $lib"
+    exit 1
+  fi
+  liberty+=("$(realpath "$lib")")
   libs+=(--lib "$lib")
 done
+
+echo "== reference from the RTL"
 gatesyn ref --threads "$THREADS" --top "$DESIGN_NAME" "${libs[@]}" \
   --remove-port "$SCAN_OUTPUT_PORT" --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" $VERILOG_FILES
@@ -36,17 +46,6 @@ quoted() {
   echo "$list"
 }
 
-# Give the job each Liberty file by its real path
-# eqcheck reads the job from its own folder and refuses links, so a macro's timing view under build/
-# (such as the tile's at the top) is not found by the path that the flow gives.
-liberty=()
-for lib in $SLOW_LIB_FILES; do
-  if [ ! -s "$lib" ]; then
-    echo "== FAIL: no Liberty file $lib"
-    exit 1
-  fi
-  liberty+=("$(realpath "$lib")")
-done
 sed -e "s|@TOP@|$DESIGN_NAME|" \
     -e "s|@LIBERTY@|$(quoted "${liberty[@]}")|" \
     -e "s|@CLOCKS@|$(quoted $CLOCK_PORTS)|" \
@@ -71,7 +70,8 @@ report = json.load(open(sys.argv[1]))
 counted = report.get("counted", {})
 print(f"outputs compared {counted.get('outputs_compared')}, box pins compared {counted.get('box_pins_compared')}")
 for difference in report.get("comparison", {}).get("differences", [])[:8]:
-    print(f"difference {json.dumps(difference)[:300]}")
+    print(f"difference at {difference.get('golden')} (netlist {difference.get('candidate')}), "
+          f"{difference.get('frames')} frames")
 PYTHON
 case $status in
   0) echo "== equivalent"; exit 0 ;;
