@@ -131,6 +131,7 @@ test-checks: test-targets test-corner-config
 	$(FLOW) LEVEL=dsm_top test-stage-scripts || status=1; \
 	$(MAKE) --no-print-directory test-standin || status=1; \
 	$(FLOW) LEVEL=dsm_tile place && $(FLOW) LEVEL=dsm_top place && sh tests/test_floorplan.sh || status=1; \
+	$(FLOW) LEVEL=dsm_top place && tests/test_equiv_top.sh || status=1; \
 	exit $$status
 
 test-targets:
