@@ -107,4 +107,7 @@ R90    92ac219     both    drop, own checks   +29 flat  0         +17 (FF)    --
 R91    d1b584e     both    make signoff       0 (+5)    0         +12 (FF)    0         0      PASS both; view arcs     r17-full-pass-2.0.rst
                                                                                                fail
 R92    d1b584e     both    own-check tests    --        --        --          --        --     2 stale cases fixed      r17-full-pass-2.0.rst
+R100   beb42be     top     placed, equiv      0 (+103)  0         0 (ideal)   --        --     exit 4, no tile view     r18-equiv-top.rst
+R101   d573f61     top     equiv test         --        --        --          --        --     good case stalled        r18-equiv-top.rst
+R102   3f3c417     both    equiv, equiv test  --        --        --          --        --     both pass, 6 of 6 cases  r18-equiv-top.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

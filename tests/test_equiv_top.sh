@@ -105,8 +105,8 @@ PYTHON
 }
 
 # Good netlist, with 20 minutes for the proof
-# The proof usually ends in about 3.5 minutes on 4 threads, but one search stalled for more than 10,
-# so a stall fails this case instead of holding the test for the job's hour.
+# The proof ends in 1.5 to 3.5 minutes on 4 threads, but one search stalled for more than 10, so a
+# stall fails this case instead of holding the test for the job's hour.
 mkdir -p $scratch/good
 ln -s "$(realpath $netlist)" $scratch/good/place.v
 expect_pass good EQUIV_BUDGET_S=1200
