@@ -32,10 +32,72 @@ detailed_route -output_drc $markers_file -bottom_routing_layer $::env(MIN_ROUTIN
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
 # Count the markers of the router's checker
-set channel [open $markers_file]
-set markers [llength [lsearch -all -regexp [split [read $channel] "\n"] {^\s*violation type:}]]
-close $channel
+proc read_markers {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set nets {}
+  set instances {}
+  foreach line $lines {
+    foreach {- kind name} [regexp -all -inline {(net|inst):(\S+)} $line] {
+      set name [string map {\\ {}} $name]
+      if {$kind eq "net"} {
+        lappend nets $name
+      } else {
+        lappend instances $name
+      }
+    }
+  }
+  list [llength [lsearch -all -regexp $lines {^\s*violation type:}]] [lsort -unique $nets] [lsort -unique $instances]
+}
+lassign [read_markers $markers_file] markers nets instances
 puts "== router markers $markers"
+
+# Mend the markers as an ECO on the routed design
+# The router can end with a few markers that its rounds do not clear, such as a wire end beside a
+# neighbouring cell's pin. Each cell named at a marker is moved aside by a site's padding, and the
+# marker nets and every net of those cells lose their wires and are routed again among the others. A
+# marker left after three rounds stops the stage.
+set block [ord::get_db_block]
+set round 0
+while {$markers > 0 && $round < 3} {
+  incr round
+  puts "== ECO round $round: nets [join $nets {, }]; cells [join $instances {, }]"
+  global_route -start_incremental
+  set moved {}
+  foreach name $instances {
+    set instance [$block findInst $name]
+    if {$instance eq "NULL"} {
+      continue
+    }
+    lappend moved $instance
+    foreach pin [$instance getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  if {[llength $moved] > 0} {
+    set_placement_padding -instances $moved -left $round -right $round
+    detailed_placement
+    set_placement_padding -instances $moved -left 0 -right 0
+  }
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/route.congestion.rpt
+  detailed_route -output_drc $markers_file -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  lassign [read_markers $markers_file] markers nets instances
+  puts "== router markers $markers"
+}
+if {$markers > 0} {
+  error "$markers router markers left after $round ECO rounds, see $markers_file"
+}
 puts "== antenna violations [check_antennas -report_file $reports/route.antenna.rpt]"
 
 report_stage route
