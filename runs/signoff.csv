@@ -3,19 +3,19 @@ dsm_tile,bench_drive_samples_per_cycle,64
 dsm_tile,bench_input_cycles_per_sample,4
 dsm_tile,bench_workload_from_ns,2504.5
 dsm_tile,bench_workload_to_ns,2976.5
-dsm_tile,cell_area_um2,1213.71
+dsm_tile,cell_area_um2,1210.71
 dsm_tile,core_area_um2,1965.5
 dsm_tile,die_area_um2,2161.69
 dsm_tile,excepted_endpoints,132
 dsm_tile,exceptions,3
-dsm_tile,hold_slack_ns,0.012404
+dsm_tile,hold_slack_ns,0.015113
 dsm_tile,max_delays_ns,1
 dsm_tile,period_ns,1
-dsm_tile,power_mw,0.838822
-dsm_tile,setup_slack_ns,0.005274
+dsm_tile,power_mw,0.83855
+dsm_tile,setup_slack_ns,0.055699
 dsm_tile,synth_cells,7473
 dsm_tile,timed_endpoints,5836
-dsm_tile,wire_length_um,23901.9
+dsm_tile,wire_length_um,23916
 dsm_tile_eco,bench_drive_samples_per_cycle,64
 dsm_tile_eco,bench_input_cycles_per_sample,4
 dsm_tile_eco,bench_workload_from_ns,2511.4
@@ -37,19 +37,19 @@ dsm_top,bench_drive_samples_per_cycle,64
 dsm_top,bench_input_cycles_per_sample,4
 dsm_top,bench_workload_from_ns,2504.5
 dsm_top,bench_workload_to_ns,2976.5
-dsm_top,cell_area_um2,1404.83
+dsm_top,cell_area_um2,1379.79
 dsm_top,core_area_um2,48595
 dsm_top,die_area_um2,51449.3
 dsm_top,excepted_endpoints,200
 dsm_top,exceptions,7
-dsm_top,hold_slack_ns,0.016025
+dsm_top,hold_slack_ns,0.016764
 dsm_top,max_delays_ns,1
 dsm_top,period_ns,1
-dsm_top,power_mw,14.8141
-dsm_top,setup_slack_ns,0.083121
-dsm_top,synth_cells,5534
+dsm_top,power_mw,14.9079
+dsm_top,setup_slack_ns,0.080769
+dsm_top,synth_cells,5487
 dsm_top,timed_endpoints,8586
-dsm_top,wire_length_um,114430
+dsm_top,wire_length_um,114314
 dsm_top_eco,bench_drive_samples_per_cycle,64
 dsm_top_eco,bench_input_cycles_per_sample,4
 dsm_top_eco,bench_workload_from_ns,2511.4
