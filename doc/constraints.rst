@@ -154,6 +154,41 @@ Hop between the tiles                                   533 ps        83 ps
 Receiving tile, pin to register (``scan_in`` at 80%)    1967 ps       167 ps
 ======================================================  ============  =============
 
+The minimum delay of ``scan_in`` is 50 ps in both modes. It comes from the earliest that either driver
+of a tile's scan input can change it, measured at FF in the flat run R90 against the mean ``clk``
+arrival at the receiving tile's registers:
+
+======================================================  ============  =============
+Minimum arrival at a tile's ``scan_in``, FF             shift, 10 ns  func, 1000 ps
+======================================================  ============  =============
+Neighbour's lockup latch, open from the falling edge    5000 ps       500 ps
+Top's repeated route from a west pin (``g_tile[7]``)    121 ps        121 ps
+Earlier of the two                                      121 ps        121 ps
+Less the block's ``clk`` skew at FF                     36.5 ps       36.5 ps
+Less a margin for a rebuilt top route                   34.5 ps       34.5 ps
+Minimum ``scan_in`` delay                               50 ps         50 ps
+======================================================  ============  =============
+
+The route from the west pin enters only the first tile of a row (``g_tile[7]`` and ``g_tile[15]``). The
+top's own ``scan_in`` budget has a minimum of 0 from its mean register arrival, 199 ps after the edge
+at the macro's ``clk`` pin, and the route's repeaters and about 490 um of wire add 146 ps. The first
+tile's input therefore changes 347 ps after the edge, while that tile's registers take it between 220.5
+and 230.9 ps. A share of the period would not hold in
+both modes, because 5% of the shift period (500 ps) is far later than the route's arrival, so the
+minimum is given in ps. With a minimum of 0, the hold repair put 24 to 43 ps of delay cells (at FF) on
+each scan input, about 98 ps at SS, for an arrival that cannot occur in the macro. The top's hold check
+at the tile pins and the flat run keep the route's real arrival under test. On the layouts of release
+2.0 (R98) the route reaches ``g_tile[15]`` 102 ps after that tile's registers at FF, the block's ``clk``
+skew is 26.5 ps, and the flat hold slack at the first tiles' scan inputs is +86.6 ps.
+
+The tile's other inputs keep a minimum of 0, although the hold repair puts one delay cell on each of
+them (at FF, R84: 17 to 27 ps on ``bcast_i`` and ``bcast_q``, 10 to 12 ps on six ``ring_in_data`` bits
+and 14 ps on ``tile_ring_rst``). Each is driven by a register on the same edge of its clock: the
+column bank for ``bcast_*`` and the previous ring node or the top's ring reset register for the ring
+ports. Such a register can take the edge later than the receiving tile (up to 22.5 ps for ``clk`` and
+24.8 ps across the block for ``ring_clk`` at FF, R90), which uses up its clock to output and wire, so no
+minimum above 0 is safe there.
+
 The top gives ``scan_in`` 40% of the period, which leaves 40% for the wire from the west edge to the first
 tile of a row. In ``shift`` it gives ``scan_out`` 20%, which leaves about 500 ps for the wire from the last
 tile of a row back to the west edge after the tile's own share. In ``func`` the top's scan outputs are not
