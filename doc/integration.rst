@@ -1,21 +1,23 @@
 Integration notes
 =================
 
-``dsm_top`` is one hard macro of 463.752 x 104.49 um, which you place between the two rows of
+``dsm_top`` is one hard macro of 477.576 x 107.730 um, which you place between the two rows of
 switched-mode power stages. The power stages abut the north and south edges and take the drive pins
 straight across them. Clocks, resets, the sample stream, status, the configuration ring and scan enter
-on the west edge, and the east edge has no pins. The ports and their behaviour are specified in the
-interface specification (``doc/interface.rst``), and the views that you receive are described in
+on the west edge, and the east edge has no pins. Release 2.0 runs ``clk`` at 1 GHz (1.000 ns at SS),
+where releases 1.0 to 1.2 ran at 900 MHz, and its outline, pins, supply straps, reserved tracks and scan
+chains all differ from those of release 1.x. The ports and their behaviour are specified in the interface
+specification (``doc/interface.rst``), and the views that you receive are described in
 ``doc/handoff.rst``.
 
-Each figure names the run that made it. The page is written from the closing sign-off runs, R13 for the
-tile and R14 for the top, which both ended in SIGNOFF PASS. The tile of R13 is the layout of R10 byte for
-byte. The top of R14 was built again from the RTL with the ``COMMIT_STATUS`` fields given under `Ring
-programming`_. The runs are described in ``runs/r06-closure.rst``, and their sign-off figures are recorded in
-``runs/signoff.csv``. "Flat timing" is
-the project's own timing of both levels together on the layouts and parasitics of R13 and R14
-(``doc/flat_timing.rst``). Coordinates are in um from the lower left corner of the outline, with the
-macro in orientation R0, and a pin's coordinate is the centre of its shape.
+Each figure names the run that made it. R94 is the whole sign-off run of the tile, built from RTL at
+commit ``beb42be``, and R97 that of the top at commit ``2d24223`` on the same tile, both with
+``--record`` and both SIGNOFF PASS. R98 ran ``make corner-drop`` and ``make own-checks`` on those two
+layouts, which gives the drop and power at SS and FF, the hand-off views with their check and view
+timing, flat timing, the scan flush, the chip-level stand-in and the view-arc comparison. Pins, pin
+capacitances, insertion delays and constraints below are read from the hand-off views of R98, whose
+manifest is given in ``doc/handoff.rst`` (Results). Coordinates are in um from the lower left corner of
+the outline, with the macro in orientation R0, and a pin's coordinate is the centre of its shape.
 
 Pins
 ----
@@ -30,25 +32,28 @@ East     none   0
 =======  =====  =====  =============================================================================
 
 Each signal pin is a single shape at the edge, 84 x 24 nm on M4 and 24 x 84 nm on M5. The supply
-pins are described under `Power`_. The west pins lie in this order from south to north (R14):
+pins are described under `Supplies and IR drop`_. The west pins lie in this order from south to north:
 
 ========================================================  ===================
 Pins                                                      y (um)
 ========================================================  ===================
-``scan_out`` and ``scan_in`` of chains 11 down to 5       4.524 to 15.132
-``status_*`` (underrun, run, overload, commit)            16.764 to 19.212
-``frame_sync``                                            20.844
-``stream_data[31]`` down to ``stream_data[0]``            21.660 to 46.956
-``stream_ready``, ``stream_valid``                        47.772, 48.588
-``rst_n``                                                 50.220
-``clk``                                                   51.852
-``ring_clk``                                              52.668
-``ring_rst_n``                                            54.300
-``ring_in_valid``, ``ring_in_data[0]`` to ``[15]``        55.932 to 68.988
-``ring_out_valid``, ``ring_out_data[0]`` to ``[15]``      70.620 to 83.676
-``scan_en``                                               85.308
-``scan_in`` and ``scan_out`` of chains 0 to 4, then 12    86.124 to 95.100
+``scan_out`` and ``scan_in`` of chains 11 down to 5       6.108 to 16.716
+``status_*`` (underrun, run, overload, commit)            18.348 to 20.796
+``frame_sync``                                            22.428
+``stream_data[31]`` down to ``stream_data[0]``            23.244 to 48.540
+``stream_ready``, ``stream_valid``                        49.356, 50.172
+``rst_n``                                                 51.804
+``clk``                                                   53.436
+``ring_clk``                                              54.252
+``ring_rst_n``                                            55.884
+``ring_in_valid``, ``ring_in_data[0]`` to ``[15]``        57.516 to 70.572
+``ring_out_valid``, ``ring_out_data[0]`` to ``[15]``      72.204 to 85.260
+``scan_en``                                               86.892
+``scan_in`` and ``scan_out`` of chains 0 to 4, then 12    87.708 to 96.684
 ========================================================  ===================
+
+Neighbouring pins are 0.816 um apart, or 1.632 um where one slot is left free between two groups. The
+order is that of release 1.x, but every position has changed with the outline.
 
 Drive pin order
 ~~~~~~~~~~~~~~~
@@ -62,122 +67,180 @@ west-to-east order, so channel ``c + 8`` has its pins at exactly the x positions
 both rows of power stages can use one slot order.
 
 The pins of a channel are 1.968 um apart (41 M5 tracks). Where that step would put a pin on a supply
-strap of the tile, the step is 2.352 um instead, which happens twice in each channel. The x
-position of a pin is the first pin's x of its channel (first table) plus the offset of its slot (second
-table). North pins are at y = 104.448 and south pins at y = 0.042. The tables below are written by
-``scripts/drive_pin_table.py`` from the routed top's DEF and hold for R14.
+strap of the tile, the step is longer: 2.400 um (50 tracks) from lane 0 bit 4 to lane 1 bit 0, and
+2.352 um (49 tracks) from lane 2 bit 2 to bit 3. The x position of a pin is the first pin's x of its
+channel (first table) plus the offset of its slot (second table). The channels repeat every 56.544 um.
+North pins are at y = 107.688 and south pins at y = 0.042. The tables below are written by
+``scripts/drive_pin_table.py`` from the routed top's DEF, and the hand-off abstract of R98 gives the
+same positions.
 
 .. Generated by scripts/drive_pin_table.py from the routed top's DEF. Do not edit by hand.
 
 =======  =====  =====  ================  ===============
 Channel  Edge   Layer  First pin x (um)  Last pin x (um)
 =======  =====  =====  ================  ===============
-0        north  M5     36.684            74.844
-1        north  M5     91.500            129.660
-2        north  M5     146.316           184.476
-3        north  M5     201.132           239.292
-4        north  M5     255.948           294.108
-5        north  M5     310.764           348.924
-6        north  M5     365.580           403.740
-7        north  M5     420.396           458.556
-8        south  M5     36.684            74.844
-9        south  M5     91.500            129.660
-10       south  M5     146.316           184.476
-11       south  M5     201.132           239.292
-12       south  M5     255.948           294.108
-13       south  M5     310.764           348.924
-14       south  M5     365.580           403.740
-15       south  M5     420.396           458.556
+0        north  M5     37.164            75.372
+1        north  M5     93.708            131.916
+2        north  M5     150.252           188.460
+3        north  M5     206.796           245.004
+4        north  M5     263.340           301.548
+5        north  M5     319.884           358.092
+6        north  M5     376.428           414.636
+7        north  M5     432.972           471.180
+8        south  M5     37.164            75.372
+9        south  M5     93.708            131.916
+10       south  M5     150.252           188.460
+11       south  M5     206.796           245.004
+12       south  M5     263.340           301.548
+13       south  M5     319.884           358.092
+14       south  M5     376.428           414.636
+15       south  M5     432.972           471.180
 =======  =====  =====  ================  ===============
 
 ====  ======  ======  ======  ======  ======
 Lane  Bit 0   Bit 1   Bit 2   Bit 3   Bit 4
 ====  ======  ======  ======  ======  ======
 0     0.000   1.968   3.936   5.904   7.872
-1     9.840   11.808  13.776  16.128  18.096
-2     20.064  22.032  24.000  25.968  27.936
-3     29.904  32.256  34.224  36.192  38.160
+1     10.272  12.240  14.208  16.176  18.144
+2     20.112  22.080  24.048  26.400  28.368
+3     30.336  32.304  34.272  36.240  38.208
 ====  ======  ======  ======  ======  ======
 
 To regenerate the tables after a new layout, run ``python3 scripts/drive_pin_table.py`` and paste its
 output here. It stops with an error if a channel's offsets differ from those of channel 0.
 
+Pin capacitance
+~~~~~~~~~~~~~~~
+
+The table gives the ``capacitance`` of each pin in the ``func`` timing views of R98, the smallest and
+the largest of each port group, in fF. The ``shift`` views give the same figures. The lower ends of
+the rise and fall capacitance ranges lie up to 0.57 fF below them, on the row chains' ``scan_in`` pins,
+and 0.30 fF below on ``clk``.
+
+==========================================  ===  =====  =============  =============  =============
+Ports                                       Dir  Pins   SS             TT             FF
+==========================================  ===  =====  =============  =============  =============
+``clk``                                     in   1      13.85          13.94          14.08
+``ring_clk``                                in   1      14.08          14.17          14.31
+``stream_valid``, ``stream_data``           in   33     0.50 to 0.72   0.51 to 0.75   0.54 to 0.79
+``frame_sync``                              in   1      3.71           3.75           3.82
+``ring_in_*``                               in   17     0.53 to 0.93   0.54 to 0.98   0.56 to 1.07
+``rst_n``, ``ring_rst_n``                   in   2      0.71 to 0.80   0.74 to 0.85   0.79 to 0.92
+``scan_en``                                 in   1      4.64           4.68           4.75
+``scan_in``, chains 0 to 9                  in   10     2.45 to 2.46   2.63 to 2.64   2.91
+``scan_in``, chains 10 to 12                in   3      0.72 to 0.80   0.75 to 0.85   0.79 to 0.91
+``drive_data``                              out  320    0.78 to 8.22   0.78 to 8.22   0.78 to 8.22
+``stream_ready``                            out  1      0.19           0.19           0.19
+``status_*``                                out  4      0.19 to 0.20   0.19 to 0.20   0.19 to 0.20
+``ring_out_*``                              out  17     0.19           0.19           0.19
+``scan_out``                                out  13     0.22 to 0.24   0.22 to 0.24   0.22 to 0.24
+==========================================  ===  =====  =============  =============  =============
+
+The row chains' ``scan_in`` pins drive the ``BUFx12f`` that starts each chain's repeated route, which
+is why they load more than the other data inputs. Every output accepts at least 92.16 fF
+(``max_capacitance``).
+
 Clocks
 ------
 
-============  =========  =========  ===========================  =================================
-Clock         Period     Mode       Pin capacitance, SS (R14)    Notes
-============  =========  =========  ===========================  =================================
-``clk``       1000 ps    ``func``   14.4 fF                      1 GHz (1111 ps in releases 1.0
-                                                                 to 1.2), ``scan_en`` = 0
-``clk``       10 ns      ``shift``  14.4 fF                      scan shift, ``scan_en`` = 1
-``ring_clk``  10 ns      both       15.2 fF                      asynchronous to ``clk``
-============  =========  =========  ===========================  =================================
-
-The capacitances are those of the SS timing views of each mode that ``make handoff`` wrote for the
-layout of release 1.0 (R14). The views of release 2.0 are not written yet.
+============  =========  =========  =========================  ================================
+Clock         Period     Mode       Uncertainty, setup / hold  Notes
+============  =========  =========  =========================  ================================
+``clk``       1000 ps    ``func``   33 ps / 8 ps               1 GHz, ``scan_en`` = 0
+``clk``       10 ns      ``shift``  33 ps / 8 ps               scan shift, ``scan_en`` = 1
+``ring_clk``  10 ns      both       33 ps / 8 ps               asynchronous to ``clk``
+============  =========  =========  =========================  ================================
 
 The two clocks have no phase relation, and every crossing between them is synchronized inside the
 macro, so you do not balance them against each other. The constraints assume that each clock pin is
-driven by a BUFx8.
+driven by a BUFx8 and derate every cell and net delay by 5% (0.95 early, 1.05 late). The views give
+``clk`` a minimum period (``minimum_period``) of 919.6 ps at SS, 654.1 ps at TT and 513.3 ps at FF, and
+``ring_clk`` one of 841.1, 593.2 and 452.8 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are those of the constraints (``constraints/dsm_top.func.sdc`` and ``dsm_top.shift.sdc``,
+``doc/constraints.rst``), whose functional budgets are also the port figures of
+``signoff/dsm_top.toml``. A budget is the part of the cycle that your side takes, as input delay up to
+the pin or as output delay after it. Every port also has a minimum delay of 0 ps, so the macro holds its
+own hold margin at its pins.
+
+=================================  ==========  ===  ==================  ==================  ================
+Ports                              Clock       Dir  ``func``            ``shift``           Driver or load
+=================================  ==========  ===  ==================  ==================  ================
+``stream_valid``, ``stream_data``  clk         in   500 ps              500 ps              BUFx4
+``stream_ready``                   clk         out  500 ps              500 ps              10 fF
+``frame_sync``                     clk         in   610 ps              610 ps              BUFx4
+``drive_data``                     clk         out  390 ps              390 ps              4 fF
+``status_*``                       clk         out  555 ps              555 ps              10 fF
+``ring_in_*``                      ring_clk    in   4000 ps             4000 ps             BUFx4
+``ring_out_*``                     ring_clk    out  4000 ps             4000 ps             10 fF
+``scan_in``, chains on ``clk``     clk         in   400 ps (40%)        4000 ps (40%)       BUFx4
+``scan_in``, chains 4, 9, 12       ring_clk    in   4000 ps (40%)       4000 ps (40%)       BUFx4
+``scan_out``, chains on ``clk``    clk         out  10 ps (1%)          2000 ps (20%)       10 fF
+``scan_out``, chains 4, 9, 12      ring_clk    out  100 ps (1%)         2000 ps (20%)       10 fF
+``rst_n``, ``ring_rst_n``          none        in   1000 ps, no hold    1000 ps, no hold    BUFx4
+``scan_en``                        none        in   held at 0           held at 1           BUFx4
+=================================  ==========  ===  ==================  ==================  ================
+
+Each budget counts from the mean clock arrival at the top's own registers, not from the clock pin, so
+the insertion delay takes no part of it. The hand-off constraints name the register that stands for that
+mean as ``-reference_pin``: ``u_ingress.sample[26]$_DFF_P_/CLK`` for ``clk`` and
+``u_ring_tail.u_sticky_sync.q[6]$_DFF_P_/CLK`` for ``ring_clk``, chosen on the slow corner's
+extraction. The scan outputs are not sampled in ``func``. Their budget of 1% keeps them timed without an
+exception and leaves you room for little more than a flop beside the pin. The resets carry a maximum
+delay of one ``func`` period in both modes instead of a port budget (``doc/constraints.rst``,
+Exceptions).
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The timing views (Liberty) carry the insertion delay from each clock pin to the macro's sinks as
+The timing views carry the insertion delay from each clock pin to the macro's sinks as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the input transition at the pin. The
-figures below are those tables at 0 ps and 20 ps, rising edge, in the hand-off views of R14, that is the
-views that ``make handoff`` writes from the routed top and the router's own extraction. The shift views
-(``dsm_top_shift_CORNER.lib``) carry the same tables. The router's extraction gives slightly smaller
-delays than the parasitics of the sign-off run. On R14, flat timing on the router's parasitics
-(``make flat-timing FLAT_SOURCE=build``) puts the mean ``clk`` arrival at the top's own registers at
-328.4 ps at SS, 5.5 ps (1.6%) before the 333.9 ps of the sign-off's parasitics below. The views that
-you receive carry their own tables, which change with every layout of the top.
+figures below are those tables at 0 ps and 20 ps, rising edge, in the hand-off views of R98, which read
+the sign-off extraction of both levels. The shift views carry the same tables. The views that you
+receive carry their own tables, which change with every layout of the top.
 
 ============  ======  =============  =============  ==============  ==============
 Clock         Corner  Min, 0 ps      Max, 0 ps      Min, 20 ps      Max, 20 ps
 ============  ======  =============  =============  ==============  ==============
-``clk``       SS      297.4 ps       349.6 ps       302.6 ps        354.6 ps
-``clk``       TT      228.9 ps       267.3 ps       232.7 ps        271.0 ps
-``clk``       FF      187.4 ps       219.4 ps       190.2 ps        222.1 ps
-``ring_clk``  SS      236.8 ps       265.4 ps       242.1 ps        270.6 ps
-``ring_clk``  TT      182.1 ps       206.1 ps       186.1 ps        209.9 ps
-``ring_clk``  FF      148.8 ps       172.5 ps       151.7 ps        175.3 ps
+``clk``       SS      334.8 ps       379.6 ps       340.1 ps        384.8 ps
+``clk``       TT      251.5 ps       290.3 ps       255.5 ps        294.2 ps
+``clk``       FF      203.1 ps       238.5 ps       206.0 ps        241.4 ps
+``ring_clk``  SS      266.8 ps       294.9 ps       272.3 ps        300.3 ps
+``ring_clk``  TT      204.1 ps       223.7 ps       208.2 ps        227.7 ps
+``ring_clk``  FF      166.9 ps       182.9 ps       169.9 ps        185.9 ps
 ============  ======  =============  =============  ==============  ==============
 
-Flat timing measured the arrival of the rising edge at every register of the macro, the top's own
-registers and those of all 16 tiles, midway between the early and the late arrival, so that the 5%
-derates drop out. Scan lockup latches are left out. The figures include the BUFx8 ahead of each clock
-pin, which adds about 7 ps at SS and 2.5 ps at FF. Flat timing was not run at TT. The TT row gives the
-mean over the top's own registers from the sign-off run R14, which takes the same mean at SS (333.9 ps
-for ``clk``) and FF (207.9 ps).
+Flat timing in R98 measured the arrival of the rising edge at every register of the macro, the top's
+own registers and those of all 16 tiles, midway between the early and the late arrival, so that the 5%
+derates drop out (``latency.rpt`` and ``registers.txt``, ``doc/flat_timing.rst``). Scan lockup latches
+are left out, and the BUFx8 that the constraints put ahead of each clock pin is included. Flat timing
+does not run at TT. The TT row gives the mean over the top's own registers from the sign-off run R97,
+which gives the same mean at SS (365.0 ps for ``clk``) and FF (221.2 ps).
 
 ============  ======================  ========  ================  ==============  ========
 Clock         Corner, source          Earliest  Mean, top's own   Mean, all       Latest
 ============  ======================  ========  ================  ==============  ========
-``clk``       SS, flat timing         327.9 ps  333.9 ps          349.3 ps        360.4 ps
-``clk``       FF, flat timing         201.0 ps  207.9 ps          215.6 ps        224.4 ps
-``clk``       TT, R14                 --        253.8 ps          --              --
-``ring_clk``  SS, flat timing         267.6 ps  272.3 ps          281.6 ps        288.6 ps
-``ring_clk``  FF, flat timing         164.9 ps  169.3 ps          176.1 ps        186.4 ps
-``ring_clk``  TT, R14                 --        206.5 ps          --              --
+``clk``       SS, flat timing         355.7 ps  364.9 ps          371.2 ps        384.5 ps
+``clk``       FF, flat timing         212.1 ps  221.2 ps          226.0 ps        238.6 ps
+``clk``       TT, R97                 --        273.8 ps          --              --
+``ring_clk``  SS, flat timing         295.6 ps  298.5 ps          301.7 ps        306.0 ps
+``ring_clk``  FF, flat timing         178.6 ps  183.6 ps          184.3 ps        186.4 ps
+``ring_clk``  TT, R97                 --        225.8 ps          --              --
 ============  ======================  ========  ================  ==============  ========
 
-Balance your registers that exchange data with the macro to the mean arrival at the top's own registers
-(333.9 ps at SS for ``clk`` in R14), not to the Liberty minimum or maximum. The macro's port budgets
-count from that mean (``doc/constraints.rst``, Port budgets), so your clock should reach your interface
-registers about 327 ps after it reaches the macro's ``clk`` pin at SS, which is the mean less the 7 ps
-of the BUFx8. For ``ring_clk`` the same holds with 272.2 ps, about 264 ps from the pin. The
-``drive_data`` registers sit in the tiles, about 17 ps later than the top's mean at SS, and the tiles'
-own budgets already cover that difference. The port budgets themselves are listed in
-``doc/constraints.rst`` (Port budgets, Top).
+Balance your registers that exchange data with the macro to the mean arrival at the top's own
+registers (365 ps at SS for ``clk`` and 298.5 ps for ``ring_clk``), not to the Liberty minimum or
+maximum. The port budgets count from that mean (`Port budgets`_), so your clock should reach your
+interface registers that mean, less the delay of the BUFx8 ahead of the pin, after it reaches the
+macro's clock pin. The ``drive_data`` registers sit in the tiles, whose own budgets cover their distance
+from the top's mean. The spread over the block is 28.8 ps for ``clk`` and 10.3 ps for ``ring_clk`` at
+SS, against the specification's 100 ps.
 
-The Liberty tables count from the pin and do not give this mean. At SS, with the 33 ps transition that
-the BUFx8 gives at the ``clk`` pin, the maximum lies about 31 ps after the mean (327 ps from the pin) and
-the minimum about 21 ps before it. Both tables sit about 5 ps early against that mean, because the views
-read the router's extraction. If your tree builder balances the macro's clock pin by the Liberty tables,
-correct its target by that difference. Note also that the abstract declares ``clk`` and ``ring_clk`` as
-signal pins (``USE SIGNAL``), while the timing views mark them as clocks.
+Note that the abstract declares ``clk`` and ``ring_clk`` as signal pins (``USE SIGNAL``), while the
+timing views mark them as clocks.
 
 Reset sequence
 --------------
@@ -188,7 +251,7 @@ least its minimum length, counted in cycles of its own clock, with that clock ru
 given in the table of latencies and minimum lengths of the interface specification.
 
 ===================  =======  ========  ================================================================
-Name                 Cycles   At 1 GHz  Meaning
+Name                 Cycles   Time      Meaning
 ===================  =======  ========  ================================================================
 ``R_CORE``           56       56 ns     minimum ``rst_n`` low time, ``clk`` cycles
 ``R_RING``           12       120 ns    minimum ``ring_rst_n`` low time, ``ring_clk`` cycles
@@ -204,9 +267,11 @@ Name                 Cycles   At 1 GHz  Meaning
                                         acts
 ===================  =======  ========  ================================================================
 
-The ``E_`` rows are exact edges, counted from the rise, for a reset that rises away from a clock edge,
-which a chip-level testbench can check. A rise within the setup and hold window of the reset
-synchronizer can be taken one edge later, so design the chip's reset sequence to the ``R_`` rows.
+Times are at 1 GHz for ``clk`` and 100 MHz for ``ring_clk``. The ``E_`` rows are exact edges, counted
+from the rise, for a reset that rises away from a clock edge, which a chip-level testbench can check. A
+rise within the setup and hold window of the reset synchronizer can be taken one edge later, so design
+the chip's reset sequence to the ``R_`` rows. ``R_CORE`` is set for a ``clk`` period of 1.000 ns, and a
+faster clock needs more cycles.
 
 At power-up:
 
@@ -324,11 +389,11 @@ A reset during a commit ends it as follows:
 Muting a channel
 ----------------
 
-Release 1.1 adds a drive mute to each channel. A muted channel shows code 0 on all four lanes and never
-raises ``status_overload`` or its bit of ``OVERLOAD``, while the other channels keep transmitting. Use it
-to silence an element whose power stage or antenna has failed. A weight of 0 does not silence it, because
-the modulator's error feedback keeps the codes moving. The mute is pending in ``MUTE`` and takes effect
-only through a commit, exactly like a weight:
+Every channel has a drive mute, which release 1.1 added. A muted channel shows code 0 on all four lanes
+and never raises ``status_overload`` or its bit of ``OVERLOAD``, while the other channels keep
+transmitting. Use it to silence an element whose power stage or antenna has failed. A weight of 0 does
+not silence it, because the modulator's error feedback keeps the codes moving. The mute is pending in
+``MUTE`` and takes effect only through a commit, exactly like a weight:
 
 1. Write 0x0001 to ``MUTE`` of the channel, and any weights that change.
 2. Write ``ARM`` to ``COMMIT``.
@@ -345,113 +410,166 @@ transient of its own.
 
 A ring reset leaves the pending and the active mute as they are. A core reset clears the active mute
 together with the active weights, and the channel then shows code 0 until the next commit, which
-copies the pending mute again. ``INFO`` reads version 2 in release 1.1 (``0x0210``).
+copies the pending mute again. ``INFO`` reads version 2 (``0x0210``).
 
-The ECO adds 14 scan flops to each tile. Twelve ``clk`` flops join tile chain 2 (311 flops) and two
-``ring_clk`` flops join the tile's ``ring_clk`` chain (56 flops). At the top, chains 2 and 7 hold 2,488
-flops and chains 4 and 9 hold 448, and the chains hold 21,693 flops in all. A full load takes 2,488
-shift cycles of ``clk`` and 448 of ``ring_clk``. Nothing else changes at the pins, in the outline, the
-pin order, the supply pins or the reserved M7 tracks.
-
-Power
------
+Supplies and IR drop
+--------------------
 
 The macro has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the straps of the top's M9
-mesh, which run vertically over the full height of the outline, 1.6 um wide. The straps of the M8 mesh
-below run horizontally to the west and east edges, where each ends in a pin shape 40 nm long. All
-supply pins below are from the abstract (R14).
+mesh, which run vertically over the full height of the outline, 1.6 um wide, each with a pin shape
+40 nm long at the north and the south edge besides the full strap. The straps of the M8 mesh below run
+horizontally to the west and east edges, where each ends in a pin shape 1.6 um high and 40 nm long. The
+positions below are the centre lines in the hand-off abstract.
 
 ======  =====  ======  ===============================================================================
 Net     Layer  Straps  Centre lines (um)
 ======  =====  ======  ===============================================================================
 VDD     M9     14      x = 4.192 + 35·k, k = 0 to 13 (4.192 to 459.192)
-VSS     M9     13      x = 21.692 + 35·k, k = 0 to 12 (21.692 to 441.692)
-VDD     M8     5       y = 17.245 + 17.5·k, k = 0 to 4 (17.245 to 87.245), west and east edges
-VSS     M8     8       y = 8.495, 25.995, 43.495, 48.45, 56.04, 60.995, 78.495, 95.995, west and
-                       east edges
+VSS     M9     13      x = 21.192 + 35·k, k = 0 to 12 (21.192 to 441.192)
+VDD     M8     11      y = 10.115 + 8.75·k, k = 0 to 10 (10.115 to 97.615), west and east edges
+VSS     M8     12      y = 5.740 + 8.75·k, k = 0 to 4 (5.740 to 40.740), 50.070, 57.660, and
+                       66.990 + 8.75·k, k = 0 to 4 (66.990 to 101.990), west and east edges
 ======  =====  ======  ===============================================================================
 
-Connect your grid to every M9 strap. The top's IR sign-off held every M9 strap at the supply over its
-whole length, because the chip's bump map is not known, so the drop along the M9 straps is not part of
-the macro's share. Feed each strap along its length from above, or count the drop along 104.49 um of
-1.6 um M9 in your own share.
+The VDD strap at y = 53.865 runs along the middle of the channel between the rows, and the VSS pair at
+50.070 and 57.660 serves the cells in that channel. Connect your grid to every M9 strap. The top's
+drop is computed with the M9 straps as its feed, not the M8 pins (below).
 
-The specification gives the macro a static drop of 2% a rail, 0.5% in the tile and 1.5% in the top,
-derived at the SS supply of 0.63 V. The sign-off command states the drop as a share of the nominal
-0.7 V, at the power of the testbench's workload at TT (``doc/specification.rst``, Power). The drop at SS
-power was not computed. The figures below are those of ``VDD``, the worse rail (``VSS`` dropped 1.44 mV
-in the tile and 2.11 mV in the top).
+The specification gives the macro a static drop of 2% a rail, derived at the SS supply of 0.63 V, and
+splits it between the levels because their drops add: 0.5% (3.15 mV) in the tile and 1.5% (9.45 mV) in
+the top. Both shares must hold at the power of TT, SS and FF. The sign-off command states each drop as
+a share of the supply of the corner that it runs, which is looser than the specification's split at TT
+and FF. Each level's drop is fed as follows:
 
-===============================================  ======  =======  ==============  ===============
-Part                                             Run     Drop     Share of 0.7 V  Share of 0.63 V
-===============================================  ======  =======  ==============  ===============
-Tile, fed at the top's landing points            R13     3.14 mV  0.449%          0.499%
-Top, fed over its M9 straps                      R14     6.27 mV  0.896%          0.996%
-Macro                                                    9.42 mV  1.345%          1.495%
-Left for your grid up to the macro's M9 pins             --       0.655%          0.505%
-                                                                  (4.58 mV)       (3.18 mV)
-===============================================  ======  =======  ==============  ===============
+* The tile is fed at the 20 points of each net where the top's via stacks land on its M5 straps
+  (``signoff/dsm_tile.sources.toml``, written by ``make tile-sources`` from the routed top), so the drop
+  along the tile's straps is in the tile's share. ``VDD`` lands at x = 9.132, 19.884, 30.636 and
+  41.388 um and ``VSS`` at x = 3.756, 14.508, 25.260 and 36.012 um of the tile, each at five heights
+  8.75 um apart.
+* The top is fed over its M9 straps, which its sign-off holds at the supply over their whole length
+  (``top_supply_layer`` M9 in ``signoff/dsm_top.limits.toml``, with no feed points in
+  ``signoff/dsm_top.toml``), because the chip's bump map is not known. The drop along the M9 straps is
+  therefore in neither level's share.
 
-The tile's drop is slightly lower than in R10 on the same layout, because the testbench's workload
-window moved by 10 ns (to 2201.4 to 2725.8 ns) and the tile's power with it (0.884 mW against 0.886 mW).
-The landing points of the R14 top still equal the feed points of the tile's sign-off
-(``make tile-sources-check``).
+The drop at TT comes from the whole sign-off runs R94 (tile) and R97 (top), and at SS and FF from
+``make corner-drop`` in R98, each at the power of its own corner. The figures are those of ``VDD``, the
+worse rail. The sign-off's share is of the corner's own supply (0.70 V at TT, 0.63 V at SS, 0.77 V at
+FF), and the last column restates the drop against the specification's 0.63 V.
 
-If you hold the whole path from your supply to the macro's cells to the same 2%, your grid may spend
-0.655% (4.58 mV) up to the macro's M9 pins in the sign-off's terms. If you count the 2% at the SS supply,
-as the specification's split does, the limit is 12.6 mV and 3.18 mV remains.
+=====  ======  =====  ========  ==============  ==============  =======
+Level  Corner  Run    Drop      Sign-off share  Share of 0.63V  Limit
+=====  ======  =====  ========  ==============  ==============  =======
+tile   TT      R94    --        0.224%          0.249%          3.15 mV
+tile   SS      R98    1.446 mV  0.230%          0.230%          3.15 mV
+tile   FF      R98    1.889 mV  0.245%          0.300%          3.15 mV
+top    TT      R97    3.470 mV  0.496%          0.551%          9.45 mV
+top    SS      R98    3.223 mV  0.512%          0.512%          9.45 mV
+top    FF      R98    4.139 mV  0.538%          0.657%          9.45 mV
+=====  ======  =====  ========  ==============  ==============  =======
+
+The tile's drop at TT is known only as the share that R94 gave (0.224% of 0.70 V, about 1.57 mV), from
+the target check of R98. ``VSS`` dropped 1.02 mV (SS) and 1.30 mV (FF) in the tile and 2.31 mV (TT and
+SS) and 2.76 mV (FF) in the top. The tile's worst point lies at its clock tree's leaf buffer near the
+outer edge, and the top's at a leaf buffer of its own tree in the west strip. The two levels together
+drop 6.03 mV at FF, the worst corner, against the 12.6 mV of the specification's 2% at SS.
+
+Feed every M9 strap along its length from above, or count the drop along 107.73 um of 1.6 um M9 in your
+own share. If you hold the whole path from your supply to the macro's cells to the specification's 2%
+at SS, your grid may spend 6.57 mV up to the macro's M9 pins at FF power, and 7.93 mV at SS power.
+
+Power
+~~~~~
+
+Power is estimated by the sign-off command on the routed netlists with their extracted parasitics,
+with the switching activity of the testbench's workload run (``test=workload``), simulated without cell
+delays, so glitch power is left out. The whole sign-off runs give TT (R94 and R97), and ``make
+corner-drop`` gives SS and FF (R98). The top's run counts each of the 16 tile instances with the power
+of the tile's own run at the same corner (``scripts/top_corner_config.py`` writes that figure into the
+top's configuration at SS and FF). The top's figure is therefore the macro's, and the top's own cells
+take the macro's power less 16 times the tile's.
+
+==================  ==========  ==========  ==========
+Part                TT          SS          FF
+==================  ==========  ==========  ==========
+One tile            0.839 mW    0.754 mW    1.100 mW
+Sixteen tiles       13.417 mW   12.067 mW   17.605 mW
+Top's own cells     1.491 mW    1.323 mW    1.952 mW
+Macro               14.908 mW   13.390 mW   19.557 mW
+==================  ==========  ==========  ==========
+
+The tiles take 90% of the macro's power at every corner. Of the top's own 1.491 mW at TT, 0.940 mW is
+internal, 0.538 mW switching and 0.013 mW leakage, and the clock network takes 0.716 mW (R97). Leakage
+is largest at SS (0.078 mW in a tile and 0.124 mW in the top's own cells, R98).
 
 Reserved M7 tracks
 ------------------
 
 M7 is vertical with a pitch of 64 nm. The die's first M7 track lies at x = 0.016 um, and the outline
-holds 7,246 M7 tracks. Every third track from the first, at x = 0.016 + 0.192·j um for j = 0 to 2,415,
-is reserved for you, which is 2,416 tracks, the last at x = 463.696 um. In R14 the layout has no M7
-shape within 48 nm of their centre lines, power included, and the abstract leaves them free over the
-full height of the outline. The abstract's M7 obstructions carry ``DESIGNRULEWIDTH 0.032``, so your
-router keeps the spacing of a minimum-width wire from them. Without it, the 96 nm obstructions would ask
-the wider spacing of a wide shape, which a wire on a reserved track cannot keep.
+holds 7,462 M7 tracks. Every third track from the first, at x = 0.016 + 0.192·j um for j = 0 to 2,487,
+is reserved for you, which is 2,488 tracks, the last at x = 477.520 um. The hand-off check found
+no M7 shape of the layout within 48 nm of their centre lines, power included, and the abstract leaves
+them free over the full height of the outline. The abstract's M7 obstructions, 96 nm strips over the
+two tracks between a pair of reserved tracks, carry ``DESIGNRULEWIDTH 0.032``, so your router keeps the
+spacing of a minimum-width wire from them. Without it, the 96 nm obstructions would ask the wider spacing
+of a wide shape, which a wire on a reserved track cannot keep.
 
 On each reserved track you can route one minimum-width (32 nm) M7 wire across the macro from the south
 edge to the north edge. You cannot change layers inside the outline, because the abstract blocks M6 and
-M8 there, as it blocks every layer from M1 to M9 apart from these tracks. The chip-level stand-in
-(``doc/chip_standin.rst``, ``make chip-standin``) routed such a wire on all 2,416 tracks across the
-abstract of R14, and the router left no marker. The coupling between your wires and the macro's own
-wires has not been analysed.
+M8 there, as it blocks every layer from M1 to M9 apart from these tracks. The macro keeps every layer
+from M1 to M6, the other two thirds of M7 and all of M8 and M9 for itself. Its signals are routed up to
+M7, and M8 and M9 carry its supply mesh.
+
+The chip-level stand-in (``doc/chip_standin.rst``, ``make chip-standin``, results in
+``build/chip-standin/``) places the abstract fixed in a small die of its own, with margins of
+31.104 um west and east and 30.240 um south and north, and routes a minimum-width M7 wire on every
+reserved track across it, 2,488 in all. It also routes every west pin and every 8th drive pin to a
+chip flop 4 um outside the edge, extends the M9 supply straps to the die's edges and times the routed
+pins with the ``func`` views at SS and FF against the hand-off constraints' budgets, with ideal clocks.
+In R98 it passed on the views of this page, with no router marker, all 2,488 crossing wires on their
+own tracks, no chip shape over the macro and all 144 sampled macro pins reached. Its worst slacks were
++176.2 ps (setup) and +80.7 ps (hold) at SS, and +322.2 ps and +35.1 ps at FF. The coupling between
+your wires and the macro's own wires has not been analysed.
 
 Scan
 ----
 
 Every flop of the macro is a scan flop, and every clock gate is transparent while ``scan_en`` is high.
-In shift mode both clocks run at 10 ns and ``scan_en`` is 1. ``scan_en`` is held static in each mode,
-so set it before the first shift edge and keep it while you shift. Chain ``n`` enters at ``scan_in[n]``
-and leaves at ``scan_out[n]``.
+In shift mode both clocks run at 10 ns (100 MHz) and ``scan_en`` is 1. ``scan_en`` is held static in
+each mode, so set it before the first shift edge and keep it while you shift. Chain ``n`` enters at
+``scan_in[n]`` and leaves at ``scan_out[n]``. The lengths and polarities below are those of the top's
+stitch report of these layouts (``build/dsm_top/reports/stitch.chains.rpt``).
 
-=======  ============  ===========  =============================================================
-Chains   Clock         Flops (R14)  Registers
-=======  ============  ===========  =============================================================
-0        ``clk``       2,384        ``clk`` chain 0 of the north tiles in series, channel 7 first
-1 to 3   ``clk``       2,392 each   ``clk`` chains 1 to 3 of the north tiles, the same way
-4        ``ring_clk``  432          ``ring_clk`` chain of the north tiles
-5        ``clk``       2,384        ``clk`` chain 0 of the south tiles in series, channel 15 first
-6 to 8   ``clk``       2,392 each   ``clk`` chains 1 to 3 of the south tiles, the same way
-9        ``ring_clk``  432          ``ring_clk`` chain of the south tiles
-10, 11   ``clk``       649 each     the top's own ``clk`` registers
-12       ``ring_clk``  187          the top's own ``ring_clk`` registers
-=======  ============  ===========  =============================================================
+=======  ============  =====  ========  ==========================================================
+Chains   Clock         Flops  Polarity  Registers
+=======  ============  =====  ========  ==========================================================
+0 to 2   ``clk``       2,752  true      ``clk`` chains 0 to 2 of the north tiles in series, channel
+                                        7 first
+3        ``clk``       2,760  true      ``clk`` chain 3 of the north tiles, the same way
+4        ``ring_clk``  448    true      ``ring_clk`` chain of the north tiles
+5 to 7   ``clk``       2,752  true      ``clk`` chains 0 to 2 of the south tiles in series, channel
+                                        15 first
+8        ``clk``       2,760  true      ``clk`` chain 3 of the south tiles, the same way
+9        ``ring_clk``  448    true      ``ring_clk`` chain of the south tiles
+10, 11   ``clk``       649    inverted  the top's own ``clk`` registers
+12       ``ring_clk``  187    inverted  the top's own ``ring_clk`` registers
+=======  ============  =====  ========  ==========================================================
 
-The chains hold 21,469 flops. A full load takes 2,392 shift cycles of ``clk`` and 432 of ``ring_clk``,
-and both clocks can shift at the same time, because no chain mixes clocks. Each chain ends in a lockup
-latch at its ``scan_out``, which is transparent while the chain's clock is low, so ``scan_out`` changes
-after the falling edge and holds through the next rising edge. In R14 chains 0 to 9 pass their data true
-and chains 10 to 12, the top's own, invert it. The polarity of a chain can change with the layout, and
-the flow reports the length and polarity of each chain in ``build/dsm_top/reports/stitch.chains.rpt``.
-The four flops with asynchronous set in the reset synchronizers are on no chain.
+Each tile chain holds 344 flops, except its ``clk`` chain 3 with 345, which inverts, and its ``ring_clk``
+chain with 56 (the tile's stitch report). Eight inverting tile chains in series pass the data
+true. The chains hold 24,413 flops. A full load takes 2,760 shift cycles of ``clk`` (27.6 us) and 448 of
+``ring_clk`` (4.48 us), and both clocks can shift at the same time, because no chain mixes clocks. Each
+chain ends in a lockup latch at its ``scan_out``, which is transparent while the chain's clock is low, so
+``scan_out`` changes after the falling edge and holds through the next rising edge. The polarity of a
+chain can change with the layout, so take it from the stitch report of the layout that you receive. The
+four flops with asynchronous set in the reset synchronizers are on no chain.
 
 In shift mode the constraints give ``scan_in`` 40% of the period as input delay (4 ns) and ``scan_out``
-20% as output delay (2 ns), counted from the mean register arrival of the chain's clock. In ``func`` the
-scan outputs are not sampled. The scan shift simulation passed on every chain of R13 and R14
-(``make scan-flush``, ``doc/scan_test.rst``).
+20% as output delay (2 ns), counted from the mean register arrival of the chain's clock (`Port
+budgets`_). In ``func`` the scan outputs are not sampled.
+
+The scan shift simulation (``make scan-flush``, ``doc/scan_test.rst``) loads a pattern into every chain
+of the routed netlists and checks that it leaves ``scan_out`` after exactly the chain's length with the
+reported polarity. In R98 it passed all 13 chains of the top and the 5 chains of the tile.
 
 Hand-off views
 --------------
@@ -469,35 +587,61 @@ Liberty, ``func``          timing views at SS, TT and FF, with the clock inserti
 Liberty, ``shift``         timing views at SS, TT and FF with ``scan_en`` free, which add the
                            arcs of ``scan_en`` to those of ``func``, for timing the scan shift
 Netlist                    the routed Verilog netlist of the tile and the top
-SPEF                       the parasitics of the top and of the tile
+SPEF                       the sign-off extraction of the top and of the tile, one file a corner
+                           for each level
 SDC                        the constraints of ``func`` and ``shift``, written for the routed top
 =========================  =====================================================================
 
-On R14, the check of ``make handoff`` passed on all 13 files, and ``make handoff-timing``, which times
-the views alone against the port budgets in both modes at SS and FF, passed on every port group.
-``make chip-standin`` places the abstract in a small die, routes across it and to a sample of its pins,
-and times those pins with the ``func`` views at SS and FF (``doc/chip_standin.rst``). On the views of
-R14 it passed with no router marker. Its worst slacks were 242.8 ps (setup) and 75.4 ps (hold) at SS,
-and 376.7 ps and 31.7 ps at FF.
+Every timing view of both levels is written from the flow's extraction stage, which extracts each routed
+level with the sign-off command's rules and cut resistances. Release 2.0's own checks had first found
+the views written from the router's parasitics up to 22 ps optimistic on port paths (R90).
+
+In R98 the check of ``make handoff`` passed on all 17 files (``build/dsm_top/handoff.work/check_handoff.rpt``).
+The items that concern you:
+
+=======================================  ==================================================================
+Item                                     Result
+=======================================  ==================================================================
+Outline, abstract and routed layout      477.576 x 107.730 um
+M7 tracks, reserved                      7,462, 2,488, none covered in the abstract
+M7 shapes in the GDS                     24,809, none on a reserved track, all under the abstract's M7
+                                         obstructions
+Signal pins                              424 in the abstract, the Liberty views and the netlist, with
+                                         ``VDD`` and ``VSS`` in the abstract and the Liberty views
+Tiles in the netlist                     16 instances of ``dsm_tile``
+SPEF                                     ``dsm_top`` 12,967 nets and ``dsm_tile`` 9,953 nets, each at
+                                         SS, TT and FF
+Median clock-to-output, first entry      563.8 ps SS, 414.6 ps TT, 327.9 ps FF
+Median ``scan_out`` clock-to-output      598.1 ps SS, 432.9 ps TT, 338.1 ps FF (shift views)
+=======================================  ==================================================================
+
+``make handoff-timing``, which times the views alone against the port budgets in both modes at SS and
+FF, passed on every port group in R98. Its smallest margins were +160.1 ps setup on the ``clk`` chains'
+``scan_out`` and +160.6 ps on ``status_*`` at SS, and +37.0 ps hold on ``ring_in_*`` at FF. ``make
+view-arcs`` compared the views' arcs with the routed port paths of the sign-off runs R94 and R97, timed
+flat on their netlists and parasitics. After the 5% derate every compared arc lay within 1.5 ps of its
+routed path, none beyond the 5 ps bar on either side (``doc/handoff.rst``, Results).
 
 What was not checked
 --------------------
 
-* The sign-off command ran DRC on windows that it draws from the die, 104 of the top's 517 windows.
-  The other windows were not run.
-* The kit has one extraction model, so one SPEF serves every corner.
-* The views have not been checked against a chip floorplan. The chip-level stand-in routed only every
-  8th drive pin, its layout was not run through a DRC deck, and it timed only the ``func`` views, with
+* The tile's drop at TT is known only as a share (0.224%), because R94's report had been replaced by a
+  later run before its millivolts were read. Its power at TT is known only as a total.
+* The views are written from the flow's extraction stage, with the sign-off command's rules and cut
+  resistances, one SPEF a corner for each level. The kit has one extraction model, so the three files
+  of a level hold the same parasitics. The hand-off check reads their design, nets and ports, and does
+  not tell them from the router's own extraction. The view stages' log check does that.
+* The view-arc comparison covers 15 ports of the functional groups in ``func`` (60 arcs) and all 26
+  scan pins in ``shift`` (104 arcs), at SS and FF. It leaves out the typical corner, the
+  ``scan_en`` arcs and the functional ports outside its sample.
+* The views have not been checked against a chip floorplan. The chip-level stand-in routes only every
+  8th drive pin, its layout is not run through a DRC deck, and it times only the ``func`` views, with
   ideal clocks (``doc/chip_standin.rst``, Not checked).
-* The Liberty figures on this page come from the hand-off views, which read the router's extraction,
-  not the parasitics of the sign-off run. The shift views carry the same insertion delay tables. For
-  the timing of ``shift``, see ``doc/handoff.rst``.
-* Flat timing ran at SS and FF only. TT was not run, and crosstalk is not timed.
-* The scan shift simulation ran without delays, and capture cycles were not simulated.
-* The IR drop was computed at TT power only, and the drop along the M9 straps is not in the macro's
-  figure.
-* The top of R14, built from the RTL with the ``COMMIT_STATUS`` fields above, has been through the
-  whole sign-off (SIGNOFF PASS), and the project's own checks that this page quotes ran on the layouts
-  of R13 and R14: flat timing, the scan shift simulation, the hand-off check and view timing, the
-  targets, the tile's feed points, the chip-level stand-in and the reset simulation
-  (``runs/r06-closure.rst``).
+* The sign-off command runs DRC on windows that it draws from the die, 106 of the top's 528 windows in
+  R97. The other windows were not run.
+* Flat timing runs at SS and FF only. TT is not timed, and neither is crosstalk.
+* The scan shift simulation runs without delays, and capture cycles are not simulated.
+* The drop along the M9 straps is in neither level's share, and no drop is computed for your grid.
+* The view timing and the view-arc comparison leave out the typical corner. The ``scan_en`` arcs of the
+  shift views are timed against no budget.
+* The supply pins of the abstract have not been compared with the GDS.
