@@ -2,9 +2,10 @@ Hand-off views
 ==============
 
 The chip takes ``dsm_top`` as one hard macro. Its views are made from the routed top, that is from
-``build/dsm_top/final.odb`` and the netlist, parasitics and GDS written beside it, together with the
-routed tile in ``build/dsm_tile``. This page tells you what each view contains, how it is made and how
-it is checked.
+``build/dsm_top/final.odb`` and the netlist, GDS and extraction written beside it, together with the
+routed tile's views, netlist and extraction in ``build/dsm_tile``. This page tells you what each view
+contains, how it is made and how it is checked. It describes the views of release 2.0 on main. Those of
+release 1.2 are described under `Release 1.2 views`_.
 
 Views
 -----
@@ -19,30 +20,38 @@ GDS        ``dsm_top.gds``                 every corner           copy of the ro
 LEF        ``dsm_top.lef``                 every corner           abstract of the routed database, with the
                                                                   reserved M7 tracks opened
 Liberty    ``dsm_top_slow.lib``            SS, 0.63 V, 100 C      timing model of the routed database in
-                                                                  mode ``func``, one session a corner
+                                                                  mode ``func`` with the corner's
+                                                                  extraction, one session a corner
 Liberty    ``dsm_top_typical.lib``         TT, 0.70 V, 25 C       as above
 Liberty    ``dsm_top_fast.lib``            FF, 0.77 V, 0 C        as above
 Liberty    ``dsm_top_shift_slow.lib``      SS, 0.63 V, 100 C      timing model of the routed database in
-                                                                  mode ``shift`` with ``scan_en`` free, one
-                                                                  session a corner
+                                                                  mode ``shift`` with ``scan_en`` free and
+                                                                  the corner's extraction, one session a
+                                                                  corner
 Liberty    ``dsm_top_shift_typical.lib``   TT, 0.70 V, 25 C       as above
 Liberty    ``dsm_top_shift_fast.lib``      FF, 0.77 V, 0 C        as above
 Netlist    ``dsm_top.v``                   every corner           routed netlist of the tile, followed by
                                                                   that of the top, without filler cells
-SPEF       ``dsm_top.nominal.spef``        every corner           extraction of the top, with each tile as a
-                                                                  block
-SPEF       ``dsm_tile.nominal.spef``       every corner           extraction of the tile, for each instance
-                                                                  ``g_tile[c].u_tile``
+SPEF       ``dsm_top.slow.spef``           SS                     the top's extraction stage, with each tile
+                                                                  as a block
+SPEF       ``dsm_top.typical.spef``        TT                     as above
+SPEF       ``dsm_top.fast.spef``           FF                     as above
+SPEF       ``dsm_tile.slow.spef``          SS                     the tile's extraction stage, for each
+                                                                  instance ``g_tile[c].u_tile``
+SPEF       ``dsm_tile.typical.spef``       TT                     as above
+SPEF       ``dsm_tile.fast.spef``          FF                     as above
 SDC        ``dsm_top.func.sdc``            ``func``               the project's constraints, read on the
-                                                                  routed top and written back resolved
+                                                                  routed top with the slow corner's
+                                                                  extraction and written back resolved
 SDC        ``dsm_top.shift.sdc``           ``shift``              as above
 Manifest   ``dsm_top.manifest.md5``                               md5 of every file above, in the format of
                                                                   ``md5sum -c``
 =========  ==============================  =====================  ==========================================
 
 The corners are those of the kit's NLDM libraries (SS is the platform's WC set, FF its BC set). Each
-timing view is written in a session that holds only that corner's libraries and the tile's view of the
-same corner. With two corners loaded in one session, the fast model takes the slow clock-to-output.
+timing view is written in a session that holds only that corner's libraries, the tile's view of the
+same corner and the top's extraction of that corner. With two corners loaded in one session, the fast
+model takes the slow clock-to-output.
 
 Abstract
 --------
@@ -73,26 +82,47 @@ the model. The clock pins carry the insertion delay of the top's tree and the ti
   value on ``scan_en`` would remove its arcs, so the view holds the arcs of both modes: every arc of the
   func view of its corner, and setup and hold arcs on ``scan_en`` against ``clk`` and ``ring_clk``.
 
-Use the shift view when you time the chip's scan shift, and the func view in ``func``. Timed in ``func``
-at SS, the shift view gave the same slack as the func view on every port except the hold of
-``ring_in_valid`` (11.5 ps more). The chip's own constraints must hold ``scan_en`` by case analysis in
-each mode, as the macro's do, because the macro's constraints give ``scan_en`` no budget.
+Use the shift view when you time the chip's scan shift, and the func view in ``func``. In the
+development run of release 1.0's shift views, timed in ``func`` at SS, the shift view gave the same
+slack as the func view on every port except the hold of ``ring_in_valid`` (11.5 ps more). That
+comparison was not repeated on the views of release 2.0. The chip's own constraints must hold
+``scan_en`` by case analysis in each mode, as the macro's do, because the macro's constraints give
+``scan_en`` no budget.
 
 The two SDC files hold the constraints of ``constraints/dsm_top.func.sdc`` and
 ``constraints/dsm_top.shift.sdc`` as they apply to the routed top, in plain SDC, so they need none of
 the project's Tcl procedures. The port budgets count from the mean clock arrival of the routed tree,
 so every input and output delay names a register clock pin of the macro as its reference
-(``-reference_pin``). That pin is chosen at the slow corner. The driving cells and loads are those of
-the macro's own sign-off. The reasons for the timing exceptions are given beside them in
-``constraints/dsm_top.common.sdc``.
+(``-reference_pin``). That pin is chosen on the slow corner's extraction, with the slow libraries.
+The driving cells and loads are those of the macro's own sign-off. The reasons for the timing
+exceptions are given beside them in ``constraints/dsm_top.common.sdc``.
 
 Parasitics
 ----------
 
-The kit's extraction rules hold one model, so one extraction serves every corner. The SPEF files are named
-``nominal`` for that reason, and every timing view reads the same ``dsm_top.nominal.spef``. No extraction
-per corner exists. For flat timing, read ``dsm_top.nominal.spef`` for the top and
-``dsm_tile.nominal.spef`` with ``-path g_tile[c].u_tile`` for each tile.
+Each routed level is extracted by the flow's extraction stage (``make -f flow/lib/flow.mk LEVEL=LEVEL
+extract``, ``flow/lib/flow.mk``, ``flow/lib/extract.tcl``) after its GDS. The stage reads the level's
+``final.def`` with the kit's extraction rules and the cut resistances that the sign-off command reads,
+and writes ``final.slow.spef``, ``final.typical.spef`` and ``final.fast.spef`` beside it. The router's
+own extraction (``final.spef``) leaves every via at 0 ohm, because the technology LEF gives the cuts no
+resistance, and on the layouts of release 2.0 the views written from it were up to 22 ps optimistic on
+port paths against the sign-off runs (R90, ``runs/r17-full-pass-2.0.rst``). The kit's rules hold one
+model, so the three files of a level hold the same parasitics, and only their names tell the corners
+apart.
+
+Every timing view of both levels reads that extraction:
+
+* the tile's views in ``build/dsm_tile/views/`` (``make views``), which the top's flow and the top's
+  sign-off read for the tiles,
+* the top's func and shift Liberty views of the hand-off, each with the file of its own corner,
+* the hand-off constraints, which resolve their reference pins on the slow corner's file.
+
+The view script falls back to the router's ``final.spef`` without a word when a corner's file is
+missing. Each view stage of a routed level therefore looks for the line ``== reading
+build/LEVEL/final.CORNER.spef`` in its session log, and stops with an error if it is not there. The
+hand-off copies each level's three files as ``dsm_top.CORNER.spef`` and ``dsm_tile.CORNER.spef``. For
+flat timing at a corner, read ``dsm_top.CORNER.spef`` for the top and ``dsm_tile.CORNER.spef`` with
+``-path g_tile[c].u_tile`` for each tile.
 
 Building the views
 ------------------
@@ -101,11 +131,11 @@ You build the views with::
 
    make handoff
 
-This first brings the routed top up to date, as ``make gds`` does, then writes the views and the manifest
-and runs the check below. The abstract, each timing view and each constraint file are written by the
-router in a session of their own. With ``THREADS=2`` the whole target took 24 s on run R11, 15 s of it
-in the check. If you call ``flow/lib/flow.mk`` directly, give it the ``THREADS`` value that the layout was
-built with (8 from the top ``Makefile``), because ``THREADS`` is part of every stage hash.
+This first brings the routed top and both levels' extraction up to date, then writes the views and the
+manifest and runs the check below. The abstract, each timing view and each constraint file are written
+by the router in a session of their own. If you call ``flow/lib/flow.mk`` directly, give it the
+``THREADS`` value that the layout was built with (8 from the top ``Makefile``), because ``THREADS`` is
+part of every stage hash.
 
 To build from copies, for example while the top is being rebuilt, point these variables at them:
 
@@ -114,11 +144,16 @@ Variable                Default                    Content
 ======================  =========================  ========================================================
 ``HANDOFF_DIR``         ``build/dsm_top/handoff``  the views and the manifest (session logs go to
                                                    ``HANDOFF_DIR.work``)
-``HANDOFF_SOURCE_DIR``  ``build/dsm_top``          ``final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
-                                                   of the top
-``HANDOFF_MACRO_ROOT``  ``build``                  ``dsm_tile/views/`` and ``dsm_tile/final.v`` and
-                                                   ``final.spef``
+``HANDOFF_SOURCE_DIR``  ``build/dsm_top``          ``final.odb``, ``.def``, ``.v`` and ``.gds`` of the top,
+                                                   and its extraction ``final.CORNER.spef``
+``HANDOFF_MACRO_ROOT``  ``build``                  ``dsm_tile/views/``, ``dsm_tile/final.v`` and the tile's
+                                                   extraction ``dsm_tile/final.CORNER.spef``
 ======================  =========================  ========================================================
+
+The manifest lists exactly the files that the hand-off writes. Before it is written, every other file
+of ``HANDOFF_DIR`` is deleted and named on the console (``removed FILE``), so that a folder that held an
+earlier hand-off, such as release 1.x's ``nominal`` SPEF files, passes the check only once they are
+gone.
 
 Checking the views
 ------------------
@@ -150,7 +185,8 @@ Shift Liberty      at every corner, every ``scan_in`` and ``scan_en`` has a setu
 Netlist            ``dsm_top`` has the ports of the LEF, every ``dsm_`` module that it places is defined in
                    the file, and the tiles are ``g_tile[0].u_tile`` to ``g_tile[C-1].u_tile``, with C the
                    width of ``drive_data`` divided by 20
-SPEF               each file is of its design, holds nets, and lists the ports of its module
+SPEF               one file a corner for each level (``--extraction slow typical fast``), each of its
+                   design, holding nets and listing the ports of its module
 SDC                each file stands alone (no ``source``), defines the clocks that the Liberty marks as
                    clocks, holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, and names only ports
                    and instances of the netlist
@@ -182,6 +218,11 @@ fails with the expected message::
 
    make -f flow/lib/flow.mk LEVEL=dsm_top THREADS=8 test-handoff
 
+The test has not been run on the views of release 2.0. Its call of the check gives no ``--extraction``,
+so the check then expects the ``nominal`` SPEF names of release 1.x, and the good hand-off of release 2.0,
+which holds the files of each corner instead, would fail it. This was found by reading the test, not by
+a run.
+
 Timing the views
 ----------------
 
@@ -206,8 +247,8 @@ driving cells of ``clk`` and            without these drivers. The wrapper's clo
 ``ring_clk`` are removed
 The bound from ``rst_n`` and            Timed against the view, a bound that ignores clock latency leaves
 ``ring_rst_n`` is cut by the view's     out the macro's insertion delay (about 310 ps more slack on
-insertion delay of the capturing        ``rst_n`` at SS than on the routed top). The cut leaves the bound
-clock                                   on the safe side.
+insertion delay of the capturing        ``rst_n`` at SS than on the routed top of release 1.0). The cut
+clock                                   leaves the bound on the safe side.
 ======================================  ===================================================================
 
 A statement of any other kind stops the run, so that nothing is left out unseen. Each port belongs to a
@@ -236,16 +277,22 @@ against its budget, and it does not replace the macro's own sign-off or flat tim
 Arcs against the routed top
 ---------------------------
 
-``make -f flow/lib/flow.mk -f flow/lib/view_arcs.mk LEVEL=dsm_top THREADS=4 view-arcs`` compares the
-timing views' arcs with the routed paths of both levels, timed flat by OpenSTA on the sign-off netlists
-and parasitics, with the constraints' 5% derates and a 20 ps transition in place of every driving cell
-(``flow/lib/view_arcs.tcl``, ``scripts/compare_view_arcs.py``). It reads 15 ports of every group at SS
-and FF, 60 arcs in all, and fails when an arc is more than 5 ps optimistic. ``tests/test_view_arcs.sh``
-feeds it ten faulty inputs, each of which fails.
+``make view-arcs`` compares the timing views' arcs with the routed paths of both levels, timed flat by
+OpenSTA on the netlists and parasitics of the sign-off runs (``build/signoff/LEVEL/layout/final.v`` and
+``parasitics/CORNER.spef``), with the constraints' 5% derates and a 20 ps transition in place of every
+driving cell (``flow/lib/view_arcs.mk``, ``flow/lib/view_arcs.tcl``, ``scripts/compare_view_arcs.py``).
+At SS and FF it reads 15 ports of the functional groups in mode ``func`` against the func views (60
+arcs) and the 13 ``scan_in`` and 13 ``scan_out`` pins in mode ``shift`` against the shift views (104
+arcs). It fails when an arc is more than 5 ps optimistic, and lists an arc more than 5 ps pessimistic
+without failing. ``scan_en`` is not compared, because the constraints hold it by case analysis in both
+modes, so the routed top has no path from it. ``tests/test_view_arcs.sh`` feeds it faulty inputs, each
+of which must fail.
 
 The views write each clock-to-output arc and the insertion delay of each clock pin without the 5% derate,
 and each setup and hold arc with it. Your chip must derate the macro's cell delays as it derates its own.
-A chip that leaves the macro out of its derate reads every output 5% optimistic (19 to 33 ps at SS).
+A chip that leaves the macro out of its derate reads every output 5% optimistic. In the SS view of
+release 2.0 (Results) the clock-to-output arcs run from 394 to 737 ps at their first table entry, so
+that is 20 to 37 ps.
 
 On the views of release 1.0, with that derate applied, 8 of the 60 arcs are more than 5 ps optimistic.
 The largest are the hold of ``ring_in_data[15]`` (9.8 ps), the clock to output of ``ring_out_data[0]``
@@ -258,9 +305,10 @@ The views of release 1.1 are still written from the router's parasitics. Those o
 written from the sign-off extraction, and none of their arcs is more than 5 ps optimistic (`Release 1.2
 views`_).
 
-The 40 to 60 ps by which the view run reads more slack than the routed top on the stream and frame inputs
-comes from the budgets' reference register. With ideal clocks the timer counts an input's setup budget
-from the view's earliest insertion delay and its hold budget from the latest. The macro's constraints
+On the views of release 1.0, the view run read 40 to 60 ps more slack than the routed top on the stream
+and frame inputs. The difference comes from the budgets' reference register. With ideal clocks the
+timer counts an input's setup budget from the view's earliest insertion delay and its hold budget from
+the latest. The macro's constraints
 count both from one register near the mean arrival of the top's registers, at its late derated arrival
 for setup (347.9 ps at SS) and its early derated arrival for hold (300.2 ps). At SS this gives the view
 run 41 ps more setup slack and 59 ps more hold slack on the inputs (26 and 34 ps at FF). On the outputs
@@ -272,6 +320,102 @@ timing. The chip's own timing, with propagated clocks, uses the arcs as they are
 
 Results
 -------
+
+Release 2.0
+~~~~~~~~~~~
+
+The views of release 2.0 were written and checked by ``make handoff`` in R98, from the tile of the
+sign-off run R94 (commit ``beb42be``) and the top of the sign-off run R97 (commit ``2d24223``), with the
+extraction stage and the hand-off rules of this page. Their manifest::
+
+    28c93529946ce7c74246f26a4b092595  dsm_tile.fast.spef
+    28c93529946ce7c74246f26a4b092595  dsm_tile.slow.spef
+    28c93529946ce7c74246f26a4b092595  dsm_tile.typical.spef
+    841515739416bf66aede8e5de405542d  dsm_top.fast.spef
+    88fd52be65d7ccdf77005229927bcd0f  dsm_top.func.sdc
+    792b51c11e95538bfae70af27f6952f1  dsm_top.gds
+    20baa30fc55bf414aa5efe4cbfdf0252  dsm_top.lef
+    a82798b1cbc65d500dc8968515e9137b  dsm_top.shift.sdc
+    841515739416bf66aede8e5de405542d  dsm_top.slow.spef
+    841515739416bf66aede8e5de405542d  dsm_top.typical.spef
+    f97ae599f807fe8289a97b2983bbad06  dsm_top.v
+    5bbd03e20b79ec95aa7f2bfff97846d7  dsm_top_fast.lib
+    1454ac524d1e14e45714758538a318c1  dsm_top_shift_fast.lib
+    ee92811db779477fd648841c7d8a2ec9  dsm_top_shift_slow.lib
+    84a36768ab16eee4c58a46c35cbacbb7  dsm_top_shift_typical.lib
+    645fa3bf3081e06bacc14a0e9f68ef0e  dsm_top_slow.lib
+    1125578cd38fd0704b8c74d8c5381086  dsm_top_typical.lib
+
+The three SPEF files of each level have the same md5, because the kit has one extraction model. The
+log of every timing view names the extraction of its own corner (``== reading
+build/dsm_top/final.CORNER.spef``), and the logs of the tile's three views name the tile's. The check
+passed:
+
+=======================================  ==================================================================
+Item                                     Result
+=======================================  ==================================================================
+Check                                    PASS, 17 files complete and consistent, 0 md5 mismatches
+Outline, abstract and routed layout      477.576 x 107.730 um
+M7 tracks, reserved                      7,462, 2,488, kept clear 48 nm on each side, none covered in
+                                         the abstract and none closer to an obstruction than its
+                                         spacing
+M7 shapes in the GDS                     24,809, none on a reserved track, all under the abstract's M7
+                                         obstructions
+Abstract                                 426 pins (424 signal pins, ``VDD`` and ``VSS``), 2,498
+                                         obstructions, 2,488 of them on M7
+Signal pin shapes in the GDS             424, each labelled with its pin
+Netlist                                  ``dsm_tile`` and ``dsm_top``, 424 port bits, 17,923 instances,
+                                         16 tiles
+Liberty, func and shift                  424 pins at every corner, with the kit's voltage and temperature
+Median clock-to-output, first entry      563.8 ps slow, 414.6 ps typical, 327.9 ps fast
+Insertion delay, first entry             ``clk`` 379.6, 290.3, 238.5 ps and ``ring_clk`` 294.9, 223.7,
+                                         182.9 ps (slow, typical, fast)
+Scan arcs of the shift views             13 ``scan_in``, 13 ``scan_out`` and ``scan_en`` at each corner,
+                                         none missing or related to another chain's clock
+Func arcs missing from the shift views   0 at each corner
+Median ``scan_out`` clock-to-output      598.1 ps slow, 432.9 ps typical, 338.1 ps fast
+SPEF                                     ``dsm_top`` 424 ports and 12,967 nets, ``dsm_tile`` 105 ports and
+                                         9,953 nets, at each corner
+SDC                                      ``clk`` 1000 ps in ``func`` and 10000 ps in ``shift``,
+                                         ``ring_clk`` 10000 ps, 424 ports and the 2 reference pins
+=======================================  ==================================================================
+
+The slow views give ``clk`` a minimum period (``minimum_period``) of 919.6 ps, and the view timing
+reads the same 80.4 ps of slack on the 1000 ps period.
+
+The view timing passed on every port group in both modes at SS and FF (R98,
+``build/dsm_top/handoff.work/handoff_timing.rpt``). Worst slack of each group, setup / hold in ps.
+``none`` is a hold check that the constraints leave out, and ``case`` the value that holds ``scan_en``.
+
+==================================  =====  ================  ===============  ================  ================
+Port group                          Ports  SS func           FF func          SS shift          FF shift
+==================================  =====  ================  ===============  ================  ================
+``stream_valid``, ``stream_data``   33     261.5 / 106.8     362.7 / 57.7     9261.5 / 106.8    9362.7 / 57.7
+``stream_ready``                    1      225.4 / 145.9     346.5 / 74.2     9225.4 / 145.9    9346.5 / 74.2
+``frame_sync``                      1      204.5 / 104.8     275.9 / 56.6     9204.5 / 104.8    9275.9 / 56.6
+``drive_data``                      320    172.4 / 138.6     374.3 / 69.7     9172.4 / 138.6    9374.3 / 69.7
+``status_*``                        4      160.6 / 117.5     286.7 / 59.5     9160.6 / 117.5    9286.7 / 59.5
+``ring_in_*``                       17     5462.7 / 83.6     5706.1 / 37.0    5462.7 / 83.6     5706.1 / 37.0
+``ring_out_*``                      17     5797.9 / 101.6    5878.1 / 50.2    5797.9 / 101.6    5878.1 / 50.2
+``scan_in``, ``clk``                10     281.5 / 107.2     388.6 / 59.6     5681.5 / 107.2    5788.6 / 59.6
+``scan_in``, ``ring_clk``           3      5660.3 / 92.4     5764.4 / 40.8    5660.3 / 92.4     5764.4 / 40.8
+``scan_out``, ``clk``               10     160.1 / 626.1     309.2 / 558.5    2670.1 / 5126.1   2819.2 / 5058.6
+``scan_out``, ``ring_clk``          3      4572.0 / 5179.5   4713.6 / 5086.8  2672.0 / 5179.5   2813.6 / 5086.8
+``rst_n``, ``ring_rst_n``           2      931.6 / none      950.2 / none     931.6 / none      950.2 / none
+``scan_en``                         1      case 0            case 0           case 1            case 1
+==================================  =====  ================  ===============  ================  ================
+
+``make view-arcs`` compared the views of R98 with the routed port paths of the sign-off runs R94 and
+R97 and passed. Every one of the 60 func arcs and the 104 shift arcs lay within the 5 ps bar on both
+sides. After the derate the gaps ran from -0.4 to +1.5 ps in ``func`` and from -0.6 to +1.0 ps in
+``shift``. The hold of ``ring_in_valid``, 9.4 ps pessimistic in release 1.2, now lies within 0.5 ps.
+
+``test-handoff`` was not run on these views (`Checking the views`_), and neither was the comparison of
+the shift and func views in ``func``. The typical corner is left out of the view timing and of the arc
+comparison.
+
+Release 1.0
+~~~~~~~~~~~
 
 ``make own-checks`` on the routed top of the sign-off run R14 (``runs/r06-closure.rst``) passed the
 check (13 files) and the view timing. The views of R14 give an insertion delay of ``clk`` of 349.6,
@@ -302,8 +446,8 @@ GDS, because the GDS step read the cell libraries whole. The GDS step of both le
 ``tests/test_handoff.sh`` passed on the hand-off of R11, with each of its ten faulty views failing as
 expected.
 
-Shift views and view timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Shift views and view timing, release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The shift views, the check of their scan arcs and the view timing were first run as a development run on
 the current layouts of both levels (commit ``c8ff04d`` with these changes), with ``make handoff``, then
@@ -380,9 +524,9 @@ typical corner in the view timing, and the abstract against the chip's floorplan
 Release 1.2 views
 -----------------
 
-The views above are those of release 1.0, which ``make handoff`` still builds as they were built: from
-the router's parasitics, with one ``nominal`` SPEF for every corner. Release 1.0's layouts, views and
-scripts are not changed.
+Release 1.0's views were written from the router's parasitics, with one ``nominal`` SPEF for every
+corner, and commit ``7466e78`` still builds them so. Main writes the views of release 2.0 from the
+extraction stage described above, as release 1.2 did for its ECO layouts.
 
 The ECO of release 1.2 writes its own hand-off into ``build/eco/dsm_top/handoff/`` (``make eco``, then
 ``make handoff-eco`` of commit ``7466e78``; ``flow/lib/eco_views.mk``, which main keeps). It differs from release 1.0's in two ways:
