@@ -174,8 +174,8 @@ tile alone from random start states, against 15 cycles for the 14 entries of HB1
 the tree does not add to it. With the two cycles of release, ``rst_n`` must therefore be low for at least
 23 cycles. At power-up the core reset must also outlast the ring's clearing of ``CONTROL`` (five
 ``ring_clk`` edges, 50 ns), or the core synchronizes an unknown transmit enable, which the four-state
-reset simulation showed on ``status_underrun`` with a core reset of 32 cycles. ``R_CORE`` is therefore 48
-cycles (53 ns), and ``R_RING`` is 12 cycles, so that the tiles' ring data registers, which have no reset,
+reset simulation showed on ``status_underrun`` with a core reset of 32 cycles. ``R_CORE`` is therefore 56
+cycles (56 ns at 1.000 ns, ``runs/r11-bench-2.0.rst``), and ``R_RING`` is 12 cycles, so that the tiles' ring data registers, which have no reset,
 are flushed before the first word is accepted. The
 synchronizer and the tree set instead how long after the release each port starts to accept transfers.
 The values are given once, in the table of latencies and minimum lengths of the interface specification
@@ -333,8 +333,8 @@ East     0
 
 The 104 west pins over about 95 um of edge need a pitch of about 0.9 um, which is about 19 M4 tracks. The
 drive pins sit straight beside the tile's drive pins, at the tile's pitch of 41 M5 tracks (1.968 um).
-Where that step would put a pin on one of the tile's supply straps, the step is 2.352 um instead, twice in
-each channel.
+Where that step would put a pin on one of the tile's supply straps, the step is 2.400 um (lane 0 bit 4 to
+lane 1 bit 0) or 2.352 um (lane 2 bit 2 to bit 3) instead.
 Within a channel's span the drive pins run in ascending bit order from west to east (lane 0 bit 0 first).
 The integration notes (``doc/integration.rst``) give the pin layers and order for the chip.
 
@@ -364,7 +364,7 @@ Reserved M7 tracks
 
 The chip reserves a third of the M7 tracks, evenly spread over the whole outline, for its own routes
 across the block. M7 is vertical with a 64 nm pitch, so the 464 um outline has 7,246 M7 tracks, and
-every third track (2,488 in release 2.0, R90) stays free of all shapes of the block, power included. The abstract shows them free. The top's vertical routes over the tiles and its power via
+every third track (2,488 in release 2.0, R98) stays free of all shapes of the block, power included. The abstract shows them free. The top's vertical routes over the tiles and its power via
 stacks use the other two thirds. The broadcast bus runs east to west on M4 and M6 and does not depend on
 M7.
 
@@ -413,7 +413,7 @@ tile   M4     0.12 um   10.8 um (20 rails), VDD 5.13 um above  M5 straps of its 
 tile   M5     0.216 um  10.752 um (224 tracks), VDD 5.376 um   tile pins, landed on by the top
                         right of VSS
 top    M8     1.6 um    8.75 um, VDD along the middle channel  tile and top M5 straps by via stacks, M9
-top    M9     1.6 um    35 um, VSS 17.5 um right of VDD        pins of the macro
+top    M9     1.6 um    35 um, VSS 17.0 um right of VDD        pins of the macro
 =====  =====  ========  =====================================  ==============================================
 
 Every tile strap is placed from the core's lower left corner. The first VSS strap lies 2.676 um from the
@@ -590,8 +590,8 @@ Status of the figures
 
 The RTL of release 2.0 is frozen at commit ``77dd528``. A later change to ``rtl/`` needs a reason from a
 report, a review row or a failing test, given in its commit message. The sizes, slacks, skews and drops of
-release 2.0 come from its signed-off layouts, the tile of run R84 and the top of run R85, and from run R90
-on those layouts (``runs/r17-full-pass-2.0.rst``), with the placed figures of run R82
+release 2.0 come from its signed-off layouts, the tile of run R94 and the top of run R97, and from run R98
+on those layouts (``runs/r19-release-2.0.rst``), with the placed figures of run R82
 (``runs/r16-outline-2.0.rst``).
 
 The halfband responses were computed by ``model/design_halfbands.py``. The figures of release 1.0 that

@@ -13,20 +13,20 @@ Targets
 -------
 
 The figures below come from ``make check-targets`` on the signed-off layouts of release 2.0, the tile of
-run R84 and the top of run R85, in run R90 (``runs/r17-full-pass-2.0.rst``), with the hand-off abstract of
+run R94 and the top of run R97, in run R98 (``runs/r19-release-2.0.rst``), with the hand-off abstract of
 ``make handoff``. Release 1.0's figures (runs R10 and R11, ``runs/r05-full-pass.rst``) are beside them.
 
 =========================  ==============================  ======================  ======================  ===============================
-Target                     Limit                           R10 tile, R11 top       R84 tile, R85 top       Read from
+Target                     Limit                           R10 tile, R11 top       R94 tile, R97 top       Read from
 =========================  ==============================  ======================  ======================  ===============================
 Tile utilization           58% +/- 1 point at placement    59.6%                   57.9%                   ``build/dsm_tile/place.def``
 Channels between columns   more than 0, at most 10 um      9.996 um, all 14        9.996 um, all 14        ``build/dsm_top/final.def``
 Channel between the rows   more than 0, at most 10 um      9.990 um, all 8         9.990 um, all 8         ``build/dsm_top/final.def``
-SLVT share                 at most 35% of the cells        0.00% of 150,098        0.00% of 152,816        both ``final.def``
+SLVT share                 at most 35% of the cells        0.00% of 150,098        0.00% of 152,498        both ``final.def``
 Reserved M7 tracks         a third, free of every shape    2,416 of 7,246, free    2,488 of 7,462, free    both ``final.def``, abstract
-Free M7 tracks             at least a third                6,572 of 7,246 (90.7%)  6,745 of 7,462 (90.4%)  both ``final.def``
-Static IR drop, summed     at most 2%                      0.450% + 0.899%         0.224% + 0.383%         both ``report.json``
-                                                           = 1.349%                = 0.607%
+Free M7 tracks             at least a third                6,572 of 7,246 (90.7%)  6,761 of 7,462 (90.6%)  both ``final.def``
+Static IR drop, summed     at most 2%                      0.450% + 0.899%         0.224% + 0.496%         both ``report.json``
+                                                           = 1.349%                = 0.720%
 =========================  ==============================  ======================  ======================  ===============================
 
 The first run of the check, on the tile of run R5, found the tile's utilization at 66.2% of its core,

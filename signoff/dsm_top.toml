@@ -26,7 +26,7 @@ max_delay_ns = 1.0
 name = "ring_clk"
 uncertainty_ns = [0.008, 0.033]
 
-# port budgets in shift mode, drivers and loads outside the macro
+# port budgets, drivers and loads outside the macro
 [[timing.port]]
 name = "stream_*"
 input_ns = [0.0, 0.5]
