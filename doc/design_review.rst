@@ -11,7 +11,7 @@ review of the release 1.1 plan (the drive mute, made as an ECO, ``doc/eco.rst``)
 review of release 1.0, and row F-4 from the tests written for them. Rows G-1 to G-3 come from a reading of
 release 1.1 as chip integration would read it, and rows R-1 to R-4 from a reading of the release 1.2 plan
 that answers them. Rows H-1 to H-5 come from a reading of the plan of release 2.0, the 1 GHz speed grade,
-and rows J-1 to J-6 from a reading of its first step.
+rows J-1 to J-6 from a reading of its first step, and rows K-1 to K-5 from a reading of its second step.
 The files and targets that the rows of releases 1.1 and 1.2 name (``eco/``, ``*_eco.toml``,
 ``view-arcs-eco``, ``release-1.0-check``) are those of commit ``7466e78``, which builds those releases.
 
@@ -460,6 +460,55 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - The routed pictures of R84 and R85 (``doc/images/dsm_top_routed.png``, ``dsm_tile_routed.png``) and
        the placed pictures, drawn by ``flow/lib/layout_picture.py``, whose tile labels stay upright in all
        eight orientations. Closed.
+   * - K-1
+     - The tile's worst ``func`` path at SS is ``scan_in[3]`` to its chain's first flop, +5.3 ps (R84). The
+       hold repair puts about 98 ps (SS) of delay cells on each scan input for a minimum input delay of 0,
+       while every scan input is driven either by a neighbour's lockup latch, open only from the falling
+       edge, or by the top's repeated route from a west pin. A minimum of 0 ignores both drivers.
+     - medium
+     - The tile's minimum ``scan_in`` delay is 50 ps in both modes, derived from the top's route to the
+       first tile of a row (121 ps after that tile's registers at FF, R90) less the block's ``clk`` skew
+       and a margin (``doc/constraints.rst``, Scan ports). The tile's other inputs keep 0, because a
+       register on the same edge drives each of them.
+     - Before (R84) and after (R94, R97, R98): the tile's worst ``func`` setup at SS +5.3 to +55.7 ps
+       (now HB3), its worst scan-input setup +5.3 to +91.1 ps, delay cells on the scan inputs 1 or 2 a
+       port (24 to 43 ps at FF) to none, the tile's hold at FF +12.4 to +15.1 ps (scan inputs +29.3 ps),
+       the top's +16.0 to +16.8 ps, and flat hold at FF +16.7 to +16.5 ps in both modes, with +86.6 ps at
+       the first tiles' scan inputs. Closed.
+   * - K-2
+     - The hand-off views are written from the router's parasitics. ``make view-arcs`` fails on the
+       signed-off layouts: 11 of 60 arcs in ``func`` and 38 of 104 in ``shift`` are more than 5 ps
+       optimistic, up to 22 ps on ``ring_out_*`` and ``scan_out[12]`` (R90). The top's sign-off reads the
+       tile's views.
+     - medium
+     - The flow extracts each routed level with sign-off's rules and cut resistances (``make extract``,
+       one SPEF a corner), and every timing view of both levels, the tile's for the top and the top's
+       hand-off, reads that extraction and stops if it did not. The hand-off SPEF is that extraction.
+     - On R94 and R97, ``make view-arcs`` passes at SS and FF in both modes: none of 60 ``func`` arcs and
+       none of 104 ``shift`` arcs, the scan ports included, is more than 5 ps optimistic, and none is more
+       than 5 ps pessimistic (R98). Closed.
+   * - K-3
+     - ``make equiv LEVEL=dsm_top`` cannot run. The checker exits with 4 because it does not find the
+       tile's Liberty view (R69).
+     - low
+     - The equivalence job names every Liberty file by its real path, so the top is proved with the 16
+       tiles compared at their pins, and every outcome but a pass ends in a named failure.
+     - ``make equiv LEVEL=dsm_top`` passes on the placed top, and ``tests/test_equiv_top.sh`` (in ``make
+       test-checks``) fails an inverted broadcast bit, two swapped tile pins, a cut netlist, a missing tile
+       view and a stopped proof (R100 to R102, ``runs/r18-equiv-top.rst``). One of four proofs of the
+       good netlist stalled and was stopped. Closed, with that stall listed.
+   * - K-4
+     - ``make test-checks`` was not rerun whole after the two stale cases were fixed in ``d533f7c`` (R92).
+     - low
+     - ``make test-checks`` runs whole on the layouts of release 2.0.
+     - R99 (``runs/r19-release-2.0.rst``).
+   * - K-5
+     - The integration notes still give release 1.x's M8 pins, pin capacitances and 900 MHz figures.
+     - low
+     - ``doc/integration.rst`` is written again for release 2.0, every figure from the hand-off views or a
+       named run.
+     - The notes of release 2.0 take their figures from the views of R98 and from R94, R97 and R98.
+       Closed.
 
 The review also worked through the following and found them to hold: the sample rates, the signs of the
 upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked

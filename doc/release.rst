@@ -1,31 +1,143 @@
 Releases
 ========
 
-Releases 1.0 to 1.2 run at 900 MHz (1.111 ns at SS) and are built from commit ``7466e78``, whose
-``make signoff`` rebuilds release 1.0 byte for byte, applies the ECOs of release 1.2 and signs off both
-ECO levels (run R40). The files, targets and configurations that the sections of releases 1.0 to 1.2 name
-(``eco/``, ``signoff/*_eco.toml``, ``make eco``, ``make release-1.0-check`` and the others) are those of
-that commit. Main holds release 2.0.
+Release 2.0 runs at 1 GHz (1.000 ns at SS) and is built by the current commits of main. Releases 1.0 to
+1.2 run at 900 MHz (1.111 ns at SS) and are built from commit ``7466e78``, whose ``make signoff``
+rebuilds release 1.0 byte for byte, applies the ECOs of release 1.2 and signs off both ECO levels (run
+R40). The files, targets and configurations that the sections of releases 1.0 to 1.2 name (``eco/``,
+``signoff/*_eco.toml``, ``make eco``, ``make release-1.0-check`` and the others) are those of that
+commit.
 
-Release 2.0, signed off
------------------------
+Release 2.0
+-----------
 
 Release 2.0 is a 1 GHz speed grade of release 1.2: the same function, cycle for cycle at the ports, built
 again from RTL at both levels at a 1.000 ns period at SS. Every other target of the specification stands,
 so the port delays, given in ns, leave each port's internal budget 111 ps shorter than in release 1.2.
+Both levels are signed off by the sign-off command, the tile by run R94 and the top by run R97, and the
+hand-off views are written from the sign-off extraction (run R98, ``runs/r19-release-2.0.rst``).
 
-Main holds the function of release 1.2 with both patches folded into ``rtl/``, ``model/``, ``tb/`` and the
-vectors, and ``R_CORE`` is 56 cycles (``runs/r11-bench-2.0.rst``). The testbench is locked as it stood
-at ``b551ed7``. The timing work shortened the weight multiply, HB2 and HB3 inside their stages
-(``runs/r13-timing-2.0.rst``), and the RTL is frozen at commit ``77dd528``. A later change to ``rtl/``
-needs a reason from a report, a review row or a failing test, and its commit message gives it.
+Changes for the chip
+~~~~~~~~~~~~~~~~~~~~
 
-The tile's core was derived again from its placed cells at 58% and frozen at 44.388 x 44.280 um, and the
-top follows at 477.576 x 107.730 um (``runs/r16-outline-2.0.rst``). The grid gained M4 straps in the tile
-and a denser M8 mesh at the top (``runs/r15-grid-2.0.rst``), and the top's row chains are repeated by
-plan (``runs/r14-scan-route.rst``). The tile is signed off by run R84 (commit ``7d27829``) and the top by
-run R85 (commit ``92ac219``), both SIGNOFF PASS (``runs/r17-full-pass-2.0.rst``). The hand-off views,
-the integration notes and the release run of 2.0 have not been made yet.
+* ``clk`` runs at 1.000 ns at SS in ``func``. ``ring_clk`` stays at 10 ns, and both clocks shift at
+  10 ns in ``shift``. ``R_CORE`` is 56 ``clk`` cycles (``doc/interface.rst``).
+* The macro is 477.576 x 107.730 um (463.752 x 104.49 um in release 1.2), and the tile 46.548 x 46.440
+  um. Every pin moves with the outline, and the drive pins keep their order over their tiles.
+* 2,488 of the 7,462 M7 tracks are reserved for the chip, every third track as before.
+* The top's M8 mesh has a pitch of 8.75 um, and the M9 supply pins have the pitch of release 1.2.
+* The scan chains hold the registers of the rebuilt tile, which the timing work made more numerous:
+  2,752 to 2,760 flops in a row chain of ``clk`` and 448 in a row chain of ``ring_clk``, against 2,384 to
+  2,392 and 432 in release 1.2 (R98).
+* The timing views and SPEF are written from the sign-off extraction, one SPEF a corner for each level,
+  as in release 1.2. The integration notes (``doc/integration.rst``) give the pins, pin capacitances,
+  budgets, drop and power of release 2.0.
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The RTL, model, testbench and vectors of release 1.2 with both patches folded in, at a ``clk`` period
+  of 1.000 ns (``runs/r11-bench-2.0.rst``). The testbench is locked as it stood at ``b551ed7``.
+* The timing work on the weight multiply, HB2 and HB3 inside their stages, proved equal to the former
+  stages (``runs/r13-timing-2.0.rst``), with the RTL frozen at ``77dd528``.
+* The outlines derived from the placed cells and frozen as the specification's area goals
+  (``runs/r16-outline-2.0.rst``), the grid with the tile's M4 straps and the top's denser M8 mesh
+  (``runs/r15-grid-2.0.rst``), and the top's scan repeaters by plan (``runs/r14-scan-route.rst``).
+* The tile's minimum ``scan_in`` delay of 50 ps (``doc/constraints.rst``, Scan ports).
+* The flow's extraction stage with sign-off's rules (``make extract``), from which the tile's views for
+  the top and the top's hand-off are written, and the router's ECO round on the last markers of a
+  routed level (``flow/lib/route.tcl``).
+* ``make equiv LEVEL=dsm_top``, which proves the placed top with the tiles compared at their pins
+  (``runs/r18-equiv-top.rst``).
+* Main builds release 2.0 only. Releases 1.0 to 1.2 and their ECO configurations are built from commit
+  ``7466e78`` (Rebuilding below).
+
+Sign-off
+~~~~~~~~
+
+=====  ==========  ======  ==================================================================================
+Run    Commit      Level   Verdict
+=====  ==========  ======  ==================================================================================
+R94    3886b8d     tile    ``signoff run --record``: SIGNOFF PASS, 27 passed; not applicable: frozen, macros,
+                           antenna, rebuilt, levels, faults, record
+R97    2d24223     top     ``signoff run --record``: SIGNOFF PASS, 29 passed; not applicable: frozen,
+                           antenna, rebuilt, faults, record
+R98    2d24223     both    the drop at SS and FF power of each level and every own check, all passed
+=====  ==========  ======  ==================================================================================
+
+The tile of R94 is the tile of every later commit: the flow rebuilt it byte for byte after the routing
+change of ``2d24223``. The figures of both runs are in ``runs/signoff.csv`` and in the README's table.
+
+Views
+~~~~~
+
+``make handoff`` writes the views of release 2.0 into ``build/dsm_top/handoff/`` (``doc/handoff.rst``).
+Their manifest, as run R98 wrote it::
+
+    28c93529946ce7c74246f26a4b092595  dsm_tile.fast.spef
+    28c93529946ce7c74246f26a4b092595  dsm_tile.slow.spef
+    28c93529946ce7c74246f26a4b092595  dsm_tile.typical.spef
+    841515739416bf66aede8e5de405542d  dsm_top.fast.spef
+    88fd52be65d7ccdf77005229927bcd0f  dsm_top.func.sdc
+    792b51c11e95538bfae70af27f6952f1  dsm_top.gds
+    20baa30fc55bf414aa5efe4cbfdf0252  dsm_top.lef
+    a82798b1cbc65d500dc8968515e9137b  dsm_top.shift.sdc
+    841515739416bf66aede8e5de405542d  dsm_top.slow.spef
+    841515739416bf66aede8e5de405542d  dsm_top.typical.spef
+    f97ae599f807fe8289a97b2983bbad06  dsm_top.v
+    5bbd03e20b79ec95aa7f2bfff97846d7  dsm_top_fast.lib
+    1454ac524d1e14e45714758538a318c1  dsm_top_shift_fast.lib
+    ee92811db779477fd648841c7d8a2ec9  dsm_top_shift_slow.lib
+    84a36768ab16eee4c58a46c35cbacbb7  dsm_top_shift_typical.lib
+    645fa3bf3081e06bacc14a0e9f68ef0e  dsm_top_slow.lib
+    1125578cd38fd0704b8c74d8c5381086  dsm_top_typical.lib
+
+The routed layouts have these MD5:
+
+==============================  ====================================
+File                            MD5
+==============================  ====================================
+``build/dsm_tile/final.def``    ``b3368bf711ea8879c6c711b047c0de93``
+``build/dsm_tile/final.gds``    ``e1d54693c6562248abab11212a19f832``
+``build/dsm_top/final.def``     ``bcbb9481c450cbaaa3693c7f61127a8a``
+``build/dsm_top/final.gds``     ``792b51c11e95538bfae70af27f6952f1``
+==============================  ====================================
+
+The three SPEF files of each level are equal, because the kit has one extraction model. The check of the
+views, their timing in both modes at SS and FF, the chip-level stand-in and the view-arc comparison
+passed on them in R98. No compared arc is more than 5 ps optimistic or pessimistic, against 11 of 60
+``func`` and 38 of 104 ``shift`` arcs more than 5 ps optimistic with the views from the router's
+parasitics (R90).
+
+Open
+~~~~
+
+* Size: 152,498 placed cells against the planned 350,000 (``signoff/pending``).
+* The top's mutant 13 survives the locked testbench, and the tile's unit testbench kills it
+  (``doc/mutants.rst``, ``signoff/pending``).
+* The tile's rail ties break ``V3.M4.AUX.2``, a rule that the sign-off command's DRC does not judge, and
+  that DRC samples 106 of the top's 528 windows (R97).
+* The hand-off views were tried only in the chip-level stand-in (``doc/chip_standin.rst``, Not checked),
+  and the view-arc comparison leaves out the typical corner and the ports outside its sample.
+* ``MUTE`` has no reset, three cases of the head's rule are not tested, six mutants are argued
+  equivalent by reasoning only, and the whole-tile proof of the HB2 change was undecided (README, Known
+  limits).
+
+Rebuilding
+~~~~~~~~~~
+
+Release 2.0, from a clone of the repository at its release commit, with the tools of
+``tools/README.rst``::
+
+    make signoff                  # both levels to GDS, both sign-off runs, the drop at SS and FF, own checks
+    signoff run signoff/dsm_tile.toml --release --out build/release-tile
+    signoff run signoff/dsm_top.toml --release --out build/release-top
+    cd build/dsm_top/handoff && md5sum -c dsm_top.manifest.md5
+
+Release 1.2, from commit ``7466e78``, as its section below says::
+
+    git checkout 7466e78
+    make signoff
 
 Release 1.2
 -----------

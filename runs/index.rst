@@ -107,6 +107,13 @@ R90    92ac219     both    drop, own checks   +29 flat  0         +17 (FF)    --
 R91    d1b584e     both    make signoff       0 (+5)    0         +12 (FF)    0         0      PASS both; view arcs     r17-full-pass-2.0.rst
                                                                                                fail
 R92    d1b584e     both    own-check tests    --        --        --          --        --     2 stale cases fixed      r17-full-pass-2.0.rst
+R93    beb42be     tile    sign-off, stopped  0 (+56)   0         +15 (FF)    0         0      scan_in minimum 50 ps    r19-release-2.0.rst
+R94    3886b8d     tile    sign-off, record   0 (+56)   0         +15 (FF)    0         0      PASS, 2,162 die          r19-release-2.0.rst
+R95    dac7d9e     top     GDS, sign-off      0 (+81)   0         +17 (FF)    0         3      FAIL routing (M2 EOL)    r19-release-2.0.rst
+R96    dac7d9e     both    flat timing        0 (+56)   0         +17 (FF)    --        --     drop run stopped         r19-release-2.0.rst
+R97    2d24223     top     GDS, sign-off      0 (+81)   0         +17 (FF)    0         0      PASS, 51,449 die         r19-release-2.0.rst
+R98    2d24223     both    drop, own checks   +56 flat  0         +17 (FF)    --        --     all pass, view arcs 0    r19-release-2.0.rst
+R99    2d24223     both    own-check tests    --        --        --          --        --     see record               r19-release-2.0.rst
 R100   beb42be     top     placed, equiv      0 (+103)  0         0 (ideal)   --        --     exit 4, no tile view     r18-equiv-top.rst
 R101   d573f61     top     equiv test         --        --        --          --        --     good case stalled        r18-equiv-top.rst
 R102   3f3c417     both    equiv, equiv test  --        --        --          --        --     both pass, 6 of 6 cases  r18-equiv-top.rst
