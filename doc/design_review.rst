@@ -501,7 +501,8 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - ``make test-checks`` was not rerun whole after the two stale cases were fixed in ``d533f7c`` (R92).
      - low
      - ``make test-checks`` runs whole on the layouts of release 2.0.
-     - R99 (``runs/r19-release-2.0.rst``).
+     - R99 ran it whole on the layouts of R94 and R97: every good input passed and every bad input
+       failed, in each of its nine tests (``runs/r19-release-2.0.rst``). Closed.
    * - K-5
      - The integration notes still give release 1.x's M8 pins, pin capacitances and 900 MHz figures.
      - low

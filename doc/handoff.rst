@@ -218,10 +218,8 @@ fails with the expected message::
 
    make -f flow/lib/flow.mk LEVEL=dsm_top THREADS=8 test-handoff
 
-The test has not been run on the views of release 2.0. Its call of the check gives no ``--extraction``,
-so the check then expects the ``nominal`` SPEF names of release 1.x, and the good hand-off of release 2.0,
-which holds the files of each corner instead, would fail it. This was found by reading the test, not by
-a run.
+The check expects the SPEF of each corner by default (``--extraction``), as the hand-off of release 2.0
+holds them. In R99 the good hand-off passed and every faulty one failed with its message.
 
 Timing the views
 ----------------
@@ -410,9 +408,9 @@ R97 and passed. Every one of the 60 func arcs and the 104 shift arcs lay within 
 sides. After the derate the gaps ran from -0.4 to +1.5 ps in ``func`` and from -0.6 to +1.0 ps in
 ``shift``. The hold of ``ring_in_valid``, 9.4 ps pessimistic in release 1.2, now lies within 0.5 ps.
 
-``test-handoff`` was not run on these views (`Checking the views`_), and neither was the comparison of
-the shift and func views in ``func``. The typical corner is left out of the view timing and of the arc
-comparison.
+``test-handoff`` passed on these views in R99: the 17 faulty hand-offs and the 3 faulty view timings
+failed. The comparison of the shift and func views in ``func`` was not run. The typical corner is left
+out of the view timing and of the arc comparison.
 
 Release 1.0
 ~~~~~~~~~~~

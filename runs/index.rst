@@ -113,7 +113,7 @@ R95    dac7d9e     top     GDS, sign-off      0 (+81)   0         +17 (FF)    0 
 R96    dac7d9e     both    flat timing        0 (+56)   0         +17 (FF)    --        --     drop run stopped         r19-release-2.0.rst
 R97    2d24223     top     GDS, sign-off      0 (+81)   0         +17 (FF)    0         0      PASS, 51,449 die         r19-release-2.0.rst
 R98    2d24223     both    drop, own checks   +56 flat  0         +17 (FF)    --        --     all pass, view arcs 0    r19-release-2.0.rst
-R99    2d24223     both    own-check tests    --        --        --          --        --     see record               r19-release-2.0.rst
+R99    2d24223     both    own-check tests    --        --        --          --        --     every case as expected   r19-release-2.0.rst
 R100   beb42be     top     placed, equiv      0 (+103)  0         0 (ideal)   --        --     exit 4, no tile view     r18-equiv-top.rst
 R101   d573f61     top     equiv test         --        --        --          --        --     good case stalled        r18-equiv-top.rst
 R102   3f3c417     both    equiv, equiv test  --        --        --          --        --     both pass, 6 of 6 cases  r18-equiv-top.rst

@@ -21,7 +21,7 @@ R97    ``2d24223``  8        the top built again with the router's ECO round, an
                              sign-off with ``--record``
 R98    ``2d24223``  6        ``make corner-drop``, the own checks and the trial report on    45 min
                              R94 and R97
-R99    ``2d24223``  6        ``make test-checks`` whole
+R99    ``2d24223``  6        ``make test-checks`` whole                                      40 min
 =====  ===========  =======  ==============================================================  =======
 
 Every layout stage of the tile took under 10 s and of the top under 35 s, and the flow rebuilt the tile
@@ -167,6 +167,26 @@ drew again without a seed, as every sign-off run does, and found the same: the t
 
 Tests of the own checks (R99)
 -----------------------------
+
+R99 ran ``make test-checks`` whole on the layouts of R94 and R97, with the two cases fixed in
+``d533f7c`` and the top's equivalence test of R102. Every case gave the outcome it must:
+
+======================================  ==============================================================
+Test                                    Result
+======================================  ==============================================================
+Targets, top corner configuration       19 cases, and the good and 3 bad tile reports
+Scan flush                              the good tile passes, all 8 broken chains fail
+Reset simulation                        every bad reset and every run that cannot be judged fails
+Flat timing check                       all 20 bad inputs fail
+Hand-off check and view timing          the good hand-off passes, all 17 faulty hand-offs and the 3
+                                        faulty view timings fail
+Stage lists, tile and top               the complete lists pass, the three bad lists fail
+Chip stand-in                           all 11 faulty copies fail
+Floorplan check                         8 cases
+Top equivalence                         the good netlist in 96 s, 5 bad inputs fail
+======================================  ==============================================================
+
+The hand-off test reads the SPEF of each corner, which the check now expects by default (``dac7d9e``).
 
 Not run
 -------
