@@ -15,7 +15,9 @@ Release 2.0 is a 1 GHz speed grade of release 1.2: the same function, cycle for 
 again from RTL at both levels at a 1.000 ns period at SS. Every other target of the specification stands,
 so the port delays, given in ns, leave each port's internal budget 111 ps shorter than in release 1.2.
 Both levels are signed off by the sign-off command, the tile by run R94 and the top by run R97, and the
-hand-off views are written from the sign-off extraction (run R98, ``runs/r19-release-2.0.rst``).
+hand-off views are written from the sign-off extraction (run R98, ``runs/r19-release-2.0.rst``). Release
+2.0 is commit ``b110e2d``, whose release runs R103 (tile) and R104 (top) passed. The commits after it
+change only run records and documents.
 
 Changes for the chip
 ~~~~~~~~~~~~~~~~~~~~
@@ -63,10 +65,20 @@ R94    3886b8d     tile    ``signoff run --record``: SIGNOFF PASS, 27 passed; no
 R97    2d24223     top     ``signoff run --record``: SIGNOFF PASS, 29 passed; not applicable: frozen,
                            antenna, rebuilt, faults, record
 R98    2d24223     both    the drop at SS and FF power of each level and every own check, all passed
+R103   b110e2d     tile    ``signoff run --release``: SIGNOFF PASS, 28 passed; not applicable: frozen, macros,
+                           antenna, rebuilt, levels, faults
+R104   b110e2d     top     ``signoff run --release`` on R103's tile: SIGNOFF PASS, 30 passed; not
+                           applicable: frozen, antenna, rebuilt, faults
+R105   b110e2d     both    ``make signoff`` on a fresh clone, empty build folder and empty ``HOME``: SIGNOFF
+                           PASS at both levels, the drop at SS and FF and every own check passed, exit 0,
+                           88 minutes while other runs shared the machine
 =====  ==========  ======  ==================================================================================
 
 The tile of R94 is the tile of every later commit: the flow rebuilt it byte for byte after the routing
 change of ``2d24223``. The figures of both runs are in ``runs/signoff.csv`` and in the README's table.
+The release runs and R105 gave the same figures, R105's layouts have the MD5 below, and its hand-off has
+the manifest below, file for file. CI (``.ci/run``) passed on a fresh clone of ``b110e2d`` with an empty
+``HOME`` in 16 minutes (R106).
 
 Views
 ~~~~~

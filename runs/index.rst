@@ -117,4 +117,8 @@ R99    2d24223     both    own-check tests    --        --        --          --
 R100   beb42be     top     placed, equiv      0 (+103)  0         0 (ideal)   --        --     exit 4, no tile view     r18-equiv-top.rst
 R101   d573f61     top     equiv test         --        --        --          --        --     good case stalled        r18-equiv-top.rst
 R102   3f3c417     both    equiv, equiv test  --        --        --          --        --     both pass, 6 of 6 cases  r18-equiv-top.rst
+R103   b110e2d     tile    sign-off, release  0 (+56)   0         +15 (FF)    0         0      PASS, release            r19-release-2.0.rst
+R104   b110e2d     top     sign-off, release  0 (+81)   0         +17 (FF)    0         0      PASS, release            r19-release-2.0.rst
+R105   b110e2d     both    make signoff       0 (+56)   0         +15 (FF)    0         0      PASS both, exit 0        r19-release-2.0.rst
+R106   b110e2d     both    CI                 --        --        --          --        --     passed, 16 min           r19-release-2.0.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

@@ -1,10 +1,11 @@
-R93 to R99: release 2.0
-=======================
+R93 to R99 and R103 to R106: release 2.0
+========================================
 
 These runs take release 2.0 from its first signed-off pass (R84, R85) to the release: the tile's scan
 inputs get a minimum budget from their drivers (review K-1), every timing view of both levels is written
 from the sign-off extraction (K-2), and the own checks and their tests run whole on the release layouts
-(K-4). Each ran on eight threads unless the table says otherwise, from a committed state.
+(K-4). R103 to R106 are the release runs of commit ``b110e2d``, release 2.0. Each ran on eight threads
+unless the table says otherwise, from a committed state.
 
 =====  ===========  =======  ==============================================================  =======
 Run    Commit       Threads  What ran                                                        Time
@@ -22,6 +23,11 @@ R97    ``2d24223``  8        the top built again with the router's ECO round, an
 R98    ``2d24223``  6        ``make corner-drop``, the own checks and the trial report on    45 min
                              R94 and R97
 R99    ``2d24223``  6        ``make test-checks`` whole                                      40 min
+R103   ``b110e2d``  6        the tile's ``signoff run --release``                            18 min
+R104   ``b110e2d``  6        the top's ``signoff run --release`` on R103's tile              43 min
+R105   ``b110e2d``  8        ``make signoff`` on a fresh clone, empty build folder and       88 min 
+                             empty ``HOME``
+R106   ``b110e2d``  8        ``.ci/run`` on a fresh clone with an empty ``HOME``             16 min
 =====  ===========  =======  ==============================================================  =======
 
 Every layout stage of the tile took under 10 s and of the top under 35 s, and the flow rebuilt the tile
@@ -187,6 +193,22 @@ Top equivalence                         the good netlist in 96 s, 5 bad inputs f
 ======================================  ==============================================================
 
 The hand-off test reads the SPEF of each corner, which the check now expects by default (``dac7d9e``).
+
+Release runs (R103 to R106)
+---------------------------
+
+Release 2.0 is commit ``b110e2d``. Its sign-off runs with ``--release`` and the whole ``make signoff`` on
+a fresh clone passed::
+
+    SIGNOFF PASS dsm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dsm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff exit 0 after 5289 s
+
+R105 ran in a clone outside the project's usual place, where the sign-off command finds no lock to
+compare with, so its ``lock`` check was not applicable there, as in CI. It rebuilt ``final.def`` and
+``final.gds`` of both levels and the 17 hand-off files with the MD5 of R94, R97 and R98
+(``doc/release.rst``), and its sign-off, drop, flat timing and skew figures equal those of the README.
+R105 and R104 ran side by side, and R106 beside R105's own checks, on 15 cores.
 
 Not run
 -------
