@@ -10,6 +10,7 @@ module dsm_commit (
   input  logic run,
   input  logic [1:0] slot,
   input  logic commit_reached,
+  input  logic outcome_clear,
   output logic tag,
   output logic busy,
   output logic committed,
@@ -28,6 +29,7 @@ module dsm_commit (
 
   logic   arm;
   logic   cancel;
+  logic   clear;
   state_t state_q;
   state_t state_next;
   logic   tag_pending_q;
@@ -47,6 +49,14 @@ module dsm_commit (
     .rst (1'b0),
     .d   ({arm_request, cancel_request}),
     .q   ({arm, cancel})
+  );
+
+  // Bring in the ring's request to clear the outcome levels
+  dsm_sync u_clear_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (outcome_clear),
+    .q   (clear)
   );
 
   // Step the commit
@@ -97,11 +107,17 @@ module dsm_commit (
 
   // Flip a level at each outcome
   // The ring reads the outcome from these levels, so that an outcome still
-  // reaches it after a ring reset has dropped the arm request.
+  // reaches it after a ring reset has dropped the arm request. A core reset
+  // keeps them, so that an outcome reached just before it is still counted.
+  // They return to zero only in a core reset that meets the ring's clear
+  // request, which the ring raises while both resets are asserted, as at
+  // power-up, and while it takes no change of the levels as an outcome.
   always_ff @(posedge clk) begin
     if (reset) begin
-      commit_toggle_q <= 1'b0;
-      cancel_toggle_q <= 1'b0;
+      if (clear) begin
+        commit_toggle_q <= 1'b0;
+        cancel_toggle_q <= 1'b0;
+      end
     end else begin
       if (state_q == TAGGED && state_next == COMMITTED) begin
         commit_toggle_q <= !commit_toggle_q;

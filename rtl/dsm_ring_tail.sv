@@ -19,6 +19,7 @@ module dsm_ring_tail #(
   output logic                length_request,
   output logic [15:0]         length_word,
   output logic                clear_request,
+  output logic                outcome_clear,
   input  logic                core_busy,
   input  logic                core_committed,
   input  logic                core_cancelled,
@@ -43,6 +44,7 @@ module dsm_ring_tail #(
   localparam logic [15:0] ARM = 16'h0001;
   localparam logic [15:0] CANCEL = 16'h0002;
   localparam logic [15:0] DEFAULT_LENGTH = 16'h0FFF;
+  localparam int CLEAR_HOLD = 6;
 
   logic [2:0]          opcode;
   logic [4:0]          hop;
@@ -67,6 +69,9 @@ module dsm_ring_tail #(
   logic                cancel_toggle_late_q;
   logic                commit_toggle_q;
   logic                cancel_toggle_q;
+  logic                outcome_clear_q;
+  logic [CLEAR_HOLD-1:0] clear_window_q;
+  logic                absorb;
   logic                commit_event;
   logic                cancel_event;
   logic                outcome_pending;
@@ -178,23 +183,48 @@ module dsm_ring_tail #(
   );
 
   // Hold each outcome one more cycle before taking it
-  // A core reset returns the levels to zero one clk cycle after it raises
-  // core_in_reset. The extra stage makes sure that the reset is seen by the
-  // time such a change is, so that it never counts as an outcome.
+  // A change of a level is taken one edge after the synchronizer shows it,
+  // so that the clear window below has begun by then.
   always_ff @(posedge ring_clk) begin
     commit_toggle_late_q <= commit_toggle_seen;
     cancel_toggle_late_q <= cancel_toggle_seen;
   end
 
+  // Ask the core to return the outcome levels to zero when both resets meet
+  // The core keeps its outcome levels through a core reset of its own, so
+  // that an outcome it reaches just before the reset is still counted. The
+  // levels still need a known value after power-up, so the core returns them
+  // to zero while it is in reset and this request is high. The tail raises
+  // the request while the ring is in reset and it sees the core in reset, as
+  // at power-up, and takes every change of the levels as no outcome while it
+  // asks and for CLEAR_HOLD edges after. Those edges cover the request's two
+  // clk flops into the core and the levels' three ring_clk stages back (four
+  // edges, one more for a late synchronizer and one to spare). No outcome can
+  // arise in that window: the core leaves reset with no arm, and no arm
+  // reaches it before the ring is out of reset and an ARM packet has passed
+  // every node. An outcome that the core reached in the same ring reset is
+  // taken as no outcome too: both resets together start the commit state
+  // afresh, as at power-up.
   always_ff @(posedge ring_clk) begin
-    if (!reset || core_reset_live) begin
+    outcome_clear_q <= reset && core_reset_live;
+    clear_window_q <= {clear_window_q[CLEAR_HOLD-2:0], outcome_clear_q};
+  end
+
+  assign absorb = outcome_clear_q || clear_window_q != '0;
+
+  // Take each change of a level as one outcome
+  // Outside a ring reset the level taken follows the synchronized one, and
+  // each change is an outcome. A ring reset holds the level taken, so that an
+  // outcome that the core reaches during it is counted after it.
+  always_ff @(posedge ring_clk) begin
+    if (!reset || absorb) begin
       commit_toggle_q <= commit_toggle_late_q;
       cancel_toggle_q <= cancel_toggle_late_q;
     end
   end
 
-  assign commit_event = !reset && !core_reset_live && commit_toggle_late_q != commit_toggle_q;
-  assign cancel_event = !reset && !core_reset_live && cancel_toggle_late_q != cancel_toggle_q;
+  assign commit_event = !reset && !absorb && commit_toggle_late_q != commit_toggle_q;
+  assign cancel_event = !reset && !absorb && cancel_toggle_late_q != cancel_toggle_q;
   assign outcome_pending = commit_toggle_seen != commit_toggle_q || commit_toggle_late_q != commit_toggle_q
     || cancel_toggle_seen != cancel_toggle_q || cancel_toggle_late_q != cancel_toggle_q;
 
@@ -366,12 +396,16 @@ module dsm_ring_tail #(
 
   assign out_valid = out_valid_q;
   assign out_data = out_data_q;
-  assign arm_pending = arm_request_q;
+  // The head closes on an arm that the tail holds, but not once the tail
+  // sees the core in reset: that reset has ended the arm, and the tail drops
+  // it at the next edge.
+  assign arm_pending = arm_request_q && !core_reset_seen;
   assign transmit_enable = control_q;
   assign arm_request = arm_request_q;
   assign cancel_request = cancel_request_q;
   assign length_request = length_request_q;
   assign length_word = length_hold_q;
   assign clear_request = clear_pulse_q;
+  assign outcome_clear = outcome_clear_q;
 
 endmodule

@@ -46,6 +46,7 @@ module dsm_top #(
   logic                        core_cancelled;
   logic                        core_commit_toggle;
   logic                        core_cancel_toggle;
+  logic                        outcome_clear;
   logic                        length_ack;
   logic [CHANNELS-1:0]         sticky_overload;
   logic                        sticky_underrun;
@@ -134,6 +135,7 @@ module dsm_top #(
     .run            (run),
     .slot           (slot),
     .commit_reached (commit_reached),
+    .outcome_clear  (outcome_clear),
     .tag            (tag),
     .busy           (core_busy),
     .committed      (core_committed),
@@ -252,6 +254,7 @@ module dsm_top #(
     .length_request       (length_request),
     .length_word          (length_word),
     .clear_request        (clear_request),
+    .outcome_clear        (outcome_clear),
     .core_busy            (core_busy),
     .core_committed       (core_committed),
     .core_cancelled       (core_cancelled),

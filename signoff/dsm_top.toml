@@ -109,8 +109,8 @@ reason = "Both resets are asserted asynchronously at the pins and released throu
 # levels and requests between the ring and the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_tail.control_q", "u_ring_tail.arm_request_q", "u_ring_tail.cancel_request_q", "u_ring_tail.length_request_q", "u_ring_tail.clear_pulse_q", "u_commit.committed_q", "u_commit.cancelled_q", "u_commit.commit_toggle_q", "u_commit.cancel_toggle_q", "u_timebase.length_ack_q", "u_status.sticky_overload_q", "u_status.sticky_underrun_q", "u_broadcast.core_reset_q"]
-reason = "Transmit enable, arm and cancel, the frame length request and acknowledge, the status clear, the core's commit state and outcome levels, its reset and its sticky status bits are levels held for several cycles of the receiving clock. Each passes a two-flop synchronizer. An outcome level flips at most once for each arm, and the next arm waits until the ring has recorded it."
+from = ["u_ring_tail.control_q", "u_ring_tail.arm_request_q", "u_ring_tail.cancel_request_q", "u_ring_tail.length_request_q", "u_ring_tail.clear_pulse_q", "u_ring_tail.outcome_clear_q", "u_commit.committed_q", "u_commit.cancelled_q", "u_commit.commit_toggle_q", "u_commit.cancel_toggle_q", "u_timebase.length_ack_q", "u_status.sticky_overload_q", "u_status.sticky_underrun_q", "u_broadcast.core_reset_q"]
+reason = "Transmit enable, arm and cancel, the frame length request and acknowledge, the status clear, the request to clear the outcome levels, the core's commit state and outcome levels, its reset and its sticky status bits are levels held for several cycles of the receiving clock. Each passes a two-flop synchronizer. An outcome level flips at most once for each arm, and the next arm waits until the ring has recorded it."
 
 # the core's busy level, seen by the ring head
 [[crossing]]
