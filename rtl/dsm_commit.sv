@@ -108,21 +108,21 @@ module dsm_commit (
   // Flip a level at each outcome
   // The ring reads the outcome from these levels, so that an outcome still
   // reaches it after a ring reset has dropped the arm request. A core reset
-  // keeps them, so that an outcome reached just before it is still counted.
-  // They return to zero only in a core reset that meets the ring's clear
-  // request, which the ring raises while both resets are asserted, as at
-  // power-up, and while it takes no change of the levels as an outcome.
+  // keeps them, so that an outcome reached just before it is still counted,
+  // and a commit sample that reaches the tiles in the cycle in which the
+  // reset takes effect still flips the commit level, as status_commit has
+  // shown it. They return to zero only in a core reset that meets the ring's
+  // clear request, which the ring raises while both resets are asserted, as
+  // at power-up, and while it takes no change of the levels as an outcome.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      if (clear) begin
-        commit_toggle_q <= 1'b0;
-        cancel_toggle_q <= 1'b0;
-      end
+    if (reset && clear) begin
+      commit_toggle_q <= 1'b0;
+      cancel_toggle_q <= 1'b0;
     end else begin
-      if (state_q == TAGGED && state_next == COMMITTED) begin
+      if (state_q == TAGGED && commit_reached) begin
         commit_toggle_q <= !commit_toggle_q;
       end
-      if (state_q == ARMED && state_next == CANCELLED) begin
+      if (!reset && state_q == ARMED && state_next == CANCELLED) begin
         cancel_toggle_q <= !cancel_toggle_q;
       end
     end
