@@ -210,8 +210,11 @@ how many enabled cycles a tile has seen. The commit works as follows:
    after a ring reset, so the write registers stay stable while a tagged commit is in flight.
 6. The core also flips one level for each commit and one for each cancel. The tail takes the outcome of
    the last arm and the commit count from these levels, which have no ring reset, so an arm that a ring
-   reset interrupts is still reported once it ends. A core reset returns the levels to zero, and the
-   tail lets such a change pass without counting it, because it sees the core's reset first.
+   reset interrupts is still reported once it ends. A core reset alone leaves the levels as they are,
+   so an outcome that the core reaches just before the reset is still recorded and counted. The levels
+   return to zero only when both resets meet, as at power-up. The tail then asks the core to clear
+   them, and it takes no change of the levels as an outcome while it asks and for six ``ring_clk``
+   edges after.
 
 ``ARM`` and ``CANCEL`` have distinct codes. A cancel with no arm pending does nothing and sets
 ``cancel_late``, so a late cancel cannot arm again. A core reset, synchronized into the ring domain,
@@ -232,6 +235,8 @@ Signal                             Direction    Method
 arm request, cancel request        ring to clk  levels held by the tail, ``dsm_sync``
 core busy                          clk to ring  level, ``dsm_sync`` that resets to busy
 committed, cancelled, core reset   clk to ring  levels, ``dsm_sync``
+commit and cancel outcome levels   clk to ring  levels that flip once for each outcome, ``dsm_sync``
+outcome clear request              ring to clk  level held while both resets meet, ``dsm_sync``
 frame length request, acknowledge  both ways    four-phase handshake, each level through ``dsm_sync``
 frame length word                  ring to clk  16-bit word held stable while requested, no synchronizer
 transmit enable                    ring to clk  level, ``dsm_sync``
