@@ -284,9 +284,10 @@ At power-up:
 
 The minimum lengths are set for the power-up case. The core reset must outlast the clearing of
 ``CONTROL`` by the ring reset, up to 50 ns after ``ring_rst_n`` falls, which ``R_CORE`` does by 6 ns at
-1 GHz, and the ring's own data registers, which have no reset, are flushed
-within 18 ``ring_clk`` edges of power-up. With shorter resets the status outputs and ``ring_out_data``
-can be unknown for some cycles. ``stream_ready`` falls as soon as ``rst_n`` falls. From the fifth rising
+1 GHz. The ring's own data registers have no reset and are flushed by the ring itself by the 22nd
+``ring_clk`` edge after ``ring_rst_n`` falls (``C + 6``). Until then ``ring_out_data`` can be unknown
+while ``ring_out_valid`` is low. With resets shorter than their minimum lengths the status outputs can
+be unknown for some cycles. ``stream_ready`` falls as soon as ``rst_n`` falls. From the fifth rising
 ``clk`` edge after ``rst_n`` falls until the end of the reset, every channel shows code 0 on its drive
 pins. After the power-up reset the transmit enable is off, so the drive pins keep showing code 0 until
 you enable transmission.
@@ -341,8 +342,8 @@ hop count, and you must send it again after the commit.
 =======  ===============  ============================================================================
 Bits     Field            Meaning
 =======  ===============  ============================================================================
-0        ``busy``         an arm is pending, the core has not yet returned to idle, or the outcome of
-                          the last arm has not yet been recorded
+0        ``busy``         an arm is pending, the core is in reset or has not yet returned to idle, or
+                          the outcome of the last arm has not yet been recorded
 1        ``committed``    the last arm ended in a commit
 2        ``cancel_late``  sticky, a ``CANCEL`` found no arm pending
 3        ``arm_refused``  sticky, an ``ARM`` came while the tail was busy or the core was in reset
@@ -378,13 +379,21 @@ no effect, and the arm ends as ``committed``.
 
 A reset during a commit ends it as follows:
 
-* A core reset cancels a pending arm, which then reads ``cancelled``.
+* A core reset ends a pending arm as ``committed`` if ``status_commit`` has pulsed for it, and the count
+  advances by one, however soon after the pulse the reset comes. Otherwise the arm reads ``cancelled``.
+  ``status_commit`` can still pulse in the cycle that begins at the fourth ``clk`` edge after ``rst_n``
+  falls.
 * A ring reset clears the ring side but not the arm that the core holds, which still ends in the core.
   A commit whose sample is already tagged completes and reads ``committed``, and it counts as the first
   commit since the ring reset. An arm whose sample is not yet tagged is cancelled and reads
   ``cancelled``. ``COMMIT_STATUS`` reads ``busy`` until that outcome is recorded, and the head keeps
   dropping weight writes until the core is idle. Read ``COMMIT_STATUS`` until ``busy`` is 0 before you
   write weights again.
+* A core reset that ends a tagged commit held over a ring reset leaves neither ``committed`` nor
+  ``cancelled``.
+* Both resets together, that is a core reset that the tail sees while the ring is in reset, start the
+  commit state afresh as at power-up: a count of 0 and neither ``committed`` nor ``cancelled``. A
+  commit that the core reached during that ring reset is not counted.
 
 Muting a channel
 ----------------

@@ -112,7 +112,8 @@ Frozen cycles at the drive outputs
 While a tile is frozen, its modulator state holds, and ``drive_data`` shows code 0 on all four lanes and
 ``overload`` is low. The same holds while the core is in reset: from the fifth rising edge of ``clk``
 after ``rst_n`` falls until the end of the reset, every tile shows code 0 and ``overload`` low, whatever
-its pipeline held when the reset began. The drive outputs in cycle ``t`` carry a new group of four codes exactly when
+its pipeline held when the reset began. ``status_run``, ``status_underrun`` and ``status_commit`` are low
+from the same edge, and ``status_overload`` from the eighth. The drive outputs in cycle ``t`` carry a new group of four codes exactly when
 ``status_run`` was high in cycle ``t - D_DRIVE``, and code 0 otherwise. ``D_DRIVE`` is given in the
 table of latencies below.
 
@@ -210,13 +211,17 @@ write to tile addresses 0x00 to 0x02 (``WEIGHT_I``, ``WEIGHT_Q`` and ``MUTE``) a
 ``ring_out``, until the core has committed or cancelled the arm, has returned to idle and the head has
 seen it (`Tile writes after a commit`_). Writes sent before the arm reach their tiles before the arm
 reaches the tail, so they are part of the commit. Reads are never dropped. A tile write that you send
-after a read of ``COMMIT_STATUS`` has returned ``busy`` 0 is taken, unless another arm has passed the
-head since. Release 1.0 drops only addresses 0x00 and 0x01.
+after a read of ``COMMIT_STATUS`` has returned ``busy`` 0 is taken, unless you have sent another ``ARM``
+after that read. Release 1.0 drops only addresses 0x00 and 0x01.
 
 The core then waits for the start of the next frame. The first input sample of that frame, ``x[s0]``, gives
 the commit sample: the new weights apply to broadcast samples ``b[j]`` with ``j >= 2·s0`` and the old ones
 to all earlier samples. ``status_commit`` pulses for one cycle when the commit sample reaches the tiles'
-depth of the broadcast tree, and the core then reports ``committed``.
+depth of the broadcast tree, and the core then reports ``committed``. It rises three cycles after the
+fourth cycle with ``status_run`` high that follows the slot cycle of ``x[s0]``, which is 7 cycles after
+that slot cycle when no stall comes between. Every pulse of ``status_commit`` is a commit that the tail
+reports and counts, also when a core reset follows it, unless that core reset meets a ring reset
+(`Resets`_).
 
 A ``CANCEL`` written to ``COMMIT`` while an arm is pending and before its commit sample has been tagged
 makes the core report ``cancelled``, and no active weight or active mute changes. A cancel that reaches
@@ -303,12 +308,15 @@ Frames are counted in consumed input samples. A frame holds ``FRAME_LENGTH + 1``
 sample consumed after a core reset starts a frame. A frame also starts at the sample consumed after
 ``FRAME_LENGTH + 1`` samples of the previous frame, or at the first sample consumed after a
 ``frame_sync`` pulse. ``frame_sync`` is sampled in every cycle, frozen or not, and held until the next
-sample is consumed, which then starts a frame. A pulse in cycle ``t`` acts on the first sample consumed
+sample is consumed, which then starts a frame. Every cycle in which ``frame_sync`` is high counts as a
+pulse. A pulse in cycle ``t`` acts on the first sample consumed
 in a later cycle, so a sample consumed in cycle ``t`` itself still belongs to the old frame.
 
 A write to ``FRAME_LENGTH`` is carried to the core as one word with a request and acknowledge, and takes
 effect at the next frame start. The core never sees a mix of the old and new length. While the transfer
-is in progress (``STATUS.length_busy``), a further write has no effect and sets ``length_refused``.
+is in progress (``STATUS.length_busy``), a further write has no effect and sets ``length_refused``. A
+transfer waits while the core is in reset, and ``length_busy`` stays 1 until the core has taken the
+word.
 
 Configuration ring
 ------------------
@@ -395,8 +403,8 @@ Addr     Name               Access  Reset       Content
 =======  ===============  ================================================================================
 Bits     Field            Meaning
 =======  ===============  ================================================================================
-0        ``busy``         an arm is pending, the core has not yet returned to idle, or the outcome of the
-                          last arm has not yet been recorded
+0        ``busy``         an arm is pending, the core is in reset or has not yet returned to idle, or the
+                          outcome of the last arm has not yet been recorded
 1        ``committed``    the last arm ended in a commit
 2        ``cancel_late``  sticky, see `Weight commit`_
 3        ``arm_refused``  sticky, see `Weight commit`_
@@ -410,6 +418,8 @@ once an arm has ended, and both are 0 after a ring reset until an arm ends. They
 
 ``STATUS``: ``[0]`` underrun has occurred (sticky), ``[1]`` length_busy, ``[2]`` length_refused (sticky),
 ``[3]`` the core is in reset.
+
+Bits that a table does not list read as 0, and a read of ``STATUS_CLEAR`` returns 0.
 
 The sticky bits of ``OVERLOAD`` and ``STATUS[0]`` are set in the core domain and cleared by a core reset
 or by ``STATUS_CLEAR``. The other sticky bits are cleared by a ring reset or by ``STATUS_CLEAR``.
@@ -425,17 +435,25 @@ cleared at the fifth ``ring_clk`` edge after ``ring_rst_n`` falls, up to 50 ns l
 ``R_CORE`` cycles (56 ns at 1 GHz) ends 6 ns after the latest clear, when the transmit enable that the
 core synchronizes is known. ``R_CORE`` is set for a ``clk`` period of 1.000 ns, and a faster clock needs
 more cycles. The ring's
-data registers in the tiles have no reset and are flushed by the ring itself within ``CHANNELS + 2``
-``ring_clk`` edges of power-up, which ``R_RING`` plus ``R_RING_ACCEPT`` exceeds. With shorter resets the
-status outputs and ``ring_out_data`` can stay unknown after reset.
+data registers in the tiles have no reset. They are flushed by the ring itself by the ``C + 6``\ th
+``ring_clk`` edge after ``ring_rst_n`` falls. Until then ``ring_out_data`` can be unknown while
+``ring_out_valid`` is low. With resets shorter than their minimum lengths the status outputs can stay
+unknown after reset.
 
 Core reset (``rst_n``)
    Clears every control register and counter of the core domain, the modulator state, the active
-   weights and the active mute, and flushes the filters with zeros. The ring keeps working. An arm that
-   is pending is
-   cancelled and reported as ``cancelled``, ``ARM`` writes are refused while the core is in reset, and
-   ``STATUS[3]`` shows the reset. When the core leaves reset, the tail sends the value of
-   ``FRAME_LENGTH`` to the core again, so the core and the register agree. ``stream_ready`` stays low
+   weights and the active mute, and flushes the filters with zeros. The ring keeps working. ``ARM``
+   writes are refused while the core is in reset, and ``STATUS[3]`` shows the reset. When the core
+   leaves reset, the tail sends the value of ``FRAME_LENGTH`` to the core again, so the core and the
+   register agree. Until it arrives, the core counts frames of 4096 samples (0x0FFF). The value applies
+   from the next frame start, which is the first sample consumed after the reset if the value arrives
+   before it.
+
+   A core reset ends a pending arm by its commit sample. If ``status_commit`` has pulsed, the arm ends
+   as ``committed`` and the count advances by one, however soon after the pulse the reset comes.
+   ``status_commit`` can pulse until the cycle that begins at the fourth ``clk`` edge after ``rst_n``
+   falls. Otherwise the arm ends as ``cancelled``, and no active weight or active mute changes before
+   the reset clears them. ``stream_ready`` stays low
    until the core is out of reset, and rises at the latest ``R_CORE_READY`` cycles after ``rst_n``
    rises.
 
@@ -450,8 +468,16 @@ Ring reset (``ring_rst_n``)
    again and the stream runs, and every tile write is dropped until then. ``COMMIT_STATUS`` reads
    ``busy`` until the outcome is recorded, and then reports it. Such a commit counts as the first since
    the reset. A core reset ends it without an outcome instead, and ``COMMIT_STATUS`` then reports
-   neither ``committed`` nor ``cancelled``. Words offered on ``ring_in`` while the ring is in reset may be discarded.
-   Every node leaves reset in the same ``ring_clk`` cycle, and a word offered ``R_RING_ACCEPT`` or more
+   neither ``committed`` nor ``cancelled``.
+
+   A core reset that the tail sees while the ring is in reset, as at power-up, starts the commit state
+   afresh. ``COMMIT_STATUS`` then reports a count of 0 and neither ``committed`` nor ``cancelled``, also
+   when the core reached a commit during that ring reset before the core reset.
+
+   Words offered on ``ring_in`` while the ring is in reset may be discarded. A packet on the ring when
+   ``ring_rst_n`` falls may be lost, and a write in it may still act if it reaches its node by the
+   fourth ``ring_clk`` edge after the fall. ``ring_out_valid`` is low from the fifth edge after the fall
+   until words taken after the reset come out. Every node leaves reset in the same ``ring_clk`` cycle, and a word offered ``R_RING_ACCEPT`` or more
    cycles after ``ring_rst_n`` rises is taken.
 
 Release edges
@@ -501,3 +527,32 @@ Name                          Value   Meaning
 The ``E_`` values are exact for a reset released away from a clock edge (`Resets`_), and
 ``E_HEAD_OPEN`` for a core event away from a ``ring_clk`` edge (`Tile writes after a commit`_).
 ``R_CORE_READY`` and ``R_RING_ACCEPT`` are the bounds for any release.
+
+Every signal between the two clock domains passes a two-flop synchronizer, which sets when a write
+acts and when a read shows a change. A read or write is taken at the ``ring_clk`` edge at which the tail
+takes its payload.
+
+=============================================  ==============================================================
+Event                                          Latency
+=============================================  ==============================================================
+the core acts on a write of ``CONTROL``,       the third ``clk`` edge after the write is taken
+``ARM``, ``CANCEL``, ``FRAME_LENGTH`` or
+``STATUS_CLEAR``
+a sticky bit or ``STATUS[3]`` shows in a read  reads taken from the third ``ring_clk`` edge after the ``clk``
+                                               edge of the change
+the outcome of an arm shows in a read          reads taken from the fourth ``ring_clk`` edge after the ``clk``
+                                               edge at which the core reaches it (for a commit, the edge at
+                                               which ``status_commit`` falls)
+the count shows the commit                     reads taken from the fifth ``ring_clk`` edge after that edge
+``busy`` reads 0 after the outcome             reads taken from the sixth ``ring_clk`` edge after that edge
+``length_busy`` reads 1                        reads taken at the five ``ring_clk`` edges after an accepted
+                                               ``FRAME_LENGTH`` write is taken
+the re-sent ``FRAME_LENGTH`` reaches the core  the third ``clk`` edge after the third ``ring_clk`` edge that
+                                               follows the core's release, which is the sixth ``clk`` edge after
+                                               ``rst_n`` rises (29 to 39 ns at 1 GHz and 100 MHz)
+=============================================  ==============================================================
+
+Each row is exact for events away from the synchronizers' setup and hold windows. Inside a window a
+crossing can take one edge of the receiving clock more, so ``busy``, which crosses twice to the ring,
+can read 0 up to two ``ring_clk`` edges later, and the re-sent ``FRAME_LENGTH`` can arrive up to 11 ns
+later.
