@@ -37,19 +37,19 @@ dsm_top,bench_drive_samples_per_cycle,64
 dsm_top,bench_input_cycles_per_sample,4
 dsm_top,bench_workload_from_ns,2504.5
 dsm_top,bench_workload_to_ns,2976.5
-dsm_top,cell_area_um2,1379.79
+dsm_top,cell_area_um2,1330.37
 dsm_top,core_area_um2,48595
 dsm_top,die_area_um2,51449.3
-dsm_top,excepted_endpoints,200
+dsm_top,excepted_endpoints,204
 dsm_top,exceptions,7
-dsm_top,hold_slack_ns,0.016764
+dsm_top,hold_slack_ns,0.017846
 dsm_top,max_delays_ns,1
 dsm_top,period_ns,1
-dsm_top,power_mw,14.9079
-dsm_top,setup_slack_ns,0.080769
-dsm_top,synth_cells,5487
-dsm_top,timed_endpoints,8586
-dsm_top,wire_length_um,114314
+dsm_top,power_mw,14.7418
+dsm_top,setup_slack_ns,0.033378
+dsm_top,synth_cells,5591
+dsm_top,timed_endpoints,8622
+dsm_top,wire_length_um,108080
 dsm_top_eco,bench_drive_samples_per_cycle,64
 dsm_top_eco,bench_input_cycles_per_sample,4
 dsm_top_eco,bench_workload_from_ns,2511.4
