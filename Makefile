@@ -5,12 +5,12 @@ THREADS ?= 8
 export THREADS
 FLOW = $(MAKE) --no-print-directory -f flow/lib/flow.mk
 
-.PHONY: synth floorplan place picture equiv check-floorplan outline ci ci-flow early bench model cases cases-check clean
+.PHONY: synth floorplan place picture equiv check-floorplan outline ci ci-flow early bench unit-ring model cases cases-check clean
 
 # everything that CI runs, each part even where an earlier one fails
 ci:
 	@status=0; \
-	for target in model cases-check test-targets test-corner-config bench ci-flow equiv check-floorplan early; do \
+	for target in model cases-check test-targets test-corner-config bench unit-ring ci-flow equiv check-floorplan early; do \
 	  $(MAKE) --no-print-directory LEVEL=dsm_tile $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory LEVEL=dsm_top place check-floorplan || status=1; \
@@ -37,6 +37,10 @@ bench:
 	signoff run signoff/dsm_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) || status=1; \
 	signoff run signoff/dsm_tile.toml --only lock,design,bench,mutants,coverage -j $(THREADS) || status=1; \
 	exit $$status
+
+# commit outcomes and head writes of the top's RTL around core and ring resets
+unit-ring:
+	tb/unit_ring/run.sh
 
 model:
 	python3 model/check_model.py
