@@ -1072,17 +1072,17 @@ module dsm_ring_reset_tb #(
                                                                    outcome(later)));
     recover();
 
-    // Let rst_n fall in the last ring_clk cycles of the ring reset, or just after it ends
+    // Let rst_n fall in the last ring_clk cycles of the ring reset, or up to 60 ns after it ends
     ring_low_ns = (R_RING + 2) * ring_period_ns;
-    for (int step = 0; step < 20; step++) begin
-      lead = 45.0 - 3.7 * step;
+    for (int step = 0; step < 50; step++) begin
+      lead = 45.0 - 2.1 * step;
       overlap_case(lead >= 0.0 ? $sformatf("both, rst_n falls %.1f ns before ring_rst_n rises", lead)
                                : $sformatf("both, rst_n falls %.1f ns after ring_rst_n rises", -lead),
                    ring_low_ns - lead, 0);
     end
 
-    // Let ring_rst_n fall in the last clk cycles of the core reset
-    for (int cycles = 1; cycles <= 20; cycles++) begin
+    // Let ring_rst_n fall in the last clk cycles of the core reset, or earlier in it
+    for (int cycles = 1; cycles < R_CORE; cycles += 2) begin
       overlap_case($sformatf("both, ring_rst_n falls %0d clk cycles before rst_n rises", cycles), 0.0, cycles);
     end
   endtask
