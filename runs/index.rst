@@ -121,4 +121,7 @@ R103   b110e2d     tile    sign-off, release  0 (+56)   0         +15 (FF)    0 
 R104   b110e2d     top     sign-off, release  0 (+81)   0         +17 (FF)    0         0      PASS, release            r19-release-2.0.rst
 R105   b110e2d     both    make signoff       0 (+56)   0         +15 (FF)    0         0      PASS both, exit 0        r19-release-2.0.rst
 R106   b110e2d     both    CI                 --        --        --          --        --     passed, 16 min           r19-release-2.0.rst
+R107   e4a3a80     top     ring bench, RTL    --        --        --          --        --     161 of 1008 cases fail   r20-ring-reset.rst
+                           of 3465daf
+R108   e4a3a80     top     ring bench         --        --        --          --        --     1008 of 1008 pass        r20-ring-reset.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
