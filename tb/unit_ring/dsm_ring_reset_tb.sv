@@ -656,9 +656,9 @@ module dsm_ring_reset_tb #(
   endtask
 
   // Reset the core shortly before status_commit
-  // One sample is offered to a pending arm, and rst_n falls a set time after it is taken. No edge is
-  // given at which a core reset decides the outcome, so these cases check only that the outcome
-  // agrees with the count and that an arm ends cancelled without a pulse. Every pulse is noted.
+  // One sample is offered to a pending arm, and rst_n falls a set time after it is taken. A pulse of
+  // status_commit decides the outcome: with a pulse the arm ends committed and counted, without one
+  // it ends cancelled. Every pulse is noted.
   task automatic early_cases();
     logic [15:0] prior;
     logic [15:0] later;
@@ -711,6 +711,9 @@ module dsm_ring_reset_tb #(
       check(later[1] === (count_step(prior, later) == 1) && count_step(prior, later) <= 1,
             "committed disagrees with the count");
       check(pulsed || later[4] === 1'b1, "cancelled clear without a status_commit pulse");
+      check(!pulsed || (later[1] === 1'b1 && count_step(prior, later) == 1),
+            "not committed and counted after a status_commit pulse");
+      check(pulsed || count_step(prior, later) == 0, "counted without a status_commit pulse");
       if (pulsed) begin
         notes.push_back($sformatf("early d %0d: status_commit rose %.2f ns after rst_n fell, %s, count +%0d", delay,
                                   lead, outcome(later), count_step(prior, later)));
