@@ -124,4 +124,5 @@ R106   b110e2d     both    CI                 --        --        --          --
 R107   e4a3a80     top     ring bench, RTL    --        --        --          --        --     161 of 1008 cases fail   r20-ring-reset.rst
                            of 3465daf
 R108   e4a3a80     top     ring bench         --        --        --          --        --     1008 of 1008 pass        r20-ring-reset.rst
+R112   d258729     top     ring bench, rule   --        --        --          --        --     e83ba26 fails d -4       r20-ring-reset.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

@@ -127,14 +127,13 @@ Every failing case read 0x0102 after both resets, a commit counted that no arm m
 In this simulation a window of 3 edges is enough, so the bench cannot tell the 6 edges of the RTL from
 3. The margin that the RTL keeps for a late synchronizer is not checked by simulation.
 
-Disagreement with the interface specification
----------------------------------------------
+Settling a core reset just before status_commit (R112)
+-----------------------------------------------------
 
-The interface specification says (Weight commit) that ``status_commit`` pulses when the commit sample
-reaches the tiles and that the core then reports committed, and (Resets, Core reset) that a core reset
-cancels an arm that is pending. A core reset takes effect at the fifth ``clk`` edge after ``rst_n``
-falls, so for a fall up to 4 cycles before ``status_commit`` the two sentences cannot both hold. In every
-run of R108 the outcome was:
+A core reset takes effect at the fifth ``clk`` edge after ``rst_n`` falls, so for a fall up to 4 cycles
+before ``status_commit`` two sentences of the interface specification as it stood could not both hold:
+(Weight commit) the core reports committed once ``status_commit`` pulses, and (Resets, Core reset) a
+core reset cancels a pending arm. In R108 (``e83ba26``) the outcome was:
 
 ======  ====================================  ==========================================
 d       ``status_commit`` after ``rst_n``     ``COMMIT_STATUS``
@@ -146,16 +145,32 @@ d       ``status_commit`` after ``rst_n``     ``COMMIT_STATUS``
 -1      pulse 0.60 ns after the fall          0x3102: committed, count +1
 ======  ====================================  ==========================================
 
-At d -4 ``status_commit`` pulses and the arm still ends cancelled, against the first sentence. At d -3
-to -1 the reset falls while the arm is pending and the arm ends committed, against the second. The bench
-checks only that these outcomes agree with the count and prints each pulse as a ``NOTE`` line, so it
-passes whichever way the window is settled. The specification gives no edge at which a core reset
-decides the outcome.
+At d -4 the commit sample reached the tiles in the cycle in which the reset took effect, and the reset
+stopped the core's commit level from flipping. ``12ea5db`` lets that sample still flip it, and the
+interface specification now states one rule: every pulse of ``status_commit`` is a commit that is
+reported and counted, and an arm that ends without one is cancelled (Resets, Core reset). The early
+cases of the bench now check that rule, where they checked only that the outcome agreed with the count.
+
+=====  ===========  ====================================================  =======
+Run    Commit       What ran                                              Time
+=====  ===========  ====================================================  =======
+R112   ``d258729``  ``tb/unit_ring/run.sh build/rtl-e83ba26`` with the    2.5 min
+                    early cases checking the rule, on the ``rtl/`` files
+                    of ``e83ba26``, and ``make unit-ring`` on ``rtl/``
+                    (``12ea5db``)                                         2.0 min
+=====  ===========  ====================================================  =======
+
+On ``e83ba26`` every run fails exactly one case, d -4, and on ``12ea5db`` all six runs pass whole, with
+d -4 to -1 committed and counted::
+
+    R112  e83ba26  FAIL early d -4: status_commit rose 3.60 ns after rst_n fell, after 0x2b10 cancelled count 43, count +0: not committed and counted after a status_commit pulse
+    R112  e83ba26  SUMMARY C16 phase 0.53: 168 cases, 167 PASS, 1 FAIL
+    R112  12ea5db  NOTE C16 phase 0.53: early d -4: status_commit rose 3.60 ns after rst_n fell, 0x2c02 committed count 44, count +1
+    R112  12ea5db  6 runs passed, 0 failed
 
 Not run or not met
 ------------------
 
-* ``make ci`` as a whole was not run, only ``make unit-ring``.
 * The simulation has no setup or hold window, so the case of a ``clk`` edge within 1 ns of a
   ``ring_clk`` edge is judged loosely at idle edge 3, although every such write was taken in R108.
 * Some stimulus is timed from the commit state, the synchronized cancel and the outcome levels inside
