@@ -11,7 +11,8 @@ review of the release 1.1 plan (the drive mute, made as an ECO, ``doc/eco.rst``)
 review of release 1.0, and row F-4 from the tests written for them. Rows G-1 to G-3 come from a reading of
 release 1.1 as chip integration would read it, and rows R-1 to R-4 from a reading of the release 1.2 plan
 that answers them. Rows H-1 to H-5 come from a reading of the plan of release 2.0, the 1 GHz speed grade,
-rows J-1 to J-6 from a reading of its first step, and rows K-1 to K-5 from a reading of its second step.
+rows J-1 to J-6 from a reading of its first step, rows K-1 to K-5 from a reading of its second step,
+and rows L-1 to L-3 from a reading of release 2.0 against its interface specification.
 The files and targets that the rows of releases 1.1 and 1.2 name (``eco/``, ``*_eco.toml``,
 ``view-arcs-eco``, ``release-1.0-check``) are those of commit ``7466e78``, which builds those releases.
 
@@ -510,6 +511,44 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
        named run.
      - The notes of release 2.0 take their figures from the views of R98 and from R94, R97 and R98.
        Closed.
+
+   * - L-1
+     - A core reset shortly after ``status_commit`` leaves ``COMMIT_STATUS`` committed without counting
+       the commit (``rst_n`` 4 to 16 cycles after the pulse, according to the phase), or cancelled (0 and
+       2 cycles). The core returned its outcome levels to zero in a core reset, and the tail took no
+       change of a level while it saw the core in reset, so a level change still in its synchronizer
+       was lost. The outcome of a core reset after ``status_commit`` was not stated.
+     - high
+     - The core keeps its outcome levels through a core reset of its own and returns them to zero only
+       while both resets meet, on a request from the tail, which takes no change as an outcome while it
+       asks and for six ``ring_clk`` edges after. A commit sample that reaches the tiles in the cycle in
+       which the reset takes effect still flips the commit level. The interface specification states
+       the rule: every pulse of ``status_commit`` is a commit that is reported and counted.
+     - The ring reset testbench fails on the RTL of release 2.0 (R107, 161 of 1008 cases) and passes
+       whole on ``12ea5db``, with a core reset 6 cycles before to 58 cycles after ``status_commit`` and
+       the overlaps of both resets (R108, R112, ``runs/r20-ring-reset.rst``). Tails with a clear window
+       of 0 to 2 edges fail it. Release 2.1 is signed off on this RTL (R110). Closed.
+   * - L-2
+     - After a core reset ends a pending arm, the head drops the tile write at idle edge 3 in every phase
+       in which no ``ring_clk`` edge lies between the fourth and fifth ``clk`` edge after ``rst_n``
+       falls. The head closed on the tail's arm request, which the tail dropped one edge after its view
+       of the core reset.
+     - medium
+     - The head's arm term is gated by the tail's view of the core reset.
+     - The ring reset testbench takes the write at idle edge 3 and drops the one at idle edge 2 in every
+       case on the new RTL, for an untagged and a tagged arm at 10 offsets, and fails 16 cases a run on
+       the RTL of release 2.0 (R107, R108). Closed.
+   * - L-3
+     - The interface specification gives a wrong flush of the ring's data registers after power-up and
+       leaves out ten rules that a reader needs: the frame length after a core reset, ``busy`` during a
+       core reset, a length transfer during a core reset, the latencies of the crossings, tile writes
+       after a read of ``busy`` 0, a held ``frame_sync``, the cycle of ``status_commit``, packets caught by
+       a ring reset, the status outputs during a core reset and the bits that the tables leave out.
+     - low
+     - Each rule is stated where a reader of that section looks, and the integration notes match.
+     - Each figure was checked against the RTL: the latencies and the re-sent frame length in a
+       simulation of the top at 1 GHz and 100 MHz, the cycle of ``status_commit`` in the top unit
+       testbench's log (without stalls) and the rest by reading the RTL (``94b8c3b``). Closed.
 
 The review also worked through the following and found them to hold: the sample rates, the signs of the
 upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked

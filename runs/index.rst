@@ -125,4 +125,8 @@ R107   e4a3a80     top     ring bench, RTL    --        --        --          --
                            of 3465daf
 R108   e4a3a80     top     ring bench         --        --        --          --        --     1008 of 1008 pass        r20-ring-reset.rst
 R112   d258729     top     ring bench, rule   --        --        --          --        --     e83ba26 fails d -4       r20-ring-reset.rst
+R109   94b8c3b     both    make signoff       0 (+33)   0         +18 (FF)    0         0      PASS tile, top but       r21-release-2.1.rst
+                                                                                               record; own checks pass
+R110   94b8c3b     top     sign-off, record   0 (+33)   0         +18 (FF)    0         0      PASS, 51,449 die         r21-release-2.1.rst
+R113   3c31343     top     trial report       0 (+41)   0         --          --        --     HB1 +40.5, below +50     r21-release-2.1.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

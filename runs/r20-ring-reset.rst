@@ -128,7 +128,7 @@ In this simulation a window of 3 edges is enough, so the bench cannot tell the 6
 3. The margin that the RTL keeps for a late synchronizer is not checked by simulation.
 
 Settling a core reset just before status_commit (R112)
------------------------------------------------------
+------------------------------------------------------
 
 A core reset takes effect at the fifth ``clk`` edge after ``rst_n`` falls, so for a fall up to 4 cycles
 before ``status_commit`` two sentences of the interface specification as it stood could not both hold:
