@@ -1,12 +1,122 @@
 Releases
 ========
 
-Release 2.0 runs at 1 GHz (1.000 ns at SS) and is built by the current commits of main. Releases 1.0 to
-1.2 run at 900 MHz (1.111 ns at SS) and are built from commit ``7466e78``, whose ``make signoff``
-rebuilds release 1.0 byte for byte, applies the ECOs of release 1.2 and signs off both ECO levels (run
-R40). The files, targets and configurations that the sections of releases 1.0 to 1.2 name (``eco/``,
-``signoff/*_eco.toml``, ``make eco``, ``make release-1.0-check`` and the others) are those of that
-commit.
+Releases 2.0 and 2.1 run at 1 GHz (1.000 ns at SS), and release 2.1 is built by the current commits of
+main. Releases 1.0 to 1.2 run at 900 MHz (1.111 ns at SS) and are built from commit ``7466e78``, whose
+``make signoff`` rebuilds release 1.0 byte for byte, applies the ECOs of release 1.2 and signs off both
+ECO levels (run R40). The files, targets and configurations that the sections of releases 1.0 to 1.2
+name (``eco/``, ``signoff/*_eco.toml``, ``make eco``, ``make release-1.0-check`` and the others) are
+those of that commit.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two faults of the ring tail and the commit control mended (review rows
+L-1 and L-2). A commit whose ``status_commit`` had pulsed shortly before a core reset read committed but
+was not counted, or read cancelled, and after a core reset the head dropped the tile write at idle edge
+3. Every pulse of ``status_commit`` is now a commit that is reported and counted, and the head opens at
+idle edge 3 after a core reset. Both resets together start the commit state afresh, as at power-up. The
+rules are in the interface specification (``doc/interface.rst``, Resets and Weight commit), which also
+gains eleven corrections and the latencies of the crossings (review row L-3). The tile is the tile of
+release 2.0 byte for byte, and the top was built again on it (``runs/r21-release-2.1.rst``). The ring
+reset testbench of the top (``tb/unit_ring/``, ``make unit-ring``), which shows both faults on the RTL
+of release 2.0, runs in CI.
+
+Changes for the chip
+~~~~~~~~~~~~~~~~~~~~
+
+* ``COMMIT_STATUS`` after a core reset: committed and counted for every arm whose ``status_commit``
+  pulsed, which it can until the cycle that begins at the fourth ``clk`` edge after ``rst_n`` falls,
+  and cancelled otherwise. Release 2.0 could read committed without counting, or cancelled, for a reset
+  up to 16 cycles after the pulse.
+* After a core reset the head takes tile writes from idle edge ``E_HEAD_OPEN`` (3) in every phase away
+  from the synchronizer's window, where release 2.0 took them from edge 4 in most phases.
+* A core reset that the tail sees while the ring is in reset leaves a count of 0 and neither outcome.
+* The pins, the abstract, the outline, the tile and every timing budget are those of release 2.0. The
+  top's timing views, SPEF and GDS are new, and the integration notes give their figures.
+
+Sign-off
+~~~~~~~~
+
+=====  ==========  ======  ==================================================================================
+Run    Commit      Level   Verdict
+=====  ==========  ======  ==================================================================================
+R109   94b8c3b     both    ``make signoff``: the tile SIGNOFF PASS (28 passed), the top every check passed but
+                           ``record``, whose figures were those of release 2.0, and the drop at SS and FF and
+                           every own check passed
+R110   94b8c3b     top     ``signoff run --record``: SIGNOFF PASS, 29 passed; not applicable: frozen,
+                           antenna, rebuilt, faults, record
+R111   8b05d0a     top     ``signoff run --release`` on R109's tile: SIGNOFF PASS, 30 passed; not
+                           applicable: frozen, antenna, rebuilt, faults
+R114   3c31343     tile    ``signoff run --release``: SIGNOFF PASS, 28 passed; not applicable: frozen, macros,
+                           antenna, rebuilt, levels, faults
+=====  ==========  ======  ==================================================================================
+
+The tile of R94 is the tile of release 2.1, rebuilt byte for byte in R109. The commits after ``8b05d0a``
+change only the ring reset testbench, run records and documents, none of them an input of either
+level's layout or sign-off. CI (``.ci/run``) passed on a fresh clone of ``a762a52`` with an empty
+``HOME`` in 18 minutes (R115).
+
+Views
+~~~~~
+
+``make handoff`` writes the views of release 2.1 into ``build/dsm_top/handoff/`` (``doc/handoff.rst``).
+Their manifest, as run R109 wrote it::
+
+    28c93529946ce7c74246f26a4b092595  dsm_tile.fast.spef
+    28c93529946ce7c74246f26a4b092595  dsm_tile.slow.spef
+    28c93529946ce7c74246f26a4b092595  dsm_tile.typical.spef
+    88784530b158008cb5fc1225987fd320  dsm_top.fast.spef
+    e8ab1ff8a0545d73bd12058434045bdc  dsm_top.func.sdc
+    8941f69acbb73d8cf02239b3771d6c46  dsm_top.gds
+    20baa30fc55bf414aa5efe4cbfdf0252  dsm_top.lef
+    d93016788b56ea7cc55e3c6c555b6e13  dsm_top.shift.sdc
+    88784530b158008cb5fc1225987fd320  dsm_top.slow.spef
+    88784530b158008cb5fc1225987fd320  dsm_top.typical.spef
+    163602db7eb62fdcb4ff6db97eccdf8d  dsm_top.v
+    417f99cc31e9668e7f0a9383a9e02694  dsm_top_fast.lib
+    8cd5b83cd7fa34a6d0d0d69db1b552ad  dsm_top_shift_fast.lib
+    d8b53001a0f7c686de0e46d5b810b25f  dsm_top_shift_slow.lib
+    0a7b78f2f539725b276814da617aba7d  dsm_top_shift_typical.lib
+    5344ec3d567083689f5f8ebfd15cdc7b  dsm_top_slow.lib
+    bf53e978e85e5f8b3c8fb0c720178fc1  dsm_top_typical.lib
+
+The routed layouts have these MD5:
+
+==============================  ====================================
+File                            MD5
+==============================  ====================================
+``build/dsm_tile/final.def``    ``b3368bf711ea8879c6c711b047c0de93``
+``build/dsm_tile/final.gds``    ``e1d54693c6562248abab11212a19f832``
+``build/dsm_top/final.def``     ``b035a45f6f01b474ec7bf041b89dd8dc``
+``build/dsm_top/final.gds``     ``8941f69acbb73d8cf02239b3771d6c46``
+==============================  ====================================
+
+The abstract (``dsm_top.lef``) and the tile's SPEF have the MD5 of release 2.0. The view-arc comparison
+passed on these views in R109, with no compared arc more than 5 ps optimistic or pessimistic.
+
+Open
+~~~~
+
+* The top's HB1 keeps +40.5 ps at placement, below the project's placed margin of +50 ps, where release
+  2.0 kept +80.1 ps. The routed top meets setup at SS by +33.4 ps (``runs/r21-release-2.1.rst``).
+* Size: 151,930 placed cells against the planned 350,000 (``signoff/pending``).
+* The open items of release 2.0 below stand, apart from the core reset on a tagged commit, which the
+  ring reset testbench now checks (``runs/r20-ring-reset.rst``).
+* ``make test-checks`` and ``make equiv LEVEL=dsm_top`` were not run on the layouts of release 2.1.
+
+Rebuilding
+~~~~~~~~~~
+
+Release 2.1, from a clone of the repository at its release commit, with the tools of
+``tools/README.rst``::
+
+    make signoff                  # both levels to GDS, both sign-off runs, the drop at SS and FF, own checks
+    signoff run signoff/dsm_tile.toml --release --out build/release-tile
+    signoff run signoff/dsm_top.toml --release --out build/release-top
+    cd build/dsm_top/handoff && md5sum -c dsm_top.manifest.md5
+
+Release 2.0 is commit ``b110e2d``, built the same way from a clone at that commit.
 
 Release 2.0
 -----------
@@ -16,8 +126,8 @@ again from RTL at both levels at a 1.000 ns period at SS. Every other target of 
 so the port delays, given in ns, leave each port's internal budget 111 ps shorter than in release 1.2.
 Both levels are signed off by the sign-off command, the tile by run R94 and the top by run R97, and the
 hand-off views are written from the sign-off extraction (run R98, ``runs/r19-release-2.0.rst``). Release
-2.0 is commit ``b110e2d``, whose release runs R103 (tile) and R104 (top) passed. The commits after it
-change only run records and documents.
+2.0 is commit ``b110e2d``, whose release runs R103 (tile) and R104 (top) passed. Release 2.1 replaces it
+(above).
 
 Changes for the chip
 ~~~~~~~~~~~~~~~~~~~~
@@ -138,7 +248,7 @@ Open
 Rebuilding
 ~~~~~~~~~~
 
-Release 2.0, from a clone of the repository at its release commit, with the tools of
+Release 2.0, from a clone of the repository at commit ``b110e2d``, with the tools of
 ``tools/README.rst``::
 
     make signoff                  # both levels to GDS, both sign-off runs, the drop at SS and FF, own checks

@@ -129,4 +129,7 @@ R109   94b8c3b     both    make signoff       0 (+33)   0         +18 (FF)    0 
                                                                                                record; own checks pass
 R110   94b8c3b     top     sign-off, record   0 (+33)   0         +18 (FF)    0         0      PASS, 51,449 die         r21-release-2.1.rst
 R113   3c31343     top     trial report       0 (+41)   0         --          --        --     HB1 +40.5, below +50     r21-release-2.1.rst
+R111   8b05d0a     top     sign-off, release  0 (+33)   0         +18 (FF)    0         0      PASS, release            r21-release-2.1.rst
+R114   3c31343     tile    sign-off, release  0 (+56)   0         +15 (FF)    0         0      PASS, release            r21-release-2.1.rst
+R115   a762a52     both    CI                 --        --        --          --        --     passed, 18 min           r21-release-2.1.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
