@@ -4,8 +4,9 @@ Hand-off views
 The chip takes ``dsm_top`` as one hard macro. Its views are made from the routed top, that is from
 ``build/dsm_top/final.odb`` and the netlist, GDS and extraction written beside it, together with the
 routed tile's views, netlist and extraction in ``build/dsm_tile``. This page tells you what each view
-contains, how it is made and how it is checked. It describes the views of release 2.0 on main. Those of
-release 1.2 are described under `Release 1.2 views`_.
+contains, how it is made and how it is checked. It describes the views of release 2.1 on main, which are
+made and checked as those of release 2.0 were. Those of release 1.2 are described under `Release 1.2
+views`_.
 
 Views
 -----
@@ -85,7 +86,7 @@ the model. The clock pins carry the insertion delay of the top's tree and the ti
 Use the shift view when you time the chip's scan shift, and the func view in ``func``. In the
 development run of release 1.0's shift views, timed in ``func`` at SS, the shift view gave the same
 slack as the func view on every port except the hold of ``ring_in_valid`` (11.5 ps more). That
-comparison was not repeated on the views of release 2.0. The chip's own constraints must hold
+comparison was not repeated on the views of release 2.0 or 2.1. The chip's own constraints must hold
 ``scan_en`` by case analysis in each mode, as the macro's do, because the macro's constraints give
 ``scan_en`` no budget.
 
@@ -218,8 +219,9 @@ fails with the expected message::
 
    make -f flow/lib/flow.mk LEVEL=dsm_top THREADS=8 test-handoff
 
-The check expects the SPEF of each corner by default (``--extraction``), as the hand-off of release 2.0
-holds them. In R99 the good hand-off passed and every faulty one failed with its message.
+The check expects the SPEF of each corner by default (``--extraction``), as the hand-offs of releases 2.0
+and 2.1 hold them. In R99, on the views of release 2.0, the good hand-off passed and every faulty one
+failed with its message. The test was not run on the views of release 2.1.
 
 Timing the views
 ----------------
@@ -289,8 +291,8 @@ of which must fail.
 The views write each clock-to-output arc and the insertion delay of each clock pin without the 5% derate,
 and each setup and hold arc with it. Your chip must derate the macro's cell delays as it derates its own.
 A chip that leaves the macro out of its derate reads every output 5% optimistic. In the SS view of
-release 2.0 (Results) the clock-to-output arcs run from 394 to 737 ps at their first table entry, so
-that is 20 to 37 ps.
+release 2.1 (Results) the clock-to-output arcs run from 361 to 632 ps at their first table entry, so
+that is 18 to 32 ps.
 
 On the views of release 1.0, with that derate applied, 8 of the 60 arcs are more than 5 ps optimistic.
 The largest are the hold of ``ring_in_data[15]`` (9.8 ps), the clock to output of ``ring_out_data[0]``
@@ -318,6 +320,98 @@ timing. The chip's own timing, with propagated clocks, uses the arcs as they are
 
 Results
 -------
+
+Release 2.1
+~~~~~~~~~~~
+
+The views of release 2.1 were written and checked by ``make handoff`` in R109, within ``make signoff`` at
+commit ``94b8c3b``, from the tile of R94, which R109 rebuilt byte for byte, and the top that R110 signed
+off, with the extraction stage and the hand-off rules of this page. Their manifest::
+
+    28c93529946ce7c74246f26a4b092595  dsm_tile.fast.spef
+    28c93529946ce7c74246f26a4b092595  dsm_tile.slow.spef
+    28c93529946ce7c74246f26a4b092595  dsm_tile.typical.spef
+    88784530b158008cb5fc1225987fd320  dsm_top.fast.spef
+    e8ab1ff8a0545d73bd12058434045bdc  dsm_top.func.sdc
+    8941f69acbb73d8cf02239b3771d6c46  dsm_top.gds
+    20baa30fc55bf414aa5efe4cbfdf0252  dsm_top.lef
+    d93016788b56ea7cc55e3c6c555b6e13  dsm_top.shift.sdc
+    88784530b158008cb5fc1225987fd320  dsm_top.slow.spef
+    88784530b158008cb5fc1225987fd320  dsm_top.typical.spef
+    163602db7eb62fdcb4ff6db97eccdf8d  dsm_top.v
+    417f99cc31e9668e7f0a9383a9e02694  dsm_top_fast.lib
+    8cd5b83cd7fa34a6d0d0d69db1b552ad  dsm_top_shift_fast.lib
+    d8b53001a0f7c686de0e46d5b810b25f  dsm_top_shift_slow.lib
+    0a7b78f2f539725b276814da617aba7d  dsm_top_shift_typical.lib
+    5344ec3d567083689f5f8ebfd15cdc7b  dsm_top_slow.lib
+    bf53e978e85e5f8b3c8fb0c720178fc1  dsm_top_typical.lib
+
+The abstract and the tile's three SPEF files have the md5 of release 2.0, because release 2.1 changes
+neither the top's pins and outline nor the tile. Every other file is new. The log of every timing view of
+the top names the extraction of its own corner (``== reading build/dsm_top/final.CORNER.spef``). The
+check passed:
+
+=======================================  ==================================================================
+Item                                     Result
+=======================================  ==================================================================
+Check                                    PASS, 17 files complete and consistent, 0 md5 mismatches
+Outline, abstract and routed layout      477.576 x 107.730 um
+M7 tracks, reserved                      7,462, 2,488, kept clear 48 nm on each side, none covered in
+                                         the abstract and none closer to an obstruction than its
+                                         spacing
+M7 shapes in the GDS                     24,526, none on a reserved track, all under the abstract's M7
+                                         obstructions
+Abstract                                 426 pins (424 signal pins, ``VDD`` and ``VSS``), 2,498
+                                         obstructions, 2,488 of them on M7
+Signal pin shapes in the GDS             424, each labelled with its pin
+Netlist                                  ``dsm_tile`` and ``dsm_top``, 424 port bits, 17,355 instances,
+                                         16 tiles
+Liberty, func and shift                  424 pins at every corner, with the kit's voltage and temperature
+Median clock-to-output, first entry      536.5 ps slow, 394.2 ps typical, 311.8 ps fast
+Insertion delay, first entry             ``clk`` 378.4, 287.8, 237.6 ps and ``ring_clk`` 282.1, 217.3,
+                                         180.4 ps (slow, typical, fast)
+Scan arcs of the shift views             13 ``scan_in``, 13 ``scan_out`` and ``scan_en`` at each corner,
+                                         none missing or related to another chain's clock
+Func arcs missing from the shift views   0 at each corner
+Median ``scan_out`` clock-to-output      541.9 ps slow, 399.3 ps typical, 317.8 ps fast
+SPEF                                     ``dsm_top`` 424 ports and 12,398 nets, ``dsm_tile`` 105 ports and
+                                         9,953 nets, at each corner
+SDC                                      ``clk`` 1000 ps in ``func`` and 10000 ps in ``shift``,
+                                         ``ring_clk`` 10000 ps, 424 ports and the 2 reference pins
+=======================================  ==================================================================
+
+The slow views give ``clk`` a minimum period (``minimum_period``) of 966.9 ps, and the view timing
+reads the same 33.1 ps of slack on the 1000 ps period.
+
+The view timing passed on every port group in both modes at SS and FF (R109,
+``build/dsm_top/handoff.work/handoff_timing.rpt``). Worst slack of each group, setup / hold in ps.
+``none`` is a hold check that the constraints leave out, and ``case`` the value that holds ``scan_en``.
+
+==================================  =====  ================  ===============  ================  ================
+Port group                          Ports  SS func           FF func          SS shift          FF shift
+==================================  =====  ================  ===============  ================  ================
+``stream_valid``, ``stream_data``   33     250.7 / 126.9     349.8 / 63.4     9250.7 / 126.9    9349.8 / 63.4
+``stream_ready``                    1      190.6 / 163.6     326.2 / 79.9     9190.6 / 163.6    9326.2 / 79.9
+``frame_sync``                      1      180.5 / 138.6     264.2 / 68.9     9180.5 / 138.6    9264.2 / 68.9
+``drive_data``                      320    280.8 / 133.7     424.3 / 66.1     9280.8 / 133.7    9424.3 / 66.1
+``status_*``                        4      186.6 / 137.9     299.2 / 67.8     9186.6 / 137.9    9299.2 / 67.8
+``ring_in_*``                       17     5471.9 / 86.6     5708.3 / 48.0    5471.9 / 86.6     5708.3 / 48.0
+``ring_out_*``                      17     5774.7 / 92.8     5878.7 / 46.1    5774.7 / 92.8     5878.7 / 46.1
+``scan_in``, ``clk``                10     291.8 / 131.4     391.0 / 65.6     5691.8 / 131.4    5791.0 / 65.6
+``scan_in``, ``ring_clk``           3      5665.5 / 88.2     5777.0 / 49.0    5665.5 / 88.2     5777.0 / 49.0
+``scan_out``, ``clk``               10     183.6 / 606.1     317.3 / 556.2    2693.6 / 5106.1   2827.3 / 5056.2
+``scan_out``, ``ring_clk``          3      4531.5 / 5172.6   4696.1 / 5086.8  2631.5 / 5172.6   2796.1 / 5086.8
+``rst_n``, ``ring_rst_n``           2      918.1 / none      947.1 / none     918.1 / none      947.1 / none
+``scan_en``                         1      case 0            case 0           case 1            case 1
+==================================  =====  ================  ===============  ================  ================
+
+``make view-arcs`` compared the views of R109 with the routed port paths of R109's sign-off runs of both
+levels and passed. Every one of the 60 func arcs and the 104 shift arcs lay within the 5 ps bar on both
+sides. After the derate the gaps ran from -0.4 to +1.5 ps in ``func`` and from -0.8 to +1.0 ps in
+``shift``, and the hold of ``ring_in_valid`` lies within 0.1 ps.
+
+``test-handoff`` and the comparison of the shift and func views in ``func`` were not run on these views.
+The typical corner is left out of the view timing and of the arc comparison.
 
 Release 2.0
 ~~~~~~~~~~~
@@ -523,8 +617,8 @@ Release 1.2 views
 -----------------
 
 Release 1.0's views were written from the router's parasitics, with one ``nominal`` SPEF for every
-corner, and commit ``7466e78`` still builds them so. Main writes the views of release 2.0 from the
-extraction stage described above, as release 1.2 did for its ECO layouts.
+corner, and commit ``7466e78`` still builds them so. Main writes the views of release 2.1, as it wrote
+those of release 2.0, from the extraction stage described above, as release 1.2 did for its ECO layouts.
 
 The ECO of release 1.2 writes its own hand-off into ``build/eco/dsm_top/handoff/`` (``make eco``, then
 ``make handoff-eco`` of commit ``7466e78``; ``flow/lib/eco_views.mk``, which main keeps). It differs from release 1.0's in two ways:
