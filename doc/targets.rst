@@ -12,22 +12,24 @@ warning or error of the reader, on a missing file and on a missing report sectio
 Targets
 -------
 
-The figures below come from ``make check-targets`` on the signed-off layouts of release 2.0, the tile of
-run R94 and the top of run R97, in run R98 (``runs/r19-release-2.0.rst``), with the hand-off abstract of
-``make handoff``. Release 1.0's figures (runs R10 and R11, ``runs/r05-full-pass.rst``) are beside them.
+The figures of release 2.1 come from ``make check-targets`` in run R109, on the tile of run R94, which
+R109 rebuilt byte for byte, and the top that run R110 signed off at commit ``94b8c3b``, with the hand-off
+abstract of ``make handoff``. The figures of release 2.0 (the top of run R97, checked in run R98,
+``runs/r19-release-2.0.rst``) and of release 1.0 (runs R10 and R11, ``runs/r05-full-pass.rst``) are
+beside them.
 
-=========================  ==============================  ======================  ======================  ===============================
-Target                     Limit                           R10 tile, R11 top       R94 tile, R97 top       Read from
-=========================  ==============================  ======================  ======================  ===============================
-Tile utilization           58% +/- 1 point at placement    59.6%                   57.9%                   ``build/dsm_tile/place.def``
-Channels between columns   more than 0, at most 10 um      9.996 um, all 14        9.996 um, all 14        ``build/dsm_top/final.def``
-Channel between the rows   more than 0, at most 10 um      9.990 um, all 8         9.990 um, all 8         ``build/dsm_top/final.def``
-SLVT share                 at most 35% of the cells        0.00% of 150,098        0.00% of 152,498        both ``final.def``
-Reserved M7 tracks         a third, free of every shape    2,416 of 7,246, free    2,488 of 7,462, free    both ``final.def``, abstract
-Free M7 tracks             at least a third                6,572 of 7,246 (90.7%)  6,761 of 7,462 (90.6%)  both ``final.def``
-Static IR drop, summed     at most 2%                      0.450% + 0.899%         0.224% + 0.496%         both ``report.json``
-                                                           = 1.349%                = 0.720%
-=========================  ==============================  ======================  ======================  ===============================
+=========================  ==============================  ======================  ======================  ======================  ===============================
+Target                     Limit                           R10 tile, R11 top       R94 tile, R97 top       R94 tile, R110 top      Read from
+=========================  ==============================  ======================  ======================  ======================  ===============================
+Tile utilization           58% +/- 1 point at placement    59.6%                   57.9%                   57.9%                   ``build/dsm_tile/place.def``
+Channels between columns   more than 0, at most 10 um      9.996 um, all 14        9.996 um, all 14        9.996 um, all 14        ``build/dsm_top/final.def``
+Channel between the rows   more than 0, at most 10 um      9.990 um, all 8         9.990 um, all 8         9.990 um, all 8         ``build/dsm_top/final.def``
+SLVT share                 at most 35% of the cells        0.00% of 150,098        0.00% of 152,498        0.00% of 151,930        both ``final.def``
+Reserved M7 tracks         a third, free of every shape    2,416 of 7,246, free    2,488 of 7,462, free    2,488 of 7,462, free    both ``final.def``, abstract
+Free M7 tracks             at least a third                6,572 of 7,246 (90.7%)  6,761 of 7,462 (90.6%)  6,821 of 7,462 (91.4%)  both ``final.def``
+Static IR drop, summed     at most 2%                      0.450% + 0.899%         0.224% + 0.496%         0.224% + 0.344%         both ``report.json``
+                                                           = 1.349%                = 0.720%                = 0.568%
+=========================  ==============================  ======================  ======================  ======================  ===============================
 
 The first run of the check, on the tile of run R5, found the tile's utilization at 66.2% of its core,
 because the core was sized from the synthesized area before the flops became scan flops. The floorplan
