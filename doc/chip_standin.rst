@@ -20,8 +20,8 @@ and the 270 nm row).
 ==========================  ===============================================================================
 Item                        Value
 ==========================  ===============================================================================
-Macro                       ``dsm_top`` abstract, 463.752 x 104.490 um, placed fixed at (31.104, 30.240) um
-Die                         525.960 x 164.970 um (margins of 31.104 um west and east, 30.240 um south and
+Macro                       ``dsm_top`` abstract, 477.576 x 107.730 um, placed fixed at (31.104, 30.240) um
+Die                         539.784 x 168.210 um (margins of 31.104 um west and east, 30.240 um south and
                             north)
 Crossing nets               one on every reserved M7 track, from a port on the south edge (``cross_in``) to
                             a port on the north edge (``cross_out``), each port an M7 shape on the track
@@ -66,8 +66,8 @@ The clocks stay ideal, because the stand-in has no clock tree. With ideal clocks
 macro's clock pin earlier by the clock tree path of its view, the longest for setup and the shortest for
 hold, so the macro's registers sit at the clock edge, as the chip's flops do. A chip tree would be
 balanced to the mean arrival at the macro's registers, from which its port budgets count. Against that
-balance the ideal run is optimistic by up to half the spread of the tree paths, 26 ps for ``clk`` at SS
-(297.4 to 349.6 ps at zero slew in the views of R14) and 16 ps at FF (187.4 to 219.4 ps).
+balance the ideal run is optimistic by up to half the spread of the tree paths, 29 ps for ``clk`` at SS
+(321.3 to 378.4 ps at zero slew in the views of R109) and 18 ps at FF (201.2 to 237.6 ps).
 
 For every sampled pin the run reports the worst setup and hold slack, the macro's arc that the path takes
 (the setup check against the clock pin for an input, the clock-to-output arc for an output), and the
@@ -132,6 +132,41 @@ unchanged results, so the test also runs on results that fail.
 
 Results
 -------
+
+Release 2.1
+~~~~~~~~~~~
+
+``make own-checks`` in R109 passed the stand-in on the hand-off views of release 2.1 (`Hand-off views
+<handoff.rst>`_, Results), whose abstract is that of release 2.0. The router left no marker, all 2,488
+crossing nets lie on their own tracks, no chip shape lies over the macro, all 144 sampled macro pins are
+reached, and all 141 timed pins pass through the macro's 844 arcs at each corner. The worst setup and
+hold slacks were +199.6 ps and +72.0 ps at SS, and +330.2 ps and +30.9 ps at FF. Release 2.0's views had
+passed in R98 with +176.2 ps and +80.7 ps at SS, and +322.2 ps and +35.1 ps at FF.
+
+Budgets and slacks by group in R109 (ps):
+
+================  ====  ==========  ========  ==========  ========  ======  ======
+Pins              Pins  Setup SS    Hold SS   Setup FF    Hold FF   Budget  Margin
+================  ====  ==========  ========  ==========  ========  ======  ======
+``drive_data``    40    +698.0      +123.6    +822.5      +55.7     390     368.8
+``stream_*`` in   33    +685.7      +182.3    +815.6      +91.4     500     439.7
+``stream_ready``  1     +695.2      +150.4    +829.2      +70.4     500     484.0
+``frame_sync``    1     +708.1      +211.9    +832.4      +106.1    610     532.2
+``status_*``      4     +743.9      +117.6    +857.1      +53.1     555     539.0
+``ring_in_*``     17    +9407.1     +142.6    +9674.2     +76.9     4000    3939.7
+``ring_out_*``    17    +9776.9     +72.0     +9881.1     +30.9     4000    3984.1
+``scan_in``       13    +616.1      +145.2    +751.7      +77.8     40%     328.9
+``scan_out``      13    +199.6      +592.9    +330.2      +548.1    1%      1.1
+resets            2     +877.3      none      +916.3      none      none    none
+================  ====  ==========  ========  ==========  ========  ======  ======
+
+The margin is the smaller of the two corners, which was SS for every group. At SS the chip's share of an
+output path is 9 to 21 ps for a flop 4 um from the pin, and 57 to 78 ps of an input path. At 1 GHz the
+``func`` budget of a scan output is 10 ps, of which the chip's flop 4 um from the pin takes 8.9 ps at SS,
+so only 1.1 ps is left. Scan outputs are not sampled in ``func``.
+
+Release 1.0
+~~~~~~~~~~~
 
 ``make own-checks`` on the routed top of the sign-off run R14 (``runs/r06-closure.rst``), whose abstract
 carries the rule width, passed the stand-in: no router marker, all 2,416 crossing nets on their own
