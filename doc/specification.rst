@@ -368,8 +368,9 @@ Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
 The chip reserves a third of the M7 tracks, evenly spread over the whole outline, for its own routes
-across the block. M7 is vertical with a 64 nm pitch, so the 464 um outline has 7,246 M7 tracks, and
-every third track (2,488 in release 2.0, R98) stays free of all shapes of the block, power included. The abstract shows them free. The top's vertical routes over the tiles and its power via
+across the block. M7 is vertical with a 64 nm pitch, so the 477.576 um outline of releases 2.0 and 2.1
+has 7,462 M7 tracks, and every third track, 2,488 in all (R109), stays free of all shapes of the block,
+power included. The abstract shows them free. The top's vertical routes over the tiles and its power via
 stacks use the other two thirds. The broadcast bus runs east to west on M4 and M6 and does not depend on
 M7.
 
@@ -594,9 +595,11 @@ Status of the figures
 ---------------------
 
 The RTL of release 2.0 is frozen at commit ``77dd528``. A later change to ``rtl/`` needs a reason from a
-report, a review row or a failing test, given in its commit message. The sizes, slacks, skews and drops of
-release 2.0 come from its signed-off layouts, the tile of run R94 and the top of run R97, and from run R98
-on those layouts (``runs/r19-release-2.0.rst``), with the placed figures of run R82
+report, a review row or a failing test, given in its commit message. Release 2.1 changes only the top's
+RTL, at commits ``e83ba26`` and ``12ea5db``. The sizes, slacks, skews and drops of release 2.1 come from
+its signed-off layouts, the tile of run R94, which release 2.1 keeps byte for byte, and the top of run
+R110, and from run R109 on those layouts. Those of release 2.0 come from the tile of R94, the top of run
+R97 and run R98 (``runs/r19-release-2.0.rst``). The placed figures come from run R82
 (``runs/r16-outline-2.0.rst``).
 
 The halfband responses were computed by ``model/design_halfbands.py``. The figures of release 1.0 that
