@@ -571,13 +571,14 @@ Chains   Clock         Flops  Polarity  Registers
 =======  ============  =====  ========  ==========================================================
 
 Each tile chain holds 344 flops, except its ``clk`` chain 3 with 345, which inverts, and its ``ring_clk``
-chain with 56 (the tile's stitch report). Eight inverting tile chains in series pass the data
-true. The chains hold 24,422 flops. A full load takes 2,760 shift cycles of ``clk`` (27.6 us) and 448 of
+chain with 56 (the tile's stitch report). Eight inverting tile chains in series pass the data true. The
+chains hold 24,422 flops. A full load takes 2,760 shift cycles of ``clk`` (27.6 us) and 448 of
 ``ring_clk`` (4.48 us), and both clocks can shift at the same time, because no chain mixes clocks. Each
 chain ends in a lockup latch at its ``scan_out``, which is transparent while the chain's clock is low, so
 ``scan_out`` changes after the falling edge and holds through the next rising edge. The polarity of a
-chain can change with the layout, so take it from the stitch report of the layout that you receive. The
-four flops with asynchronous set in the reset synchronizers are on no chain.
+chain can change with the layout, so take it from the stitch report of the layout that you receive.
+Chains 10 to 12 inverted in release 2.0, with 649, 649 and 187 flops, and pass the data true in release
+2.1. The four flops with asynchronous set in the reset synchronizers are on no chain.
 
 In shift mode the constraints give ``scan_in`` 40% of the period as input delay (4 ns) and ``scan_out``
 20% as output delay (2 ns), counted from the mean register arrival of the chain's clock (`Port
