@@ -33,7 +33,11 @@ Changes for the chip
   from the synchronizer's window, where release 2.0 took them from edge 4 in most phases.
 * A core reset that the tail sees while the ring is in reset leaves a count of 0 and neither outcome.
 * The pins, the abstract, the outline, the tile and every timing budget are those of release 2.0. The
-  top's timing views, SPEF and GDS are new, and the integration notes give their figures.
+  top's timing views, SPEF and GDS are new, and the integration notes give their figures, with pin
+  capacitances that moved by up to 3.3 fF (``drive_data[317]`` now 11.48 fF at SS, ``scan_en`` 1.94 fF).
+* The top's chains 10 and 11 hold 650 flops and chain 12 holds 194, and all three pass the data true,
+  where release 2.0 inverted them (649 and 187 flops). A scan test program written for release 2.0 must
+  be generated again (``doc/integration.rst``, Scan).
 
 Sign-off
 ~~~~~~~~
