@@ -221,7 +221,7 @@ fails with the expected message::
 
 The check expects the SPEF of each corner by default (``--extraction``), as the hand-offs of releases 2.0
 and 2.1 hold them. In R99, on the views of release 2.0, the good hand-off passed and every faulty one
-failed with its message. The test was not run on the views of release 2.1.
+failed with its message, and in R117 the same held on the views of release 2.1.
 
 Timing the views
 ----------------
@@ -410,7 +410,8 @@ levels and passed. Every one of the 60 func arcs and the 104 shift arcs lay with
 sides. After the derate the gaps ran from -0.4 to +1.5 ps in ``func`` and from -0.8 to +1.0 ps in
 ``shift``, and the hold of ``ring_in_valid`` lies within 0.1 ps.
 
-``test-handoff`` and the comparison of the shift and func views in ``func`` were not run on these views.
+``test-handoff`` passed on these views in R117. The comparison of the shift and func views in ``func``
+was not run on them.
 The typical corner is left out of the view timing and of the arc comparison.
 
 Release 2.0

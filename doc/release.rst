@@ -107,7 +107,8 @@ Open
 * Size: 151,930 placed cells against the planned 350,000 (``signoff/pending``).
 * The open items of release 2.0 below stand, apart from the core reset on a tagged commit, which the
   ring reset testbench now checks (``runs/r20-ring-reset.rst``).
-* ``make test-checks`` and ``make equiv LEVEL=dsm_top`` were not run on the layouts of release 2.1.
+* ``make test-checks`` ran whole on the layouts of release 2.1 (R117): every good input passed, every bad
+  input failed, and ``make equiv LEVEL=dsm_top`` proved the placed top within it.
 
 Rebuilding
 ~~~~~~~~~~

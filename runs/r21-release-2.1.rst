@@ -21,6 +21,7 @@ R113   ``3c31343``  8        the top's trial report at ``stitch``, the same repo
                              synthesis derate of 1.12
 R114   ``3c31343``  4        the tile's ``signoff run --release``                            21 min
 R115   ``a762a52``  8        ``.ci/run`` on a fresh clone with an empty ``HOME``             18 min
+R117   ``cdd0c6a``  8        ``make test-checks`` whole, on the layouts of R109              17 min
 =====  ===========  =======  ==============================================================  =======
 
 R110 ran beside the top's sign-off and the own checks of R109, R111 beside R114, and R115 beside the
@@ -118,9 +119,19 @@ mutants, the top 29 of 30 and 19 of 20, with the survivors of release 2.0: the t
 tile 12's HB2 sum, ``signoff/pending``) and control number 108 (``u_timebase.length_update_q``,
 ``doc/mutants.rst``). Lines and branches are covered in full at both levels.
 
+Tests of the own checks (R117)
+------------------------------
+
+``make test-checks`` ran whole on the layouts of R109 and passed: in each test the good input passed and
+every bad input failed, the hand-off test included. Its equivalence test proved the placed top of
+release 2.1 with the 16 tiles compared at their pins (``PASS good: equivalent in 94 s``), so none of the
+four proofs stalled this time, and it failed all five bad netlists and views::
+
+    PASS: the hand-off check and the view timing fail on every faulty hand-off
+    PASS test_floorplan: 8 cases
+    PASS test_equiv_top: 6 cases
+
 Not run
 -------
 
-* ``make test-checks`` and ``make equiv LEVEL=dsm_top`` were not run on the layouts of release 2.1. The
-  own checks that they test passed on these layouts in R109.
 * The mutant draws of seeds 1 to 3 (R86) were not repeated on the new RTL.
