@@ -58,8 +58,10 @@ R114   3c31343     tile    ``signoff run --release``: SIGNOFF PASS, 28 passed; n
 
 The tile of R94 is the tile of release 2.1, rebuilt byte for byte in R109. The commits after ``8b05d0a``
 change only the ring reset testbench, run records and documents, none of them an input of either
-level's layout or sign-off. CI (``.ci/run``) passed on a fresh clone of ``a762a52`` with an empty
-``HOME`` in 18 minutes (R115).
+level's layout or sign-off. ``make signoff`` on a fresh clone of ``a762a52`` with an empty build folder
+and an empty ``HOME`` rebuilt both layouts and the hand-off byte for byte, signed off both levels and
+exited 0 (R116). CI (``.ci/run``) passed on fresh clones of ``a762a52`` and ``10f37a8`` with an empty
+``HOME`` in 17 to 18 minutes (R115, R118).
 
 Views
 ~~~~~

@@ -132,5 +132,7 @@ R113   3c31343     top     trial report       0 (+41)   0         --          --
 R111   8b05d0a     top     sign-off, release  0 (+33)   0         +18 (FF)    0         0      PASS, release            r21-release-2.1.rst
 R114   3c31343     tile    sign-off, release  0 (+56)   0         +15 (FF)    0         0      PASS, release            r21-release-2.1.rst
 R115   a762a52     both    CI                 --        --        --          --        --     passed, 18 min           r21-release-2.1.rst
+R116   a762a52     both    make signoff       0 (+33)   0         +15 (FF)    0         0      PASS both, exit 0        r21-release-2.1.rst
 R117   cdd0c6a     both    own-check tests    --        --        --          --        --     every case as expected   r21-release-2.1.rst
+R118   10f37a8     both    CI                 --        --        --          --        --     passed, 17 min           r21-release-2.1.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============

@@ -1,5 +1,5 @@
-R109 to R111 and R113 to R115: release 2.1
-==========================================
+R109 to R111 and R113 to R118: release 2.1
+===========================================
 
 Release 2.1 mends two faults of the ring tail and the commit control after a core reset (review rows L-1
 and L-2): a commit whose ``status_commit`` had pulsed just before a core reset was reported but not
@@ -21,7 +21,10 @@ R113   ``3c31343``  8        the top's trial report at ``stitch``, the same repo
                              synthesis derate of 1.12
 R114   ``3c31343``  4        the tile's ``signoff run --release``                            21 min
 R115   ``a762a52``  8        ``.ci/run`` on a fresh clone with an empty ``HOME``             18 min
+R116   ``a762a52``  8        ``make signoff`` on a fresh clone, empty build folder and       75 min
+                             empty ``HOME``
 R117   ``cdd0c6a``  8        ``make test-checks`` whole, on the layouts of R109              17 min
+R118   ``10f37a8``  8        ``.ci/run`` on a fresh clone with an empty ``HOME``             17 min
 =====  ===========  =======  ==============================================================  =======
 
 R110 ran beside the top's sign-off and the own checks of R109, R111 beside R114, and R115 beside the
@@ -118,6 +121,15 @@ R109 drew the mutants of both levels again on the new RTL. The tile caught 30 of
 mutants, the top 29 of 30 and 19 of 20, with the survivors of release 2.0: the top's number 13 (bit 2 of
 tile 12's HB2 sum, ``signoff/pending``) and control number 108 (``u_timebase.length_update_q``,
 ``doc/mutants.rst``). Lines and branches are covered in full at both levels.
+
+Rebuild on a fresh clone (R116)
+-------------------------------
+
+``make signoff`` on a fresh clone of ``a762a52``, with an empty build folder and an empty ``HOME``,
+exited 0 after 75 minutes, with R117 and R118 beside it. Both levels ended in SIGNOFF PASS (the lock
+check is not applicable outside the project's place), and the drop at SS and FF and every own check
+passed. Its ``final.def`` and ``final.gds`` of both levels have the MD5 of R109, its hand-off manifest
+is R109's file for file, and its setup and hold figures equal R110's.
 
 Tests of the own checks (R117)
 ------------------------------
