@@ -12,7 +12,8 @@ review of release 1.0, and row F-4 from the tests written for them. Rows G-1 to 
 release 1.1 as chip integration would read it, and rows R-1 to R-4 from a reading of the release 1.2 plan
 that answers them. Rows H-1 to H-5 come from a reading of the plan of release 2.0, the 1 GHz speed grade,
 rows J-1 to J-6 from a reading of its first step, rows K-1 to K-5 from a reading of its second step,
-and rows L-1 to L-3 from a reading of release 2.0 against its interface specification.
+rows L-1 to L-3 from a reading of release 2.0 against its interface specification, and row L-4 from
+a reading of release 2.1 against its interface specification.
 The files and targets that the rows of releases 1.1 and 1.2 name (``eco/``, ``*_eco.toml``,
 ``view-arcs-eco``, ``release-1.0-check``) are those of commit ``7466e78``, which builds those releases.
 
@@ -549,6 +550,22 @@ A bench run is written ``test=NAME``, the plusarg that selects it in the top-lev
      - Each figure was checked against the RTL: the latencies and the re-sent frame length in a
        simulation of the top at 1 GHz and 100 MHz, the cycle of ``status_commit`` in the top unit
        testbench's log (without stalls) and the rest by reading the RTL (``94b8c3b``). Closed.
+   * - L-4
+     - Two rules that L-3 added do not match the design. ``status_commit`` was said to rise three cycles
+       after the fourth cycle with ``status_run`` high that follows the commit sample's slot cycle, but
+       an underrun after the third such cycle does not delay it, because the tag enters the broadcast
+       tree in slot 3 and then moves at a fixed latency. A ``FRAME_LENGTH`` write accepted during a core
+       reset was said to apply only after the re-sent value, but the waiting transfer reaches the core
+       as it leaves reset, before the first sample is consumed, so the first frame already has that
+       length.
+     - low
+     - The interface specification gives the cycle as four cycles after the third cycle with
+       ``status_run`` high, and states when a transfer made during a core reset arrives. The table of
+       latencies limits the re-sent row to a release with no transfer waiting, and the integration
+       notes match.
+     - Checked by reading ``dsm_ingress``, ``dsm_broadcast``, ``dsm_timebase`` and ``dsm_ring_tail`` of
+       ``ece5c0b``. No simulation of either case was run, and no testbench checks these two rules.
+       Closed.
 
 The review also worked through the following and found them to hold: the sample rates, the signs of the
 upconverter's lanes, computing only the HB4 phases that are used, the modulator equations on a worked

@@ -302,7 +302,8 @@ Later, you can reset one domain alone. A core reset keeps the ring working and c
 commit. A ring reset clears ``CONTROL``, so transmission stops, and returns the ``FRAME_LENGTH``
 register to its reset value while the core keeps its frame length. Write ``FRAME_LENGTH`` again after a
 ring reset, so that the register and the core agree. After a core reset the macro sends the register's
-value to the core by itself.
+value to the core by itself. A ``FRAME_LENGTH`` write taken while the core is in reset reaches the core
+as it leaves reset, so the first frame after the reset already has that length.
 
 Ring programming
 ----------------

@@ -217,11 +217,11 @@ after that read. Release 1.0 drops only addresses 0x00 and 0x01.
 The core then waits for the start of the next frame. The first input sample of that frame, ``x[s0]``, gives
 the commit sample: the new weights apply to broadcast samples ``b[j]`` with ``j >= 2·s0`` and the old ones
 to all earlier samples. ``status_commit`` pulses for one cycle when the commit sample reaches the tiles'
-depth of the broadcast tree, and the core then reports ``committed``. It rises three cycles after the
-fourth cycle with ``status_run`` high that follows the slot cycle of ``x[s0]``, which is 7 cycles after
-that slot cycle when no stall comes between. Every pulse of ``status_commit`` is a commit that the tail
-reports and counts, also when a core reset follows it, unless that core reset meets a ring reset
-(`Resets`_).
+depth of the broadcast tree, and the core then reports ``committed``. It rises four cycles after the
+third cycle with ``status_run`` high that follows the slot cycle of ``x[s0]``, which is 7 cycles after
+that slot cycle unless the transmit enable is off in between. Every pulse of ``status_commit`` is a
+commit that the tail reports and counts, also when a core reset follows it, unless that core reset meets
+a ring reset (`Resets`_).
 
 A ``CANCEL`` written to ``COMMIT`` while an arm is pending and before its commit sample has been tagged
 makes the core report ``cancelled``, and no active weight or active mute changes. A cancel that reaches
@@ -445,9 +445,12 @@ Core reset (``rst_n``)
    weights and the active mute, and flushes the filters with zeros. The ring keeps working. ``ARM``
    writes are refused while the core is in reset, and ``STATUS[3]`` shows the reset. When the core
    leaves reset, the tail sends the value of ``FRAME_LENGTH`` to the core again, so the core and the
-   register agree. Until it arrives, the core counts frames of 4096 samples (0x0FFF). The value applies
-   from the next frame start, which is the first sample consumed after the reset if the value arrives
-   before it.
+   register agree. Until it arrives, the core counts frames of 4096 samples (0x0FFF). A
+   ``FRAME_LENGTH`` write that the tail accepts while the core is in reset reaches the core as it
+   leaves reset, before the first sample is consumed, so the first frame after the reset already has
+   that length. A transfer that is still in progress when the reset begins does the same or arrives as
+   the re-sent value. The value applies from the next frame start, which is the first sample consumed
+   after the reset if the value arrives before it.
 
    A core reset ends a pending arm by its commit sample. If ``status_commit`` has pulsed, the arm ends
    as ``committed`` and the count advances by one, however soon after the pulse the reset comes.
@@ -532,25 +535,29 @@ Every signal between the two clock domains passes a two-flop synchronizer, which
 acts and when a read shows a change. A read or write is taken at the ``ring_clk`` edge at which the tail
 takes its payload.
 
-=============================================  ==============================================================
-Event                                          Latency
-=============================================  ==============================================================
-the core acts on a write of ``CONTROL``,       the third ``clk`` edge after the write is taken
-``ARM``, ``CANCEL``, ``FRAME_LENGTH`` or
-``STATUS_CLEAR``
-a sticky bit or ``STATUS[3]`` shows in a read  reads taken from the third ``ring_clk`` edge after the ``clk``
-                                               edge of the change
-the outcome of an arm shows in a read          reads taken from the fourth ``ring_clk`` edge after the ``clk``
-                                               edge at which the core reaches it (for a commit, the edge at
-                                               which ``status_commit`` falls)
-the count shows the commit                     reads taken from the fifth ``ring_clk`` edge after that edge
-``busy`` reads 0 after the outcome             reads taken from the sixth ``ring_clk`` edge after that edge
-``length_busy`` reads 1                        reads taken at the five ``ring_clk`` edges after an accepted
-                                               ``FRAME_LENGTH`` write is taken
-the re-sent ``FRAME_LENGTH`` reaches the core  the third ``clk`` edge after the third ``ring_clk`` edge that
-                                               follows the core's release, which is the sixth ``clk`` edge after
-                                               ``rst_n`` rises (29 to 39 ns at 1 GHz and 100 MHz)
-=============================================  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 62
+
+   * - Event
+     - Latency
+   * - the core acts on a write of ``CONTROL``, ``ARM``, ``CANCEL``, ``FRAME_LENGTH`` or
+       ``STATUS_CLEAR``
+     - the third ``clk`` edge after the write is taken
+   * - a sticky bit or ``STATUS[3]`` shows in a read
+     - reads taken from the third ``ring_clk`` edge after the ``clk`` edge of the change
+   * - the outcome of an arm shows in a read
+     - reads taken from the fourth ``ring_clk`` edge after the ``clk`` edge at which the core reaches it
+       (for a commit, the edge at which ``status_commit`` falls)
+   * - the count shows the commit
+     - reads taken from the fifth ``ring_clk`` edge after that edge
+   * - ``busy`` reads 0 after the outcome
+     - reads taken from the sixth ``ring_clk`` edge after that edge
+   * - ``length_busy`` reads 1
+     - reads taken at the five ``ring_clk`` edges after an accepted ``FRAME_LENGTH`` write is taken
+   * - the re-sent ``FRAME_LENGTH`` reaches the core, when no transfer waited for the release
+     - the third ``clk`` edge after the third ``ring_clk`` edge that follows the core's release, which is
+       the sixth ``clk`` edge after ``rst_n`` rises (29 to 39 ns at 1 GHz and 100 MHz)
 
 Each row is exact for events away from the synchronizers' setup and hold windows. Inside a window a
 crossing can take one edge of the receiving clock more, so ``busy``, which crosses twice to the ring,
