@@ -38,6 +38,10 @@ Changes for the chip
 * The top's chains 10 and 11 hold 650 flops and chain 12 holds 194, and all three pass the data true,
   where release 2.0 inverted them (649 and 187 flops). A scan test program written for release 2.0 must
   be generated again (``doc/integration.rst``, Scan).
+* Two rules of the interface specification were corrected after the release, with the design
+  unchanged: the cycle of ``status_commit`` when a stall follows slot 3 of the commit sample, and the
+  arrival of a ``FRAME_LENGTH`` write taken during a core reset, which applies from the first frame
+  after the reset (review row L-4, ``runs/r22-interface-2.1.rst``).
 
 Sign-off
 ~~~~~~~~
@@ -60,8 +64,8 @@ The tile of R94 is the tile of release 2.1, rebuilt byte for byte in R109. The c
 change only the ring reset testbench, run records and documents, none of them an input of either
 level's layout or sign-off. ``make signoff`` on a fresh clone of ``a762a52`` with an empty build folder
 and an empty ``HOME`` rebuilt both layouts and the hand-off byte for byte, signed off both levels and
-exited 0 (R116). CI (``.ci/run``) passed on fresh clones of ``a762a52`` and ``10f37a8`` with an empty
-``HOME`` in 17 to 18 minutes (R115, R118).
+exited 0 (R116). CI (``.ci/run``) passed on fresh clones of ``a762a52``, ``10f37a8`` and ``473e87d``
+with an empty ``HOME`` in 17 to 18 minutes (R115, R118, R119).
 
 Views
 ~~~~~

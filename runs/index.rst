@@ -135,4 +135,5 @@ R115   a762a52     both    CI                 --        --        --          --
 R116   a762a52     both    make signoff       0 (+33)   0         +15 (FF)    0         0      PASS both, exit 0        r21-release-2.1.rst
 R117   cdd0c6a     both    own-check tests    --        --        --          --        --     every case as expected   r21-release-2.1.rst
 R118   10f37a8     both    CI                 --        --        --          --        --     passed, 17 min           r21-release-2.1.rst
+R119   473e87d     both    CI                 --        --        --          --        --     passed, 18 min           r22-interface-2.1.rst
 =====  ==========  ======  =================  ========  ========  ==========  ========  =====  =======================  ==============
